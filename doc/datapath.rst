@@ -1,9 +1,9 @@
 Datapath arithmetic
 ===================
 
-This is the bit-exact arithmetic of a channel and of the adaptation engine. The
-reference model in ``model/`` computes the same integers, and the RTL must give
-identical results. All values are integers. ``>>>`` is an arithmetic shift right
+A channel's forward path, level loop and subband detector, and the top's
+adaptation engine, compute with integers only. The reference model in
+``model/`` computes the same integers, and the RTL must give identical results. ``>>>`` is an arithmetic shift right
 (rounding toward minus infinity), ``>>`` a shift of an unsigned value, and
 ``div(a, b)`` is integer division rounded toward zero. ``sat_n(v)`` limits v to
 the range of an n-bit two's complement number.
@@ -26,8 +26,8 @@ as a 16-bit unsigned value (2486 at step 0, 32768 at step 224, 46822 at step
 
 .. math:: y = (x \cdot g[s] + 2^{13}) >>> 14
 
-for each component. A 12-bit input gives |y| <= 5853, so y fits 14 bits and
-needs no saturation. Unity gain maps the input's full scale to half the DAC's
+for each component. A 12-bit input gives :math:`|y| \le 5853`, so y fits 14 bits
+and needs no saturation. Unity gain maps the input's full scale to half the DAC's
 full scale, which leaves 6 dB for the predistortion term.
 
 Reference
@@ -60,7 +60,7 @@ low and while the table is being cleared after reset.
 
    z &= \mathrm{sat}_{14}(y + d)
 
-``dac_iq`` carries ``{z_i, z_q}``. Example: x = 1000 + j0 at step 224 gives
+``dac_iq`` carries ``{z_i, z_q}``. For example, x = 1000 + j0 at step 224 gives
 y = 2000 + j0, p = 244, t = 119 + j0, and with c = -16384 (about -0.5) d = -59,
 so z = 1941.
 
@@ -98,7 +98,7 @@ With N = ``DETECTOR_BINS`` the aligned feedback of a frame is cut into 256/N
 blocks of N slots, the first starting at slot 0. Slot 0 enters as zero. Each
 block gives N bins
 
-.. math:: X_k = \sum_{n=0}^{N-1} \mathrm{rot}(f[n],\ nk \bmod N)
+.. math:: X_k = \sum_{n=0}^{N-1} \mathrm{rot}(f[n],\ nk \ \mathrm{mod}\  N)
 
 where rot(f, m) turns f by -2 pi m / N with the twiddles
 cw[m] = round(1024 cos(2 pi m / N)) and sw[m] = round(1024 sin(2 pi m / N)):
@@ -114,7 +114,7 @@ power of bin k is (X_ki^2 + X_kq^2) >> 16. The frame power B_k of bin k is the
 sum of its block powers over the frame, saturated at 2^24 - 1.
 At the end of each complete frame ``DET_BIN[k]`` is set to min(B_k >> 8, 65535).
 If ``CTRL[2]`` is set and any ``DET_BIN[k]`` is above ``DET_THRESH``, the frame
-is frozen: the level loop makes no update for it and ``STATUS[2]`` is set until
+is frozen. The level loop makes no update for it, and ``STATUS[2]`` is set until
 the end of the next complete frame.
 
 Loop delay
@@ -126,7 +126,7 @@ is reset to 0 by each forward marker. At every aligned feedback marker the
 channel records D, the write address at that moment, and reports the loop delay
 T = (D + ``LOOP_OFFSET``) mod 256 in ``LOOP_DELAY``. T is the number of cycles
 between the write of a reference and its read. T must lie in 4 to 250, so that
-the two ports of the delay line never meet; outside that range ``LOOP_DELAY[8]``
+the two ports of the delay line never meet. Outside that range ``LOOP_DELAY[8]``
 and ``STATUS[4]`` are set and no pair is usable. The measurement follows the
 feedback marker, so a new acquisition after any reset keeps every pair aligned
 sample for sample without a new setting.
@@ -153,21 +153,23 @@ y = reference and f = feedback,
 
    S_{yy} &= \sum p, \quad S_{fy} = \sum u, \quad S_{fc} = \sum u \cdot ph
 
-   S_4 &= \sum ph^2, \quad S_6 = \sum ((ph^2) >> 15) \cdot ph
+   S_4 &= \sum p \cdot ph, \quad S_6 = \sum ((p \cdot ph) >> 15) \cdot ph
 
-If S_yy or S_6 is 0 the capture is counted as discarded. Otherwise
+S_fc and S_4 carry the same weight ph, so the truncation of ph cancels in R for a
+linear amplifier at every level. If S_yy or S_6 is 0 the capture is counted as
+discarded. Otherwise
 
 .. math::
 
    g &= \mathrm{sat}_{16}(\mathrm{div}(S_{fy} \cdot 2^{14},\ S_{yy}))
 
-   R &= S_{fc} - ((g \cdot S_4) >>> 6)
+   R &= S_{fc} - ((g \cdot S_4) >>> 14)
 
-   v_i &= \mathrm{sat}_{57}((g_i R_i + g_q R_q) >>> 14)
+   v_i &= \mathrm{sat}_{48}((g_i R_i + g_q R_q) >>> 14)
 
-   v_q &= \mathrm{sat}_{57}((g_i R_q - g_q R_i) >>> 14)
+   v_q &= \mathrm{sat}_{48}((g_i R_q - g_q R_i) >>> 14)
 
-   e &= \mathrm{sat}_{16}(\mathrm{div}(v \cdot 64,\ S_6))
+   e &= \mathrm{sat}_{16}(\mathrm{div}(v \cdot 2^{14},\ S_6))
 
    \delta &= \mathrm{sat}_{16}(-(e >>> \mu))
 
@@ -175,6 +177,13 @@ g is the loop gain in Q2.14, R the correlation of the residual f - g y with the
 cubic term, and conj(g) R turns the correction back through the loop's phase.
 mu is ``ADAPT_CTRL[7:4]``. The engine sends delta down the chain as a
 coefficient update of the captured step, and the partition stores
-sat_16(c + delta) for each part. With |g| near 1 and mu = 0 one update moves c
-to the value that cancels the amplifier's cubic term, so the reset value mu = 2
-takes a quarter of the error each time.
+sat_16(c + delta) for each part. The products g S_4 and g R need up to 64 bits
+before their shifts, and the engine keeps them exact.
+
+One update moves c by about :math:`\rho |g|^2` of its distance from the cancelling value,
+where :math:`\rho = 1 - S_4^2 / (S_{yy} S_6)` in exact arithmetic depends only on how the
+amplitude of the traffic varies. Part of the cubic term looks like a change of
+the linear gain, and the estimate of g absorbs that part. For noise-like traffic
+rho is about 0.3, so the reset value mu = 2 takes about a twelfth of the error
+per update. Traffic of constant envelope gives rho = 0 and cannot be adapted,
+because its cubic term cannot be told apart from a gain change.

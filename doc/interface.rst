@@ -1,13 +1,16 @@
 Interface
 =========
 
-This document gives what is seen at the ports and registers of ``brodnica_alc``
-and of its channel partition ``alc_channel``. It is written to verify from. The
-arithmetic of the forward path, the level loop, the detector and the adaptation
-engine is given in :doc:`datapath`.
+From outside, ``brodnica_alc`` has four forward streams in, four DAC streams
+out, four feedback lanes with their own clocks and resets, and a scan port.
+Inside, each channel partition ``alc_channel`` talks to the top through two
+chains and a few point-to-point signals. This page gives what is seen at both
+boundaries and at the registers, fully enough to verify from. The arithmetic of
+the forward path, the level loop, the detector and the adaptation engine is
+given in :doc:`datapath`.
 
-A cycle is one period of ``core_clk`` (7.5 ns) unless a lane clock is named. A
-sample, a slot and a cycle are the same thing on the forward and DAC streams,
+A cycle is one period of ``core_clk`` (7.5 ns) unless a lane clock is named. On
+the forward and DAC streams a sample, a slot and a cycle are the same thing,
 because throughput is one complex sample per channel per cycle with no stalls.
 
 Block ports
@@ -16,25 +19,25 @@ Block ports
 Complex words are packed as ``{I, Q}`` with I in the upper half. Every sample
 field is two's complement.
 
-=================================  =====  =====  ===============  ==========================================
-Port                               Dir    Width  Clock            Function
-=================================  =====  =====  ===============  ==========================================
-``core_clk``                       in     1                       core clock, 133.33 MHz
-``scan_clk``                       in     1                       scan shift clock, 25 MHz
-``core_rst_n``                     in     1      asynchronous     core reset, active low
-``scan_mode``                      in     1      static           selects ``scan_clk`` and bypasses reset synchronizers
-``scan_en``                        in     1      ``scan_clk``     shift enable
-``scan_in[19:0]``                  in     20     ``scan_clk``     chain inputs, index 4c+k is chain k of channel c
-``scan_out[19:0]``                 out    20     ``scan_clk``     chain outputs
-``fwd0_iq`` .. ``fwd3_iq``         in     24     ``core_clk``     forward sample {I[11:0], Q[11:0]}
-``fwd0_mark`` .. ``fwd3_mark``     in     1      ``core_clk``     forward frame marker
-``dac0_iq`` .. ``dac3_iq``         out    28     ``core_clk``     predistorted sample {I[13:0], Q[13:0]}
-``dac0_mark`` .. ``dac3_mark``     out    1      ``core_clk``     output marker slot
-``lane_clk0`` .. ``lane_clk3``     in     1                       feedback lane clocks, 133.33 MHz
-``lane_rst_n0`` .. ``lane_rst_n3`` in     1      asynchronous     lane resets, active low
-``fb0_iq`` .. ``fb3_iq``           in     24     ``lane_clkN``    feedback sample {I[11:0], Q[11:0]}
-``fb0_mark`` .. ``fb3_mark``       in     1      ``lane_clkN``    feedback frame marker
-=================================  =====  =====  ===============  ==========================================
+==================================  =====  =====  ===============  ======================================================
+Port                                Dir    Width  Clock            Function
+==================================  =====  =====  ===============  ======================================================
+``core_clk``                        in     1                       core clock, 133.33 MHz
+``scan_clk``                        in     1                       scan shift clock, 25 MHz
+``core_rst_n``                      in     1      asynchronous     core reset, active low
+``scan_mode``                       in     1      static           selects ``scan_clk`` and bypasses reset synchronizers
+``scan_en``                         in     1      ``scan_clk``     shift enable
+``scan_in[19:0]``                   in     20     ``scan_clk``     chain inputs, index 4c+k is chain k of channel c
+``scan_out[19:0]``                  out    20     ``scan_clk``     chain outputs
+``fwd0_iq`` .. ``fwd3_iq``          in     24     ``core_clk``     forward sample {I[11:0], Q[11:0]}
+``fwd0_mark`` .. ``fwd3_mark``      in     1      ``core_clk``     forward frame marker
+``dac0_iq`` .. ``dac3_iq``          out    28     ``core_clk``     predistorted sample {I[13:0], Q[13:0]}
+``dac0_mark`` .. ``dac3_mark``      out    1      ``core_clk``     output marker slot
+``lane_clk0`` .. ``lane_clk3``      in     1                       feedback lane clocks, 133.33 MHz
+``lane_rst_n0`` .. ``lane_rst_n3``  in     1      asynchronous     lane resets, active low
+``fb0_iq`` .. ``fb3_iq``            in     24     ``lane_clkN``    feedback sample {I[11:0], Q[11:0]}
+``fb0_mark`` .. ``fb3_mark``        in     1      ``lane_clkN``    feedback frame marker
+==================================  =====  =====  ===============  ======================================================
 
 Frames and marker slots
 -----------------------
@@ -44,35 +47,35 @@ of each frame and low in the other 255. The forward and feedback streams must
 carry a marker every 256 slots. The block does not check the spacing, and other
 spacings are not supported.
 
-The forward marker slot carries a 24-bit control word, not a sample. Its word is
-treated as zero by all arithmetic. On channel 0 the word is a configuration
-packet word (see below). On channels 1 to 3 it is ignored.
+The forward marker slot carries a 24-bit control word, not a sample, and all
+arithmetic treats its word as zero. On channel 0 the word is a configuration
+packet word (see Configuration packets below). On channels 1 to 3 it is
+ignored.
 
 The DAC marker slot carries a 28-bit word. On channel 0 this is a read response
 when one is pending, and otherwise the channel's status word. On channels 1 to 3
 it is always the status word.
 
-=========  ==============  ===============================================
-Bits       Status word     Read response
-=========  ==============  ===============================================
-[27]       0               1
-[26:24]    0               0
-[23:16]    active gain     [23] 0, [22:16] tag of the request
-           step
-[15:5]     0               data [15:5]
-[4]        delay fault     data [4]
-[3]        clear busy      data [3]
-[2]        frozen          data [2]
-[1]        aligned         data [1]
-[0]        lane live       data [0]
-=========  ==============  ===============================================
+=========  ===================  ===============================================
+Bits       Status word          Read response
+=========  ===================  ===============================================
+[27]       0                    1
+[26:24]    0                    0
+[23:16]    active gain step     [23] 0, [22:16] tag of the request
+[15:5]     0                    data [15:5]
+[4]        delay fault          data [4]
+[3]        clear busy           data [3]
+[2]        frozen               data [2]
+[1]        aligned              data [1]
+[0]        lane live            data [0]
+=========  ===================  ===============================================
 
 The status bits are those of the channel's ``STATUS`` register.
 
 Forward path timing
 -------------------
 
-The forward latency is 11 cycles for every configuration. A sample that is
+The forward latency is 11 cycles in every configuration. A sample that is
 sampled on ``fwdN_iq`` at rising edge k of ``core_clk`` is driven on ``dacN_iq``
 from rising edge k+10, so a receiver samples it at edge k+11. ``dacN_mark``
 follows ``fwdN_mark`` with the same latency. Disabling the canceller, freezing
@@ -82,7 +85,8 @@ Configuration packets
 ---------------------
 
 Packets are carried one word per frame in the marker slot of ``fwd0_iq``. Each
-packet has three words. The type field [23:22] of every word says what it is.
+packet has three words, and the type field [23:22] of every word says which one
+it is.
 
 ====  ========  ================================================================
 Type  Word      Fields
@@ -93,13 +97,13 @@ Type  Word      Fields
 11    check     [21:16] ignored, [15:0] CRC
 ====  ========  ================================================================
 
-The CRC is CRC-16-CCITT with polynomial 0x1021 and initial value 0xFFFF, shifted
-most significant bit first over the 24 bits of the header word and then the 24
-bits of the data word, with no reflection and no final XOR.
+The CRC is CRC-16-CCITT with polynomial 0x1021 and initial value 0xFFFF. It is
+shifted most significant bit first over the 24 bits of the header word and then
+the 24 bits of the data word, with no reflection and no final XOR.
 
 A packet is accepted when a header, a data word and a check word with the right
-CRC arrive in three consecutive marker slots. The parser then issues the access.
-Every other sequence discards the packet in progress and increments
+CRC arrive in three consecutive marker slots, and the parser then issues the
+access. Every other sequence discards the packet in progress and increments
 ``BAD_PACKETS`` once.
 
 =====================  ===============  =========================================
@@ -120,69 +124,159 @@ waiting for check      idle or data     bad packet
 A read returns one response word in a later DAC marker slot of channel 0. A
 write returns nothing. The unit handles one access at a time. If a packet is
 accepted while the previous read's response has not yet been sent, its access
-waits until that response has left in a marker slot, and is then issued. At the
-normal spacing of one marker every 256 cycles a response always leaves before
+waits until that response has left in a marker slot, and is issued then. At the
+normal spacing of one marker every 256 cycles, a response always leaves before
 the next packet can complete.
 
 Register map
 ------------
 
-Addresses are 14 bits. Bit 13 selects the channel space.
+Addresses are 14 bits, and bit 13 selects the channel space.
 
 ==============  ====================================================================
 Address         Space
 ==============  ====================================================================
-0x0000-0x000F   block registers (bits [12:4] ignored)
+0x0000-0x1FFF   block registers, selected by address[3:0]        
 0x2000-0x3FFF   channel c = address[12:11], local address = address[9:0], bit 10 ignored
 ==============  ====================================================================
 
 Within a channel, local address bit 9 selects the coefficient table. Local
-address ``0x200 + 2s`` is the real part and ``0x201 + 2s`` the imaginary part of
-the coefficient of gain step s. Registers are 16 bits. Unused addresses read 0
-and ignore writes. Unused bits of a register read 0.
+address ``0x200 + 2s`` holds the real part and ``0x201 + 2s`` the imaginary part
+of the coefficient of gain step s. Registers are 16 bits. Unused addresses read
+0 and ignore writes, and unused bits of a register read 0.
 
 Block registers
 ~~~~~~~~~~~~~~~
 
-=======  ==============  ======  =======  =====================================================
-Addr     Name            Access  Reset    Fields
-=======  ==============  ======  =======  =====================================================
-0x0      ``ID``          R       0xA1C4   block identity
-0x1      ``LANE_MASK``   RW      0x000F   [3:0] lanes that acquisition waits for
-0x2      ``DSK_CTRL``    RW      0x0000   write [0]=1 starts an acquisition; read [3:0] live,
-                                          [7:4] aligned, [11:8] out of range, [12] acquired,
-                                          [13] acquiring
-0x3      ``DSK_DELAY``   R       0x0000   [3:0] lane 0 delay ... [15:12] lane 3 delay
-0x4      ``ADAPT_CTRL``  RW      0x0020   [0] enable, [2:1] channel, [7:4] step shift (mu)
-0x5      ``ADAPT_STAT``  R       0x0000   [7:0] updates sent, [15:8] captures discarded (both wrap)
-0x6      ``BAD_PACKETS`` RW      0x0000   bad packet count, saturates at 0xFFFF
-0x7      ``SCRATCH``     RW      0x0000   no function
-=======  ==============  ======  =======  =====================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 8 10 56
+
+   * - Addr
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x0
+     - ``ID``
+     - R
+     - 0xA1C4
+     - block identity
+   * - 0x1
+     - ``LANE_MASK``
+     - RW
+     - 0x000F
+     - [3:0] lanes that acquisition waits for
+   * - 0x2
+     - ``DSK_CTRL``
+     - RW
+     - 0x0000
+     - Write: [0]=1 starts an acquisition. Read: [3:0] live, [7:4] aligned,
+       [11:8] out of range, [12] acquired, [13] acquiring.
+   * - 0x3
+     - ``DSK_DELAY``
+     - R
+     - 0x0000
+     - [3:0] lane 0 delay ... [15:12] lane 3 delay
+   * - 0x4
+     - ``ADAPT_CTRL``
+     - RW
+     - 0x0020
+     - [0] enable, [2:1] channel, [7:4] step shift (mu)
+   * - 0x5
+     - ``ADAPT_STAT``
+     - R
+     - 0x0000
+     - [7:0] updates sent, [15:8] captures discarded (both wrap)
+   * - 0x6
+     - ``BAD_PACKETS``
+     - RW
+     - 0x0000
+     - bad packet count, saturates at 0xFFFF
+   * - 0x7
+     - ``SCRATCH``
+     - RW
+     - 0x0000
+     - no function
 
 Channel registers
 ~~~~~~~~~~~~~~~~~
 
-=======  ================  ======  =======  ===================================================
-Addr     Name              Access  Reset    Fields
-=======  ================  ======  =======  ===================================================
-0x00     ``CTRL``          RW      0x0000   [0] loop enable, [1] manual, [2] detector enable,
-                                            [3] canceller enable
-0x01     ``GAIN_STEP``     RW      0x00E0   [7:0] gain step (224 is 0 dB)
-0x02     ``STEP_MIN``      RW      0x0000   [7:0] lowest step the loop may set
-0x03     ``STEP_MAX``      RW      0x00FF   [7:0] highest step the loop may set
-0x04     ``SETPOINT``      RW      0x1000   [15:0] frame power target
-0x05     ``LOOP_THRESH``   RW      0x0400   [15:0] integrator threshold for one step
-0x06     ``LOOP_OFFSET``   RW      0x0000   [7:0] converter marker offset, in samples
-0x07     ``LOOP_DELAY``    R       0x0000   [7:0] measured loop delay T, [8] delay fault
-0x08     ``DET_THRESH``    RW      0xFFFF   [15:0] bin power that freezes the loop
-0x09     ``STATUS``        R       0x0000   [0] lane live, [1] aligned, [2] frozen,
-                                            [3] clear busy, [4] delay fault
-0x0A     ``FRAME_POWER``   R       0x0000   [15:0] power of the last complete feedback frame
-0x0B     ``LANE_ERRORS``   RW      0x0000   elastic buffer overflow and underflow count,
-                                            saturates at 0xFFFF
-0x10+k   ``DET_BIN[k]``    R       0x0000   [15:0] power of bin k in the last complete frame,
-                                            k < ``DETECTOR_BINS``
-=======  ================  ======  =======  ===================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 8 10 56
+
+   * - Addr
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ``CTRL``
+     - RW
+     - 0x0000
+     - [0] loop enable, [1] manual, [2] detector enable, [3] canceller enable
+   * - 0x01
+     - ``GAIN_STEP``
+     - RW
+     - 0x00E0
+     - [7:0] gain step (224 is 0 dB)
+   * - 0x02
+     - ``STEP_MIN``
+     - RW
+     - 0x0000
+     - [7:0] lowest step the loop may set
+   * - 0x03
+     - ``STEP_MAX``
+     - RW
+     - 0x00FF
+     - [7:0] highest step the loop may set
+   * - 0x04
+     - ``SETPOINT``
+     - RW
+     - 0x1000
+     - [15:0] frame power target
+   * - 0x05
+     - ``LOOP_THRESH``
+     - RW
+     - 0x0400
+     - [15:0] integrator threshold for one step
+   * - 0x06
+     - ``LOOP_OFFSET``
+     - RW
+     - 0x0000
+     - [7:0] converter marker offset, in samples
+   * - 0x07
+     - ``LOOP_DELAY``
+     - R
+     - 0x0000
+     - [7:0] measured loop delay T, [8] delay fault
+   * - 0x08
+     - ``DET_THRESH``
+     - RW
+     - 0xFFFF
+     - [15:0] bin power that freezes the loop
+   * - 0x09
+     - ``STATUS``
+     - R
+     - 0x0000
+     - [0] lane live, [1] aligned, [2] frozen, [3] clear busy, [4] delay fault
+   * - 0x0A
+     - ``FRAME_POWER``
+     - R
+     - 0x0000
+     - [15:0] power of the last complete feedback frame
+   * - 0x0B
+     - ``LANE_ERRORS``
+     - RW
+     - 0x0000
+     - elastic buffer overflow and underflow count, saturates at 0xFFFF
+   * - 0x10+k
+     - ``DET_BIN[k]``
+     - R
+     - 0x0000
+     - [15:0] power of bin k in the last complete frame, k <
+       ``DETECTOR_BINS``
 
 A write of ``GAIN_STEP`` loads the step in both modes and clears the loop
 integrator. In manual mode (``CTRL[1]``) only such writes change the step. In
@@ -193,31 +287,43 @@ a frame uses one step.
 Requests that meet on one resource
 ----------------------------------
 
-=========================================================  ======================================================
-Requests                                                   Outcome
-=========================================================  ======================================================
-coefficient update and canceller read of the same step     the read returns the new value (write first)
-in one cycle
-configuration access and engine update to the same         both use the down chain, which carries at most one
-coefficient                                                access every four cycles; in the same cycle the engine
-                                                           goes first, so a configuration write lands last
-configuration write of ``GAIN_STEP`` and a loop step in    the written value wins and the loop's step is lost
-one cycle
-configuration write of a counter (``BAD_PACKETS``,         the counter becomes the written value plus one
-``LANE_ERRORS``) and an increment in one cycle
-engine and configuration unit on the down chain            as above, engine first, one access every four cycles
-capture due while both snapshot banks are busy             that marker is skipped, and the engine waits for the
-                                                           next one
-``LOOP_OFFSET`` written in mid-frame                       takes effect at the next aligned feedback marker
-``ADAPT_CTRL`` channel written in mid-capture              the capture is discarded, the new channel is selected
-                                                           at once, and arming waits one whole frame so that the
-                                                           up chain has drained
-``LANE_MASK`` written in mid-frame                         used from the next acquisition only
-``CTRL[2]`` (detector) written in mid-frame                the frame in progress is not judged; judging restarts
-                                                           with the next complete frame
-packet accepted while a read response is pending           the access waits until the response has been sent
-coefficient access during the table clear after reset      writes are ignored and reads return 0
-=========================================================  ======================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Requests
+     - Outcome
+   * - coefficient update and canceller read of the same step in one cycle
+     - The read returns the new value (write first).
+   * - configuration access and engine update to the same coefficient
+     - Both use the down chain, which carries at most one access every four
+       cycles. In the same cycle the engine goes first, so a configuration
+       write lands last.
+   * - configuration write of ``GAIN_STEP`` and a loop step in one cycle
+     - The written value wins and the loop's step is lost.
+   * - configuration write of a counter (``BAD_PACKETS``, ``LANE_ERRORS``)
+       and an increment in one cycle
+     - The counter becomes the written value plus one.
+   * - engine and configuration unit on the down chain
+     - As above, the engine goes first, and the chain carries one access every
+       four cycles.
+   * - capture due while both snapshot banks are busy
+     - That marker is skipped, and the engine waits for the next one.
+   * - ``LOOP_OFFSET`` written in mid-frame
+     - The new value takes effect at the next aligned feedback marker.
+   * - ``ADAPT_CTRL`` written in mid-capture
+     - The capture is discarded and the new setting is used at once. Arming
+       waits one whole frame, so that the up chain has drained when the
+       channel changes.
+   * - ``LANE_MASK`` written in mid-frame
+     - The new mask is used from the next acquisition only.
+   * - ``CTRL[2]`` (detector) written in mid-frame
+     - The frame in progress is not judged. Judging restarts with the next
+       complete frame.
+   * - packet accepted while a read response is pending
+     - The access waits until the response has been sent.
+   * - coefficient access during the table clear after reset
+     - Writes are ignored and reads return 0.
 
 Resets
 ------
@@ -226,38 +332,43 @@ Resets
 through a two-stage reset synchronizer in its own clock. While ``scan_mode`` is
 high the synchronizers pass the port reset straight through.
 
-=========================================  ============================================================
-Event                                      Effect
-=========================================  ============================================================
-``core_rst_n`` low                         every core register is cleared, the DAC ports send zero
-                                           with the marker low, the forward ports accept nothing, and
-                                           every lane's elastic buffer is held in reset
-``core_rst_n`` rises before edge 1         the forward ports accept the sample at edge 3, the
-                                           coefficient tables are cleared over the next 256 cycles
-                                           (zero coefficient until then), deskew acquires once every
-                                           masked lane is live
-``lane_rst_nN`` low                        lane N's capture and write side are cleared at once; the
-                                           core side sees it two or three cycles later through a
-                                           synchronizer and clears the read side synchronously, the
-                                           lane stops being live, its frame in progress is discarded,
-                                           its level loop and adaptation hold, the forward path runs on
-``lane_rst_nN`` (and ``core_rst_n``)       ``fbN_iq`` is accepted from the third rising edge of
-rises before lane edge 1                   ``lane_clkN``; the lane becomes live once its first word has
-                                           crossed, and rejoins the deskew reference at its next marker
-=========================================  ============================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Event
+     - Effect
+   * - ``core_rst_n`` low
+     - Every core register is cleared, the DAC ports send zero with the
+       marker low, and the forward ports accept nothing. Every lane's elastic
+       buffer is held in reset.
+   * - ``core_rst_n`` rises before edge 1
+     - The forward ports accept the sample at edge 3. The coefficient tables
+       are cleared over the next 256 cycles, with a zero coefficient until
+       then. Deskew acquires once every masked lane is live.
+   * - ``lane_rst_nN`` low
+     - Lane N's capture and write side are cleared at once. The core side
+       sees the reset two or three cycles later through a synchronizer and
+       clears the read side synchronously. The lane stops being live, its
+       frame in progress is discarded, and its level loop and adaptation hold.
+       The forward path runs on.
+   * - ``lane_rst_nN`` (and ``core_rst_n``) rises before lane edge 1
+     - ``fbN_iq`` is accepted from the third rising edge of ``lane_clkN``.
+       The lane becomes live once its first word has crossed, and it rejoins
+       the deskew reference at its next marker.
 
 The lane domain's reset is the AND of ``lane_rst_nN`` and ``core_rst_n``,
-synchronized into ``lane_clkN``. A core reset therefore also stops every lane's
+synchronized into ``lane_clkN``, so a core reset also stops every lane's
 capture.
 
 Deskew
 ------
 
 An acquisition starts after each core reset and on each write of
-``DSK_CTRL[0]``. It waits until every lane in ``LANE_MASK`` is live, then
+``DSK_CTRL[0]``. It waits until every lane in ``LANE_MASK`` is live and then
 records the cycle of each masked lane's next marker. The reference cycle R is
 one cycle after the latest of them. Each lane is given a read delay of R minus
-its marker cycle, 1 to 10 cycles, which stalls its elastic buffer's read side
+its marker cycle (1 to 10 cycles), which stalls its elastic buffer's read side
 once. If any masked lane would need more than 10, that lane is marked out of
 range and the acquisition is tried again on the next frame.
 
@@ -265,7 +376,11 @@ After acquisition the reference recurs every 256 cycles. A lane is aligned while
 it is live and its last marker arrived in the reference cycle. A lane that
 becomes live later (a rejoining lane, or one outside the mask) is given the
 delay that puts its next marker in the reference cycle, if that delay is 0 to
-10, and is otherwise reported out of range until the next acquisition.
+10. Otherwise it is reported out of range until the next acquisition.
+A live lane whose marker arrives outside the reference cycle is not aligned
+until it rejoins or the next acquisition runs; it is not delayed again on its
+own. The read side starts with three to four words in the buffer, so a lane
+at delay 0 keeps at least two words after one word of phase drift.
 
 Partition ports
 ---------------
@@ -317,17 +432,17 @@ Field               Width  Function
 ``dn_*_valid``      1      an access is present
 ``dn_*_op``         2      00 register read, 01 register write, 10 coefficient update
 ``dn_*_ch``         2      target channel, compared with ``ch_id``
-``dn_*_addr``       10     local address; for an update, [7:0] is the gain step
-``dn_*_data``       32     write data in [15:0]; for an update, {real delta, imaginary delta}
+``dn_*_addr``       10     local address, or the gain step in [7:0] for an update
+``dn_*_data``       32     write data in [15:0], or {real delta, imaginary delta} for an update
 ``dn_*_tag``        7      request tag, returned with a read response
 ``dn_*_cap_en``     1      capture enable (static between writes)
 ``dn_*_cap_ch``     2      channel that sends capture pairs (static between writes)
 ==================  =====  ============================================================
 
 Each partition registers ``dn_in_*`` and passes every field to ``dn_out_*``
-through one more register, so a partition adds two cycles. An access whose
-``ch`` equals ``ch_id`` is carried out by that partition. A coefficient update
-adds each 16-bit delta to the stored part with saturation to 16 bits.
+through one more register, so a partition adds two cycles. The partition whose
+``ch_id`` equals an access's ``ch`` carries it out. A coefficient update adds
+each 16-bit delta to the stored part, with saturation to 16 bits.
 
 Up chain
 ~~~~~~~~
@@ -345,13 +460,14 @@ Field                   Width  Function
 ``up_*_rsp_data``       16     its data
 ======================  =====  ========================================================
 
-The capture field and the response field each have their own valid bit. The
-partition whose ``ch_id`` equals ``cap_ch`` while ``cap_en`` is high sends one
-pair in every cycle, with ``cap_valid`` high only when the pair is usable (lane
-live and aligned, no delay fault, delay line written since reset, no table
-clear). Other partitions pass the capture field on. A partition passes the
-response field on except in the cycle in which it sends its own response. Each
-partition adds two cycles, as on the down chain.
+The capture field and the response field each have their own valid bit. While
+``cap_en`` is high, the partition whose ``ch_id`` equals ``cap_ch`` sends one
+pair in every cycle. Its ``cap_valid`` is high only when the pair is usable,
+that is when the lane is live and aligned, there is no delay fault, 256 samples
+have been written to the delay line since reset, and no table clear is running. Other
+partitions pass the capture field on. A partition passes the response field on
+except in the cycle in which it sends its own response. Each partition adds two
+cycles, as on the down chain.
 
 Marker slot ports
 ~~~~~~~~~~~~~~~~~
@@ -360,6 +476,6 @@ Marker slot ports
 was sampled on ``fwd_mark``, with the marker slot's word on ``slot_word``. The
 partition samples ``resp_valid`` and ``resp_word`` on the same edge as
 ``fwd_mark``. If ``resp_valid`` was high there, the response goes into the DAC
-marker slot of that frame and ``slot_taken`` is high with ``slot_valid``. The
-top holds ``resp_valid`` and ``resp_word`` until it sees ``slot_taken``, and
-drops ``resp_valid`` in the next cycle.
+marker slot of that frame, and ``slot_taken`` is high together with
+``slot_valid``. The top holds ``resp_valid`` and ``resp_word`` until it sees
+``slot_taken``, and drops ``resp_valid`` in the next cycle.

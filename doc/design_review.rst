@@ -1,0 +1,189 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started. The
+review worked concrete cases through it, recomputed its budgets and kept only
+faults that could be shown with a failing case. Each fault is a row below, with
+the fix that the specification now contains and the run that covers it. DR10 to
+DR13 are four further cases, found later by reading the plan, which the design
+already answers.
+
+The runs named here are those of the block testbench listed in
+:doc:`specification` (Verification). Sign-off means the sign-off command, and
+the scripts are the project's own checks listed in the same section.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR1
+     - The engine captures channel 2, so a pair passes the stations of
+       ``u_ch1`` and ``u_ch0`` in each cycle for 256 cycles. A packet reads a
+       ``u_ch1`` register in that window, and the response reaches
+       ``u_ch1``'s station in a cycle that already carries a pair, so one of
+       the two words is lost. Moving the capture from channel 3 to channel 1 at
+       the next marker overlaps in the same way, because the hop counts differ.
+     - Serious
+     - The up chain has separate capture and response fields, each with its
+       own valid bit. The engine changes the capture channel only after the
+       chain has drained, by skipping one frame.
+     - capture run
+   * - DR2
+     - Lanes 0 to 2 are live at acquisition with markers at cycles 100, 102
+       and 103, so a reference at the latest marker is cycle 103. Lane 3
+       leaves reset with its marker at 105, within the allowed offset, and
+       would need a delay of -2. The same happens when the reference lane is
+       reset alone and its pointer resolves one cycle later on return.
+     - Serious
+     - Acquisition waits for all lanes in ``LANE_MASK`` and puts the
+       reference one cycle after the latest marker. The reference then runs
+       free, a rejoining lane is delayed to it, and a lane that cannot reach
+       it is reported out of range until the next acquisition. The delay range
+       is set by DR12.
+     - deskew run
+   * - DR3
+     - A perfectly linear amplifier sits behind a loop gain of 1 at 10
+       degrees. Correlating feedback less reference with the cubic term gives
+       (g - 1) E|y|\ :sup:`4` + g c E|y|\ :sup:`6`, so the coefficient
+       settles at a magnitude of about 0.058 over the signal power and adds
+       cubic distortion near -17 dBc to an ideal amplifier. With a loop phase
+       beyond 90 degrees the update diverges.
+     - Serious
+     - In one pass over the snapshot the engine estimates the loop gain g,
+       correlates the residual f - g y with the cubic term and turns the
+       correction back through conj(g), as given in :doc:`datapath`
+       (Adaptation engine).
+     - adaptation run and the reference model, with a complex loop gain: a
+       linear amplifier keeps the coefficient near zero, a cubic one
+       converges to the model's value
+   * - DR4
+     - Channel 0's marker slot carries a header word such as 0x5A3C01
+       (I = 1443, Q = -1023). Its cubic term is about 40 times that of a
+       typical sample at -12 dBFS, so this one pair dominates every
+       correlation. It also enters the level loop's frame power and one
+       detector transform.
+     - Serious while marker words are non-zero
+     - The marker slot rides the pipeline as a flag and its word never enters
+       the arithmetic. The delay line stores a zero reference at address 0,
+       the level loop and the detector skip the matching feedback slot, and a
+       capture holds 255 useful pairs.
+     - workload and adaptation runs with packet traffic on channel 0, with
+       the coefficient and the gain step checked against the model
+   * - DR5
+     - A 32-bit coefficient read must return in the 28-bit ``dac0_iq``
+       marker slot, which also needs a response flag.
+     - Moderate
+     - Registers are 16 bits, each coefficient is two registers, and a
+       response is one slot word with a flag, a tag and 16 data bits.
+     - configuration run, reading all register classes including coefficient
+       entries
+   * - DR6
+     - ``core_rst_n`` is held low for 1,008 cycles while lane 1 streams. The
+       write pointer advances by 16 (modulo 32) while the read pointer stays
+       at 0, so after release the reader takes slot 0 in the very cycles in
+       which the writer overwrites it. Other reset lengths leave any fill, and
+       deskew then reports lanes out of range.
+     - Serious
+     - Each elastic buffer holds both pointers and both synchronizer pairs in
+       reset while either of its domains is in reset. The feedback port
+       accepts nothing during a core reset, and :doc:`interface` states the
+       first lane cycle accepted after each release.
+     - reset run, with a transfer in the first accepted cycle after each
+       release
+   * - DR7
+     - Both flops of ``alc_reset_sync`` are on a chain, so a 0 shifted into
+       the second clears its whole domain in mid-pattern.
+     - Moderate
+     - ``alc_reset_sync`` passes the port reset through while ``scan_mode`` is
+       high, and the shift constraints and the shift test hold the resets
+       inactive.
+     - scan shift simulation through all chains, with patterns that put both
+       values on each synchronizer flop
+   * - DR8
+     - At the fast corner a lane insertion of about 0.65 ns leaves only
+       +0.06 ns of hold at the lane capture flop, while a check counted from
+       the mean clock arrival reports +0.7 ns and the flow adds no delay.
+     - Moderate
+     - The feedback ports are timed against the lane clock at the pin, and the
+       lane insertion at the capture flops stays under about 0.5 ns at the fast
+       corner, or the data gets hold delay. The margin is derived in
+       :doc:`specification` (Clock trees).
+     - sign-off timing at the fast corner in ``func``, and the insertion-delay
+       script
+   * - DR9
+     - I\ :sup:`2` + Q\ :sup:`2` as one tree has 24 partial-product rows
+       against 16 for a 16x16 multiply. Without a full-adder cell each extra
+       level costs two xor2 delays (about 0.65 ns at the slow corner), so the
+       stage misses. The transport register also came after the sum, which
+       already sits in the east.
+     - Moderate
+     - The sum of squares takes two stages (squares, then the sum truncated to
+       13 bits), the transport register follows the gain multiply, and the
+       latency is 11 cycles with one spare.
+     - sign-off timing at the slow corner with scan, clock gates, OCV and
+       uncertainty in, and the workload run's latency figure
+   * - DR10
+     - Channel 1 reads its reference at a fixed programmed delay. After a core
+       reset, lane 1's phase has drifted across a core edge and its buffer
+       starts one cycle later. Deskew acquires again and reports success, but
+       each feedback sample now meets the reference of its neighbour, and the
+       engine adapts on mispaired data. Adding a later lane to ``LANE_MASK``
+       moves the reference by several cycles, with the same result.
+     - Serious
+     - Each channel records the delay-line write address at each aligned
+       feedback marker and reads the reference of each feedback slot relative
+       to it, offset by ``LOOP_OFFSET``. The pairing follows the marker, and
+       the measured delay is reported in ``LOOP_DELAY`` with its range, as
+       given in :doc:`datapath` (Loop delay).
+     - deskew run, acquiring again after a core reset with a different lane
+       phase and after a later lane joins the mask, with the pairs and the
+       adaptation result checked against the model
+   * - DR11
+     - ``lane_rst_n2`` falls in a core cycle in which channel 2's level loop
+       loads a new gain step. If the lane reset cleared core logic directly,
+       the step register could take some new bits and some old, and the
+       forward path would apply a gain that neither the loop nor the
+       configuration chose. The deskew state of the lane is exposed in the
+       same way.
+     - Serious
+     - The lane reset is synchronized into ``core_clk`` for assertion as well
+       as release, and it acts as a synchronous clear of the read side and of
+       the live state. The feedback frame in progress is discarded, the
+       channel's level loop and adaptation hold, and the forward path runs on.
+     - reset run, with the gain step, the output and the other channels
+       checked through a lane reset, and the sign-off clock-domain-crossing
+       check
+   * - DR12
+     - Lanes 0 and 3 arrive 6 samples apart. Lane 0's buffer resolves its
+       start one cycle early through its synchronizer and lane 3's does not,
+       so the markers leave the buffers 7 cycles apart, and a reference one
+       cycle later asks 8 cycles of delay of lane 0. With a range of 0 to 7,
+       deskew reports a lane out of range at an offset that the block must
+       handle.
+     - Serious
+     - The read delay range is 0 to 10 (``MAX_READ_DELAY``), the read side
+       starts when one word has crossed, and the 16 entries hold the peak
+       occupancy, as derived in :doc:`specification` (Feedback path and
+       elastic buffer, Deskew range).
+     - deskew run at offset 6 with a random clock phase per lane, so that
+       lanes resolve differently
+   * - DR13
+     - The engine is capturing channel 2 when ``lane_rst_n2`` goes low and
+       stays low. A capture that waits for its remaining pairs never ends, the
+       banks stay busy, and channels 0, 1 and 3 stop adapting as well.
+     - Serious
+     - A capture is discarded when any pair is unusable or the lane stops
+       being live or aligned, and no capture starts on such a lane. Discarded
+       captures are counted in ``ADAPT_STAT``.
+     - adaptation run, holding a lane reset during a capture of its channel
+       and then adapting another channel
+
+Two figures of the plan were corrected at the same time, the SRAMs' read delay
+and the hold time of their address and data inputs at the slow corner. The
+corrected values and their consequences are in :doc:`specification` (Delay
+line and coefficient table).

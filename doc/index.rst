@@ -1,0 +1,14 @@
+BRODNICA-ALC
+============
+
+Automatic level control and cubic linearizer for four transponder channels, in
+IHP SG13G2 at 133.33 MHz.
+
+.. toctree::
+   :maxdepth: 2
+
+   specification
+   interface
+   datapath
+   integration
+   design_review

@@ -1,0 +1,664 @@
+Specification
+=============
+
+``brodnica_alc`` is the automatic level control and intermodulation linearizer
+for four transponder channels of a satellite payload processor. Each channel
+takes 12-bit complex forward samples from the router at the 133.33 MHz core
+rate, scales them by a gain that a level loop sets in 0.1 dB steps, adds a cubic
+predistortion term and sends 14-bit complex samples to the DAC interface. The
+amplifier output returns on a feedback lane clocked by the channel's observation
+converter. That clock comes from the same reference as the core clock but
+arrives at an unknown and slowly drifting phase, so each lane is retimed into
+``core_clk`` by an elastic buffer. The four lanes are then deskewed to one
+frame, and the aligned feedback closes the level loop and adapts the cubic
+coefficient. Four blocks serve the processor's sixteen channels.
+
+The block is built in IHP SG13G2 for a core period of 7.5 ns. Throughput is one
+complex sample per channel per core cycle, with no stalls. The ports, registers,
+packets and resets are specified in :doc:`interface`, and the arithmetic in
+:doc:`datapath`. The block has not yet been synthesized, laid out or signed off.
+The area, delay and IR-drop figures below are therefore planning estimates, to
+be replaced by measured figures as the flow runs.
+
+Levels and sizes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 12 16 42
+
+   * - Level
+     - Module
+     - Instances
+     - Planned cells
+     - SRAMs
+   * - block top
+     - ``brodnica_alc``
+     - 1
+     - 12,000 of its own
+     - 2 x ``RM_IHPSG13_1P_256x64_c2_bm_bist`` (snapshot banks)
+   * - channel partition
+     - ``alc_channel``
+     - ``u_ch0`` to ``u_ch3``
+     - 18,000 each
+     - 2 x ``RM_IHPSG13_2P_256x32_c2_bm_bist`` (delay line, coefficient
+       table)
+
+The block holds about 84,000 cells and 10 SRAMs. The partition is hardened once
+and placed four times, and it is instantiated with no parameter override. The
+only sizing parameter is ``DETECTOR_BINS`` in ``alc_pkg`` (4, 8 or 16, now 8).
+It is set once, after the first synthesis, to the value that brings the total
+nearest 84,000.
+
+Channel partition
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 26 56
+
+   * - Unit
+     - Module
+     - Function
+   * - lane receiver
+     - ``alc_lane_rx``, ``alc_elastic``
+     - captures ``fb_iq`` and ``fb_mark`` on ``lane_clk``, writes the
+       16-entry elastic buffer and reads it in ``core_clk`` with the extra
+       delay that the deskew controller sets
+   * - delay line
+     - ``alc_delay_line``
+     - stores each gain-stage output with its gain step and reads it back
+       for the feedback sample that answers it
+   * - gain stage
+     - ``alc_gain``
+     - multiplies the 12-bit sample by the gain of the current step (256
+       steps of 0.1 dB, table in logic)
+   * - level loop
+     - ``alc_level_loop``
+     - measures the feedback power of each frame and moves the gain step by
+       at most one step a frame, within limits
+   * - subband detector
+     - ``alc_subband``
+     - a ``DETECTOR_BINS``-point transform of the aligned feedback with
+       per-bin power, which freezes the loop when a bin exceeds its threshold
+   * - cubic canceller
+     - ``alc_cubic``
+     - adds the coefficient of the sample's gain step times y|y|\ :sup:`2`,
+       rounds and saturates to 14 bits
+   * - channel registers
+     - ``alc_channel_regs``
+     - chain stations, the 16-bit channel registers, port A of the
+       coefficient table
+
+Forward pipeline
+~~~~~~~~~~~~~~~~
+
+The forward path is a fixed pipeline of registers with no stall and no bypass.
+Its latency at the ports is given in :doc:`interface` (Forward path timing) and
+is the same in every configuration, because no configuration skips a stage. A
+disabled canceller, a frozen loop or a new gain step changes a value but not the
+timing. The stages below use the value names of :doc:`datapath`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 14 26
+
+   * - Stage
+     - Work
+     - Result
+     - Place
+   * - 1
+     - input register
+     - x
+     - partition west edge
+   * - 2, 3
+     - gain multiply x g[s] and rounding
+     - y
+     - west, beside the delay line
+   * - 4
+     - transport register
+     - y
+     - halfway east
+   * - 5
+     - squares y\ :sub:`i`\ :sup:`2` and y\ :sub:`q`\ :sup:`2`
+     -
+     - east
+   * - 6
+     - sum of squares, truncated to 13 bits
+     - p
+     - east
+   * - 7
+     - y p
+     - t
+     - east
+   * - 8, 9
+     - coefficient multiply c t
+     - d
+     - east, above the coefficient table
+   * - 10
+     - sum, rounding and saturation
+     - z
+     - east
+   * - 11
+     - output register
+     - ``dac_iq``
+     - partition east edge
+   * - 12
+     - spare
+     -
+     -
+
+We size each stage for about 25 gate levels at the slow corner, where a 16x16
+multiply takes about one full cycle. The gain multiply, with its table lookup
+and rounding, and the 16-bit coefficient multiply get two stages each. The sum
+of squares gets two as well, because as one tree it is deeper than a 16x16
+multiply (DR9 in :doc:`design_review`). The transport register follows the gain
+multiply so that the long run from west to east starts from a register and ends
+in one. The twelfth stage is kept free for retiming that placement may show to
+be needed. Using it would move the latency from 11 to 12 cycles, which is still
+within the limit of 12.
+
+The gain step travels down the pipeline with its sample. The coefficient table's
+port B is addressed with that step one cycle early, so that the coefficient of
+that step enters the coefficient multiply with the sample. A gain step
+and its coefficient therefore reach the output on the same sample.
+
+Marker slots
+~~~~~~~~~~~~
+
+The forward marker slot carries a control word, not a sample. Its position rides
+the pipeline as a flag, and its word never enters the arithmetic. The delay line
+stores a zero reference in place of the marker slot's word, and the level loop
+and the detector skip the matching feedback slot. A capture of 256 pairs
+therefore holds 255 useful ones. DR4 in :doc:`design_review` shows what a single
+configuration word would do to the correlation otherwise.
+
+Delay line and coefficient table
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both are two-port 256x32 SRAMs behind ``alc_sram_2p256x32``. The delay line
+writes each reference with its gain step (24 + 8 bits) on port A, at an address
+that each forward marker resets to 0. Port B reads the reference that answers
+the current feedback sample, at the address given in :doc:`datapath` (Loop
+delay). Because the pairing follows the measured feedback marker, a new deskew
+acquisition needs no new setting. The stated range of the loop delay keeps
+the two port addresses apart, and the output is not used until 256 samples have
+been written.
+
+The coefficient table holds ``{cr, ci}`` for each gain step. Port B serves the
+canceller. Port A serves configuration accesses, the engine's updates and the
+clear after each core reset, which takes 256 cycles. The kit's macro returns the
+old word on port B when port A writes the same address in the same cycle, so
+the write-first outcome that :doc:`interface` requires is built in logic by
+forwarding the write data to the canceller. The case is common, because the
+engine always updates the entry at the channel's current gain step.
+
+The SRAM read path sets where the registers go. Read data leaves the macro
+5.32 ns after its clock at the slow corner. Of the 7.5 ns period, 0.25 ns goes to
+clock uncertainty, about 0.27 ns to the 5% derate on the macro's delay and
+about 0.1 ns to the setup time of the capturing flop. That leaves about 1.5 ns
+for the wire to that flop and for the clock skew between the two, so the read
+data goes straight into a register beside the macro's pins, with no logic in
+between. In the other direction the macro's address and data inputs need 0.7 to
+1.0 ns of hold at the slow corner, so the flow gives their drivers hold delay.
+Both figures come from the kit's SRAM timing models.
+
+Feedback path and elastic buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The whole crossing between a lane clock and the core clock sits at the
+partition's east edge, beside the lane pins. It consists of the capture
+registers, the 16-entry buffer, both pointers and both synchronizer pairs. The
+write pointer (5 bits, Gray code) crosses into ``core_clk`` and the read pointer
+(5 bits, Gray code) into ``lane_clk``, so each lane has ten Gray bits. Each bit
+is launched from a register with no logic after it and enters a two-stage
+``alc_sync``. The core-side output then travels west to the delay line through
+a fixed number of core-domain pipeline registers. Those registers are part of
+the measured loop delay, and no crossing spans the partition.
+
+The buffer words need no synchronizer. An entry is written once in ``lane_clk``
+and then stays constant until the writer comes round to it again, and the writer
+does so only after the synchronized read pointer shows that the reader has
+finished with it. The core side reads an entry only after the synchronized write
+pointer shows that it has been written. In the terms of [Karplus]_ (section
+"Two-phase labeling for data signals") the entry is the output of a storage
+element, stable from the write until the next write, and the read falls inside
+that interval. The words are held to a max-delay bound no longer than the
+pointers' 6.0 ns. A pointer needs at least two core edges to pass its
+synchronizer, so each word has settled at least one core period before a read
+can select it.
+
+The Gray-bus budget follows from the same picture. Each pointer bit must reach
+its first synchronizer stage within 6.0 ns of its launch register's clock pin,
+with clock latency ignored, and the bits of one pointer must arrive within
+1.0 ns of each other, at both corners. Consecutive pointer values leave their
+register one lane period apart, that is 7.5 ns, or 7.25 ns after uncertainty.
+With a spread of at most 1.0 ns, one change has settled everywhere at least
+6.25 ns before the next can arrive, so a sampling edge sees at most one bit in
+motion and reads either the old or the new pointer. The 6.0 ns bound keeps a bit
+within one core period, with 1.5 ns left for the first stage's setup time, the
+0.25 ns uncertainty and margin. A pointer change is then caught by the first or
+the second core edge after it leaves its register and is seen by the read side
+two or three cycles after the write. In the terms of [Sequential]_ (section
+"Max-Delay: Flip-Flops") this is a max-delay condition whose capturing edge is
+not known in advance, and in those of [Karplus]_ (section "Timing Analysis")
+each bit must settle within the interval before the edge that is to count.
+
+The occupancy budget fixes the buffer depth. The read side starts when the
+synchronized write pointer shows one word, and by then the writer has added the
+words of the two or three cycles that the pointer took to cross, about four in
+all. The deskew controller can then stall the read side for up to 10 cycles
+(``MAX_READ_DELAY``), which adds up to 10 words. A slow drift of the lane phase
+across a core edge can add one more. The peak is about 4 + 10 + 1 = 15 of the 16
+entries. Such a drift does not move a marker relative to the reference cycle,
+because the read side keeps reading one word per cycle. It changes only the
+occupancy.
+
+Block top
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Unit
+     - Module (instance)
+     - Function
+   * - configuration
+     - ``alc_config`` (``u_config``)
+     - assembles packets from channel 0's forward marker-slot words, checks
+       their CRC-16, issues one register access at a time on the down chain,
+       returns read responses in channel 0's output marker slot and counts bad
+       packets
+   * - deskew controller
+     - ``alc_deskew`` (``u_deskew``)
+     - lands the markers of all lanes in one reference cycle and keeps the
+       lanes aligned to it
+   * - adaptation engine
+     - ``alc_adapt`` (``u_adapt``)
+     - captures 256 aligned pairs of one channel, estimates the loop gain,
+       correlates the residual with the cubic term and sends a coefficient
+       update for the captured gain step
+   * - snapshot banks
+     - ``alc_sram_1p256x64`` (``u_bank0``, ``u_bank1``)
+     - ping-pong pair inside the engine, one capturing while the engine reads
+       the other
+
+The packet format, the register map and the deskew rules are in
+:doc:`interface`, and the engine's arithmetic is in :doc:`datapath`.
+
+The adaptation engine captures from a feedback marker into the idle bank and
+then makes one pass over it. The other bank can take the next capture during
+that pass, so a channel can be captured in each frame while the engine keeps up.
+The engine uses the feedback marker flag on the pairs, not a cycle count, to
+find slot 0, so the differing chain latencies of the four channels do not
+matter. Its clock is gated while it has nothing to do.
+
+Deskew range
+~~~~~~~~~~~~
+
+The requirement is to land all four markers in one core cycle for lane offsets
+of up to 6 samples. The read side of each buffer starts after a pointer crossing
+that takes two or three cycles, so two lanes can differ by one more cycle. The
+reference is placed one cycle after the latest marker, to leave room for a lane
+that joins later. The largest delay that acquisition can ask for is then
+6 + 1 + 1 = 8 cycles. The range of 0 to 10 leaves two cycles of margin, and it
+fits the 4-bit ``dsk_delay`` and the occupancy budget above.
+
+Chains
+~~~~~~
+
+The partitions connect to the top through two registered chains that pass
+through their north and south edges, so that the 30 um channels between
+partitions carry only short hops. The down chain (``dn_in_*`` on the north
+edge, ``dn_out_*`` on the south edge) carries register and coefficient accesses
+and coefficient updates, tagged with the target channel, which each partition
+compares with its ``ch_id`` input. The top ties ``ch_id`` to the instance
+number. The up chain (``up_in_*`` on the south edge, ``up_out_*`` on the north
+edge) carries capture pairs and read responses in separate fields with their
+own valid bits, so a response never waits for a capture. The fields and their
+timing are given in :doc:`interface`.
+
+``u_ch0``'s ``dn_in_*`` and ``up_out_*`` connect to the top. ``u_ch3`` has its
+``up_in_*`` tied to zero and leaves ``dn_out_*`` open. Only ``u_ch0``'s
+``slot_*`` and ``resp_*`` ports are connected, to the configuration unit. The
+deskew signals ``dsk_*`` of each partition are registered in the partition and
+again in the top, and run up the east channel. The path of each lane to and from
+the controller thus has the same number of cycles, which the deskew measurement
+relies on. The longest run, from ``u_ch3``, is about 2.6 mm and is buffered
+within one cycle.
+
+Because the hop count differs between channels, pairs of the old and the new
+channel could meet in the up chain when the capture channel changes. The engine
+therefore changes the capture channel only after the chain has drained, by
+skipping one frame.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 10 42
+
+   * - Clock
+     - Source
+     - Period
+     - Contents
+   * - ``core_clk``
+     - block port, north edge, from the chip's clock pad
+     - 7.5 ns
+     - datapaths, SRAMs, configuration, deskew, adaptation
+   * - ``lane_clk0`` to ``lane_clk3``
+     - block ports, east edge, from the converters
+     - 7.5 ns
+     - capture and write side of one elastic buffer each
+   * - ``scan_clk``
+     - block port, north edge, from the tester
+     - 40 ns
+     - every scan flop, in mode ``shift`` only
+
+The lane clocks have the core clock's frequency but are timed as asynchronous to
+it and to each other. Each path between two of these clocks either ends in a
+two-stage synchronizer, as the Gray pointer bits do, or is a buffer word read
+under the synchronized pointer. All of them carry the max-delay bound above, and
+their hold checks are removed. There are no divided or generated clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 12 32 30
+
+   * - Mode
+     - ``scan_mode``
+     - ``scan_en``
+     - Clocks defined
+     - Resets
+   * - ``func``
+     - 0
+     - 0
+     - ``core_clk``, ``lane_clk0`` to ``lane_clk3``
+     - as driven
+   * - ``shift``
+     - 1
+     - 1
+     - ``scan_clk`` alone
+     - held inactive
+
+Each level muxes ``scan_clk`` onto its functional clocks with
+``alc_clock_mux`` under ``scan_mode``. The top has one mux for its core clock,
+and each partition has one for ``core_clk`` and one for ``lane_clk``, which is
+why the partition has a ``scan_clk`` port. Clock gates
+(``alc_clock_gate`` around ``sg13g2_slgcp_1``) stop the subband detector and the
+adaptation engine when they are idle. Their test enable is ``scan_en``, so the
+gates are open during shift.
+
+``core_rst_n`` resets the core domain of all levels, and ``lane_rst_n0`` to
+``lane_rst_n3`` reset one lane domain each. Each reset is asserted
+asynchronously and released through a two-stage ``alc_reset_sync`` in its own
+clock. The lane domain's synchronizer takes the AND of the lane reset and the
+core reset, so that an elastic buffer is held in reset while either of its
+domains is. In the other direction, each lane reset is synchronized into
+``core_clk`` for assertion as well as release and clears the buffer's read side
+synchronously, so that an asynchronous lane reset cannot disturb core logic in
+mid-update. While ``scan_mode`` is high each ``alc_reset_sync`` passes its port
+reset straight through, because both of its flops are on a chain and a 0 shifted
+into the second would otherwise clear its domain in mid-pattern. What each reset
+does at the ports is given in :doc:`interface` (Resets).
+
+There are 20 scan chains. Each partition has four, of which chains 0 to 2 are in
+the core domain and chain 3 is in the lane domain. Block scan index 4c+k is chain
+k of channel c, and indices 16 to 19 are the top's core-domain chains. No
+chain ends on a synchronizer's first stage.
+
+Floorplan
+---------
+
+The partition outline is derived from its content. Its 18,000 cells at about
+20 um\ :sup:`2` each after scan insertion give 360,000 um\ :sup:`2`. Adding 15%
+for the clock tree and timing repair gives 414,000 um\ :sup:`2`, and the two
+SRAMs add 192,500 um\ :sup:`2` (each 702.83 x 136.97 um in the kit's abstract).
+At 52% utilization, counted as cells and macros over the core area, that is
+606,500 / 0.52 = 1,166,000 um\ :sup:`2`, which a 1,800 x 650 um outline
+(1,170,000 um\ :sup:`2`) covers. The outline will be derived again from the
+first synthesis.
+
+The block outline follows. Four partitions of 1,800 x 650 um are stacked north
+to south with 30 um channels, below a strip of 420 um for the top's logic.
+The width is 1,800 + 2 x 30 = 1,860 um, for the west and east channels. The
+height is 420 + 4 x 650 + 5 x 30 = 3,170 um, for one channel below the strip,
+three between partitions and one along the south edge. The block is about
+1,860 x 3,170 um, or 5.9 mm\ :sup:`2`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Region
+     - Size (um)
+     - Contents
+   * - north strip
+     - 1,860 x 420
+     - the top's logic, the two snapshot banks, the clock, reset and scan
+       pins in the north-west corner
+   * - ``u_ch0`` to ``u_ch3``
+     - 1,800 x 650 each
+     - one channel partition each, channel 0 to the north, all in
+       orientation R0
+   * - west channel
+     - 30 wide
+     - port buffers of the forward inputs, the core clock trunk
+   * - east channel
+     - 30 wide
+     - port buffers of the DAC outputs and lanes, the ``dsk_*`` runs
+   * - channels between rows
+     - 30 high
+     - short chain hops from one partition to the next
+
+The snapshot banks (784.48 x 118.78 um each) lie side by side in the north strip
+in orientation R0, with their pins facing south into the engine. Together they
+take about 1,570 um of the strip's width and leave about 290 um at the west end
+for the clock, reset and scan pins. The rest of the strip, about
+595,000 um\ :sup:`2`, takes the top's 12,000 cells at about 46% utilization.
+
+Inside a partition both SRAMs lie along the south edge in orientation MX, with
+their pins facing north. The delay line is in the west part, where the gain
+stage writes it, and the coefficient table is in the east part, under the
+canceller. Together they take about 1,406 um of the 1,800 um width, and the gap
+between them carries the chains straight from the north edge to the south edge.
+The lane receiver sits at the east edge above the coefficient table, beside its
+pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Edge
+     - Pins
+   * - block north
+     - ``core_clk``, ``scan_clk``, ``core_rst_n``, ``scan_mode``,
+       ``scan_en``, ``scan_in``, ``scan_out``, all at the west end
+   * - block west
+     - ``fwd0_*`` to ``fwd3_*``, each beside its partition, channel 0 to the
+       north
+   * - block east
+     - ``dacN_*``, ``lane_clkN``, ``lane_rst_nN`` and ``fbN_*`` beside the
+       partition of channel N, the lane clock next to its data
+   * - partition north
+     - clocks, ``core_rst_n``, test pins and ``ch_id`` near the west end,
+       ``slot_*``, ``resp_*``, ``dn_in_*`` and ``up_out_*``
+   * - partition south
+     - ``dn_out_*`` and ``up_in_*``, each at the same x as its partner on the
+       north edge
+   * - partition west
+     - ``fwd_iq``, ``fwd_mark``
+   * - partition east
+     - ``fb_iq``, ``fb_mark``, ``lane_clk``, ``lane_rst_n``, ``dac_iq``,
+       ``dac_mark``, ``dsk_*``
+
+Partitions route signals on Metal1 to Metal4. The top routes signals up to
+Metal5, in the channels and the north strip.
+
+Power grid
+----------
+
+A partition's grid is the Metal1 rails of its rows, horizontal Metal5 straps
+that also cross the SRAMs' Metal4 supply pins, and vertical TopMetal1 straps,
+which are the partition's supply pins. The top's grid is TopMetal1 and
+TopMetal2, joined to the partitions' TopMetal1 pins, with Metal5 straps over the
+snapshot banks.
+
+The static IR drop is limited to 3% per rail for the block. A partition's drop
+from its TopMetal1 pins to its cells adds to the top's drop from the block's
+supply to those pins, so the limit is split as 1.5% in each partition and 1.5%
+in the top (18 mV each at the nominal 1.2 V). The top's share is carried on the
+two thick top metals, which also carry the current of all four partitions.
+
+Clock trees
+-----------
+
+The core tree starts at the north-west pin and runs down the west channel as a
+trunk with one tap for each partition. It is balanced at the taps, so that the
+``core_clk`` pins of all partitions see the same latency, with delay added at the
+nearer taps. The top's own flops and SRAMs are balanced to the partitions'
+internal latency, which is read from the partitions' views. The estimate is
+1.3 ns of trunk, 1.8 ns inside a partition and 0.4 ns of clock muxes, which is
+3.5 ns against the 5.1 ns limit and leaves 1.6 ns of margin.
+
+Each lane tree is one clock mux and a few buffers from its east pin, and it is
+kept short for the hold check at the lane capture (DR8 in :doc:`design_review`).
+The feedback ports are timed against the lane clock at the pin, because the
+converter launches the data with that clock. At the fast corner the data changes
+no earlier than 0.6 ns after the lane clock edge at the pin and reaches the
+capture flop about 0.2 ns later (0.19 ns with the 5% early derate). If the lane
+insertion at the capture flops is at most 0.5 ns (0.525 ns with the late
+derate), the hold margin before the flop's hold time is
+
+.. math:: 0.6 + 0.19 - 0.525 - 0.05 = 0.215\ \mathrm{ns}
+
+where 0.05 ns is the hold uncertainty. At an insertion of 0.65 ns the margin
+falls to 0.06 ns. Timed from the mean clock arrival, the same path would show
+about +0.7 ns and the flow would add no delay, which is why the pin timing
+matters. This is the flip-flop min-delay condition with the clock skew counted
+against it ([Sequential]_, sections "Min-Delay: Flip-Flops" and "Skew:
+Flip-Flops"), with the lane insertion in the role of the skew. If the insertion
+cannot be held under 0.5 ns, the data gets hold delay instead.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 44 36
+
+   * - Item
+     - Budget
+     - How it is met
+   * - forward inputs
+     - input delay 3.0 ns max, 0.4 ns min, against ``core_clk``
+     - register at the partition's west edge
+   * - DAC outputs
+     - output delay 3.4 ns, hold 0.5 ns
+     - register at the partition's east edge, with hold delay where the fast
+       corner needs it
+   * - feedback lanes
+     - data valid 0.6 to 3.6 ns after the lane clock's rising edge at the pin
+     - lane insertion at the capture flops under about 0.5 ns at the fast
+       corner, or hold delay
+   * - uncertainty
+     - setup 0.25 ns, hold 0.05 ns, every clock, with 5% OCV
+     -
+   * - SRAM pins
+     - read data 5.32 ns after the clock (slow), address and data hold 0.7 to
+       1.0 ns (slow)
+     - capture register beside the macro, hold delay on the drivers
+   * - Gray buses
+     - each bit at most 6.0 ns from its launch register to its first
+       synchronizer stage, bit-to-bit spread at most 1.0 ns, at both corners
+     - crossing kept at the partition's east edge
+   * - core tree
+     - insertion at most 5.1 ns from the block port to every flop and SRAM,
+       skew at most 0.7 ns across partitions and top
+     - balanced trunk, estimate 3.5 ns
+   * - lane trees
+     - insertion at most 2.0 ns, skew at most 0.5 ns
+     - one mux and a few buffers
+   * - partition boundary
+     - every partition input and output is registered in the partition,
+       apart from clocks, resets, test pins and ``ch_id``
+     - the top's paths are register to register
+   * - forward latency
+     - at most 12 cycles port to port, the same in every configuration
+     - 11 stages and one spare
+   * - utilization
+     - 52% in each partition, top channels at most 30 um wide
+     - outline above
+   * - IR drop
+     - 1.5% in each partition and 1.5% in the top, 3% per rail in all
+     - grids above
+
+The port budgets of the core clock count from the mean clock arrival at the port
+registers, and the lane budgets from the lane clock at the pin. The DAC output
+hold is longer than a register's clock-to-output at the fast corner (about
+0.2 ns in the kit's models) plus the short run to the east pin, so those
+outputs will need about 0.3 ns of hold delay.
+
+Verification
+------------
+
+A bit-accurate reference model in ``model/`` comes before the RTL. The block
+testbench ``brodnica_alc_tb`` is written from this specification by someone
+other than the RTL's author. It tests the partition where it stands
+(``dut.u_ch0``) and has at most twelve runs, under 40 s together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - What it covers
+   * - workload
+     - Sustained traffic on all channels, with packet traffic on channel 0.
+       It prints ``FIGURE samples_per_cycle`` (the lowest channel's DAC slots
+       per core cycle over the measured window, marker slots counted) and
+       ``FIGURE forward_latency_cycles``, and gives the activity for power.
+   * - configuration
+     - packets with CRC errors and each bad sequence, reads of all register
+       classes including coefficient entries, a packet while a response is
+       pending
+   * - deskew
+     - lane offsets of 0 to 6 with a random clock phase per lane, a
+       non-reference lane and then the reference lane reset alone and
+       rejoining, acquisition again after a core reset with a different lane
+       phase and after a later lane is added to the mask
+   * - reset
+     - the core reset and each lane reset alone in mid-traffic, with a
+       transfer in the first cycle that each port accepts after release
+   * - adaptation
+     - a complex loop gain with a linear and with a cubic amplifier, the
+       coefficient update and canceller read of one step in one cycle, a lane
+       reset during a capture of its channel followed by adaptation of another
+       channel
+   * - capture
+     - register reads during captures, captures of different channels in
+       consecutive frames
+   * - detector
+     - a bin over its threshold freezes the loop, detector enable changed in
+       mid-frame
+   * - limits
+     - the gain step at ``STEP_MIN`` and ``STEP_MAX``, the loop delay at and
+       outside its range
+
+The project's own scripts cover a scan shift through every chain, a short
+four-state simulation in Icarus in which no control output is unknown after
+reset, flat timing across the hierarchy at both corners in both modes,
+insertion delay and skew, the Gray-bus spread report at both corners, partition
+utilization and channel widths, and the floorplan and scan settings in CI.
+Everything else is checked by the sign-off command.
+
+References
+----------
+
+.. [Karplus] K. Karplus, *A formal model for MOS clocking disciplines*,
+   Department of Computer Science, Cornell University, 1984.
+
+.. [Sequential] S. P. Mohanty, *Sequential Circuits*, lecture in the course
+   Digital CMOS VLSI Design.
