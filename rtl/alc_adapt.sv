@@ -1,0 +1,815 @@
+// Adaptation engine of the block top.
+// From a usable feedback marker of the selected channel, 256 pairs go into whichever
+// snapshot bank is idle, and the capture is dropped as soon as a pair is unusable, the
+// gain step moves, the lane drops out or ADAPT_CTRL is written. A full bank is read once
+// over slots 1 to 255 through a multiply-accumulate pipeline, then a bit-serial unit
+// (shift-add multiplier, restoring divider) forms g, R, v, e and delta, and the update
+// for the captured step goes to the down chain arbiter. The bank stays busy until its
+// update has been granted, so one bank can capture while the other is being processed.
+module alc_adapt (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  input  logic        enable,
+  input  logic [1:0]  channel,
+  input  logic [3:0]  mu,
+  input  logic        ctrl_write,
+  input  logic [3:0]  lane_ok,
+
+  input  logic        cap_valid,
+  input  logic        cap_mark,
+  input  logic [23:0] cap_ref,
+  input  logic [23:0] cap_fb,
+  input  logic [7:0]  cap_step,
+  output logic        cap_en,
+  output logic [1:0]  cap_ch,
+
+  output logic        upd_valid,
+  output logic [1:0]  upd_ch,
+  output logic [7:0]  upd_step,
+  output logic [31:0] upd_data,
+  input  logic        upd_grant,
+  output logic [1:0]  discard
+);
+
+  typedef enum logic [3:0] {
+    PROC_IDLE,
+    PROC_READ,
+    PROC_DRAIN,
+    PROC_CHECK,
+    PROC_LOAD,
+    PROC_RUN,
+    PROC_STORE,
+    PROC_DELTA,
+    PROC_SEND
+  } proc_state_t;
+
+  // Post-processing steps
+  localparam logic [3:0] OP_GAIN_I = 4'd0;
+  localparam logic [3:0] OP_GAIN_Q = 4'd1;
+  localparam logic [3:0] OP_RESID_I = 4'd2;
+  localparam logic [3:0] OP_RESID_Q = 4'd3;
+  localparam logic [3:0] OP_VI_FIRST = 4'd4;
+  localparam logic [3:0] OP_VI_SECOND = 4'd5;
+  localparam logic [3:0] OP_ERROR_I = 4'd6;
+  localparam logic [3:0] OP_VQ_FIRST = 4'd7;
+  localparam logic [3:0] OP_VQ_SECOND = 4'd8;
+  localparam logic [3:0] OP_ERROR_Q = 4'd9;
+
+  // Quotient bits of |S_fy| 2^14 (below 2^45) and of |v| 2^14 (at most 2^61)
+  localparam logic [5:0] GAIN_DIV_STEPS = 6'd46;
+  localparam logic [5:0] ERROR_DIV_STEPS = 6'd62;
+  localparam logic [5:0] MUL_STEPS = 6'd16;
+
+  logic        gclk;
+  logic        gate_enable;
+
+  logic [1:0]  last_channel_q;
+  logic        holdoff_q;
+  logic [7:0]  holdoff_count_q;
+  logic        channel_change;
+
+  logic        capture_q;
+  logic        capture_bank_q;
+  logic [7:0]  slot_q;
+  logic [7:0]  step_q;
+  logic        last_bank_q;
+  logic        lane_ready;
+  logic        start_bank;
+  logic        capture_start;
+  logic        pair_bad;
+  logic        capture_abort;
+  logic        capture_write;
+  logic        capture_done;
+  logic        write_bank;
+
+  logic [1:0]  bank_busy_q;
+  logic [1:0]  bank_full_q;
+  logic [7:0]  bank_step_q [2];
+  logic [1:0]  bank_channel_q [2];
+
+  logic [1:0]  wr_en_q;
+  logic [7:0]  wr_addr_q;
+  logic [47:0] wr_data_q;
+  logic [1:0]  discard_q;
+
+  proc_state_t proc_q;
+  logic        proc_bank_q;
+  logic [3:0]  op_q;
+  logic [5:0]  count_q;
+  logic        rd_en_q;
+  logic [7:0]  rd_addr_q;
+  logic        pass_start;
+  logic        proc_release;
+  logic        sums_zero;
+
+  logic        bank0_en;
+  logic        bank0_we;
+  logic [7:0]  bank0_addr;
+  logic [63:0] bank0_rdata;
+  logic        bank1_en;
+  logic        bank1_we;
+  logic [7:0]  bank1_addr;
+  logic [63:0] bank1_rdata;
+
+  // Pass pipeline, one pair every two cycles: the I half, then the Q half
+  logic               sram_v_q;
+  logic               mem_v_q;
+  logic               mem_half_q;
+  logic [47:0]        mem0_q;
+  logic [47:0]        mem1_q;
+  logic [47:0]        mem_word;
+  logic               product_v;
+  logic               product_half;
+  logic signed [11:0] ref_own;
+  logic signed [11:0] fb_same;
+  logic signed [11:0] fb_cross;
+  logic               prod_v_q;
+  logic               prod_half_q;
+  logic signed [23:0] prod_yy_q;
+  logic signed [23:0] prod_fy_q;
+  logic signed [23:0] prod_cross_q;
+  logic               pair_v_q;
+  logic               pair_half_q;
+  logic [23:0]        power_q;
+  logic signed [24:0] u_i_q;
+  logic signed [24:0] u_q_q;
+  logic [15:0]        power_high;
+  logic [15:0]        power_high_q;
+  logic signed [24:0] u_q_hold_q;
+
+  // Correlation unit: ui ph, then uq ph
+  logic signed [24:0] corr_u;
+  logic [15:0]        corr_power;
+  logic signed [8:0]  corr_power_lo;
+  logic signed [8:0]  corr_power_hi;
+  logic               corr_v_q;
+  logic               corr_half_q;
+  logic signed [31:0] corr_lo_q;
+  logic signed [31:0] corr_hi_q;
+  logic               corr_sum_v_q;
+  logic               corr_sum_half_q;
+  logic signed [39:0] corr_sum_q;
+
+  // Moment unit: p ph, and two cycles later ((p ph) >> 15) ph
+  logic               cube_issue_q;
+  logic [23:0]        cube_base_q;
+  logic [15:0]        cube_power_q;
+  logic [23:0]        moment_base;
+  logic [15:0]        moment_power;
+  logic               moment_v_q;
+  logic               moment_cube_q;
+  logic [30:0]        moment_lo_q;
+  logic [30:0]        moment_hi_q;
+  logic               moment_sum_v_q;
+  logic               moment_sum_cube_q;
+  logic [38:0]        moment_sum_q;
+
+  // Sums over slots 1 to 255; s_fc holds R after the residual steps
+  logic [30:0]        s_yy_q;
+  logic signed [31:0] s_fy_i_q;
+  logic signed [31:0] s_fy_q_q;
+  logic signed [48:0] s_fc_i_q;
+  logic signed [48:0] s_fc_q_q;
+  logic [45:0]        s_4_q;
+  logic [45:0]        s_6_q;
+
+  // Serial unit
+  logic               op_divide;
+  logic               op_from_acc;
+  logic               op_last;
+  logic [5:0]         op_steps;
+  logic signed [15:0] gain_i_q;
+  logic signed [15:0] gain_q_q;
+  logic signed [15:0] error_i_q;
+  logic signed [15:0] error_q_q;
+  logic signed [64:0] acc_q;
+  logic signed [64:0] mcand_q;
+  logic [15:0]        mplier_q;
+  logic               subtract_q;
+  logic               negate;
+  logic [64:0]        addend;
+  logic signed [50:0] v_full;
+  logic signed [47:0] v_sat;
+  logic signed [47:0] div_source;
+  logic [47:0]        div_magnitude;
+  logic [61:0]        dividend_q;
+  logic [45:0]        divisor;
+  logic [45:0]        rem_q;
+  logic [15:0]        quot_q;
+  logic               overflow_q;
+  logic               quot_negative_q;
+  logic [46:0]        partial;
+  logic [47:0]        difference;
+  logic               fits;
+  logic [15:0]        quotient;
+  logic signed [15:0] shifted_i;
+  logic signed [15:0] shifted_q;
+  logic [15:0]        delta_i;
+  logic [15:0]        delta_q;
+
+  logic               upd_valid_q;
+  logic [1:0]         upd_ch_q;
+  logic [7:0]         upd_step_q;
+  logic [31:0]        upd_data_q;
+
+  // Capture field selection, static between writes
+  assign cap_en = enable;
+  assign cap_ch = channel;
+
+  // Engine clock
+  // A bank write is always inside a busy period, but a discard pulse can outlast it, so
+  // the gate stays open until discard_q is back at zero.
+  assign gate_enable = enable || (bank_busy_q != 2'b00) || (discard_q != 2'b00);
+
+  alc_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (gate_enable),
+    .test_enable (scan_en),
+    .gclk        (gclk)
+  );
+
+  // Arming after a channel change
+  // Pairs of the old channel may still be on the up chain, so the engine waits a frame.
+  assign channel_change = channel != last_channel_q;
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_channel_q <= 2'd0;
+      holdoff_q <= 1'b0;
+      holdoff_count_q <= '0;
+    end else begin
+      last_channel_q <= channel;
+      if (channel_change) begin
+        holdoff_q <= 1'b1;
+        holdoff_count_q <= 8'd255;
+      end else if (holdoff_q) begin
+        holdoff_q <= holdoff_count_q != 8'd0;
+        holdoff_count_q <= holdoff_count_q - 8'd1;
+      end
+    end
+  end
+
+  // Capture control
+  assign lane_ready = lane_ok[channel];
+
+  always_comb begin
+    if (bank_busy_q[0]) begin
+      start_bank = 1'b1;
+    end else if (bank_busy_q[1]) begin
+      start_bank = 1'b0;
+    end else begin
+      start_bank = !last_bank_q;
+    end
+  end
+
+  assign capture_start = enable && !holdoff_q && !capture_q && (bank_busy_q != 2'b11) && cap_valid && cap_mark && lane_ready && !ctrl_write;
+  assign pair_bad = !cap_valid || !lane_ready || ctrl_write || ((slot_q != 8'd0) && (cap_step != step_q));
+  assign capture_abort = capture_q && pair_bad;
+  assign capture_write = capture_start || (capture_q && !pair_bad);
+  assign capture_done = capture_q && !pair_bad && (slot_q == 8'd254);
+  assign write_bank = capture_start ? start_bank : capture_bank_q;
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_q <= 1'b0;
+      capture_bank_q <= 1'b0;
+      slot_q <= '0;
+      step_q <= '0;
+      last_bank_q <= 1'b1;
+    end else if (capture_start) begin
+      capture_q <= 1'b1;
+      capture_bank_q <= start_bank;
+      slot_q <= 8'd0;
+      last_bank_q <= start_bank;
+    end else if (capture_q) begin
+      capture_q <= !pair_bad && !capture_done;
+      slot_q <= slot_q + 8'd1;
+      if (slot_q == 8'd0) begin
+        step_q <= cap_step;
+      end
+    end
+  end
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      wr_en_q <= '0;
+      wr_addr_q <= '0;
+      wr_data_q <= '0;
+    end else begin
+      wr_en_q[0] <= capture_write && !write_bank;
+      wr_en_q[1] <= capture_write && write_bank;
+      wr_addr_q <= capture_start ? 8'd0 : slot_q + 8'd1;
+      wr_data_q <= {cap_fb, cap_ref};
+    end
+  end
+
+  // Bank ownership
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_busy_q <= '0;
+      bank_full_q <= '0;
+      bank_step_q[0] <= '0;
+      bank_step_q[1] <= '0;
+      bank_channel_q[0] <= '0;
+      bank_channel_q[1] <= '0;
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        if (capture_start && (start_bank == b[0])) begin
+          bank_busy_q[b] <= 1'b1;
+        end
+        if (capture_abort && (capture_bank_q == b[0])) begin
+          bank_busy_q[b] <= 1'b0;
+        end
+        if (capture_done && (capture_bank_q == b[0])) begin
+          bank_full_q[b] <= 1'b1;
+          bank_step_q[b] <= step_q;
+          bank_channel_q[b] <= channel;
+        end
+        if (proc_release && (proc_bank_q == b[0])) begin
+          bank_busy_q[b] <= 1'b0;
+          bank_full_q[b] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      discard_q <= '0;
+    end else begin
+      discard_q[0] <= capture_abort;
+      discard_q[1] <= (proc_q == PROC_CHECK) && sums_zero;
+    end
+  end
+
+  assign discard = discard_q;
+
+  // Snapshot banks
+  assign bank0_en = wr_en_q[0] || (rd_en_q && !proc_bank_q);
+  assign bank0_we = wr_en_q[0];
+  assign bank0_addr = wr_en_q[0] ? wr_addr_q : rd_addr_q;
+  assign bank1_en = wr_en_q[1] || (rd_en_q && proc_bank_q);
+  assign bank1_we = wr_en_q[1];
+  assign bank1_addr = wr_en_q[1] ? wr_addr_q : rd_addr_q;
+
+  alc_sram_1p256x64 u_bank0 (
+    .clk   (gclk),
+    .en    (bank0_en),
+    .we    (bank0_we),
+    .addr  (bank0_addr),
+    .wdata ({16'h0000, wr_data_q}),
+    .rdata (bank0_rdata)
+  );
+
+  alc_sram_1p256x64 u_bank1 (
+    .clk   (gclk),
+    .en    (bank1_en),
+    .we    (bank1_we),
+    .addr  (bank1_addr),
+    .wdata ({16'h0000, wr_data_q}),
+    .rdata (bank1_rdata)
+  );
+
+  // Processing sequence
+  assign pass_start = (proc_q == PROC_IDLE) && (bank_full_q != 2'b00);
+  assign sums_zero = (s_yy_q == 31'd0) || (s_6_q == 46'd0);
+  assign proc_release = ((proc_q == PROC_CHECK) && sums_zero) || ((proc_q == PROC_SEND) && upd_grant);
+
+  always_comb begin
+    op_divide = 1'b0;
+    op_from_acc = 1'b0;
+    unique case (op_q)
+      OP_GAIN_I, OP_GAIN_Q: op_divide = 1'b1;
+      OP_ERROR_I, OP_ERROR_Q: begin
+        op_divide = 1'b1;
+        op_from_acc = 1'b1;
+      end
+      default: ;
+    endcase
+  end
+
+  assign op_last = op_q == OP_ERROR_Q;
+  always_comb begin
+    if (!op_divide) begin
+      op_steps = MUL_STEPS;
+    end else if (op_from_acc) begin
+      op_steps = ERROR_DIV_STEPS;
+    end else begin
+      op_steps = GAIN_DIV_STEPS;
+    end
+  end
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      proc_q <= PROC_IDLE;
+      proc_bank_q <= 1'b0;
+      op_q <= '0;
+      count_q <= '0;
+      rd_en_q <= 1'b0;
+      rd_addr_q <= '0;
+    end else begin
+      unique case (proc_q)
+        PROC_IDLE: begin
+          if (pass_start) begin
+            proc_q <= PROC_READ;
+            proc_bank_q <= !bank_full_q[0];
+            rd_en_q <= 1'b1;
+            rd_addr_q <= 8'd1;
+          end
+        end
+        PROC_READ: begin
+          if (rd_en_q) begin
+            rd_en_q <= 1'b0;
+          end else if (rd_addr_q == 8'd255) begin
+            proc_q <= PROC_DRAIN;
+          end else begin
+            rd_en_q <= 1'b1;
+            rd_addr_q <= rd_addr_q + 8'd1;
+          end
+        end
+        PROC_DRAIN: begin
+          if (!sram_v_q && !mem_v_q && !mem_half_q && !prod_v_q && !pair_v_q && !pair_half_q && !corr_v_q && !corr_sum_v_q && !cube_issue_q && !moment_v_q && !moment_sum_v_q) begin
+            proc_q <= PROC_CHECK;
+          end
+        end
+        PROC_CHECK: begin
+          op_q <= OP_GAIN_I;
+          proc_q <= sums_zero ? PROC_IDLE : PROC_LOAD;
+        end
+        PROC_LOAD: begin
+          proc_q <= PROC_RUN;
+          count_q <= op_steps - 6'd1;
+        end
+        PROC_RUN: begin
+          count_q <= count_q - 6'd1;
+          if (count_q == 6'd0) begin
+            proc_q <= PROC_STORE;
+          end
+        end
+        PROC_STORE: begin
+          op_q <= op_q + 4'd1;
+          proc_q <= op_last ? PROC_DELTA : PROC_LOAD;
+        end
+        PROC_DELTA: begin
+          proc_q <= PROC_SEND;
+        end
+        PROC_SEND: begin
+          if (upd_grant) begin
+            proc_q <= PROC_IDLE;
+          end
+        end
+        default: begin
+          proc_q <= PROC_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // Read data is registered at the macro pins, one register set per bank
+  // A read every other cycle leaves each word on the registers for both halves.
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      sram_v_q <= 1'b0;
+      mem_v_q <= 1'b0;
+      mem_half_q <= 1'b0;
+      mem0_q <= '0;
+      mem1_q <= '0;
+    end else begin
+      sram_v_q <= rd_en_q;
+      mem_v_q <= sram_v_q;
+      mem_half_q <= mem_v_q;
+      mem0_q <= bank0_rdata[47:0];
+      mem1_q <= bank1_rdata[47:0];
+    end
+  end
+
+  // Products of one reference component
+  // The first half takes yi times {yi, fi, fq}, the second yq times {yq, fq, fi}.
+  assign product_v = mem_v_q || mem_half_q;
+  assign product_half = mem_half_q;
+  assign mem_word = proc_bank_q ? mem1_q : mem0_q;
+  assign ref_own = signed'(product_half ? mem_word[11:0] : mem_word[23:12]);
+  assign fb_same = signed'(product_half ? mem_word[35:24] : mem_word[47:36]);
+  assign fb_cross = signed'(product_half ? mem_word[47:36] : mem_word[35:24]);
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      prod_v_q <= 1'b0;
+      prod_half_q <= 1'b0;
+      prod_yy_q <= '0;
+      prod_fy_q <= '0;
+      prod_cross_q <= '0;
+    end else begin
+      prod_v_q <= product_v;
+      prod_half_q <= product_half;
+      prod_yy_q <= 24'(ref_own) * 24'(ref_own);
+      prod_fy_q <= 24'(fb_same) * 24'(ref_own);
+      prod_cross_q <= 24'(fb_cross) * 24'(ref_own);
+    end
+  end
+
+  // p and u, summed over the two halves
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_v_q <= 1'b0;
+      pair_half_q <= 1'b0;
+      power_q <= '0;
+      u_i_q <= '0;
+      u_q_q <= '0;
+    end else begin
+      pair_v_q <= prod_v_q && prod_half_q;
+      pair_half_q <= pair_v_q;
+      if (prod_v_q && !prod_half_q) begin
+        power_q <= unsigned'(prod_yy_q);
+        u_i_q <= 25'(prod_fy_q);
+        u_q_q <= 25'(prod_cross_q);
+      end else if (prod_v_q) begin
+        power_q <= power_q + unsigned'(prod_yy_q);
+        u_i_q <= u_i_q + 25'(prod_fy_q);
+        u_q_q <= u_q_q - 25'(prod_cross_q);
+      end
+    end
+  end
+
+  // Products with ph, each split at bit 8 of ph so that a stage holds one 25x8 multiply
+  // ph is at most 2^15, so its high byte is at most 128 and each partial fits 31 or 32 bits.
+  // power_q is overwritten by the next pair's first half, so ph and uq are held.
+  assign power_high = power_q[23:8];
+  assign corr_u = pair_half_q ? u_q_hold_q : u_i_q;
+  assign corr_power = pair_half_q ? power_high_q : power_high;
+  assign corr_power_lo = signed'({1'b0, corr_power[7:0]});
+  assign corr_power_hi = signed'({1'b0, corr_power[15:8]});
+
+  // A pair's cube term follows its p ph by three cycles, in the moment unit's free
+  // cycle between two pairs.
+  assign moment_base = cube_issue_q ? cube_base_q : power_q;
+  assign moment_power = cube_issue_q ? cube_power_q : power_high;
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      power_high_q <= '0;
+      u_q_hold_q <= '0;
+      corr_v_q <= 1'b0;
+      corr_half_q <= 1'b0;
+      corr_lo_q <= '0;
+      corr_hi_q <= '0;
+      moment_v_q <= 1'b0;
+      moment_cube_q <= 1'b0;
+      moment_lo_q <= '0;
+      moment_hi_q <= '0;
+    end else begin
+      if (pair_v_q) begin
+        power_high_q <= power_high;
+        u_q_hold_q <= u_q_q;
+      end
+      corr_v_q <= pair_v_q || pair_half_q;
+      corr_half_q <= pair_half_q;
+      corr_lo_q <= 32'(corr_u) * 32'(corr_power_lo);
+      corr_hi_q <= 32'(corr_u) * 32'(corr_power_hi);
+      moment_v_q <= pair_v_q || cube_issue_q;
+      moment_cube_q <= cube_issue_q;
+      moment_lo_q <= 31'(moment_base) * 31'(moment_power[7:0]);
+      moment_hi_q <= 31'(moment_base) * 31'(moment_power[15:8]);
+    end
+  end
+
+  // Recombined products
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      corr_sum_v_q <= 1'b0;
+      corr_sum_half_q <= 1'b0;
+      corr_sum_q <= '0;
+      moment_sum_v_q <= 1'b0;
+      moment_sum_cube_q <= 1'b0;
+      moment_sum_q <= '0;
+      cube_issue_q <= 1'b0;
+      cube_base_q <= '0;
+      cube_power_q <= '0;
+    end else begin
+      corr_sum_v_q <= corr_v_q;
+      corr_sum_half_q <= corr_half_q;
+      corr_sum_q <= (40'(corr_hi_q) <<< 8) + 40'(corr_lo_q);
+      moment_sum_v_q <= moment_v_q;
+      moment_sum_cube_q <= moment_cube_q;
+      moment_sum_q <= (39'(moment_hi_q) << 8) + 39'(moment_lo_q);
+      cube_issue_q <= moment_sum_v_q && !moment_sum_cube_q;
+      if (moment_sum_v_q && !moment_sum_cube_q) begin
+        cube_base_q <= moment_sum_q[38:15];
+        cube_power_q <= power_high_q;
+      end
+    end
+  end
+
+  // Accumulators
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      s_yy_q <= '0;
+      s_fy_i_q <= '0;
+      s_fy_q_q <= '0;
+      s_4_q <= '0;
+      s_6_q <= '0;
+      s_fc_i_q <= '0;
+      s_fc_q_q <= '0;
+    end else if (pass_start) begin
+      s_yy_q <= '0;
+      s_fy_i_q <= '0;
+      s_fy_q_q <= '0;
+      s_4_q <= '0;
+      s_6_q <= '0;
+      s_fc_i_q <= '0;
+      s_fc_q_q <= '0;
+    end else begin
+      if (pair_v_q) begin
+        s_yy_q <= s_yy_q + 31'(power_q);
+        s_fy_i_q <= s_fy_i_q + 32'(u_i_q);
+        s_fy_q_q <= s_fy_q_q + 32'(u_q_q);
+      end
+      if (moment_sum_v_q && !moment_sum_cube_q) begin
+        s_4_q <= s_4_q + 46'(moment_sum_q);
+      end
+      if (moment_sum_v_q && moment_sum_cube_q) begin
+        s_6_q <= s_6_q + 46'(moment_sum_q);
+      end
+      if (corr_sum_v_q && !corr_sum_half_q) begin
+        s_fc_i_q <= s_fc_i_q + 49'(corr_sum_q);
+      end
+      if (corr_sum_v_q && corr_sum_half_q) begin
+        s_fc_q_q <= s_fc_q_q + 49'(corr_sum_q);
+      end
+      if ((proc_q == PROC_STORE) && (op_q == OP_RESID_I)) begin
+        s_fc_i_q <= acc_q[62:14];
+      end
+      if ((proc_q == PROC_STORE) && (op_q == OP_RESID_Q)) begin
+        s_fc_q_q <= acc_q[62:14];
+      end
+    end
+  end
+
+  // Shift-add multiplier, one multiplier bit per cycle from the LSB
+  // Bit 15 of the gain weighs -2^15, so that step adds where the others subtract and the
+  // other way round.
+  assign negate = subtract_q ^ (count_q == 6'd0);
+  assign addend = negate ? ~unsigned'(mcand_q) : unsigned'(mcand_q);
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      acc_q <= '0;
+      mcand_q <= '0;
+      mplier_q <= '0;
+      subtract_q <= 1'b0;
+    end else if (proc_q == PROC_LOAD) begin
+      unique case (op_q)
+        OP_RESID_I: begin
+          // 2^14 S_fc + 2^14 - 1 - g S_4, whose floor by 2^14 is S_fc - floor(g S_4 / 2^14)
+          acc_q <= signed'({{2{s_fc_i_q[48]}}, s_fc_i_q, 14'h3FFF});
+          mcand_q <= signed'({19'd0, s_4_q});
+          mplier_q <= gain_i_q;
+          subtract_q <= 1'b1;
+        end
+        OP_RESID_Q: begin
+          acc_q <= signed'({{2{s_fc_q_q[48]}}, s_fc_q_q, 14'h3FFF});
+          mcand_q <= signed'({19'd0, s_4_q});
+          mplier_q <= gain_q_q;
+          subtract_q <= 1'b1;
+        end
+        OP_VI_FIRST: begin
+          acc_q <= '0;
+          mcand_q <= 65'(s_fc_i_q);
+          mplier_q <= gain_i_q;
+          subtract_q <= 1'b0;
+        end
+        OP_VI_SECOND: begin
+          mcand_q <= 65'(s_fc_q_q);
+          mplier_q <= gain_q_q;
+          subtract_q <= 1'b0;
+        end
+        OP_VQ_FIRST: begin
+          acc_q <= '0;
+          mcand_q <= 65'(s_fc_q_q);
+          mplier_q <= gain_i_q;
+          subtract_q <= 1'b0;
+        end
+        OP_VQ_SECOND: begin
+          mcand_q <= 65'(s_fc_i_q);
+          mplier_q <= gain_q_q;
+          subtract_q <= 1'b1;
+        end
+        default: ;
+      endcase
+    end else if ((proc_q == PROC_RUN) && !op_divide) begin
+      if (mplier_q[0]) begin
+        acc_q <= signed'(unsigned'(acc_q) + addend + 65'(negate));
+      end
+      mcand_q <= mcand_q <<< 1;
+      mplier_q <= mplier_q >> 1;
+    end
+  end
+
+  // v and its sat_48
+  assign v_full = acc_q[64:14];
+
+  always_comb begin
+    if (v_full[50:47] == {4{v_full[47]}}) begin
+      v_sat = v_full[47:0];
+    end else if (v_full[50]) begin
+      v_sat = {1'b1, 47'd0};
+    end else begin
+      v_sat = {1'b0, {47{1'b1}}};
+    end
+  end
+
+  // Restoring divider, one quotient bit per cycle
+  // The quotient keeps 16 bits and a sticky overflow, which is all that sat_16 needs. The
+  // dividend is loaded left-aligned, so g's division takes 46 steps and e's takes 62.
+  assign div_source = op_from_acc ? v_sat : 48'(op_q == OP_GAIN_Q ? s_fy_q_q : s_fy_i_q);
+  assign div_magnitude = div_source[47] ? unsigned'(-div_source) : unsigned'(div_source);
+  assign divisor = op_from_acc ? s_6_q : 46'(s_yy_q);
+  assign partial = {rem_q, dividend_q[61]};
+  assign difference = {1'b0, partial} - {2'b00, divisor};
+  assign fits = !difference[47];
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      dividend_q <= '0;
+      rem_q <= '0;
+      quot_q <= '0;
+      overflow_q <= 1'b0;
+      quot_negative_q <= 1'b0;
+    end else if ((proc_q == PROC_LOAD) && op_divide) begin
+      dividend_q <= op_from_acc ? {div_magnitude, 14'd0} : {1'b0, div_magnitude[30:0], 30'd0};
+      rem_q <= '0;
+      quot_q <= '0;
+      overflow_q <= 1'b0;
+      quot_negative_q <= div_source[47];
+    end else if ((proc_q == PROC_RUN) && op_divide) begin
+      dividend_q <= {dividend_q[60:0], 1'b0};
+      rem_q <= fits ? difference[45:0] : partial[45:0];
+      quot_q <= {quot_q[14:0], fits};
+      overflow_q <= overflow_q || quot_q[15];
+    end
+  end
+
+  // sat_16 of the signed quotient
+  always_comb begin
+    if (quot_negative_q) begin
+      if (overflow_q || (quot_q[15] && (quot_q[14:0] != 15'd0))) begin
+        quotient = 16'h8000;
+      end else begin
+        quotient = -quot_q;
+      end
+    end else begin
+      if (overflow_q || quot_q[15]) begin
+        quotient = 16'h7FFF;
+      end else begin
+        quotient = quot_q;
+      end
+    end
+  end
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      gain_i_q <= '0;
+      gain_q_q <= '0;
+      error_i_q <= '0;
+      error_q_q <= '0;
+    end else if (proc_q == PROC_STORE) begin
+      unique case (op_q)
+        OP_GAIN_I: gain_i_q <= signed'(quotient);
+        OP_GAIN_Q: gain_q_q <= signed'(quotient);
+        OP_ERROR_I: error_i_q <= signed'(quotient);
+        OP_ERROR_Q: error_q_q <= signed'(quotient);
+        default: ;
+      endcase
+    end
+  end
+
+  // Coefficient step
+  assign shifted_i = error_i_q >>> mu;
+  assign shifted_q = error_q_q >>> mu;
+  assign delta_i = (shifted_i == 16'sh8000) ? 16'h7FFF : unsigned'(-shifted_i);
+  assign delta_q = (shifted_q == 16'sh8000) ? 16'h7FFF : unsigned'(-shifted_q);
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      upd_valid_q <= 1'b0;
+      upd_ch_q <= '0;
+      upd_step_q <= '0;
+      upd_data_q <= '0;
+    end else if (proc_q == PROC_DELTA) begin
+      upd_valid_q <= 1'b1;
+      upd_ch_q <= bank_channel_q[proc_bank_q];
+      upd_step_q <= bank_step_q[proc_bank_q];
+      upd_data_q <= {delta_i, delta_q};
+    end else if (upd_grant) begin
+      upd_valid_q <= 1'b0;
+    end
+  end
+
+  assign upd_valid = upd_valid_q;
+  assign upd_ch = upd_ch_q;
+  assign upd_step = upd_step_q;
+  assign upd_data = upd_data_q;
+
+endmodule

@@ -1,0 +1,16 @@
+// Latch-based clock gate with scan override
+module alc_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gclk
+);
+
+  sg13g2_slgcp_1 u_gate (
+    .CLK  (clk),
+    .GATE (enable),
+    .SCE  (test_enable),
+    .GCLK (gclk)
+  );
+
+endmodule

@@ -1,0 +1,298 @@
+// Cubic canceller, forward stages 5 to 10, with the coefficient table.
+// We form p = |y|^2 >> 14, t = (y * p) >>> 12 and z = sat14(y + (c * t) >>> 15).
+// Port B reads the coefficient of each sample's gain step at the edge that
+// loads the sample into stage 5, so the coefficient meets its sample in stage 8.
+// Port A belongs to the channel registers, and a port A write that meets a
+// port B read of the same entry is forwarded into the read, because the macro
+// does not resolve that case.
+module alc_cubic (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic [27:0] in_iq,
+  input  logic        in_mark,
+  input  logic [7:0]  step,
+  input  logic        enable,
+  input  logic        clear_busy,
+  input  logic        table_en,
+  input  logic        table_we,
+  input  logic [7:0]  table_addr,
+  input  logic [31:0] table_wdata,
+  output logic [31:0] table_rdata,
+  output logic [27:0] out_iq,
+  output logic        out_mark
+);
+
+  // Coefficient read
+  logic        read_en;
+  logic [7:0]  read_addr;
+  logic [31:0] port_a_rdata;
+  logic [31:0] port_b_rdata;
+  logic [31:0] read_data;
+  logic        read_zero;
+  logic        data_zero;
+  logic        forward_hit;
+  logic        forward;
+  logic        forward_q;
+  logic [31:0] forward_word;
+  logic [31:0] merged;
+  logic signed [15:0] coef_r;
+  logic signed [15:0] coef_i;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_en <= 1'b0;
+      read_addr <= '0;
+    end else begin
+      read_en <= enable && !clear_busy;
+      read_addr <= step;
+    end
+  end
+
+  alc_sram_2p256x32 u_table (
+    .clk     (clk),
+    .a_en    (table_en),
+    .a_we    (table_we),
+    .a_addr  (table_addr),
+    .a_wdata (table_wdata),
+    .a_wmask ({32{1'b1}}),
+    .a_rdata (port_a_rdata),
+    .b_en    (read_en),
+    .b_addr  (read_addr),
+    .b_rdata (port_b_rdata)
+  );
+
+  // Write-first forwarding
+  assign forward_hit = table_en && table_we && read_en && (table_addr == read_addr);
+
+  // The forwarded word is held until the merge two cycles later. Port A writes
+  // come at most every fourth cycle, apart from the clear, whose words are all
+  // zero.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      forward <= 1'b0;
+      forward_q <= 1'b0;
+      forward_word <= '0;
+      read_zero <= 1'b1;
+      data_zero <= 1'b1;
+    end else begin
+      forward <= forward_hit;
+      forward_q <= forward;
+      if (forward_hit) begin
+        forward_word <= table_wdata;
+      end
+      read_zero <= !read_en;
+      data_zero <= read_zero;
+    end
+  end
+
+  // SRAM outputs registered beside the macro
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      table_rdata <= '0;
+      read_data <= '0;
+    end else begin
+      table_rdata <= port_a_rdata;
+      read_data <= port_b_rdata;
+    end
+  end
+
+  assign merged = forward_q ? forward_word : read_data;
+
+  // Coefficient, zero while disabled or while the table is cleared
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      coef_r <= '0;
+      coef_i <= '0;
+    end else if (data_zero) begin
+      coef_r <= '0;
+      coef_i <= '0;
+    end else begin
+      coef_r <= $signed(merged[31:16]);
+      coef_i <= $signed(merged[15:0]);
+    end
+  end
+
+  // Stage 5 squares
+  logic signed [13:0] y5_i;
+  logic signed [13:0] y5_q;
+  logic [25:0] square_i;
+  logic [25:0] square_q;
+  logic mark5;
+  logic signed [13:0] in_i;
+  logic signed [13:0] in_q;
+
+  assign in_i = $signed(in_iq[27:14]);
+  assign in_q = $signed(in_iq[13:0]);
+
+  // |y| <= 5853, so each square fits 26 bits
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      y5_i <= '0;
+      y5_q <= '0;
+      square_i <= '0;
+      square_q <= '0;
+      mark5 <= 1'b0;
+    end else begin
+      y5_i <= in_i;
+      y5_q <= in_q;
+      square_i <= 26'(in_i * in_i);
+      square_q <= 26'(in_q * in_q);
+      mark5 <= in_mark;
+    end
+  end
+
+  // Stage 6 power, truncated to 13 bits
+  logic signed [13:0] y6_i;
+  logic signed [13:0] y6_q;
+  logic [12:0] power;
+  logic mark6;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      y6_i <= '0;
+      y6_q <= '0;
+      power <= '0;
+      mark6 <= 1'b0;
+    end else begin
+      y6_i <= y5_i;
+      y6_q <= y5_q;
+      power <= 13'((27'(square_i) + 27'(square_q)) >> 14);
+      mark6 <= mark5;
+    end
+  end
+
+  // Stage 7 cubic term
+  logic signed [13:0] y7_i;
+  logic signed [13:0] y7_q;
+  logic signed [13:0] cubic_i;
+  logic signed [13:0] cubic_q;
+  logic mark7;
+
+  // |y * p| < 2^25, so 14 bits hold (y * p) >>> 12 exactly
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      y7_i <= '0;
+      y7_q <= '0;
+      cubic_i <= '0;
+      cubic_q <= '0;
+      mark7 <= 1'b0;
+    end else begin
+      y7_i <= y6_i;
+      y7_q <= y6_q;
+      cubic_i <= 14'(26'(y6_i * $signed({1'b0, power})) >>> 12);
+      cubic_q <= 14'(26'(y6_q * $signed({1'b0, power})) >>> 12);
+      mark7 <= mark6;
+    end
+  end
+
+  // Stage 8 partial products of c * t, with each part of c split into a signed
+  // high byte and an unsigned low byte
+  logic signed [13:0] y8_i;
+  logic signed [13:0] y8_q;
+  logic mark8;
+  logic signed [20:0] real_high_i;
+  logic signed [21:0] real_low_i;
+  logic signed [20:0] imag_high_q;
+  logic signed [21:0] imag_low_q;
+  logic signed [20:0] real_high_q;
+  logic signed [21:0] real_low_q;
+  logic signed [20:0] imag_high_i;
+  logic signed [21:0] imag_low_i;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      y8_i <= '0;
+      y8_q <= '0;
+      mark8 <= 1'b0;
+      real_high_i <= '0;
+      real_low_i <= '0;
+      imag_high_q <= '0;
+      imag_low_q <= '0;
+      real_high_q <= '0;
+      real_low_q <= '0;
+      imag_high_i <= '0;
+      imag_low_i <= '0;
+    end else begin
+      y8_i <= y7_i;
+      y8_q <= y7_q;
+      mark8 <= mark7;
+      real_high_i <= cubic_i * $signed(coef_r[15:8]);
+      real_low_i <= cubic_i * $signed({1'b0, coef_r[7:0]});
+      imag_high_q <= cubic_q * $signed(coef_i[15:8]);
+      imag_low_q <= cubic_q * $signed({1'b0, coef_i[7:0]});
+      real_high_q <= cubic_q * $signed(coef_r[15:8]);
+      real_low_q <= cubic_q * $signed({1'b0, coef_r[7:0]});
+      imag_high_i <= cubic_i * $signed(coef_i[15:8]);
+      imag_low_i <= cubic_i * $signed({1'b0, coef_i[7:0]});
+    end
+  end
+
+  // Stage 9 correction d, rounded
+  logic signed [13:0] y9_i;
+  logic signed [13:0] y9_q;
+  logic signed [14:0] delta_i;
+  logic signed [14:0] delta_q;
+  logic mark9;
+  logic signed [30:0] product_i;
+  logic signed [30:0] product_q;
+
+  assign product_i = ((31'(real_high_i) - 31'(imag_high_q)) <<< 8) + 31'(real_low_i) - 31'(imag_low_q);
+  assign product_q = ((31'(real_high_q) + 31'(imag_high_i)) <<< 8) + 31'(real_low_q) + 31'(imag_low_i);
+
+  // |cr * t - ci * t| < 2^29, so 15 bits hold d exactly
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      y9_i <= '0;
+      y9_q <= '0;
+      delta_i <= '0;
+      delta_q <= '0;
+      mark9 <= 1'b0;
+    end else begin
+      y9_i <= y8_i;
+      y9_q <= y8_q;
+      delta_i <= 15'((product_i + 31'sd16384) >>> 15);
+      delta_q <= 15'((product_q + 31'sd16384) >>> 15);
+      mark9 <= mark8;
+    end
+  end
+
+  // Stage 10 sum and saturation
+  logic signed [15:0] sum_i;
+  logic signed [15:0] sum_q;
+  logic signed [13:0] sat_i;
+  logic signed [13:0] sat_q;
+
+  assign sum_i = 16'(y9_i) + 16'(delta_i);
+  assign sum_q = 16'(y9_q) + 16'(delta_q);
+
+  always_comb begin
+    if (sum_i > 16'sd8191) begin
+      sat_i = 14'sd8191;
+    end else if (sum_i < -16'sd8192) begin
+      sat_i = -14'sd8192;
+    end else begin
+      sat_i = sum_i[13:0];
+    end
+  end
+
+  always_comb begin
+    if (sum_q > 16'sd8191) begin
+      sat_q = 14'sd8191;
+    end else if (sum_q < -16'sd8192) begin
+      sat_q = -14'sd8192;
+    end else begin
+      sat_q = sum_q[13:0];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_iq <= '0;
+      out_mark <= 1'b0;
+    end else begin
+      out_iq <= {sat_i, sat_q};
+      out_mark <= mark9;
+    end
+  end
+
+endmodule

@@ -1,0 +1,268 @@
+// Deskew controller for the four feedback lanes.
+// An acquisition waits until every lane in the mask is live, records where each masked
+// marker would arrive with no read delay, and puts the reference one cycle after the latest
+// of them. Each lane then gets the total read delay that lands its marker on the reference.
+// Afterwards the reference repeats every 256 cycles, and a lane that becomes live is joined
+// to it at its next marker if a delay of 0 to 10 reaches it.
+module alc_deskew (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic [3:0]  lane_mask,
+  input  logic        acquire,
+  input  logic [3:0]  live,
+  input  logic [3:0]  mark,
+  output logic [15:0] delay,
+  output logic [3:0]  apply,
+  output logic [3:0]  aligned,
+  output logic [3:0]  out_of_range,
+  output logic        acquired,
+  output logic        acquiring
+);
+
+  localparam int LANES = 4;
+  localparam logic [3:0] MAX_DELAY = 4'(alc_pkg::MAX_READ_DELAY);
+
+  typedef enum logic [2:0] {
+    START,
+    WAIT_LIVE,
+    RECORD,
+    OFFSET,
+    LATEST,
+    DELAYS,
+    COMMIT,
+    DONE
+  } state_t;
+
+  state_t state_q;
+
+  // Frame phase and reference
+  logic [7:0] phase_q;
+  logic [7:0] reference_q;
+  logic       have_reference_q;
+  logic       at_reference;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase_q <= '0;
+    end else begin
+      phase_q <= phase_q + 1'b1;
+    end
+  end
+
+  assign at_reference = have_reference_q & (phase_q == reference_q);
+
+  // Acquisition
+  logic [3:0]              mask_q;
+  logic [3:0]              seen_q;
+  logic [7:0]              base_q;
+  logic [7:0]              marker_q [LANES];
+  logic signed [7:0]       offset_q [LANES];
+  logic signed [7:0]       latest_q;
+  logic [8:0]              new_delay_q [LANES];
+  logic [3:0]              too_far_q;
+  logic [3:0]              masked_live;
+  logic                    all_live;
+  logic [3:0]              new_marks;
+  logic signed [7:0]       latest_low;
+  logic signed [7:0]       latest_high;
+  logic signed [7:0]       candidate [LANES];
+
+  assign masked_live = mask_q & live;
+  assign all_live = (mask_q != 4'd0) && (masked_live == mask_q);
+  assign new_marks = mask_q & live & mark & ~seen_q;
+
+  // Lanes outside the mask take part as the lowest offset
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      candidate[k] = mask_q[k] ? offset_q[k] : 8'sh80;
+    end
+    latest_low = (candidate[1] > candidate[0]) ? candidate[1] : candidate[0];
+    latest_high = (candidate[3] > candidate[2]) ? candidate[3] : candidate[2];
+  end
+
+  // Lane state
+  logic [3:0] delay_q [LANES];
+  logic [3:0] joined_q;
+  logic [3:0] tried_q;
+  logic [3:0] out_of_range_q;
+  logic [3:0] aligned_q;
+  logic [3:0] apply_q;
+  logic [3:0] join_pending_q;
+  logic [7:0] join_delay_q [LANES];
+  logic       acquired_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state_q <= START;
+      mask_q <= '0;
+      seen_q <= '0;
+      base_q <= '0;
+      latest_q <= '0;
+      too_far_q <= '0;
+      reference_q <= '0;
+      have_reference_q <= 1'b0;
+      acquired_q <= 1'b0;
+      joined_q <= '0;
+      tried_q <= '0;
+      out_of_range_q <= '0;
+      aligned_q <= '0;
+      apply_q <= '0;
+      join_pending_q <= '0;
+      for (int k = 0; k < LANES; k++) begin
+        marker_q[k] <= '0;
+        offset_q[k] <= '0;
+        new_delay_q[k] <= '0;
+        delay_q[k] <= '0;
+        join_delay_q[k] <= '0;
+      end
+    end else begin
+      apply_q <= '0;
+
+      // Alignment is judged at every marker. A change of read delay below clears it,
+      // because the stall or skip lands inside the frame that has just started.
+      for (int k = 0; k < LANES; k++) begin
+        if (live[k] && mark[k]) begin
+          aligned_q[k] <= at_reference;
+        end
+      end
+
+      case (state_q)
+        START: begin
+          mask_q <= lane_mask;
+          acquired_q <= 1'b0;
+          tried_q <= '0;
+          out_of_range_q <= '0;
+          join_pending_q <= '0;
+          state_q <= WAIT_LIVE;
+        end
+
+        WAIT_LIVE: begin
+          seen_q <= '0;
+          if (all_live) begin
+            state_q <= RECORD;
+          end
+        end
+
+        // Phase of each masked lane's next marker
+        RECORD: begin
+          if (!all_live) begin
+            state_q <= WAIT_LIVE;
+          end else begin
+            if (seen_q == 4'd0 && new_marks != 4'd0) begin
+              base_q <= phase_q;
+            end
+            for (int k = 0; k < LANES; k++) begin
+              if (new_marks[k]) begin
+                marker_q[k] <= phase_q;
+              end
+            end
+            seen_q <= seen_q | new_marks;
+            if ((seen_q | new_marks) == mask_q) begin
+              state_q <= OFFSET;
+            end
+          end
+        end
+
+        // Undelayed marker phase relative to the first marker seen, as a signed offset
+        OFFSET: begin
+          for (int k = 0; k < LANES; k++) begin
+            offset_q[k] <= marker_q[k] - 8'(delay_q[k]) - base_q;
+          end
+          state_q <= LATEST;
+        end
+
+        LATEST: begin
+          latest_q <= (latest_high > latest_low) ? latest_high : latest_low;
+          state_q <= DELAYS;
+        end
+
+        DELAYS: begin
+          for (int k = 0; k < LANES; k++) begin
+            new_delay_q[k] <= 9'(latest_q) - 9'(offset_q[k]) + 9'd1;
+            too_far_q[k] <= mask_q[k] & ($signed(9'(latest_q)) - $signed(9'(offset_q[k])) >= 9'sd10);
+          end
+          state_q <= COMMIT;
+        end
+
+        // Apply every masked lane at once, or retry on the next markers
+        COMMIT: begin
+          if (too_far_q == 4'd0) begin
+            reference_q <= base_q + 8'(latest_q) + 8'd1;
+            have_reference_q <= 1'b1;
+            acquired_q <= 1'b1;
+            for (int k = 0; k < LANES; k++) begin
+              if (mask_q[k]) begin
+                delay_q[k] <= new_delay_q[k][3:0];
+                apply_q[k] <= 1'b1;
+                joined_q[k] <= 1'b1;
+                out_of_range_q[k] <= 1'b0;
+                if (new_delay_q[k][3:0] != delay_q[k]) begin
+                  aligned_q[k] <= 1'b0;
+                end
+              end else begin
+                joined_q[k] <= 1'b0;
+              end
+            end
+            state_q <= DONE;
+          end else begin
+            out_of_range_q <= out_of_range_q | too_far_q;
+            state_q <= WAIT_LIVE;
+          end
+        end
+
+        // Lanes joining the running reference
+        DONE: begin
+          for (int k = 0; k < LANES; k++) begin
+            join_pending_q[k] <= 1'b0;
+            if (live[k] && mark[k] && !joined_q[k] && !tried_q[k] && !join_pending_q[k]) begin
+              join_delay_q[k] <= reference_q - phase_q + 8'(delay_q[k]);
+              join_pending_q[k] <= 1'b1;
+            end
+            if (join_pending_q[k] && live[k]) begin
+              if (join_delay_q[k] <= 8'(MAX_DELAY)) begin
+                delay_q[k] <= join_delay_q[k][3:0];
+                apply_q[k] <= 1'b1;
+                joined_q[k] <= 1'b1;
+                out_of_range_q[k] <= 1'b0;
+                if (join_delay_q[k][3:0] != delay_q[k]) begin
+                  aligned_q[k] <= 1'b0;
+                end
+              end else begin
+                tried_q[k] <= 1'b1;
+                out_of_range_q[k] <= 1'b1;
+              end
+            end
+          end
+        end
+
+        default: begin
+          state_q <= START;
+        end
+      endcase
+
+      // A lane that drops out restarts with no delay
+      for (int k = 0; k < LANES; k++) begin
+        if (!live[k]) begin
+          delay_q[k] <= '0;
+          joined_q[k] <= 1'b0;
+          tried_q[k] <= 1'b0;
+          aligned_q[k] <= 1'b0;
+          join_pending_q[k] <= 1'b0;
+          apply_q[k] <= 1'b0;
+        end
+      end
+
+      if (acquire) begin
+        state_q <= START;
+      end
+    end
+  end
+
+  assign delay = {delay_q[3], delay_q[2], delay_q[1], delay_q[0]};
+  assign apply = apply_q;
+  assign aligned = aligned_q;
+  assign out_of_range = out_of_range_q;
+  assign acquired = acquired_q;
+  assign acquiring = state_q != DONE;
+
+endmodule
