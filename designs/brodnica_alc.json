@@ -1,0 +1,149 @@
+{
+  "top": "brodnica_alc",
+  "files": [
+    "rtl/alc_pkg.sv",
+    "rtl/alc_twiddle_rom.sv",
+    "rtl/alc_sync.sv",
+    "rtl/alc_reset_sync.sv",
+    "rtl/alc_clock_mux.sv",
+    "rtl/alc_clock_gate.sv",
+    "rtl/alc_sram_2p256x32.sv",
+    "rtl/alc_elastic.sv",
+    "rtl/alc_lane_rx.sv",
+    "rtl/alc_gain_table.sv",
+    "rtl/alc_gain.sv",
+    "rtl/alc_delay_line.sv",
+    "rtl/alc_subband.sv",
+    "rtl/alc_level_loop.sv",
+    "rtl/alc_cubic.sv",
+    "rtl/alc_channel_regs.sv",
+    "rtl/alc_channel.sv",
+    "rtl/alc_sram_1p256x64.sv",
+    "rtl/alc_config.sv",
+    "rtl/alc_deskew.sv",
+    "rtl/alc_adapt.sv",
+    "rtl/brodnica_alc.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 7.5,
+      "target_ns": 7.5
+    },
+    {
+      "port": "lane_clk0",
+      "period_ns": 7.5,
+      "target_ns": 7.5
+    },
+    {
+      "port": "lane_clk1",
+      "period_ns": 7.5,
+      "target_ns": 7.5
+    },
+    {
+      "port": "lane_clk2",
+      "period_ns": 7.5,
+      "target_ns": 7.5
+    },
+    {
+      "port": "lane_clk3",
+      "period_ns": 7.5,
+      "target_ns": 7.5
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 40.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "lane_rst_n0",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "lane_rst_n1",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "lane_rst_n2",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "lane_rst_n3",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "brodnica_alc_tb",
+    "files": [
+      "rtl/alc_pkg.sv",
+      "rtl/alc_twiddle_rom.sv",
+      "rtl/alc_sync.sv",
+      "rtl/alc_reset_sync.sv",
+      "rtl/alc_clock_mux.sv",
+      "rtl/alc_clock_gate.sv",
+      "rtl/alc_sram_2p256x32.sv",
+      "rtl/alc_elastic.sv",
+      "rtl/alc_lane_rx.sv",
+      "rtl/alc_gain_table.sv",
+      "rtl/alc_gain.sv",
+      "rtl/alc_delay_line.sv",
+      "rtl/alc_subband.sv",
+      "rtl/alc_level_loop.sv",
+      "rtl/alc_cubic.sv",
+      "rtl/alc_channel_regs.sv",
+      "rtl/alc_channel.sv",
+      "rtl/alc_sram_1p256x64.sv",
+      "rtl/alc_config.sv",
+      "rtl/alc_deskew.sv",
+      "rtl/alc_adapt.sv",
+      "rtl/brodnica_alc.sv",
+      "tb/alc_bench_pkg.sv",
+      "tb/brodnica_alc_tb.sv"
+    ],
+    "inc": [],
+    "plusargs": [
+      "+test=workload",
+      "+test=configuration",
+      "+test=deskew",
+      "+test=reset",
+      "+test=adaptation",
+      "+test=capture",
+      "+test=detector",
+      "+test=limits"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/alc_model.py",
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "alc_channel"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/brodnica_alc/config.mk",
+    "sdc": [
+      "constraints/brodnica_alc.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
