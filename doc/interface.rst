@@ -357,7 +357,8 @@ high the synchronizers pass the port reset straight through.
        The lane becomes live once its first word has crossed, and it rejoins
        the deskew reference at its next marker.
 
-The lane domain's reset is the AND of ``lane_rst_nN`` and ``core_rst_n``,
+Each reset must be held low for at least four cycles of every clock that it
+reaches. The lane domain's reset is the AND of ``lane_rst_nN`` and ``core_rst_n``,
 synchronized into ``lane_clkN``, so a core reset also stops every lane's
 capture.
 
@@ -368,8 +369,10 @@ An acquisition starts after each core reset and on each write of
 ``DSK_CTRL[0]``. It waits until every lane in ``LANE_MASK`` is live and then
 records the cycle of each masked lane's next marker. The reference cycle R is
 one cycle after the latest of them. Each lane is given a read delay of R minus
-its marker cycle (1 to 10 cycles), which stalls its elastic buffer's read side
-once. If any masked lane would need more than 10, that lane is marked out of
+its marker cycle (1 to 10 cycles). The delay is a lane's total delay since its
+read side started, as ``DSK_DELAY`` reports it. Raising it stalls the read side
+for the difference, and a later acquisition that lowers it drops that many
+words, so repeated acquisitions never add up. If any masked lane would need more than 10, that lane is marked out of
 range and the acquisition is tried again on the next frame.
 
 After acquisition the reference recurs every 256 cycles. A lane is aligned while

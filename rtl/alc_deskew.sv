@@ -58,7 +58,7 @@ module alc_deskew (
   logic [7:0]              marker_q [LANES];
   logic signed [7:0]       offset_q [LANES];
   logic signed [7:0]       latest_q;
-  logic [8:0]              new_delay_q [LANES];
+  logic [3:0]              new_delay_q [LANES];
   logic [3:0]              too_far_q;
   logic [3:0]              masked_live;
   logic                    all_live;
@@ -71,7 +71,7 @@ module alc_deskew (
   assign all_live = (mask_q != 4'd0) && (masked_live == mask_q);
   assign new_marks = mask_q & live & mark & ~seen_q;
 
-  // Lanes outside the mask take part as the lowest offset
+  // Lanes outside the mask count as the lowest offset, so they never set the reference
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
       candidate[k] = mask_q[k] ? offset_q[k] : 8'sh80;
@@ -178,7 +178,7 @@ module alc_deskew (
 
         DELAYS: begin
           for (int k = 0; k < LANES; k++) begin
-            new_delay_q[k] <= 9'(latest_q) - 9'(offset_q[k]) + 9'd1;
+            new_delay_q[k] <= 4'(latest_q - offset_q[k] + 8'sd1);
             too_far_q[k] <= mask_q[k] & ($signed(9'(latest_q)) - $signed(9'(offset_q[k])) >= 9'sd10);
           end
           state_q <= COMMIT;
@@ -192,11 +192,11 @@ module alc_deskew (
             acquired_q <= 1'b1;
             for (int k = 0; k < LANES; k++) begin
               if (mask_q[k]) begin
-                delay_q[k] <= new_delay_q[k][3:0];
+                delay_q[k] <= new_delay_q[k];
                 apply_q[k] <= 1'b1;
                 joined_q[k] <= 1'b1;
                 out_of_range_q[k] <= 1'b0;
-                if (new_delay_q[k][3:0] != delay_q[k]) begin
+                if (new_delay_q[k] != delay_q[k]) begin
                   aligned_q[k] <= 1'b0;
                 end
               end else begin

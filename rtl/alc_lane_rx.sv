@@ -3,7 +3,7 @@
 // The deskew controller moves it with apply: delay is the lane's total read delay, so the
 // read side stalls for the increase or, for a decrease, takes two words in one cycle until
 // the difference is made up. A lane reset reaches the core through a synchronizer and
-// clears the read side synchronously, so core logic never sees an asynchronous reset.
+// clears the read side synchronously, so core logic never sees the lane reset directly.
 module alc_lane_rx (
   input  logic        lane_clk,
   input  logic        core_clk,

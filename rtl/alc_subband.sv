@@ -28,7 +28,7 @@ module alc_subband #(
   localparam int ROTATED_W = 13;
   localparam int BIN_W = 18;
   localparam int POWER_W = 20;
-  localparam int FRAME_W = 24;
+  localparam int FRAME_W = 21;
 
   // Clock gate
   // enabled_q runs on the free clock. It is low for the first gated edge after the
@@ -415,7 +415,7 @@ module alc_subband #(
     end else begin
       high_high3 <= high_high2;
       high_low3 <= high_low2[19:6];
-      carry3 <= low_part[19:16];
+      carry3 <= 4'(low_part >> 16);
       power_valid3 <= power_valid2;
       power_first3 <= power_first2;
       power_last3 <= power_last2 & ~restart;
@@ -423,13 +423,14 @@ module alc_subband #(
   end
 
   // Power stage 4: block power (X_i^2 + X_q^2) >> 16
-  logic signed [21:0] power_sum;
+  logic [POWER_W-1:0] power_sum;
   logic [POWER_W-1:0] power4;
   logic               power_valid4;
   logic               power_first4;
   logic               power_last4;
 
-  assign power_sum = (22'($signed({1'b0, high_high3})) <<< 2) + 22'(high_low3) + 22'($signed({1'b0, carry3}));
+  // Modulo 2^20, which holds every block power
+  assign power_sum = (POWER_W'(high_high3) << 2) + POWER_W'(high_low3) + POWER_W'(carry3);
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -438,7 +439,7 @@ module alc_subband #(
       power_first4 <= 1'b0;
       power_last4 <= 1'b0;
     end else begin
-      power4 <= POWER_W'(power_sum);
+      power4 <= power_sum;
       power_valid4 <= power_valid3;
       power_first4 <= power_first3;
       power_last4 <= power_last3 & ~restart;
@@ -447,15 +448,14 @@ module alc_subband #(
 
   // Frame power ring
   // Each block power replaces the head and enters at the tail, so after a whole block the
-  // ring is back in bin order whatever state it started in. The top bit of an entry is a
-  // sticky overflow flag, and the limit at 2^24 - 1 is applied when the frame is judged.
-  logic [FRAME_W:0] frame_q [BINS];
-  logic [FRAME_W:0] frame_sum;
-  logic [FRAME_W:0] frame_next;
-  logic             judge_q;
+  // ring is back in bin order whatever state it started in. A bin stays below N * 2896 in
+  // magnitude, so a frame power stays below 2^21 for every size and the limits at 2^24 - 1
+  // and at 65535 are never reached.
+  logic [FRAME_W-1:0] frame_q [BINS];
+  logic [FRAME_W-1:0] frame_next;
+  logic               judge_q;
 
-  assign frame_sum = (power_first4 ? '0 : {1'b0, frame_q[0][FRAME_W-1:0]}) + (FRAME_W+1)'(power4);
-  assign frame_next = {frame_sum[FRAME_W] | (frame_q[0][FRAME_W] & ~power_first4), frame_sum[FRAME_W-1:0]};
+  assign frame_next = (power_first4 ? '0 : frame_q[0]) + FRAME_W'(power4);
 
   for (genvar k = 0; k < BINS; k++) begin : g_frame
     always_ff @(posedge gclk or negedge rst_n) begin
@@ -487,7 +487,7 @@ module alc_subband #(
   for (genvar k = 0; k < BINS; k++) begin : g_judge
     logic [15:0] level;
 
-    assign level = frame_q[k][FRAME_W] ? 16'hFFFF : frame_q[k][FRAME_W-1:8];
+    assign level = 16'(frame_q[k] >> 8);
     assign over[k] = level > threshold;
 
     always_ff @(posedge gclk or negedge rst_n) begin
