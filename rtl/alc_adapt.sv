@@ -39,7 +39,9 @@ module alc_adapt (
     PROC_DRAIN,
     PROC_CHECK,
     PROC_LOAD,
+    PROC_SIGN,
     PROC_RUN,
+    PROC_RESOLVE,
     PROC_STORE,
     PROC_DELTA,
     PROC_SEND
@@ -57,9 +59,7 @@ module alc_adapt (
   localparam logic [3:0] OP_VQ_SECOND = 4'd8;
   localparam logic [3:0] OP_ERROR_Q = 4'd9;
 
-  // Quotient bits of |S_fy| 2^14 (below 2^45) and of |v| 2^14 (at most 2^61)
-  localparam logic [5:0] GAIN_DIV_STEPS = 6'd46;
-  localparam logic [5:0] ERROR_DIV_STEPS = 6'd62;
+  localparam logic [5:0] DIV_STEPS = 6'd17;
   localparam logic [5:0] MUL_STEPS = 6'd16;
 
   logic        gclk;
@@ -101,6 +101,7 @@ module alc_adapt (
   logic        rd_en_q;
   logic [7:0]  rd_addr_q;
   logic        pass_start;
+  logic        pass_busy;
   logic        proc_release;
   logic        sums_zero;
 
@@ -120,53 +121,96 @@ module alc_adapt (
   logic [47:0]        mem0_q;
   logic [47:0]        mem1_q;
   logic [47:0]        mem_word;
-  logic               product_v;
-  logic               product_half;
   logic signed [11:0] ref_own;
   logic signed [11:0] fb_same;
   logic signed [11:0] fb_cross;
+  logic               operand_v_q;
+  logic               operand_half_q;
+  logic signed [11:0] ref_own_q;
+  logic signed [11:0] fb_same_q;
+  logic signed [11:0] fb_cross_q;
+  logic signed [6:0]  ref_low;
+  logic signed [5:0]  ref_high;
+  logic               partial_v_q;
+  logic               partial_half_q;
+  logic signed [18:0] yy_low_q;
+  logic signed [17:0] yy_high_q;
+  logic signed [18:0] fy_low_q;
+  logic signed [17:0] fy_high_q;
+  logic signed [18:0] cross_low_q;
+  logic signed [17:0] cross_high_q;
   logic               prod_v_q;
   logic               prod_half_q;
   logic signed [23:0] prod_yy_q;
   logic signed [23:0] prod_fy_q;
   logic signed [23:0] prod_cross_q;
   logic               pair_v_q;
-  logic               pair_half_q;
+  logic               pair_late_q;
   logic [23:0]        power_q;
   logic signed [24:0] u_i_q;
   logic signed [24:0] u_q_q;
-  logic [15:0]        power_high;
-  logic [15:0]        power_high_q;
-  logic signed [24:0] u_q_hold_q;
+  logic               u_i_sign_q;
+  logic               u_q_sign_q;
 
   // Correlation unit: ui ph, then uq ph
-  logic signed [24:0] corr_u;
-  logic [15:0]        corr_power;
-  logic signed [8:0]  corr_power_lo;
-  logic signed [8:0]  corr_power_hi;
   logic               corr_v_q;
   logic               corr_half_q;
-  logic signed [31:0] corr_lo_q;
-  logic signed [31:0] corr_hi_q;
-  logic               corr_sum_v_q;
-  logic               corr_sum_half_q;
-  logic signed [39:0] corr_sum_q;
+  logic signed [24:0] corr_a_q;
+  logic [15:0]        corr_b_q;
+  logic signed [24:0] corr_next_q;
+  logic signed [12:0] corr_a_high;
+  logic signed [8:0]  corr_b_low;
+  logic signed [8:0]  corr_b_high;
+  logic               corr_pp_v_q;
+  logic               corr_pp_half_q;
+  logic [19:0]        corr_pp0_q;
+  logic [19:0]        corr_pp1_q;
+  logic signed [20:0] corr_pp2_q;
+  logic [19:0]        corr_pp3_q;
+  logic [25:0]        corr_low_sum;
+  logic [15:0]        corr_high_part;
+  logic               corr_lo_v_q;
+  logic               corr_lo_half_q;
+  logic [23:0]        corr_lo_q;
+  logic [1:0]         corr_lo_carry_q;
+  logic [15:0]        corr_hi_part_q;
+  logic               corr_hi_v_q;
+  logic               corr_hi_half_q;
+  logic [15:0]        corr_hi_q;
 
-  // Moment unit: p ph, and two cycles later ((p ph) >> 15) ph
-  logic               cube_issue_q;
-  logic [23:0]        cube_base_q;
-  logic [15:0]        cube_power_q;
-  logic [23:0]        moment_base;
-  logic [15:0]        moment_power;
+  // Moment unit: p ph, and three cycles later ((p ph) >> 15) ph
   logic               moment_v_q;
   logic               moment_cube_q;
-  logic [30:0]        moment_lo_q;
-  logic [30:0]        moment_hi_q;
-  logic               moment_sum_v_q;
-  logic               moment_sum_cube_q;
-  logic [38:0]        moment_sum_q;
+  logic signed [24:0] moment_a_q;
+  logic [15:0]        moment_b_q;
+  logic signed [12:0] moment_a_high;
+  logic signed [8:0]  moment_b_low;
+  logic signed [8:0]  moment_b_high;
+  logic               moment_pp_v_q;
+  logic               moment_pp_cube_q;
+  logic [15:0]        moment_pp_b_q;
+  logic [19:0]        moment_pp0_q;
+  logic [19:0]        moment_pp1_q;
+  logic signed [20:0] moment_pp2_q;
+  logic [19:0]        moment_pp3_q;
+  logic [25:0]        moment_low_sum;
+  logic [15:0]        moment_high_part;
+  logic               moment_lo_v_q;
+  logic               moment_lo_cube_q;
+  logic [15:0]        moment_lo_b_q;
+  logic [23:0]        moment_lo_q;
+  logic [1:0]         moment_lo_carry_q;
+  logic [15:0]        moment_hi_part_q;
+  logic [15:0]        moment_high;
+  logic               cube_ready;
+  logic [23:0]        cube;
+  logic               moment_hi_v_q;
+  logic               moment_hi_cube_q;
+  logic [15:0]        moment_hi_q;
 
   // Sums over slots 1 to 255; s_fc holds R after the residual steps
+  // Every sum is added in two parts, bits 23:0 first and the rest with the registered
+  // carry one cycle later, so the sums are exact once the pipeline has drained.
   logic [30:0]        s_yy_q;
   logic signed [31:0] s_fy_i_q;
   logic signed [31:0] s_fy_q_q;
@@ -174,34 +218,49 @@ module alc_adapt (
   logic signed [48:0] s_fc_q_q;
   logic [45:0]        s_4_q;
   logic [45:0]        s_6_q;
+  logic               s_yy_carry_q;
+  logic               s_fy_i_carry_q;
+  logic               s_fy_q_carry_q;
+  logic               s_fc_i_carry_q;
+  logic               s_fc_q_carry_q;
+  logic               s_4_carry_q;
+  logic               s_6_carry_q;
 
   // Serial unit
   logic               op_divide;
   logic               op_from_acc;
   logic               op_last;
-  logic [5:0]         op_steps;
   logic signed [15:0] gain_i_q;
   logic signed [15:0] gain_q_q;
   logic signed [15:0] error_i_q;
   logic signed [15:0] error_q_q;
   logic signed [64:0] acc_q;
+  logic [64:0]        carry_q;
+  logic               resolve_carry_q;
   logic signed [64:0] mcand_q;
   logic [15:0]        mplier_q;
   logic               subtract_q;
   logic               negate;
   logic [64:0]        addend;
+  logic [63:0]        majority;
   logic signed [50:0] v_full;
   logic signed [47:0] v_sat;
   logic signed [47:0] div_source;
-  logic [47:0]        div_magnitude;
-  logic [61:0]        dividend_q;
+  logic [23:0]        magnitude_low_q;
+  logic               magnitude_carry_q;
+  logic [23:0]        magnitude_high;
+  logic [16:0]        dividend_q;
   logic [45:0]        divisor;
   logic [45:0]        rem_q;
+  logic               phase_q;
+  logic [23:0]        difference_low_q;
+  logic               borrow_q;
   logic [15:0]        quot_q;
   logic               overflow_q;
   logic               quot_negative_q;
   logic [46:0]        partial;
-  logic [47:0]        difference;
+  logic [24:0]        difference_low;
+  logic [23:0]        difference_high;
   logic               fits;
   logic [15:0]        quotient;
   logic signed [15:0] shifted_i;
@@ -391,15 +450,6 @@ module alc_adapt (
   end
 
   assign op_last = op_q == OP_ERROR_Q;
-  always_comb begin
-    if (!op_divide) begin
-      op_steps = MUL_STEPS;
-    end else if (op_from_acc) begin
-      op_steps = ERROR_DIV_STEPS;
-    end else begin
-      op_steps = GAIN_DIV_STEPS;
-    end
-  end
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -407,6 +457,7 @@ module alc_adapt (
       proc_bank_q <= 1'b0;
       op_q <= '0;
       count_q <= '0;
+      phase_q <= 1'b0;
       rd_en_q <= 1'b0;
       rd_addr_q <= '0;
     end else begin
@@ -430,7 +481,7 @@ module alc_adapt (
           end
         end
         PROC_DRAIN: begin
-          if (!sram_v_q && !mem_v_q && !mem_half_q && !prod_v_q && !pair_v_q && !pair_half_q && !corr_v_q && !corr_sum_v_q && !cube_issue_q && !moment_v_q && !moment_sum_v_q) begin
+          if (!pass_busy) begin
             proc_q <= PROC_CHECK;
           end
         end
@@ -439,12 +490,33 @@ module alc_adapt (
           proc_q <= sums_zero ? PROC_IDLE : PROC_LOAD;
         end
         PROC_LOAD: begin
+          proc_q <= op_divide ? PROC_SIGN : PROC_RUN;
+          count_q <= op_divide ? DIV_STEPS - 6'd1 : MUL_STEPS - 6'd1;
+          phase_q <= 1'b0;
+        end
+        PROC_SIGN: begin
           proc_q <= PROC_RUN;
-          count_q <= op_steps - 6'd1;
         end
         PROC_RUN: begin
-          count_q <= count_q - 6'd1;
-          if (count_q == 6'd0) begin
+          if (op_divide) begin
+            phase_q <= !phase_q;
+            if (phase_q) begin
+              count_q <= count_q - 6'd1;
+              if (count_q == 6'd0) begin
+                proc_q <= PROC_STORE;
+              end
+            end
+          end else begin
+            count_q <= count_q - 6'd1;
+            if (count_q == 6'd0) begin
+              proc_q <= PROC_RESOLVE;
+              count_q <= 6'd0;
+            end
+          end
+        end
+        PROC_RESOLVE: begin
+          count_q <= count_q + 6'd1;
+          if (count_q == 6'd2) begin
             proc_q <= PROC_STORE;
           end
         end
@@ -485,14 +557,54 @@ module alc_adapt (
     end
   end
 
-  // Products of one reference component
+  // Operands of one reference component
   // The first half takes yi times {yi, fi, fq}, the second yq times {yq, fq, fi}.
-  assign product_v = mem_v_q || mem_half_q;
-  assign product_half = mem_half_q;
   assign mem_word = proc_bank_q ? mem1_q : mem0_q;
-  assign ref_own = signed'(product_half ? mem_word[11:0] : mem_word[23:12]);
-  assign fb_same = signed'(product_half ? mem_word[35:24] : mem_word[47:36]);
-  assign fb_cross = signed'(product_half ? mem_word[47:36] : mem_word[35:24]);
+  assign ref_own = signed'(mem_half_q ? mem_word[11:0] : mem_word[23:12]);
+  assign fb_same = signed'(mem_half_q ? mem_word[35:24] : mem_word[47:36]);
+  assign fb_cross = signed'(mem_half_q ? mem_word[47:36] : mem_word[35:24]);
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      operand_v_q <= 1'b0;
+      operand_half_q <= 1'b0;
+      ref_own_q <= '0;
+      fb_same_q <= '0;
+      fb_cross_q <= '0;
+    end else begin
+      operand_v_q <= mem_v_q || mem_half_q;
+      operand_half_q <= mem_half_q;
+      ref_own_q <= ref_own;
+      fb_same_q <= fb_same;
+      fb_cross_q <= fb_cross;
+    end
+  end
+
+  // Partial products, the reference split at bit 6
+  assign ref_low = signed'({1'b0, ref_own_q[5:0]});
+  assign ref_high = ref_own_q[11:6];
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      partial_v_q <= 1'b0;
+      partial_half_q <= 1'b0;
+      yy_low_q <= '0;
+      yy_high_q <= '0;
+      fy_low_q <= '0;
+      fy_high_q <= '0;
+      cross_low_q <= '0;
+      cross_high_q <= '0;
+    end else begin
+      partial_v_q <= operand_v_q;
+      partial_half_q <= operand_half_q;
+      yy_low_q <= ref_own_q * ref_low;
+      yy_high_q <= ref_own_q * ref_high;
+      fy_low_q <= fb_same_q * ref_low;
+      fy_high_q <= fb_same_q * ref_high;
+      cross_low_q <= fb_cross_q * ref_low;
+      cross_high_q <= fb_cross_q * ref_high;
+    end
+  end
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -502,11 +614,11 @@ module alc_adapt (
       prod_fy_q <= '0;
       prod_cross_q <= '0;
     end else begin
-      prod_v_q <= product_v;
-      prod_half_q <= product_half;
-      prod_yy_q <= 24'(ref_own) * 24'(ref_own);
-      prod_fy_q <= 24'(fb_same) * 24'(ref_own);
-      prod_cross_q <= 24'(fb_cross) * 24'(ref_own);
+      prod_v_q <= partial_v_q;
+      prod_half_q <= partial_half_q;
+      prod_yy_q <= (24'(yy_high_q) <<< 6) + 24'(yy_low_q);
+      prod_fy_q <= (24'(fy_high_q) <<< 6) + 24'(fy_low_q);
+      prod_cross_q <= (24'(cross_high_q) <<< 6) + 24'(cross_low_q);
     end
   end
 
@@ -514,13 +626,17 @@ module alc_adapt (
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       pair_v_q <= 1'b0;
-      pair_half_q <= 1'b0;
+      pair_late_q <= 1'b0;
       power_q <= '0;
       u_i_q <= '0;
       u_q_q <= '0;
+      u_i_sign_q <= 1'b0;
+      u_q_sign_q <= 1'b0;
     end else begin
       pair_v_q <= prod_v_q && prod_half_q;
-      pair_half_q <= pair_v_q;
+      pair_late_q <= pair_v_q;
+      u_i_sign_q <= u_i_q[24];
+      u_q_sign_q <= u_q_q[24];
       if (prod_v_q && !prod_half_q) begin
         power_q <= unsigned'(prod_yy_q);
         u_i_q <= 25'(prod_fy_q);
@@ -533,74 +649,134 @@ module alc_adapt (
     end
   end
 
-  // Products with ph, each split at bit 8 of ph so that a stage holds one 25x8 multiply
-  // ph is at most 2^15, so its high byte is at most 128 and each partial fits 31 or 32 bits.
-  // power_q is overwritten by the next pair's first half, so ph and uq are held.
-  assign power_high = power_q[23:8];
-  assign corr_u = pair_half_q ? u_q_hold_q : u_i_q;
-  assign corr_power = pair_half_q ? power_high_q : power_high;
-  assign corr_power_lo = signed'({1'b0, corr_power[7:0]});
-  assign corr_power_hi = signed'({1'b0, corr_power[15:8]});
-
-  // A pair's cube term follows its p ph by three cycles, in the moment unit's free
-  // cycle between two pairs.
-  assign moment_base = cube_issue_q ? cube_base_q : power_q;
-  assign moment_power = cube_issue_q ? cube_power_q : power_high;
+  // Operands of the two product units
+  // The moment unit takes a pair's p ph on the cycle after pair_v_q and the same pair's
+  // cube term three cycles later, which always falls between two pairs.
+  assign cube_ready = moment_lo_v_q && !moment_lo_cube_q;
+  assign moment_high = moment_hi_part_q + 16'(moment_lo_carry_q);
+  assign cube = {moment_high[14:0], moment_lo_q[23:15]};
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      power_high_q <= '0;
-      u_q_hold_q <= '0;
       corr_v_q <= 1'b0;
       corr_half_q <= 1'b0;
-      corr_lo_q <= '0;
-      corr_hi_q <= '0;
+      corr_a_q <= '0;
+      corr_b_q <= '0;
+      corr_next_q <= '0;
       moment_v_q <= 1'b0;
       moment_cube_q <= 1'b0;
-      moment_lo_q <= '0;
-      moment_hi_q <= '0;
+      moment_a_q <= '0;
+      moment_b_q <= '0;
     end else begin
+      corr_v_q <= pair_v_q || pair_late_q;
+      corr_half_q <= pair_late_q;
       if (pair_v_q) begin
-        power_high_q <= power_high;
-        u_q_hold_q <= u_q_q;
+        corr_a_q <= u_i_q;
+        corr_b_q <= power_q[23:8];
+        corr_next_q <= u_q_q;
+      end else if (pair_late_q) begin
+        corr_a_q <= corr_next_q;
       end
-      corr_v_q <= pair_v_q || pair_half_q;
-      corr_half_q <= pair_half_q;
-      corr_lo_q <= 32'(corr_u) * 32'(corr_power_lo);
-      corr_hi_q <= 32'(corr_u) * 32'(corr_power_hi);
-      moment_v_q <= pair_v_q || cube_issue_q;
-      moment_cube_q <= cube_issue_q;
-      moment_lo_q <= 31'(moment_base) * 31'(moment_power[7:0]);
-      moment_hi_q <= 31'(moment_base) * 31'(moment_power[15:8]);
+      moment_v_q <= pair_v_q || cube_ready;
+      moment_cube_q <= cube_ready;
+      if (cube_ready) begin
+        moment_a_q <= signed'({1'b0, cube});
+        moment_b_q <= moment_lo_b_q;
+      end else if (pair_v_q) begin
+        moment_a_q <= signed'({1'b0, power_q});
+        moment_b_q <= power_q[23:8];
+      end
     end
   end
 
-  // Recombined products
+  // Product units, 25 by 16 bits in four partial products
+  // Each partial fits 21 bits, the sum of bits 23:0 is formed with its carry while the
+  // upper partials are added, and the upper sum takes that carry one cycle later.
+  assign corr_a_high = corr_a_q[24:12];
+  assign corr_b_low = signed'({1'b0, corr_b_q[7:0]});
+  assign corr_b_high = signed'({1'b0, corr_b_q[15:8]});
+  assign moment_a_high = moment_a_q[24:12];
+  assign moment_b_low = signed'({1'b0, moment_b_q[7:0]});
+  assign moment_b_high = signed'({1'b0, moment_b_q[15:8]});
+
+  assign corr_low_sum = 26'(corr_pp0_q) + 26'({corr_pp1_q[15:0], 8'd0}) + 26'({corr_pp2_q[11:0], 12'd0}) + 26'({corr_pp3_q[3:0], 20'd0});
+  assign corr_high_part = 16'(corr_pp1_q[19:16]) + {{7{corr_pp2_q[20]}}, corr_pp2_q[20:12]} + corr_pp3_q[19:4];
+  assign moment_low_sum = 26'(moment_pp0_q) + 26'({moment_pp1_q[15:0], 8'd0}) + 26'({moment_pp2_q[11:0], 12'd0}) + 26'({moment_pp3_q[3:0], 20'd0});
+  assign moment_high_part = 16'(moment_pp1_q[19:16]) + {{7{moment_pp2_q[20]}}, moment_pp2_q[20:12]} + moment_pp3_q[19:4];
+
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      corr_sum_v_q <= 1'b0;
-      corr_sum_half_q <= 1'b0;
-      corr_sum_q <= '0;
-      moment_sum_v_q <= 1'b0;
-      moment_sum_cube_q <= 1'b0;
-      moment_sum_q <= '0;
-      cube_issue_q <= 1'b0;
-      cube_base_q <= '0;
-      cube_power_q <= '0;
+      corr_pp_v_q <= 1'b0;
+      corr_pp_half_q <= 1'b0;
+      corr_pp0_q <= '0;
+      corr_pp1_q <= '0;
+      corr_pp2_q <= '0;
+      corr_pp3_q <= '0;
+      corr_lo_v_q <= 1'b0;
+      corr_lo_half_q <= 1'b0;
+      corr_lo_q <= '0;
+      corr_lo_carry_q <= '0;
+      corr_hi_part_q <= '0;
+      corr_hi_v_q <= 1'b0;
+      corr_hi_half_q <= 1'b0;
+      corr_hi_q <= '0;
     end else begin
-      corr_sum_v_q <= corr_v_q;
-      corr_sum_half_q <= corr_half_q;
-      corr_sum_q <= (40'(corr_hi_q) <<< 8) + 40'(corr_lo_q);
-      moment_sum_v_q <= moment_v_q;
-      moment_sum_cube_q <= moment_cube_q;
-      moment_sum_q <= (39'(moment_hi_q) << 8) + 39'(moment_lo_q);
-      cube_issue_q <= moment_sum_v_q && !moment_sum_cube_q;
-      if (moment_sum_v_q && !moment_sum_cube_q) begin
-        cube_base_q <= moment_sum_q[38:15];
-        cube_power_q <= power_high_q;
-      end
+      corr_pp_v_q <= corr_v_q;
+      corr_pp_half_q <= corr_half_q;
+      corr_pp0_q <= 20'(corr_a_q[11:0]) * 20'(corr_b_q[7:0]);
+      corr_pp1_q <= 20'(corr_a_q[11:0]) * 20'(corr_b_q[15:8]);
+      corr_pp2_q <= corr_a_high * corr_b_low;
+      corr_pp3_q <= corr_a_high * corr_b_high;
+      corr_lo_v_q <= corr_pp_v_q;
+      corr_lo_half_q <= corr_pp_half_q;
+      corr_lo_q <= corr_low_sum[23:0];
+      corr_lo_carry_q <= corr_low_sum[25:24];
+      corr_hi_part_q <= corr_high_part;
+      corr_hi_v_q <= corr_lo_v_q;
+      corr_hi_half_q <= corr_lo_half_q;
+      corr_hi_q <= corr_hi_part_q + 16'(corr_lo_carry_q);
     end
   end
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      moment_pp_v_q <= 1'b0;
+      moment_pp_cube_q <= 1'b0;
+      moment_pp_b_q <= '0;
+      moment_pp0_q <= '0;
+      moment_pp1_q <= '0;
+      moment_pp2_q <= '0;
+      moment_pp3_q <= '0;
+      moment_lo_v_q <= 1'b0;
+      moment_lo_cube_q <= 1'b0;
+      moment_lo_b_q <= '0;
+      moment_lo_q <= '0;
+      moment_lo_carry_q <= '0;
+      moment_hi_part_q <= '0;
+      moment_hi_v_q <= 1'b0;
+      moment_hi_cube_q <= 1'b0;
+      moment_hi_q <= '0;
+    end else begin
+      moment_pp_v_q <= moment_v_q;
+      moment_pp_cube_q <= moment_cube_q;
+      moment_pp_b_q <= moment_b_q;
+      moment_pp0_q <= 20'(moment_a_q[11:0]) * 20'(moment_b_q[7:0]);
+      moment_pp1_q <= 20'(moment_a_q[11:0]) * 20'(moment_b_q[15:8]);
+      moment_pp2_q <= moment_a_high * moment_b_low;
+      moment_pp3_q <= moment_a_high * moment_b_high;
+      moment_lo_v_q <= moment_pp_v_q;
+      moment_lo_cube_q <= moment_pp_cube_q;
+      moment_lo_b_q <= moment_pp_b_q;
+      moment_lo_q <= moment_low_sum[23:0];
+      moment_lo_carry_q <= moment_low_sum[25:24];
+      moment_hi_part_q <= moment_high_part;
+      moment_hi_v_q <= moment_lo_v_q;
+      moment_hi_cube_q <= moment_lo_cube_q;
+      moment_hi_q <= moment_high;
+    end
+  end
+
+  assign pass_busy = sram_v_q || mem_v_q || mem_half_q || operand_v_q || partial_v_q || prod_v_q || pair_v_q || pair_late_q || corr_v_q || corr_pp_v_q || corr_lo_v_q || corr_hi_v_q || moment_v_q || moment_pp_v_q || moment_lo_v_q || moment_hi_v_q;
 
   // Accumulators
   always_ff @(posedge gclk or negedge rst_n) begin
@@ -612,6 +788,13 @@ module alc_adapt (
       s_6_q <= '0;
       s_fc_i_q <= '0;
       s_fc_q_q <= '0;
+      s_yy_carry_q <= 1'b0;
+      s_fy_i_carry_q <= 1'b0;
+      s_fy_q_carry_q <= 1'b0;
+      s_fc_i_carry_q <= 1'b0;
+      s_fc_q_carry_q <= 1'b0;
+      s_4_carry_q <= 1'b0;
+      s_6_carry_q <= 1'b0;
     end else if (pass_start) begin
       s_yy_q <= '0;
       s_fy_i_q <= '0;
@@ -622,22 +805,42 @@ module alc_adapt (
       s_fc_q_q <= '0;
     end else begin
       if (pair_v_q) begin
-        s_yy_q <= s_yy_q + 31'(power_q);
-        s_fy_i_q <= s_fy_i_q + 32'(u_i_q);
-        s_fy_q_q <= s_fy_q_q + 32'(u_q_q);
+        {s_yy_carry_q, s_yy_q[23:0]} <= 25'(s_yy_q[23:0]) + 25'(power_q);
+        {s_fy_i_carry_q, s_fy_i_q[23:0]} <= 25'(s_fy_i_q[23:0]) + 25'(u_i_q[23:0]);
+        {s_fy_q_carry_q, s_fy_q_q[23:0]} <= 25'(s_fy_q_q[23:0]) + 25'(u_q_q[23:0]);
       end
-      if (moment_sum_v_q && !moment_sum_cube_q) begin
-        s_4_q <= s_4_q + 46'(moment_sum_q);
+      if (pair_late_q) begin
+        s_yy_q[30:24] <= s_yy_q[30:24] + 7'(s_yy_carry_q);
+        s_fy_i_q[31:24] <= s_fy_i_q[31:24] + {8{u_i_sign_q}} + 8'(s_fy_i_carry_q);
+        s_fy_q_q[31:24] <= s_fy_q_q[31:24] + {8{u_q_sign_q}} + 8'(s_fy_q_carry_q);
       end
-      if (moment_sum_v_q && moment_sum_cube_q) begin
-        s_6_q <= s_6_q + 46'(moment_sum_q);
+
+      if (moment_lo_v_q && !moment_lo_cube_q) begin
+        {s_4_carry_q, s_4_q[23:0]} <= 25'(s_4_q[23:0]) + 25'(moment_lo_q);
       end
-      if (corr_sum_v_q && !corr_sum_half_q) begin
-        s_fc_i_q <= s_fc_i_q + 49'(corr_sum_q);
+      if (moment_hi_v_q && !moment_hi_cube_q) begin
+        s_4_q[45:24] <= s_4_q[45:24] + 22'(moment_hi_q) + 22'(s_4_carry_q);
       end
-      if (corr_sum_v_q && corr_sum_half_q) begin
-        s_fc_q_q <= s_fc_q_q + 49'(corr_sum_q);
+      if (moment_lo_v_q && moment_lo_cube_q) begin
+        {s_6_carry_q, s_6_q[23:0]} <= 25'(s_6_q[23:0]) + 25'(moment_lo_q);
       end
+      if (moment_hi_v_q && moment_hi_cube_q) begin
+        s_6_q[45:24] <= s_6_q[45:24] + 22'(moment_hi_q) + 22'(s_6_carry_q);
+      end
+
+      if (corr_lo_v_q && !corr_lo_half_q) begin
+        {s_fc_i_carry_q, s_fc_i_q[23:0]} <= 25'(s_fc_i_q[23:0]) + 25'(corr_lo_q);
+      end
+      if (corr_hi_v_q && !corr_hi_half_q) begin
+        s_fc_i_q[48:24] <= s_fc_i_q[48:24] + {{9{corr_hi_q[15]}}, corr_hi_q} + 25'(s_fc_i_carry_q);
+      end
+      if (corr_lo_v_q && corr_lo_half_q) begin
+        {s_fc_q_carry_q, s_fc_q_q[23:0]} <= 25'(s_fc_q_q[23:0]) + 25'(corr_lo_q);
+      end
+      if (corr_hi_v_q && corr_hi_half_q) begin
+        s_fc_q_q[48:24] <= s_fc_q_q[48:24] + {{9{corr_hi_q[15]}}, corr_hi_q} + 25'(s_fc_q_carry_q);
+      end
+
       if ((proc_q == PROC_STORE) && (op_q == OP_RESID_I)) begin
         s_fc_i_q <= acc_q[62:14];
       end
@@ -649,17 +852,23 @@ module alc_adapt (
 
   // Shift-add multiplier, one multiplier bit per cycle from the LSB
   // Bit 15 of the gain weighs -2^15, so that step adds where the others subtract and the
-  // other way round.
+  // other way round. The accumulator is kept in carry-save form while the bits are taken,
+  // with the +1 of a subtraction in the free carry bit 0, and is resolved afterwards in
+  // three parts of 22, 22 and 21 bits.
   assign negate = subtract_q ^ (count_q == 6'd0);
   assign addend = negate ? ~unsigned'(mcand_q) : unsigned'(mcand_q);
+  assign majority = (acc_q[63:0] & carry_q[63:0]) | (acc_q[63:0] & addend[63:0]) | (carry_q[63:0] & addend[63:0]);
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       acc_q <= '0;
+      carry_q <= '0;
+      resolve_carry_q <= 1'b0;
       mcand_q <= '0;
       mplier_q <= '0;
       subtract_q <= 1'b0;
     end else if (proc_q == PROC_LOAD) begin
+      carry_q <= '0;
       unique case (op_q)
         OP_RESID_I: begin
           // 2^14 S_fc + 2^14 - 1 - g S_4, whose floor by 2^14 is S_fc - floor(g S_4 / 2^14)
@@ -700,10 +909,26 @@ module alc_adapt (
       endcase
     end else if ((proc_q == PROC_RUN) && !op_divide) begin
       if (mplier_q[0]) begin
-        acc_q <= signed'(unsigned'(acc_q) + addend + 65'(negate));
+        acc_q <= signed'(unsigned'(acc_q) ^ carry_q ^ addend);
+        carry_q <= {majority, negate};
       end
       mcand_q <= mcand_q <<< 1;
       mplier_q <= mplier_q >> 1;
+    end else if (proc_q == PROC_RESOLVE) begin
+      unique case (count_q[1:0])
+        2'd0: begin
+          {resolve_carry_q, acc_q[21:0]} <= 23'(acc_q[21:0]) + 23'(carry_q[21:0]);
+          carry_q[21:0] <= '0;
+        end
+        2'd1: begin
+          {resolve_carry_q, acc_q[43:22]} <= 23'(acc_q[43:22]) + 23'(carry_q[43:22]) + 23'(resolve_carry_q);
+          carry_q[43:22] <= '0;
+        end
+        default: begin
+          acc_q[64:44] <= acc_q[64:44] + carry_q[64:44] + 21'(resolve_carry_q);
+          carry_q[64:44] <= '0;
+        end
+      endcase
     end
   end
 
@@ -720,34 +945,49 @@ module alc_adapt (
     end
   end
 
-  // Restoring divider, one quotient bit per cycle
-  // The quotient keeps 16 bits and a sticky overflow, which is all that sat_16 needs. The
-  // dividend is loaded left-aligned, so g's division takes 46 steps and e's takes 62.
+  // Restoring divider, one quotient bit every two cycles
+  // The dividend is |x| 2^14, and only 16 quotient bits and a sticky overflow are kept,
+  // which is all that sat_16 needs. Starting from |x| >> 3 as remainder, the first of 17
+  // steps finds whether the quotient reaches 2^16, and if not the remaining steps give it
+  // exactly. Each step subtracts bits 23:0 in its first cycle and the rest in its second.
   assign div_source = op_from_acc ? v_sat : 48'(op_q == OP_GAIN_Q ? s_fy_q_q : s_fy_i_q);
-  assign div_magnitude = div_source[47] ? unsigned'(-div_source) : unsigned'(div_source);
+  assign magnitude_high = quot_negative_q ? ~div_source[47:24] + 24'(magnitude_carry_q) : div_source[47:24];
   assign divisor = op_from_acc ? s_6_q : 46'(s_yy_q);
-  assign partial = {rem_q, dividend_q[61]};
-  assign difference = {1'b0, partial} - {2'b00, divisor};
-  assign fits = !difference[47];
+  assign partial = {rem_q, dividend_q[16]};
+  assign difference_low = {1'b0, partial[23:0]} - {1'b0, divisor[23:0]};
+  assign difference_high = {1'b0, partial[46:24]} - {2'b00, divisor[45:24]} - 24'(borrow_q);
+  assign fits = !difference_high[23];
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
+      magnitude_low_q <= '0;
+      magnitude_carry_q <= 1'b0;
       dividend_q <= '0;
       rem_q <= '0;
+      difference_low_q <= '0;
+      borrow_q <= 1'b0;
       quot_q <= '0;
       overflow_q <= 1'b0;
       quot_negative_q <= 1'b0;
     end else if ((proc_q == PROC_LOAD) && op_divide) begin
-      dividend_q <= op_from_acc ? {div_magnitude, 14'd0} : {1'b0, div_magnitude[30:0], 30'd0};
-      rem_q <= '0;
+      magnitude_low_q <= div_source[47] ? ~div_source[23:0] + 24'd1 : div_source[23:0];
+      magnitude_carry_q <= div_source[47] && (div_source[23:0] == 24'd0);
+      quot_negative_q <= div_source[47];
+    end else if (proc_q == PROC_SIGN) begin
+      rem_q <= 46'({magnitude_high, magnitude_low_q[23:3]});
+      dividend_q <= {magnitude_low_q[2:0], 14'd0};
       quot_q <= '0;
       overflow_q <= 1'b0;
-      quot_negative_q <= div_source[47];
     end else if ((proc_q == PROC_RUN) && op_divide) begin
-      dividend_q <= {dividend_q[60:0], 1'b0};
-      rem_q <= fits ? difference[45:0] : partial[45:0];
-      quot_q <= {quot_q[14:0], fits};
-      overflow_q <= overflow_q || quot_q[15];
+      if (!phase_q) begin
+        difference_low_q <= difference_low[23:0];
+        borrow_q <= difference_low[24];
+      end else begin
+        dividend_q <= {dividend_q[15:0], 1'b0};
+        rem_q <= fits ? {difference_high[21:0], difference_low_q} : partial[45:0];
+        quot_q <= {quot_q[14:0], fits};
+        overflow_q <= overflow_q || quot_q[15];
+      end
     end
   end
 

@@ -2,7 +2,7 @@
 package alc_pkg;
 
   // Subband detector size, set from the first synthesis cell count
-  localparam int DETECTOR_BINS = 8;
+  localparam int DETECTOR_BINS = 4;
 
   localparam int SAMPLE_W = 12;
   localparam int DAC_W = 14;
