@@ -36,14 +36,22 @@ Functional mode
      - 0.6 to 3.6 ns
      - 0.5 to 3.7 ns
      - clock and data mismatch in the east channel, 0.1 ns
-   * - chains, marker slot, deskew, ``ch_id``, scan (in)
+   * - chains, marker slot, deskew (in)
      - none
      - -0.35 to 4.5 ns
      - share of the period
-   * - chains, marker slot, deskew, scan (out)
+   * - ``ch_id`` (in)
+     - none
+     - 0 to 0.5 ns
+     - tied by the top
+   * - chains, marker slot, deskew (out)
      - none
      - 4.5 ns, hold 0.35 ns
      - share of the period
+   * - ``scan_out`` (out)
+     - none
+     - 0.5 ns, no hold
+     - not observed
 
 Forward and DAC ports
 ~~~~~~~~~~~~~~~~~~~~~
@@ -70,9 +78,8 @@ tree (see the specification, Clock trees).
 Register-to-register hops
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The down and up chains, the marker-slot ports, the deskew signals and the scan
-ports run from a register in one level to a register in the next, across at
-most one channel. We give each side 40% of the period (3.0 ns) for its own path
+The down and up chains, the marker-slot ports and the deskew signals run from a
+register in one level to a register in the next, across at most one channel. We give each side 40% of the period (3.0 ns) for its own path
 between register and pin, which sets the input and output delays to 60% of the
 period, 4.5 ns. The remaining 20%, 1.5 ns, covers the run across the channel
 (under 0.1 ns), the skew between the partitions' trees, which may reach 0.7 ns,
@@ -87,8 +94,20 @@ clock (an input delay of -0.35 ns). A hop whose capturing partition is clocked
 0.7 ns after the launching one is then still safe. The price is about 0.4 ns of
 hold delay on each partition input at the fast corner.
 
-``ch_id`` is tied by the top and never changes. It is budgeted like the chain
-inputs, which it is compared with, so that no exception is needed for it.
+``ch_id`` is tied by the top and never changes. It is budgeted as the output of
+a tie cell a short run away, 0.5 ns at most, rather than given an exception. Its
+compare with the chain's channel field feeds the register writes, so it is not
+registered at the pin like the other inputs.
+
+Scan ports
+~~~~~~~~~~
+
+In functional operation the scan inputs are held low, so the constraints hold
+them by case analysis, and their only loads, the first scan flops' scan inputs,
+are not timed. The scan outputs come from a chain's last flop, which can lie
+anywhere in the partition, and nothing samples them. They keep a loose output
+delay of 0.5 ns, with no hold requirement beyond the clock edge, so that every
+endpoint stays timed.
 
 Resets
 ~~~~~~

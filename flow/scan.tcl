@@ -1,0 +1,180 @@
+# Scan insertion by location, shared by both levels
+
+# Swap every flop for its scan twin and tie its enable to scan_en. On this kit
+# scan_replace must run before the power grid exists.
+proc scan_swap {} {
+  set block [ord::get_db_block]
+  scan_replace
+  set enable [$block findNet scan_en]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+      continue
+    }
+    [$inst findITerm SCE] connect $enable
+    incr count
+  }
+  utl::info FLW 901 "Scan flops swapped in: $count."
+}
+
+# The functional clock port behind a clock pin, through gates, buffers and the
+# scan clock mux (whose A0 input carries the functional clock).
+proc scan_clock_port {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set next ""
+    foreach pin {A0 CLK A} {
+      set candidate [$inst findITerm $pin]
+      if {$candidate ne "NULL"} {
+        set next $candidate
+        break
+      }
+    }
+    if {$next eq ""} {
+      return ""
+    }
+    set net [$next getNet]
+  }
+  return ""
+}
+
+# The flop that a synchronizer's first stage feeds, found by connectivity because
+# synthesis names the second stage after the module's output
+proc scan_second_stage {inst} {
+  foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+    if {[[$iterm getMTerm] getName] eq "D" && [string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# Order flops along vertical stripes, up one and down the next, and keep each
+# synchronizer's first stage directly ahead of its second.
+proc scan_order {insts stripe} {
+  set keyed {}
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    set column [expr {int($x / $stripe)}]
+    set along [expr {$column % 2 ? -$y : $y}]
+    lappend keyed [list $column $along $inst]
+  }
+  set sorted [lsort -integer -index 1 $keyed]
+  set sorted [lsort -integer -index 0 $sorted]
+
+  set follows {}
+  set leads {}
+  foreach inst $insts {
+    if {[string match *stage1_q* [$inst getName]]} {
+      set second [scan_second_stage $inst]
+      if {$second ne ""} {
+        dict set follows $second $inst
+        dict set leads $inst $second
+      }
+    }
+  }
+  set placed {}
+  set order {}
+  foreach entry $sorted {
+    set inst [lindex $entry 2]
+    if {[dict exists $placed $inst] || [dict exists $follows $inst]} {
+      continue
+    }
+    lappend order $inst
+    dict set placed $inst 1
+    if {[dict exists $leads $inst]} {
+      lappend order [dict get $leads $inst]
+      dict set placed [dict get $leads $inst] 1
+    }
+  }
+  return $order
+}
+
+# Connect one chain: scan_in[index] -> SCD ... Q -> scan_out[index]. The RTL ties
+# scan_out low, so the port moves onto the last Q net and a tie left idle goes.
+proc scan_connect {index insts} {
+  set block [ord::get_db_block]
+  set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
+  foreach inst $insts {
+    [$inst findITerm SCD] connect $previous
+    set q [$inst findITerm Q]
+    set previous [$q getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "scan_q_[$inst getId]"]
+      $q connect $previous
+    }
+  }
+
+  set out_bterm [$block findBTerm "scan_out\[$index\]"]
+  set tie_net [$out_bterm getNet]
+  $out_bterm connect $previous
+  if {[llength [$tie_net getBTerms]] == 0 && [llength [$tie_net getITerms]] <= 1} {
+    foreach iterm [$tie_net getITerms] {
+      odb::dbInst_destroy [$iterm getInst]
+    }
+    odb::dbNet_destroy $tie_net
+  }
+
+  if {[string match *stage1_q* [[lindex $insts end] getName]]} {
+    utl::error FLW 902 "Chain $index ends on a synchronizer's first stage."
+  }
+}
+
+# Stitch chains by location. chains is a list of {index clock_port}; the flops of
+# one clock port are shared out evenly over its chains.
+proc scan_stitch {chains stripe} {
+  set block [ord::get_db_block]
+  set domains {}
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set port [scan_clock_port [$inst findITerm CLK]]
+    dict lappend domains $port $inst
+  }
+
+  set wanted {}
+  foreach chain $chains {
+    lassign $chain index port
+    dict lappend wanted $port $index
+  }
+  foreach port [dict keys $domains] {
+    if {![dict exists $wanted $port]} {
+      utl::error FLW 903 "[llength [dict get $domains $port]] scan flops are clocked from '$port', which has no chain."
+    }
+  }
+
+  dict for {port indices} $wanted {
+    if {![dict exists $domains $port]} {
+      utl::error FLW 904 "No scan flops are clocked from $port."
+    }
+    set order [scan_order [dict get $domains $port] [expr {int($stripe * [$block getDbUnitsPerMicron])}]]
+    set count [llength $order]
+    set chains_here [llength $indices]
+    set start 0
+    for {set k 0} {$k < $chains_here} {incr k} {
+      set end [expr {($count * ($k + 1)) / $chains_here}]
+      set members [lrange $order $start [expr {$end - 1}]]
+      if {[string match *stage1_q* [[lindex $members end] getName]]} {
+        incr end
+        set members [lrange $order $start [expr {$end - 1}]]
+      }
+      scan_connect [lindex $indices $k] $members
+      utl::info FLW 905 "Chain [lindex $indices $k] ($port): [llength $members] flops."
+      set start $end
+    }
+  }
+}

@@ -1,0 +1,12 @@
+date,level,what,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
+2026-12-22,alc_channel,trial outline 1800x880,place,-5.27,-728.30,-0.35,,,745116,ch_id budgeted as a chain input; no setup repair at placement
+2026-12-22,alc_channel,ch_id budget and setup repair at placement,place,-0.04,-0.11,-0.35,,,745156,outline 1800x880
+2026-12-22,brodnica_alc,views from the stock abstract of the placed partition,place,-11.94,-1851.38,-11.08,,,5191037,partition views carry 10.8 to 29.2 ns of unbuffered clock net
+2026-12-22,brodnica_alc,views with a trial clock tree,place,-2.09,-207.59,-1.71,,,5187635,worst path inside u_adapt
+2026-12-22,brodnica_alc,partition height 880,floorplan,,,,,,,PDN-0179: rows between partitions cannot be fed
+2026-12-22,brodnica_alc,rows between partitions only in the side channels,floorplan,,,,,,,PSM-0069: TopMetal1 in the west channel cut by channel repair
+2026-12-22,brodnica_alc,TopMetal1 and TopMetal2 pairs on the channel pitch,place,-3.21,,-1.69,,,6842653,grid connected; worst path inside u_adapt
+2026-12-22,alc_channel,DETECTOR_BINS 8 and outline 1800x866,place,-0.10,-0.32,-0.36,0.099,,747834,slow corner func mode; hold before the clock tree
+2026-12-22,brodnica_alc,DETECTOR_BINS 8 and outline 1859.52x4031.5,place,-4.16,-482.20,-1.69,0.099,,6745265,area includes the four partitions; worst path inside u_adapt
+2026-12-22,alc_channel,DETECTOR_BINS 4 and outline 1800x790,place,-0.06,-0.17,-0.35,0.100,,673923,worst path inside u_cubic
+2026-12-22,brodnica_alc,DETECTOR_BINS 4 and outline 1859.52x3727.5,place,-2.18,-23.44,-1.65,0.100,,6225905,worst path inside u_adapt; reset recovery -0.40
