@@ -418,8 +418,15 @@ for the clock tree and timing repair gives 414,000 um\ :sup:`2`, and the two
 SRAMs add 192,500 um\ :sup:`2` (each 702.83 x 136.97 um in the kit's abstract).
 At 52% utilization, counted as cells and macros over the core area, that is
 606,500 / 0.52 = 1,166,000 um\ :sup:`2`, which a 1,800 x 650 um outline
-(1,170,000 um\ :sup:`2`) covers. The outline will be derived again from the
-first synthesis.
+(1,170,000 um\ :sup:`2`) covers.
+
+The first synthesis gave about 1.65 times the planned cells (29,705 logic
+cells in the partition at 4 detector bins, and 20,113 in the top), so the
+outline was derived again in the same way with the width kept. The partition
+is 1,800 x 790 um, and the block 1,859.52 x 3,727.5 um (6.93 mm\ :sup:`2`).
+The derivation is kept with the run records, under the first synthesis of the
+partition outline. The figures below are the plan's, and the layout uses the
+new outline.
 
 The block outline follows. Four partitions of 1,800 x 650 um are stacked north
 to south with 30 um channels, below a strip of 420 um for the top's logic.

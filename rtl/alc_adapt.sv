@@ -39,11 +39,13 @@ module alc_adapt (
     PROC_DRAIN,
     PROC_CHECK,
     PROC_LOAD,
+    PROC_MAGNITUDE,
     PROC_SIGN,
     PROC_RUN,
     PROC_RESOLVE,
     PROC_STORE,
     PROC_DELTA,
+    PROC_UPDATE,
     PROC_SEND
   } proc_state_t;
 
@@ -158,15 +160,22 @@ module alc_adapt (
   logic signed [24:0] corr_a_q;
   logic [15:0]        corr_b_q;
   logic signed [24:0] corr_next_q;
-  logic signed [12:0] corr_a_high;
+  logic signed [8:0]  corr_a_high;
   logic signed [8:0]  corr_b_low;
   logic signed [8:0]  corr_b_high;
   logic               corr_pp_v_q;
   logic               corr_pp_half_q;
-  logic [19:0]        corr_pp0_q;
-  logic [19:0]        corr_pp1_q;
-  logic signed [20:0] corr_pp2_q;
-  logic [19:0]        corr_pp3_q;
+  logic [15:0]        corr_pp0_q;
+  logic [15:0]        corr_pp1_q;
+  logic [15:0]        corr_pp2_q;
+  logic [15:0]        corr_pp3_q;
+  logic signed [16:0] corr_pp4_q;
+  logic [15:0]        corr_pp5_q;
+  logic               corr_row_v_q;
+  logic               corr_row_half_q;
+  logic [24:0]        corr_row0_q;
+  logic [24:0]        corr_row1_q;
+  logic [23:0]        corr_row2_q;
   logic [25:0]        corr_low_sum;
   logic [15:0]        corr_high_part;
   logic               corr_lo_v_q;
@@ -183,16 +192,24 @@ module alc_adapt (
   logic               moment_cube_q;
   logic signed [24:0] moment_a_q;
   logic [15:0]        moment_b_q;
-  logic signed [12:0] moment_a_high;
+  logic signed [8:0]  moment_a_high;
   logic signed [8:0]  moment_b_low;
   logic signed [8:0]  moment_b_high;
   logic               moment_pp_v_q;
   logic               moment_pp_cube_q;
   logic [15:0]        moment_pp_b_q;
-  logic [19:0]        moment_pp0_q;
-  logic [19:0]        moment_pp1_q;
-  logic signed [20:0] moment_pp2_q;
-  logic [19:0]        moment_pp3_q;
+  logic [15:0]        moment_pp0_q;
+  logic [15:0]        moment_pp1_q;
+  logic [15:0]        moment_pp2_q;
+  logic [15:0]        moment_pp3_q;
+  logic signed [16:0] moment_pp4_q;
+  logic [15:0]        moment_pp5_q;
+  logic               moment_row_v_q;
+  logic               moment_row_cube_q;
+  logic [15:0]        moment_row_b_q;
+  logic [24:0]        moment_row0_q;
+  logic [24:0]        moment_row1_q;
+  logic [23:0]        moment_row2_q;
   logic [25:0]        moment_low_sum;
   logic [15:0]        moment_high_part;
   logic               moment_lo_v_q;
@@ -206,6 +223,8 @@ module alc_adapt (
   logic [23:0]        cube;
   logic               moment_hi_v_q;
   logic               moment_hi_cube_q;
+  logic [15:0]        moment_hi_b_q;
+  logic [8:0]         moment_hi_low_q;
   logic [15:0]        moment_hi_q;
 
   // Sums over slots 1 to 255; s_fc holds R after the residual steps
@@ -246,11 +265,13 @@ module alc_adapt (
   logic signed [50:0] v_full;
   logic signed [47:0] v_sat;
   logic signed [47:0] div_source;
+  logic [45:0]        divisor;
+  logic [47:0]        source_q;
+  logic [45:0]        divisor_q;
   logic [23:0]        magnitude_low_q;
   logic               magnitude_carry_q;
   logic [23:0]        magnitude_high;
   logic [16:0]        dividend_q;
-  logic [45:0]        divisor;
   logic [45:0]        rem_q;
   logic               phase_q;
   logic [23:0]        difference_low_q;
@@ -263,8 +284,8 @@ module alc_adapt (
   logic [23:0]        difference_high;
   logic               fits;
   logic [15:0]        quotient;
-  logic signed [15:0] shifted_i;
-  logic signed [15:0] shifted_q;
+  logic signed [15:0] shifted_i_q;
+  logic signed [15:0] shifted_q_q;
   logic [15:0]        delta_i;
   logic [15:0]        delta_q;
 
@@ -490,9 +511,12 @@ module alc_adapt (
           proc_q <= sums_zero ? PROC_IDLE : PROC_LOAD;
         end
         PROC_LOAD: begin
-          proc_q <= op_divide ? PROC_SIGN : PROC_RUN;
+          proc_q <= op_divide ? PROC_MAGNITUDE : PROC_RUN;
           count_q <= op_divide ? DIV_STEPS - 6'd1 : MUL_STEPS - 6'd1;
           phase_q <= 1'b0;
+        end
+        PROC_MAGNITUDE: begin
+          proc_q <= PROC_SIGN;
         end
         PROC_SIGN: begin
           proc_q <= PROC_RUN;
@@ -525,6 +549,9 @@ module alc_adapt (
           proc_q <= op_last ? PROC_DELTA : PROC_LOAD;
         end
         PROC_DELTA: begin
+          proc_q <= PROC_UPDATE;
+        end
+        PROC_UPDATE: begin
           proc_q <= PROC_SEND;
         end
         PROC_SEND: begin
@@ -651,10 +678,10 @@ module alc_adapt (
 
   // Operands of the two product units
   // The moment unit takes a pair's p ph on the cycle after pair_v_q and the same pair's
-  // cube term three cycles later, which always falls between two pairs.
-  assign cube_ready = moment_lo_v_q && !moment_lo_cube_q;
-  assign moment_high = moment_hi_part_q + 16'(moment_lo_carry_q);
-  assign cube = {moment_high[14:0], moment_lo_q[23:15]};
+  // cube term five cycles later. Pairs arrive every other cycle, so the cube term always
+  // falls between two pairs, and the unit latency must stay odd.
+  assign cube_ready = moment_hi_v_q && !moment_hi_cube_q;
+  assign cube = {moment_hi_q[14:0], moment_hi_low_q};
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -681,7 +708,7 @@ module alc_adapt (
       moment_cube_q <= cube_ready;
       if (cube_ready) begin
         moment_a_q <= signed'({1'b0, cube});
-        moment_b_q <= moment_lo_b_q;
+        moment_b_q <= moment_hi_b_q;
       end else if (pair_v_q) begin
         moment_a_q <= signed'({1'b0, power_q});
         moment_b_q <= power_q[23:8];
@@ -689,20 +716,23 @@ module alc_adapt (
     end
   end
 
-  // Product units, 25 by 16 bits in four partial products
-  // Each partial fits 21 bits, the sum of bits 23:0 is formed with its carry while the
-  // upper partials are added, and the upper sum takes that carry one cycle later.
-  assign corr_a_high = corr_a_q[24:12];
+  // Product units, 25 by 16 bits in six partial products
+  // The first operand is split at bits 8 and 16, the second at bit 8. The partials are
+  // paired into three rows, and the rows are summed like before: bits 23:0 with their
+  // carry, and the upper 16 bits one cycle later. Only the low 40 bits of the product
+  // are kept.
+  assign corr_a_high = corr_a_q[24:16];
   assign corr_b_low = signed'({1'b0, corr_b_q[7:0]});
   assign corr_b_high = signed'({1'b0, corr_b_q[15:8]});
-  assign moment_a_high = moment_a_q[24:12];
+  assign moment_a_high = moment_a_q[24:16];
   assign moment_b_low = signed'({1'b0, moment_b_q[7:0]});
   assign moment_b_high = signed'({1'b0, moment_b_q[15:8]});
 
-  assign corr_low_sum = 26'(corr_pp0_q) + 26'({corr_pp1_q[15:0], 8'd0}) + 26'({corr_pp2_q[11:0], 12'd0}) + 26'({corr_pp3_q[3:0], 20'd0});
-  assign corr_high_part = 16'(corr_pp1_q[19:16]) + {{7{corr_pp2_q[20]}}, corr_pp2_q[20:12]} + corr_pp3_q[19:4];
-  assign moment_low_sum = 26'(moment_pp0_q) + 26'({moment_pp1_q[15:0], 8'd0}) + 26'({moment_pp2_q[11:0], 12'd0}) + 26'({moment_pp3_q[3:0], 20'd0});
-  assign moment_high_part = 16'(moment_pp1_q[19:16]) + {{7{moment_pp2_q[20]}}, moment_pp2_q[20:12]} + moment_pp3_q[19:4];
+  assign corr_low_sum = 26'(corr_row0_q[23:0]) + 26'({corr_row1_q[15:0], 8'd0}) + 26'({corr_row2_q[7:0], 16'd0});
+  assign corr_high_part = 16'(corr_row0_q[24]) + 16'(corr_row1_q[24:16]) + corr_row2_q[23:8];
+  assign moment_low_sum = 26'(moment_row0_q[23:0]) + 26'({moment_row1_q[15:0], 8'd0}) + 26'({moment_row2_q[7:0], 16'd0});
+  assign moment_high_part = 16'(moment_row0_q[24]) + 16'(moment_row1_q[24:16]) + moment_row2_q[23:8];
+  assign moment_high = moment_hi_part_q + 16'(moment_lo_carry_q);
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -712,6 +742,13 @@ module alc_adapt (
       corr_pp1_q <= '0;
       corr_pp2_q <= '0;
       corr_pp3_q <= '0;
+      corr_pp4_q <= '0;
+      corr_pp5_q <= '0;
+      corr_row_v_q <= 1'b0;
+      corr_row_half_q <= 1'b0;
+      corr_row0_q <= '0;
+      corr_row1_q <= '0;
+      corr_row2_q <= '0;
       corr_lo_v_q <= 1'b0;
       corr_lo_half_q <= 1'b0;
       corr_lo_q <= '0;
@@ -723,15 +760,25 @@ module alc_adapt (
     end else begin
       corr_pp_v_q <= corr_v_q;
       corr_pp_half_q <= corr_half_q;
-      corr_pp0_q <= 20'(corr_a_q[11:0]) * 20'(corr_b_q[7:0]);
-      corr_pp1_q <= 20'(corr_a_q[11:0]) * 20'(corr_b_q[15:8]);
-      corr_pp2_q <= corr_a_high * corr_b_low;
-      corr_pp3_q <= corr_a_high * corr_b_high;
-      corr_lo_v_q <= corr_pp_v_q;
-      corr_lo_half_q <= corr_pp_half_q;
+      corr_pp0_q <= 16'(corr_a_q[7:0]) * 16'(corr_b_q[7:0]);
+      corr_pp1_q <= 16'(corr_a_q[15:8]) * 16'(corr_b_q[7:0]);
+      corr_pp2_q <= 16'(corr_a_q[7:0]) * 16'(corr_b_q[15:8]);
+      corr_pp3_q <= 16'(corr_a_q[15:8]) * 16'(corr_b_q[15:8]);
+      corr_pp4_q <= 17'(corr_a_high * corr_b_low);
+      corr_pp5_q <= 16'(corr_a_high * corr_b_high);
+
+      corr_row_v_q <= corr_pp_v_q;
+      corr_row_half_q <= corr_pp_half_q;
+      corr_row0_q <= 25'(corr_pp0_q) + {1'b0, corr_pp1_q, 8'd0};
+      corr_row1_q <= 25'(corr_pp2_q) + {1'b0, corr_pp3_q, 8'd0};
+      corr_row2_q <= 24'(corr_pp4_q) + {corr_pp5_q, 8'd0};
+
+      corr_lo_v_q <= corr_row_v_q;
+      corr_lo_half_q <= corr_row_half_q;
       corr_lo_q <= corr_low_sum[23:0];
       corr_lo_carry_q <= corr_low_sum[25:24];
       corr_hi_part_q <= corr_high_part;
+
       corr_hi_v_q <= corr_lo_v_q;
       corr_hi_half_q <= corr_lo_half_q;
       corr_hi_q <= corr_hi_part_q + 16'(corr_lo_carry_q);
@@ -747,6 +794,14 @@ module alc_adapt (
       moment_pp1_q <= '0;
       moment_pp2_q <= '0;
       moment_pp3_q <= '0;
+      moment_pp4_q <= '0;
+      moment_pp5_q <= '0;
+      moment_row_v_q <= 1'b0;
+      moment_row_cube_q <= 1'b0;
+      moment_row_b_q <= '0;
+      moment_row0_q <= '0;
+      moment_row1_q <= '0;
+      moment_row2_q <= '0;
       moment_lo_v_q <= 1'b0;
       moment_lo_cube_q <= 1'b0;
       moment_lo_b_q <= '0;
@@ -755,28 +810,43 @@ module alc_adapt (
       moment_hi_part_q <= '0;
       moment_hi_v_q <= 1'b0;
       moment_hi_cube_q <= 1'b0;
+      moment_hi_b_q <= '0;
+      moment_hi_low_q <= '0;
       moment_hi_q <= '0;
     end else begin
       moment_pp_v_q <= moment_v_q;
       moment_pp_cube_q <= moment_cube_q;
       moment_pp_b_q <= moment_b_q;
-      moment_pp0_q <= 20'(moment_a_q[11:0]) * 20'(moment_b_q[7:0]);
-      moment_pp1_q <= 20'(moment_a_q[11:0]) * 20'(moment_b_q[15:8]);
-      moment_pp2_q <= moment_a_high * moment_b_low;
-      moment_pp3_q <= moment_a_high * moment_b_high;
-      moment_lo_v_q <= moment_pp_v_q;
-      moment_lo_cube_q <= moment_pp_cube_q;
-      moment_lo_b_q <= moment_pp_b_q;
+      moment_pp0_q <= 16'(moment_a_q[7:0]) * 16'(moment_b_q[7:0]);
+      moment_pp1_q <= 16'(moment_a_q[15:8]) * 16'(moment_b_q[7:0]);
+      moment_pp2_q <= 16'(moment_a_q[7:0]) * 16'(moment_b_q[15:8]);
+      moment_pp3_q <= 16'(moment_a_q[15:8]) * 16'(moment_b_q[15:8]);
+      moment_pp4_q <= 17'(moment_a_high * moment_b_low);
+      moment_pp5_q <= 16'(moment_a_high * moment_b_high);
+
+      moment_row_v_q <= moment_pp_v_q;
+      moment_row_cube_q <= moment_pp_cube_q;
+      moment_row_b_q <= moment_pp_b_q;
+      moment_row0_q <= 25'(moment_pp0_q) + {1'b0, moment_pp1_q, 8'd0};
+      moment_row1_q <= 25'(moment_pp2_q) + {1'b0, moment_pp3_q, 8'd0};
+      moment_row2_q <= 24'(moment_pp4_q) + {moment_pp5_q, 8'd0};
+
+      moment_lo_v_q <= moment_row_v_q;
+      moment_lo_cube_q <= moment_row_cube_q;
+      moment_lo_b_q <= moment_row_b_q;
       moment_lo_q <= moment_low_sum[23:0];
       moment_lo_carry_q <= moment_low_sum[25:24];
       moment_hi_part_q <= moment_high_part;
+
       moment_hi_v_q <= moment_lo_v_q;
       moment_hi_cube_q <= moment_lo_cube_q;
+      moment_hi_b_q <= moment_lo_b_q;
+      moment_hi_low_q <= moment_lo_q[23:15];
       moment_hi_q <= moment_high;
     end
   end
 
-  assign pass_busy = sram_v_q || mem_v_q || mem_half_q || operand_v_q || partial_v_q || prod_v_q || pair_v_q || pair_late_q || corr_v_q || corr_pp_v_q || corr_lo_v_q || corr_hi_v_q || moment_v_q || moment_pp_v_q || moment_lo_v_q || moment_hi_v_q;
+  assign pass_busy = sram_v_q || mem_v_q || mem_half_q || operand_v_q || partial_v_q || prod_v_q || pair_v_q || pair_late_q || corr_v_q || corr_pp_v_q || corr_row_v_q || corr_lo_v_q || corr_hi_v_q || moment_v_q || moment_pp_v_q || moment_row_v_q || moment_lo_v_q || moment_hi_v_q;
 
   // Accumulators
   always_ff @(posedge gclk or negedge rst_n) begin
@@ -950,16 +1020,20 @@ module alc_adapt (
   // which is all that sat_16 needs. Starting from |x| >> 3 as remainder, the first of 17
   // steps finds whether the quotient reaches 2^16, and if not the remaining steps give it
   // exactly. Each step subtracts bits 23:0 in its first cycle and the rest in its second.
+  // Dividend and divisor are registered at load, and |x| is formed over the next two
+  // cycles, so neither the operand select nor the negation is in front of an adder.
   assign div_source = op_from_acc ? v_sat : 48'(op_q == OP_GAIN_Q ? s_fy_q_q : s_fy_i_q);
-  assign magnitude_high = quot_negative_q ? ~div_source[47:24] + 24'(magnitude_carry_q) : div_source[47:24];
   assign divisor = op_from_acc ? s_6_q : 46'(s_yy_q);
+  assign magnitude_high = quot_negative_q ? ~source_q[47:24] + 24'(magnitude_carry_q) : source_q[47:24];
   assign partial = {rem_q, dividend_q[16]};
-  assign difference_low = {1'b0, partial[23:0]} - {1'b0, divisor[23:0]};
-  assign difference_high = {1'b0, partial[46:24]} - {2'b00, divisor[45:24]} - 24'(borrow_q);
+  assign difference_low = {1'b0, partial[23:0]} - {1'b0, divisor_q[23:0]};
+  assign difference_high = {1'b0, partial[46:24]} - {2'b00, divisor_q[45:24]} - 24'(borrow_q);
   assign fits = !difference_high[23];
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
+      source_q <= '0;
+      divisor_q <= '0;
       magnitude_low_q <= '0;
       magnitude_carry_q <= 1'b0;
       dividend_q <= '0;
@@ -970,9 +1044,12 @@ module alc_adapt (
       overflow_q <= 1'b0;
       quot_negative_q <= 1'b0;
     end else if ((proc_q == PROC_LOAD) && op_divide) begin
-      magnitude_low_q <= div_source[47] ? ~div_source[23:0] + 24'd1 : div_source[23:0];
-      magnitude_carry_q <= div_source[47] && (div_source[23:0] == 24'd0);
+      source_q <= div_source;
+      divisor_q <= divisor;
       quot_negative_q <= div_source[47];
+    end else if (proc_q == PROC_MAGNITUDE) begin
+      magnitude_low_q <= quot_negative_q ? ~source_q[23:0] + 24'd1 : source_q[23:0];
+      magnitude_carry_q <= quot_negative_q && (source_q[23:0] == 24'd0);
     end else if (proc_q == PROC_SIGN) begin
       rem_q <= 46'({magnitude_high, magnitude_low_q[23:3]});
       dividend_q <= {magnitude_low_q[2:0], 14'd0};
@@ -1026,10 +1103,20 @@ module alc_adapt (
   end
 
   // Coefficient step
-  assign shifted_i = error_i_q >>> mu;
-  assign shifted_q = error_q_q >>> mu;
-  assign delta_i = (shifted_i == 16'sh8000) ? 16'h7FFF : unsigned'(-shifted_i);
-  assign delta_q = (shifted_q == 16'sh8000) ? 16'h7FFF : unsigned'(-shifted_q);
+  // The shift by mu is registered in PROC_DELTA and negated in PROC_UPDATE, to keep the
+  // shifter and the negation in separate cycles.
+  assign delta_i = (shifted_i_q == 16'sh8000) ? 16'h7FFF : unsigned'(-shifted_i_q);
+  assign delta_q = (shifted_q_q == 16'sh8000) ? 16'h7FFF : unsigned'(-shifted_q_q);
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      shifted_i_q <= '0;
+      shifted_q_q <= '0;
+    end else if (proc_q == PROC_DELTA) begin
+      shifted_i_q <= error_i_q >>> mu;
+      shifted_q_q <= error_q_q >>> mu;
+    end
+  end
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1037,7 +1124,7 @@ module alc_adapt (
       upd_ch_q <= '0;
       upd_step_q <= '0;
       upd_data_q <= '0;
-    end else if (proc_q == PROC_DELTA) begin
+    end else if (proc_q == PROC_UPDATE) begin
       upd_valid_q <= 1'b1;
       upd_ch_q <= bank_channel_q[proc_bank_q];
       upd_step_q <= bank_step_q[proc_bank_q];
