@@ -121,7 +121,11 @@
       "+test=adaptation",
       "+test=capture",
       "+test=detector",
-      "+test=limits"
+      "+test=limits",
+      "+test=bins",
+      "+test=coefficients",
+      "+test=lanes",
+      "+test=clock_loss"
     ]
   },
   "spec": "doc/specification.rst",

@@ -112,8 +112,9 @@ cw[m] = round(1024 cos(2 pi m / N)) and sw[m] = round(1024 sin(2 pi m / N)):
 X is accumulated in 18-bit signed registers, which cannot overflow. The block
 power of bin k is (X_ki^2 + X_kq^2) >> 16. The frame power B_k of bin k is the
 sum of its block powers over the frame, saturated at 2^24 - 1.
-At the end of each complete frame ``DET_BIN[k]`` is set to min(B_k >> 8, 65535).
-If ``CTRL[2]`` is set and any ``DET_BIN[k]`` is above ``DET_THRESH``, the frame
+While ``CTRL[2]`` is set, ``DET_BIN[k]`` is set to min(B_k >> 8, 65535) at the
+end of each complete frame. While it is clear the detector's clock is stopped,
+and ``DET_BIN`` keeps the values of the last frame judged. If ``CTRL[2]`` is set and any ``DET_BIN[k]`` is above ``DET_THRESH``, the frame
 is frozen. The level loop makes no update for it, and ``STATUS[2]`` is set until
 the end of the next complete frame.
 

@@ -653,6 +653,20 @@ other than the RTL's author. It tests the partition where it stands
    * - limits
      - the gain step at ``STEP_MIN`` and ``STEP_MAX``, the loop delay at and
        outside its range
+   * - bins
+     - every ``DET_BIN`` of every channel read back against the datapath
+       formulas, with random, tone and boundary traffic, and thresholds that
+       differ in single bits
+   * - coefficients
+     - distinct coefficients at steps that differ in each address bit, used by
+       the canceller on every channel, and both halves read back
+   * - lanes
+     - a lane rejoining too late to be delayed, read delays of 7 to 10, a
+       lane mask that leaves a lane out, acquisition while a lane outside the
+       mask is held in reset
+   * - clock_loss
+     - a lane clock that stops in mid-frame, with the reset released before
+       and after the clock returns, and the first accepted edge afterwards
 
 The project's own scripts cover a scan shift through every chain, a short
 four-state simulation in Icarus in which no control output is unknown after

@@ -107,6 +107,31 @@ proc forward_loads {net} {
   return $loads
 }
 
+# Ports that a net reaches directly or through buffers and delay cells
+proc forward_ports {net} {
+  set ports {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets current]
+    lappend ports {*}[$current getBTerms]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      foreach other [$inst getITerms] {
+        if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+          lappend nets [$other getNet]
+        }
+      }
+    }
+  }
+  return $ports
+}
+
 # Trace chain index from scan_in to scan_out; returns the flops in order
 proc trace_chain {index} {
   set in [$::block findBTerm "scan_in\[$index\]"]
@@ -132,22 +157,8 @@ proc trace_chain {index} {
   set reaches_out 0
   if {[llength $flops]} {
     set last [[[lindex $flops end] findITerm Q] getNet]
-    foreach bterm [$last getBTerms] {
-      if {$bterm eq $out} {
-        set reaches_out 1
-      }
-    }
-    if {!$reaches_out} {
-      foreach iterm [$last getITerms] {
-        set inst [$iterm getInst]
-        if {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
-          foreach other [$inst getITerms] {
-            if {[$other isOutputSignal] && [$other getNet] ne "NULL" && [[$other getNet] getBTerms] ne ""} {
-              set reaches_out 1
-            }
-          }
-        }
-      }
+    if {[lsearch -exact [forward_ports $last] $out] >= 0} {
+      set reaches_out 1
     }
   }
   if {!$reaches_out} {

@@ -84,6 +84,19 @@ package alc_bench_pkg;
     return int'(sum);
   endfunction
 
+  // One detector rotation by m steps of -360 / bin_count degrees
+  function automatic void twiddle_rotate(input int fi, input int fq, input int m, input int bin_count,
+                                         output int ri, output int rq);
+    real angle;
+    int cosine;
+    int sine;
+    angle = 2.0 * 3.14159265358979323846 * m / bin_count;
+    cosine = round_real(1024.0 * $cos(angle));
+    sine = round_real(1024.0 * $sin(angle));
+    ri = (fi * cosine + fq * sine) >>> 10;
+    rq = (fq * cosine - fi * sine) >>> 10;
+  endfunction
+
   // Subband detector bin_count of one frame, slot 0 entering as zero
   function automatic void detector_bins(input int fi[FRAME_LEN], input int fq[FRAME_LEN],
                                         input int bin_count, output int result[MAX_BINS]);

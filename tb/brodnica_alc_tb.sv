@@ -13,6 +13,7 @@ module brodnica_alc_tb;
   localparam int FRAMES_KEPT = 8;
   localparam int LAND_CYCLES = 160;
   localparam int EXPIRY_FRAMES = 12;
+  localparam int STATUS_KEPT = 16;
   localparam int MAX_STATES = 32;
   localparam longint NEVER = 64'h3FFF_FFFF_FFFF_FFFF;
 
@@ -293,6 +294,24 @@ module brodnica_alc_tb;
   int lane_force [CHANNELS];
   down_t down_log [CHANNELS][$];
   join_t join_log [CHANNELS][$];
+  bit lane_stopped [CHANNELS];
+  longint lane_restart_at [CHANNELS];
+
+  // Status words seen in each channel's DAC marker slots, by forward frame
+  logic [27:0] status_seen [CHANNELS][STATUS_KEPT];
+  int status_frame [CHANNELS][STATUS_KEPT];
+
+  // Traffic built a frame at a time
+  int frame_amplitude [CHANNELS];
+  real frame_angle [CHANNELS];
+  int boundary_bin [CHANNELS];
+  int boundary_i [CHANNELS][FRAME_LEN];
+  int boundary_q [CHANNELS][FRAME_LEN];
+  int filler_part;
+  int above_i [$];
+  int above_q [$];
+  int below_i [$];
+  int below_q [$];
 
   // Figures
   longint window_start;
@@ -475,6 +494,12 @@ module brodnica_alc_tb;
       lane_rel[c] = 0;
       stall_total[c] = 0;
       lane_force[c] = 0;
+      lane_stopped[c] = 0;
+      lane_restart_at[c] = -1;
+      frame_amplitude[c] = 0;
+      frame_angle[c] = 0.0;
+      boundary_bin[c] = 0;
+      for (int i = 0; i < STATUS_KEPT; i++) status_frame[c][i] = -1000;
       down_log[c].delete();
       down_log[c].push_back('{assert_edge: -1000000, release_edge: NEVER});
       join_log[c].delete();
@@ -827,6 +852,8 @@ module brodnica_alc_tb;
     logic [4:0] value;
     longint since;
     int n;
+    status_seen[channel][entry.frame % STATUS_KEPT] = word;
+    status_frame[channel][entry.frame % STATUS_KEPT] = entry.frame;
     if (word[27:24] != 0 || word[15:5] != 0) begin
       fail($sformatf("ch%0d status word %07h has bits set outside its fields", channel, word));
       return;
@@ -1153,12 +1180,139 @@ module brodnica_alc_tb;
     return value;
   endfunction
 
+  // Bin boundary_bin of every block of a boundary frame gets a power X_i^2 + X_q^2 from the pair lists,
+  // just above step_above * 2^16 in even frames and just below (step_below + 1) * 2^16 in odd ones, so
+  // each block power sits at its truncation step. The steps are chosen for the number of blocks so that
+  // the frame sums are 768 (DET_BIN = 3), on a step of the >> 8, and 1791 (DET_BIN = 6), one short of
+  // the next, with the first block of an odd frame making up the rest. One unit down or up in any block
+  // then shows. The block is a tone in that bin, and what its rounding leaves over goes into slot N / 4,
+  // whose turn is a multiple of 90 degrees and exact. The samples are twice the feedback wanted, which a
+  // lane of gain 1 returns exactly at step 224 with the canceller off.
+  function automatic void build_boundary_frame(input int channel, input int frame);
+    int bin;
+    int target_i;
+    int target_q;
+    int first;
+    int count;
+    int pick;
+    int swap;
+    int fi [MAX_BINS];
+    int fq [MAX_BINS];
+    int ri;
+    int rq;
+    int left_i;
+    int left_q;
+    int exact;
+    int turn;
+    real angle;
+    real share_i;
+    real share_q;
+    bin = boundary_bin[channel];
+    exact = DETECTOR_BINS / 4;
+    turn = ((exact * bin) % DETECTOR_BINS) / exact;
+    for (int block = 0; block < FRAME_LEN / DETECTOR_BINS; block++) begin
+      if (frame % 2 == 1 && block == 0) begin
+        target_i = filler_part;
+        target_q = filler_part;
+      end else if (frame % 2 == 0) begin
+        pick = $urandom_range(above_i.size() - 1, 0);
+        target_i = above_i[pick];
+        target_q = above_q[pick];
+      end else begin
+        pick = $urandom_range(below_i.size() - 1, 0);
+        target_i = below_i[pick];
+        target_q = below_q[pick];
+      end
+      if ($urandom_range(1, 0)) begin
+        swap = target_i;
+        target_i = target_q;
+        target_q = swap;
+      end
+      if ($urandom_range(1, 0)) target_i = -target_i;
+      if ($urandom_range(1, 0)) target_q = -target_q;
+      first = (block == 0) ? 1 : 0;
+      count = DETECTOR_BINS - first;
+      share_i = real'(target_i) / count;
+      share_q = real'(target_q) / count;
+      left_i = target_i;
+      left_q = target_q;
+      for (int n = 0; n < DETECTOR_BINS; n++) begin
+        fi[n] = 0;
+        fq[n] = 0;
+        if (n < first) continue;
+        angle = 2.0 * 3.14159265358979323846 * ((n * bin) % DETECTOR_BINS) / DETECTOR_BINS;
+        fi[n] = round_real(share_i * $cos(angle) - share_q * $sin(angle));
+        fq[n] = round_real(share_i * $sin(angle) + share_q * $cos(angle));
+        twiddle_rotate(fi[n], fq[n], (n * bin) % DETECTOR_BINS, DETECTOR_BINS, ri, rq);
+        left_i -= ri;
+        left_q -= rq;
+      end
+      case (turn)
+        0: begin
+          fi[exact] += left_i;
+          fq[exact] += left_q;
+        end
+        1: begin
+          fi[exact] -= left_q;
+          fq[exact] += left_i;
+        end
+        2: begin
+          fi[exact] -= left_i;
+          fq[exact] -= left_q;
+        end
+        default: begin
+          fi[exact] += left_q;
+          fq[exact] -= left_i;
+        end
+      endcase
+      for (int n = first; n < DETECTOR_BINS; n++) begin
+        boundary_i[channel][DETECTOR_BINS * block + n] = 2 * fi[n];
+        boundary_q[channel][DETECTOR_BINS * block + n] = 2 * fq[n];
+      end
+    end
+  endfunction
+
+  // Pairs whose sum of squares lies in [target, target + 15], or in [target - 16, target - 1]
+  function automatic void boundary_pairs(input int target, input bit above, output int xs [$], output int ys [$]);
+    int rest;
+    int y;
+    int excess;
+    xs.delete();
+    ys.delete();
+    for (int x = 0; x * x < target; x++) begin
+      rest = above ? target - x * x : target - 1 - x * x;
+      y = $rtoi($sqrt(real'(rest)));
+      while (y * y > rest) y--;
+      while ((y + 1) * (y + 1) <= rest) y++;
+      if (above && y * y < rest) y++;
+      excess = above ? x * x + y * y - target : target - 1 - x * x - y * y;
+      if (excess >= 0 && excess < 16) begin
+        xs.push_back(x);
+        ys.push_back(y);
+      end
+    end
+  endfunction
+
   function automatic logic [23:0] sample_word(input int channel, input int frame, input int slot);
     int xi;
     int xq;
     int amplitude;
     real angle;
-    if (signal_mode[channel] == 1 && frame % 2 == 0) begin
+    if (signal_mode[channel] == 3) begin
+      if (slot == 1) build_boundary_frame(channel, frame);
+      xi = boundary_i[channel][slot];
+      xq = boundary_q[channel][slot];
+    end else if (signal_mode[channel] == 4) begin
+      // a tone of new bin, amplitude and phase in every frame
+      if (slot == 1) begin
+        tone_bin[channel] = $urandom_range(DETECTOR_BINS - 1, 0);
+        frame_amplitude[channel] = $urandom_range(2000, 150);
+        frame_angle[channel] = 2.0 * 3.14159265358979323846 * ($urandom_range(999, 0) / 1000.0);
+      end
+      angle = frame_angle[channel] + 2.0 * 3.14159265358979323846 * tone_bin[channel] * slot / DETECTOR_BINS;
+      xi = round_real(frame_amplitude[channel] * $cos(angle));
+      xq = round_real(frame_amplitude[channel] * $sin(angle));
+    end else if (signal_mode[channel] == 1 && frame % 2 == 0) begin
       angle = 2.0 * 3.14159265358979323846 * tone_bin[channel] * slot / DETECTOR_BINS;
       xi = round_real(tone_amplitude[channel] * $cos(angle));
       xq = round_real(tone_amplitude[channel] * $sin(angle));
@@ -1365,10 +1519,14 @@ module brodnica_alc_tb;
     forever begin
       when = first_edge + m * period + lane_phase[channel];
       if (when > $realtime) #(when - $realtime);
-      lane_index[channel] = m;
-      lane_clk[channel] = 1'b1;
-      #(period / 2.0);
-      lane_clk[channel] = 1'b0;
+      if (lane_stopped[channel] && m == lane_restart_at[channel]) lane_stopped[channel] = 0;
+      // a stopped converter clock skips its edges and comes back on the same grid
+      if (!lane_stopped[channel]) begin
+        lane_index[channel] = m;
+        lane_clk[channel] = 1'b1;
+        #(period / 2.0);
+        lane_clk[channel] = 1'b0;
+      end
       m++;
       if (lane_drift_cycles[channel] > 0) begin
         lane_phase[channel] += lane_drift_step[channel];
@@ -1643,6 +1801,66 @@ module brodnica_alc_tb;
     join_log[channel].push_back('{cycle: edge_count, lead: 0, markers: 2});
   endtask
 
+  // Release lane_rst_n so that its second lane edge samples a feedback marker. The first word taken, at
+  // the third edge, is slot 1 of that frame, so the lane joins at the next marker; a lane that took the
+  // marker as well would join a frame early.
+  task automatic release_lane_after_marker(input int channel, input longint after_edge, output int frame);
+    longint release_index;
+    frame = int'((after_edge - marker_origin) / 256) + 1;
+    release_index = marker_edge(frame) + LATENCY + lane_delay[channel] - 2;
+    while (lane_index[channel] < release_index) @(posedge lane_clk[channel]);
+    if (lane_index[channel] != release_index) fail($sformatf("lane %0d release planned too late", channel));
+    #(period / 2.0);
+    lane_rst_n[channel] = 1'b1;
+    down_log[channel][down_log[channel].size() - 1].release_edge = edge_count;
+    join_log[channel].push_back('{cycle: edge_count, lead: 0, markers: 2});
+  endtask
+
+  // Lane reset asserted while its clock is stopped
+  task automatic assert_lane_now(input int channel);
+    #(0.3 + (period - 0.6) * ($urandom_range(1000, 0) / 1000.0));
+    lane_rst_n[channel] = 1'b0;
+    stall_total[channel] = 0;
+    down_log[channel].push_back('{assert_edge: edge_count, release_edge: NEVER});
+  endtask
+
+  // Restart a stopped lane clock, its reset already released, with the same timing as
+  // release_lane_after_marker: the lane counts as down until its clock returns
+  task automatic restart_lane_after_marker(input int channel, input longint after_edge, output int frame);
+    frame = int'((after_edge - marker_origin) / 256) + 1;
+    lane_restart_at[channel] = marker_edge(frame) + LATENCY + lane_delay[channel] - 1;
+    while (lane_stopped[channel]) @(bench_tick);
+    if (lane_index[channel] != lane_restart_at[channel]) fail($sformatf("lane %0d restarted at edge %0d, planned %0d", channel,
+                                                                  lane_index[channel], lane_restart_at[channel]));
+    down_log[channel][down_log[channel].size() - 1].release_edge = edge_count;
+    join_log[channel].push_back('{cycle: edge_count, lead: 0, markers: 2});
+  endtask
+
+  // Status words around a join planned by release_lane_after_marker for forward frame `frame`: live from
+  // the next frame, and aligned from the marker after the one that carried the delay
+  task automatic expect_onset(input int channel, input int frame);
+    int index;
+    logic [27:0] word;
+    bit live;
+    bit aligned;
+    wait_until_edge(marker_edge(frame + 3) + LATENCY + 2);
+    for (int j = -1; j <= 3; j++) begin
+      index = (frame + j) % STATUS_KEPT;
+      // the slot before the release may have carried a read response instead
+      if (status_frame[channel][index] != frame + j) begin
+        if (j >= 0) fail($sformatf("ch%0d has no status word for frame %0d", channel, frame + j));
+        continue;
+      end
+      word = status_seen[channel][index];
+      live = j >= 1;
+      aligned = j >= 3;
+      if (word[0] != live || word[1] != aligned)
+        fail($sformatf("ch%0d status of frame %0d shows live %0d aligned %0d, expected %0d %0d (lane released for frame %0d)",
+                       channel, frame + j, word[0], word[1], live, aligned, frame));
+      else checks++;
+    end
+  endtask
+
   // Reset and first acquisition
   task automatic start_block();
     wait_edges(4);
@@ -1738,6 +1956,37 @@ module brodnica_alc_tb;
       if (j >= 0 && frames[channel][index].frame == j && frames[channel][index].measured && frames[channel][index].bin_power[bin] == data) found = 1;
     end
     if (!found) fail($sformatf("ch%0d DET_BIN[%0d] reads %0d, matching none of the last frames", channel, bin, data));
+  endtask
+
+  // DET_BIN[bin] against the two frames that can have been judged last when the read was issued, at the
+  // marker slot that carried its check word
+  task automatic check_detector_bin_exact(input int channel, input int bin);
+    int data;
+    int issued;
+    int index;
+    bit found;
+    string seen;
+    reg_read(channel_address(channel, CH_DET_BIN + bin), data);
+    issued = last_sent_frame;
+    found = 0;
+    seen = "";
+    for (int j = issued - 2; j <= issued - 1; j++) begin
+      index = j % FRAMES_KEPT;
+      if (j >= 0 && frames[channel][index].frame == j && frames[channel][index].measured) begin
+        seen = {seen, $sformatf(" %0d", frames[channel][index].bin_power[bin])};
+        if (frames[channel][index].bin_power[bin] == data) found = 1;
+      end
+    end
+    if (!found) fail($sformatf("ch%0d DET_BIN[%0d] reads %0d, the frames judged last give%s", channel, bin, data, seen));
+  endtask
+
+  function automatic int dsk_word(input int live, input int aligned, input int range, input bit acquired);
+    return (live & 'hF) | ((aligned & 'hF) << 4) | ((range & 'hF) << 8) | (acquired << 12);
+  endfunction
+
+  task automatic check_lane_errors_except(input int channel, input int value);
+    for (int c = 0; c < CHANNELS; c++)
+      expect_read(channel_address(c, CH_LANE_ERRORS), (c == channel) ? value : 0, $sformatf("ch%0d LANE_ERRORS", c));
   endtask
 
   task automatic check_gain_step(input int channel);
@@ -2018,7 +2267,7 @@ module brodnica_alc_tb;
     logic [23:0] header;
     logic [23:0] payload;
     logic [23:0] check;
-    watchdog_cycles = 70000;
+    watchdog_cycles = 85000;
     start_block();
 
     // block registers
@@ -2088,6 +2337,19 @@ module brodnica_alc_tb;
     expect_read(coefficient_address(3, 0, 0), 'h8000, "ch3 coefficient 0 real part");
     expect_read(coefficient_address(3, 255, 1), 'h7FFF, "ch3 coefficient 255 imaginary part");
     expect_read(coefficient_address(0, 17, 1), 'h0000, "ch0 coefficient 17 imaginary part");
+    // both halves on every channel, the canceller off on channels 0 and 2
+    reg_write(coefficient_address(0, 91, 0), 'h2468);
+    reg_write(coefficient_address(0, 91, 1), 'hA5C3);
+    reg_write(coefficient_address(2, 146, 0), 'hC0DE);
+    reg_write(coefficient_address(2, 146, 1), 'h1357);
+    reg_write(coefficient_address(3, 0, 1), 'h0F0F);
+    expect_read(coefficient_address(0, 91, 0), 'h2468, "ch0 coefficient 91 real part");
+    expect_read(coefficient_address(0, 91, 1), 'hA5C3, "ch0 coefficient 91 imaginary part");
+    expect_read(coefficient_address(2, 146, 0), 'hC0DE, "ch2 coefficient 146 real part");
+    expect_read(coefficient_address(2, 146, 1), 'h1357, "ch2 coefficient 146 imaginary part");
+    expect_read(coefficient_address(2, 147, 0), 'h0000, "ch2 coefficient 147 real part");
+    expect_read(coefficient_address(3, 0, 1), 'h0F0F, "ch3 coefficient 0 imaginary part");
+    expect_read(coefficient_address(3, 0, 0), 'h8000, "ch3 coefficient 0 real part after the other half was written");
 
     // parser table: every sequence that discards a packet
     note("parser table: every sequence that discards a packet");
@@ -2166,6 +2428,7 @@ module brodnica_alc_tb;
     await_response(tag_a, 'h5AA5, "first of two reads back to back");
     await_response(tag_b, 'hA1C4, "second of two reads back to back");
     expect_read(REG_BAD_PACKETS, 0, "BAD_PACKETS after reads back to back");
+    check_lane_errors_except(2, 7);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2558,6 +2821,7 @@ module brodnica_alc_tb;
     wait_frames(3);
     check_gain_step(0);
     check_frame_power(0);
+    check_lane_errors();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2638,6 +2902,271 @@ module brodnica_alc_tb;
     check_coefficient(0, 224);
     wait_frames(3);
     if (updates_landed(0) - updates < 2) fail($sformatf("only %0d updates after the loop delay came back in range", updates_landed(0) - updates));
+    check_lane_errors();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Detector arithmetic: every bin of every channel read back, thresholds among the bin powers
+
+  task automatic run_bins();
+    int first_bin [CHANNELS];
+    int low [CHANNELS];
+    int bin;
+    int blocks;
+    int step_above;
+    int step_below;
+    int peak;
+    watchdog_cycles = 150000;
+    // gain 1 at 0 degrees returns half the DAC word exactly, which the boundary frames need
+    for (int c = 0; c < CHANNELS; c++) begin
+      set_lane(c, 3 + c, 1.0, 0.0, 0.0);
+      lane_phase[c] = random_phase();
+    end
+    blocks = FRAME_LEN / DETECTOR_BINS;
+    step_above = 768 / blocks;
+    step_below = 1791 / blocks;
+    filler_part = round_real($sqrt((1791 - (blocks - 1) * step_below + 0.5) * 65536.0 / 2.0));
+    boundary_pairs(step_above * 65536, 1, above_i, above_q);
+    boundary_pairs((step_below + 1) * 65536, 0, below_i, below_q);
+    note($sformatf("%0d pairs just above %0d * 2^16, %0d just below %0d * 2^16", above_i.size(), step_above,
+                   below_i.size(), step_below + 1));
+    if (above_i.size() < 4 || below_i.size() < 4) fail("too few boundary pairs");
+    if (DETECTOR_BINS % 4 != 0 || DETECTOR_BINS > MAX_BINS) fail($sformatf("no boundary frames for %0d bins", DETECTOR_BINS));
+    start_block();
+    for (int c = 0; c < CHANNELS; c++) reg_write(channel_address(c, CH_CTRL), 'h4);
+    wait_frames(1);
+
+    // random traffic
+    note("random traffic, every bin of every channel");
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int k = 0; k < DETECTOR_BINS; k++) check_detector_bin_exact(c, k);
+    end
+
+    // a tone in a random bin with random amplitude and phase puts most of a frame in one bin and leaves the
+    // others near zero, and the thresholds lie at 30 to 60 percent of the largest bin seen
+    first_bin = '{3, 6, 1, 4};
+    for (int c = 0; c < CHANNELS; c++) signal_mode[c] = 4;
+    wait_frames(6);
+    for (int c = 0; c < CHANNELS; c++) begin
+      peak = 0;
+      for (int j = current_frame() - 6; j < current_frame(); j++) begin
+        for (int k = 0; k < DETECTOR_BINS; k++) begin
+          if (frames[c][j % FRAMES_KEPT].frame == j && frames[c][j % FRAMES_KEPT].bin_power[k] > peak) peak = frames[c][j % FRAMES_KEPT].bin_power[k];
+        end
+      end
+      low[c] = 1 + peak * (3 + c) / 10;
+      note($sformatf("ch%0d tone frames peak at %0d, threshold %0d", c, peak, low[c]));
+    end
+    for (int round = 0; round < 3; round++) begin
+      // a threshold among the bin powers, then the same with one high bit added, which no bin reaches
+      note($sformatf("tone traffic, threshold round %0d", round));
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (round == 0) reg_write(channel_address(c, CH_DET_THRESH), low[c]);
+        else reg_write(channel_address(c, CH_DET_THRESH), low[c] | (1 << (4 * round + 4 + c)));
+      end
+      for (int c = 0; c < CHANNELS; c++) begin
+        for (int i = 0; i < 3; i++) begin
+          bin = (round == 2 && i == 2) ? (first_bin[c] + 4) % DETECTOR_BINS : (first_bin[c] + 3 * round + i) % DETECTOR_BINS;
+          check_detector_bin_exact(c, bin);
+        end
+      end
+    end
+    for (int c = 0; c < CHANNELS; c++) reg_write(channel_address(c, CH_DET_THRESH), low[c] + 30);
+    wait_frames(6);
+
+    // each bin in turn at the truncation steps: DET_BIN is 3 in even frames and 6 in odd ones, and one
+    // unit more or less in any block power moves it. The other bins stay near zero, so threshold 2 freezes
+    // every frame and threshold 6 none.
+    note("boundary traffic");
+    for (int c = 0; c < CHANNELS; c++) signal_mode[c] = 3;
+    for (int k = 0; k < DETECTOR_BINS; k++) begin
+      for (int c = 0; c < CHANNELS; c++) boundary_bin[c] = k;
+      if (k == 0 || k == DETECTOR_BINS / 2) begin
+        for (int c = 0; c < CHANNELS; c++) reg_write(channel_address(c, CH_DET_THRESH), (k == 0) ? 2 : 6);
+      end
+      for (int c = 0; c < CHANNELS; c++) check_detector_bin_exact(c, k);
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int j = current_frame() - 5; j < current_frame(); j++) begin
+        if (frames[c][j % FRAMES_KEPT].frame == j && frames[c][j % FRAMES_KEPT].measured &&
+            frames[c][j % FRAMES_KEPT].bin_power[DETECTOR_BINS - 1] != ((j % 2 == 0) ? 3 : 6))
+          fail($sformatf("ch%0d boundary frame %0d gives DET_BIN[%0d] = %0d in the model", c, j, DETECTOR_BINS - 1,
+                         frames[c][j % FRAMES_KEPT].bin_power[DETECTOR_BINS - 1]));
+      end
+    end
+    check_lane_errors();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Coefficient table: the canceller reads the coefficient of the step in use, at steps that differ from
+  // 224 in each address bit, on every channel
+
+  task automatic run_coefficients();
+    int steps [9];
+    int value;
+    watchdog_cycles = 110000;
+    steps = '{224, 225, 226, 228, 232, 240, 192, 160, 96};
+    start_block();
+    for (int c = 0; c < CHANNELS; c++) reg_write(channel_address(c, CH_CTRL), 'hA);
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int i = 0; i < 9; i++) begin
+        value = ((i % 2 == 1) ? -1 : 1) * (2000 + 1700 * i + 400 * c);
+        reg_write(coefficient_address(c, steps[i], 0), value);
+      end
+      reg_write(coefficient_address(c, steps[c + 1], 1), -3000 - 1100 * c);
+      reg_write(coefficient_address(c, steps[8 - c], 1), 2500 + 900 * c);
+    end
+    // each channel holds a step for the next four writes, about twelve frames
+    for (int i = 1; i < 9; i++) begin
+      for (int c = 0; c < CHANNELS; c++) reg_write(channel_address(c, CH_GAIN_STEP), steps[i]);
+    end
+    for (int c = 0; c < CHANNELS; c++) reg_write(channel_address(c, CH_GAIN_STEP), 224);
+    for (int c = 0; c < CHANNELS; c++) begin
+      check_coefficient(c, steps[c + 1]);
+      check_coefficient(c, steps[8 - c]);
+      check_gain_step(c);
+    end
+    check_lane_errors();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Lane mask and rejoining: each lane in turn comes back too late, is left out of the mask, and joins
+  // from outside it
+
+  task automatic run_lanes();
+    int delays [CHANNELS];
+    int base [CHANNELS];
+    int shifts [CHANNELS];
+    int others;
+    int frame;
+    watchdog_cycles = 120000;
+    // marker offsets 2 3 2 3 put the reference at 4; a lane moved 7 or 8 later needs delays of 6 to 10 on
+    // the others, and the changes on lane 3 have bit 2 set
+    base = '{3, 4, 3, 4};
+    shifts = '{7, 7, 8, 8};
+    for (int c = 0; c < CHANNELS; c++) begin
+      set_lane(c, base[c], 0.9, 25.0 + 50.0 * c, 0.0);
+      lane_phase[c] = random_phase();
+    end
+    start_block();
+    for (int c = 0; c < CHANNELS; c++) reg_write(channel_address(c, CH_CTRL), 'h4);
+    check_dsk_ctrl('h10FF);
+    check_dsk_delay('hF, 'hF, 0, 1, delays);
+    for (int k = 0; k < CHANNELS; k++) begin
+      others = 'hF & ~(1 << k);
+      note($sformatf("lane %0d rejoins %0d samples late", k, shifts[k]));
+      lane_force[k] = 2;
+      assert_lane(k);
+      wait_edges(200);
+      lane_delay[k] = base[k] + shifts[k];
+      wait_edges(100);
+      release_lane(k, edge_count + 4);
+      wait_frames(3);
+      check_dsk_ctrl(dsk_word('hF, others, 1 << k, 1));
+      expect_read(channel_address(k, CH_STATUS), 'h0001, $sformatf("ch%0d STATUS out of range", k));
+
+      // every lane acquired again: the late lane sets the reference and the others stall
+      reg_write(REG_DSK_CTRL, 1);
+      wait_frames(2);
+      check_dsk_ctrl('h10FF);
+      check_dsk_delay('hF, 'hF, 1, 1, delays);
+
+      // lane k left out of the mask: the others set the reference and take back their stalls, and
+      // lane k, live, cannot reach it
+      reg_write(REG_LANE_MASK, others);
+      reg_write(REG_DSK_CTRL, 1);
+      wait_frames(2);
+      check_dsk_ctrl(dsk_word('hF, others, 1 << k, 1));
+      check_dsk_delay(others, others, 1, 1, delays);
+
+      // lane k in reset outside the mask does not hold up an acquisition
+      assert_lane(k);
+      lane_delay[k] = base[k];
+      reg_write(REG_DSK_CTRL, 1);
+      wait_frames(2);
+      check_dsk_ctrl(dsk_word(others, others, 0, 1));
+      check_dsk_delay(others, others, 1, 1, delays);
+
+      // lane k joins from outside the mask with a delay of 1 or 2
+      release_lane_after_marker(k, edge_count + 4, frame);
+      expect_onset(k, frame);
+      lane_force[k] = 0;
+      check_dsk_ctrl('h10FF);
+      check_dsk_delay('hF, 1 << k, 0, -1, delays);
+      reg_write(REG_LANE_MASK, 'hF);
+    end
+    check_lane_errors();
+    for (int c = 0; c < CHANNELS; c++) check_frame_power(c);
+    for (int c = 0; c < CHANNELS; c++) check_detector_bin_exact(c, (2 * c + 1) % DETECTOR_BINS);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // A converter clock that stops: the buffer runs empty, nothing stale is taken, and a lane reset recovers
+  // the lane, once with the clock back and once asserted and released while it is still stopped
+
+  task automatic run_clock_loss();
+    int delays [CHANNELS];
+    int previous [CHANNELS];
+    int kept_bins [MAX_BINS];
+    int bin;
+    int power;
+    int frame;
+    int index;
+    int data;
+    int others;
+    watchdog_cycles = 120000;
+    start_block();
+    for (int c = 0; c < CHANNELS; c++) reg_write(channel_address(c, CH_CTRL), 'h4);
+    check_dsk_delay('hF, 'hF, 0, 1, delays);
+    for (int k = 0; k < CHANNELS; k++) begin
+      others = 'hF & ~(1 << k);
+      previous = delays;
+      frame = current_frame() + 1;
+      wait_until_edge(marker_edge(frame) + 128);
+      index = (frame - 1) % FRAMES_KEPT;
+      if (frames[k][index].frame != frame - 1 || !frames[k][index].measured) fail($sformatf("ch%0d frame %0d not complete in the model", k, frame - 1));
+      power = frames[k][index].power;
+      kept_bins = frames[k][index].bin_power;
+      note($sformatf("lane %0d clock stops in frame %0d", k, frame));
+      lane_force[k] = 1;
+      lane_stopped[k] = 1;
+      wait_frames(1);
+      // no word arrives, so the frame before the stop stays the last complete one
+      expect_read(channel_address(k, CH_FRAME_POWER), power, $sformatf("ch%0d FRAME_POWER with its lane clock stopped", k));
+      bin = k % DETECTOR_BINS;
+      expect_read(channel_address(k, CH_DET_BIN + bin), kept_bins[bin], $sformatf("ch%0d DET_BIN[%0d] with its lane clock stopped", k, bin));
+      bin = DETECTOR_BINS - 1 - bin;
+      expect_read(channel_address(k, CH_DET_BIN + bin), kept_bins[bin], $sformatf("ch%0d DET_BIN[%0d] with its lane clock stopped", k, bin));
+      reg_read(channel_address(k, CH_LANE_ERRORS), data);
+      if (data == 0) fail($sformatf("ch%0d LANE_ERRORS 0 after its buffer ran empty", k));
+      if (k % 2 == 0) begin
+        note($sformatf("lane %0d clock back, then a lane reset", k));
+        lane_stopped[k] = 0;
+        wait_frames(2);
+        assert_lane(k);
+        wait_edges(300);
+        release_lane_after_marker(k, edge_count + 4, frame);
+      end else begin
+        note($sformatf("lane %0d reset and released with its clock stopped", k));
+        assert_lane_now(k);
+        wait_edges(200);
+        lane_rst_n[k] = 1'b1;
+        wait_frames(1);
+        // no word has crossed since the reset, so the lane is not live
+        expect_read_masked(channel_address(k, CH_STATUS), 'h0000, 'h0003, $sformatf("ch%0d STATUS released with its clock stopped", k));
+        check_dsk_ctrl(dsk_word(others, others, 0, 1));
+        restart_lane_after_marker(k, edge_count + 4, frame);
+      end
+      expect_onset(k, frame);
+      lane_force[k] = 0;
+      reg_write(channel_address(k, CH_LANE_ERRORS), 0);
+      check_dsk_ctrl('h10FF);
+      check_dsk_delay('hF, 1 << k, 0, -1, delays);
+      if (delays[k] != previous[k]) fail($sformatf("lane %0d rejoined with delay %0d, had %0d", k, delays[k], previous[k]));
+      check_frame_power(k);
+      check_detector_bin_exact(k, (k + 3) % DETECTOR_BINS);
+    end
+    check_lane_errors();
   endtask
 
   task automatic run_selected();
@@ -2650,6 +3179,10 @@ module brodnica_alc_tb;
       "capture": run_capture();
       "detector": run_detector();
       "limits": run_limits();
+      "bins": run_bins();
+      "coefficients": run_coefficients();
+      "lanes": run_lanes();
+      "clock_loss": run_clock_loss();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask

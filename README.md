@@ -37,13 +37,13 @@ signed off**. The figures below come from commit `573c5ba` and the runs that
 | Gray-bus path and spread | 6.0 ns, 1.0 ns | constrained to 6.0 ns; not measured | |
 | Setup and hold, both modes, slow and fast corners | no negative slack | not measured (no routed layout) | |
 | Static IR drop | 1.5% partition plus 1.5% top | not measured | |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | see `signoff/pending` | `signoff run --only mutants` |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | 26 of 30 (86.7%), 19 of 20 (95%) | `signoff run --only mutants`, in CI |
 
 ### Closed
 
 - Specification (`doc/`), review table DR1 to DR13, reference model (`model/`, 93 tests).
-- Full-size RTL of both levels and the self-checking testbench with eight runs,
-  passing `signoff run --only lock,design,bench`.
+- Full-size RTL of both levels and the self-checking testbench with twelve runs
+  (about 15 s together), passing `signoff run --only lock,design,bench,mutants`.
 - Constraints for the `func` and `shift` modes of both levels, with every
   exception's reason beside it; `signoff run --early` passes its groups on both
   placed levels.
@@ -57,7 +57,6 @@ signed off**. The figures below come from commit `573c5ba` and the runs that
 - Clock trees, routing, GDS, hand-off views and the whole `signoff run` of each
   level. Flat timing, insertion delay and skew, the Gray-bus report, IR drop,
   the scan shift simulation and the four-state simulation are not yet run.
-- Mutants below the bar are listed in `signoff/pending` with their figure.
 - Coverage joins CI at RTL freeze, which has not been declared.
 - Both levels are 1.65 times the planned cell count, so the block is
   1,859.52 x 3,727.5 um instead of the planned 1,860 x 3,170 um.
