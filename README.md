@@ -19,15 +19,15 @@ partition (`alc_channel`) and ten SRAMs.
 The RTL, the reference model and the testbench are complete at full size.
 Both levels are synthesized with scan and placed on their designed floorplans.
 Nothing is routed yet, so no sign-off figure exists, and the design is **not
-signed off**. The figures below come from commit `573c5ba` and the runs that
-`runs/` records on it.
+signed off**. The figures below come from commit `8dac2e4` (placement, from a clean
+checkout) and `fbb7390` (testbench and mutants), as `runs/` records.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput, samples per channel per cycle | at least 1.0 | 1.0 | bench `workload`, `signoff run --only bench` |
 | Forward latency, port to port | at most 12 cycles | 11 cycles | bench `workload` |
 | Placed setup, `alc_channel`, slow corner, func | no worse than -0.375 ns at placement | -0.06 ns | `runs/2026-12-22-outline.rst` |
-| Placed setup, `brodnica_alc`, slow corner, func | no worse than -0.375 ns at placement | -2.18 ns (adaptation engine) | `runs/2026-12-22-outline.rst` |
+| Placed setup, `brodnica_alc`, slow corner, func | no worse than -0.375 ns at placement | -4.44 ns (adaptation engine) | `runs/2026-12-22-top-engine.rst` |
 | Partition utilization | 52% | 49.6% placed, before clock tree and hold repair | `runs/2026-12-22-outline.rst` |
 | Top channels | at most 30 um | just under 30 um | `make check-floorplan` |
 | Partition logic cells | plan 18,000; sign-off limit 54,000 | 29,705 (`DETECTOR_BINS` = 4) | `runs/synthesis_size.rst` |
@@ -52,8 +52,10 @@ signed off**. The figures below come from commit `573c5ba` and the runs that
 
 ### Open
 
-- The top's placed setup misses by 2.18 ns inside the adaptation engine's
-  correlation multiply, and its reset recovery by 0.40 ns.
+- The top's placed setup misses by 4.44 ns inside the adaptation engine, where
+  setup repair strings 40 buffers onto a path whose logic fits the period, and
+  the top's global placement overflows. The engine needs a placement region
+  beside its snapshot banks.
 - Clock trees, routing, GDS, hand-off views and the whole `signoff run` of each
   level. Flat timing, insertion delay and skew, the Gray-bus report, IR drop,
   the scan shift simulation and the four-state simulation are not yet run.
