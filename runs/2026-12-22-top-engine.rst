@@ -27,6 +27,10 @@ We tried removing the 184 rebuffer cells on the placed database and repairing
 again without buffering. Worst slack went to -9.64 and then -9.48 ns, so those
 buffers also carry long wires, and a repair without them is worse. The
 experiment was a script on a copy of the database and is not part of the flow.
+Removing only the strings, the rebuffer cells that another rebuffer cell drives,
+and repairing again without buffering, gave -3.48 ns and cut the total negative
+slack by two thirds. That step is a candidate for the flow after setup repair at
+the top. It has not been tried on the partition.
 
 .. list-table::
    :header-rows: 1
@@ -40,9 +44,13 @@ experiment was a script on a copy of the database and is not part of the flow.
    * - second engine pipelining
      - -4.44
      - -557.89
-   * - rebuffer cells removed, repaired without buffering
+   * - all 184 rebuffer cells removed, repaired without buffering
      - -9.48
      - -459.75
+   * - only the 97 rebuffer cells driven by another one removed, repaired
+       without buffering
+     - -3.48
+     - -178.21
 
 Not done yet: a placement region that keeps the engine's cells together beside
 the snapshot banks, and a look at why the top's global placement overflows.
