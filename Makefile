@@ -27,16 +27,29 @@ results = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
 orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/$(BUILD)/$(1) NUM_CORES=$(NUM_CORES)
 
-# The partition's early views, read by the top's floorplan
-PARTITION_VIEWS ?= $(CURDIR)/$(call results,alc_channel)
-export PARTITION_VIEWS
+# The partition's views, read by the top from its floorplan on: early ones from the placed
+# partition (PARTITION_STAGE = place), or final ones from the routed partition
+PARTITION_STAGE ?= place
+PARTITION_VIEWS := $(CURDIR)/$(BUILD)/alc_channel/views/$(PARTITION_STAGE)
+PARTITION_GDS := $(CURDIR)/$(call results,alc_channel)/6_final.gds
+export PARTITION_VIEWS PARTITION_GDS
 
 .PHONY: all synth place ci ci-bench ci-model ci-flow early check-floorplan test-check-floorplan clean-flow detector-sweep pictures
 all: place
 
 # Stamps: a stage reruns when the content of its inputs changes, never on dates alone
-synth_inputs = $(patsubst $(CURDIR)/%,%,$(RTL_FILES)) flow/common.mk flow/$(1)/config.mk
-place_inputs = $(wildcard flow/*.tcl flow/$(1)/*) $(wildcard constraints/$(1).*.sdc) /opt/signoff/sdc.tcl
+TOP_ONLY_RTL = $(addprefix rtl/,alc_adapt.sv alc_config.sv alc_deskew.sv alc_sram_1p256x64.sv brodnica_alc.sv)
+level_rtl = $(if $(filter alc_channel,$(1)),$(filter-out $(TOP_ONLY_RTL),$(2)),$(2))
+synth_inputs = $(call level_rtl,$(1),$(patsubst $(CURDIR)/%,%,$(RTL_FILES))) flow/common.mk flow/$(1)/config.mk
+# Files read only after placement stay out of the placement stamp, so that a change to them
+# restarts the flow from the stage that reads them
+LATE_FLOW = flow/$(1)/clock.tcl flow/$(1)/route.tcl $(wildcard flow/late*)
+PLACE_FLOW = $(addprefix flow/,checks.tcl grid_check.tcl pins.tcl scan.tcl tracks.tcl \
+  detail_place.tcl rebuffer.tcl report_place.tcl)
+place_inputs = $(PLACE_FLOW) $(filter-out $(LATE_FLOW),$(wildcard flow/$(1)/*)) \
+  $(wildcard constraints/$(1).*.sdc) /opt/signoff/sdc.tcl $(if $(filter brodnica_alc,$(1)),$(VIEW_FILES))
+cts_inputs = flow/$(1)/clock.tcl flow/late.mk
+route_inputs = flow/$(1)/route.tcl $(wildcard flow/late*)
 
 $(BUILD)/%/synth.sha: FORCE
 	@mkdir -p $(@D)
@@ -46,6 +59,16 @@ $(BUILD)/%/synth.sha: FORCE
 $(BUILD)/%/place.sha: FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(call place_inputs,$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BUILD)/%/cts.sha: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(call cts_inputs,$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BUILD)/%/route.sha: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(call route_inputs,$*) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 .PHONY: FORCE
@@ -78,6 +101,31 @@ $(BUILD)/%/place.done: $(BUILD)/%/global_place.done
 	  > /dev/null
 	touch $@
 
+# Clock tree, then setup and hold repair at both corners against the built tree
+$(BUILD)/%/cts.done: $(BUILD)/%/place.done $(BUILD)/%/cts.sha
+	$(call orfs,$*) do-4_1_cts do-4_cts
+	touch $@
+
+# Global routing, judged before detailed routing starts
+$(BUILD)/%/grt.done: $(BUILD)/%/cts.done $(BUILD)/%/route.sha
+	$(call orfs,$*) do-5_1_grt
+	touch $@
+
+# Detailed routing and filler cells
+$(BUILD)/%/route.done: $(BUILD)/%/grt.done
+	$(call orfs,$*) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+# Metal fill, the final database and report, and the GDS
+$(BUILD)/%/final.done: $(BUILD)/%/route.done
+	$(call orfs,$*) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	touch $@
+
+cts-%: $(BUILD)/%/cts.done ;
+grt-%: $(BUILD)/%/grt.done ;
+route-%: $(BUILD)/%/route.done ;
+final-%: $(BUILD)/%/final.done ;
+
 floorplan-%: $(BUILD)/%/floorplan.done ;
 global-place-%: $(BUILD)/%/global_place.done ;
 place-%: $(BUILD)/%/place.done ;
@@ -87,21 +135,29 @@ place: $(addprefix place-,$(LEVELS))
 
 # Partition views for the top, from the placed partition with a trial clock tree. One
 # session a corner, as several loaded at once give the fast view the slow clock-to-output.
-$(BUILD)/alc_channel/abstract.done: $(BUILD)/alc_channel/place.done flow/abstract.tcl
+abstract_stage.place = 3_place
+abstract_stage.final = 6_final
+$(BUILD)/alc_channel/views/%/abstract.done: $(BUILD)/alc_channel/%.done flow/abstract.tcl
+	mkdir -p $(@D)
 	for corner in fast typ slow; do \
 	  $(call orfs,alc_channel) CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl \
-	    RUN_LOG_NAME_STEM=abstract_$$corner run > /dev/null; \
+	    ABSTRACT_STAGE=$(abstract_stage.$*) VIEWS_DIR=$(CURDIR)/$(@D) \
+	    RUN_LOG_NAME_STEM=abstract_$*_$$corner run > /dev/null; \
 	done
 	touch $@
 
-$(BUILD)/brodnica_alc/floorplan.done: $(BUILD)/alc_channel/abstract.done
+# The top restarts at its floorplan when the views' content changes
+VIEW_FILES = $(addprefix $(PARTITION_VIEWS)/alc_channel,.lef _slow.lib _fast.lib _typ.lib)
+$(BUILD)/brodnica_alc/place.sha: $(BUILD)/alc_channel/views/$(PARTITION_STAGE)/abstract.done
+$(BUILD)/brodnica_alc/floorplan.done: $(BUILD)/alc_channel/views/$(PARTITION_STAGE)/abstract.done
 
 # Early sign-off on both placed levels; TOP_EARLY may name the top's synthesized netlist
 PARTITION_EARLY ?= $(call results,alc_channel)/3_place.odb
 TOP_EARLY ?= $(call results,brodnica_alc)/3_place.odb
 early:
 	signoff run signoff/alc_channel.toml --early $(PARTITION_EARLY) --out $(BUILD)/signoff/alc_channel.early
-	signoff run signoff/brodnica_alc.toml --early $(TOP_EARLY) --out $(BUILD)/signoff/brodnica_alc.early
+	signoff run signoff/brodnica_alc.toml --early $(TOP_EARLY) -D views=$(PARTITION_STAGE) \
+	  --out $(BUILD)/signoff/brodnica_alc.early
 
 # Floorplan and scan targets on both placed levels
 PARTITION_CHECKED ?= $(call results,alc_channel)/3_place.odb
@@ -138,6 +194,22 @@ ci-model:
 ci-flow:
 	$(MAKE) -j2 $(BUILD)/alc_channel/place.done $(BUILD)/brodnica_alc/synth.done
 	$(MAKE) $(BUILD)/brodnica_alc/place.done
+
+# Every level from the sources to GDS, the sign-off tool on each, then the project's own
+# checks. The top is rebuilt on the routed partition's views.
+SIGNOFF_JOBS ?= 8
+.PHONY: signoff own-checks
+signoff:
+	$(MAKE) final-alc_channel
+	$(MAKE) PARTITION_STAGE=final final-brodnica_alc
+	signoff run signoff/alc_channel.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/alc_channel
+	signoff run signoff/brodnica_alc.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/brodnica_alc
+	$(MAKE) PARTITION_STAGE=final own-checks
+
+own-checks: scan-flush-alc_channel scan-flush-brodnica_alc reset-xcheck flat-timing clock-insertion \
+  gray-bus check-outline
+
+include scripts/verif.mk
 
 clean-flow:
 	rm -rf $(BUILD)/alc_channel $(BUILD)/brodnica_alc $(BUILD)/signoff

@@ -46,10 +46,13 @@ export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # Repair
-export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.0
 export TNS_END_PERCENT = 100
 
 # Flow checks
 export POST_PDN_TCL = $(FLOW_DIR)/grid_check.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place.tcl
+
+# Settings read only after placement, kept apart so that a change to them restarts the
+# flow at the clock tree
+include $(PROJECT_DIR)/flow/late.mk

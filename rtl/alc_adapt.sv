@@ -508,10 +508,18 @@ module alc_adapt (
         end
         PROC_CHECK: begin
           op_q <= OP_GAIN_I;
-          proc_q <= sums_zero ? PROC_IDLE : PROC_LOAD;
+          if (sums_zero) begin
+            proc_q <= PROC_IDLE;
+          end else begin
+            proc_q <= PROC_LOAD;
+          end
         end
         PROC_LOAD: begin
-          proc_q <= op_divide ? PROC_MAGNITUDE : PROC_RUN;
+          if (op_divide) begin
+            proc_q <= PROC_MAGNITUDE;
+          end else begin
+            proc_q <= PROC_RUN;
+          end
           count_q <= op_divide ? DIV_STEPS - 6'd1 : MUL_STEPS - 6'd1;
           phase_q <= 1'b0;
         end
@@ -546,7 +554,11 @@ module alc_adapt (
         end
         PROC_STORE: begin
           op_q <= op_q + 4'd1;
-          proc_q <= op_last ? PROC_DELTA : PROC_LOAD;
+          if (op_last) begin
+            proc_q <= PROC_DELTA;
+          end else begin
+            proc_q <= PROC_LOAD;
+          end
         end
         PROC_DELTA: begin
           proc_q <= PROC_UPDATE;

@@ -12,3 +12,5 @@ date,level,what,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 2026-12-22,brodnica_alc,DETECTOR_BINS 4 and outline 1859.52x3727.5,place,-2.18,-23.44,-1.65,0.100,,6225905,worst path inside u_adapt; reset recovery -0.40
 2026-12-22,alc_channel,clean checkout at 8dac2e4 (CI),place,-0.06,-0.17,-0.35,0.100,,673923,same as the run before; partition RTL unchanged
 2026-12-22,brodnica_alc,engine split into six partial products (8dac2e4),place,-4.44,-557.89,-1.65,0.100,,6258451,worst path ends in a chain of 40 rebuffer cells after 5.2 ns of adder
+2026-12-22,brodnica_alc,density 0.72 and routability mode off at the top,place,0.03,0.00,-1.65,,,6243718,engine held in the north strip; worst path u_adapt op_q to rem_q
+2026-12-22,brodnica_alc,same with the engine's state assignments written as if/else,place,0.00,0.00,-1.65,,,6243891,seven strung rebuffer cells removed after setup repair

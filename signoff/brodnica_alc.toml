@@ -2,6 +2,10 @@
 include = "signoff/brodnica_alc.limits.toml"
 design = "designs/brodnica_alc.json"
 
+# Partition views: final ones from the routed partition; the early run reads the placed one's
+[vars]
+views = "final"
+
 [files]
 synth = "build/flow/brodnica_alc/results/ihp-sg13g2/brodnica_alc/base/1_2_yosys.v"
 odb = "build/flow/brodnica_alc/results/ihp-sg13g2/brodnica_alc/base/6_final.odb"
@@ -37,9 +41,9 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 # Channel partition, hardened once and placed four times
 [[macro]]
 name = "alc_channel"
-lef = "build/flow/alc_channel/results/ihp-sg13g2/alc_channel/base/alc_channel.lef"
+lef = "build/flow/alc_channel/views/$views/alc_channel.lef"
 gds = "build/flow/alc_channel/results/ihp-sg13g2/alc_channel/base/6_final.gds"
-lib = { slow = "build/flow/alc_channel/results/ihp-sg13g2/alc_channel/base/alc_channel_slow.lib", typical = "build/flow/alc_channel/results/ihp-sg13g2/alc_channel/base/alc_channel_typ.lib", fast = "build/flow/alc_channel/results/ihp-sg13g2/alc_channel/base/alc_channel_fast.lib" }
+lib = { slow = "build/flow/alc_channel/views/$views/alc_channel_slow.lib", typical = "build/flow/alc_channel/views/$views/alc_channel_typ.lib", fast = "build/flow/alc_channel/views/$views/alc_channel_fast.lib" }
 
 # Resets
 [[crossing]]

@@ -12,7 +12,9 @@ export SDC_FILE = $(BLOCK_DIR)/prescan.sdc
 # The partition is a hardened block: synthesis leaves it black, and later stages
 # read its views
 export SYNTH_BLACKBOXES = alc_channel
-PARTITION_VIEWS ?= $(PROJECT_DIR)/build/flow/alc_channel/results/ihp-sg13g2/alc_channel/base
+PARTITION_VIEWS ?= $(PROJECT_DIR)/build/flow/alc_channel/views/place
+PARTITION_GDS ?= $(PROJECT_DIR)/build/flow/alc_channel/results/ihp-sg13g2/alc_channel/base/6_final.gds
+export ADDITIONAL_GDS += $(wildcard $(PARTITION_GDS))
 export ADDITIONAL_LEFS += $(wildcard $(PARTITION_VIEWS)/alc_channel.lef)
 export ADDITIONAL_SLOW_LIBS += $(wildcard $(PARTITION_VIEWS)/alc_channel_slow.lib)
 export ADDITIONAL_FAST_LIBS += $(wildcard $(PARTITION_VIEWS)/alc_channel_fast.lib)
@@ -34,9 +36,15 @@ export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL = $(BLOCK_DIR)/route.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/route.tcl
 
-# Placement
-export PLACE_DENSITY = 0.55
+# Placement. The top's own cells (about 350,000 um2) must fit in the north strip beside
+# the snapshot banks, which has about 590,000 um2 free. At a density of 0.55 they did not,
+# and the engine spread down the side channels. The routability mode reads the tiles over
+# the partitions, whose blockages fill the signal layers, as overflowed (64% to 84% of all
+# tiles) and inflates every cell, so it is off here.
+export PLACE_DENSITY = 0.72
+export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/place.tcl
+export POST_DETAIL_PLACE_TCL = $(BLOCK_DIR)/detail_place.tcl
 
 # Clock tree
 export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl

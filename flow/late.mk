@@ -1,0 +1,11 @@
+# Settings read only by the clock tree, routing and final stages. The build stamps these
+# from the clock tree on, so a change here leaves synthesis and placement as they are.
+
+# Hold repair after the clock tree, at both corners. A margin of 0.1 ns put three delay
+# cells on the partition's hop inputs and broke their setup by 0.28 ns. 0.05 ns is kept
+# for the difference between the flow's parasitics and the extracted ones.
+export HOLD_SLACK_MARGIN = 0.05
+
+# Filler after detailed routing: plain fill cells only. Decap cells, if wanted, go in
+# before detailed routing.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -27,7 +27,7 @@ checkout) and `fbb7390` (testbench and mutants), as `runs/` records.
 | Throughput, samples per channel per cycle | at least 1.0 | 1.0 | bench `workload`, `signoff run --only bench` |
 | Forward latency, port to port | at most 12 cycles | 11 cycles | bench `workload` |
 | Placed setup, `alc_channel`, slow corner, func | no worse than -0.375 ns at placement | -0.06 ns | `runs/2026-12-22-outline.rst` |
-| Placed setup, `brodnica_alc`, slow corner, func | no worse than -0.375 ns at placement | -4.44 ns (adaptation engine) | `runs/2026-12-22-top-engine.rst` |
+| Placed setup, `brodnica_alc`, slow corner, func | no worse than -0.375 ns at placement | 0.00 ns (TNS 0) | `runs/2026-12-22-top-strip.rst` |
 | Partition utilization | 52% | 49.6% placed, before clock tree and hold repair | `runs/2026-12-22-outline.rst` |
 | Top channels | at most 30 um | just under 30 um | `make check-floorplan` |
 | Partition logic cells | plan 18,000; sign-off limit 54,000 | 29,705 (`DETECTOR_BINS` = 4) | `runs/synthesis_size.rst` |
@@ -48,14 +48,10 @@ checkout) and `fbb7390` (testbench and mutants), as `runs/` records.
   exception's reason beside it; `signoff run --early` passes its groups on both
   placed levels.
 - Synthesis, scan insertion, floorplan, power grid and placement of both levels.
-  `alc_channel` is placed within 5% of the period.
+  Both levels are placed within 5% of the period at the slow corner.
 
 ### Open
 
-- The top's placed setup misses by 4.44 ns inside the adaptation engine, where
-  setup repair strings 40 buffers onto a path whose logic fits the period, and
-  the top's global placement overflows. The engine needs a placement region
-  beside its snapshot banks.
 - Clock trees, routing, GDS, hand-off views and the whole `signoff run` of each
   level. Flat timing, insertion delay and skew, the Gray-bus report, IR drop,
   the scan shift simulation and the four-state simulation are not yet run.
