@@ -186,7 +186,7 @@ ci:
 
 # Mutants share the machine with the two placement runs: 6 + 2 x 4 threads
 ci-bench:
-	signoff run signoff/brodnica_alc.toml --only lock,design,bench,mutants -j 6 --out $(BUILD)/signoff/brodnica_alc.ci
+	signoff run signoff/brodnica_alc.toml --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff/brodnica_alc.ci
 
 ci-model:
 	python3 -m pytest -q model

@@ -34,9 +34,9 @@ package alc_bench_pkg;
     return (x * gain + 8192) >>> 14;
   endfunction
 
-  // Canceller and output saturation, from the gain stage output y
-  function automatic void cancel(input int yi, input int yq, input int cr, input int ci,
-                                 output int zi, output int zq);
+  // Canceller sum y + d before the output saturation, from the gain stage output y
+  function automatic void cancel_sum(input int yi, input int yq, input int cr, input int ci,
+                                     output int si, output int sq);
     int power;
     int ti;
     int tq;
@@ -47,8 +47,17 @@ package alc_bench_pkg;
     tq = (yq * power) >>> 12;
     di = (cr * ti - ci * tq + 16384) >>> 15;
     dq = (cr * tq + ci * ti + 16384) >>> 15;
-    zi = int'(saturate(yi + di, 14));
-    zq = int'(saturate(yq + dq, 14));
+    si = yi + di;
+    sq = yq + dq;
+  endfunction
+
+  function automatic void cancel(input int yi, input int yq, input int cr, input int ci,
+                                 output int zi, output int zq);
+    int si;
+    int sq;
+    cancel_sum(yi, yq, cr, ci, si, sq);
+    zi = int'(saturate(si, 14));
+    zq = int'(saturate(sq, 14));
   endfunction
 
   function automatic logic [27:0] dac_word(input int zi, input int zq);

@@ -313,6 +313,10 @@ module brodnica_alc_tb;
   int below_i [$];
   int below_q [$];
 
+  // Gain steps checked with no other step possible, and output sums past 14 bits (I high, I low, Q high, Q low)
+  int step_samples [256];
+  int saturated [4];
+
   // Figures
   longint window_start;
   longint window_stop;
@@ -514,7 +518,11 @@ module brodnica_alc_tb;
         step_cands_frame[c][i] = -1000;
       end
     end
-    for (int s = 0; s < 256; s++) gain_table[s] = gain_of(s);
+    for (int s = 0; s < 256; s++) begin
+      gain_table[s] = gain_of(s);
+      step_samples[s] = 0;
+    end
+    saturated = '{0, 0, 0, 0};
     reset_models();
   endfunction
 
@@ -770,6 +778,24 @@ module brodnica_alc_tb;
     if (kept.size() > 0) loop_states[channel] = kept;
   endfunction
 
+  function automatic void tally_sample(input int channel, input logic [23:0] sample, input int step);
+    coef_view_t view;
+    int yi;
+    int yq;
+    int si;
+    int sq;
+    step_samples[step]++;
+    view = committed_view(channel, step);
+    if (!view.en) return;
+    yi = gain_stage(field12(sample[23:12]), gain_table[step]);
+    yq = gain_stage(field12(sample[11:0]), gain_table[step]);
+    cancel_sum(yi, yq, view.re, view.im, si, sq);
+    if (si > 8191) saturated[0]++;
+    if (si < -8192) saturated[1]++;
+    if (sq > 8191) saturated[2]++;
+    if (sq < -8192) saturated[3]++;
+  endfunction
+
   function automatic void check_sample(input int channel, input forward_entry_t entry, input logic [27:0] observed);
     int index;
     int matching [$];
@@ -791,6 +817,7 @@ module brodnica_alc_tb;
         step_cands[channel][index] = matching;
         if (matching.size() == 1) prune_loop_states(channel, entry.frame, matching[0]);
       end
+      if (step_cands[channel][index].size() == 1) tally_sample(channel, entry.word, step_cands[channel][index][0]);
       slots_good[channel]++;
       checks++;
       return;
@@ -2675,7 +2702,9 @@ module brodnica_alc_tb;
     int discarded;
     int start_updates;
     int frame;
-    watchdog_cycles = 75000;
+    int updates_after;
+    int discarded_after;
+    watchdog_cycles = 95000;
     set_lane(0, 3, 1.0, 60.0, -2.5e-8);
     set_lane(1, 4, 0.9, 10.0, 0.0);
     set_lane(2, 5, 0.9, 120.0, 0.0);
@@ -2725,7 +2754,54 @@ module brodnica_alc_tb;
     note($sformatf("ADAPT_STAT %0d updates, %0d discarded; reached the DAC %0d %0d %0d %0d", updates, discarded,
                    updates_landed(0), updates_landed(1), updates_landed(2), updates_landed(3)));
     if (discarded == start_updates) fail("no capture was counted as discarded, though a lane reset cut one short");
+
+    // traffic so small that S_6 is zero: every capture of channel 1 counts as discarded
+    signal_amplitude[1] = 20;
+    reg_write(REG_ADAPT_CTRL, 'h03);
+    wait_frames(1);
+    read_adapt_stat(updates, discarded);
+    wait_frames(3);
+    read_adapt_stat(updates_after, discarded_after);
+    if (updates_after != updates) fail($sformatf("%0d updates sent from captures with S_6 = 0", (updates_after - updates) & 'hFF));
+    if (((discarded_after - discarded) & 'hFF) < 2)
+      fail($sformatf("only %0d captures with S_6 = 0 counted as discarded", (discarded_after - discarded) & 'hFF));
+    signal_amplitude[1] = 1970;
+
+    // channel 2 at the engine's limits, with mu = 0. A loop gain of 3 saturates g and e upward, so every
+    // update is -32767 on the real part, which ends at -32768 after two.
+    reg_write(REG_ADAPT_CTRL, 'h00);
+    set_lane(2, 5, 3.0, 0.0, 0.0);
+    signal_mode[2] = 2;
+    signal_amplitude[2] = 400;
+    adapt_blind(2, 'h05);
+    expect_read(coefficient_address(2, 224, 0), 'h8000, "ch2 coefficient real part after updates of -32767");
+    check_coefficient(2, 224);
+
+    // a strong compressor at unity gain gives updates above 0 on the real part, which stays at 32767
+    set_lane(2, 5, 1.0, 0.0, -2.5e-7);
+    signal_amplitude[2] = 400;
+    wait_frames(1);
+    reg_write(coefficient_address(2, 224, 0), 32767);
+    adapt_blind(2, 'h05);
+    expect_read(coefficient_address(2, 224, 0), 'h7FFF, "ch2 coefficient real part saturated by updates above 0");
+    check_coefficient(2, 224);
     check_lane_errors();
+  endtask
+
+  // Lets the engine send at least two updates to a channel whose canceller is off, counted in ADAPT_STAT
+  task automatic adapt_blind(input int channel, input int setting);
+    int start;
+    int updates;
+    int discarded;
+    longint limit;
+    read_adapt_stat(start, discarded);
+    reg_write(REG_ADAPT_CTRL, setting);
+    limit = edge_count + 12 * 256;
+    updates = start;
+    while (((updates - start) & 'hFF) < 2 && edge_count < limit) read_adapt_stat(updates, discarded);
+    reg_write(REG_ADAPT_CTRL, 'h00);
+    wait_frames(1);
+    if (((updates - start) & 'hFF) < 2) fail($sformatf("ch%0d got %0d updates, expected at least 2", channel, (updates - start) & 'hFF));
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2999,12 +3075,13 @@ module brodnica_alc_tb;
 
   // ---------------------------------------------------------------------------
   // Coefficient table: the canceller reads the coefficient of the step in use, at steps that differ from
-  // 224 in each address bit, on every channel
+  // 224 in each address bit, on every channel. Then every gain step in turn, with the output sum
+  // saturating at one of them.
 
   task automatic run_coefficients();
     int steps [9];
     int value;
-    watchdog_cycles = 110000;
+    watchdog_cycles = 310000;
     steps = '{224, 225, 226, 228, 232, 240, 192, 160, 96};
     start_block();
     for (int c = 0; c < CHANNELS; c++) reg_write(channel_address(c, CH_CTRL), 'hA);
@@ -3026,6 +3103,21 @@ module brodnica_alc_tb;
       check_coefficient(c, steps[8 - c]);
       check_gain_step(c);
     end
+
+    // gain table sweep, step s on channel s mod 4, with full-scale traffic. A coefficient of almost
+    // one at step 255 takes the output sum past 14 bits in both directions.
+    for (int c = 0; c < CHANNELS; c++) signal_amplitude[c] = 2047;
+    reg_write(coefficient_address(3, 255, 0), 32767);
+    for (int s = 0; s < 256; s++) step_samples[s] = 0;
+    saturated = '{0, 0, 0, 0};
+    for (int s = 0; s < 256; s++) reg_write(channel_address(s % CHANNELS, CH_GAIN_STEP), s);
+    wait_frames(3);
+    for (int s = 0; s < 256; s++) begin
+      if (step_samples[s] < FRAME_LEN - 1) fail($sformatf("gain step %0d checked alone on %0d samples, fewer than a frame", s, step_samples[s]));
+    end
+    note($sformatf("output sums past 14 bits: I %0d high %0d low, Q %0d high %0d low", saturated[0], saturated[1],
+                   saturated[2], saturated[3]));
+    foreach (saturated[i]) if (saturated[i] == 0) fail("the sweep did not saturate the output in every direction");
     check_lane_errors();
   endtask
 
@@ -3095,6 +3187,34 @@ module brodnica_alc_tb;
       check_dsk_delay('hF, 1 << k, 0, -1, delays);
       reg_write(REG_LANE_MASK, 'hF);
     end
+
+    // lanes 12 samples apart: the acquisition marks the early lanes out of range and retries every frame
+    note("lane 0 comes back 12 samples late and every lane is acquired again");
+    for (int c = 0; c < CHANNELS; c++) lane_force[c] = 2;
+    assert_lane(0);
+    wait_edges(200);
+    lane_delay[0] = base[0] + 12;
+    wait_edges(100);
+    release_lane(0, edge_count + 4);
+    wait_frames(2);
+    reg_write(REG_DSK_CTRL, 1);
+    wait_frames(1);
+    expect_read_masked(REG_DSK_CTRL, 'h2E0F, 'h2F0F, "DSK_CTRL while lanes 12 samples apart are acquired");
+
+    // lane 1 drops out while the retry records markers, and lane 0 returns to its place; the
+    // acquisition waits for both and then lines every lane up
+    wait_until_edge(marker_edge(current_frame() + 1) + 140);
+    assert_lane(1);
+    assert_lane(0);
+    lane_delay[0] = base[0];
+    wait_edges(300);
+    expect_read_masked(REG_DSK_CTRL, 'h200C, 'h200F, "DSK_CTRL with lanes 0 and 1 in reset");
+    release_lane_after_marker(0, edge_count + 4, frame);
+    release_lane_after_marker(1, edge_count + 4, frame);
+    wait_frames(4);
+    for (int c = 0; c < CHANNELS; c++) lane_force[c] = 0;
+    check_dsk_ctrl('h10FF);
+    check_dsk_delay('hF, 'hF, 1, 1, delays);
     check_lane_errors();
     for (int c = 0; c < CHANNELS; c++) check_frame_power(c);
     for (int c = 0; c < CHANNELS; c++) check_detector_bin_exact(c, (2 * c + 1) % DETECTOR_BINS);
@@ -3166,6 +3286,27 @@ module brodnica_alc_tb;
       check_frame_power(k);
       check_detector_bin_exact(k, (k + 3) % DETECTOR_BINS);
     end
+
+    // the opposite fault: lane 2's clock gains sixteen cycles in 64 edges, which overflows its buffer
+    note("lane 2 clock runs fast");
+    previous = delays;
+    lane_force[2] = 1;
+    lane_delay[2] += 16;
+    lane_drift_step[2] = -period / 4.0;
+    lane_drift_cycles[2] = 64;
+    wait_edges(100);
+    reg_read(channel_address(2, CH_LANE_ERRORS), data);
+    if (data == 0) fail("ch2 LANE_ERRORS 0 after its buffer overflowed");
+    expect_read_masked(channel_address(2, CH_STATUS), 'h0000, 'h0002, "ch2 STATUS after its buffer overflowed");
+    assert_lane(2);
+    wait_edges(300);
+    release_lane_after_marker(2, edge_count + 4, frame);
+    expect_onset(2, frame);
+    lane_force[2] = 0;
+    reg_write(channel_address(2, CH_LANE_ERRORS), 0);
+    check_dsk_ctrl('h10FF);
+    check_dsk_delay('hF, 1 << 2, 0, -1, delays);
+    if (delays[2] != previous[2]) fail($sformatf("lane 2 rejoined with delay %0d, had %0d", delays[2], previous[2]));
     check_lane_errors();
   endtask
 
@@ -3191,6 +3332,8 @@ module brodnica_alc_tb;
   // Main
 
   initial begin
+    longint gain_sum;
+    longint gain_moment;
     init_state();
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -3200,6 +3343,15 @@ module brodnica_alc_tb;
     first_edge = 2.0 * period;
     if (gain_table[0] != 2486 || gain_table[224] != 32768 || gain_table[255] != 46822)
       fail($sformatf("gain table %0d %0d %0d", gain_table[0], gain_table[224], gain_table[255]));
+    gain_sum = 0;
+    gain_moment = 0;
+    for (int s = 0; s < 256; s++) begin
+      gain_sum += gain_table[s];
+      gain_moment += longint'(s) * gain_table[s];
+    end
+    // sums of the reference model's table, which a wrong or swapped entry would change
+    if (gain_sum != 3875695 || gain_moment != 708552354)
+      fail($sformatf("gain table sums %0d and %0d, the model's are 3875695 and 708552354", gain_sum, gain_moment));
     $display("RUN test %s seed %0d period %0.3f ns", test_name, seed, period);
     watchdog_cycles = 60000;
     default_lanes();
