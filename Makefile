@@ -43,12 +43,12 @@ level_rtl = $(if $(filter alc_channel,$(1)),$(filter-out $(TOP_ONLY_RTL),$(2)),$
 synth_inputs = $(call level_rtl,$(1),$(patsubst $(CURDIR)/%,%,$(RTL_FILES))) flow/common.mk flow/$(1)/config.mk
 # Files read only after placement stay out of the placement stamp, so that a change to them
 # restarts the flow from the stage that reads them
-LATE_FLOW = flow/$(1)/clock.tcl flow/$(1)/route.tcl $(wildcard flow/late*)
+LATE_FLOW = flow/$(1)/clock.tcl flow/$(1)/test.sdc flow/$(1)/route.tcl $(wildcard flow/late*)
 PLACE_FLOW = $(addprefix flow/,checks.tcl grid_check.tcl pins.tcl scan.tcl tracks.tcl \
   detail_place.tcl rebuffer.tcl report_place.tcl)
 place_inputs = $(PLACE_FLOW) $(filter-out $(LATE_FLOW),$(wildcard flow/$(1)/*)) \
   $(wildcard constraints/$(1).*.sdc) /opt/signoff/sdc.tcl $(if $(filter brodnica_alc,$(1)),$(VIEW_FILES))
-cts_inputs = flow/$(1)/clock.tcl flow/late.mk
+cts_inputs = flow/$(1)/clock.tcl flow/$(1)/test.sdc flow/test_hold.tcl flow/late.mk
 route_inputs = flow/$(1)/route.tcl $(wildcard flow/late*)
 
 $(BUILD)/%/synth.sha: FORCE
@@ -104,6 +104,8 @@ $(BUILD)/%/place.done: $(BUILD)/%/global_place.done
 # Clock tree, then setup and hold repair at both corners against the built tree
 $(BUILD)/%/cts.done: $(BUILD)/%/place.done $(BUILD)/%/cts.sha
 	$(call orfs,$*) do-4_1_cts do-4_cts
+	cp flow/$*/test.sdc $(call results,$*)/4_test.sdc
+	$(call orfs,$*) RUN_SCRIPT=$(CURDIR)/flow/test_hold.tcl RUN_LOG_NAME_STEM=4_2_test_hold run > /dev/null
 	touch $@
 
 # Global routing, judged before detailed routing starts
@@ -204,12 +206,13 @@ signoff:
 	$(MAKE) PARTITION_STAGE=final final-brodnica_alc
 	signoff run signoff/alc_channel.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/alc_channel
 	signoff run signoff/brodnica_alc.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/brodnica_alc
-	$(MAKE) PARTITION_STAGE=final own-checks
+	$(MAKE) own-checks
 
 own-checks: scan-flush-alc_channel scan-flush-brodnica_alc reset-xcheck flat-timing clock-insertion \
   gray-bus check-outline
 
 include scripts/verif.mk
+include scripts/timing.mk
 
 clean-flow:
 	rm -rf $(BUILD)/alc_channel $(BUILD)/brodnica_alc $(BUILD)/signoff

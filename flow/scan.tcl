@@ -178,3 +178,45 @@ proc scan_stitch {chains stripe} {
     }
   }
 }
+
+# A buffer at every scan port. The ports must not meet logic directly, and the flow's port
+# buffering skips scan_in, which the functional constraints hold by case analysis. The
+# buffers are made in the database, as insert_buffer crashes on this hierarchical netlist.
+proc scan_port_buffers {} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set master [[ord::get_db] findMaster sg13g2_buf_1]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_(in|out)\[([0-9]+)\]} [$bterm getName] -> direction index]} {
+      continue
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
+      continue
+    }
+    set buffer [odb::dbInst_create $block $master "scan_${direction}_buffer_$index"]
+    set inner [odb::dbNet_create $block "scan_${direction}_inner_$index"]
+    if {$direction eq "in"} {
+      foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $inner
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $inner
+    } else {
+      $bterm disconnect
+      $bterm connect $inner
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $inner
+    }
+    set box [$bterm getBBox]
+    set x [expr {min(max([$box xCenter], [$core xMin] + 2 * $micron), [$core xMax] - 2 * $micron)}]
+    set y [expr {min(max([$box yCenter], [$core yMin] + 2 * $micron), [$core yMax] - 2 * $micron)}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr count
+  }
+  utl::info FLW 906 "Scan port buffers: $count."
+}

@@ -85,9 +85,13 @@ modes = ["shift"]
 input_ns = [0.4, 16.0]
 output_ns = [-0.35, 16.0]
 
-# Kit SRAMs: delay line and coefficient table
+# Kit SRAMs: delay line and coefficient table; the snapshot banks of the top are listed
+# because the block testbench builds the whole block around the partition
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 # Elastic buffer
 [[crossing]]

@@ -4,6 +4,7 @@ source $::env(FLOW_DIR)/checks.tcl
 
 # Chains 0 to 2 in the core domain, chain 3 in the lane domain
 scan_stitch {{0 core_clk} {1 core_clk} {2 core_clk} {3 lane_clk}} 60.0
+scan_port_buffers
 estimate_parasitics -placement
 
 # Port buffers came in with global placement

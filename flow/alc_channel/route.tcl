@@ -5,3 +5,7 @@ set_routing_layers -signal Metal2-Metal4 -clock Metal2-Metal4
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.15
 set_global_routing_layer_adjustment Metal4 0.15
+
+# Design repair after global routing keeps 20% of each pin's capacitance limit free for the
+# antenna diodes that come after it
+set ::env(CAP_MARGIN) 20

@@ -121,6 +121,22 @@ foreach bterm [$block getBTerms] {
   pins_place [list $name] $edge [expr {$py / double($micron)}] 0
 }
 
+# East channel's north end
+# Every partition's deskew wires turn into the east channel here, beside the first
+# partition's deskew pins. Cells placed in this stretch left no room for those wires, and
+# global routing overflowed there. No block port needs it, so it is kept free of cells
+# from just above the first channel's east ports to the strip.
+set first_box [[$block findInst u_ch0] getBBox]
+set highest_port 0
+foreach bterm [$block getBTerms] {
+  if {[regexp {^(dac|fb|lane_clk|lane_rst_n)0} [$bterm getName]]} {
+    set highest_port [expr {max($highest_port, [[$bterm getBBox] yMax])}]
+  }
+}
+create_blockage -region [list [expr {[$first_box xMax] / double($micron)}] \
+  [expr {$highest_port / double($micron) + 20.0}] $core_right \
+  [expr {[$first_box yMax] / double($micron) + 29.5}]]
+
 # Scan flops before the power grid, then the constraints that name flops
 scan_swap
 source $::env(FLOW_SDC)

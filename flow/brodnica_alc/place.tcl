@@ -4,6 +4,7 @@ source $::env(FLOW_DIR)/checks.tcl
 
 # Chains 16 to 19 hold the top's own flops, all in the core domain
 scan_stitch {{16 core_clk} {17 core_clk} {18 core_clk} {19 core_clk}} 120.0
+scan_port_buffers
 estimate_parasitics -placement
 
 # Port buffers came in with global placement

@@ -1,0 +1,16 @@
+# Hold repair in test mode, after the functional repair of the clock tree stage. In test
+# mode scan_clk drives every tree through the clock muxes, so flops of different domains
+# meet, and the lane domain's short tree launches into the core domain's long one.
+source $::env(SCRIPTS_DIR)/load.tcl
+set ::clock_tree_built 1
+load_design 4_cts.odb 4_test.sdc
+estimate_parasitics -placement
+
+report_worst_slack -min
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+detailed_placement
+estimate_parasitics -placement
+report_worst_slack -min
+check_placement -verbose
+
+orfs_write_db $::env(RESULTS_DIR)/4_cts.odb

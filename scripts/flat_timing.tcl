@@ -1,0 +1,199 @@
+# Flat timing of brodnica_alc and its four alc_channel copies in sta, one mode and corner a session
+
+set project [file normalize [file join [file dirname [info script]] ..]]
+set mode $::env(TIMING_MODE)
+set corner $::env(TIMING_CORNER)
+set stdcell_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
+set sram_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
+
+# The Gray-bus script may ask for the partition alone
+if {![info exists ::design_level]} {
+  set ::design_level brodnica_alc
+}
+set flat [expr {$::design_level eq "brodnica_alc"}]
+puts "Design $::design_level[expr {$flat ? " flat with four alc_channel copies" : ""}], mode $mode, corner $corner"
+puts "Parasitics: $::env(PARASITICS)"
+
+# Inputs
+set inputs [expr {$flat ? {TOP_NETLIST TOP_SPEF PARTITION_NETLIST PARTITION_SPEF} : {PARTITION_NETLIST PARTITION_SPEF}}]
+foreach name $inputs {
+  if {![info exists ::env($name)] || ![file readable $::env($name)]} {
+    puts "FAIL input: $name [expr {[info exists ::env($name)] ? $::env($name) : {is not set}}] cannot be read"
+    exit 2
+  }
+  puts "$name $::env($name)"
+}
+foreach name [lsearch -all -inline $inputs *_SPEF] {
+  set handle [open $::env($name)]
+  set header [read $handle 400]
+  close $handle
+  if {[regexp {\*PROGRAM "([^"]*)"} $header -> program]} {
+    puts "$name written by $program"
+  }
+}
+
+# Libraries and netlists
+set kit $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+read_liberty $kit/sg13g2_stdcell_$stdcell_corner.lib
+read_liberty $sram/RM_IHPSG13_2P_256x32_c2_bm_bist_$sram_corner.lib
+read_liberty $sram/RM_IHPSG13_1P_256x64_c2_bm_bist_$sram_corner.lib
+read_verilog $::env(PARTITION_NETLIST)
+if {$flat} {
+  read_verilog $::env(TOP_NETLIST)
+}
+link_design $::design_level
+
+# Every leaf linked to a Liberty cell, every partition copy to its netlist
+set unlinked {}
+set leaves 0
+foreach inst [get_cells -hierarchical *] {
+  if {[$inst is_leaf]} {
+    incr leaves
+    if {[$inst liberty_cell] eq "NULL"} {
+      lappend unlinked [get_full_name $inst]
+    }
+  }
+}
+if {$flat} {
+  foreach index {0 1 2 3} {
+    set copy [get_cells -quiet u_ch$index]
+    if {![llength $copy] || [get_property $copy ref_name] ne "alc_channel" || [$copy is_leaf]} {
+      lappend unlinked u_ch$index
+    }
+  }
+}
+if {[llength $unlinked]} {
+  puts "FAIL link: [llength $unlinked] instances without a Liberty cell or netlist, such as [lrange $unlinked 0 4]"
+  exit 2
+}
+puts "Linked: $leaves leaf instances"
+
+# Parasitics, constraints, then the parasitics again
+# The constraints pick their port budgets' reference registers from the clock arrivals,
+# so the parasitics are read first. A set_load is then timed wrongly until the SPEF is
+# read again, so the whole set is read a second time after the constraints.
+proc read_parasitics {} {
+  if {!$::flat} {
+    read_spef $::env(PARTITION_SPEF)
+    return
+  }
+  read_spef $::env(TOP_SPEF)
+  foreach index {0 1 2 3} {
+    read_spef -path u_ch$index $::env(PARTITION_SPEF)
+  }
+}
+
+read_parasitics
+set ::clock_tree_built 1
+read_sdc $project/constraints/$::design_level.$mode.sdc
+set_propagated_clock [all_clocks]
+read_parasitics
+
+# Elastic buffer crossings in every copy
+# The top's constraints see each partition through its view, which has no path between
+# its clocks. The bounds from the partition's own constraints are applied again here,
+# under each copy and with its lane clock, so that these crossings are not timed as
+# synchronous paths.
+if {$flat && $mode eq "func"} {
+  set core_clock [get_clocks core_clk]
+  foreach index {0 1 2 3} {
+    set buffer u_ch$index/u_lane_rx/u_buffer
+    set lane_clock [get_clocks lane_clk$index]
+
+    set write_pointer_sync [get_cells $buffer/u_wr_pointer_sync/stage1_q*]
+    set_max_delay 6.0 -ignore_clock_latency -from $lane_clock -to $write_pointer_sync
+    set_false_path -hold -from $lane_clock -to $write_pointer_sync
+
+    set read_pointer_sync [get_cells $buffer/u_rd_pointer_sync/stage1_q*]
+    set_max_delay 6.0 -ignore_clock_latency -from $core_clock -to $read_pointer_sync
+    set_false_path -hold -from $core_clock -to $read_pointer_sync
+
+    set buffer_words [get_cells $buffer/entry_q*]
+    set_max_delay 6.0 -ignore_clock_latency -from $buffer_words -to $core_clock
+    set_false_path -hold -from $buffer_words -to $core_clock
+
+    set overflow_sync [get_cells $buffer/u_overflow_sync/stage1_q*]
+    set_max_delay 6.0 -ignore_clock_latency -from $lane_clock -to $overflow_sync
+    set_false_path -hold -from $lane_clock -to $overflow_sync
+  }
+}
+
+# Annotation
+# A driver without parasitics counts only when its net has a load. Unused SRAM outputs and
+# the clock tree's dummy loads drive nothing and stay unannotated.
+proc drives_load {driver} {
+  set found 0
+  set pins [$driver connected_pin_iterator]
+  while {[$pins has_next]} {
+    set pin [$pins next]
+    if {$pin ne $driver && [$pin is_load] && ![$pin is_hierarchical]} {
+      set found 1
+    }
+  }
+  $pins finish
+  return $found
+}
+
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+set missing {}
+set loadless 0
+foreach line [split $annotation \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Found *" $name]} {
+    continue
+  }
+  set driver [get_pins -quiet $name]
+  if {![llength $driver]} {
+    set driver [sta::get_port_pin [get_ports $name]]
+  }
+  if {[drives_load $driver]} {
+    lappend missing $name
+  } else {
+    incr loadless
+  }
+}
+if {[llength $missing]} {
+  puts "FAIL annotation: [llength $missing] driven nets without parasitics, such as [lrange $missing 0 4]"
+  exit 2
+}
+puts "Annotated: every driven net ($loadless drivers without a load left out)"
+
+# The clock and Gray-bus scripts source this file for the design alone
+if {[info exists ::flat_design_only]} {
+  return
+}
+
+# Worst path of each group
+puts "Limit: setup and hold slack at least 0, in both modes at both corners (the specification's target)"
+report_checks -path_delay max -group_path_count 1 -format full_clock_expanded -digits 3
+report_checks -path_delay min -group_path_count 1 -format full_clock_expanded -digits 3
+
+puts [format "%-6s %-16s %9s  %s" check group slack endpoint]
+foreach side {max min} {
+  foreach end [find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+    if {[$end is_path_delay]} {
+      set group "path delay"
+    } elseif {[$end check_role] in {recovery removal}} {
+      set group asynchronous
+    } else {
+      set group [get_name [get_property $end endpoint_clock]]
+    }
+    puts [format "%-6s %-16s %9.3f  %s" [expr {$side eq "max" ? "setup" : "hold"}] $group \
+      [get_property $end slack] [get_full_name [get_property $end endpoint]]]
+  }
+}
+
+# Summary
+set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set setup_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set hold_tns [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
+set met [expr {$setup_wns >= 0.0 && $hold_wns >= 0.0}]
+puts [format "FLAT %s %s setup_wns=%.3f setup_tns=%.3f hold_wns=%.3f hold_tns=%.3f %s" \
+  $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns [expr {$met ? "PASS" : "FAIL"}]]
+if {!$met && [info exists ::env(CHECK)] && $::env(CHECK) eq "1"} {
+  exit 1
+}

@@ -1,0 +1,180 @@
+# Flat timing, clock trees, Gray buses and outline of both levels, included by the Makefile
+
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+TIMING_BUILD := build/timing
+TIMING_THREADS ?= 4
+sta_session = sta -no_splash -threads $(TIMING_THREADS) -exit
+openroad_session = openroad -no_splash -no_init -threads $(TIMING_THREADS) -exit
+
+# Databases: the final ones, or a stage of each level, for example
+# TIMING_PARTITION_STAGE=4_cts TIMING_TOP_STAGE=3_place
+TIMING_STAGE ?= 6_final
+TIMING_PARTITION_STAGE ?= $(TIMING_STAGE)
+TIMING_TOP_STAGE ?= $(TIMING_STAGE)
+TIMING_PARTITION_RESULTS ?= build/flow/alc_channel/results/ihp-sg13g2/alc_channel/base
+TIMING_TOP_RESULTS ?= build/flow/brodnica_alc/results/ihp-sg13g2/brodnica_alc/base
+TIMING_PARTITION_ODB ?= $(TIMING_PARTITION_RESULTS)/$(TIMING_PARTITION_STAGE).odb
+TIMING_TOP_ODB ?= $(TIMING_TOP_RESULTS)/$(TIMING_TOP_STAGE).odb
+
+# Netlists, written here from each database with every cell but the fill and decap cells.
+# The final report's own netlist also leaves out the antenna diodes, which its SPEF still
+# names, and the timer then drops the parasitics of every net that has one. Parasitics are the final report's SPEF, or
+# before it, estimated here from placement.
+TIMING_PARTITION_NETLIST ?= $(TIMING_BUILD)/views/alc_channel.$(TIMING_PARTITION_STAGE).v
+TIMING_TOP_NETLIST ?= $(TIMING_BUILD)/views/brodnica_alc.$(TIMING_TOP_STAGE).v
+spef_of = $(if $(filter 6_final,$(2)),$(1)/6_final.spef,$(TIMING_BUILD)/views/$(3).$(2).spef)
+TIMING_PARTITION_SPEF ?= $(call spef_of,$(TIMING_PARTITION_RESULTS),$(TIMING_PARTITION_STAGE),alc_channel)
+TIMING_TOP_SPEF ?= $(call spef_of,$(TIMING_TOP_RESULTS),$(TIMING_TOP_STAGE),brodnica_alc)
+parasitics_of = $(1) $(if $(filter 6_final,$(2)),extracted by OpenRCX at 6_final,estimated from placement at $(2))
+TIMING_PARASITICS ?= $(call parasitics_of,alc_channel,$(TIMING_PARTITION_STAGE)),\
+  $(call parasitics_of,brodnica_alc,$(TIMING_TOP_STAGE))
+
+view_inputs = FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) \
+  PARTITION_NETLIST=$(TIMING_PARTITION_NETLIST) PARTITION_SPEF=$(TIMING_PARTITION_SPEF) \
+  TOP_NETLIST=$(TIMING_TOP_NETLIST) TOP_SPEF=$(TIMING_TOP_SPEF)
+timing_inputs = $(view_inputs) PARASITICS="$(TIMING_PARASITICS)" CHECK=$(CHECK)
+
+# Netlist of a database, and its parasitics estimated from placement with the kit's layer
+# RC, which serve both corners
+kit_lib := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+sram_lib := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+fill_cells := sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8 sg13g2_decap_4 sg13g2_decap_8
+define write_netlist
+	@mkdir -p $(dir $(2))
+	printf '%s\n' 'read_db $(1)' 'write_verilog -remove_cells {$(fill_cells)} $(2)' \
+	  | $(openroad_session) /dev/stdin > $(2).log 2>&1
+endef
+
+define estimate_spef
+	@mkdir -p $(dir $(2))
+	printf '%s\n' \
+	  'read_liberty $(kit_lib)/sg13g2_stdcell_slow_1p08V_125C.lib' \
+	  'read_liberty $(sram_lib)/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib' \
+	  'read_liberty $(sram_lib)/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib' \
+	  'read_db $(1)' \
+	  'source $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl' \
+	  'estimate_parasitics -placement -spef_file $(2)' \
+	  | $(openroad_session) /dev/stdin > $(2).log 2>&1
+endef
+
+$(TIMING_BUILD)/views/alc_channel.%.v: $(TIMING_PARTITION_RESULTS)/%.odb
+	$(call write_netlist,$<,$@)
+
+$(TIMING_BUILD)/views/alc_channel.%.spef: $(TIMING_PARTITION_RESULTS)/%.odb
+	$(call estimate_spef,$<,$@)
+
+$(TIMING_BUILD)/views/brodnica_alc.%.v: $(TIMING_TOP_RESULTS)/%.odb
+	$(call write_netlist,$<,$@)
+
+$(TIMING_BUILD)/views/brodnica_alc.%.spef: $(TIMING_TOP_RESULTS)/%.odb
+	$(call estimate_spef,$<,$@)
+
+$(TIMING_BUILD)/tests/%.v: $(TIMING_BUILD)/tests/%.odb
+	$(call write_netlist,$<,$@)
+
+$(TIMING_BUILD)/tests/%.spef: $(TIMING_BUILD)/tests/%.odb
+	$(call estimate_spef,$<,$@)
+
+.PHONY: flat-timing clock-insertion gray-bus check-outline test-timing-scripts \
+  test-flat-timing test-clock-insertion test-gray-bus test-check-outline
+
+# Flat timing: both modes at both corners, one session each
+FLAT_SESSIONS := func.slow func.fast shift.slow shift.fast
+flat-timing: $(addprefix flat-timing-,$(FLAT_SESSIONS))
+	@grep -h '^FLAT ' $(addprefix $(TIMING_BUILD)/flat/,$(addsuffix .log,$(FLAT_SESSIONS)))
+
+flat-timing-%: $(TIMING_PARTITION_NETLIST) $(TIMING_PARTITION_SPEF) $(TIMING_TOP_NETLIST) $(TIMING_TOP_SPEF)
+	@mkdir -p $(TIMING_BUILD)/flat
+	status=0; env $(timing_inputs) TIMING_MODE=$(basename $*) TIMING_CORNER=$(subst .,,$(suffix $*)) \
+	  $(sta_session) scripts/flat_timing.tcl > $(TIMING_BUILD)/flat/$*.log 2>&1 || status=$$?; \
+	  sed -n '/^check  group/,$$p' $(TIMING_BUILD)/flat/$*.log; \
+	  grep -E '^(FAIL (input|link|annotation)|Error)' $(TIMING_BUILD)/flat/$*.log || true; exit $$status
+
+# Insertion delay and skew of every clock, failing on a miss only with CHECK=1
+clock-insertion: clock-insertion-slow clock-insertion-fast
+
+clock-insertion-%: $(TIMING_PARTITION_NETLIST) $(TIMING_PARTITION_SPEF) $(TIMING_TOP_NETLIST) $(TIMING_TOP_SPEF)
+	@mkdir -p $(TIMING_BUILD)/clock
+	status=0; env $(timing_inputs) TIMING_CORNER=$* $(sta_session) scripts/clock_insertion.tcl \
+	  > $(TIMING_BUILD)/clock/$*.log 2>&1 || status=$$?; \
+	  sed -n '/^Limits/,$$p' $(TIMING_BUILD)/clock/$*.log; \
+	  grep -E '^(FAIL (input|link|annotation)|Error)' $(TIMING_BUILD)/clock/$*.log || true; exit $$status
+
+# Gray pointer buses: the partition alone, then all four copies in the flat top
+GRAY_SESSIONS := alc_channel.slow alc_channel.fast brodnica_alc.slow brodnica_alc.fast
+gray-bus: $(addprefix gray-bus-,$(GRAY_SESSIONS))
+
+gray-bus-alc_channel.%: $(TIMING_PARTITION_NETLIST) $(TIMING_PARTITION_SPEF)
+	@mkdir -p $(TIMING_BUILD)/gray
+	status=0; env $(timing_inputs) GRAY_LEVEL=alc_channel TIMING_CORNER=$* $(sta_session) scripts/gray_bus.tcl \
+	  > $(TIMING_BUILD)/gray/alc_channel.$*.log 2>&1 || status=$$?; \
+	  grep -E '^(PASS|FAIL|Error|gray_bus)' $(TIMING_BUILD)/gray/alc_channel.$*.log || true; exit $$status
+
+gray-bus-brodnica_alc.%: $(TIMING_PARTITION_NETLIST) $(TIMING_PARTITION_SPEF) $(TIMING_TOP_NETLIST) $(TIMING_TOP_SPEF)
+	@mkdir -p $(TIMING_BUILD)/gray
+	status=0; env $(timing_inputs) GRAY_LEVEL=brodnica_alc TIMING_CORNER=$* $(sta_session) scripts/gray_bus.tcl \
+	  > $(TIMING_BUILD)/gray/brodnica_alc.$*.log 2>&1 || status=$$?; \
+	  grep -E '^(PASS|FAIL|Error|gray_bus)' $(TIMING_BUILD)/gray/brodnica_alc.$*.log || true; exit $$status
+
+# Partition utilization and the top's channels
+check-outline: $(TIMING_PARTITION_ODB) $(TIMING_TOP_ODB)
+	status=0; \
+	OUTLINE_LEVEL=alc_channel OUTLINE_ODB=$(TIMING_PARTITION_ODB) \
+	  $(openroad_session) scripts/check_outline.tcl || status=1; \
+	OUTLINE_LEVEL=brodnica_alc OUTLINE_ODB=$(TIMING_TOP_ODB) \
+	  $(openroad_session) scripts/check_outline.tcl || status=1; \
+	exit $$status
+
+# Every script must fail on its bad case, and for the expected reason
+TIMING_TESTS := $(TIMING_BUILD)/tests
+test_inputs = $(view_inputs) PARASITICS="estimated from placement where the bad case changed a database"
+test-timing-scripts: test-flat-timing test-clock-insertion test-gray-bus test-check-outline
+
+test-flat-timing: $(TIMING_PARTITION_NETLIST) $(TIMING_PARTITION_SPEF) $(TIMING_TOP_NETLIST) $(TIMING_TOP_SPEF)
+	@mkdir -p $(TIMING_TESTS)
+	BAD_INPUT=$(TIMING_PARTITION_SPEF) BAD_OUTPUT=$(TIMING_TESTS)/spef_without_lane_rx.spef \
+	  tclsh tests/cases/spef_without_lane_rx.tcl
+	if env $(test_inputs) PARTITION_SPEF=$(TIMING_TESTS)/spef_without_lane_rx.spef \
+	    TIMING_MODE=func TIMING_CORNER=slow \
+	    $(sta_session) scripts/flat_timing.tcl > $(TIMING_TESTS)/flat_timing.log 2>&1; then \
+	  echo "flat_timing passed a SPEF without the lane receiver's nets"; exit 1; \
+	fi
+	grep '^FAIL annotation' $(TIMING_TESTS)/flat_timing.log
+
+test-clock-insertion: $(TIMING_PARTITION_NETLIST) $(TIMING_PARTITION_SPEF) \
+    $(TIMING_TESTS)/slow_lane_clock.v $(TIMING_TESTS)/slow_lane_clock.spef
+	if env $(test_inputs) CHECK=1 TOP_NETLIST=$(TIMING_TESTS)/slow_lane_clock.v \
+	    TOP_SPEF=$(TIMING_TESTS)/slow_lane_clock.spef TIMING_CORNER=slow \
+	    $(sta_session) scripts/clock_insertion.tcl > $(TIMING_TESTS)/clock_insertion.log 2>&1; then \
+	  echo "clock_insertion passed four delay cells on lane_clk2"; exit 1; \
+	fi
+	grep '^FAIL lane_clk2' $(TIMING_TESTS)/clock_insertion.log
+
+test-gray-bus: $(TIMING_TESTS)/gray_delay_cell.v $(TIMING_TESTS)/gray_delay_cell.spef
+	if env $(test_inputs) GRAY_LEVEL=alc_channel PARTITION_NETLIST=$(TIMING_TESTS)/gray_delay_cell.v \
+	    PARTITION_SPEF=$(TIMING_TESTS)/gray_delay_cell.spef TIMING_CORNER=slow \
+	    $(sta_session) scripts/gray_bus.tcl > $(TIMING_TESTS)/gray_bus.log 2>&1; then \
+	  echo "gray_bus passed three delay cells on one write pointer bit"; exit 1; \
+	fi
+	grep '^FAIL alone write' $(TIMING_TESTS)/gray_bus.log
+
+test-check-outline: $(TIMING_TESTS)/narrow_channel.odb
+	if OUTLINE_LEVEL=brodnica_alc OUTLINE_ODB=$< $(openroad_session) scripts/check_outline.tcl \
+	    > $(TIMING_TESTS)/check_outline.log 2>&1; then \
+	  echo "check_outline passed a partition moved 12 um south"; exit 1; \
+	fi
+	grep '^FAIL channel u_ch0 to u_ch1' $(TIMING_TESTS)/check_outline.log
+
+# Bad databases
+$(TIMING_TESTS)/slow_lane_clock.odb: $(TIMING_TOP_ODB) tests/cases/slow_lane_clock.tcl
+	@mkdir -p $(@D)
+	BAD_INPUT=$< BAD_OUTPUT=$@ $(openroad_session) tests/cases/slow_lane_clock.tcl > $@.log 2>&1
+
+$(TIMING_TESTS)/gray_delay_cell.odb: $(TIMING_PARTITION_ODB) tests/cases/gray_delay_cell.tcl
+	@mkdir -p $(@D)
+	BAD_INPUT=$< BAD_OUTPUT=$@ $(openroad_session) tests/cases/gray_delay_cell.tcl > $@.log 2>&1
+
+$(TIMING_TESTS)/narrow_channel.odb: $(TIMING_TOP_ODB) tests/cases/narrow_channel.tcl
+	@mkdir -p $(@D)
+	BAD_INPUT=$< BAD_OUTPUT=$@ $(openroad_session) tests/cases/narrow_channel.tcl > $@.log 2>&1
