@@ -687,12 +687,24 @@ module brodnica_alc_tb;
     return base;
   endfunction
 
+  // Equal engine candidates from consecutive frames give landings that differ only in which of them arrived.
+  // They cannot be told apart at the DAC, so the one that passes the fewest candidates is taken, which keeps
+  // the others pending.
+  function automatic bit one_view(input landing_t options [$]);
+    foreach (options[i]) begin
+      if (options[i].view.en != options[0].view.en || options[i].view.re != options[0].view.re ||
+          options[i].view.im != options[0].view.im || options[i].updates != options[0].updates) return 0;
+    end
+    return 1;
+  endfunction
+
   // A sample that the committed coefficient does not explain: which landing of the pending changes does
   function automatic bit try_pending(input int channel, input int step, input logic [23:0] sample,
                                      input logic [27:0] observed);
     landing_t options [$];
     landing_t matching [$];
     landing_t bases [$];
+    landing_t earliest;
     if (landings[channel].size() > 0 && landing_step[channel] == step) begin
       foreach (landings[channel][i]) begin
         if (expected_word(sample, step, landings[channel][i].view) == observed) matching.push_back(landings[channel][i]);
@@ -708,6 +720,12 @@ module brodnica_alc_tb;
       end
     end
     if (matching.size() == 0) return 0;
+    if (matching.size() > 1 && one_view(matching)) begin
+      earliest = matching[0];
+      foreach (matching[i]) if (matching[i].top < earliest.top) earliest = matching[i];
+      matching.delete();
+      matching.push_back(earliest);
+    end
     if (matching.size() == 1) begin
       land(channel, step, matching[0]);
       landings[channel].delete();
@@ -2777,6 +2795,17 @@ module brodnica_alc_tb;
     expect_read(coefficient_address(2, 224, 0), 'h8000, "ch2 coefficient real part after updates of -32767");
     check_coefficient(2, 224);
 
+    // a compressor behind a loop gain of 2.2, with c = (-32768, -32768) and the canceller on, saturates e
+    // downward on both parts, so every update is (32767, 32767)
+    set_lane(2, 5, 2.2, 0.0, -2.5e-7);
+    signal_amplitude[2] = 500;
+    reg_write(coefficient_address(2, 224, 0), -32768);
+    reg_write(coefficient_address(2, 224, 1), -32768);
+    reg_write(channel_address(2, CH_CTRL), 'h8);
+    expect_saturated_updates(2);
+    reg_write(channel_address(2, CH_CTRL), 'h0);
+    check_coefficient(2, 224);
+
     // a strong compressor at unity gain gives updates above 0 on the real part, which stays at 32767
     set_lane(2, 5, 1.0, 0.0, -2.5e-7);
     signal_amplitude[2] = 400;
@@ -2786,6 +2815,34 @@ module brodnica_alc_tb;
     expect_read(coefficient_address(2, 224, 0), 'h7FFF, "ch2 coefficient real part saturated by updates above 0");
     check_coefficient(2, 224);
     check_lane_errors();
+  endtask
+
+  // The DAC hardly tells -1 from 0 or 32766 from 32767, and several pending updates of (32767, 32767) explain
+  // the same samples, so it cannot say how many updates landed. We stop the engine with the next packet,
+  // before a bank is free for a third capture, take the count from ADAPT_STAT and read the coefficient.
+  task automatic expect_saturated_updates(input int channel);
+    int start;
+    int updates;
+    int discarded;
+    int count;
+    int expected;
+    read_adapt_stat(start, discarded);
+    reg_write(REG_ADAPT_CTRL, 1 | (channel << 1));
+    reg_write(REG_ADAPT_CTRL, 'h00);
+    wait_frames(6);
+    read_adapt_stat(updates, discarded);
+    count = (updates - start) & 'hFF;
+    if (count < 1 || count > 2) begin
+      fail($sformatf("ch%0d got %0d updates from captures at c = (-32768, -32768), expected 1 or 2", channel, count));
+      return;
+    end
+    expected = -32768;
+    repeat (count) expected = int'(saturate(expected + 32767, 16));
+    expect_read(coefficient_address(channel, 224, 0), expected & 'hFFFF,
+                $sformatf("ch%0d coefficient real part after %0d updates of 32767", channel, count));
+    expect_read(coefficient_address(channel, 224, 1), expected & 'hFFFF,
+                $sformatf("ch%0d coefficient imaginary part after %0d updates of 32767", channel, count));
+    drain_responses();
   endtask
 
   // Lets the engine send at least two updates to a channel whose canceller is off, counted in ADAPT_STAT
