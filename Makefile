@@ -118,6 +118,17 @@ $(BUILD)/%/route.done: $(BUILD)/%/grt.done
 	$(call orfs,$*) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
+# ECO on the routed database: the last misses repaired on extracted parasitics. Not in the
+# chain to the final database yet: its detailed routing stops with DRT-1010 (runs/).
+$(BUILD)/%/eco.sha: FORCE
+	@mkdir -p $(@D)
+	@sha256sum flow/eco.tcl > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BUILD)/%/eco.done: $(BUILD)/%/route.done $(BUILD)/%/eco.sha
+	$(call orfs,$*) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run > /dev/null
+	touch $@
+
 # Metal fill, the final database and report, and the GDS
 $(BUILD)/%/final.done: $(BUILD)/%/route.done
 	$(call orfs,$*) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
@@ -126,6 +137,7 @@ $(BUILD)/%/final.done: $(BUILD)/%/route.done
 cts-%: $(BUILD)/%/cts.done ;
 grt-%: $(BUILD)/%/grt.done ;
 route-%: $(BUILD)/%/route.done ;
+eco-%: $(BUILD)/%/eco.done ;
 final-%: $(BUILD)/%/final.done ;
 
 floorplan-%: $(BUILD)/%/floorplan.done ;
@@ -184,6 +196,7 @@ test-check-floorplan: $(BUILD)/alc_channel/place.done
 ci:
 	$(MAKE) -j3 --output-sync=target ci-bench ci-model ci-flow
 	$(MAKE) check-floorplan test-check-floorplan
+	$(MAKE) reset-xcheck scan-flush-alc_channel test-verif-scripts PARTITION_SCAN=$(PARTITION_CHECKED)
 	$(MAKE) early
 
 # Mutants share the machine with the two placement runs: 6 + 2 x 4 threads
@@ -198,15 +211,36 @@ ci-flow:
 	$(MAKE) $(BUILD)/brodnica_alc/place.done
 
 # Every level from the sources to GDS, the sign-off tool on each, then the project's own
-# checks. The top is rebuilt on the routed partition's views.
+# checks and the hand-off views. The top is rebuilt on the routed partition's views. Every
+# step runs even when one before it fails, and the target fails if any did.
 SIGNOFF_JOBS ?= 8
 .PHONY: signoff own-checks
 signoff:
 	$(MAKE) final-alc_channel
 	$(MAKE) PARTITION_STAGE=final final-brodnica_alc
-	signoff run signoff/alc_channel.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/alc_channel
-	signoff run signoff/brodnica_alc.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/brodnica_alc
-	$(MAKE) own-checks
+	status=0; \
+	signoff run signoff/alc_channel.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/alc_channel || status=1; \
+	signoff run signoff/brodnica_alc.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/brodnica_alc || status=1; \
+	$(MAKE) -k own-checks CHECK=1 || status=1; \
+	$(MAKE) PARTITION_STAGE=final handoff || status=1; \
+	exit $$status
+
+# Hand-off views of both levels, from the final databases (PARTITION_STAGE=final)
+HANDOFF := build/handoff
+.PHONY: handoff
+handoff: $(BUILD)/brodnica_alc/final.done $(BUILD)/alc_channel/views/final/abstract.done
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/alc_channel $(HANDOFF)/brodnica_alc
+	for corner in fast typ slow; do \
+	  $(call orfs,brodnica_alc) CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl \
+	    ABSTRACT_STAGE=6_final VIEWS_DIR=$(CURDIR)/$(HANDOFF)/brodnica_alc \
+	    RUN_LOG_NAME_STEM=handoff_$$corner run > /dev/null; \
+	done
+	cp $(addprefix $(call results,alc_channel)/6_final.,gds v spef) $(HANDOFF)/alc_channel
+	cp $(BUILD)/alc_channel/views/final/alc_channel* $(HANDOFF)/alc_channel
+	cp $(addprefix $(call results,brodnica_alc)/6_final.,gds v spef) $(HANDOFF)/brodnica_alc
+	cp constraints/brodnica_alc.func.sdc constraints/brodnica_alc.shift.sdc $(HANDOFF)/brodnica_alc
+	ls -l $(HANDOFF)/*
 
 own-checks: scan-flush-alc_channel scan-flush-brodnica_alc reset-xcheck flat-timing clock-insertion \
   gray-bus check-outline

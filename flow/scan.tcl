@@ -220,3 +220,50 @@ proc scan_port_buffers {} {
   }
   utl::info FLW 906 "Scan port buffers: $count."
 }
+
+# scan_mode is held by case analysis in the functional constraints, so neither the port
+# buffering nor design repair touches it, and it crosses the whole level. It gets a buffer
+# at the port and one beside each load farther than reach (um) from it.
+proc scan_mode_tree {reach} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set db [ord::get_db]
+  set bterm [$block findBTerm scan_mode]
+  set net [$bterm getNet]
+  set box [$bterm getBBox]
+  set port_x [expr {min(max([$box xCenter], [$core xMin] + 2 * $micron), [$core xMax] - 2 * $micron)}]
+  set port_y [expr {min(max([$box yCenter], [$core yMin] + 2 * $micron), [$core yMax] - 2 * $micron)}]
+
+  set root [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] scan_mode_root]
+  set trunk [odb::dbNet_create $block scan_mode_trunk]
+  set loads [$net getITerms]
+  [$root findITerm A] connect $net
+  [$root findITerm X] connect $trunk
+  $root setLocation $port_x $port_y
+  $root setPlacementStatus PLACED
+
+  set leaves 0
+  foreach iterm $loads {
+    $iterm disconnect
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+    if {abs($x - $port_x) + abs($y - $port_y) <= $reach * $micron} {
+      $iterm connect $trunk
+      continue
+    }
+    set leaf [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] scan_mode_leaf_$leaves]
+    set branch [odb::dbNet_create $block scan_mode_branch_$leaves]
+    [$leaf findITerm A] connect $trunk
+    [$leaf findITerm X] connect $branch
+    $iterm connect $branch
+    set x [expr {min(max($x, [$core xMin] + 2 * $micron), [$core xMax] - 2 * $micron)}]
+    set y [expr {min(max($y, [$core yMin] + 2 * $micron), [$core yMax] - 2 * $micron)}]
+    $leaf setLocation $x $y
+    $leaf setPlacementStatus PLACED
+    incr leaves
+  }
+  utl::info FLW 907 "scan_mode: a port buffer and $leaves leaf buffers."
+}

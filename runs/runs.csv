@@ -14,3 +14,11 @@ date,level,what,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 2026-12-22,brodnica_alc,engine split into six partial products (8dac2e4),place,-4.44,-557.89,-1.65,0.100,,6258451,worst path ends in a chain of 40 rebuffer cells after 5.2 ns of adder
 2026-12-22,brodnica_alc,density 0.72 and routability mode off at the top,place,0.03,0.00,-1.65,,,6243718,engine held in the north strip; worst path u_adapt op_q to rem_q
 2026-12-22,brodnica_alc,same with the engine's state assignments written as if/else,place,0.00,0.00,-1.65,,,6243891,seven strung rebuffer cells removed after setup repair
+2026-12-22,alc_channel,first clock tree; hold margin 0.1 ns,cts,-0.28,-4.25,0.09,,,,three delay cells on each hop input; setup misses on up_in_* and dn_in_*
+2026-12-22,alc_channel,hold margin 0.05 ns,cts,-0.20,-0.79,0.05,,,,746 hold buffers in place of 1015
+2026-12-22,alc_channel,first route,final,0.10,0.00,-0.03,0.000,0,,signoff: unbuffered scan ports; shift-mode hold on the crossings; one pin 353 fF over 300 fF
+2026-12-22,brodnica_alc,first global route (reserve 0.65/0.5 on Metal2/Metal3),grt,,,,580,,,GRT-0116 at the north end of the east channel
+2026-12-22,brodnica_alc,reserve 0.5/0.3,grt,,,,111,,,same corner
+2026-12-22,brodnica_alc,east channel corner kept free of cells,final,-0.76,-1.90,-0.20,0.000,0,6275810,trial on the partition's first views; u_config net of 208 fF; scan_mode unbuffered
+2026-12-22,alc_channel,scan port buffers and test-mode hold repair (111 buffers),final,0.00,0.00,-0.09,0.000,0,724944,project report func slow/fast on extracted parasitics
+2026-12-22,brodnica_alc,ECO on the routed trial top,eco,-0.65,-7.98,-0.77,,,,detailed routing stopped with DRT-1010 (non-orthogonal wires); not in the flow

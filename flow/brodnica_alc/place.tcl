@@ -5,6 +5,7 @@ source $::env(FLOW_DIR)/checks.tcl
 # Chains 16 to 19 hold the top's own flops, all in the core domain
 scan_stitch {{16 core_clk} {17 core_clk} {18 core_clk} {19 core_clk}} 120.0
 scan_port_buffers
+scan_mode_tree 300.0
 estimate_parasitics -placement
 
 # Port buffers came in with global placement
