@@ -274,11 +274,14 @@ KIT_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 picture_lefs = $(KIT_LEF)/sg13g2_tech.lef $(KIT_LEF)/sg13g2_stdcell.lef \
   $(SRAM_LEF)/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $(SRAM_LEF)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
   $(PARTITION_VIEWS)/alc_channel.lef
-pictures: $(BUILD)/alc_channel/place.done $(BUILD)/brodnica_alc/place.done
+# PICTURE_STAGE = 3_place (placed) or 6_final (routed, with PARTITION_STAGE=final)
+PICTURE_STAGE ?= 3_place
+picture_name = $(if $(filter 6_final,$(PICTURE_STAGE)),routed,placed)
+pictures:
 	mkdir -p doc/figures
 	for level in $(LEVELS); do \
-	  echo "read_db $(call results,$$level)/3_place.odb; write_def $(BUILD)/$$level/3_place.def" \
+	  echo "read_db $(call results,$$level)/$(PICTURE_STAGE).odb; write_def $(BUILD)/$$level/$(PICTURE_STAGE).def" \
 	    | openroad -no_splash -no_init -exit > /dev/null; \
-	  klayout -zz -r scripts/layout_picture.py -rd def_file=$(BUILD)/$$level/3_place.def \
-	    -rd lef_files="$(picture_lefs)" -rd png_file=doc/figures/$$level-placed.png; \
+	  klayout -zz -r scripts/layout_picture.py -rd def_file=$(BUILD)/$$level/$(PICTURE_STAGE).def \
+	    -rd lef_files="$(picture_lefs)" -rd png_file=doc/figures/$$level-$(picture_name).png; \
 	done

@@ -22,3 +22,5 @@ date,level,what,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 2026-12-22,brodnica_alc,east channel corner kept free of cells,final,-0.76,-1.90,-0.20,0.000,0,6275810,trial on the partition's first views; u_config net of 208 fF; scan_mode unbuffered
 2026-12-22,alc_channel,scan port buffers and test-mode hold repair (111 buffers),final,0.00,0.00,-0.09,0.000,0,724944,project report func slow/fast on extracted parasitics
 2026-12-22,brodnica_alc,ECO on the routed trial top,eco,-0.65,-7.98,-0.77,,,,detailed routing stopped with DRT-1010 (non-orthogonal wires); not in the flow
+2026-12-22,brodnica_alc,first final top (partition's second views),final,-0.28,-1.00,-0.07,0.000,0,6275810,signoff: scan_out loops and fighting drivers; unbuffered scan inputs
+2026-12-22,brodnica_alc,top scan ports buffered at both ends (921fb53),final,-0.85,-3.44,0.03,0.000,0,6278337,signoff --only layout and timing: setup -1.43 in u_config; structure and equiv pass

@@ -10,54 +10,82 @@ where the feedback closes the level loop and adapts the cubic coefficient. The
 block is a top level (`brodnica_alc`) with four copies of a hardened channel
 partition (`alc_channel`) and ten SRAMs.
 
-<img src="doc/figures/alc_channel-placed.png" width="480" alt="alc_channel placed: logic above the delay line (west) and coefficient table (east) SRAMs along the south edge">
+<img src="doc/figures/alc_channel-routed.png" width="480" alt="alc_channel routed: logic above the delay line (west) and coefficient table (east) SRAMs along the south edge">
 
-*`alc_channel` after placement, 1,800 x 790 um, SRAMs along the south edge.*
+*`alc_channel` routed, 1,800 x 790 um, SRAMs along the south edge. The routed top is in `doc/figures/brodnica_alc-routed.png`.*
 
 ## Status
 
-The RTL, the reference model and the testbench are complete at full size.
-Both levels are synthesized with scan and placed on their designed floorplans.
-Nothing is routed yet, so no sign-off figure exists, and the design is **not
-signed off**. The figures below come from commit `8dac2e4` (placement, from a clean
-checkout) and `fbb7390` (testbench and mutants), as `runs/` records.
+Both levels have been taken to GDS. The design is **not signed off**. The
+partition's whole `signoff run` fails slack, coverage, mutants and record. The
+top's whole run on its first layout failed structure, equiv and rtl (scan ports
+joined into loops, fixed since), electrical and slack, and could not judge LVS
+inside the partition; its DRC had not finished when the session ended. The
+top's second layout fails slack, electrical and clocks. Every miss stands in
+`signoff/pending` with its figure.
+
+**RTL freeze** is declared. The RTL has not changed since `7070bcd`, and a later
+change needs a reason from a report, a review or a failing test.
+
+The partition figures come from its second route and its whole sign-off run
+(`signoff run signoff/alc_channel.toml`, on the flow of `873e572`; the
+partition's layout is unchanged since). The top figures come from the top's second layout (commit `921fb53`) with `signoff run --only` on every layout and timing check (`build/signoff/brodnica_alc.rebuilt`). The own checks ran on those final databases, and the bench figures come from the CI run of `921fb53`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, samples per channel per cycle | at least 1.0 | 1.0 | bench `workload`, `signoff run --only bench` |
+| Throughput, samples per channel per cycle | at least 1.0 | 1.0 | bench `workload` |
 | Forward latency, port to port | at most 12 cycles | 11 cycles | bench `workload` |
-| Placed setup, `alc_channel`, slow corner, func | no worse than -0.375 ns at placement | -0.06 ns | `runs/2026-12-22-outline.rst` |
-| Placed setup, `brodnica_alc`, slow corner, func | no worse than -0.375 ns at placement | 0.00 ns (TNS 0) | `runs/2026-12-22-top-strip.rst` |
-| Partition utilization | 52% | 49.6% placed, before clock tree and hold repair | `runs/2026-12-22-outline.rst` |
-| Top channels | at most 30 um | just under 30 um | `make check-floorplan` |
-| Partition logic cells | plan 18,000; sign-off limit 54,000 | 29,705 (`DETECTOR_BINS` = 4) | `runs/synthesis_size.rst` |
-| Top logic cells | plan 12,000; sign-off limit 36,000 | 20,113 | `runs/synthesis_size.rst` |
-| Core clock insertion and skew | 5.1 ns, 0.7 ns | not measured (no clock tree yet) | |
-| Lane clock insertion and skew | 2.0 ns, 0.5 ns | not measured; the partition's trial tree gives 0.45 to 0.48 ns at the fast corner | `runs/2026-12-22-partition-views.rst` |
-| Gray-bus path and spread | 6.0 ns, 1.0 ns | constrained to 6.0 ns; not measured | |
-| Setup and hold, both modes, slow and fast corners | no negative slack | not measured (no routed layout) | |
-| Static IR drop | 1.5% partition plus 1.5% top | not measured | |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | 26 of 30 (86.7%), 19 of 20 (95%) | `signoff run --only mutants`, in CI |
+| Coverage of the block bench | 90% of lines and branches | 99.7% lines, 99.2% branches | `signoff run --only coverage`, in CI |
+| Mutants caught, block | 26 of 30, 14 of 20 control | 26 of 30, 19 of 20 | `signoff run --only mutants`, in CI |
+| Mutants caught, partition scope (`dut.u_ch0`) | 26 of 30 | 19 of 30 (**open**) | partition sign-off |
+| Placed setup, `alc_channel`, slow, func | -0.375 ns | -0.06 ns | `runs/2026-12-22-outline.rst` |
+| Placed setup, `brodnica_alc`, slow, func | -0.375 ns | 0.00 ns | `runs/2026-12-22-top-strip.rst` |
+| Routed setup / hold, `alc_channel`, all corners and modes | no negative slack | -0.05 / -0.22 ns (**open**) | partition sign-off |
+| Routed setup / hold, `brodnica_alc` | no negative slack | -1.43 / -0.03 ns (**open**) | top sign-off, second layout |
+| DRC, LVS, antenna, `alc_channel` | clean | clean | partition sign-off |
+| Static IR drop, `alc_channel` | 1.5% | 0.12% (1.47 mV) | partition sign-off |
+| Static IR drop, `brodnica_alc` | 1.5% | 0.44% (5.3 mV) | top sign-off, second layout |
+| Power, `alc_channel`, workload | | 56.3 mW | partition sign-off |
+| Partition utilization (cells and SRAMs over the core) | 52% | 53.3% (**open**) | partition sign-off, `make check-outline` |
+| Top channels | at most 30 um | 29.40 to 29.84 um | `make check-outline` |
+| Core clock insertion and skew | 5.1 ns, 0.7 ns | 4.99 ns, 0.90 ns at slow (skew **open**); 2.31 ns, 0.40 ns at fast | `make clock-insertion` |
+| Lane clock insertion and skew | 2.0 ns, 0.5 ns | 1.11 ns, 0.02 ns at slow; 0.49 ns, 0.02 ns at fast | `make clock-insertion` |
+| Gray-bus path and spread, both corners | 6.0 ns, 1.0 ns | worst bit 1.15 ns, spread 0.13 ns | `make gray-bus` |
+| Flat timing, both modes, both corners | no negative slack | func slow setup -0.85 ns, hold -0.09 ns; shift fast hold -0.17 ns (**open**) | `make flat-timing` |
+| Scan chains flushed | every chain | 20 of 20 block chains, 4 of 4 partition chains | `make scan-flush-LEVEL` |
+| Control outputs known after reset (Icarus) | none unknown | 9 of 9 known | `make reset-xcheck`, in CI |
+| Partition logic cells | plan 18,000; limit 54,000 | 29,704 | sign-off `size` |
+| Top logic cells | plan 12,000; limit 36,000 | 20,113 | `runs/synthesis_size.rst` |
 
 ### Closed
 
 - Specification (`doc/`), review table DR1 to DR13, reference model (`model/`, 93 tests).
-- Full-size RTL of both levels and the self-checking testbench with twelve runs
-  (about 15 s together), passing `signoff run --only lock,design,bench,mutants`.
-- Constraints for the `func` and `shift` modes of both levels, with every
-  exception's reason beside it; `signoff run --early` passes its groups on both
-  placed levels.
-- Synthesis, scan insertion, floorplan, power grid and placement of both levels.
-  Both levels are placed within 5% of the period at the slow corner.
+- Full-size RTL of both levels and the self-checking testbench with twelve runs,
+  passing `signoff run --only lock,design,bench,coverage,mutants` in CI.
+- Constraints for `func` and `shift` on both levels, every exception with its
+  reason beside it.
+- Synthesis, scan, floorplan, power grid, placement, clock trees, routing and
+  GDS of both levels. Both levels placed within 5% of the period.
+- Project scripts, each seen to fail on its bad case in `tests/cases/`: the
+  floorplan and scan checker, the scan flush, the four-state reset check, flat
+  timing, clock insertion and skew, the Gray-bus report and the outline check.
 
 ### Open
 
-- Clock trees, routing, GDS, hand-off views and the whole `signoff run` of each
-  level. Flat timing, insertion delay and skew, the Gray-bus report, IR drop,
-  the scan shift simulation and the four-state simulation are not yet run.
-- Coverage joins CI at RTL freeze, which has not been declared.
-- Both levels are 1.65 times the planned cell count, so the block is
-  1,859.52 x 3,727.5 um instead of the planned 1,860 x 3,170 um.
+- Timing after routing misses on both levels (figures above). The ECO stage on
+  the routed database (`flow/eco.tcl`) stops in detailed routing with DRT-1010
+  and is not in the chain (`runs/2026-12-22-eco.rst`).
+- The partition's coverage and mutants at its own scope: the block bench counts
+  only `dut.u_ch0` there, which sees a quarter of the gain steps.
+- The top's checks that depend on the partition's pass (`lvs` inside
+  `alc_channel`, `levels`), and the top's electrical misses on the snapshot
+  banks' pins (listed in `signoff/pending`).
+- Clock trees are the flow's own, balanced by the tree builder with the
+  partitions' latency from their views, not the planned trunk down the west
+  channel.
+- No whole run with `--record` yet, so `runs/signoff.csv` is empty.
+- The block is 1,859.52 x 3,727.5 um instead of the planned 1,860 x 3,170 um,
+  because both levels are 1.65 times the planned cell count.
 
 ## Building and testing
 
@@ -71,11 +99,19 @@ The test command is
 
     make ci
 
-It runs `signoff run signoff/brodnica_alc.toml --only lock,design,bench,mutants`,
+`make signoff` rebuilds both levels to GDS, runs `signoff run` on each, then
+the project's own checks (`make own-checks`) and writes the hand-off views to
+`build/handoff/` (`make handoff`). It takes about three hours.
+
+It runs `signoff run signoff/brodnica_alc.toml --only lock,design,bench,coverage,mutants`,
 the model tests, synthesis and placement of both levels, the floorplan and scan
-checker (and its failure on a bad floorplan), and `signoff run --early` on both
-placed levels. Other targets: `make synth`, `make place`, `make early`,
-`make check-floorplan`, `make detector-sweep`, `make pictures`. Results go to
+checker (and its failure on a bad floorplan), the four-state reset check, the
+scan flush of the placed partition and both scripts' failing cases, and
+`signoff run --early` on both placed levels. Other targets: `make synth`,
+`make place`, `make cts-LEVEL`, `make grt-LEVEL`, `make route-LEVEL`,
+`make final-LEVEL`, `make early`, `make check-floorplan`, `make own-checks`,
+`make detector-sweep`, `make pictures`. The top reads the partition's placed
+views unless `PARTITION_STAGE=final` is given. Results go to
 `build/`, which each stage redoes when the content of its inputs changes.
 
 ## Layout of the repository
