@@ -43,12 +43,14 @@ level_rtl = $(if $(filter alc_channel,$(1)),$(filter-out $(TOP_ONLY_RTL),$(2)),$
 synth_inputs = $(call level_rtl,$(1),$(patsubst $(CURDIR)/%,%,$(RTL_FILES))) flow/common.mk flow/$(1)/config.mk
 # Files read only after placement stay out of the placement stamp, so that a change to them
 # restarts the flow from the stage that reads them
-LATE_FLOW = flow/$(1)/clock.tcl flow/$(1)/test.sdc flow/$(1)/route.tcl $(wildcard flow/late*)
+LATE_FLOW = flow/$(1)/clock.tcl flow/$(1)/test.sdc flow/$(1)/route.tcl $(wildcard flow/$(1)/margins.sdc) \
+  $(wildcard flow/late*)
 PLACE_FLOW = $(addprefix flow/,checks.tcl grid_check.tcl pins.tcl scan.tcl tracks.tcl \
   detail_place.tcl rebuffer.tcl report_place.tcl)
 place_inputs = $(PLACE_FLOW) $(filter-out $(LATE_FLOW),$(wildcard flow/$(1)/*)) \
   $(wildcard constraints/$(1).*.sdc) /opt/signoff/sdc.tcl $(if $(filter brodnica_alc,$(1)),$(VIEW_FILES))
-cts_inputs = flow/$(1)/clock.tcl flow/$(1)/test.sdc flow/test_hold.tcl flow/late.mk
+cts_inputs = flow/$(1)/clock.tcl flow/$(1)/test.sdc $(wildcard flow/$(1)/margins.sdc) flow/test_hold.tcl \
+  flow/late.mk
 route_inputs = flow/$(1)/route.tcl $(wildcard flow/late*)
 
 $(BUILD)/%/synth.sha: FORCE

@@ -79,7 +79,18 @@
     ],
     "inc": [],
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=configuration",
+      "+test=deskew",
+      "+test=reset",
+      "+test=adaptation",
+      "+test=capture",
+      "+test=detector",
+      "+test=limits",
+      "+test=bins",
+      "+test=coefficients",
+      "+test=lanes",
+      "+test=clock_loss"
     ],
     "instance": "dut.u_ch0"
   },

@@ -3,9 +3,30 @@
 # placed netlist has no clock tree yet, so a trial tree is built in this session only, to
 # give the views a clock latency near the one that the real tree will have. From 6_final
 # the views come from the routed database and its extracted parasitics.
+#
+# The views come from the stage's constraints without set_driving_cell: write_timing_model
+# counts the clock port's driving cell into every arc, and the top then reads a hold from
+# the view that is better than flat timing gives. The top times its own drivers into the
+# partition's pins.
 source $::env(SCRIPTS_DIR)/load.tcl
 set stage $::env(ABSTRACT_STAGE)
-load_design $stage.odb $stage.sdc
+set source_sdc [open $::env(RESULTS_DIR)/$stage.sdc]
+set views_sdc [open $::env(RESULTS_DIR)/${stage}_views.sdc w]
+set dropped 0
+foreach line [split [read $source_sdc] "\n"] {
+  if {[string match "set_driving_cell *" $line]} {
+    incr dropped
+    continue
+  }
+  puts $views_sdc $line
+}
+close $source_sdc
+close $views_sdc
+if {$dropped == 0} {
+  error "no set_driving_cell in $stage.sdc: the views' constraints are not what this script expects"
+}
+puts "views: $dropped set_driving_cell lines left out of $stage.sdc"
+load_design $stage.odb ${stage}_views.sdc
 
 if {$stage eq "3_place"} {
   set_dont_use $::env(DONT_USE_CELLS)

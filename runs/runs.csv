@@ -24,3 +24,6 @@ date,level,what,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 2026-12-22,brodnica_alc,ECO on the routed trial top,eco,-0.65,-7.98,-0.77,,,,detailed routing stopped with DRT-1010 (non-orthogonal wires); not in the flow
 2026-12-22,brodnica_alc,first final top (partition's second views),final,-0.28,-1.00,-0.07,0.000,0,6275810,signoff: scan_out loops and fighting drivers; unbuffered scan inputs
 2026-12-22,brodnica_alc,top scan ports buffered at both ends (921fb53),final,-0.85,-3.44,0.03,0.000,0,6278337,signoff --only layout and timing: setup -1.43 in u_config; structure and equiv pass
+2026-12-22,alc_channel,SRAM and hop-output hold margins; setup margin 0.1 ns; views without driving cells,final,0.11,0.00,-0.03,0.000,0,,signoff whole run: setup met; dac_iq[13] output hold -0.034 and shift hold -0.019 at fast; 929 hold buffers after the tree
+2026-12-22,brodnica_alc,Metal3 and Metal5 capacitance as extracted; banks 4 um apart,final,0.14,0.00,-0.03,0.000,0,,signoff --only timing: setup met; fwd2_iq[11] hold -0.03; u_adapt slews 2.99 ns; dsk_aligned_q[3] 682 fF
+2026-12-22,brodnica_alc,design repair margins 30% and hold margin 0.1 ns after global route,final,-0.12,-0.20,-0.045,0.000,0,,signoff whole run: DRC and LVS clean; electrical met; setup -0.12 in u_config; clock pin slew 174 ps

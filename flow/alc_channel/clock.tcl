@@ -2,7 +2,11 @@
 # are read again before setup and hold repair
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
+source $::env(BLOCK_DIR)/margins.sdc
 estimate_parasitics -placement
+
+# The ch_id inputs to u_regs missed setup by 0.05 ns at sign-off where the flow had met it
+set ::env(SETUP_SLACK_MARGIN) 0.1
 
 repair_timing_helper
 detailed_placement

@@ -9,3 +9,6 @@ set_global_routing_layer_adjustment Metal4 0.15
 # Design repair after global routing keeps 20% of each pin's capacitance limit free for the
 # antenna diodes that come after it
 set ::env(CAP_MARGIN) 20
+
+# Setup repair after global routing keeps the margin of the clock tree stage (clock.tcl)
+set ::env(SETUP_SLACK_MARGIN) 0.1

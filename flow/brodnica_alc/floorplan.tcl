@@ -80,12 +80,16 @@ foreach inst [$block getInsts] {
 set banks [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $banks]
 set bank_width [expr {[[[lindex $banks 0] getMaster] getWidth] / double($micron)}]
 set bank_height [expr {[[[lindex $banks 0] getMaster] getHeight] / double($micron)}]
-set x [expr {floor($core_right - [llength $banks] * $bank_width - 1.0)}]
+# The banks stand 4 um apart: each bank's nBuLay reaches its edge, and the kit's rules
+# want 3.2 um of PWell between nBuLay regions on different nets (NBL.c); abutted at
+# 0.32 um they failed NBL.c, NBL.d and NW.b1 at sign-off.
+set bank_gap 4.0
+set x [expr {floor($core_right - [llength $banks] * $bank_width - ([llength $banks] - 1) * $bank_gap - 1.0)}]
 set y [expr {floor($core_top - $bank_height)}]
 foreach inst $banks {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
   $inst setPlacementStatus FIRM
-  set x [expr {$x + $bank_width}]
+  set x [expr {$x + $bank_width + $bank_gap}]
 }
 set bank_left [expr {[[[lindex $banks 0] getBBox] xMin] / double($micron)}]
 create_blockage -region [list [expr {$bank_left - $halo}] [expr {$y - $halo}] $core_right $core_top]

@@ -1,0 +1,11 @@
+# Flow margins over the sign-off constraints, read after the clock tree (clock.tcl), so that
+# setup and hold repair leave room for the difference between the flow's estimated
+# parasitics and the extracted ones. Sign-off reads only constraints/alc_channel.*.sdc.
+#
+# On the partition's second route, sign-off found hold misses that the flow had repaired
+# to its 0.05 ns margin: -0.06 ns at the delay line's SRAM data pins at the slow corner and
+# -0.05 ns on the dn_out_cap_* outputs at the fast corner (runs/). Checks at the SRAMs' clock
+# pins get 0.1 ns more hold uncertainty, and the hop outputs 0.1 ns more hold budget.
+set_clock_uncertainty -hold 0.15 [get_pins {u_delay_line/u_sram/u_macro/*_CLK u_cubic/u_table/u_macro/*_CLK}]
+set margin_core [at_mean_arrival core_clk]
+set_output_delay {*}$margin_core -min -0.45 [get_ports {dn_out_* up_out_* slot_* dsk_live dsk_mark}]

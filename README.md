@@ -16,20 +16,31 @@ partition (`alc_channel`) and ten SRAMs.
 
 ## Status
 
-Both levels have been taken to GDS. The design is **not signed off**. The
-partition's whole `signoff run` fails slack, coverage, mutants and record. The
-top's whole run on its first layout failed structure, equiv and rtl (scan ports
-joined into loops, fixed since), electrical and slack, and could not judge LVS
-inside the partition; its DRC had not finished when the session ended. The
-top's second layout fails slack, electrical and clocks. Every miss stands in
-`signoff/pending` with its figure.
+Both levels have been taken to GDS and through a whole `signoff run` each. The
+design is **not signed off**.
+
+- `alc_channel` (whole run, third route): 24 checks pass, DRC, LVS, coverage,
+  power and IR among them. It fails slack (output hold -0.034 ns on
+  `dac_iq[13]`, hold -0.019 ns in shift, both at the fast corner), mutants
+  (25 of 30 against 26) and electrical (one scan-input buffer at 312 fF
+  against 300 fF).
+- `brodnica_alc` (whole run, third layout): 26 checks pass, DRC, LVS,
+  electrical, mutants, power and IR among them. It fails slack (setup
+  -0.12 ns in `u_config`, hold -0.045 ns from `fwd2_iq[11]`, both at the slow
+  corner), clocks (one clock pin at 174 ps against 150 ps) and levels (the
+  partition has not passed).
+
+Every miss stands in `signoff/pending` with its figure; `runs/signoff.csv`
+holds both runs' figures (`--record`).
 
 **RTL freeze** is declared. The RTL has not changed since `7070bcd`, and a later
 change needs a reason from a report, a review or a failing test.
 
-The partition figures come from its second route and its whole sign-off run
-(`signoff run signoff/alc_channel.toml`, on the flow of `873e572`; the
-partition's layout is unchanged since). The top figures come from the top's second layout (commit `921fb53`) with `signoff run --only` on every layout and timing check (`build/signoff/brodnica_alc.rebuilt`). The own checks ran on those final databases, and the bench figures come from the CI run of `921fb53`.
+The figures come from the third layouts of both levels, built by the flow as
+committed together with `runs/2026-12-22-third-layouts.rst`: the whole
+runs `signoff run signoff/alc_channel.toml` and `signoff run
+signoff/brodnica_alc.toml`, and `make own-checks PARTITION_STAGE=final` on the
+same final databases. The bench figures come from the same runs.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -37,21 +48,24 @@ partition's layout is unchanged since). The top figures come from the top's seco
 | Forward latency, port to port | at most 12 cycles | 11 cycles | bench `workload` |
 | Coverage of the block bench | 90% of lines and branches | 99.7% lines, 99.2% branches | `signoff run --only coverage`, in CI |
 | Mutants caught, block | 26 of 30, 14 of 20 control | 26 of 30, 19 of 20 | `signoff run --only mutants`, in CI |
-| Mutants caught, partition scope (`dut.u_ch0`) | 26 of 30 | 19 of 30 (**open**) | partition sign-off |
+| Coverage, partition scope (`dut.u_ch0`) | 90% of lines and branches | passes | partition sign-off |
+| Mutants caught, partition scope (`dut.u_ch0`) | 26 of 30 | 25 of 30 (**open**) | partition sign-off |
 | Placed setup, `alc_channel`, slow, func | -0.375 ns | -0.06 ns | `runs/2026-12-22-outline.rst` |
 | Placed setup, `brodnica_alc`, slow, func | -0.375 ns | 0.00 ns | `runs/2026-12-22-top-strip.rst` |
-| Routed setup / hold, `alc_channel`, all corners and modes | no negative slack | -0.05 / -0.22 ns (**open**) | partition sign-off |
-| Routed setup / hold, `brodnica_alc` | no negative slack | -1.43 / -0.03 ns (**open**) | top sign-off, second layout |
+| Routed setup / hold, `alc_channel`, all corners and modes | no negative slack | +0.11 / -0.034 ns (**open**) | partition sign-off |
+| Routed setup / hold, `brodnica_alc` | no negative slack | -0.12 / -0.045 ns (**open**) | top sign-off |
+| DRC, LVS, antenna, `brodnica_alc` | clean | clean | top sign-off |
 | DRC, LVS, antenna, `alc_channel` | clean | clean | partition sign-off |
 | Static IR drop, `alc_channel` | 1.5% | 0.12% (1.47 mV) | partition sign-off |
-| Static IR drop, `brodnica_alc` | 1.5% | 0.44% (5.3 mV) | top sign-off, second layout |
-| Power, `alc_channel`, workload | | 56.3 mW | partition sign-off |
-| Partition utilization (cells and SRAMs over the core) | 52% | 53.3% (**open**) | partition sign-off, `make check-outline` |
+| Static IR drop, `brodnica_alc` | 1.5% | 0.45% (5.4 mV) | top sign-off |
+| Power, `brodnica_alc`, workload | | 253.7 mW | top sign-off |
+| Power, `alc_channel`, workload | | 56.4 mW | partition sign-off |
+| Partition utilization (cells and SRAMs over the core) | 52% | 53.6% (**open**) | `make check-outline` |
 | Top channels | at most 30 um | 29.40 to 29.84 um | `make check-outline` |
-| Core clock insertion and skew | 5.1 ns, 0.7 ns | 4.99 ns, 0.90 ns at slow (skew **open**); 2.31 ns, 0.40 ns at fast | `make clock-insertion` |
-| Lane clock insertion and skew | 2.0 ns, 0.5 ns | 1.11 ns, 0.02 ns at slow; 0.49 ns, 0.02 ns at fast | `make clock-insertion` |
-| Gray-bus path and spread, both corners | 6.0 ns, 1.0 ns | worst bit 1.15 ns, spread 0.13 ns | `make gray-bus` |
-| Flat timing, both modes, both corners | no negative slack | func slow setup -0.85 ns, hold -0.09 ns; shift fast hold -0.17 ns (**open**) | `make flat-timing` |
+| Core clock insertion and skew | 5.1 ns, 0.7 ns | 5.62 ns, 1.55 ns at slow (**open**); 2.58 ns, 0.65 ns at fast | `make clock-insertion` |
+| Lane clock insertion and skew | 2.0 ns, 0.5 ns | 1.12 ns, 0.02 ns at slow; 0.49 ns, 0.02 ns at fast | `make clock-insertion` |
+| Gray-bus path and spread, both corners | 6.0 ns, 1.0 ns | worst bit 1.15 ns, spread 0.12 ns | `make gray-bus` |
+| Flat timing, both modes, both corners | no negative slack | func: setup +0.34 ns, hold +0.03 ns; shift: hold -0.05 ns fast, -0.01 ns slow (**open**) | `make flat-timing` |
 | Scan chains flushed | every chain | 20 of 20 block chains, 4 of 4 partition chains | `make scan-flush-LEVEL` |
 | Control outputs known after reset (Icarus) | none unknown | 9 of 9 known | `make reset-xcheck`, in CI |
 | Partition logic cells | plan 18,000; limit 54,000 | 29,704 | sign-off `size` |
@@ -72,20 +86,18 @@ partition's layout is unchanged since). The top figures come from the top's seco
 
 ### Open
 
-- Timing after routing misses on both levels (figures above). The ECO stage on
-  the routed database (`flow/eco.tcl`) stops in detailed routing with DRT-1010
-  and is not in the chain (`runs/2026-12-22-eco.rst`).
-- The partition's coverage and mutants at its own scope: the block bench counts
-  only `dut.u_ch0` there, which sees a quarter of the gain steps.
-- The top's checks that depend on the partition's pass (`lvs` inside
-  `alc_channel`, `levels`), and the top's electrical misses on the snapshot
-  banks' pins (listed in `signoff/pending`).
-- Clock trees are the flow's own, balanced by the tree builder with the
-  partitions' latency from their views, not the planned trunk down the west
-  channel.
-- No whole run with `--record` yet, so `runs/signoff.csv` is empty.
+- Timing after routing misses on both levels by up to 0.12 ns (figures above).
+  The ECO stage on the routed database (`flow/eco.tcl`) stops in detailed
+  routing with DRT-1010 and is not in the chain (`runs/2026-12-22-eco.rst`).
+- The partition's mutants at its own scope (25 of 30) and one scan-input
+  buffer over its capacitance limit; the top's `levels` waits on the partition.
+- Core clock insertion and skew measured flat (5.62 ns, 1.55 ns at slow), and
+  one top clock pin over the slew limit. Clock trees are the flow's own,
+  balanced by the tree builder with the partitions' latency from their views,
+  not the planned trunk down the west channel.
 - The block is 1,859.52 x 3,727.5 um instead of the planned 1,860 x 3,170 um,
-  because both levels are 1.65 times the planned cell count.
+  because both levels are 1.65 times the planned cell count; the partition's
+  utilization is 53.6% against 52%.
 
 ## Building and testing
 
