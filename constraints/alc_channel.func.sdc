@@ -63,12 +63,17 @@ set_output_delay {*}$lane -max 0.5 [get_ports {scan_out[3]}]
 set_output_delay {*}$lane -min 0.0 [get_ports {scan_out[3]}]
 
 # Asynchronous resets
-# Each reset port gets a clock only so that its paths count as constrained. Both resets
-# assert asynchronously and are released through two-stage synchronizers, so the port
-# paths are bounded in length and need no hold check.
+# Each reset port gets a clock only so that its paths count as constrained.
 set_input_delay 0.0 -clock core_clk [get_ports core_rst_n]
 set_input_delay 0.0 -clock lane_clk [get_ports lane_rst_n]
+# Both resets assert asynchronously and are released through two-stage synchronizers
+# (alc_reset_sync), so a port path needs only a bound on its length, not a clock edge.
 set_max_delay 6.0 -ignore_clock_latency -from [get_ports {core_rst_n lane_rst_n}]
+# No hold or removal check from the reset ports: a release that a synchronizer's first
+# stage takes one edge early or late only moves the release by one cycle, which the second
+# stage absorbs. Sign-off's crossings item (its reset entry) traces each port into its
+# synchronizer; the four-state reset check (make reset-xcheck) releases the resets between
+# clock edges with every clock running and finds no unknown output after the release.
 set_false_path -hold -from [get_ports {core_rst_n lane_rst_n}]
 
 # Elastic buffer crossings

@@ -60,10 +60,17 @@ foreach lane {0 1 2 3} {
 }
 
 # Asynchronous resets
-# Each reset port gets a clock only so that its paths count as constrained. The resets
-# assert asynchronously and are released through two-stage synchronizers in every
-# partition and in the top, so the port paths are bounded in length and need no hold check.
+# Each reset port gets a clock only so that its paths count as constrained.
 set resets [get_ports {core_rst_n lane_rst_n*}]
 set_input_delay 0.0 -clock core_clk $resets
+# The resets assert asynchronously and are released through two-stage synchronizers
+# (alc_reset_sync) in every partition and in the top, so a port path needs only a bound
+# on its length, not a clock edge.
 set_max_delay 6.0 -ignore_clock_latency -from $resets
+# No hold or removal check from the reset ports: a release that a synchronizer's first
+# stage takes one edge early or late only moves the release by one cycle, which the second
+# stage absorbs. Sign-off's crossings item (its reset entry) traces core_rst_n into the
+# top's synchronizer, and each partition's own run traces both resets into its own; the
+# four-state reset check (make reset-xcheck) releases the resets between clock edges with
+# every clock running and finds no unknown output after the release.
 set_false_path -hold -from $resets
