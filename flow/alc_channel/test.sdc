@@ -12,3 +12,6 @@ set_input_delay -min 0.4 {*}$scan [get_ports scan_en]
 # missed by 0.22 ns at sign-off after routing: the scan outputs get 0.35 ns more budget.
 set_clock_uncertainty -hold 0.15 [get_pins {u_delay_line/u_sram/u_macro/*_CLK u_cubic/u_table/u_macro/*_CLK}]
 set_output_delay {*}$scan -min -0.85 [get_ports {scan_out[*]}]
+
+# Hop inputs: 0.15 ns more hold budget, as in margins.sdc
+set_input_delay {*}$scan -min -0.5 [get_ports {dn_in_* up_in_*}]

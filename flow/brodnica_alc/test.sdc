@@ -10,3 +10,9 @@ set_input_delay -min 0.4 {*}$scan [get_ports scan_en]
 # scan_out[17] met hold here and missed by 0.03 ns at sign-off after routing: the scan
 # outputs get 0.2 ns more budget for the repair
 set_output_delay {*}$scan -min -0.7 [get_ports {scan_out[*]}]
+
+# Scan inputs: flat timing takes its reference for scan_clk from every register, the
+# partitions' included, and read scan_in[16] into u_adapt/corr_pp1_q[11] 0.011 ns short
+# of hold at the slow corner where the top's own timing had met it (runs/). The scan
+# inputs get 0.15 ns more hold budget for the repair.
+set_input_delay {*}$scan -min 0.25 [get_ports {scan_in[*]}]
