@@ -43,8 +43,31 @@ add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 define_pdn_grid -name partition -macro -cells {alc_channel} -halo {0 0 0 0}
 add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
 
-# Snapshot banks: Metal5 straps cross their upright Metal4 supplies and join TopMetal1
-define_pdn_grid -name sram -macro -cells {RM_IHPSG13_1P_256x64_c2_bm_bist} -halo {20 20 20 20}
+# Snapshot banks: Metal5 straps cross their upright Metal4 supplies and join TopMetal1.
+# The core grid places no rail vias inside a macro grid's halo, and a rail that the halo's
+# edge only touches loses its vias too: with a halo of 20 um the VDD rail of the last cell
+# row south of the banks kept only the four vias west of them and dropped 31.6 mV (2.6%)
+# at its east end (runs/). The halo's south edge therefore stands in the middle of the
+# first row that the floorplan's placement blockage covers (20 um below the banks), so
+# the last placed row keeps both rails' vias.
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / $micron}]
+set bank_bottom {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_256x64_c2_bm_bist"} {
+    lappend bank_bottom [expr {[[$inst getBBox] yMin] / $micron}]
+  }
+}
+if {[llength $bank_bottom] != 2 || [lindex $bank_bottom 0] != [lindex $bank_bottom 1]} {
+  error "pdn: expected two snapshot banks on one row, found bottoms {$bank_bottom}"
+}
+set bank_bottom [lindex $bank_bottom 0]
+set core_bottom [expr {[$core yMin] / $micron}]
+set blocked_from [expr {$bank_bottom - 20.0}]
+set last_rail [expr {$core_bottom + floor(($blocked_from - $core_bottom) / $row_height + 1e-6) * $row_height}]
+set sram_halo_south [expr {$bank_bottom - ($last_rail + $row_height / 2.0)}]
+puts [format "pdn: bank grid halo south %.2f um, last placed row's rail at %.2f um" $sram_halo_south $last_rail]
+define_pdn_grid -name sram -macro -cells {RM_IHPSG13_1P_256x64_c2_bm_bist} \
+  -halo [list 20 $sram_halo_south 20 20]
 add_pdn_stripe -grid sram -layer Metal5 -width 2.2 -pitch 15.12 -offset 5.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
