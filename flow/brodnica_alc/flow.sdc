@@ -15,3 +15,8 @@ set_false_path -hold -from [get_ports scan_en]
 # typical corner, which is about 200 ps at the slow one. With the flow's default,
 # dsk_delay_q[10] slewed 174 ps at the typical corner (runs/).
 set_max_transition -clock_path 0.18 [all_clocks]
+
+# Data slew target for design repair. The kit's own limit let u_config's nand3_1 drive
+# 177 fF at a 2.39 ns slew, which cost the configuration response 1.97 ns in one gate
+# and failed setup by 0.118 ns at sign-off (runs/).
+set_max_transition 1.5 [current_design]
