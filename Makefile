@@ -120,19 +120,30 @@ $(BUILD)/%/route.done: $(BUILD)/%/grt.done
 	$(call orfs,$*) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-# ECO on the routed database: the last misses repaired on extracted parasitics. Not in the
-# chain to the final database yet: its detailed routing stops with DRT-1010 (runs/).
+# ECO on the routed database, one session a mode (flow/eco.tcl): the last misses of the
+# sign-off constraints repaired on extracted parasitics, shift first and func last, so that
+# the functional setup repair has the last word. Each session passes the database through
+# unchanged when nothing misses its margins.
+ECO_SETUP_MARGIN = 0.05
+ECO_HOLD_MARGIN = 0.05
+ECO_RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+eco_run = $(call orfs,$(1)) RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl ECO_INPUT=$(3) ECO_STEM=$(5) \
+    ECO_RCX_RULES=$(ECO_RCX_RULES) RUN_LOG_NAME_STEM=$(5)_extract run > /dev/null; \
+  $(call orfs,$(1)) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_MODE=$(2) ECO_INPUT=$(3) ECO_OUTPUT=$(4) \
+    ECO_STEM=$(5) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+    RUN_LOG_NAME_STEM=$(5) run > /dev/null
 $(BUILD)/%/eco.sha: FORCE
 	@mkdir -p $(@D)
-	@sha256sum flow/eco.tcl > $@.new
+	@{ echo "margins $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN)"; sha256sum flow/eco.tcl flow/eco_extract.tcl; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(BUILD)/%/eco.done: $(BUILD)/%/route.done $(BUILD)/%/eco.sha
-	$(call orfs,$*) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run > /dev/null
+	$(call eco_run,$*,shift,5_3_fillcell.odb,5_4_eco_shift.odb,5_4_eco_shift)
+	$(call eco_run,$*,func,5_4_eco_shift.odb,5_route.odb,5_5_eco_func)
 	touch $@
 
 # Metal fill, the final database and report, and the GDS
-$(BUILD)/%/final.done: $(BUILD)/%/route.done
+$(BUILD)/%/final.done: $(BUILD)/%/eco.done
 	$(call orfs,$*) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	touch $@
 
