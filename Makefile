@@ -34,7 +34,8 @@ PARTITION_VIEWS := $(CURDIR)/$(BUILD)/alc_channel/views/$(PARTITION_STAGE)
 PARTITION_GDS := $(CURDIR)/$(call results,alc_channel)/6_final.gds
 export PARTITION_VIEWS PARTITION_GDS
 
-.PHONY: all synth place ci ci-bench ci-model ci-flow early check-floorplan test-check-floorplan clean-flow detector-sweep pictures
+.PHONY: all synth place ci ci-bench ci-model ci-flow early check-floorplan test-check-floorplan clean-flow detector-sweep pictures \
+  picture-assembled
 all: place
 
 # Stamps: a stage reruns when the content of its inputs changes, never on dates alone
@@ -283,3 +284,9 @@ pictures:
 	  klayout -zz -r scripts/layout_picture.py -rd def_file=$(BUILD)/$$level/$(PICTURE_STAGE).def \
 	    -rd lef_files="$(picture_lefs)" -rd png_file=doc/figures/$$level-$(picture_name).png; \
 	done
+
+# The assembled block from its final GDS, with the partitions' own layouts inside
+picture-assembled:
+	mkdir -p doc/figures
+	klayout -zz -r scripts/layout_picture.py -rd gds_file=$(call results,brodnica_alc)/6_final.gds \
+	  -rd png_file=doc/figures/brodnica_alc-assembled.png -rd png_width=700

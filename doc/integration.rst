@@ -1,16 +1,248 @@
 Integration notes
 =================
 
-``brodnica_alc`` is one hard block of about 1,860 x 3,170 um that handles four
-transponder channels. It sits between the router, which sends forward samples
-on its west edge, and the DAC interface block, which takes predistorted samples
-on its east edge. Each channel's observation converter returns its feedback
-lane, with its own clock and reset, on the east edge beside that channel's DAC
-outputs. The core clock, the core reset and the scan port enter on the north
-edge at the west end. The processor uses four blocks for its sixteen channels.
+``brodnica_alc`` is a hard block that handles four transponder channels. It
+takes forward samples from the router on its west edge and sends predistorted
+samples to the DAC interface block on its east edge. Each channel's observation
+converter returns its feedback lane, with its own clock and reset, on the east
+edge beside that channel's DAC outputs. The core clock, the core reset and the
+scan port enter at the west end of the north edge. The processor uses four of
+these blocks for its sixteen channels.
 
-The ports and registers are specified in :doc:`interface`, the floorplan and
-budgets in :doc:`specification`.
+Inside, the channel partition ``alc_channel`` is hardened once and placed four
+times as ``u_ch0`` to ``u_ch3``, stacked from north to south in orientation R0.
+The top's own logic (configuration, deskew, adaptation engine and its two
+snapshot banks) fills a strip along the north edge, and 30 um channels between
+and beside the partitions carry the port buffers, the clock spine and the
+chain hops. The ports and registers are specified in :doc:`interface`, and the
+derivation of the floorplan and of the budgets in :doc:`specification`.
+
+The figures in these notes come from both levels built from synthesis by the
+flow at commit ``3f66f80`` (called the 3f66f80 layouts below), and from the
+checks and sign-off runs on those final databases.
+
+Outline
+-------
+
+The block is 1,859.52 x 3,811.5 um and the partition 1,800 x 811 um, as their
+abstracts (``brodnica_alc.lef``, ``alc_channel.lef``) give them. The table uses
+block coordinates with the origin at the south-west corner, read from the top's
+final DEF of the 3f66f80 layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 26 26 30
+
+   * - Region
+     - x (um)
+     - y (um)
+     - Contents
+   * - north strip
+     - 0 to 1,859.52
+     - 3,362.08 to 3,811.5
+     - the top's logic, snapshot banks at y = 3,687.0 (R0), clock, reset
+       and scan pins at the west end
+   * - ``u_ch0``
+     - 29.76 to 1,829.76
+     - 2,551.08 to 3,362.08
+     - channel 0
+   * - ``u_ch1``
+     - 29.76 to 1,829.76
+     - 1,710.66 to 2,521.66
+     - channel 1
+   * - ``u_ch2``
+     - 29.76 to 1,829.76
+     - 869.82 to 1,680.82
+     - channel 2
+   * - ``u_ch3``
+     - 29.76 to 1,829.76
+     - 29.40 to 840.40
+     - channel 3
+
+The channels between and beside the partitions are 29.40 to 29.84 um wide
+(``make check-outline``, 3f66f80 layouts). Inside a partition both SRAMs lie
+along the south edge with their pins facing north, the delay line in the west
+and the coefficient table in the east.
+
+Pins
+----
+
+Every west and east pin of the block stands level with the partition pin that
+it serves, so channels 1 to 3 repeat channel 0's pins at the heights of their
+own partitions (Outline). The layers and counts below are read from the
+abstracts of the 3f66f80 layouts.
+
+.. list-table:: Block pins (369 signal pins)
+   :header-rows: 1
+   :widths: 34 10 10 10 36
+
+   * - Interface
+     - Edge
+     - Layer
+     - Pins
+     - Position (um)
+   * - ``core_clk``, ``scan_clk``, ``core_rst_n``, ``scan_mode``,
+       ``scan_en``
+     - north
+     - Metal2
+     - 5
+     - x = 20.16 to 58.56, in that order
+   * - ``scan_in[19:0]``, ``scan_out[19:0]``
+     - north
+     - Metal2
+     - 40
+     - x = 68.16 to 252.96, interleaved
+   * - ``fwdN_iq``, ``fwdN_mark``
+     - west
+     - Metal3
+     - 25 per channel
+     - channel 0 at y = 3,013.08 to 3,053.40
+   * - ``lane_clkN``, ``lane_rst_nN``, ``fbN_iq``, ``fbN_mark``
+     - east
+     - Metal3
+     - 27 per channel
+     - channel 0 at y = 2,739.24 to 2,794.68, the clock lowest
+   * - ``dacN_iq``, ``dacN_mark``
+     - east
+     - Metal3
+     - 29 per channel
+     - channel 0 at y = 3,034.08 to 3,081.12
+
+.. list-table:: Partition pins (437 signal pins)
+   :header-rows: 1
+   :widths: 34 10 10 10 36
+
+   * - Interface
+     - Edge
+     - Layer
+     - Pins
+     - Position (um)
+   * - ``scan_mode``, ``scan_en``, ``core_rst_n``, ``ch_id``,
+       ``scan_in``, ``scan_out``
+     - north
+     - Metal2
+     - 13
+     - x = 20.16 to 75.36
+   * - ``resp_*``, ``slot_*`` (marker slot)
+     - north
+     - Metal2
+     - 55
+     - x = 150.24 to 253.92
+   * - ``dn_in_*`` and ``up_out_*`` (chains)
+     - north
+     - Metal2
+     - 57 and 82
+     - x = 766.56 to 1,031.52
+   * - ``dn_out_*`` and ``up_in_*`` (chains)
+     - south
+     - Metal2
+     - 57 and 82
+     - the same x as their partners on the north edge
+   * - ``fwd_iq``, ``fwd_mark``
+     - west
+     - Metal3
+     - 25
+     - y = 462.00 to 502.32
+   * - ``core_clk``, ``scan_clk``
+     - west
+     - Metal3
+     - 2
+     - y = 509.04 and 514.08
+   * - ``lane_clk``, ``lane_rst_n``, ``fb_iq``, ``fb_mark``
+     - east
+     - Metal3
+     - 27
+     - y = 188.16 to 243.60
+   * - ``dac_iq``, ``dac_mark``
+     - east
+     - Metal3
+     - 29
+     - y = 483.00 to 530.04
+   * - ``dsk_*`` (deskew)
+     - east
+     - Metal3
+     - 8
+     - y = 737.52 to 761.04
+
+Routing layers and blockages
+----------------------------
+
+The partition routes its signals and clocks on Metal2 to Metal4, over the
+Metal1 of its cells and rails. Its grid uses Metal5 straps over its two SRAMs
+and TopMetal1 straps across the whole partition. The top routes signals and
+clocks on Metal2 to Metal5 in the strip and the channels, and its grid uses
+TopMetal1 and TopMetal2, with Metal5 straps over the snapshot banks.
+
+The partition's abstract blocks Metal1 to TopMetal1 over its whole outline and
+leaves TopMetal2 to the level above, where the top's supply straps cross it.
+The block's abstract blocks Metal1 to TopMetal2 over its whole outline apart
+from a strip 2.375 um high along the south edge, which it leaves open. The chip
+can therefore route nothing over the block, and its wires reach the block's
+pins only at the edges.
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``, at a nominal 1.2 V. The
+SRAMs' array supplies are tied to ``VDD`` inside. The block's supply pins are
+its TopMetal2 straps, which run east to west across the whole block and every
+partition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 56
+
+   * - Level
+     - Net
+     - Pins
+     - Shapes
+   * - block
+     - ``VDD``, ``VSS``
+     - 55 each
+     - horizontal TopMetal2 straps 2.2 um wide, from x = 4.8 to 1,854.72 um,
+       in VDD and VSS pairs 6.2 um apart, one pair every 70.05 um
+   * - partition
+     - ``VDD``, ``VSS``
+     - 23 and 24
+     - vertical TopMetal1 straps 2.2 um wide over nearly the whole height,
+       alternating VDD and VSS every 37.8 um
+
+The kit has no layer above TopMetal2 from which to drop vias onto the straps,
+so the chip's grid joins them at their west and east ends, 4.8 um inside the
+outline. The
+top's grid feeds the partitions by TopMetal2 to TopMetal1 vias onto their
+straps, and it carries its own rows on TopMetal1 pairs in the side channels and
+the strip, with a TopMetal2 pair in the middle of each channel between
+partitions.
+
+The static IR-drop limit is 3% per rail. A partition's drop from its TopMetal1
+pins adds to the top's drop from the block's pins to those straps, so the
+limit is shared out as 1.5% in the partition and 1.5% in the top. Both shares
+count from the block's TopMetal2 pins, and the chip's own drop up to those pins
+comes on top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 40 30
+
+   * - Level
+     - Share
+     - Measured
+     - Run
+   * - ``alc_channel``
+     - 1.5%
+     - 0.09% (1.07 mV)
+     - partition's whole sign-off run, 3f66f80 layouts
+   * - ``brodnica_alc``
+     - 1.5%
+     - VDD 2.63% (31.6 mV) on one cell row just south of the snapshot
+       banks, VSS 0.12%
+     - top's whole sign-off run, 3f66f80 layouts
+
+The top's figure is that of the run named in the table, and it misses the
+top's share. During the workload run of the testbench the same sign-off runs
+give 47.8 mW in each partition and 22.7 mW in the top's own cells, about
+214 mW for the block.
 
 Clocks
 ------
@@ -19,39 +251,244 @@ Clocks
    :header-rows: 1
    :widths: 22 22 12 44
 
-   * - Port
+   * - Pin
      - Source
      - Frequency
-     - Notes
+     - Timed as
    * - ``core_clk``
      - the chip's clock pad
      - 133.33 MHz
-     - The master clock. The forward and DAC budgets count from its mean
-       arrival at the block's port registers, so the router and the DAC
-       interface must be clocked from a tree that is balanced to the block's
-       internal insertion delay (at most 5.1 ns, estimated at 3.5 ns).
+     - the master clock
    * - ``lane_clk0`` to ``lane_clk3``
      - the channel's observation converter
      - 133.33 MHz
-     - Derived from the core clock's reference, at an unknown and drifting
-       phase, and treated as asynchronous. The feedback budget counts from
-       this clock at the block pin, so the lane clock must be routed together
-       with its data.
+     - asynchronous to the core and to each other
    * - ``scan_clk``
      - the tester
      - 25 MHz
      - scan shift only
 
-There are no divided or generated clocks, and no clock leaves the block.
+There are no divided or generated clocks, and no clock leaves the block. Each
+level puts ``scan_clk`` onto its functional clocks through a clock mux while
+``scan_mode`` is high.
+
+Clock latency
+~~~~~~~~~~~~~
+
+The core clock runs from its north pin along a spine of equal branches down the
+west channel to a tap beside each partition's clock pin. The partitions' trees
+start there, and the top's own sinks are delayed to meet the middle of the
+partitions' sinks at the slow corner. Each lane clock is a short tree from its
+east pin into the partition of its channel.
+
+The figures below are late rising arrivals from the block pin with the
+constraints' 5% derate, at every flop and SRAM clock pin (``make
+clock-insertion``, 3f66f80 layouts). The slow corner is 1.08 V and 125 C, the
+fast corner 1.32 V and -40 C.
+
+.. list-table:: Clock arrival from the block pins (ns)
+   :header-rows: 1
+   :widths: 22 22 22 20 14
+
+   * - Pin
+     - Slow, earliest to latest (skew)
+     - Fast, earliest to latest (skew)
+     - Sinks
+     - Limits
+   * - ``core_clk``
+     - 3.438 to 3.766 (0.328)
+     - 1.576 to 1.717 (0.141)
+     - 13,550, of which 2,710 in the top and 2,710 in each partition
+     - 5.1, skew 0.7
+   * - ``lane_clk0`` to ``lane_clk3``
+     - 1.075 to 1.118 (0.041)
+     - 0.453 to 0.472 (0.018)
+     - 449 each
+     - 2.0, skew 0.5
+   * - ``scan_clk``
+     - not measured
+     - not measured
+     - every scan flop
+     -
+
+.. list-table:: Parts of the core and lane trees (ns)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Part
+     - Slow
+     - Fast
+   * - top's own sinks, from ``core_clk``
+     - 3.495 to 3.766
+     - 1.576 to 1.687
+   * - partitions' sinks, from ``core_clk``
+     - 3.438 to 3.712
+     - 1.594 to 1.717
+   * - inside a partition, from its ``core_clk`` pin
+     - 1.885 to 2.128 (middle 2.006)
+     - 0.856 to 0.963 (middle 0.909)
+   * - inside a partition, from its ``lane_clk`` pin
+     - 0.833 to 0.873 (middle 0.853)
+     - 0.363 to 0.382 (middle 0.373)
+   * - block pin to partition pin, core clock
+     - 1.55 (``u_ch3``) to 1.59 (``u_ch0``)
+     - 0.74 to 0.75
+   * - block pin to partition pin, lane clock
+     - 0.24
+     - 0.09
+
+The partition's internal latency comes from its views of the 3f66f80 layouts
+(``alc_channel_slow_latency.tcl`` and ``alc_channel_fast_latency.tcl``, the
+files that the top's spine was balanced against). The last two rows are the
+differences between the block's and the partition's figures.
+
+The forward and DAC budgets do not count from the block pin. The constraints
+call ``at_mean_arrival core_clk``, which turns each budget into one against the
+clock at a reference register, the one whose clock arrives nearest the mean
+arrival of the loaded layout. In the top's sign-off of the 3f66f80 layouts that
+was a register of the adaptation engine at each corner. Its arrival lies near
+the middle of the top's own sinks (3.495 to 3.766 ns at the slow corner, 1.576
+to 1.687 ns at the fast corner), so about 3.6 ns and 1.6 ns after the edge at
+``core_clk``. For example, a forward input
+with 3.0 ns of input delay must settle at the block pin no more than 3.0 ns
+after the edge reaches that register, which is about 6.6 ns after the edge at
+the block pin at the slow corner.
+
+The chip's tree must therefore treat the block's ``core_clk`` pin as a sink
+that needs the clock about 3.6 ns (slow) and 1.6 ns (fast) early, so that the
+router's and the DAC interface's registers see the edge together with the
+block's reference register. Any skew left between them counts against the
+budgets. A router register clocked s ns before the reference gives its forward
+path s ns more for setup and s ns less for hold, and a DAC interface register
+clocked s ns early does the opposite on the outputs. The lane clocks need no such
+match, because the feedback budgets count from the lane clock at the block pin.
+The converter's clock and data must reach the block pins together, within the
+window below.
+
+Port timing
+-----------
+
+The budgets are the same at the slow and the fast corner, and sign-off checks
+them at both. Every clock carries 0.25 ns of setup and 0.05 ns of hold
+uncertainty, with a 5% derate on cell and net delays. Every input is driven by
+a ``sg13g2_buf_2`` and every output sees 20 fF. The partition's own budgets,
+one channel further in, are derived in :doc:`budgets`.
+
+.. list-table:: Functional mode (ns)
+   :header-rows: 1
+   :widths: 24 26 26 24
+
+   * - Ports
+     - Counted from
+     - Setup side
+     - Hold side
+   * - ``fwdN_iq``, ``fwdN_mark``
+     - ``core_clk``, mean arrival
+     - input delay at most 3.0
+     - input delay at least 0.4
+   * - ``dacN_iq``, ``dacN_mark``
+     - ``core_clk``, mean arrival
+     - output delay 3.4
+     - hold 0.5 (output delay -0.5)
+   * - ``fbN_iq``, ``fbN_mark``
+     - ``lane_clkN`` at the block pin
+     - input delay at most 3.6
+     - input delay at least 0.6
+   * - ``scan_out[4c+k]``, k = 0 to 2, and ``scan_out[16]`` to
+       ``scan_out[19]``
+     - ``core_clk``, mean arrival
+     - output delay 0.5
+     - output delay 0.0
+   * - ``scan_out[4c+3]``
+     - ``lane_clkc`` at the block pin
+     - output delay 0.5
+     - output delay 0.0
+   * - ``core_rst_n``, ``lane_rst_nN``
+     - asynchronous
+     - path to the synchronizers at most 6.0
+     - no check
+   * - ``scan_mode``, ``scan_en``, ``scan_in``
+     - held at 0
+     -
+     -
+
+The scan outputs are not observed in functional operation and keep a loose
+budget only so that every endpoint is timed.
+
+.. list-table:: Shift mode (ns)
+   :header-rows: 1
+   :widths: 24 26 26 24
+
+   * - Ports
+     - Counted from
+     - Setup side
+     - Hold side
+   * - ``scan_in[19:0]``
+     - ``scan_clk``, mean arrival
+     - input delay at most 16.0
+     - input delay at least 0.4
+   * - ``scan_out[19:0]``
+     - ``scan_clk``, mean arrival
+     - output delay 16.0
+     - hold 0.5 (output delay -0.5)
+   * - ``fwd*``, ``fb*`` and ``dac*``
+     - ``scan_clk``, mean arrival
+     - 16.0
+     - 0.4 in, 0.5 out
+   * - ``scan_mode``, ``scan_en``, ``core_rst_n``, ``lane_rst_n*``
+     - held at 1
+     -
+     -
+   * - ``core_clk``, ``lane_clk*``
+     - held at 0
+     -
+     -
+
+Flat timing of the whole hierarchy against these budgets, with the partition's
+netlist and parasitics in every copy, gives the worst slacks below at the block
+ports in functional mode (``make compare-views``, flat figures, 3f66f80
+layouts).
+
+.. list-table:: Worst port slack in flat timing (ns)
+   :header-rows: 1
+   :widths: 24 19 19 19 19
+
+   * - Ports
+     - Setup, slow
+     - Hold, slow
+     - Setup, fast
+     - Hold, fast
+   * - ``fwd*`` in
+     - 1.591
+     - 0.584
+     - 3.154
+     - 0.416
+   * - ``fb*`` in
+     - 2.944
+     - 0.460
+     - 3.380
+     - 0.510
+   * - ``dac*`` out
+     - 1.640
+     - 1.098
+     - 2.920
+     - 0.161
 
 Resets
 ------
 
-``core_rst_n`` and ``lane_rst_n0`` to ``lane_rst_n3`` are active low and can be
-asserted at any time. Their release is synchronized inside the block, so they
-need no synchronizer outside, but the clock of the domain must be running for a
-release to take effect. The resets can be released in any order, and a lane can
-be reset alone at any time, for example while its converter relocks.
+``core_rst_n`` resets the core domain of every level, and ``lane_rst_nN``
+resets lane N's capture side and, through a synchronizer, its read side in the
+core clock. Both are active low and may be asserted at any time. Each is
+released through a two-stage ``alc_reset_sync`` in its own clock, one in the
+top and one in each partition for ``core_rst_n`` and one in each lane receiver
+for the AND of ``lane_rst_nN`` and ``core_rst_n``. The chip needs no
+synchronizer of its own, but the reset must be free of glitches and the clock
+of each domain must run for a release to take effect. Each reset must be held
+low for at least four cycles of every clock that it reaches. The constraints
+bound each reset path at 6.0 ns to its synchronizers and give it no hold or
+removal check, since a release that the first stage takes one edge early or
+late only moves the release by a cycle.
 
 .. list-table::
    :header-rows: 1
@@ -60,67 +497,62 @@ be reset alone at any time, for example while its converter relocks.
    * - Reset alone
      - What the chip sees
    * - ``core_rst_n``
-     - All DAC ports send zero with the marker low, the forward and
-       feedback ports accept nothing, and all lanes stop. After release the
-       coefficient tables are cleared, and deskew starts an acquisition.
+     - Every DAC port sends zero with the marker low, the forward and
+       feedback ports accept nothing, and every lane stops. After a release
+       before edge 1 the forward ports accept the sample at edge 3, the
+       coefficient tables are cleared over 256 cycles, and deskew acquires
+       once every lane in ``LANE_MASK`` is live.
    * - ``lane_rst_nN``
-     - Only lane N stops. Its channel reports the lane as not live, and the
-       channel's level loop and adaptation hold. The forward paths of all
-       channels run on with their fixed latency.
+     - Only lane N stops. Its channel reports the lane as not live, its
+       level loop and adaptation hold, and every forward path runs on with
+       its fixed latency. After a release before lane edge 1, ``fbN_iq`` is
+       accepted from the third rising edge of ``lane_clkN``.
 
-The first cycle that each port accepts after a release, and the other details,
-are given in :doc:`interface` (Resets).
-
-Start-up
---------
+The details are in :doc:`interface` (Resets). No order is needed between the
+releases, because acquisition waits until every lane in ``LANE_MASK`` is live.
+A lane can be reset alone at any time, for example while its converter
+relocks, and a lane clock may stop in mid-frame (the testbench's clock_loss run
+releases the reset both before and after the clock returns).
 
 A typical start-up runs as follows.
 
-#. Hold ``core_rst_n`` and all lane resets low, with ``core_clk``
-   running and ``scan_mode`` and ``scan_en`` at 0.
-#. Release ``core_rst_n``. The router can send forward samples from the cycle
-   given in :doc:`interface` and must send a forward marker every 256 samples
-   from then on, with idle words in channel 0's marker slot when it has no
-   packet to send. For the next 256 cycles the coefficient tables are cleared
-   and ``STATUS[3]`` (clear busy) is set in each channel.
-#. Release each ``lane_rst_nN`` once its converter delivers data. A lane
-   becomes live once its first word has crossed into the core clock, which
+#. Hold ``core_rst_n`` and all lane resets low, with ``core_clk`` running and
+   ``scan_mode`` and ``scan_en`` at 0.
+#. Release ``core_rst_n``. From then on the router must send a forward marker
+   every 256 samples, with idle words in channel 0's marker slot when it has
+   no packet to send. For the next 256 cycles each channel shows ``STATUS[3]``
+   (clear busy).
+#. Release each ``lane_rst_nN`` once its converter delivers data. A lane is
+   live once its first word has crossed into the core clock, as
    ``DSK_CTRL[3:0]`` and each channel's ``STATUS[0]`` show.
-#. The acquisition that started with the core reset completes at the next
-   markers of the lanes in ``LANE_MASK``, which holds all four lanes after
-   reset. ``DSK_CTRL[12]`` then reads 1, each channel's ``STATUS[1]`` shows
-   that its lane is aligned, and ``DSK_DELAY`` gives each lane's read delay.
-   If a lane is not used, clear its bit in ``LANE_MASK`` and write
-   ``DSK_CTRL[0]`` = 1 to acquire again. A lane in ``DSK_CTRL[11:8]`` is out of
-   range, which means that its marker arrives too far from the others.
-#. Set ``LOOP_OFFSET`` in each channel from its converter's marker offset, as
-   given in :doc:`datapath` (Loop delay). For example, a converter that marks
-   the sample 3 slots after the one that answers the forward marker needs
-   ``LOOP_OFFSET`` = 253. Then read ``LOOP_DELAY`` and check that the delay
-   fault bit is clear.
+#. The acquisition completes at the next markers of the lanes in
+   ``LANE_MASK`` (all four after reset). ``DSK_CTRL[12]`` then reads 1 and
+   ``DSK_DELAY`` gives each lane's read delay. To leave a lane out, clear its
+   bit in ``LANE_MASK`` and write ``DSK_CTRL[0]`` = 1.
+#. Set ``LOOP_OFFSET`` in each channel from its converter's marker offset
+   (:doc:`datapath`, Loop delay). A converter that marks the sample 3 slots
+   after the one that answers the forward marker needs ``LOOP_OFFSET`` = 253.
+   Then check in ``LOOP_DELAY`` that the delay fault bit is clear.
 #. Write ``SETPOINT``, ``LOOP_THRESH``, ``STEP_MIN``, ``STEP_MAX``,
-   ``DET_THRESH`` and a starting ``GAIN_STEP``, and then enable the loop, the
+   ``DET_THRESH`` and a starting ``GAIN_STEP``, then enable the loop, the
    detector and the canceller in ``CTRL``.
 #. Enable adaptation in ``ADAPT_CTRL`` with the channel and the step shift.
    The engine adapts one channel at a time, so software moves it from channel
-   to channel. ``ADAPT_STAT`` counts the updates sent and the captures
-   discarded.
+   to channel.
 
-A packet takes three frames, which is 768 cycles or about 5.8 us. The whole
-sequence, with about a dozen packets, takes less than 0.1 ms.
+A packet takes three frames (768 cycles, about 5.8 us), so a start-up of about
+a dozen packets takes less than 0.1 ms.
 
 Configuration access
 --------------------
 
-Registers are reached through packets carried in the marker slot of channel 0's
-forward stream, one 24-bit word per frame and three words per packet. The
-packet format, the CRC and the register map are in :doc:`interface`. A read
-returns its response in a later marker slot of ``dac0_iq``, where bit 27 tells
-a response from the status word. The DAC interface block must treat the word in
-each marker slot as control and not as a sample. The words in the marker slots
-of channels 1 to 3 are ignored on the way in.
-
-Two example packets show the encoding.
+Registers are reached through packets carried one 24-bit word per frame in the
+marker slot of ``fwd0_iq``, three words to a packet. A read returns its
+response in a later marker slot of ``dac0_iq``, where bit 27 tells a response
+from the status word. The DAC interface block must treat the word in every
+marker slot as control, not as a sample. The marker-slot words of channels 1 to
+3 are ignored on the way in. The packet format, the CRC and the register map
+are in :doc:`interface`.
 
 .. list-table::
    :header-rows: 1
@@ -142,92 +574,180 @@ Two example packets show the encoding.
      - 0xC09CEB
      - 0x8090025 for T = 37
 
-Port timing
------------
-
-The block is timed with the budgets below, which the chip must meet outside it.
-Each clock carries 0.25 ns of setup uncertainty and 0.05 ns of hold
-uncertainty. Each input is assumed to be driven like a ``sg13g2_buf_2``, and each
-output to see 20 fF.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 26 28 46
-
-   * - Ports
-     - Counted from
-     - Requirement outside the block
-   * - ``fwd0_*`` to ``fwd3_*``
-     - ``core_clk``, mean arrival at the port registers
-     - Data settles no later than 3.0 ns and changes no earlier than 0.4 ns
-       after the edge.
-   * - ``dac0_*`` to ``dac3_*``
-     - ``core_clk``, mean arrival at the port registers
-     - The receiver, with its wiring, needs no more than 3.4 ns of setup and
-       0.5 ns of hold.
-   * - ``fb0_*`` to ``fb3_*``
-     - ``lane_clkN`` at the block pin
-     - Data changes no earlier than 0.6 ns and settles no later than 3.6 ns
-       after the rising edge.
-   * - ``core_rst_n``, ``lane_rst_n*``
-     - asynchronous
-     - Glitch-free. Release timing is handled inside.
-   * - ``scan_mode``, ``scan_en``
-     - static in ``func``
-     - Both held at 0 in functional operation.
-
 Scan
 ----
 
-The block has 20 scan chains on ``scan_in[19:0]`` and ``scan_out[19:0]``. Index
-4c+k is chain k of channel c, where chain 3 of each channel is in its lane
-domain, and indices 16 to 19 are the top's own chains. For shift,
-``scan_mode`` is held at 1, which puts ``scan_clk`` on all flops and passes the
-reset ports straight through the reset synchronizers, and ``scan_en`` is held
-at 1, which also opens the clock gates. Shift runs at 25 MHz. ``core_rst_n``
-and the lane resets must be held high during shift, because with
-``scan_mode`` high a low reset clears its domain directly. The two constrained
-modes are ``func`` and ``shift``. The chain lengths are set by scan insertion
-and will come with the netlist.
+The block has 20 scan chains. Index 4c+k is chain k of ``u_chc``, and indices
+16 to 19 are the top's own chains. Chains 0 to 2 of each partition and the
+top's four chains hold core-domain flops. Chain 4c+3 holds the lane-domain flops
+of channel c and reaches them through that channel's lane clock mux, so it
+runs on lane c's clock tree, and in functional mode ``scan_out[4c+3]`` is timed
+against ``lane_clkc``. Within each domain the flops are shared out evenly over
+its chains and ordered by location, in vertical stripes (60 um wide in a
+partition, 120 um in the top) that run up one stripe and down the next. Each
+synchronizer's first stage stands directly ahead of its second, and no chain
+ends on a first stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Chains
+     - Domain
+     - Flops each
+     - Shift clock path
+   * - 4c, 4c+1, 4c+2 (c = 0 to 3)
+     - core
+     - 902
+     - ``u_chc`` core tree
+   * - 4c+3
+     - lane c
+     - 449
+     - ``u_chc`` lane tree
+   * - 16 to 19
+     - core (top)
+     - 677
+     - top's core tree
+
+The lengths come from ``make scan-flush-brodnica_alc`` on the final netlist of
+the 3f66f80 layouts, which shifted a pattern through all 20 chains at once
+(and through the partition's four alone in ``make scan-flush-alc_channel``). A
+full load takes 902 shift cycles, about 36 us at 25 MHz.
+
+For shift, ``scan_mode`` and ``scan_en`` are held at 1, which puts
+``scan_clk`` on every flop, opens the clock gates and passes the reset ports
+straight through the reset synchronizers. ``core_rst_n`` and the lane resets
+must be held high during shift, because with ``scan_mode`` high a low reset
+clears its domain at once. The tester holds ``core_clk`` and the lane clocks
+low. The constraints cover the functional mode and shift. No capture mode is
+constrained.
 
 Hand-off views
 --------------
 
-The Makefile builds the views from a clean checkout with the installed tools.
+``make handoff PARTITION_STAGE=final`` writes the views of both levels into
+``build/handoff/``, one folder for each level, from the final databases and
+the partition views that the top was built on. The figures here come from the
+views written from the 3f66f80 layouts. ``MANIFEST.txt`` names the source
+commit and databases, gives the size and SHA-256 of every file and the result
+of each check on the views.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 22 62
+   :widths: 16 30 54
 
    * - View
-     - Level
+     - Files (each level)
      - Content
    * - GDS
-     - partition and block
-     - the layout
+     - ``brodnica_alc.gds``, ``alc_channel.gds``
+     - The block's GDS is the file that sign-off read, with the real layout
+       of ``alc_channel`` merged into every ``u_ch*`` and the SRAM layouts
+       in place.
    * - LEF
-     - partition and block
-     - the abstract, with outline, pins and blockages
+     - ``brodnica_alc.lef``, ``alc_channel.lef``
+     - Abstract with outline, pins, supply straps and the blockages above.
    * - Liberty
-     - block
-     - the timing model, at the slow and the fast corner
+     - ``*_slow.lib``, ``*_typ.lib``, ``*_fast.lib``
+     - Timing model at 1.08 V and 125 C, 1.20 V and 25 C, 1.32 V and
+       -40 C, each written in its own OpenROAD run from the final database
+       and its SPEF, with zero source latency and without driving cells.
+       Clock-to-output arcs count the tree from the clock pin (for example
+       ``core_clk`` to ``dac0_iq[0]`` is 5.340 ns slow, 3.451 ns typical and
+       2.396 ns fast).
    * - netlist
-     - partition and block
-     - the gate-level Verilog after scan insertion
+     - ``brodnica_alc.v``, ``alc_channel.v``
+     - Gate-level Verilog after scan insertion, without fill and decap
+       cells but with the antenna diodes that the SPEF names. The block's
+       netlist instantiates ``alc_channel``.
    * - SPEF
-     - partition and block
-     - the extracted parasitics, at each corner
+     - ``brodnica_alc.spef``, ``alc_channel.spef``
+     - Extracted parasitics of the final stage, one file for each level.
    * - SDC
-     - block
-     - the constraints, one file for each mode (``func``, ``shift``), with a
-       written reason for every exception
+     - ``*.func.sdc``, ``*.shift.sdc``
+     - Constraints for each level and mode as the project writes them.
+   * - report
+     - ``reports/gray_buses.rst``
+     - The Gray-bus spread report at both corners (:doc:`gray_buses`).
+       The longest pointer bit takes 2.370 ns against 6.0 ns and the largest
+       spread is 0.595 ns against 1.0 ns (``make gray-report``, 3f66f80
+       layouts).
 
-The Gray-bus spread report at both corners goes with the views.
+The SDC files source the sign-off command's SDC library for
+``at_mean_arrival``, so they can only be read where that library is
+installed. The manifest gives its path.
+
+Known limits
+------------
+
+Views against flat timing
+   ``make compare-views`` timed the top of the 3f66f80 layouts on the
+   partition's Liberty views and compared it with flat timing at the
+   partition's ports. The views read optimistic for setup on every row of its
+   report, by up to 0.588 ns on the top's paths into the partitions (``u_ch1/dsk_delay[0]``,
+   slow corner). At the block's own ports the difference is smaller (forward
+   inputs 0.131 ns for setup and 0.169 ns for hold, DAC outputs 0.103 ns for
+   setup, at the slow corner). The cause has not been found. The block's
+   Liberty is written from the top timed on those views, so its arcs through
+   the partitions carry the same optimism. Flat timing of the hierarchy meets
+   setup by 0.129 ns (slow) and hold by 0.094 ns (fast) in functional mode
+   (``make flat-timing``).
+
+Clock arcs of the block's Liberty
+   The clock-tree-path arcs on the block's clock pins do not give the
+   insertion delay. At the fast corner the maximum arc of ``core_clk`` is
+   0.68 ns against a minimum of 1.47 ns, and the lane clock arcs are
+   0.0005 ns at both corners. The chip's tree must be balanced to the figures
+   under Clock latency. The Liberty views also model the functional mode
+   alone, and ``scan_clk`` has no arcs, so shift timing of the scan ports needs
+   the netlist and SPEF with the shift SDC.
+
+Parasitics
+   The platform has one extraction rule set, so each level has one SPEF at
+   nominal interconnect, and the slow, typical and fast models all rest on it.
+
+Adaptation at low levels
+   With a linear amplifier the coefficient settles slightly negative, because
+   the loop gain estimate is divided toward zero. The settled coefficient
+   grows about four times for each 6 dB of lower level and adds a cubic term
+   near -78 dBc at each level (reference model tests, ``make ci-model``, from
+   -6 to -18 dBFS). Near -33 dBFS the engine's S\ :sub:`6` sum starts to
+   reach zero, and such captures are discarded and counted in
+   ``ADAPT_STAT``.
+
+Constant-envelope traffic
+   Traffic of constant envelope cannot be adapted, because its cubic term
+   cannot be told apart from a change of the linear gain
+   (:doc:`datapath`, Adaptation engine). The coefficient then hardly
+   moves.
+
+Frames after a lane release
+   The testbench does not decide whether the level loop takes or skips the
+   frames that begin within two frames after a lane release (three after a
+   core reset or a new acquisition), or a frame that ends less than 200
+   cycles before a lane reset. It accepts either outcome there, so the
+   loop's step in those frames is not held to one value by a test.
+
+Requests that look alike at the ports
+   A configuration write to a coefficient that meets an engine update of the
+   same coefficient in one cycle lands last (:doc:`interface`, Requests that
+   meet on one resource). At the ports this gives the same result as a write
+   one cycle after the update, so the chip cannot see that the two met.
+   Likewise several equal engine updates give the same DAC samples whichever
+   of them landed. Software that needs the number of updates reads it from
+   ``ADAPT_STAT``, and software that writes a coefficient should first stop
+   adaptation on that channel.
 
 Status
 ------
 
-None of these views has been delivered yet. The block has not been laid out or
-signed off, so the sizes and delays in these notes are planning estimates.
-Layout, sign-off figures and the views will follow, and the README carries the
-current status.
+The block is not signed off. In the whole sign-off runs of the 3f66f80
+layouts the top misses its IR-drop share (above). The partition misses hold at
+the fast corner on a down-chain input (``dn_in_addr[2]``, -0.033 ns in
+functional mode and -0.109 ns in shift) and on ``scan_out[2]`` in shift
+(-0.005 ns), and it catches 25 of 30 mutants against 26. Flat timing misses
+shift hold by 0.011 ns at the slow corner at the scan data input of one flop in
+the top (``make flat-timing``). The top's DRC and LVS had not finished
+in that run. The constraint check of the views written from those layouts
+failed on four reset exceptions whose reason stands one block above them. The
+README (Status) gives the current status and every open item.
