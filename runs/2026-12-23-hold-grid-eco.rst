@@ -150,7 +150,7 @@ partition electrical                       pass                  pass
 partition LVS, power                       pass                  pass
 top setup / hold                           +0.023 / +0.066 ns    +0.224 / +0.099 ns
 top electrical, clocks                     pass                  pass
-top IR drop (VDD)                          2.63%                 0.38% (fifth top)
+top IR drop (VDD)                          2.63%                 0.36%
 flat shift hold, slow / fast               -0.011 / +0.033 ns    +0.206 / +0.072 ns
 flat func setup (slow) / hold (fast)       +0.129 / +0.094 ns    +0.410 / +0.109 ns
 core clock insertion / skew, slow          3.77 / 0.33 ns        3.79 / 0.42 ns
@@ -158,5 +158,10 @@ core clock insertion / skew, fast          1.72 / 0.14 ns        1.70 / 0.13 ns
 partition utilization                      51.0%                 51.1%
 =========================================  ====================  ====================
 
-Not run or not finished: DRC at both levels, the top's LVS, the IR, coverage
-and gate-level simulation items of this build, and ``make handoff``.
+The partition's IR (0.09%), routing rules, coverage and gate-level simulation
+pass, and its mutants stay open on the pending list. The top's IR (0.36%),
+power, coverage, routing rules and gate-level simulation pass. Its LVS stops
+with "nothing shows that this macro is clean: give its SPICE as netlist, or
+give its gds and sign that off first", since the partition's run had not ended.
+Not finished: DRC at both levels and the top's mutants. ``make handoff`` was
+not run.

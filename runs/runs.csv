@@ -29,5 +29,5 @@ date,level,what,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 2026-12-22,brodnica_alc,design repair margins 30% and hold margin 0.1 ns after global route,final,-0.12,-0.20,-0.045,0.000,0,,signoff whole run: DRC and LVS clean; electrical met; setup -0.12 in u_config; clock pin slew 174 ps
 2026-12-22,alc_channel,outline 1800x811; clock pins on the west edge; tree of buf_8/buf_4 without dummy loads; DAC and shift hold margins,final,0.14,0.00,-0.109,0.000,0,714309,signoff whole run: electrical met; hold on hop input dn_in_addr[2] -0.033 func and -0.109 shift at fast; utilization 51.0%
 2026-12-22,brodnica_alc,core clock spine balanced to the partitions' view latency; setup margin 0.2 ns; scan_en hold false in the flow,final,0.023,0.00,0.066,0.000,0,6418085,signoff whole run: slack electrical and clocks met; core insertion 3.77 ns and skew 0.33 ns at slow (make clock-insertion)
-2026-12-23,alc_channel,hold budgets on hop inputs and scan outputs; ECO stage (shift then func) on parasitics extracted in their own session,final,0.050,0.00,0.037,0.000,,,signoff whole run (slack electrical lvs power passed at landing): ECO repaired shift hold and scan_in_buffer_3 350 fF and func setup -0.093; utilization 51.1%
-2026-12-23,brodnica_alc,banks' grid halo ends mid-row; data slew target 1.5 ns; scan-input hold budget; ECO stage,final,0.224,0.00,0.099,0.000,,,signoff whole run (slack electrical passed at landing); --only ir on the fifth top 0.38%; flat timing passes in both modes
+2026-12-23,alc_channel,hold budgets on hop inputs and scan outputs; ECO stage (shift then func) on parasitics extracted in their own session,final,0.050,0.00,0.037,0.000,,,signoff whole run (all but drc reported at landing; only mutants open): ECO repaired shift hold and scan_in_buffer_3 350 fF and func setup -0.093; utilization 51.1%
+2026-12-23,brodnica_alc,banks' grid halo ends mid-row; data slew target 1.5 ns; scan-input hold budget; ECO stage,final,0.224,0.00,0.099,0.000,,,signoff whole run (all finished items but lvs passed at landing; IR 0.36%); flat timing passes in both modes

@@ -27,23 +27,24 @@ and every figure below comes from that build unless its row names another.
   ports within the interface. The argument stands in `signoff/pending`. This
   also keeps the top's `levels` item open.
 - The whole runs of this build were still in their DRC decks when these figures
-  landed. DRC, IR, coverage and gate-level simulation of this build are
-  therefore not yet known, at either level. The table gives what had finished.
+  landed, so the DRC of this build is not yet known at either level. The
+  partition's run had passed every other item, with mutants open on the
+  pending list, and the top's every item it had reached but LVS. The top's LVS
+  stops with "nothing shows that this macro is clean", as it wants the
+  partition signed off first. The table gives what had finished.
 
 Every miss stands in `signoff/pending` with its figure. `runs/signoff.csv`
-still holds the fourth layouts' whole runs (`--record` writes it only when a
-run ends).
+still holds the fourth layouts' whole runs, as the runs of this build had not
+ended.
 
 **RTL freeze** is declared. The RTL has not changed since `7070bcd`, and a later
 change needs a reason from a report, a review or a failing test.
 
 The figures come from `signoff run signoff/alc_channel.toml -j 6 --record` and
 `signoff run signoff/brodnica_alc.toml -j 8 --record` on the final databases
-(items finished at landing), `signoff run --only slack,electrical,clocks,ir,routing,macros`
-on the top of the same floorplan (marked *fifth top*), and `make -k own-checks
-PARTITION_STAGE=final`. The coverage and mutant figures of the block come from
-CI, and those at partition scope from the fourth layouts' whole run, on the
-bench as committed here.
+(the items that had finished at landing) and `make -k own-checks
+PARTITION_STAGE=final`. The block's coverage and mutant figures come from CI,
+on the bench as committed here.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -51,16 +52,19 @@ bench as committed here.
 | Forward latency, port to port | at most 12 cycles | 11 cycles | bench `workload` |
 | Coverage of the block bench | 90% of lines and branches | 99.7% lines, 99.4% branches | `signoff run --only coverage`, in CI |
 | Mutants caught, block | 26 of 30, 14 of 20 control | 26 of 30, 19 of 20 | `signoff run --only mutants`, in CI |
-| Coverage, partition scope (`dut.u_ch0`) | 90% of lines and branches | 99.7% lines, 99.5% branches | partition whole run, fourth layouts |
+| Coverage, partition scope (`dut.u_ch0`) | 90% of lines and branches | passes (99.7% lines, 99.5% branches on the fourth layouts) | partition whole run |
 | Mutants caught, partition scope (`dut.u_ch0`) | 26 of 30 | 25 of 30 (**open**) | partition whole run, fourth layouts |
 | Routed setup / hold, `alc_channel`, all corners and modes | no negative slack | +0.050 ns (func, slow) / +0.037 ns (shift, fast) | partition whole run |
 | Routed setup / hold, `brodnica_alc`, all corners and modes | no negative slack | +0.224 ns (func, slow) / +0.099 ns (func, fast) | top whole run |
 | Electrical, both levels | within the limits | passes | both whole runs |
-| DRC, LVS, antenna, `alc_channel` | clean | LVS and antenna clean; DRC not finished at landing (**open**) | partition whole run |
-| DRC, LVS, antenna, `brodnica_alc` | clean | antenna clean; DRC and LVS not finished at landing (**open**) | top whole run |
-| Static IR drop, `alc_channel` | 1.5% | 0.09% on the fourth layout; this build not finished (**open**) | partition whole run |
-| Static IR drop, `brodnica_alc` | 1.5% | 0.38% (4.6 mV), VSS 0.13% | `--only ir`, fifth top |
-| Power, `alc_channel`, workload | | 47.8 mW on the fourth layout | partition whole run, fourth layouts |
+| DRC, LVS, antenna, routing rules, `alc_channel` | clean | LVS, antenna and routing rules clean; DRC not finished at landing (**open**) | partition whole run |
+| DRC, LVS, antenna, `brodnica_alc` | clean | antenna clean; DRC not finished at landing; LVS stops, as it wants the partition signed off first (**open**) | top whole run |
+| Static IR drop, `alc_channel` | 1.5% | 0.09% (1.07 mV), VSS 0.08% | partition whole run |
+| Static IR drop, `brodnica_alc` | 1.5% | 0.36% (4.3 mV), VSS 0.13% | top whole run |
+| Power, `brodnica_alc`, workload | | 22.7 mW in the top's own cells, summed from the run's instance table; the partitions count only as their views state | top whole run |
+| Coverage, routing rules, gate-level simulation, `brodnica_alc` | | pass | top whole run |
+| Power, `alc_channel`, workload | | 47.8 mW, summed from the run's instance table | partition whole run |
+| Gate-level simulation, `alc_channel` | every run passes | passes | partition whole run |
 | Partition outline | at most 1,460,000 um2 | 1,800 x 811 um, 1,459,800 um2 | `signoff run` goal `die_area_um2` |
 | Block outline | at most 7,090,000 um2 | 1,859.52 x 3,811.5 um, 7,087,600 um2 | `signoff run` goal `die_area_um2` |
 | Partition utilization (cells and SRAMs over the core) | 52% | 51.1% | `make check-outline` |
@@ -106,8 +110,8 @@ bench as committed here.
 
 - The partition's mutants at its own scope (25 of 30) and with them the top's
   `levels` item.
-- DRC, IR, power, coverage and gate-level simulation of this build at both
-  levels, and LVS at the top, which had not reported at landing.
+- DRC of this build at both levels and the top's mutants, which had not
+  reported at landing. The top's LVS waits on a signed-off partition.
 - `make signoff` from a clean checkout and release 1.0. The integration notes
   (`doc/integration.rst`) still give the fourth layouts' figures (commit
   `3f66f80`).
