@@ -5,8 +5,9 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SECONDARY:
 
-# Thread count is pinned so that a run repeats exactly
-NUM_CORES ?= 4
+# Thread count is pinned so that a run repeats exactly: the layouts are built at 8, and CI's
+# placements at 4 (two side by side)
+NUM_CORES ?= 8
 # yosys-abc hangs with a long TMPDIR
 export TMPDIR := /tmp
 
@@ -208,11 +209,12 @@ test-check-floorplan: $(BUILD)/alc_channel/place.done
 	grep "^FAIL" $(BUILD)/bad_floorplan_check.log
 
 # What CI runs: the bench and the model beside the flow, then the checks on its results
+CI_CORES = 4
 ci:
-	$(MAKE) -j3 --output-sync=target ci-bench ci-model ci-flow
-	$(MAKE) check-floorplan test-check-floorplan
-	$(MAKE) reset-xcheck scan-flush-alc_channel test-verif-scripts PARTITION_SCAN=$(PARTITION_CHECKED)
-	$(MAKE) early
+	$(MAKE) NUM_CORES=$(CI_CORES) -j3 --output-sync=target ci-bench ci-model ci-flow
+	$(MAKE) NUM_CORES=$(CI_CORES) check-floorplan test-check-floorplan
+	$(MAKE) NUM_CORES=$(CI_CORES) reset-xcheck scan-flush-alc_channel test-verif-scripts PARTITION_SCAN=$(PARTITION_CHECKED)
+	$(MAKE) NUM_CORES=$(CI_CORES) early
 
 # Mutants share the machine with the two placement runs: 6 + 2 x 4 threads
 ci-bench:
@@ -226,19 +228,26 @@ ci-flow:
 	$(MAKE) $(BUILD)/brodnica_alc/place.done
 
 # Every level from the sources to GDS, the sign-off tool on each, then the project's own
-# checks and the hand-off views. The top is rebuilt on the routed partition's views. Every
-# step runs even when one before it fails, and the target fails if any did.
-SIGNOFF_JOBS ?= 8
-.PHONY: signoff own-checks
+# checks and the hand-off views. The top is rebuilt on the routed partition's views, while
+# the partition's sign-off runs beside it (8 + 6 threads); the top's sign-off, which wants
+# the partition's report, runs beside the own checks. Every step runs even when one before
+# it fails, and the target fails if any did. Each sign-off run writes its figures to
+# runs/signoff.csv. The top's levels item reads the partition's report under build/signoff.
+SIGNOFF_JOBS ?= 6
+SIGNOFF_RECORD ?= --record
+signoff_run = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/$(1)
+.PHONY: signoff own-checks signoff-alc_channel signoff-brodnica_alc
 signoff:
-	$(MAKE) final-alc_channel
-	$(MAKE) PARTITION_STAGE=final final-brodnica_alc
+	$(MAKE) PARTITION_STAGE=final final-alc_channel $(BUILD)/alc_channel/views/final/abstract.done
 	status=0; \
-	signoff run signoff/alc_channel.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/alc_channel || status=1; \
-	signoff run signoff/brodnica_alc.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/brodnica_alc || status=1; \
-	$(MAKE) -k own-checks CHECK=1 || status=1; \
+	$(MAKE) -k -j2 PARTITION_STAGE=final signoff-alc_channel final-brodnica_alc || status=1; \
+	$(MAKE) -k -j2 PARTITION_STAGE=final CHECK=1 signoff-brodnica_alc own-checks || status=1; \
 	$(MAKE) PARTITION_STAGE=final handoff || status=1; \
 	exit $$status
+
+# One level's whole sign-off run on what is built; it starts no flow
+signoff-alc_channel signoff-brodnica_alc: signoff-%:
+	$(call signoff_run,$*)
 
 own-checks: scan-flush-alc_channel scan-flush-brodnica_alc reset-xcheck flat-timing clock-insertion \
   gray-report check-outline
