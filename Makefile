@@ -5,8 +5,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SECONDARY:
 
-# Thread count is pinned so that a run repeats exactly: the layouts are built at 8, and CI's
-# placements at 4 (two side by side)
+# Thread count is pinned so that a run repeats exactly
 NUM_CORES ?= 8
 # yosys-abc hangs with a long TMPDIR
 export TMPDIR := /tmp
@@ -35,7 +34,7 @@ PARTITION_VIEWS := $(CURDIR)/$(BUILD)/alc_channel/views/$(PARTITION_STAGE)
 PARTITION_GDS := $(CURDIR)/$(call results,alc_channel)/6_final.gds
 export PARTITION_VIEWS PARTITION_GDS
 
-.PHONY: all synth place ci ci-bench ci-model ci-flow early check-floorplan test-check-floorplan clean-flow detector-sweep pictures \
+.PHONY: all synth place ci ci-bench ci-model ci-partition ci-top early check-floorplan test-check-floorplan clean-flow detector-sweep pictures \
   picture-assembled
 all: place
 
@@ -122,13 +121,25 @@ $(BUILD)/%/route.done: $(BUILD)/%/grt.done
 	$(call orfs,$*) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
+# Parasitics of a routed database at the three corners, as sign-off extracts them: the
+# kit's rules and the tech LEF's via resistances, with the capacitance scaled for the slow
+# and fast corners. Arguments: name, database, output folder, log.
+RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+TECH_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+SLOW_CAP = 1.12
+FAST_CAP = 0.88
+extract_corners = EXTRACT_NAME=$(1) EXTRACT_DATABASE=$(2) EXTRACT_DIR=$(3) EXTRACT_RCX_RULES=$(RCX_RULES) \
+  EXTRACT_TECH_LEF=$(TECH_LEF) EXTRACT_SLOW_CAP=$(SLOW_CAP) EXTRACT_FAST_CAP=$(FAST_CAP) \
+  openroad -no_splash -no_init -threads $(NUM_CORES) -exit $(CURDIR)/flow/extract_corners.tcl > $(4) 2>&1 \
+  || { tail -20 $(4); exit 1; }
+
 # ECO on the routed database, one session a mode (flow/eco.tcl): the last misses of the
 # sign-off constraints repaired on extracted parasitics, shift first and func last, so that
 # the functional setup repair has the last word. Each session passes the database through
 # unchanged when nothing misses its margins.
 ECO_SETUP_MARGIN = 0.05
 ECO_HOLD_MARGIN = 0.05
-ECO_RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+ECO_RCX_RULES = $(RCX_RULES)
 eco_run = $(call orfs,$(1)) RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl ECO_INPUT=$(3) ECO_STEM=$(5) \
     ECO_RCX_RULES=$(ECO_RCX_RULES) RUN_LOG_NAME_STEM=$(5)_extract run > /dev/null; \
   $(call orfs,$(1)) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_MODE=$(2) ECO_INPUT=$(3) ECO_OUTPUT=$(4) \
@@ -162,12 +173,14 @@ place-%: $(BUILD)/%/place.done ;
 synth: $(addprefix synth-,$(LEVELS))
 place: $(addprefix place-,$(LEVELS))
 
-# Partition views for the top, from the placed partition with a trial clock tree. One
-# session a corner, as several loaded at once give the fast view the slow clock-to-output.
+# Partition views for the top, from the placed partition with a trial clock tree, or from
+# the routed one on its parasitics at each corner. One session a corner, as several loaded
+# at once give the fast view the slow clock-to-output.
 abstract_stage.place = 3_place
 abstract_stage.final = 6_final
-$(BUILD)/alc_channel/views/%/abstract.done: $(BUILD)/alc_channel/%.done flow/abstract.tcl
+$(BUILD)/alc_channel/views/%/abstract.done: $(BUILD)/alc_channel/%.done flow/abstract.tcl flow/extract_corners.tcl
 	mkdir -p $(@D)
+	$(if $(filter final,$*),$(call extract_corners,alc_channel,$(CURDIR)/$(call results,alc_channel)/6_final.odb,$(CURDIR)/$(@D),$(@D)/extract.log))
 	for corner in fast typ slow; do \
 	  $(call orfs,alc_channel) CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl \
 	    ABSTRACT_STAGE=$(abstract_stage.$*) VIEWS_DIR=$(CURDIR)/$(@D) \
@@ -184,17 +197,24 @@ $(BUILD)/brodnica_alc/floorplan.done: $(BUILD)/alc_channel/views/$(PARTITION_STA
 # Early sign-off on both placed levels; TOP_EARLY may name the top's synthesized netlist
 PARTITION_EARLY ?= $(call results,alc_channel)/3_place.odb
 TOP_EARLY ?= $(call results,brodnica_alc)/3_place.odb
-early:
-	signoff run signoff/alc_channel.toml --early $(PARTITION_EARLY) --out $(BUILD)/signoff/alc_channel.early
-	signoff run signoff/brodnica_alc.toml --early $(TOP_EARLY) -D views=$(PARTITION_STAGE) \
+EARLY_JOBS ?= 4
+.PHONY: early-alc_channel early-brodnica_alc check-floorplan-alc_channel check-floorplan-brodnica_alc
+early: early-alc_channel early-brodnica_alc
+early-alc_channel:
+	signoff run signoff/alc_channel.toml --early $(PARTITION_EARLY) -j $(EARLY_JOBS) \
+	  --out $(BUILD)/signoff/alc_channel.early
+early-brodnica_alc:
+	signoff run signoff/brodnica_alc.toml --early $(TOP_EARLY) -D views=$(PARTITION_STAGE) -j $(EARLY_JOBS) \
 	  --out $(BUILD)/signoff/brodnica_alc.early
 
 # Floorplan and scan targets on both placed levels
 PARTITION_CHECKED ?= $(call results,alc_channel)/3_place.odb
 TOP_CHECKED ?= $(call results,brodnica_alc)/3_place.odb
 check_floorplan = openroad -no_splash -no_init -threads $(NUM_CORES) -exit scripts/check_floorplan.tcl
-check-floorplan:
+check-floorplan: check-floorplan-alc_channel check-floorplan-brodnica_alc
+check-floorplan-alc_channel:
 	CHECK_LEVEL=alc_channel CHECK_ODB=$(PARTITION_CHECKED) $(check_floorplan)
+check-floorplan-brodnica_alc:
 	CHECK_LEVEL=brodnica_alc CHECK_ODB=$(TOP_CHECKED) $(check_floorplan)
 
 # The checker must fail on a floorplan that breaks its targets
@@ -208,24 +228,25 @@ test-check-floorplan: $(BUILD)/alc_channel/place.done
 	grep -c "^FAIL" $(BUILD)/bad_floorplan_check.log
 	grep "^FAIL" $(BUILD)/bad_floorplan_check.log
 
-# What CI runs: the bench and the model beside the flow, then the checks on its results
-CI_CORES = 4
+# What CI runs: the bench and the model beside the flow, and the partition's checks beside
+# the top's placement. The placements run at the layouts' thread count, so that CI checks the
+# placement that a full build makes.
 ci:
-	$(MAKE) NUM_CORES=$(CI_CORES) -j3 --output-sync=target ci-bench ci-model ci-flow
-	$(MAKE) NUM_CORES=$(CI_CORES) check-floorplan test-check-floorplan
-	$(MAKE) NUM_CORES=$(CI_CORES) reset-xcheck scan-flush-alc_channel test-verif-scripts PARTITION_SCAN=$(PARTITION_CHECKED)
-	$(MAKE) NUM_CORES=$(CI_CORES) early
+	$(MAKE) -k -j4 --output-sync=target ci-bench ci-model ci-partition ci-top
 
-# Mutants share the machine with the two placement runs: 6 + 2 x 4 threads
+# Mutants share the machine with the placements: 6 + 8 threads
 ci-bench:
 	signoff run signoff/brodnica_alc.toml --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff/brodnica_alc.ci
 
+ci-partition: $(BUILD)/alc_channel/place.done
+	$(MAKE) --no-print-directory check-floorplan-alc_channel test-check-floorplan reset-xcheck scan-flush-alc_channel \
+	  test-verif-scripts early-alc_channel PARTITION_SCAN=$(PARTITION_CHECKED)
+
+ci-top: $(BUILD)/brodnica_alc/place.done
+	$(MAKE) --no-print-directory check-floorplan-brodnica_alc early-brodnica_alc
+
 ci-model:
 	python3 -m pytest -q model
-
-ci-flow:
-	$(MAKE) -j2 $(BUILD)/alc_channel/place.done $(BUILD)/brodnica_alc/synth.done
-	$(MAKE) $(BUILD)/brodnica_alc/place.done
 
 # Every level from the sources to GDS, the sign-off tool on each, then the project's own
 # checks and the hand-off views. The top is rebuilt on the routed partition's views, while

@@ -2,7 +2,7 @@
 # the fast view the slow clock-to-output. ABSTRACT_STAGE is 3_place for early views: the
 # placed netlist has no clock tree yet, so a trial tree is built in this session only, to
 # give the views a clock latency near the one that the real tree will have. From 6_final
-# the views come from the routed database and its extracted parasitics.
+# the views come from the routed database and its parasitics at the view's own corner.
 #
 # The views come from the stage's constraints without set_driving_cell: write_timing_model
 # counts the clock port's driving cell into every arc, and the top then reads a hold from
@@ -36,7 +36,7 @@ if {$stage eq "3_place"} {
   estimate_parasitics -placement
 } else {
   set_propagated_clock [all_clocks]
-  read_spef $::env(RESULTS_DIR)/$stage.spef
+  read_spef $::env(VIEWS_DIR)/$::env(DESIGN_NAME)_$::env(CORNERS).spef
 }
 
 # write_timing_model counts the source latency into every arc

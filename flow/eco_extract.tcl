@@ -11,6 +11,6 @@ extract_parasitics -ext_model_file $::env(ECO_RCX_RULES)
 adjust_rc -cc_factor 1.12 -gndc_factor 1.12
 write_spef $::env(RESULTS_DIR)/$::env(ECO_STEM)_max.spef
 
-# adjust_rc scales the values in place
-adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
+# Each adjust_rc scales the extracted values, not those of the call before
+adjust_rc -cc_factor 0.88 -gndc_factor 0.88
 write_spef $::env(RESULTS_DIR)/$::env(ECO_STEM)_min.spef

@@ -37,11 +37,11 @@ handoff-views:
 	rm -rf $(HANDOFF) $(HANDOFF_WORK)
 	mkdir -p $(addprefix $(HANDOFF)/,$(LEVELS) checks) $(HANDOFF_WORK)
 	cp $(HANDOFF_PARTITION_RESULTS)/6_final.gds $(HANDOFF)/alc_channel/alc_channel.gds
-	cp $(HANDOFF_PARTITION_RESULTS)/6_final.spef $(HANDOFF)/alc_channel/alc_channel.spef
 	cp $(HANDOFF_PARTITION_VIEWS)/alc_channel.lef $(HANDOFF)/alc_channel
 	cp $(addprefix $(HANDOFF_PARTITION_VIEWS)/alc_channel_,$(addsuffix .lib,$(HANDOFF_CORNERS))) $(HANDOFF)/alc_channel
 	cp $(HANDOFF_TOP_RESULTS)/6_final.gds $(HANDOFF)/brodnica_alc/brodnica_alc.gds
-	cp $(HANDOFF_TOP_RESULTS)/6_final.spef $(HANDOFF)/brodnica_alc/brodnica_alc.spef
+	$(call handoff_extract,alc_channel)
+	$(call handoff_extract,brodnica_alc)
 	for corner in $(HANDOFF_CORNERS); do \
 	  $(handoff_orfs) CORNERS=$$corner HANDOFF_LEF=$$([ $$corner = slow ] && echo 1 || echo 0) \
 	    RUN_LOG_NAME_STEM=views_$$corner run > /dev/null; \
@@ -74,10 +74,15 @@ define handoff_netlist
 	  | openroad -no_splash -no_init -threads $(HANDOFF_THREADS) -exit /dev/stdin > $(HANDOFF_WORK)/$(1).netlist.log 2>&1
 endef
 
+# Parasitics at every corner, extracted from the final database as the partition's views are
+handoff_extract = $(call extract_corners,$(1),$(abspath $(call handoff_results,$(1)))/6_final.odb,$(abspath $(HANDOFF))/$(1),$(HANDOFF_WORK)/$(1).extract.log)
+
 handoff_manifest = $(HANDOFF_PYTHON) scripts/handoff_manifest.py --handoff $(HANDOFF) \
   $(foreach level,$(LEVELS),--database $(level)=$(call handoff_results,$(level))) \
   --views $(HANDOFF_PARTITION_VIEWS) --rcx-rules $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
   --pdk-rules $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx \
+  --handoff-rules $(RCX_RULES) --tech-lef $(TECH_LEF) \
+  --capacitance slow=$(SLOW_CAP) --capacitance typ=1 --capacitance fast=$(FAST_CAP) \
   $(foreach level,$(LEVELS),--stamp $(level)=$(BUILD)/$(level)/place.sha)
 
 # Checks on a written hand-off. Each log ends with the check's exit status, every check
@@ -89,6 +94,14 @@ handoff_slow_libs = $(handoff_kit_lib)/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(handoff_sram_lib)/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
   $(if $(filter brodnica_alc,$(1)),$(handoff_sram_lib)/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
     $(HANDOFF)/alc_channel/alc_channel_slow.lib)
+handoff_typ_libs = $(handoff_kit_lib)/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(handoff_sram_lib)/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib \
+  $(if $(filter brodnica_alc,$(1)),$(handoff_sram_lib)/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib \
+    $(HANDOFF)/alc_channel/alc_channel_typ.lib)
+handoff_fast_libs = $(handoff_kit_lib)/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(handoff_sram_lib)/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib \
+  $(if $(filter brodnica_alc,$(1)),$(handoff_sram_lib)/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib \
+    $(HANDOFF)/alc_channel/alc_channel_fast.lib)
 
 handoff_check = ( $(2) ) > $(HANDOFF)/checks/$(1).log 2>&1 \
   && echo "exit status 0" >> $(HANDOFF)/checks/$(1).log \
@@ -99,8 +112,9 @@ handoff_abstract_check = python3 scripts/handoff_abstract.py --level $(1) --lef 
   $(foreach corner,$(HANDOFF_CORNERS),--lib $(corner)=$(2)/$(1)_$(corner).lib) \
   --netlist $(HANDOFF)/$(1)/$(1).v --def $(call handoff_results,$(1))/6_final.def
 
-handoff_spef_check = SPEF_LEVEL=$(1) SPEF_NETLIST=$(HANDOFF)/$(1)/$(1).v SPEF_FILE=$(2) \
-  SPEF_LIBERTY="$(call handoff_slow_libs,$(1))" sta -no_splash -threads $(HANDOFF_THREADS) -exit scripts/handoff_spef.tcl
+handoff_spef_check = SPEF_LEVEL=$(1) SPEF_NETLIST=$(HANDOFF)/$(1)/$(1).v SPEF_FILE=$(3) \
+  SPEF_LIBERTY="$(call handoff_$(2)_libs,$(1))" sta -no_splash -threads $(HANDOFF_THREADS) -exit scripts/handoff_spef.tcl
+handoff_spef_corner = $(call handoff_check,spef_$(1)_$(2),$(call handoff_spef_check,$(1),$(2),$(HANDOFF)/$(1)/$(1)_$(2).spef))
 
 handoff-check:
 	mkdir -p $(HANDOFF)/checks
@@ -108,7 +122,7 @@ handoff-check:
 	$(call handoff_check,gds,$(HANDOFF_PYTHON) scripts/handoff_gds.py --gds $(HANDOFF)/brodnica_alc/brodnica_alc.gds \
 	  --partition-gds $(HANDOFF)/alc_channel/alc_channel.gds --allow-empty '$(handoff_allow_empty)') \
 	$(foreach level,$(LEVELS),$(call handoff_check,abstract_$(level),$(call handoff_abstract_check,$(level),$(HANDOFF)/$(level)))) \
-	$(foreach level,$(LEVELS),$(call handoff_check,spef_$(level),$(call handoff_spef_check,$(level),$(HANDOFF)/$(level)/$(level).spef))) \
+	$(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_spef_corner,$(level),$(corner)))) \
 	$(call handoff_check,sdc,python3 scripts/handoff_sdc.py $(wildcard $(HANDOFF)/*/*.sdc)) \
 	exit $$status
 
@@ -141,9 +155,9 @@ test-handoff-abstract:
 
 test-handoff-spef:
 	mkdir -p $(HANDOFF_TESTS)
-	BAD_INPUT=$(HANDOFF)/alc_channel/alc_channel.spef BAD_OUTPUT=$(HANDOFF_TESTS)/spef_without_lane_rx.spef \
+	BAD_INPUT=$(HANDOFF)/alc_channel/alc_channel_slow.spef BAD_OUTPUT=$(HANDOFF_TESTS)/spef_without_lane_rx.spef \
 	  tclsh tests/cases/spef_without_lane_rx.tcl
-	if $(call handoff_spef_check,alc_channel,$(HANDOFF_TESTS)/spef_without_lane_rx.spef) \
+	if $(call handoff_spef_check,alc_channel,slow,$(HANDOFF_TESTS)/spef_without_lane_rx.spef) \
 	    > $(HANDOFF_TESTS)/spef.log 2>&1; then \
 	  echo "handoff_spef passed a SPEF without the lane receiver's nets"; exit 1; \
 	fi

@@ -51,6 +51,46 @@ def interconnect(rules, pdk_rules):
     return None
 
 
+def cut_resistances(lef):
+    """RESISTANCE of every CUT layer in a tech LEF."""
+    cuts, layer, cut = {}, None, False
+    for line in Path(lef).read_text().splitlines():
+        fields = line.split()
+        if fields[:1] == ["LAYER"] and len(fields) > 1:
+            layer, cut = fields[1], False
+        elif layer and fields[:2] == ["TYPE", "CUT"]:
+            cut = True
+        elif layer and cut and fields[:1] == ["RESISTANCE"] and len(fields) > 1 and fields[1] != "RPERSQ":
+            cuts[layer] = float(fields[1])
+        elif fields[:2] == ["END", layer]:
+            layer, cut = None, False
+    return cuts
+
+
+def spef_capacitance(path):
+    """Sum of the total capacitance of every D_NET in pF, or None without nets."""
+    unit, total, nets = 1.0, 0.0, 0
+    with open(path, errors="replace") as handle:
+        for line in handle:
+            if line.startswith("*C_UNIT"):
+                fields = line.split()
+                unit = float(fields[1]) * {"FF": 1e-3, "PF": 1.0}.get(fields[2].upper(), float("nan"))
+            elif line.startswith("*D_NET"):
+                total += float(line.split()[2])
+                nets += 1
+    return (total * unit, nets) if nets else None
+
+
+def spef_digest(path):
+    """SHA-256 of a SPEF without its *DATE line."""
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for line in handle:
+            if not line.startswith(b"*DATE"):
+                digest.update(line)
+    return digest.hexdigest()
+
+
 def liberty_corner(path):
     text = Path(path).read_text(errors="replace")[:20000]
     values = {key: re.search(rf"{key}\s*:\s*([^;\s]+)", text) for key in ("nom_voltage", "nom_temperature")}
@@ -64,6 +104,9 @@ def main():
     parser.add_argument("--views", required=True, type=Path, help="the partition's views folder")
     parser.add_argument("--rcx-rules", required=True, type=Path)
     parser.add_argument("--pdk-rules", type=Path, help="folder of the PDK's OpenRCX rule sets")
+    parser.add_argument("--handoff-rules", required=True, type=Path, help="OpenRCX rules of the hand-off SPEF")
+    parser.add_argument("--tech-lef", required=True, type=Path, help="tech LEF that gave the via resistances")
+    parser.add_argument("--capacitance", action="append", required=True, help="CORNER=capacitance factor")
     parser.add_argument("--stamp", action="append", default=[], help="LEVEL=the flow's placement stamp")
     arguments = parser.parse_args()
     handoff = arguments.handoff
@@ -92,20 +135,50 @@ def main():
                "as the block was built on them)\n")
 
     out.append("\nParasitics\n\n")
-    rules = sorted({path.resolve() for path in arguments.rcx_rules.parent.glob("*.rules")})
+    factors = {corner: float(value) for corner, value in (entry.split("=", 1) for entry in arguments.capacitance)}
+    cuts = cut_resistances(arguments.tech_lef)
+    out.append(paragraph(
+        f"Each level has one SPEF for each corner (LEVEL_slow.spef, LEVEL_typ.spef, LEVEL_fast.spef). They come "
+        f"from one extraction of 6_final.odb with the PDK's {arguments.handoff_rules.name}, after the cut layers "
+        f"were set to their resistance in {arguments.tech_lef.name} "
+        f"({', '.join(f'{name} {ohms:g}' for name, ohms in cuts.items())} ohm). "
+        f"The typical file holds the extraction itself. The slow and fast files carry "
+        f"{factors.get('slow', float('nan')):g} and {factors.get('fast', float('nan')):g} times its ground and "
+        f"coupling capacitance, with the same resistance. The sums of the net capacitance below are read from "
+        f"the files."))
+    for level in databases:
+        sums = {}
+        for corner in ("slow", "typ", "fast"):
+            spef = handoff / level / f"{level}_{corner}.spef"
+            sums[corner] = spef_capacitance(spef) if spef.exists() else None
+        typical = sums["typ"]
+        cells = []
+        for corner in ("slow", "typ", "fast"):
+            if sums[corner] is None:
+                cells.append(f"{corner} missing")
+            else:
+                ratio = f" ({sums[corner][0] / typical[0]:.4f})" if typical and corner != "typ" else ""
+                cells.append(f"{corner} {sums[corner][0]:.3f} pF{ratio}")
+        nets = f", {typical[1]} nets" if typical else ""
+        out.append(f"  {level:<14}{', '.join(cells)}{nets}\n")
+    out.append("\n")
+
+    # The timing models are written on each corner's file
     found = interconnect(arguments.rcx_rules, arguments.pdk_rules)
-    count = "one OpenRCX rule file" if len(rules) == 1 else f"{len(rules)} OpenRCX rule files"
-    text = (f"The platform has {count} "
-            f"({', '.join(path.name for path in rules)}), so each level has one SPEF, the extraction that the "
-            f"final stage wrote with {arguments.rcx_rules.name}. ")
+    text = ("The top's timing model of each corner is written on that corner's SPEF above, and the "
+            "partition's views on the same extraction of the partition, made in its views folder. ")
+    equal = [level for level, folder in databases.items()
+             if (handoff / level / f"{level}_typ.spef").exists()
+             and spef_digest(Path(folder) / "6_final.spef") == spef_digest(handoff / level / f"{level}_typ.spef")]
+    if equal:
+        text += (f"The final stage's own SPEF, written with the platform's {arguments.rcx_rules.name}, is the "
+                 f"typical file of {' and '.join(equal)} apart from its date line. ")
     if found:
         name, path, ours, theirs = found
         text += (f"Its Metal2 wire resistance ({ours:g}) matches the {name} rule set that the PDK ships for other "
-                 f"flows ({path.name}, {theirs:g}), so the SPEF stands for {name} interconnect. ")
+                 f"flows ({path.name}, {theirs:g}).")
     else:
-        text += "The rule file names no interconnect corner, and none of the PDK's rule sets matches it. "
-    text += ("No other interconnect corner was extracted: the slow, typical and fast timing models all rest "
-             "on these parasitics.")
+        text += "The platform's rule file names no interconnect corner, and none of the PDK's rule sets matches it."
     out.append(paragraph(text))
 
     out.append("Timing models\n\n")

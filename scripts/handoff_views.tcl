@@ -30,7 +30,7 @@ set corner $::env(CORNERS)
 read_db $results/6_final.odb
 read_sdc $views_sdc_name
 set_propagated_clock [all_clocks]
-read_spef $results/6_final.spef
+read_spef $output/$::env(DESIGN_NAME)_$corner.spef
 report_parasitic_annotation
 
 # write_timing_model counts the source latency into every arc
