@@ -298,7 +298,8 @@ Requests that meet on one resource
    * - configuration access and engine update to the same coefficient
      - Both use the down chain, which carries at most one access every four
        cycles. In the same cycle the engine goes first, so a configuration
-       write lands last.
+       write lands last. At the ports this gives the same result as a write one
+       cycle after the update, so the two cannot be told apart from outside.
    * - configuration write of ``GAIN_STEP`` and a loop step in one cycle
      - The written value wins and the loop's step is lost.
    * - configuration write of a counter (``BAD_PACKETS``, ``LANE_ERRORS``)

@@ -16,9 +16,10 @@ coefficient. Four blocks serve the processor's sixteen channels.
 The block is built in IHP SG13G2 for a core period of 7.5 ns. Throughput is one
 complex sample per channel per core cycle, with no stalls. The ports, registers,
 packets and resets are specified in :doc:`interface`, and the arithmetic in
-:doc:`datapath`. The block has not yet been synthesized, laid out or signed off.
-The area, delay and IR-drop figures below are therefore planning estimates, to
-be replaced by measured figures as the flow runs.
+:doc:`datapath`. Both levels are laid out to GDS, and the layouts described
+here are the fifth, built from ``56fab20``. Every figure measured on a layout
+names the run that made it. The block is not yet signed off, and the README
+(Status) lists what is still open.
 
 Levels and sizes
 ----------------
@@ -35,20 +36,25 @@ Levels and sizes
    * - block top
      - ``brodnica_alc``
      - 1
-     - 12,000 of its own
+     - 20,000 of its own
      - 2 x ``RM_IHPSG13_1P_256x64_c2_bm_bist`` (snapshot banks)
    * - channel partition
      - ``alc_channel``
      - ``u_ch0`` to ``u_ch3``
-     - 18,000 each
+     - 30,000 each
      - 2 x ``RM_IHPSG13_2P_256x32_c2_bm_bist`` (delay line, coefficient
        table)
 
-The block holds about 84,000 cells and 10 SRAMs. The partition is hardened once
-and placed four times, and it is instantiated with no parameter override. The
-only sizing parameter is ``DETECTOR_BINS`` in ``alc_pkg`` (4, 8 or 16, now 8).
-It is set once, after the first synthesis, to the value that brings the total
-nearest 84,000.
+The block holds 10 SRAMs. The partition is hardened once and placed four times,
+and it is instantiated with no parameter override. The only sizing parameter is
+``DETECTOR_BINS`` in ``alc_pkg`` (4, 8 or 16). It was set once, after the
+first synthesis, to 4, the value that brings the total nearest the
+requirement's estimate of 84,000 cells. The first synthesis at 4 bins counted
+29,705 logic cells in the partition and 20,113 in the top, about 139,000 in
+all, or 1.65 times the estimate in both levels alike (run record "Synthesis
+size against the detector size"). The planned sizes above are corrected to
+match, and the locked cell ceilings of 36,000 and 24,000 (before the sign-off
+command's size ratio of 1.5) hold these counts.
 
 Channel partition
 -----------------
@@ -242,7 +248,9 @@ the second core edge after it leaves its register and is seen by the read side
 two or three cycles after the write. In the terms of [Sequential]_ (section
 "Max-Delay: Flip-Flops") this is a max-delay condition whose capturing edge is
 not known in advance, and in those of [Karplus]_ (section "Timing Analysis")
-each bit must settle within the interval before the edge that is to count.
+each bit must settle within the interval before the edge that is to count. The
+Gray-bus spread report gives the delay and spread of every pointer at both
+corners.
 
 The occupancy budget fixes the buffer depth. The read side starts when the
 synchronized write pointer shows one word, and by then the writer has added the
@@ -325,8 +333,8 @@ timing are given in :doc:`interface`.
 deskew signals ``dsk_*`` of each partition are registered in the partition and
 again in the top, and run up the east channel. The path of each lane to and from
 the controller thus has the same number of cycles, which the deskew measurement
-relies on. The longest run, from ``u_ch3``, is about 2.6 mm and is buffered
-within one cycle.
+relies on. The longest run, from ``u_ch3``, climbs about 2.6 mm up the east
+channel to the strip and is buffered within one cycle.
 
 Because the hop count differs between channels, pairs of the old and the new
 channel could meet in the up chain when the capture channel changes. The engine
@@ -361,7 +369,10 @@ The lane clocks have the core clock's frequency but are timed as asynchronous to
 it and to each other. Each path between two of these clocks either ends in a
 two-stage synchronizer, as the Gray pointer bits do, or is a buffer word read
 under the synchronized pointer. All of them carry the max-delay bound above, and
-their hold checks are removed. There are no divided or generated clocks.
+their hold checks are removed. The reset ports are bounded in the same way, at
+6.0 ns to their synchronizers, and have no hold or removal check, because a
+release that a synchronizer's first stage takes one edge early or late only
+moves the release by one cycle. There are no divided or generated clocks.
 
 .. list-table::
    :header-rows: 1
@@ -380,7 +391,7 @@ their hold checks are removed. There are no divided or generated clocks.
    * - ``shift``
      - 1
      - 1
-     - ``scan_clk`` alone
+     - ``scan_clk`` alone, functional clocks held low
      - held inactive
 
 Each level muxes ``scan_clk`` onto its functional clocks with
@@ -412,35 +423,32 @@ chain ends on a synchronizer's first stage.
 Floorplan
 ---------
 
-The partition outline is derived from its content. Its 18,000 cells at about
-20 um\ :sup:`2` each after scan insertion give 360,000 um\ :sup:`2`. Adding 15%
-for the clock tree and timing repair gives 414,000 um\ :sup:`2`, and the two
-SRAMs add 192,500 um\ :sup:`2` (each 702.83 x 136.97 um in the kit's abstract).
-At 52% utilization, counted as cells and macros over the core area, that is
-606,500 / 0.52 = 1,166,000 um\ :sup:`2`, which a 1,800 x 650 um outline
-(1,170,000 um\ :sup:`2`) covers.
-
-The first synthesis gave about 1.65 times the planned cells (29,705 logic
-cells in the partition at 4 detector bins, and 20,113 in the top), so the
-outline was derived again in the same way with the width kept. The derivation
-is kept with the run records, under the first synthesis of the partition
-outline. At RTL freeze the partition's cells and SRAMs took 728,500
+The partition outline is derived from its content at 52% utilization, counted
+as cells and SRAMs over the core area. The plan started from 18,000 cells at
+about 20 um\ :sup:`2` each after scan insertion, 15% more for the clock tree
+and timing repair, and the two SRAMs (192,500 um\ :sup:`2`, each 702.83 x
+136.97 um in the kit's abstract). That gave 606,500 / 0.52 = 1,166,000
+um\ :sup:`2`, which a 1,800 x 650 um outline covered. The first synthesis gave
+about 1.65 times the planned cells, so the outline was derived again in the
+same way with the width kept (run record "Partition outline from the first
+synthesis"). At RTL freeze the partition's cells and SRAMs took 728,500
 um\ :sup:`2` in its layout. At 52% that needs a core of 1,401,000
-um\ :sup:`2`, and with the pin ring of about 10 um on each side the partition
-is 1,800 x 811 um (1,459,800 um\ :sup:`2`). Its rows give a core of 1,779.84 x
+um\ :sup:`2`, and with a pin ring of about 10 um on each side the partition is
+1,800 x 811 um (1,459,800 um\ :sup:`2`). Its rows give a core of 1,779.84 x
 786.24 um (1,399,381 um\ :sup:`2`), on which the freeze's cell area would be
-52.1%. Smaller clock tree buffers (Clock trees) bring the routed partition to
-about 714,000 um\ :sup:`2` of cells and SRAMs, or 51.0%. The block follows as 1,859.52 x
-3,811.5 um (7.09 mm\ :sup:`2`), for four partitions, five channels of 29.5 um
-and the strip of 420 um. The figures below are the plan's first ones, and the
-layout uses this outline.
+52.1%. The smaller clock tree buffers (Clock trees) keep the routed partition
+under the target. ``make check-outline`` on the fifth layouts gives 51.1%.
 
-The block outline follows. Four partitions of 1,800 x 650 um are stacked north
-to south with 30 um channels, below a strip of 420 um for the top's logic.
-The width is 1,800 + 2 x 30 = 1,860 um, for the west and east channels. The
-height is 420 + 4 x 650 + 5 x 30 = 3,170 um, for one channel below the strip,
-three between partitions and one along the south edge. The block is about
-1,860 x 3,170 um, or 5.9 mm\ :sup:`2`.
+The block outline follows from the partition. Four partitions are stacked north
+to south below a strip of 420 um for the top's logic. Channels of 29.5 um lie
+below the strip, between the partitions and along the south edge, and channels
+of 29.76 um on the west and east sides. They stay a little under the limit of
+30 um, because placing a partition may move it by a fraction of a track to
+align its pins. The block is then 1,800 + 2 x 29.76 = 1,859.52 um wide and
+420 + 4 x 811 + 5 x 29.5 = 3,811.5 um high (7.09 mm\ :sup:`2`). Both outlines
+are goals in the locked limits (1,460,000 and 7,090,000 um\ :sup:`2`).
+``make check-outline`` on the fifth layouts measures the channels at 29.40 to
+29.84 um.
 
 .. list-table::
    :header-rows: 1
@@ -450,35 +458,47 @@ three between partitions and one along the south edge. The block is about
      - Size (um)
      - Contents
    * - north strip
-     - 1,860 x 420
+     - 1,859.52 x 420
      - the top's logic, the two snapshot banks, the clock, reset and scan
-       pins in the north-west corner
+       pins at the west end of the north edge
    * - ``u_ch0`` to ``u_ch3``
-     - 1,800 x 650 each
+     - 1,800 x 811 each
      - one channel partition each, channel 0 to the north, all in
        orientation R0
    * - west channel
-     - 30 wide
-     - port buffers of the forward inputs, the core clock trunk
+     - 29.76 wide
+     - port buffers of the forward inputs, the core clock spine
    * - east channel
-     - 30 wide
+     - 29.76 wide
      - port buffers of the DAC outputs and lanes, the ``dsk_*`` runs
-   * - channels between rows
-     - 30 high
-     - short chain hops from one partition to the next
+   * - channels between and below the partitions
+     - 29.5 high
+     - chain hops only, with cell rows only where they cross the side
+       channels
 
-The snapshot banks (784.48 x 118.78 um each) lie side by side in the north strip
-in orientation R0, with their pins facing south into the engine. Together they
-take about 1,570 um of the strip's width and leave about 290 um at the west end
-for the clock, reset and scan pins. The rest of the strip, about
-595,000 um\ :sup:`2`, takes the top's 12,000 cells at about 46% utilization.
+Every partition's deskew wires turn into the east channel at its north end,
+beside the deskew pins of ``u_ch0``. Cells there left no room for those wires
+and global routing overflowed, so that stretch, from 20 um above the highest
+east port of channel 0 up to the strip, is kept free of cells.
+
+The snapshot banks (784.48 x 118.78 um each) lie side by side along the north
+edge in orientation R0, with their pins facing south into the engine. They
+stand 4 um apart, because the kit's rules want 3.2 um of PWell between nBuLay
+regions on different nets, and together they take about 1,573 um of the strip
+from its east end. That leaves about 280 um at the west end for the clock,
+reset and scan pins. A placement blockage reaches 20 um west and south of the
+banks. The top's own cells, about 350,000 um\ :sup:`2`, fill about 60% of the
+roughly 590,000 um\ :sup:`2` left in the strip, at a placement density of 0.72
+(run record "Top placement with the engine kept in the north strip"). At a
+lower density they spilled down the side channels.
 
 Inside a partition both SRAMs lie along the south edge in orientation MX, with
 their pins facing north. The delay line is in the west part, where the gain
 stage writes it, and the coefficient table is in the east part, under the
 canceller. Together they take about 1,406 um of the 1,800 um width, and the gap
 between them carries the chains straight from the north edge to the south edge.
-The lane receiver sits at the east edge above the coefficient table, beside its
+A keep-out of 20 um holds cells clear of each SRAM's sides and pin edge. The
+lane receiver sits at the east edge above the coefficient table, beside its
 pins.
 
 .. list-table::
@@ -489,107 +509,177 @@ pins.
      - Pins
    * - block north
      - ``core_clk``, ``scan_clk``, ``core_rst_n``, ``scan_mode``,
-       ``scan_en``, ``scan_in``, ``scan_out``, all at the west end
+       ``scan_en``, then the ``scan_in`` and ``scan_out`` pairs, all within
+       about 260 um of the west end
    * - block west
-     - ``fwd0_*`` to ``fwd3_*``, each beside its partition, channel 0 to the
-       north
+     - ``fwd0_*`` to ``fwd3_*``, each level with the partition pin that it
+       feeds
    * - block east
-     - ``dacN_*``, ``lane_clkN``, ``lane_rst_nN`` and ``fbN_*`` beside the
-       partition of channel N, the lane clock next to its data
+     - ``dacN_*``, ``lane_clkN``, ``lane_rst_nN`` and ``fbN_*``, each level
+       with the partition pin on its net
    * - partition north
-     - ``core_rst_n``, test pins and ``ch_id`` near the west end,
-       ``slot_*``, ``resp_*``, ``dn_in_*`` and ``up_out_*``
+     - ``scan_mode``, ``scan_en``, ``core_rst_n``, ``ch_id`` and the
+       ``scan_in`` and ``scan_out`` pairs at the west end, then ``slot_*``
+       and ``resp_*``, and ``dn_in_*`` and ``up_out_*`` centred on the edge
    * - partition south
      - ``dn_out_*`` and ``up_in_*``, each at the same x as its partner on the
        north edge
    * - partition west
-     - ``fwd_iq``, ``fwd_mark``, and ``core_clk`` and ``scan_clk`` side by
-       side just above them
+     - ``fwd_mark`` and ``fwd_iq`` centred on the logic's mid-height (between
+       the SRAMs' keep-out and the top of the core), and ``core_clk`` and
+       ``scan_clk`` side by side just above them
    * - partition east
-     - ``fb_iq``, ``fb_mark``, ``lane_clk``, ``lane_rst_n``, ``dac_iq``,
-       ``dac_mark``, ``dsk_*``
+     - from south to north: ``lane_clk`` and ``lane_rst_n`` 20 um above the
+       coefficient table's keep-out, ``fb_mark`` and ``fb_iq``, ``dac_mark``
+       and ``dac_iq`` at the logic's mid-height, and ``dsk_*`` 60 um below
+       the top of the core
 
-Partitions route signals on Metal1 to Metal4. The top routes signals up to
-Metal5, in the channels and the north strip.
+At both levels the pins on the north and south edges are on Metal2 and those on
+the east and west edges on Metal3. Partitions route signals on Metal1 to
+Metal4, with the router's wires on Metal2 to Metal4 and Metal1 left to the
+cells' pins and rails. The top routes signals on Metal2 to Metal5, in the
+channels and the north strip.
 
 Power grid
 ----------
 
-A partition's grid is the Metal1 rails of its rows, horizontal Metal5 straps
-that also cross the SRAMs' Metal4 supply pins, and vertical TopMetal1 straps,
-which are the partition's supply pins. The top's grid is TopMetal1 and
-TopMetal2, joined to the partitions' TopMetal1 pins, with Metal5 straps over the
-snapshot banks.
+A partition's grid is the Metal1 rails of its rows and vertical TopMetal1
+straps 2.2 um wide at a pitch of 75.6 um, which are the partition's supply
+pins. Metal5 runs parallel to the rails and would block their via stacks, so it
+carries straps only over the SRAMs. There they cross the SRAMs' upright Metal4
+supplies and join the TopMetal1 straps above.
+
+The top's grid is a mesh of TopMetal1 and TopMetal2 straps over the Metal1
+rails of the strip and the side channels, each strap one of a VDD and VSS pair
+4 um apart. The TopMetal1 straps stop at the partitions' blockages, so their
+pitch, a 24th of the distance between the middles of the west and east
+channels, puts one pair in the middle of each side channel along its whole
+height. The TopMetal2 straps cross every partition, join its TopMetal1 pins
+from above and are the block's supply pins. Their pitch, a twelfth of the
+partition pitch, puts one pair in the middle of every channel between
+partitions. The channels between and below the partitions keep cell rows only
+where they cross the side channels, because rows between the partitions would
+sit under short TopMetal1 stubs that the grid cannot feed (run record "Top
+power grid").
+
+Metal5 straps over the snapshot banks cross their Metal4 supplies and join
+TopMetal1. The banks' grid has a halo of 20 um, except on its south side. The
+core grid places no rail vias inside a macro grid's halo, and a rail that the
+halo's edge only touches loses its vias as well. With 20 um all round, the top
+rail of the last cell row south of the banks kept vias only at the four straps
+west of them, against 25 on the rows below, and the fourth layouts dropped
+2.63% on VDD there. The halo's south edge therefore stands in the middle of the
+first row under the banks' placement blockage, 18.51 um from the banks on the
+fifth layouts (run record "Hop-input hold, the rail south of the banks, and
+the ECO stage").
 
 The static IR drop is limited to 3% per rail for the block. A partition's drop
 from its TopMetal1 pins to its cells adds to the top's drop from the block's
 supply to those pins, so the limit is split as 1.5% in each partition and 1.5%
 in the top (18 mV each at the nominal 1.2 V). The top's share is carried on the
-two thick top metals, which also carry the current of all four partitions.
+two thick top metals, which also carry the current of all four partitions. The
+whole sign-off runs of the fifth layouts give the partition 0.09% (1.07 mV) on
+VDD and 0.08% on VSS, and the top 0.36% (4.3 mV) on VDD and 0.13% on VSS.
 
 Clock trees
 -----------
 
-The core clock enters at the north-west pin. A spine of ``sg13g2_buf_16``
-stages, at most 450 um apart, runs west along the strip and down the west
-channel to a root halfway between the clock pins of ``u_ch1`` and ``u_ch2``.
-The root splits north and south to points halfway between the pins of
-``u_ch0`` and ``u_ch1`` and between those of ``u_ch2`` and ``u_ch3``, and each
-of those splits again to a tap in the west channel beside one partition's pin.
-A partition's ``core_clk`` and ``scan_clk`` pins stand side by side on its west
-edge, just above the forward samples at the logic's mid-height, so the wire from
-a tap to its pin is a few micrometres long. Every partition pin therefore sees
-the same stages and the same wire, and the taps need no added delay.
+The core clock enters at the north-west pin, where one ``sg13g2_buf_16`` drives
+both the spine to the partitions and the top's clock mux. The top's clock tree
+stage first removes the tree that the flow built on the port and then lays the
+spine from ``sg13g2_buf_16`` stages at most 450 um apart. The spine runs west
+along the strip and down the middle of the west channel to a root halfway
+between the clock pins of ``u_ch1`` and ``u_ch2``, about 2,000 um in five
+stages. The root splits north and south to points halfway between the pins of
+``u_ch0`` and ``u_ch1`` and between those of ``u_ch2`` and ``u_ch3``, about one
+partition pitch (840.5 um) away in two stages, and each of those splits again
+to a tap in the west channel beside one partition's pin, half a pitch away in
+one stage. A partition's ``core_clk`` and ``scan_clk`` pins stand side by side
+on its west edge, just above the forward samples at the logic's mid-height, so
+the wire from a tap to its pin is a few micrometres long. Every partition pin
+therefore sees the same stages and the same wire, and the taps need no added
+delay.
 
 Inside a partition the tree starts at that pin, halfway up the west edge. It is
 built from ``sg13g2_buf_8`` and ``sg13g2_buf_4`` in clusters of at most eight
-sinks. The partition's views carry its internal latency at each corner
-(earliest and latest sink), and the top is balanced against it in two steps.
-The adaptation engine's clock gate is delayed until its registers and the
-snapshot banks meet the middle of the top's other registers, since the tree
-builder does not balance a gated branch against a free one. The functional
-input of the top's clock mux is then delayed until the middle of the top's
-sinks meets the middle of the partitions' sinks at the slow corner. Shift mode
-does not pass through those delay buffers.
+sinks, without dummy loads. The flow's default of ``sg13g2_buf_16`` for every
+tree buffer, with dummy loads, had put the partition at 52.1% at the clock tree
+stage, and the smaller buffers brought it to 50.7% with about the same latency
+(run record "Core clock spine, clock pins on the partition's west edge, outline
+of 1,800 x 811 um").
+
+The partition's views carry its internal latency at each corner (earliest,
+latest and middle sink), and the top is balanced against them at the slow
+corner in two steps, with ``sg13g2_buf_4`` delay buffers. First the adaptation
+engine's clock gate gets delay buffers at its clock input until its registers
+and the snapshot banks meet the middle of the top's other registers, since the
+tree builder does not balance a gated branch against a free one. Then the side
+that is early gets one delay buffer at a time, ahead of the clock mux's
+functional input for the top's own tree, or between the port's buffer and the
+spine's first stage for the partitions. It stops when the middle of the top's
+sinks and the middle of the partitions' sinks (pin arrival plus the views'
+middle) lie within 0.04 ns or change places. One delay buffer moves a side by
+about 0.13 ns at the slow corner (the balancing log in the run record "Core
+clock spine, clock pins on the partition's west edge, outline of 1,800 x
+811 um"). In shift the top's registers are clocked through the mux, and the
+engine's gated registers through the clock gate's delay buffers as well, but no
+shift clock passes the delay at the mux's functional input or the spine. Each
+partition takes ``scan_clk`` at its own pin.
 
 Two spreads balanced at their middles give a skew equal to the offset between
-the middles plus half of each spread. The budget at the slow corner is:
+the middles plus half of each spread. The budget at the slow corner, with the
+parts as measured on the fourth layouts (built from ``3f66f80``), is:
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 20 30
+   :widths: 38 14 18 30
 
    * - Part of the core tree
      - Budget (ns)
+     - Fourth layouts (ns)
      - Where it is measured
    * - port, spine and tap to a partition pin
      - 2.0
-     - the top's clock tree stage
+     - 1.55 to 1.59
+     - ``make clock-insertion`` less the partition's views
    * - partition pin to its flops and SRAMs, latest sink
      - 2.6
-     - the partition's views
+     - 2.13
+     - the partition's final views
    * - margin to the 5.1 ns limit, for the 5% late derate and routing
      - 0.5
      -
+     -
    * - spread inside a partition
      - 0.35
-     - the partition's views
+     - 0.24
+     - the partition's final views
    * - spread of the top's own sinks
      - 0.3
-     - the top's clock tree stage
+     - 0.27
+     - ``make clock-insertion``
    * - offset between the two middles
      - 0.25
-     - balancing stops within one delay buffer (about 0.13 ns) at the slow
-       corner, and the fast corner adds its own offset
+     - 0.06
+     - ``make clock-insertion``
 
-The skew parts give 0.25 + (0.35 + 0.3) / 2 = 0.575 ns against the 0.7 ns
-limit. At the fast corner the cells take about 45% of their slow delay, but the
-spine's long wires do not speed up as much, so the spine keeps about 63% of its
-slow delay there. The partitions then trail the top's own sinks by a few tenths
-of a nanosecond at the fast corner, which the flow's hold repair at both corners
-covers. The measured insertion and skew are given in the README with the run
-that made them, from ``make clock-insertion`` on the final databases at both
-corners.
+The offset's budget allows for balancing that stops within one delay buffer at
+the slow corner, and for an offset of the fast corner's own. The skew parts give
+0.25 + (0.35 + 0.3) / 2 = 0.575 ns against the 0.7 ns limit. On the fourth
+layouts the same sum gives 0.056 + (0.243 + 0.271) / 2 = 0.313 ns, and ``make
+clock-insertion`` measured 0.328 ns. The parts on the fourth layouts are those
+of the integration notes (Clock latency) and of the run record "Core clock
+spine, clock pins on the partition's west edge, outline of 1,800 x 811 um".
+
+At the fast corner the cells take about 45% of their slow delay, and the spine
+kept about the same share there (0.74 to 0.75 ns from block pin to partition
+pin on the fourth layouts), so the balance made at the slow corner holds at the
+fast corner as well. The flow's hold repair at both corners covers what is
+left.
+
+``make clock-insertion`` on the fifth layouts, built from ``56fab20``, measures
+the core clock at 3.79 ns of insertion and 0.42 ns of skew at the slow corner,
+and 1.70 ns and 0.13 ns at the fast corner, against 5.1 ns and 0.7 ns.
 
 Each lane tree is one clock mux and a few buffers from its east pin, and it is
 kept short for the hold check at the lane capture (DR8 in :doc:`design_review`).
@@ -608,7 +698,11 @@ about +0.7 ns and the flow would add no delay, which is why the pin timing
 matters. This is the flip-flop min-delay condition with the clock skew counted
 against it ([Sequential]_, sections "Min-Delay: Flip-Flops" and "Skew:
 Flip-Flops"), with the lane insertion in the role of the skew. If the insertion
-cannot be held under 0.5 ns, the data gets hold delay instead.
+cannot be held under 0.5 ns, the data gets hold delay instead. ``make
+clock-insertion`` on the fifth layouts measures the lane clocks at 1.14 ns of
+insertion and 0.04 ns of skew at the slow corner, and 0.48 ns and 0.02 ns at the
+fast corner with the late derate, against 2.0 ns and 0.5 ns. The fast figure
+lies under the 0.525 ns assumed above.
 
 Budgets
 -------
@@ -666,8 +760,90 @@ Budgets
 The port budgets of the core clock count from the mean clock arrival at the port
 registers, and the lane budgets from the lane clock at the pin. The DAC output
 hold is longer than a register's clock-to-output at the fast corner (about
-0.2 ns in the kit's models) plus the short run to the east pin, so those
-outputs will need about 0.3 ns of hold delay.
+0.2 ns in the kit's models) plus the short run to the east pin, so the flow
+gives those outputs hold delay.
+
+Repair margins
+~~~~~~~~~~~~~~
+
+Sign-off times each level with its own constraints of each mode and nothing
+else. The flow repairs against the functional constraints with ``scan_en`` left
+free and given a budget, so that the scan enable tree is timed and buffered.
+After the clock tree it repairs hold at both corners to 0.05 ns, and then once
+more in a test mode, which is the shift constraints with ``scan_en`` left free,
+so that the capture paths through D and the shift paths through SI are both
+repaired against ``scan_clk``. The test-mode repair works to 0.12 ns. Setup
+repair after the clock tree and after global routing keeps 0.1 ns in the
+partition and 0.2 ns at the top, and the top's hold repair after global routing
+keeps 0.1 ns.
+
+Where sign-off found a miss on a path that the flow had met on its estimated
+parasitics, the flow's constraints give that path more budget than sign-off's.
+The run records name each miss.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 22 42
+
+   * - Ports or pins
+     - Sign-off
+     - Flow
+   * - partition SRAM clock pins, hold uncertainty
+     - 0.05 ns
+     - 0.15 ns, in func and in the test mode
+   * - partition ``dn_in_*`` and ``up_in_*``, data changes before the clock
+     - up to 0.35 ns
+     - up to 0.5 ns, in func and in the test mode
+   * - partition ``dn_out_*``, ``up_out_*``, ``slot_*``, ``dsk_live``,
+       ``dsk_mark``, hold
+     - 0.35 ns
+     - 0.45 ns
+   * - partition ``dac_iq`` and ``dac_mark``, hold
+     - 0.5 ns
+     - 0.6 ns
+   * - partition ``scan_out``, hold
+     - none in func, 0.5 ns in shift
+     - 0.6 ns in func, 0.85 ns in the test mode
+   * - top ``scan_out``, hold
+     - 0.5 ns in shift
+     - 0.7 ns in the test mode
+   * - top ``scan_in``, earliest change after the clock
+     - 0.4 ns in shift
+     - 0.25 ns in the test mode
+
+The hop inputs need their margin because setup repair after global routing,
+which reads setup about 0.6 ns worse than extraction does, took a hold delay
+cell off ``dn_in_addr[2]`` again. Hold repair after global routing sees only
+func, so the scan outputs carry their shift hold into func. The top's scan
+inputs need their margin because flat timing takes the reference of
+``scan_clk`` from every register, the partitions' included, which the top's own
+repair cannot see. The top also gives the tree's own repair a clock-path
+transition target of 0.18 ns and design repair a data slew target of 1.5 ns,
+and ``scan_en`` has no hold requirement in the top's flow constraints, because
+it is constant in both sign-off modes.
+
+ECO stage
+~~~~~~~~~
+
+Between detailed routing and the final database each level passes an ECO stage
+that repairs the last misses of the sign-off constraints on extracted
+parasitics. It runs two sessions for each mode, shift first and func last, so
+that the functional setup repair has the last word. The first session extracts
+with the kit's rules and writes one parasitics file with 1.12 times the
+capacitance for the slow corner and one with 0.88 times for the fast corner,
+since the kit's rules are nominal. The partition's views and the hand-off
+read the same three files of the final database, one for each corner, written
+by ``flow/extract_corners.tcl``. The extraction has its own session because
+in the repair's session it reorders the stored wires. Detailed routing then
+stopped with DRT-1010 on wires that begin at off-track pins, and the database
+lost the router's minimum-area patches (run record "Hop-input hold, the rail
+south of the banks, and the ECO stage").
+
+The second session reads the sign-off constraints of its mode and those files.
+If nothing misses, it passes the database through unchanged. Otherwise it
+repairs design rules, setup (in func only) and hold, the last two to 0.05 ns.
+Shift has 40 ns of setup to spare, so its setup is not repaired. Only new and
+resized cells move, and only the nets whose pins changed are routed again.
 
 Verification
 ------------
@@ -675,7 +851,8 @@ Verification
 A bit-accurate reference model in ``model/`` comes before the RTL. The block
 testbench ``brodnica_alc_tb`` is written from this specification by someone
 other than the RTL's author. It tests the partition where it stands
-(``dut.u_ch0``) and has at most twelve runs, under 40 s together.
+(``dut.u_ch0``) and has twelve runs. The plan allows them 40 s together. They
+take about 67 s, which the README lists as open (Status, Open).
 
 .. list-table::
    :header-rows: 1
@@ -735,6 +912,34 @@ reset, flat timing across the hierarchy at both corners in both modes,
 insertion delay and skew, the Gray-bus spread report at both corners, partition
 utilization and channel widths, and the floorplan and scan settings in CI.
 Everything else is checked by the sign-off command.
+
+Known limits
+------------
+
+The integration notes (Known limits) give the figures for each of these.
+
+- With a linear amplifier the adapted coefficient settles slightly negative,
+  because the loop gain estimate is divided toward zero, and the bias grows as
+  the level falls. At low levels the engine's S\ :sub:`6` sum reaches zero, and
+  such captures are discarded and counted in ``ADAPT_STAT``.
+- Traffic of constant envelope cannot be adapted, because its cubic term cannot
+  be told apart from a change of the linear gain (:doc:`datapath`, Adaptation
+  engine).
+- The testbench accepts either outcome for the level loop in the frames that
+  begin within two frames after a lane release (three after a core reset or a
+  new acquisition), and in a frame that ends less than 200 cycles before a lane
+  reset. The loop's step in those frames is not held to one value by a test.
+- A configuration write that meets an engine update of the same coefficient
+  lands last, and at the ports this cannot be told from a write one cycle after
+  the update (:doc:`interface`, Requests that meet on one resource). Equal
+  engine updates likewise give the same DAC samples whichever of them landed.
+- The partition's views read optimistic for setup against flat timing on the
+  top's paths into the partitions, and the cause has not been found.
+- The clock-path arcs of the block's Liberty do not give the insertion delay,
+  and the Liberty views model the functional mode alone.
+- Flat timing (``make flat-timing``) reads each level's SPEF from the final
+  stage, at nominal interconnect, at both corners. The partition's views, the
+  ECO and the hand-off read parasitics scaled to their corner.
 
 References
 ----------

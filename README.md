@@ -119,9 +119,10 @@ on the bench as committed here.
   the top's paths into the partitions (fourth layouts, `make compare-views`).
   The top's Liberty has wrong clock-path arcs (a 0.68 ns max arc against a
   1.47 ns min at fast on `core_clk`), and it covers the functional mode only.
-- The SPEF of each level comes from the platform's one extraction rule set, and
-  the same SPEF serves every corner. The ECO reads the kit's rules with the
-  corner factors instead.
+- Flat timing (`make flat-timing`) reads each level's final SPEF at nominal
+  interconnect at both corners. The partition's views, the ECO and the
+  hand-off read the kit's extraction scaled to each corner (1.12 and 0.88 of
+  the capacitance for slow and fast).
 - The bench's twelve runs take about 67 s against the plan's 40 s.
 - CI took 35 minutes on a loaded machine against the aim of 20.
 
@@ -137,17 +138,23 @@ The test command is
 
     make ci
 
-`make signoff` rebuilds both levels to GDS, runs `signoff run` on each, then
-the project's own checks (`make own-checks`) and writes the hand-off views to
-`build/handoff/` (`make handoff`). It takes about three hours.
+It runs `signoff run signoff/brodnica_alc.toml --only lock,design,bench,coverage,mutants`
+and the model tests beside synthesis and placement of both levels. Once the
+partition is placed, its floorplan and scan checks (and their failure on a bad
+floorplan), the four-state reset check, the scan flush and its failing cases
+and `signoff run --early` on the placed partition run beside the top's
+placement, which is then checked the same way. The placements use the layouts'
+thread count (8), so that CI checks the placement that a full build makes.
 
-It runs `signoff run signoff/brodnica_alc.toml --only lock,design,bench,coverage,mutants`,
-the model tests, synthesis and placement of both levels, the floorplan and scan
-checker (and its failure on a bad floorplan), the four-state reset check, the
-scan flush of the placed partition and both scripts' failing cases, and
-`signoff run --early` on both placed levels. Other targets: `make synth`,
+`make signoff` rebuilds both levels to GDS and runs `signoff run --record` on
+each, the partition's beside the top's flow and the top's beside the project's
+own checks (`make own-checks`). It then writes the hand-off views to
+`build/handoff/` (`make handoff`).
+
+Other targets: `make synth`,
 `make place`, `make cts-LEVEL`, `make grt-LEVEL`, `make route-LEVEL`,
-`make eco-LEVEL`, `make final-LEVEL`, `make early`, `make check-floorplan`, `make own-checks`,
+`make eco-LEVEL`, `make final-LEVEL`, `make signoff-LEVEL` (one whole run on
+what is built), `make early`, `make check-floorplan`, `make own-checks`,
 `make detector-sweep`, `make pictures`, `make picture-assembled`, `make gray-report`, `make compare-views`, `make handoff`. The top reads the partition's placed
 views unless `PARTITION_STAGE=final` is given. Results go to
 `build/`, which each stage redoes when the content of its inputs changes.
