@@ -17,17 +17,20 @@ and beside the partitions carry the port buffers, the clock spine and the
 chain hops. The ports and registers are specified in :doc:`interface`, and the
 derivation of the floorplan and of the budgets in :doc:`specification`.
 
-The figures in these notes come from both levels built from synthesis by the
-flow at commit ``3f66f80`` (called the 3f66f80 layouts below), and from the
-checks and sign-off runs on those final databases.
+The figures in these notes come from the release build (``make signoff``
+from a clean checkout of ``c270af1``), read from the final databases of both
+levels or measured on them by the project's checks and by the partition's
+whole sign-off run. A few figures still come from the fifth layouts (built
+from ``56fab20``), and each of them says so. Each figure names the target or
+run that gave it.
 
 Outline
 -------
 
-The block is 1,859.52 x 3,811.5 um and the partition 1,800 x 811 um, as their
-abstracts (``brodnica_alc.lef``, ``alc_channel.lef``) give them. The table uses
-block coordinates with the origin at the south-west corner, read from the top's
-final DEF of the 3f66f80 layouts.
+The block is 1,859.52 x 3,811.5 um and the partition 1,800 x 811 um, as the
+top's final database and the partition's abstract (``alc_channel.lef``) give
+them. The table uses block coordinates with the origin at the south-west
+corner, read from the top's final database.
 
 .. list-table::
    :header-rows: 1
@@ -60,17 +63,18 @@ final DEF of the 3f66f80 layouts.
      - channel 3
 
 The channels between and beside the partitions are 29.40 to 29.84 um wide
-(``make check-outline``, 3f66f80 layouts). Inside a partition both SRAMs lie
-along the south edge with their pins facing north, the delay line in the west
-and the coefficient table in the east.
+(``make check-outline``). Inside a partition both SRAMs lie along the south
+edge with their pins facing north, the delay line in the west and the
+coefficient table in the east.
 
 Pins
 ----
 
 Every west and east pin of the block stands level with the partition pin that
 it serves, so channels 1 to 3 repeat channel 0's pins at the heights of their
-own partitions (Outline). The layers and counts below are read from the
-abstracts of the 3f66f80 layouts.
+own partitions (Outline). The layers, counts and positions below are read
+from the final databases of both levels, and the partition's abstract gives the
+same pins.
 
 .. list-table:: Block pins (369 signal pins)
    :header-rows: 1
@@ -175,10 +179,10 @@ TopMetal1 and TopMetal2, with Metal5 straps over the snapshot banks.
 
 The partition's abstract blocks Metal1 to TopMetal1 over its whole outline and
 leaves TopMetal2 to the level above, where the top's supply straps cross it.
-The block's abstract blocks Metal1 to TopMetal2 over its whole outline apart
-from a strip 2.375 um high along the south edge, which it leaves open. The chip
-can therefore route nothing over the block, and its wires reach the block's
-pins only at the edges.
+The block's abstract (as ``make handoff-views`` wrote it for the fifth
+layouts) blocks Metal1 to TopMetal2 over its whole outline apart from a strip
+3.15 um high along the south edge, which it leaves open. The chip can therefore route nothing over the
+block, and its wires reach the block's pins only at the edges.
 
 Power
 -----
@@ -209,11 +213,10 @@ partition.
 
 The kit has no layer above TopMetal2 from which to drop vias onto the straps,
 so the chip's grid joins them at their west and east ends, 4.8 um inside the
-outline. The
-top's grid feeds the partitions by TopMetal2 to TopMetal1 vias onto their
-straps, and it carries its own rows on TopMetal1 pairs in the side channels and
-the strip, with a TopMetal2 pair in the middle of each channel between
-partitions.
+outline. The top's grid feeds the partitions by TopMetal2 to TopMetal1 vias
+onto their straps, and it carries its own rows on TopMetal1 pairs in the side
+channels and the strip, with a TopMetal2 pair in the middle of each channel
+between partitions.
 
 The static IR-drop limit is 3% per rail. A partition's drop from its TopMetal1
 pins adds to the top's drop from the block's pins to those straps, so the
@@ -231,18 +234,18 @@ comes on top.
      - Run
    * - ``alc_channel``
      - 1.5%
-     - 0.09% (1.07 mV)
-     - partition's whole sign-off run, 3f66f80 layouts
+     - VDD 0.09% (1.07 mV), VSS 0.08% (0.92 mV)
+     - partition's whole sign-off run
    * - ``brodnica_alc``
      - 1.5%
-     - VDD 2.63% (31.6 mV) on one cell row just south of the snapshot
-       banks, VSS 0.12%
-     - top's whole sign-off run, 3f66f80 layouts
+     - VDD 0.38% (4.5 mV), VSS 0.12% (1.5 mV)
+     - top's whole sign-off run
 
-The top's figure is that of the run named in the table, and it misses the
-top's share. During the workload run of the testbench the same sign-off runs
-give 47.8 mW in each partition and 22.7 mW in the top's own cells, about
-214 mW for the block.
+Both levels are well inside their shares, and even added at one point the
+partition's drop and the top's drop come to 0.47% against
+the block's 3%. During the workload run of the testbench the partition's
+sign-off run gives 47.8 mW in each partition, and the top's run gives 22.7 mW
+in the top's own cells, 214 mW for the block.
 
 Clocks
 ------
@@ -277,14 +280,17 @@ Clock latency
 
 The core clock runs from its north pin along a spine of equal branches down the
 west channel to a tap beside each partition's clock pin. The partitions' trees
-start there, and the top's own sinks are delayed to meet the middle of the
-partitions' sinks at the slow corner. Each lane clock is a short tree from its
-east pin into the partition of its channel.
+start there. The top's own sinks are delayed until their middle meets the middle
+of the partitions' sinks at the slow corner, as the clock tree stage estimates
+them. Each lane clock is a short tree from its east pin into the partition of
+its channel.
 
 The figures below are late rising arrivals from the block pin with the
 constraints' 5% derate, at every flop and SRAM clock pin (``make
-clock-insertion``, 3f66f80 layouts). The slow corner is 1.08 V and 125 C, the
-fast corner 1.32 V and -40 C.
+clock-insertion``). The target reads each level's final SPEF, at nominal
+interconnect, at both corners. The slow corner is 1.08 V and 125 C, the fast
+corner 1.32 V and -40 C. The lane rows span all four lanes, and their skew is
+that within one lane.
 
 .. list-table:: Clock arrival from the block pins (ns)
    :header-rows: 1
@@ -296,13 +302,13 @@ fast corner 1.32 V and -40 C.
      - Sinks
      - Limits
    * - ``core_clk``
-     - 3.438 to 3.766 (0.328)
-     - 1.576 to 1.717 (0.141)
+     - 3.419 to 3.795 (0.375)
+     - 1.589 to 1.714 (0.126)
      - 13,550, of which 2,710 in the top and 2,710 in each partition
      - 5.1, skew 0.7
    * - ``lane_clk0`` to ``lane_clk3``
-     - 1.075 to 1.118 (0.041)
-     - 0.453 to 0.472 (0.018)
+     - 1.091 to 1.136 (0.043)
+     - 0.460 to 0.481 (0.020)
      - 449 each
      - 2.0, skew 0.5
    * - ``scan_clk``
@@ -319,45 +325,54 @@ fast corner 1.32 V and -40 C.
      - Slow
      - Fast
    * - top's own sinks, from ``core_clk``
-     - 3.495 to 3.766
-     - 1.576 to 1.687
+     - 3.585 to 3.795
+     - 1.607 to 1.702
    * - partitions' sinks, from ``core_clk``
-     - 3.438 to 3.712
-     - 1.594 to 1.717
+     - 3.419 to 3.697
+     - 1.589 to 1.714
    * - inside a partition, from its ``core_clk`` pin
-     - 1.885 to 2.128 (middle 2.006)
-     - 0.856 to 0.963 (middle 0.909)
+     - 1.973 to 2.218 (middle 2.096)
+     - 0.855 to 0.961 (middle 0.908)
    * - inside a partition, from its ``lane_clk`` pin
-     - 0.833 to 0.873 (middle 0.853)
-     - 0.363 to 0.382 (middle 0.373)
+     - 0.844 to 0.890 (middle 0.867)
+     - 0.358 to 0.377 (middle 0.368)
    * - block pin to partition pin, core clock
-     - 1.55 (``u_ch3``) to 1.59 (``u_ch0``)
-     - 0.74 to 0.75
+     - 1.45 (``u_ch2``, ``u_ch3``) to 1.49 (``u_ch0``)
+     - 0.73 to 0.76
    * - block pin to partition pin, lane clock
-     - 0.24
-     - 0.09
+     - 0.25
+     - 0.10
 
-The partition's internal latency comes from its views of the 3f66f80 layouts
+The partition's internal latency comes from its final views
 (``alc_channel_slow_latency.tcl`` and ``alc_channel_fast_latency.tcl``, the
-files that the top's spine was balanced against). The last two rows are the
-differences between the block's and the partition's figures.
+files that the top's spine was balanced against). These were written on each
+corner's own SPEF, with 1.12 (slow) and 0.88 (fast) times the nominal
+capacitance, while the block figures rest on nominal interconnect. The last two
+rows are the differences between the block's and the partition's figures, so
+they carry that difference in parasitics as well as the top's part of the
+tree. After routing, the middle of the top's own sinks lies 0.13 ns after the
+middle of the partitions' sinks at the slow corner (3.69 against 3.56 ns), and
+the two middles are equal within 0.01 ns at the fast corner. At the slow
+corner that offset and half of each spread make up the skew,
+0.13 + (0.21 + 0.28) / 2 = 0.375 ns.
 
 The forward and DAC budgets do not count from the block pin. The constraints
 call ``at_mean_arrival core_clk``, which turns each budget into one against the
 clock at a reference register, the one whose clock arrives nearest the mean
-arrival of the loaded layout. In the top's sign-off of the 3f66f80 layouts that
-was a register of the adaptation engine at each corner. Its arrival lies near
-the middle of the top's own sinks (3.495 to 3.766 ns at the slow corner, 1.576
-to 1.687 ns at the fast corner), so about 3.6 ns and 1.6 ns after the edge at
-``core_clk``. For example, a forward input
-with 3.0 ns of input delay must settle at the block pin no more than 3.0 ns
-after the edge reaches that register, which is about 6.6 ns after the edge at
-the block pin at the slow corner.
+arrival of the loaded layout. In the top's whole sign-off run on the fifth
+layouts that was a register of the adaptation engine at each corner (``u_adapt/mem1_q[26]`` at the
+slow corner and ``u_adapt/s_4_q[12]`` at the fast corner), with its clock
+3.60 ns and 1.54 ns after the edge at ``core_clk`` on sign-off's own
+parasitics of each corner. For example, a forward input with 3.0 ns of input
+delay must settle at the block pin no more than 3.0 ns after the edge reaches
+that register, which is about 6.6 ns after the edge at the block pin at the
+slow corner. The register is chosen again on every layout, so these two
+figures must be read again from the top's sign-off run of the release build.
 
 The chip's tree must therefore treat the block's ``core_clk`` pin as a sink
-that needs the clock about 3.6 ns (slow) and 1.6 ns (fast) early, so that the
-router's and the DAC interface's registers see the edge together with the
-block's reference register. Any skew left between them counts against the
+that needs the clock about 3.6 ns (slow) and 1.5 ns (fast) early on the fifth
+layouts, so that the router's and the DAC interface's registers see the edge
+together with the block's reference register. Any skew left between them counts against the
 budgets. A router register clocked s ns before the reference gives its forward
 path s ns more for setup and s ns less for hold, and a DAC interface register
 clocked s ns early does the opposite on the outputs. The lane clocks need no such
@@ -446,8 +461,7 @@ budget only so that every endpoint is timed.
 
 Flat timing of the whole hierarchy against these budgets, with the partition's
 netlist and parasitics in every copy, gives the worst slacks below at the block
-ports in functional mode (``make compare-views``, flat figures, 3f66f80
-layouts).
+ports in functional mode (``make compare-views``, flat figures).
 
 .. list-table:: Worst port slack in flat timing (ns)
    :header-rows: 1
@@ -459,20 +473,20 @@ layouts).
      - Setup, fast
      - Hold, fast
    * - ``fwd*`` in
-     - 1.591
-     - 0.584
-     - 3.154
-     - 0.416
+     - 1.620
+     - 0.577
+     - 3.167
+     - 0.408
    * - ``fb*`` in
-     - 2.944
-     - 0.460
-     - 3.380
-     - 0.510
+     - 2.943
+     - 0.444
+     - 3.381
+     - 0.502
    * - ``dac*`` out
-     - 1.640
-     - 1.098
-     - 2.920
-     - 0.161
+     - 1.672
+     - 1.110
+     - 2.930
+     - 0.167
 
 Resets
 ------
@@ -609,10 +623,10 @@ ends on a first stage.
      - 677
      - top's core tree
 
-The lengths come from ``make scan-flush-brodnica_alc`` on the final netlist of
-the 3f66f80 layouts, which shifted a pattern through all 20 chains at once
-(and through the partition's four alone in ``make scan-flush-alc_channel``). A
-full load takes 902 shift cycles, about 36 us at 25 MHz.
+The lengths come from ``make scan-flush-brodnica_alc`` on the final netlists,
+which shifted a pattern through all 20 chains at once (and through the
+partition's four alone in ``make scan-flush-alc_channel``). A full load takes
+902 shift cycles, about 36 us at 25 MHz.
 
 For shift, ``scan_mode`` and ``scan_en`` are held at 1, which puts
 ``scan_clk`` on every flop, opens the clock gates and passes the reset ports
@@ -627,10 +641,10 @@ Hand-off views
 
 ``make handoff PARTITION_STAGE=final`` writes the views of both levels into
 ``build/handoff/``, one folder for each level, from the final databases and
-the partition views that the top was built on. The figures here come from the
-views written from the 3f66f80 layouts. ``MANIFEST.txt`` names the source
-commit and databases, gives the size and SHA-256 of every file and the result
-of each check on the views.
+the partition views that the top was built on (``make handoff-views`` writes
+the same views from databases that are already built). ``MANIFEST.txt`` names
+the source commit and databases, gives the size and SHA-256 of every file and
+the result of each check on the views.
 
 .. list-table::
    :header-rows: 1
@@ -651,27 +665,30 @@ of each check on the views.
      - ``*_slow.lib``, ``*_typ.lib``, ``*_fast.lib``
      - Timing model at 1.08 V and 125 C, 1.20 V and 25 C, 1.32 V and
        -40 C, each written in its own OpenROAD run from the final database
-       and its SPEF, with zero source latency and without driving cells.
-       Clock-to-output arcs count the tree from the clock pin (for example
-       ``core_clk`` to ``dac0_iq[0]`` is 5.340 ns slow, 3.451 ns typical and
-       2.396 ns fast).
+       and that corner's SPEF, with zero source latency and without driving
+       cells. Clock-to-output arcs count the tree from the clock pin (for
+       example ``core_clk`` to ``dac0_iq[0]`` is 5.402 ns slow, 3.408 ns
+       typical and 2.303 ns fast, ``make handoff-views`` on the release
+       build).
    * - netlist
      - ``brodnica_alc.v``, ``alc_channel.v``
      - Gate-level Verilog after scan insertion, without fill and decap
        cells but with the antenna diodes that the SPEF names. The block's
        netlist instantiates ``alc_channel``.
    * - SPEF
-     - ``brodnica_alc.spef``, ``alc_channel.spef``
-     - Extracted parasitics of the final stage, one file for each level.
+     - ``*_slow.spef``, ``*_typ.spef``, ``*_fast.spef``
+     - Parasitics of the final database at each corner, from one extraction
+       with the kit's rules and the tech LEF's via resistances. The typical
+       file is the extraction itself, and the slow and fast files carry 1.12
+       and 0.88 times its capacitance with the same resistance.
    * - SDC
      - ``*.func.sdc``, ``*.shift.sdc``
      - Constraints for each level and mode as the project writes them.
    * - report
      - ``reports/gray_buses.rst``
      - The Gray-bus spread report at both corners (:doc:`gray_buses`).
-       The longest pointer bit takes 2.370 ns against 6.0 ns and the largest
-       spread is 0.595 ns against 1.0 ns (``make gray-report``, 3f66f80
-       layouts).
+       The longest pointer bit takes 2.374 ns against 6.0 ns and the largest
+       spread is 0.596 ns against 1.0 ns (``make gray-bus``).
 
 The SDC files source the sign-off command's SDC library for
 ``at_mean_arrival``, so they can only be read where that library is
@@ -681,30 +698,70 @@ Known limits
 ------------
 
 Views against flat timing
-   ``make compare-views`` timed the top of the 3f66f80 layouts on the
-   partition's Liberty views and compared it with flat timing at the
-   partition's ports. The views read optimistic for setup on every row of its
-   report, by up to 0.588 ns on the top's paths into the partitions (``u_ch1/dsk_delay[0]``,
-   slow corner). At the block's own ports the difference is smaller (forward
-   inputs 0.131 ns for setup and 0.169 ns for hold, DAC outputs 0.103 ns for
-   setup, at the slow corner). The cause has not been found. The block's
-   Liberty is written from the top timed on those views, so its arcs through
-   the partitions carry the same optimism. Flat timing of the hierarchy meets
-   setup by 0.129 ns (slow) and hold by 0.094 ns (fast) in functional mode
-   (``make flat-timing``).
+   ``make compare-views`` times the top on the partition's Liberty views and
+   compares it with flat timing on the worst path through each group of
+   partition ports. For setup the views read optimistic by up to 0.538 ns
+   at the slow corner and 0.153 ns at the fast corner, both on the top's
+   paths into the partitions' response inputs (``u_ch0/resp_word[15]``).
+   Two rows read pessimistic at the slow corner, the partitions' paths out
+   to the top's registers from ``dsk_mark`` (by 0.199 ns) and ``slot_word``
+   (by 0.070 ns). The largest hold difference is 0.172 ns optimistic at the
+   slow corner (chain outputs, ``u_ch2/dn_out_data[25]``) and 0.087 ns at
+   the fast corner (response inputs). The table gives the block's own ports
+   at the slow corner, where a positive difference means that the views are
+   optimistic.
+
+   .. list-table:: Views less flat at the slow corner (ns)
+      :header-rows: 1
+      :widths: 40 30 30
+
+      * - Ports
+        - Setup
+        - Hold
+      * - ``fwd*`` in
+        - 0.102
+        - 0.131
+      * - ``fb*`` in
+        - 0.055
+        - 0.124
+      * - ``dac*`` out
+        - 0.014
+        - -0.039
+
+   At the fast corner the block's own ports differ by at most 0.093 ns. The
+   views were written on each corner's own SPEF and the flat timing reads
+   nominal interconnect, so the two sides differ in the partition's
+   parasitics as well as in its model, and the comparison does not separate
+   the two. The cause of the model's part has not been found. The block's
+   Liberty is written from the top timed on those views, so its arcs
+   through the partitions carry the same differences, and the port slacks
+   under Port timing are the flat ones.
+   Flat timing of the hierarchy meets setup by 0.413 ns (slow) and hold by
+   0.112 ns (fast) in functional mode, and hold by 0.088 ns (slow) and
+   0.024 ns (fast) in shift (``make flat-timing``).
 
 Clock arcs of the block's Liberty
    The clock-tree-path arcs on the block's clock pins do not give the
-   insertion delay. At the fast corner the maximum arc of ``core_clk`` is
-   0.68 ns against a minimum of 1.47 ns, and the lane clock arcs are
-   0.0005 ns at both corners. The chip's tree must be balanced to the figures
-   under Clock latency. The Liberty views also model the functional mode
-   alone, and ``scan_clk`` has no arcs, so shift timing of the scan ports needs
-   the netlist and SPEF with the shift SDC.
+   insertion delay. In the release build's views, at the fast corner the
+   maximum falling arc of ``core_clk`` is 0.65 ns against a minimum of
+   1.44 ns, the minimum rising arc of 0.61 ns lies far below the earliest
+   sink's 1.59 ns, and the lane clock arcs are 0.0005 ns (``make
+   handoff-views``). The
+   chip's tree must be balanced to the figures under Clock latency. The
+   Liberty views also model the functional mode alone, and ``scan_clk`` has
+   no arcs, so shift timing of the scan ports needs the netlist and SPEF with
+   the shift SDC.
 
 Parasitics
-   The platform has one extraction rule set, so each level has one SPEF at
-   nominal interconnect, and the slow, typical and fast models all rest on it.
+   The hand-off gives one SPEF a corner, extracted with the kit's rules and
+   scaled for the slow and fast corners. The scaling covers the capacitance
+   alone, because the kit has one extraction rule set. The project's flat
+   timing, clock insertion and view comparison (``make flat-timing``, ``make
+   clock-insertion``, ``make compare-views``) read each level's final SPEF,
+   at nominal interconnect, at both corners, so the figures in these notes
+   that come from them rest on nominal interconnect. The partition's Liberty
+   views and their latency files are the exception, because they were
+   written on each corner's own SPEF.
 
 Adaptation at low levels
    With a linear amplifier the coefficient settles slightly negative, because
@@ -741,13 +798,11 @@ Requests that look alike at the ports
 Status
 ------
 
-The block is not signed off. In the whole sign-off runs of the 3f66f80
-layouts the top misses its IR-drop share (above). The partition misses hold at
-the fast corner on a down-chain input (``dn_in_addr[2]``, -0.033 ns in
-functional mode and -0.109 ns in shift) and on ``scan_out[2]`` in shift
-(-0.005 ns), and it catches 25 of 30 mutants against 26. Flat timing misses
-shift hold by 0.011 ns at the slow corner at the scan data input of one flop in
-the top (``make flat-timing``). The top's DRC and LVS had not finished
-in that run. The constraint check of the views written from those layouts
-failed on four reset exceptions whose reason stands one block above them. The
-README (Status) gives the current status and every open item.
+The block is not signed off. The partition's whole sign-off run passes every
+check but the mutants. Its setup, hold and electrical checks pass (worst setup
++0.051 ns and hold +0.041 ns), its IR drop is within its share, and DRC and
+LVS pass. It catches 25 of 30 mutants at its own scope against 26, which also
+keeps the top's ``levels`` item open. The top's whole run passes every other
+check, DRC, LVS and mutants included (worst setup +0.294 ns and hold
++0.083 ns). Flat timing passes in both modes at both corners. The README (Status) gives the current status and every open
+item.

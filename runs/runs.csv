@@ -31,3 +31,5 @@ date,level,what,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 2026-12-22,brodnica_alc,core clock spine balanced to the partitions' view latency; setup margin 0.2 ns; scan_en hold false in the flow,final,0.023,0.00,0.066,0.000,0,6418085,signoff whole run: slack electrical and clocks met; core insertion 3.77 ns and skew 0.33 ns at slow (make clock-insertion)
 2026-12-23,alc_channel,hold budgets on hop inputs and scan outputs; ECO stage (shift then func) on parasitics extracted in their own session,final,0.050,0.00,0.037,0.000,,,signoff whole run (all but drc reported at landing; only mutants open): ECO repaired shift hold and scan_in_buffer_3 350 fF and func setup -0.093; utilization 51.1%
 2026-12-23,brodnica_alc,banks' grid halo ends mid-row; data slew target 1.5 ns; scan-input hold budget; ECO stage,final,0.224,0.00,0.099,0.000,,,signoff whole run (all finished items but lvs passed at landing; IR 0.36%); flat timing passes in both modes
+2026-12-23,alc_channel,release build: views on corner-scaled parasitics; ECO fast file at 0.88,final,0.051,0.00,0.041,0.000,0,,make signoff from a clean checkout of c270af1: SIGNOFF OPEN (mutants 25 of 30 only); DRC with extra rules and LVS clean; IR 0.089%; 47.8 mW
+2026-12-23,brodnica_alc,release build: spine balanced to corner-scaled partition views,final,0.294,0.00,0.083,0.000,0,,make signoff from a clean checkout of c270af1: SIGNOFF OPEN (levels only); DRC and LVS clean; mutants 26 of 30; IR 0.38%; core insertion 3.80 ns skew 0.38 ns at slow

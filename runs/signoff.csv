@@ -2,32 +2,32 @@ name,figure,value
 alc_channel,bench_cycles,15884
 alc_channel,bench_forward_latency_cycles,11
 alc_channel,bench_samples_per_cycle,1
-alc_channel,cell_area_um2,521776
+alc_channel,cell_area_um2,522759
 alc_channel,core_area_um2,1.39938e+06
 alc_channel,die_area_um2,1.4598e+06
 alc_channel,excepted_endpoints,88
 alc_channel,exceptions,17
-alc_channel,hold_slack_ns,-0.108975
+alc_channel,hold_slack_ns,0.04125
 alc_channel,max_delays_ns,6
 alc_channel,period_ns,7.5
-alc_channel,power_mw,47.7875
-alc_channel,setup_slack_ns,0.140008
+alc_channel,power_mw,47.8396
+alc_channel,setup_slack_ns,0.05084
 alc_channel,synth_cells,31298
 alc_channel,timed_endpoints,15971
-alc_channel,wire_length_um,1.47054e+06
+alc_channel,wire_length_um,1.47918e+06
 brodnica_alc,bench_cycles,15884
 brodnica_alc,bench_forward_latency_cycles,11
 brodnica_alc,bench_samples_per_cycle,1
-brodnica_alc,cell_area_um2,408053
-brodnica_alc,core_area_um2,6.88081e+06
-brodnica_alc,die_area_um2,6.93136e+06
-brodnica_alc,excepted_endpoints,22
+brodnica_alc,cell_area_um2,394137
+brodnica_alc,core_area_um2,7.03465e+06
+brodnica_alc,die_area_um2,7.08756e+06
+brodnica_alc,excepted_endpoints,24
 brodnica_alc,exceptions,9
-brodnica_alc,hold_slack_ns,-0.044687
+brodnica_alc,hold_slack_ns,0.082974
 brodnica_alc,max_delays_ns,6
 brodnica_alc,period_ns,7.5
-brodnica_alc,power_mw,253.733
-brodnica_alc,setup_slack_ns,-0.118749
+brodnica_alc,power_mw,214.035
+brodnica_alc,setup_slack_ns,0.293997
 brodnica_alc,synth_cells,23141
-brodnica_alc,timed_endpoints,14524
-brodnica_alc,wire_length_um,1.45182e+06
+brodnica_alc,timed_endpoints,14525
+brodnica_alc,wire_length_um,1.43918e+06

@@ -16,67 +16,60 @@ partition (`alc_channel`) and ten SRAMs.
 
 ## Status
 
-The design is **not signed off**. Both levels were rebuilt from the floorplan
-with the flow as committed in `56fab20` (`runs/2026-12-23-hold-grid-eco.rst`),
-and every figure below comes from that build unless its row names another.
+The design is **not signed off**. The figures below come from the release
+build: `make signoff` on a clean checkout of `c270af1` with an empty `build/`
+(`runs/2026-12-23-release.rst`), unless a row names another run.
 
-- Timing and electrical now pass at both levels in sign-off, and every own
-  check passes, flat timing in both modes included.
-- `alc_channel` still fails mutants at its own scope (25 of 30 against 26).
-  Three attempts have missed it, and each survivor changes nothing at the
-  ports within the interface. The argument stands in `signoff/pending`. This
-  also keeps the top's `levels` item open.
-- The whole runs of this build were still in their DRC decks when these figures
-  landed, so the DRC of this build is not yet known at either level. The
-  partition's run had passed every other item, with mutants open on the
-  pending list, and the top's every item it had reached but LVS. The top's LVS
-  stops with "nothing shows that this macro is clean", as it wants the
-  partition signed off first. The table gives what had finished.
+- `alc_channel`: SIGNOFF OPEN. Its whole run passed 28 checks, DRC (with the
+  kit's extra rules), LVS, timing and electrical among them. Mutants stay open
+  at its own scope (25 of 30 against 26). Three attempts have missed it, and
+  each survivor changes nothing at the ports within the interface. The
+  argument stands in `signoff/pending`.
+- `brodnica_alc`: SIGNOFF OPEN. Its whole run passed 29 checks, DRC, LVS,
+  timing, electrical, IR and mutants (26 of 30) among them. Only `levels` is
+  open, because it wants the partition's run to say PASS.
+- Every own check passes, flat timing in both modes at both corners included.
 
-Every miss stands in `signoff/pending` with its figure. `runs/signoff.csv`
-still holds the fourth layouts' whole runs, as the runs of this build had not
-ended.
+Every miss stands in `signoff/pending` with its figure. `runs/signoff.csv` holds
+the release build's whole runs.
 
 **RTL freeze** is declared. The RTL has not changed since `7070bcd`, and a later
 change needs a reason from a report, a review or a failing test.
 
-The figures come from `signoff run signoff/alc_channel.toml -j 6 --record` and
-`signoff run signoff/brodnica_alc.toml -j 8 --record` on the final databases
-(the items that had finished at landing) and `make -k own-checks
-PARTITION_STAGE=final`. The block's coverage and mutant figures come from CI,
-on the bench as committed here.
+The figures come from the two whole runs that `make signoff` makes
+(`signoff run signoff/LEVEL.toml -j 6 --record`) and from its own checks
+(`make -k own-checks`). `make signoff` took 316 minutes and exited 0 (an OPEN verdict exits 0).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput, samples per channel per cycle | at least 1.0 | 1.0 | bench `workload` |
 | Forward latency, port to port | at most 12 cycles | 11 cycles | bench `workload` |
-| Coverage of the block bench | 90% of lines and branches | 99.7% lines, 99.4% branches | `signoff run --only coverage`, in CI |
-| Mutants caught, block | 26 of 30, 14 of 20 control | 26 of 30, 19 of 20 | `signoff run --only mutants`, in CI |
-| Coverage, partition scope (`dut.u_ch0`) | 90% of lines and branches | passes (99.7% lines, 99.5% branches on the fourth layouts) | partition whole run |
-| Mutants caught, partition scope (`dut.u_ch0`) | 26 of 30 | 25 of 30 (**open**) | partition whole run, fourth layouts |
-| Routed setup / hold, `alc_channel`, all corners and modes | no negative slack | +0.050 ns (func, slow) / +0.037 ns (shift, fast) | partition whole run |
-| Routed setup / hold, `brodnica_alc`, all corners and modes | no negative slack | +0.224 ns (func, slow) / +0.099 ns (func, fast) | top whole run |
+| Coverage of the block bench | 90% of lines and branches | 99.7% lines, 99.4% branches | top whole run |
+| Mutants caught, block | 26 of 30, 14 of 20 control | 26 of 30, 19 of 20 | top whole run |
+| Coverage, partition scope (`dut.u_ch0`) | 90% of lines and branches | 99.7% lines, 99.5% branches | partition whole run |
+| Mutants caught, partition scope (`dut.u_ch0`) | 26 of 30 | 25 of 30 (**open**), 20 of 20 control | partition whole run |
+| Routed setup / hold, `alc_channel`, all corners and modes | no negative slack | +0.051 ns (func, slow) / +0.041 ns (shift, fast) | partition whole run |
+| Routed setup / hold, `brodnica_alc`, all corners and modes | no negative slack | +0.294 ns (func, slow) / +0.083 ns (func and shift, fast) | top whole run |
 | Electrical, both levels | within the limits | passes | both whole runs |
-| DRC, LVS, antenna, routing rules, `alc_channel` | clean | LVS, antenna and routing rules clean; DRC not finished at landing (**open**) | partition whole run |
-| DRC, LVS, antenna, `brodnica_alc` | clean | antenna clean; DRC not finished at landing; LVS stops, as it wants the partition signed off first (**open**) | top whole run |
-| Static IR drop, `alc_channel` | 1.5% | 0.09% (1.07 mV), VSS 0.08% | partition whole run |
-| Static IR drop, `brodnica_alc` | 1.5% | 0.36% (4.3 mV), VSS 0.13% | top whole run |
+| DRC, LVS, antenna, routing rules, `alc_channel` | clean | clean (DRC 0 markers, with the extra rules) | partition whole run |
+| DRC, LVS, antenna, routing rules, `brodnica_alc` | clean | clean (DRC 0 markers, with the extra rules; the partitions checked as black boxes that passed in their own run) | top whole run |
+| Static IR drop, `alc_channel` | 1.5% | 0.089% (1.07 mV) | partition whole run |
+| Static IR drop, `brodnica_alc` | 1.5% | 0.38% (4.5 mV), VSS 0.12% | top whole run |
+| Power, `alc_channel`, workload | | 47.8 mW | partition whole run |
 | Power, `brodnica_alc`, workload | | 22.7 mW in the top's own cells, summed from the run's instance table; the partitions count only as their views state | top whole run |
-| Coverage, routing rules, gate-level simulation, `brodnica_alc` | | pass | top whole run |
-| Power, `alc_channel`, workload | | 47.8 mW, summed from the run's instance table | partition whole run |
-| Gate-level simulation, `alc_channel` | every run passes | passes | partition whole run |
+| Gate-level simulation, both levels | every run passes | passes | both whole runs |
 | Partition outline | at most 1,460,000 um2 | 1,800 x 811 um, 1,459,800 um2 | `signoff run` goal `die_area_um2` |
 | Block outline | at most 7,090,000 um2 | 1,859.52 x 3,811.5 um, 7,087,600 um2 | `signoff run` goal `die_area_um2` |
 | Partition utilization (cells and SRAMs over the core) | 52% | 51.1% | `make check-outline` |
 | Top channels | at most 30 um | 29.40 to 29.84 um | `make check-outline` |
-| Core clock insertion and skew | 5.1 ns, 0.7 ns | 3.79 ns, 0.42 ns at slow; 1.70 ns, 0.13 ns at fast | `make clock-insertion` |
+| Core clock insertion and skew | 5.1 ns, 0.7 ns | 3.80 ns, 0.38 ns at slow; 1.71 ns, 0.13 ns at fast | `make clock-insertion` |
 | Lane clock insertion and skew | 2.0 ns, 0.5 ns | 1.14 ns, 0.04 ns at slow; 0.48 ns, 0.02 ns at fast | `make clock-insertion` |
-| Gray-bus path and spread, both corners | 6.0 ns, 1.0 ns | worst bit 2.37 ns, spread 0.60 ns (slow) | `make gray-report`, `doc/gray_buses.rst` |
-| Flat timing, func, both corners | no negative slack | setup +0.410 ns (slow), hold +0.109 ns (fast) | `make flat-timing` |
-| Flat timing, shift, both corners | no negative slack | hold +0.206 ns (slow), +0.072 ns (fast) | `make flat-timing` |
+| Gray-bus path and spread, both corners | 6.0 ns, 1.0 ns | worst bit 2.37 ns, spread 0.60 ns (slow); 1.00 ns, 0.25 ns (fast) | `make gray-report`, `doc/gray_buses.rst` |
+| Flat timing, func, both corners | no negative slack | setup +0.413 ns (slow), hold +0.112 ns (fast) | `make flat-timing` |
+| Flat timing, shift, both corners | no negative slack | hold +0.088 ns (slow), +0.024 ns (fast) | `make flat-timing` |
 | Scan chains flushed | every chain | 20 of 20 block chains, 4 of 4 partition chains | `make scan-flush-LEVEL` |
-| Control outputs known after reset (Icarus) | none unknown | 9 of 9 known | `make reset-xcheck`, in CI |
-| Partition logic cells | plan 18,000; limit 54,000 | 29,704 | sign-off `size`, fourth layouts |
+| Control outputs known after reset (Icarus) | none unknown | 9 of 9 known | `make reset-xcheck` |
+| Partition logic cells | plan 18,000; limit 54,000 | 29,704 | sign-off `size` |
 | Top logic cells | plan 12,000; limit 36,000 | 20,113 | `runs/synthesis_size.rst` |
 
 ### Closed
@@ -93,38 +86,44 @@ on the bench as committed here.
   (`flow/brodnica_alc/spine.tcl`), balanced to the partitions' latency from
   their views: insertion and skew within the specification at both corners.
 - Hold at both levels and in flat timing: the partition's hop inputs and scan
-  outputs and the top's scan inputs now have hold budgets in the flow.
+  outputs and the top's scan inputs have hold budgets in the flow.
 - The top's IR drop: the snapshot banks' grid halo no longer takes the vias of
   the last cell row's rail.
 - The ECO stage (`flow/eco.tcl`, `flow/eco_extract.tcl`) in the chain between
   detailed routing and the final database, one session a mode, on parasitics
-  extracted in a session of their own (the cause of DRT-1010).
+  extracted in a session of their own (the cause of DRT-1010), with the fast
+  file at 0.88 of nominal.
+- Parasitics at each corner (`flow/extract_corners.tcl`) for the partition's
+  views and the hand-off, matching sign-off's own extraction on every net.
 - Outline and utilization within the locked goals.
 - Project scripts, each seen to fail on its bad case in `tests/cases/`: the
   floorplan and scan checker, the scan flush, the four-state reset check, flat
   timing, clock insertion and skew, the Gray-bus report and the outline check.
 - Hand-off views (`make handoff`, into `build/handoff/`) with their checks, each
-  seen to fail on its bad case (`make test-handoff`).
+  seen to fail on its bad case (`make test-handoff`), and the integration notes
+  (`doc/integration.rst`) on the release build's figures.
+- `make signoff` from a clean checkout, with both whole runs recorded in
+  `runs/signoff.csv`.
 
 ### Open
 
 - The partition's mutants at its own scope (25 of 30) and with them the top's
-  `levels` item.
-- DRC of this build at both levels and the top's mutants, which had not
-  reported at landing. The top's LVS waits on a signed-off partition.
-- `make signoff` from a clean checkout and release 1.0. The integration notes
-  (`doc/integration.rst`) still give the fourth layouts' figures (commit
-  `3f66f80`).
-- The views are optimistic for setup against flat timing by up to 0.59 ns on
-  the top's paths into the partitions (fourth layouts, `make compare-views`).
-  The top's Liberty has wrong clock-path arcs (a 0.68 ns max arc against a
-  1.47 ns min at fast on `core_clk`), and it covers the functional mode only.
+  `levels` item, so neither level says SIGNOFF PASS.
+- The views are optimistic for setup against flat timing by up to 0.54 ns on
+  the top's paths into the partitions (`u_ch0/resp_word[15]`, slow), and
+  pessimistic by up to 0.20 ns on others (`make compare-views` on the release
+  build). The views now carry corner-scaled parasitics while flat timing reads
+  the nominal SPEF, so the comparison cannot separate the two causes.
+- The top's Liberty has wrong clock-path arcs (at fast, `core_clk` gives a
+  0.65 ns max fall arc against a 1.44 ns min fall arc), and it covers the
+  functional mode only.
 - Flat timing (`make flat-timing`) reads each level's final SPEF at nominal
-  interconnect at both corners. The partition's views, the ECO and the
-  hand-off read the kit's extraction scaled to each corner (1.12 and 0.88 of
-  the capacitance for slow and fast).
-- The bench's twelve runs take about 67 s against the plan's 40 s.
-- CI took 35 minutes on a loaded machine against the aim of 20.
+  interconnect at both corners.
+- The bench's twelve runs take 46 s against the plan's 40 s (partition whole
+  run).
+- CI took 32 minutes beside the release build at the lowest priority; it has
+  not been timed on an idle machine since its partition checks were moved
+  beside the top's placement.
 
 ## Building and testing
 
