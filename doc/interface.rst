@@ -128,6 +128,17 @@ waits until that response has left in a marker slot, and is issued then. At the
 normal spacing of one marker every 256 cycles, a response always leaves before
 the next packet can complete.
 
+A coefficient write lands at a fixed point after its check word when no
+response is waiting and the adaptation engine sends no update in the same
+frame. If the check word is sampled on ``fwd0_iq`` at edge k, every sample of
+channel c that is sampled on ``fwdc_iq`` at edge k+6+2c or later uses the new
+value, and every earlier sample uses the old one. The two cycles per channel
+are those of the down chain. The canceller reads the coefficient of the step in
+use for every sample, so a write to that step always meets a read of it in one
+cycle, and the read returns the new value (write first). With channel 0 on step
+s, a write to step s whose check word is sampled at edge k therefore changes
+``dac0_iq`` first in the word that a receiver samples at edge k+17.
+
 Register map
 ------------
 

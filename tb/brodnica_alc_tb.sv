@@ -12,6 +12,7 @@ module brodnica_alc_tb;
   localparam int DAC_KEPT = 1024;
   localparam int FRAMES_KEPT = 8;
   localparam int LAND_CYCLES = 160;
+  localparam int COEFFICIENT_LANDING = 6;
   localparam int EXPIRY_FRAMES = 12;
   localparam int STATUS_KEPT = 16;
   localparam int MAX_STATES = 32;
@@ -3205,10 +3206,14 @@ module brodnica_alc_tb;
   // it. Write first puts the new value on the same sample after the packet on every channel, apart from
   // the two cycles that each partition adds to the down chain. Nothing else may be waiting for the chain
   // or for a marker slot, so that every access goes out at the same point after its check word.
+  // Channel c takes the new value from the forward sample that follows the check word by 6 + 2c cycles.
+  // A sample that gives one word with either value cannot show this, so only the samples that differ
+  // are held against that point.
   task automatic check_write_first(input int step);
     int value;
     longint shown;
     longint last_old;
+    longint landing;
     longint latest_old;
     longint earliest_new;
     drain_responses();
@@ -3239,6 +3244,10 @@ module brodnica_alc_tb;
       note($sformatf("ch%0d: write to step %0d in use shows %0d cycles after its check word, the old value last at %0d",
                      c, step, shown, last_old));
       if (last_old > shown) fail($sformatf("ch%0d showed the old coefficient of step %0d after the new one", c, step));
+      landing = LATENCY + COEFFICIENT_LANDING + 2 * c;
+      if (shown < landing || last_old >= landing)
+        fail($sformatf("ch%0d: write to step %0d in use shows %0d cycles after its check word and the old value last at %0d, specified %0d and %0d",
+                       c, step, shown, last_old, landing, landing - 1));
       if (last_old - 2 * c > latest_old) latest_old = last_old - 2 * c;
       if (shown - 2 * c < earliest_new) earliest_new = shown - 2 * c;
     end
