@@ -147,7 +147,7 @@ if {$step eq "table"} {
       }
       dict for {name value} [dict get $table meta] {
         if {$name ni {side corner}} {
-          dict lappend inputs $name $value
+          dict lappend inputs "$name at $corner" $value
         }
       }
     }
@@ -183,7 +183,7 @@ if {$step eq "table"} {
   dict for {name values} $inputs {
     set values [lsort -unique $values]
     dict set inputs $name $values
-    if {$name ne "views_liberty" && [llength $values] != 1} {
+    if {![string match "views_liberty *" $name] && [llength $values] != 1} {
       fail_input "the sessions read different $name: [lsort -unique $values]"
     }
   }

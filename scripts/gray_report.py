@@ -223,12 +223,20 @@ def document(tables, databases, command):
                 "the final one, so these figures are estimates until they are measured again on the "
                 "routed database with extracted parasitics.")
     lines += ["Run", "---", "", *textwrap.wrap(run, 90), ""]
+    inputs = [[f"{level} database", f"``{path}``"] for level, path in databases.items()]
     files = {}
     for table in tables:
-        files.update(table["inputs"])
-    inputs = [[f"{level} database", f"``{path}``"] for level, path in databases.items()]
+        files.update({name: path for name, path in table["inputs"].items() if name.endswith("_NETLIST")})
     inputs += [[label, f"``{files[name]}``"] for name, label in INPUTS.items() if name in files]
-    inputs += [["parasitics source", tables[0]["parasitics"]]]
+    for corner in CORNERS:
+        files = {}
+        parasitics = ""
+        for table in tables:
+            if table["corner"] == corner:
+                files.update({name: path for name, path in table["inputs"].items() if name.endswith("_SPEF")})
+                parasitics = table["parasitics"]
+        inputs += [[f"{label}, {corner}", f"``{files[name]}``"] for name, label in INPUTS.items() if name in files]
+        inputs += [[f"parasitics source, {corner}", parasitics]]
     lines += list_table(["Input", "File"], inputs, [30, 70])
     return "\n".join(lines).rstrip() + "\n", misses
 
@@ -261,12 +269,15 @@ def main():
                 if found.count((level, corner)) != 1:
                     raise BadInput(f"{found.count((level, corner))} tables for {level} at the {corner} corner, not 1")
         files = {}
+        parasitics = {}
         for table in tables:
+            corner = table["corner"]
             for name, path in table["inputs"].items():
-                if files.setdefault(name, path) != path:
-                    raise BadInput(f"{table['path']}: {name} is {path}, another table read {files[name]}")
-            if table["parasitics"] != tables[0]["parasitics"]:
-                raise BadInput(f"{table['path']}: parasitics differ from those of {tables[0]['path']}")
+                if files.setdefault((corner, name), path) != path:
+                    raise BadInput(f"{table['path']}: {name} is {path}, another {corner} table read "
+                                   f"{files[(corner, name)]}")
+            if parasitics.setdefault(corner, table["parasitics"]) != table["parasitics"]:
+                raise BadInput(f"{table['path']}: parasitics differ from those of another {corner} table")
 
         text, misses = document(tables, databases, args.command)
     except BadInput as error:

@@ -19,21 +19,24 @@ TIMING_TOP_ODB ?= $(TIMING_TOP_RESULTS)/$(TIMING_TOP_STAGE).odb
 
 # Netlists, written here from each database with every cell but the fill and decap cells.
 # The final report's own netlist also leaves out the antenna diodes, which its SPEF still
-# names, and the timer then drops the parasitics of every net that has one. Parasitics are the final report's SPEF, or
-# before it, estimated here from placement.
+# names, and the timer then drops the parasitics of every net that has one. From 6_final the
+# parasitics are extracted here at each corner, as sign-off reads them. Before it they are
+# estimated from placement, and one file serves both corners.
 TIMING_PARTITION_NETLIST ?= $(TIMING_BUILD)/views/alc_channel.$(TIMING_PARTITION_STAGE).v
 TIMING_TOP_NETLIST ?= $(TIMING_BUILD)/views/brodnica_alc.$(TIMING_TOP_STAGE).v
-spef_of = $(if $(filter 6_final,$(2)),$(1)/6_final.spef,$(TIMING_BUILD)/views/$(3).$(2).spef)
-TIMING_PARTITION_SPEF ?= $(call spef_of,$(TIMING_PARTITION_RESULTS),$(TIMING_PARTITION_STAGE),alc_channel)
-TIMING_TOP_SPEF ?= $(call spef_of,$(TIMING_TOP_RESULTS),$(TIMING_TOP_STAGE),brodnica_alc)
-parasitics_of = $(1) $(if $(filter 6_final,$(2)),extracted by OpenRCX at 6_final,estimated from placement at $(2))
-TIMING_PARASITICS ?= $(call parasitics_of,alc_channel,$(TIMING_PARTITION_STAGE)),\
-  $(call parasitics_of,brodnica_alc,$(TIMING_TOP_STAGE))
+spef_of = $(if $(filter 6_final,$(2)),$(TIMING_BUILD)/views/extracted/$(1)/$(1)_$(3).spef,$(TIMING_BUILD)/views/$(1).$(2).spef)
+partition_spef = $(call spef_of,alc_channel,$(TIMING_PARTITION_STAGE),$(1))
+top_spef = $(call spef_of,brodnica_alc,$(TIMING_TOP_STAGE),$(1))
+TIMING_SPEF_FILES = $(sort $(foreach corner,slow fast,$(call partition_spef,$(corner)) $(call top_spef,$(corner))))
+parasitics_of = $(1) $(if $(filter 6_final,$(2)),extracted by OpenRCX at 6_final for the $(3) corner,estimated from placement at $(2))
+timing_parasitics = $(call parasitics_of,alc_channel,$(TIMING_PARTITION_STAGE),$(1)),\
+  $(call parasitics_of,brodnica_alc,$(TIMING_TOP_STAGE),$(1))
 
+# Inputs of a session at one corner
 view_inputs = FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) \
-  PARTITION_NETLIST=$(TIMING_PARTITION_NETLIST) PARTITION_SPEF=$(TIMING_PARTITION_SPEF) \
-  TOP_NETLIST=$(TIMING_TOP_NETLIST) TOP_SPEF=$(TIMING_TOP_SPEF)
-timing_inputs = $(view_inputs) PARASITICS="$(TIMING_PARASITICS)" CHECK=$(CHECK)
+  PARTITION_NETLIST=$(TIMING_PARTITION_NETLIST) PARTITION_SPEF=$(call partition_spef,$(1)) \
+  TOP_NETLIST=$(TIMING_TOP_NETLIST) TOP_SPEF=$(call top_spef,$(1))
+timing_inputs = $(call view_inputs,$(1)) PARASITICS="$(call timing_parasitics,$(1))" CHECK=$(CHECK)
 
 # Netlist of a database, and its parasitics estimated from placement with the kit's layer
 # RC, which serve both corners
@@ -70,6 +73,20 @@ $(TIMING_BUILD)/views/brodnica_alc.%.v: $(TIMING_TOP_RESULTS)/%.odb
 $(TIMING_BUILD)/views/brodnica_alc.%.spef: $(TIMING_TOP_RESULTS)/%.odb
 	$(call estimate_spef,$<,$@)
 
+# Parasitics at every corner, by the extraction that the partition's views and the hand-off use
+$(TIMING_BUILD)/views/extracted/alc_channel/extract.done: $(TIMING_PARTITION_RESULTS)/6_final.odb flow/extract_corners.tcl
+	@mkdir -p $(@D)
+	$(call extract_corners,alc_channel,$(abspath $<),$(abspath $(@D)),$(@D)/extract.log)
+	touch $@
+
+$(TIMING_BUILD)/views/extracted/brodnica_alc/extract.done: $(TIMING_TOP_RESULTS)/6_final.odb flow/extract_corners.tcl
+	@mkdir -p $(@D)
+	$(call extract_corners,brodnica_alc,$(abspath $<),$(abspath $(@D)),$(@D)/extract.log)
+	touch $@
+
+$(TIMING_BUILD)/views/extracted/alc_channel/%.spef: $(TIMING_BUILD)/views/extracted/alc_channel/extract.done ;
+$(TIMING_BUILD)/views/extracted/brodnica_alc/%.spef: $(TIMING_BUILD)/views/extracted/brodnica_alc/extract.done ;
+
 $(TIMING_BUILD)/tests/%.v: $(TIMING_BUILD)/tests/%.odb
 	$(call write_netlist,$<,$@)
 
@@ -84,9 +101,9 @@ FLAT_SESSIONS := func.slow func.fast shift.slow shift.fast
 flat-timing: $(addprefix flat-timing-,$(FLAT_SESSIONS))
 	@grep -h '^FLAT ' $(addprefix $(TIMING_BUILD)/flat/,$(addsuffix .log,$(FLAT_SESSIONS)))
 
-flat-timing-%: $(TIMING_PARTITION_NETLIST) $(TIMING_PARTITION_SPEF) $(TIMING_TOP_NETLIST) $(TIMING_TOP_SPEF)
+flat-timing-%: $(TIMING_PARTITION_NETLIST) $(TIMING_TOP_NETLIST) $(TIMING_SPEF_FILES)
 	@mkdir -p $(TIMING_BUILD)/flat
-	status=0; env $(timing_inputs) TIMING_MODE=$(basename $*) TIMING_CORNER=$(subst .,,$(suffix $*)) \
+	status=0; env $(call timing_inputs,$(subst .,,$(suffix $*))) TIMING_MODE=$(basename $*) TIMING_CORNER=$(subst .,,$(suffix $*)) \
 	  $(sta_session) scripts/flat_timing.tcl > $(TIMING_BUILD)/flat/$*.log 2>&1 || status=$$?; \
 	  sed -n '/^check  group/,$$p' $(TIMING_BUILD)/flat/$*.log; \
 	  grep -E '^(FAIL (input|link|annotation)|Error)' $(TIMING_BUILD)/flat/$*.log || true; exit $$status
@@ -94,9 +111,9 @@ flat-timing-%: $(TIMING_PARTITION_NETLIST) $(TIMING_PARTITION_SPEF) $(TIMING_TOP
 # Insertion delay and skew of every clock, failing on a miss only with CHECK=1
 clock-insertion: clock-insertion-slow clock-insertion-fast
 
-clock-insertion-%: $(TIMING_PARTITION_NETLIST) $(TIMING_PARTITION_SPEF) $(TIMING_TOP_NETLIST) $(TIMING_TOP_SPEF)
+clock-insertion-%: $(TIMING_PARTITION_NETLIST) $(TIMING_TOP_NETLIST) $(TIMING_SPEF_FILES)
 	@mkdir -p $(TIMING_BUILD)/clock
-	status=0; env $(timing_inputs) TIMING_CORNER=$* $(sta_session) scripts/clock_insertion.tcl \
+	status=0; env $(call timing_inputs,$*) TIMING_CORNER=$* $(sta_session) scripts/clock_insertion.tcl \
 	  > $(TIMING_BUILD)/clock/$*.log 2>&1 || status=$$?; \
 	  sed -n '/^Limits/,$$p' $(TIMING_BUILD)/clock/$*.log; \
 	  grep -E '^(FAIL (input|link|annotation)|Error)' $(TIMING_BUILD)/clock/$*.log || true; exit $$status
@@ -105,15 +122,15 @@ clock-insertion-%: $(TIMING_PARTITION_NETLIST) $(TIMING_PARTITION_SPEF) $(TIMING
 GRAY_SESSIONS := alc_channel.slow alc_channel.fast brodnica_alc.slow brodnica_alc.fast
 gray-bus: $(addprefix gray-bus-,$(GRAY_SESSIONS))
 
-gray-bus-alc_channel.%: $(TIMING_PARTITION_NETLIST) $(TIMING_PARTITION_SPEF)
+gray-bus-alc_channel.%: $(TIMING_PARTITION_NETLIST) $(TIMING_SPEF_FILES)
 	@mkdir -p $(TIMING_BUILD)/gray
-	status=0; env $(timing_inputs) GRAY_LEVEL=alc_channel TIMING_CORNER=$* $(sta_session) scripts/gray_bus.tcl \
+	status=0; env $(call timing_inputs,$*) GRAY_LEVEL=alc_channel TIMING_CORNER=$* $(sta_session) scripts/gray_bus.tcl \
 	  > $(TIMING_BUILD)/gray/alc_channel.$*.log 2>&1 || status=$$?; \
 	  grep -E '^(PASS|FAIL|Error|gray_bus)' $(TIMING_BUILD)/gray/alc_channel.$*.log || true; exit $$status
 
-gray-bus-brodnica_alc.%: $(TIMING_PARTITION_NETLIST) $(TIMING_PARTITION_SPEF) $(TIMING_TOP_NETLIST) $(TIMING_TOP_SPEF)
+gray-bus-brodnica_alc.%: $(TIMING_PARTITION_NETLIST) $(TIMING_TOP_NETLIST) $(TIMING_SPEF_FILES)
 	@mkdir -p $(TIMING_BUILD)/gray
-	status=0; env $(timing_inputs) GRAY_LEVEL=brodnica_alc TIMING_CORNER=$* $(sta_session) scripts/gray_bus.tcl \
+	status=0; env $(call timing_inputs,$*) GRAY_LEVEL=brodnica_alc TIMING_CORNER=$* $(sta_session) scripts/gray_bus.tcl \
 	  > $(TIMING_BUILD)/gray/brodnica_alc.$*.log 2>&1 || status=$$?; \
 	  grep -E '^(PASS|FAIL|Error|gray_bus)' $(TIMING_BUILD)/gray/brodnica_alc.$*.log || true; exit $$status
 
@@ -126,11 +143,11 @@ GRAY_TABLES := $(addprefix $(GRAY_RUN)/,$(addsuffix .tsv,$(GRAY_SESSIONS)))
 gray_report = python3 scripts/gray_report.py \
   --database alc_channel=$(TIMING_PARTITION_ODB) --database brodnica_alc=$(TIMING_TOP_ODB)
 
-$(GRAY_RUN)/%.tsv: $(TIMING_PARTITION_NETLIST) $(TIMING_PARTITION_SPEF) $(TIMING_TOP_NETLIST) $(TIMING_TOP_SPEF) \
+$(GRAY_RUN)/%.tsv: $(TIMING_PARTITION_NETLIST) $(TIMING_TOP_NETLIST) $(TIMING_SPEF_FILES) \
     scripts/gray_bus.tcl scripts/flat_timing.tcl $(wildcard constraints/*.func.sdc)
 	@mkdir -p $(@D)
 	rm -f $@.new
-	status=0; env $(timing_inputs) GRAY_LEVEL=$(basename $*) GRAY_TABLE=$@.new TIMING_CORNER=$(subst .,,$(suffix $*)) \
+	status=0; env $(call timing_inputs,$(subst .,,$(suffix $*))) GRAY_LEVEL=$(basename $*) GRAY_TABLE=$@.new TIMING_CORNER=$(subst .,,$(suffix $*)) \
 	  $(sta_session) scripts/gray_bus.tcl > $(@:.tsv=.log) 2>&1 || status=$$?; \
 	  grep -E '^(PASS|FAIL|Error|gray_bus)' $(@:.tsv=.log) || true; \
 	  [ $$status -le 1 ] && mv $@.new $@
@@ -173,15 +190,15 @@ compare-views: compare-views-slow compare-views-fast
 	COMPARE_STEP=table COMPARE_DIR=$(COMPARE_BUILD) COMPARE_RST=$(COMPARE_BUILD)/compare_views.rst \
 	  PARTITION_ODB=$(TIMING_PARTITION_ODB) TOP_ODB=$(TIMING_TOP_ODB) tclsh scripts/compare_views.tcl
 
-compare-views-slow compare-views-fast: compare-views-%: $(TIMING_PARTITION_NETLIST) $(TIMING_PARTITION_SPEF) \
-    $(TIMING_TOP_NETLIST) $(TIMING_TOP_SPEF)
+compare-views-slow compare-views-fast: compare-views-%: $(TIMING_PARTITION_NETLIST) $(TIMING_TOP_NETLIST) \
+    $(TIMING_SPEF_FILES)
 	@mkdir -p $(COMPARE_BUILD)
 	rm -f $(COMPARE_BUILD)/views.$*.tsv $(COMPARE_BUILD)/flat.$*.tsv
-	status=0; env $(timing_inputs) COMPARE_STEP=views COMPARE_VIEWS=$(COMPARE_VIEWS) TIMING_CORNER=$* \
+	status=0; env $(call timing_inputs,$*) COMPARE_STEP=views COMPARE_VIEWS=$(COMPARE_VIEWS) TIMING_CORNER=$* \
 	  COMPARE_TABLE=$(COMPARE_BUILD)/views.$*.tsv $(sta_session) scripts/compare_views.tcl \
 	  > $(COMPARE_BUILD)/views.$*.log 2>&1 || status=$$?; \
 	  grep -E '^(FAIL|Error|compare_views)' $(COMPARE_BUILD)/views.$*.log || true; exit $$status
-	status=0; env $(timing_inputs) COMPARE_STEP=flat COMPARE_VIEWS_TABLE=$(COMPARE_BUILD)/views.$*.tsv \
+	status=0; env $(call timing_inputs,$*) COMPARE_STEP=flat COMPARE_VIEWS_TABLE=$(COMPARE_BUILD)/views.$*.tsv \
 	  TIMING_CORNER=$* COMPARE_TABLE=$(COMPARE_BUILD)/flat.$*.tsv $(sta_session) scripts/compare_views.tcl \
 	  > $(COMPARE_BUILD)/flat.$*.log 2>&1 || status=$$?; \
 	  grep -E '^(FAIL|Error|compare_views)' $(COMPARE_BUILD)/flat.$*.log || true; exit $$status
@@ -197,12 +214,12 @@ check-outline: $(TIMING_PARTITION_ODB) $(TIMING_TOP_ODB)
 
 # Every script must fail on its bad case, and for the expected reason
 TIMING_TESTS := $(TIMING_BUILD)/tests
-test_inputs = $(view_inputs) PARASITICS="estimated from placement where the bad case changed a database"
+test_inputs = $(call view_inputs,slow) PARASITICS="estimated from placement where the bad case changed a database"
 test-timing-scripts: test-flat-timing test-clock-insertion test-gray-bus test-check-outline
 
-test-flat-timing: $(TIMING_PARTITION_NETLIST) $(TIMING_PARTITION_SPEF) $(TIMING_TOP_NETLIST) $(TIMING_TOP_SPEF)
+test-flat-timing: $(TIMING_PARTITION_NETLIST) $(TIMING_TOP_NETLIST) $(TIMING_SPEF_FILES)
 	@mkdir -p $(TIMING_TESTS)
-	BAD_INPUT=$(TIMING_PARTITION_SPEF) BAD_OUTPUT=$(TIMING_TESTS)/spef_without_lane_rx.spef \
+	BAD_INPUT=$(call partition_spef,slow) BAD_OUTPUT=$(TIMING_TESTS)/spef_without_lane_rx.spef \
 	  tclsh tests/cases/spef_without_lane_rx.tcl
 	if env $(test_inputs) PARTITION_SPEF=$(TIMING_TESTS)/spef_without_lane_rx.spef \
 	    TIMING_MODE=func TIMING_CORNER=slow \
@@ -211,7 +228,7 @@ test-flat-timing: $(TIMING_PARTITION_NETLIST) $(TIMING_PARTITION_SPEF) $(TIMING_
 	fi
 	grep '^FAIL annotation' $(TIMING_TESTS)/flat_timing.log
 
-test-clock-insertion: $(TIMING_PARTITION_NETLIST) $(TIMING_PARTITION_SPEF) \
+test-clock-insertion: $(TIMING_PARTITION_NETLIST) $(call partition_spef,slow) \
     $(TIMING_TESTS)/slow_lane_clock.v $(TIMING_TESTS)/slow_lane_clock.spef
 	if env $(test_inputs) CHECK=1 TOP_NETLIST=$(TIMING_TESTS)/slow_lane_clock.v \
 	    TOP_SPEF=$(TIMING_TESTS)/slow_lane_clock.spef TIMING_CORNER=slow \
