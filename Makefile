@@ -34,7 +34,7 @@ PARTITION_VIEWS := $(CURDIR)/$(BUILD)/alc_channel/views/$(PARTITION_STAGE)
 PARTITION_GDS := $(CURDIR)/$(call results,alc_channel)/6_final.gds
 export PARTITION_VIEWS PARTITION_GDS
 
-.PHONY: all synth place ci ci-bench ci-model ci-partition ci-top early check-floorplan test-check-floorplan clean-flow detector-sweep pictures \
+.PHONY: all synth place ci ci-bench ci-coverage ci-model ci-partition ci-top early check-floorplan test-check-floorplan clean-flow detector-sweep pictures \
   picture-assembled
 all: place
 
@@ -232,11 +232,15 @@ test-check-floorplan: $(BUILD)/alc_channel/place.done
 # the top's placement. The placements run at the layouts' thread count, so that CI checks the
 # placement that a full build makes.
 ci:
-	$(MAKE) -k -j4 --output-sync=target ci-bench ci-model ci-partition ci-top
+	$(MAKE) -k -j5 --output-sync=target ci-bench ci-coverage ci-model ci-partition ci-top
 
-# Mutants share the machine with the placements: 6 + 8 threads
+# The bench and its coverage build compile side by side, as each compile takes most of ten
+# minutes; with the placements that makes 3 + 3 + 8 threads
 ci-bench:
-	signoff run signoff/brodnica_alc.toml --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff/brodnica_alc.ci
+	signoff run signoff/brodnica_alc.toml --only lock,design,bench,mutants -j 3 --out $(BUILD)/signoff/brodnica_alc.ci
+
+ci-coverage:
+	signoff run signoff/brodnica_alc.toml --only coverage -j 3 --out $(BUILD)/signoff/brodnica_alc.coverage
 
 ci-partition: $(BUILD)/alc_channel/place.done
 	$(MAKE) --no-print-directory check-floorplan-alc_channel test-check-floorplan reset-xcheck scan-flush-alc_channel \
