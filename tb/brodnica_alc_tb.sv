@@ -3444,23 +3444,115 @@ module brodnica_alc_tb;
     check_lane_errors();
   endtask
 
-  task automatic run_selected();
-    case (test_name)
-      "workload": run_workload();
-      "configuration": run_configuration();
-      "deskew": run_deskew();
-      "reset": run_reset();
-      "adaptation": run_adaptation();
-      "capture": run_capture();
-      "detector": run_detector();
-      "limits": run_limits();
-      "bins": run_bins();
-      "coefficients": run_coefficients();
-      "lanes": run_lanes();
-      "clock_loss": run_clock_loss();
-      default: fail($sformatf("unknown test %s", test_name));
+  // Each run has a process of its own. Verilator inlines every task into the process that calls it,
+  // and one process that called all twelve runs became a 32 MB C++ function that took about twelve
+  // minutes to compile.
+  bit selected_start;
+  bit selected_done;
+
+  function automatic bit known_test(input string name);
+    case (name)
+      "workload", "configuration", "deskew", "reset", "adaptation", "capture", "detector", "limits", "bins",
+      "coefficients", "lanes", "clock_loss": return 1;
+      default: return 0;
     endcase
-  endtask
+  endfunction
+
+  initial begin
+    wait (selected_start);
+    if (test_name == "workload") begin
+      run_workload();
+      selected_done = 1;
+    end
+  end
+
+  initial begin
+    wait (selected_start);
+    if (test_name == "configuration") begin
+      run_configuration();
+      selected_done = 1;
+    end
+  end
+
+  initial begin
+    wait (selected_start);
+    if (test_name == "deskew") begin
+      run_deskew();
+      selected_done = 1;
+    end
+  end
+
+  initial begin
+    wait (selected_start);
+    if (test_name == "reset") begin
+      run_reset();
+      selected_done = 1;
+    end
+  end
+
+  initial begin
+    wait (selected_start);
+    if (test_name == "adaptation") begin
+      run_adaptation();
+      selected_done = 1;
+    end
+  end
+
+  initial begin
+    wait (selected_start);
+    if (test_name == "capture") begin
+      run_capture();
+      selected_done = 1;
+    end
+  end
+
+  initial begin
+    wait (selected_start);
+    if (test_name == "detector") begin
+      run_detector();
+      selected_done = 1;
+    end
+  end
+
+  initial begin
+    wait (selected_start);
+    if (test_name == "limits") begin
+      run_limits();
+      selected_done = 1;
+    end
+  end
+
+  initial begin
+    wait (selected_start);
+    if (test_name == "bins") begin
+      run_bins();
+      selected_done = 1;
+    end
+  end
+
+  initial begin
+    wait (selected_start);
+    if (test_name == "coefficients") begin
+      run_coefficients();
+      selected_done = 1;
+    end
+  end
+
+  initial begin
+    wait (selected_start);
+    if (test_name == "lanes") begin
+      run_lanes();
+      selected_done = 1;
+    end
+  end
+
+  initial begin
+    wait (selected_start);
+    if (test_name == "clock_loss") begin
+      run_clock_loss();
+      selected_done = 1;
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Main
@@ -3506,7 +3598,12 @@ module brodnica_alc_tb;
         finish_bench();
       end
     join_none
-    run_selected();
+    if (!known_test(test_name)) begin
+      fail($sformatf("unknown test %s", test_name));
+      finish_bench();
+    end
+    selected_start = 1;
+    wait (selected_done);
     drain_responses();
     finish_bench();
   end
