@@ -19,10 +19,10 @@ derivation of the floorplan and of the budgets in :doc:`specification`.
 
 The figures in these notes come from the release build (``make signoff``
 from a clean checkout of ``c270af1``), read from the final databases of both
-levels or measured on them by the project's checks and by the partition's
-whole sign-off run. A few figures still come from the fifth layouts (built
-from ``56fab20``), and each of them says so. Each figure names the target or
-run that gave it.
+levels or measured on them by the project's checks and by the whole sign-off
+runs. The clock, flat timing and view comparison figures were measured on the
+same databases with the checks of ``1fd6e7e``, which read each corner's own
+parasitics. Each figure names the target or run that gave it.
 
 Outline
 -------
@@ -179,9 +179,9 @@ TopMetal1 and TopMetal2, with Metal5 straps over the snapshot banks.
 
 The partition's abstract blocks Metal1 to TopMetal1 over its whole outline and
 leaves TopMetal2 to the level above, where the top's supply straps cross it.
-The block's abstract (as ``make handoff-views`` wrote it for the fifth
-layouts) blocks Metal1 to TopMetal2 over its whole outline apart from a strip
-3.15 um high along the south edge, which it leaves open. The chip can therefore route nothing over the
+The block's abstract (``make handoff-views`` on the release build) blocks
+Metal1 to TopMetal2 over its whole outline apart from a strip 2.795 um high
+along the south edge, which it leaves open. The chip can therefore route nothing over the
 block, and its wires reach the block's pins only at the edges.
 
 Power
@@ -287,8 +287,8 @@ its channel.
 
 The figures below are late rising arrivals from the block pin with the
 constraints' 5% derate, at every flop and SRAM clock pin (``make
-clock-insertion``). The target reads each level's final SPEF, at nominal
-interconnect, at both corners. The slow corner is 1.08 V and 125 C, the fast
+clock-insertion``). The target reads each level's final database extracted
+at the corner of the session, as sign-off does. The slow corner is 1.08 V and 125 C, the fast
 corner 1.32 V and -40 C. The lane rows span all four lanes, and their skew is
 that within one lane.
 
@@ -302,13 +302,13 @@ that within one lane.
      - Sinks
      - Limits
    * - ``core_clk``
-     - 3.419 to 3.795 (0.375)
-     - 1.589 to 1.714 (0.126)
+     - 3.526 to 3.874 (0.348)
+     - 1.534 to 1.664 (0.130)
      - 13,550, of which 2,710 in the top and 2,710 in each partition
      - 5.1, skew 0.7
    * - ``lane_clk0`` to ``lane_clk3``
-     - 1.091 to 1.136 (0.043)
-     - 0.460 to 0.481 (0.020)
+     - 1.128 to 1.177 (0.047)
+     - 0.444 to 0.464 (0.019)
      - 449 each
      - 2.0, skew 0.5
    * - ``scan_clk``
@@ -325,11 +325,11 @@ that within one lane.
      - Slow
      - Fast
    * - top's own sinks, from ``core_clk``
-     - 3.585 to 3.795
-     - 1.607 to 1.702
+     - 3.655 to 3.874
+     - 1.572 to 1.664
    * - partitions' sinks, from ``core_clk``
-     - 3.419 to 3.697
-     - 1.589 to 1.714
+     - 3.526 to 3.819
+     - 1.534 to 1.662
    * - inside a partition, from its ``core_clk`` pin
      - 1.973 to 2.218 (middle 2.096)
      - 0.855 to 0.961 (middle 0.908)
@@ -337,41 +337,42 @@ that within one lane.
      - 0.844 to 0.890 (middle 0.867)
      - 0.358 to 0.377 (middle 0.368)
    * - block pin to partition pin, core clock
-     - 1.45 (``u_ch2``, ``u_ch3``) to 1.49 (``u_ch0``)
-     - 0.73 to 0.76
+     - 1.55 (``u_ch2``) to 1.60 (``u_ch0``)
+     - 0.68 to 0.70
    * - block pin to partition pin, lane clock
-     - 0.25
-     - 0.10
+     - 0.29
+     - 0.09
 
 The partition's internal latency comes from its final views
 (``alc_channel_slow_latency.tcl`` and ``alc_channel_fast_latency.tcl``, the
 files that the top's spine was balanced against). These were written on each
 corner's own SPEF, with 1.12 (slow) and 0.88 (fast) times the nominal
-capacitance, while the block figures rest on nominal interconnect. The last two
-rows are the differences between the block's and the partition's figures, so
-they carry that difference in parasitics as well as the top's part of the
-tree. After routing, the middle of the top's own sinks lies 0.13 ns after the
-middle of the partitions' sinks at the slow corner (3.69 against 3.56 ns), and
-the two middles are equal within 0.01 ns at the fast corner. At the slow
-corner that offset and half of each spread make up the skew,
-0.13 + (0.21 + 0.28) / 2 = 0.375 ns.
+capacitance, as are the block figures. The latency files give arrivals
+without the 5% derate that the block figures carry. The last two rows are the
+differences between the block's and the partition's figures, so they hold the
+top's part of the tree and that derate on the partition's part. After
+routing, the middle of the top's own sinks lies 0.09 ns after the middle of
+the partitions' sinks at the slow corner (3.76 against 3.67 ns), and 0.02 ns
+after it at the fast corner. At the slow corner that offset and half of each
+spread make up the skew, 0.09 + (0.22 + 0.29) / 2 = 0.35 ns.
 
 The forward and DAC budgets do not count from the block pin. The constraints
 call ``at_mean_arrival core_clk``, which turns each budget into one against the
 clock at a reference register, the one whose clock arrives nearest the mean
-arrival of the loaded layout. In the top's whole sign-off run on the fifth
-layouts that was a register of the adaptation engine at each corner (``u_adapt/mem1_q[26]`` at the
-slow corner and ``u_adapt/s_4_q[12]`` at the fast corner), with its clock
-3.60 ns and 1.54 ns after the edge at ``core_clk`` on sign-off's own
-parasitics of each corner. For example, a forward input with 3.0 ns of input
-delay must settle at the block pin no more than 3.0 ns after the edge reaches
-that register, which is about 6.6 ns after the edge at the block pin at the
-slow corner. The register is chosen again on every layout, so these two
-figures must be read again from the top's sign-off run of the release build.
+arrival of the loaded layout. In the top's whole sign-off run of the release
+build that was a register of the adaptation engine at each corner
+(``u_adapt/difference_low_q[14]`` at the slow corner and
+``u_adapt/wr_data_q[28]`` at the fast corner, from the run's effective
+constraints). Flat timing on each corner's parasitics puts their clocks
+3.78 ns and 1.62 ns after the edge at ``core_clk`` (late arrivals with the 5%
+derate). For example, a forward input with 3.0 ns of input delay must settle
+at the block pin no more than 3.0 ns after the edge reaches that register,
+which is about 6.8 ns after the edge at the block pin at the slow corner. The
+register is chosen again on every layout.
 
 The chip's tree must therefore treat the block's ``core_clk`` pin as a sink
-that needs the clock about 3.6 ns (slow) and 1.5 ns (fast) early on the fifth
-layouts, so that the router's and the DAC interface's registers see the edge
+that needs the clock about 3.8 ns (slow) and 1.6 ns (fast) early on the release
+build, so that the router's and the DAC interface's registers see the edge
 together with the block's reference register. Any skew left between them counts against the
 budgets. A router register clocked s ns before the reference gives its forward
 path s ns more for setup and s ns less for hold, and a DAC interface register
@@ -687,8 +688,8 @@ the result of each check on the views.
    * - report
      - ``reports/gray_buses.rst``
      - The Gray-bus spread report at both corners (:doc:`gray_buses`).
-       The longest pointer bit takes 2.374 ns against 6.0 ns and the largest
-       spread is 0.596 ns against 1.0 ns (``make gray-bus``).
+       The longest pointer bit takes 2.387 ns against 6.0 ns and the largest
+       spread is 0.592 ns against 1.0 ns (``make gray-report``).
 
 The SDC files source the sign-off command's SDC library for
 ``at_mean_arrival``, so they can only be read where that library is
@@ -700,45 +701,52 @@ Known limits
 Views against flat timing
    ``make compare-views`` times the top on the partition's Liberty views and
    compares it with flat timing on the worst path through each group of
-   partition ports. For setup the views read optimistic by up to 0.538 ns
-   at the slow corner and 0.153 ns at the fast corner, both on the top's
-   paths into the partitions' response inputs (``u_ch0/resp_word[15]``).
-   Two rows read pessimistic at the slow corner, the partitions' paths out
-   to the top's registers from ``dsk_mark`` (by 0.199 ns) and ``slot_word``
-   (by 0.070 ns). The largest hold difference is 0.172 ns optimistic at the
-   slow corner (chain outputs, ``u_ch2/dn_out_data[25]``) and 0.087 ns at
-   the fast corner (response inputs). The table gives the block's own ports
-   at the slow corner, where a positive difference means that the views are
-   optimistic.
+   partition ports, both on each corner's own parasitics. For setup the views
+   read optimistic by 0.024 to 0.511 ns at the slow corner and by 0.008 to
+   0.164 ns at the fast corner, most on the top's paths into the partitions'
+   response inputs (``u_ch0/resp_word[15]`` and ``resp_word[13]``). For hold
+   they read optimistic by up to 0.155 ns at the slow corner and 0.069 ns at
+   the fast corner, and pessimistic by up to 0.075 ns (slow, ``dac2_iq[1]``).
+   The table gives the block's own ports, where a positive difference means
+   that the views are optimistic.
 
-   .. list-table:: Views less flat at the slow corner (ns)
+   .. list-table:: Views less flat (ns)
       :header-rows: 1
-      :widths: 40 30 30
+      :widths: 28 18 18 18 18
 
       * - Ports
-        - Setup
-        - Hold
+        - Setup, slow
+        - Hold, slow
+        - Setup, fast
+        - Hold, fast
       * - ``fwd*`` in
-        - 0.102
-        - 0.131
-      * - ``fb*`` in
+        - 0.158
+        - 0.154
+        - 0.073
         - 0.055
-        - 0.124
+      * - ``fb*`` in
+        - 0.091
+        - 0.155
+        - 0.037
+        - 0.051
       * - ``dac*`` out
-        - 0.014
-        - -0.039
+        - 0.082
+        - -0.075
+        - 0.015
+        - -0.012
 
-   At the fast corner the block's own ports differ by at most 0.093 ns. The
-   views were written on each corner's own SPEF and the flat timing reads
-   nominal interconnect, so the two sides differ in the partition's
-   parasitics as well as in its model, and the comparison does not separate
-   the two. The cause of the model's part has not been found. The block's
-   Liberty is written from the top timed on those views, so its arcs
+   On the inputs both setup and hold read optimistic by about 5% of the
+   partition's own clock latency and data path (0.1 to 0.15 ns at the slow
+   corner). That fits the 5% derate, which flat timing applies inside the
+   partition and the views' arcs do not hold, since ``write_timing_model``
+   writes the same arcs with the derate set. Whether the derate accounts for
+   the whole difference has not been tested. The
+   block's Liberty is written from the top timed on those views, so its arcs
    through the partitions carry the same differences, and the port slacks
-   under Port timing are the flat ones.
-   Flat timing of the hierarchy meets setup by 0.413 ns (slow) and hold by
-   0.112 ns (fast) in functional mode, and hold by 0.088 ns (slow) and
-   0.024 ns (fast) in shift (``make flat-timing``).
+   under Port timing are the flat ones. Flat timing of the hierarchy meets
+   setup by 0.076 ns (slow) and hold by 0.083 ns (fast) in functional mode,
+   and hold by 0.044 ns (slow) and 0.029 ns (fast) in shift (``make
+   flat-timing``).
 
 Clock arcs of the block's Liberty
    The clock-tree-path arcs on the block's clock pins do not give the
@@ -756,12 +764,8 @@ Parasitics
    The hand-off gives one SPEF a corner, extracted with the kit's rules and
    scaled for the slow and fast corners. The scaling covers the capacitance
    alone, because the kit has one extraction rule set. The project's flat
-   timing, clock insertion and view comparison (``make flat-timing``, ``make
-   clock-insertion``, ``make compare-views``) read each level's final SPEF,
-   at nominal interconnect, at both corners, so the figures in these notes
-   that come from them rest on nominal interconnect. The partition's Liberty
-   views and their latency files are the exception, because they were
-   written on each corner's own SPEF.
+   timing, clock insertion, Gray-bus and view comparison targets extract both
+   levels in the same way and read each corner's own file.
 
 Adaptation at low levels
    With a linear amplifier the coefficient settles slightly negative, because
@@ -798,11 +802,10 @@ Requests that look alike at the ports
 Status
 ------
 
-The block is not signed off. The partition's whole sign-off run passes every
-check but the mutants. Its setup, hold and electrical checks pass (worst setup
-+0.051 ns and hold +0.041 ns), its IR drop is within its share, and DRC and
-LVS pass. It catches 25 of 30 mutants at its own scope against 26, which also
-keeps the top's ``levels`` item open. The top's whole run passes every other
-check, DRC, LVS and mutants included (worst setup +0.294 ns and hold
-+0.083 ns). Flat timing passes in both modes at both corners. The README (Status) gives the current status and every open
-item.
+Both levels are signed off. The partition's whole sign-off run and the top's
+say SIGNOFF PASS, the top's ``levels`` item included (``make signoff`` on the
+release build at ``6055ece``). The partition's worst setup is +0.051 ns and
+hold +0.041 ns, and it catches 26 of 30 mutants at its own scope. The top's
+worst setup is +0.294 ns and hold +0.083 ns. Flat timing passes in both modes
+at both corners. The README (Status) gives the current status and the listed
+limits.

@@ -17,9 +17,11 @@ The block is built in IHP SG13G2 for a core period of 7.5 ns. Throughput is one
 complex sample per channel per core cycle, with no stalls. The ports, registers,
 packets and resets are specified in :doc:`interface`, and the arithmetic in
 :doc:`datapath`. Both levels are laid out to GDS, and the layouts described
-here are the fifth, built from ``56fab20``. Every figure measured on a layout
-names the run that made it. The block is not yet signed off, and the README
-(Status) lists what is still open.
+here are those of the release build (``make signoff`` from a clean checkout of
+``c270af1``). They follow the fifth layouts (built from ``56fab20``) with the
+partition's ECO and views on each corner's parasitics. Every figure measured on a layout
+names the run that made it. Both levels are signed off, and the README
+(Status) lists the known limits.
 
 Levels and sizes
 ----------------
@@ -677,9 +679,10 @@ pin on the fourth layouts), so the balance made at the slow corner holds at the
 fast corner as well. The flow's hold repair at both corners covers what is
 left.
 
-``make clock-insertion`` on the fifth layouts, built from ``56fab20``, measures
-the core clock at 3.79 ns of insertion and 0.42 ns of skew at the slow corner,
-and 1.70 ns and 0.13 ns at the fast corner, against 5.1 ns and 0.7 ns.
+``make clock-insertion`` on the release build's databases, with the checks of
+``1fd6e7e`` on each corner's parasitics, measures the core clock at 3.87 ns of
+insertion and 0.35 ns of skew at the slow corner, and 1.66 ns and 0.13 ns at
+the fast corner, against 5.1 ns and 0.7 ns.
 
 Each lane tree is one clock mux and a few buffers from its east pin, and it is
 kept short for the hold check at the lane capture (DR8 in :doc:`design_review`).
@@ -699,10 +702,10 @@ matters. This is the flip-flop min-delay condition with the clock skew counted
 against it ([Sequential]_, sections "Min-Delay: Flip-Flops" and "Skew:
 Flip-Flops"), with the lane insertion in the role of the skew. If the insertion
 cannot be held under 0.5 ns, the data gets hold delay instead. ``make
-clock-insertion`` on the fifth layouts measures the lane clocks at 1.14 ns of
-insertion and 0.04 ns of skew at the slow corner, and 0.48 ns and 0.02 ns at the
-fast corner with the late derate, against 2.0 ns and 0.5 ns. The fast figure
-lies under the 0.525 ns assumed above.
+clock-insertion`` on the release build (checks of ``1fd6e7e``) measures the lane
+clocks at 1.18 ns of insertion and 0.05 ns of skew at the slow corner, and
+0.46 ns and 0.02 ns at the fast corner with the late derate, against 2.0 ns and
+0.5 ns. The fast figure lies under the 0.525 ns assumed above.
 
 Budgets
 -------
@@ -831,9 +834,10 @@ parasitics. It runs two sessions for each mode, shift first and func last, so
 that the functional setup repair has the last word. The first session extracts
 with the kit's rules and writes one parasitics file with 1.12 times the
 capacitance for the slow corner and one with 0.88 times for the fast corner,
-since the kit's rules are nominal. The partition's views and the hand-off
-read the same three files of the final database, one for each corner, written
-by ``flow/extract_corners.tcl``. The extraction has its own session because
+since the kit's rules are nominal. The partition's views, the hand-off and the
+project's flat timing, clock and Gray-bus checks read the same three files of
+the final database, one for each corner, written by
+``flow/extract_corners.tcl``. The extraction has its own session because
 in the repair's session it reorders the stored wires. Detailed routing then
 stopped with DRT-1010 on wires that begin at off-track pins, and the database
 lost the router's minimum-area patches (run record "Hop-input hold, the rail
@@ -897,7 +901,9 @@ take about 67 s, which the README lists as open (Status, Open).
        differ in single bits
    * - coefficients
      - distinct coefficients at steps that differ in each address bit, used by
-       the canceller on every channel, and both halves read back
+       the canceller on every channel, and both halves read back; a write to
+       the step in use, which must land at the point that :doc:`interface`
+       gives, on every channel
    * - lanes
      - a lane rejoining too late to be delayed, read delays of 7 to 10, a
        lane mask that leaves a lane out, acquisition while a lane outside the
@@ -933,13 +939,12 @@ The integration notes (Known limits) give the figures for each of these.
   lands last, and at the ports this cannot be told from a write one cycle after
   the update (:doc:`interface`, Requests that meet on one resource). Equal
   engine updates likewise give the same DAC samples whichever of them landed.
-- The partition's views read optimistic for setup against flat timing on the
-  top's paths into the partitions, and the cause has not been found.
+- The partition's views read optimistic against flat timing on the top's paths
+  into the partitions, by up to 0.51 ns for setup at the slow corner. On the
+  inputs the difference fits the 5% derate that the views' arcs leave out,
+  which has not been tested.
 - The clock-path arcs of the block's Liberty do not give the insertion delay,
   and the Liberty views model the functional mode alone.
-- Flat timing (``make flat-timing``) reads each level's SPEF from the final
-  stage, at nominal interconnect, at both corners. The partition's views, the
-  ECO and the hand-off read parasitics scaled to their corner.
 
 References
 ----------

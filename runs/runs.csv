@@ -33,3 +33,5 @@ date,level,what,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 2026-12-23,brodnica_alc,banks' grid halo ends mid-row; data slew target 1.5 ns; scan-input hold budget; ECO stage,final,0.224,0.00,0.099,0.000,,,signoff whole run (all finished items but lvs passed at landing; IR 0.36%); flat timing passes in both modes
 2026-12-23,alc_channel,release build: views on corner-scaled parasitics; ECO fast file at 0.88,final,0.051,0.00,0.041,0.000,0,,make signoff from a clean checkout of c270af1: SIGNOFF OPEN (mutants 25 of 30 only); DRC with extra rules and LVS clean; IR 0.089%; 47.8 mW
 2026-12-23,brodnica_alc,release build: spine balanced to corner-scaled partition views,final,0.294,0.00,0.083,0.000,0,,make signoff from a clean checkout of c270af1: SIGNOFF OPEN (levels only); DRC and LVS clean; mutants 26 of 30; IR 0.38%; core insertion 3.80 ns skew 0.38 ns at slow
+2026-12-23,alc_channel,coefficient write landing checked at the ports; own checks on each corner's parasitics,final,0.051,0.00,0.041,0.000,0,,make signoff on the release build at 6055ece: SIGNOFF PASS; mutants 26 of 30; DRC with extra rules and LVS clean; flat func setup +0.076 ns at slow on corner parasitics
+2026-12-23,brodnica_alc,same layout; partition run PASS,final,0.294,0.00,0.083,0.000,0,,make signoff on the release build at 6055ece: SIGNOFF PASS (levels included); mutants 26 of 30; IR 0.38%; core insertion 3.87 ns skew 0.35 ns at slow on corner parasitics

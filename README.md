@@ -16,29 +16,31 @@ partition (`alc_channel`) and ten SRAMs.
 
 ## Status
 
-The design is **not signed off**. The figures below come from the release
-build: `make signoff` on a clean checkout of `c270af1` with an empty `build/`
-(`runs/2026-12-23-release.rst`), unless a row names another run.
+Both levels are **signed off**: `signoff run` says SIGNOFF PASS for
+`alc_channel` and for `brodnica_alc`, its `levels` item included, and
+`signoff/pending` is empty. The layouts are those of the release build, `make
+signoff` on a clean checkout of `c270af1` with an empty `build/`
+(`runs/2026-12-23-release.rst`). Its checkout was then brought to `6055ece`,
+where no flow input had changed, and `make signoff` there rebuilt no layout and
+ran both whole runs, the own checks and the hand-off again
+(`runs/2026-12-23-write-landing.rst`). The figures below come from that run
+unless a row names another.
 
-- `alc_channel`: SIGNOFF OPEN. Its whole run passed 28 checks, DRC (with the
-  kit's extra rules), LVS, timing and electrical among them. Mutants stay open
-  at its own scope (25 of 30 against 26). Three attempts have missed it, and
-  each survivor changes nothing at the ports within the interface. The
-  argument stands in `signoff/pending`.
-- `brodnica_alc`: SIGNOFF OPEN. Its whole run passed 29 checks, DRC, LVS,
-  timing, electrical, IR and mutants (26 of 30) among them. Only `levels` is
-  open, because it wants the partition's run to say PASS.
-- Every own check passes, flat timing in both modes at both corners included.
+- `alc_channel`: SIGNOFF PASS. Mutants at its own scope reach 26 of 30, now
+  that the bench holds a coefficient write to the landing point that the
+  interface notes give.
+- `brodnica_alc`: SIGNOFF PASS.
+- Every own check passes. Flat timing, clock insertion, the Gray buses and the
+  views comparison read each corner's own parasitics.
 
-Every miss stands in `signoff/pending` with its figure. `runs/signoff.csv` holds
-the release build's whole runs.
+`runs/signoff.csv` holds the whole runs.
 
 **RTL freeze** is declared. The RTL has not changed since `7070bcd`, and a later
 change needs a reason from a report, a review or a failing test.
 
 The figures come from the two whole runs that `make signoff` makes
-(`signoff run signoff/LEVEL.toml -j 6 --record`) and from its own checks
-(`make -k own-checks`). `make signoff` took 316 minutes and exited 0 (an OPEN verdict exits 0).
+(`signoff run signoff/LEVEL.toml -j 12 --record`) and from its own checks
+(`make -k own-checks`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -47,26 +49,26 @@ The figures come from the two whole runs that `make signoff` makes
 | Coverage of the block bench | 90% of lines and branches | 99.7% lines, 99.4% branches | top whole run |
 | Mutants caught, block | 26 of 30, 14 of 20 control | 26 of 30, 19 of 20 | top whole run |
 | Coverage, partition scope (`dut.u_ch0`) | 90% of lines and branches | 99.7% lines, 99.5% branches | partition whole run |
-| Mutants caught, partition scope (`dut.u_ch0`) | 26 of 30 | 25 of 30 (**open**), 20 of 20 control | partition whole run |
+| Mutants caught, partition scope (`dut.u_ch0`) | 26 of 30 | 26 of 30, 20 of 20 control | partition whole run |
 | Routed setup / hold, `alc_channel`, all corners and modes | no negative slack | +0.051 ns (func, slow) / +0.041 ns (shift, fast) | partition whole run |
 | Routed setup / hold, `brodnica_alc`, all corners and modes | no negative slack | +0.294 ns (func, slow) / +0.083 ns (func and shift, fast) | top whole run |
 | Electrical, both levels | within the limits | passes | both whole runs |
 | DRC, LVS, antenna, routing rules, `alc_channel` | clean | clean (DRC 0 markers, with the extra rules) | partition whole run |
 | DRC, LVS, antenna, routing rules, `brodnica_alc` | clean | clean (DRC 0 markers, with the extra rules; the partitions checked as black boxes that passed in their own run) | top whole run |
 | Static IR drop, `alc_channel` | 1.5% | 0.089% (1.07 mV) | partition whole run |
-| Static IR drop, `brodnica_alc` | 1.5% | 0.38% (4.5 mV), VSS 0.12% | top whole run |
+| Static IR drop, `brodnica_alc` | 1.5% | 0.38% (4.5 mV) | top whole run |
 | Power, `alc_channel`, workload | | 47.8 mW | partition whole run |
-| Power, `brodnica_alc`, workload | | 22.7 mW in the top's own cells, summed from the run's instance table; the partitions count only as their views state | top whole run |
+| Power, `brodnica_alc`, workload | | 214.0 mW, with each partition at its own run's 47.84 mW; 22.7 mW in the top's own cells, summed from the run's instance table | top whole run |
 | Gate-level simulation, both levels | every run passes | passes | both whole runs |
 | Partition outline | at most 1,460,000 um2 | 1,800 x 811 um, 1,459,800 um2 | `signoff run` goal `die_area_um2` |
 | Block outline | at most 7,090,000 um2 | 1,859.52 x 3,811.5 um, 7,087,600 um2 | `signoff run` goal `die_area_um2` |
 | Partition utilization (cells and SRAMs over the core) | 52% | 51.1% | `make check-outline` |
 | Top channels | at most 30 um | 29.40 to 29.84 um | `make check-outline` |
-| Core clock insertion and skew | 5.1 ns, 0.7 ns | 3.80 ns, 0.38 ns at slow; 1.71 ns, 0.13 ns at fast | `make clock-insertion` |
-| Lane clock insertion and skew | 2.0 ns, 0.5 ns | 1.14 ns, 0.04 ns at slow; 0.48 ns, 0.02 ns at fast | `make clock-insertion` |
-| Gray-bus path and spread, both corners | 6.0 ns, 1.0 ns | worst bit 2.37 ns, spread 0.60 ns (slow); 1.00 ns, 0.25 ns (fast) | `make gray-report`, `doc/gray_buses.rst` |
-| Flat timing, func, both corners | no negative slack | setup +0.413 ns (slow), hold +0.112 ns (fast) | `make flat-timing` |
-| Flat timing, shift, both corners | no negative slack | hold +0.088 ns (slow), +0.024 ns (fast) | `make flat-timing` |
+| Core clock insertion and skew | 5.1 ns, 0.7 ns | 3.87 ns, 0.35 ns at slow; 1.66 ns, 0.13 ns at fast | `make clock-insertion` |
+| Lane clock insertion and skew | 2.0 ns, 0.5 ns | 1.18 ns, 0.05 ns at slow; 0.46 ns, 0.02 ns at fast | `make clock-insertion` |
+| Gray-bus path and spread, both corners | 6.0 ns, 1.0 ns | worst bit 2.39 ns, spread 0.59 ns (slow); 0.99 ns, 0.25 ns (fast) | `make gray-report`, `doc/gray_buses.rst` |
+| Flat timing, func, both corners | no negative slack | setup +0.076 ns (slow), hold +0.083 ns (fast) | `make flat-timing` |
+| Flat timing, shift, both corners | no negative slack | hold +0.044 ns (slow), +0.029 ns (fast) | `make flat-timing` |
 | Scan chains flushed | every chain | 20 of 20 block chains, 4 of 4 partition chains | `make scan-flush-LEVEL` |
 | Control outputs known after reset (Icarus) | none unknown | 9 of 9 known | `make reset-xcheck` |
 | Partition logic cells | plan 18,000; limit 54,000 | 29,704 | sign-off `size` |
@@ -76,7 +78,7 @@ The figures come from the two whole runs that `make signoff` makes
 
 - Specification (`doc/`), review table DR1 to DR15, reference model (`model/`, 93 tests).
 - Full-size RTL of both levels and the self-checking testbench with twelve runs,
-  passing `signoff run --only lock,design,bench,coverage,mutants` in CI.
+  passing the bench, coverage and mutants checks in CI.
 - Constraints for `func` and `shift` on both levels, every exception with its
   reason right above it, and the hold false path on the reset ports with its
   proof named beside it.
@@ -94,7 +96,10 @@ The figures come from the two whole runs that `make signoff` makes
   extracted in a session of their own (the cause of DRT-1010), with the fast
   file at 0.88 of nominal.
 - Parasitics at each corner (`flow/extract_corners.tcl`) for the partition's
-  views and the hand-off, matching sign-off's own extraction on every net.
+  views, the hand-off and the own timing checks, matching sign-off's own
+  extraction on every net.
+- The landing point of a coefficient write in the interface notes, held by the
+  bench on every channel.
 - Outline and utilization within the locked goals.
 - Project scripts, each seen to fail on its bad case in `tests/cases/`: the
   floorplan and scan checker, the scan flush, the four-state reset check, flat
@@ -102,28 +107,33 @@ The figures come from the two whole runs that `make signoff` makes
 - Hand-off views (`make handoff`, into `build/handoff/`) with their checks, each
   seen to fail on its bad case (`make test-handoff`), and the integration notes
   (`doc/integration.rst`) on the release build's figures.
-- `make signoff` from a clean checkout, with both whole runs recorded in
-  `runs/signoff.csv`.
+- `make signoff`, with both whole runs recorded in `runs/signoff.csv`.
 
 ### Open
 
-- The partition's mutants at its own scope (25 of 30) and with them the top's
-  `levels` item, so neither level says SIGNOFF PASS.
-- The views are optimistic for setup against flat timing by up to 0.54 ns on
-  the top's paths into the partitions (`u_ch0/resp_word[15]`, slow), and
-  pessimistic by up to 0.20 ns on others (`make compare-views` on the release
-  build). The views now carry corner-scaled parasitics while flat timing reads
-  the nominal SPEF, so the comparison cannot separate the two causes.
+These are listed limits. None of them fails a check.
+
+- The views are optimistic against flat timing on the top's paths into the
+  partitions, by 0.024 to 0.511 ns for setup at the slow corner
+  (`u_ch0/resp_word[15]` the largest) and by up to 0.155 ns for hold (`make
+  compare-views` on the release build at `1fd6e7e`, both sides on each
+  corner's parasitics). On the inputs the difference fits the 5% derate that
+  the views' arcs leave out; that has not been tested.
 - The top's Liberty has wrong clock-path arcs (at fast, `core_clk` gives a
   0.65 ns max fall arc against a 1.44 ns min fall arc), and it covers the
   functional mode only.
-- Flat timing (`make flat-timing`) reads each level's final SPEF at nominal
-  interconnect at both corners.
-- The bench's twelve runs take 46 s against the plan's 40 s (partition whole
+- Flat functional setup at the slow corner is +0.076 ns
+  (`u_ch1/u_regs/up_out_rsp_data[1]`) on the corner's own parasitics, and
+  flat shift hold at the fast corner +0.029 ns (`make flat-timing`).
+- The bench's twelve runs take 45 s against the plan's 40 s (partition whole
   run).
-- CI took 32 minutes beside the release build at the lowest priority; it has
-  not been timed on an idle machine since its partition checks were moved
-  beside the top's placement.
+- Four mutants survive at each scope's draw. At the partition's, three are
+  registers without a reset that load from reset registers while their
+  domain's reset synchronizer still holds them, and `backlog_change[4]` stuck
+  at 0 shows only with two delay changes on one lane within 10 cycles, which
+  the interface does not allow.
+- CI has not been timed on an idle machine. On a clean clone of `9974273` it
+  passed in 24 minutes at the lowest priority beside the sign-off runs.
 
 ## Building and testing
 
@@ -137,8 +147,9 @@ The test command is
 
     make ci
 
-It runs `signoff run signoff/brodnica_alc.toml --only lock,design,bench,coverage,mutants`
-and the model tests beside synthesis and placement of both levels. Once the
+It runs `signoff run signoff/brodnica_alc.toml --only lock,design,bench,mutants`,
+a second run `--only coverage` and the model tests beside synthesis and
+placement of both levels. Once the
 partition is placed, its floorplan and scan checks (and their failure on a bad
 floorplan), the four-state reset check, the scan flush and its failing cases
 and `signoff run --early` on the placed partition run beside the top's
