@@ -737,10 +737,14 @@ Views against flat timing
 
    On the inputs both setup and hold read optimistic by about 5% of the
    partition's own clock latency and data path (0.1 to 0.15 ns at the slow
-   corner). That fits the 5% derate, which flat timing applies inside the
+   corner). Most of it is the 5% derate, which flat timing applies inside the
    partition and the views' arcs do not hold, since ``write_timing_model``
-   writes the same arcs with the derate set. Whether the derate accounts for
-   the whole difference has not been tested. The
+   writes the same arcs with the derate set: with the derate at 1.0 in both
+   sessions, every row but one falls within -0.08 to +0.08 ns. The one left is
+   setup into ``u_ch0/resp_word[15]`` (0.298 ns at slow without the derate).
+   The views' setup and hold arcs are scalars, taken at an ideal input slew,
+   and the top drives that pin with a 0.71 ns transition, which slows the hold
+   delay cells behind it. The
    block's Liberty is written from the top timed on those views, so its arcs
    through the partitions carry the same differences, and the port slacks
    under Port timing are the flat ones. Flat timing of the hierarchy meets
@@ -754,7 +758,9 @@ Clock arcs of the block's Liberty
    maximum falling arc of ``core_clk`` is 0.65 ns against a minimum of
    1.44 ns, the minimum rising arc of 0.61 ns lies far below the earliest
    sink's 1.59 ns, and the lane clock arcs are 0.0005 ns (``make
-   handoff-views``). The
+   handoff-views``). The 0.61 ns is the arrival at the partitions'
+   ``core_clk`` pins (0.64 to 0.66 ns without the derate), where each view
+   counts as a sink although its own tree lies inside its arcs. The
    chip's tree must be balanced to the figures under Clock latency. The
    Liberty views also model the functional mode alone, and ``scan_clk`` has
    no arcs, so shift timing of the scan ports needs the netlist and SPEF with

@@ -856,7 +856,8 @@ A bit-accurate reference model in ``model/`` comes before the RTL. The block
 testbench ``brodnica_alc_tb`` is written from this specification by someone
 other than the RTL's author. It tests the partition where it stands
 (``dut.u_ch0``) and has twelve runs. The plan allows them 40 s together. They
-take about 67 s, which the README lists as open (Status, Open).
+took 26.4 s in the partition's whole run from a clean checkout and 45 s in
+earlier runs under a heavier load.
 
 .. list-table::
    :header-rows: 1
@@ -940,11 +941,12 @@ The integration notes (Known limits) give the figures for each of these.
   the update (:doc:`interface`, Requests that meet on one resource). Equal
   engine updates likewise give the same DAC samples whichever of them landed.
 - The partition's views read optimistic against flat timing on the top's paths
-  into the partitions, by up to 0.51 ns for setup at the slow corner. On the
-  inputs the difference fits the 5% derate that the views' arcs leave out,
-  which has not been tested.
-- The clock-path arcs of the block's Liberty do not give the insertion delay,
-  and the Liberty views model the functional mode alone.
+  into the partitions, by up to 0.51 ns for setup at the slow corner. Most of
+  it is the 5% derate that the views' arcs leave out; the rest is their scalar
+  setup and hold arcs, taken at an ideal input slew, behind a slow driver.
+- The clock-tree arcs of the block's Liberty do not give the insertion delay:
+  the minimum is the arrival at the partitions' clock pins, without their own
+  trees. The Liberty views model the functional mode alone.
 
 References
 ----------

@@ -35,3 +35,5 @@ date,level,what,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 2026-12-23,brodnica_alc,release build: spine balanced to corner-scaled partition views,final,0.294,0.00,0.083,0.000,0,,make signoff from a clean checkout of c270af1: SIGNOFF OPEN (levels only); DRC and LVS clean; mutants 26 of 30; IR 0.38%; core insertion 3.80 ns skew 0.38 ns at slow
 2026-12-23,alc_channel,coefficient write landing checked at the ports; own checks on each corner's parasitics,final,0.051,0.00,0.041,0.000,0,,make signoff on the release build at 6055ece: SIGNOFF PASS; mutants 26 of 30; DRC with extra rules and LVS clean; flat func setup +0.076 ns at slow on corner parasitics
 2026-12-23,brodnica_alc,same layout; partition run PASS,final,0.294,0.00,0.083,0.000,0,,make signoff on the release build at 6055ece: SIGNOFF PASS (levels included); mutants 26 of 30; IR 0.38%; core insertion 3.87 ns skew 0.35 ns at slow on corner parasitics
+2026-12-23,alc_channel,clean checkout of 1bd9af9 on a new machine; no flow input changed,final,0.051,0.00,0.041,0.000,0,,make signoff SIGNOFF_JOBS=12 from a clean checkout: SIGNOFF PASS; 120 min for both levels; figures as in the release build; lock compared in the project's checkout
+2026-12-23,brodnica_alc,same run,final,0.294,0.00,0.083,0.000,0,,make signoff SIGNOFF_JOBS=12 from a clean checkout of 1bd9af9: SIGNOFF PASS (levels included); own checks and hand-off checks pass; views vs flat within -0.08..+0.08 ns with the derate at 1.0 but resp_word[15] (scalar arcs)

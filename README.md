@@ -18,13 +18,17 @@ partition (`alc_channel`) and ten SRAMs.
 
 Both levels are **signed off**: `signoff run` says SIGNOFF PASS for
 `alc_channel` and for `brodnica_alc`, its `levels` item included, and
-`signoff/pending` is empty. The layouts are those of the release build, `make
-signoff` on a clean checkout of `c270af1` with an empty `build/`
-(`runs/2026-12-23-release.rst`). Its checkout was then brought to `6055ece`,
-where no flow input had changed, and `make signoff` there rebuilt no layout and
-ran both whole runs, the own checks and the hand-off again
-(`runs/2026-12-23-write-landing.rst`). The figures below come from that run
-unless a row names another.
+`signoff/pending` is empty. The figures below come from `make signoff
+SIGNOFF_JOBS=12` on a clean checkout of `1bd9af9` with an empty `build/`,
+which built both levels from synthesis, ran both whole runs, the own checks and
+the hand-off, and exited 0 in 120 minutes
+(`runs/2026-12-23-clean-signoff.rst`). The clone had no locked limits beside
+it, so its `lock` item compared nothing; `signoff run --only lock` in the
+project's checkout at the same commit passed at both levels. Later commits
+change only records and documents. The figures that the whole runs record and
+those of the own checks came out as in the release build
+(`runs/2026-12-23-release.rst`, `runs/2026-12-23-write-landing.rst`). A row
+that names another run takes its figure from there.
 
 - `alc_channel`: SIGNOFF PASS. Mutants at its own scope reach 26 of 30, now
   that the bench holds a coefficient write to the landing point that the
@@ -71,6 +75,7 @@ The figures come from the two whole runs that `make signoff` makes
 | Flat timing, shift, both corners | no negative slack | hold +0.044 ns (slow), +0.029 ns (fast) | `make flat-timing` |
 | Scan chains flushed | every chain | 20 of 20 block chains, 4 of 4 partition chains | `make scan-flush-LEVEL` |
 | Control outputs known after reset (Icarus) | none unknown | 9 of 9 known | `make reset-xcheck` |
+| Bench's twelve runs together | plan 40 s | 26.4 s (30.8 s in the top's run) | partition whole run, Verilator wall times |
 | Partition logic cells | plan 18,000; limit 54,000 | 29,704 | sign-off `size` |
 | Top logic cells | plan 12,000; limit 36,000 | 20,113 | `runs/synthesis_size.rst` |
 
@@ -106,7 +111,8 @@ The figures come from the two whole runs that `make signoff` makes
   timing, clock insertion and skew, the Gray-bus report and the outline check.
 - Hand-off views (`make handoff`, into `build/handoff/`) with their checks, each
   seen to fail on its bad case (`make test-handoff`), and the integration notes
-  (`doc/integration.rst`) on the release build's figures.
+  (`doc/integration.rst`) on the release build's figures, which the clean run
+  repeats.
 - `make signoff`, with both whole runs recorded in `runs/signoff.csv`.
 
 ### Open
@@ -116,24 +122,31 @@ These are listed limits. None of them fails a check.
 - The views are optimistic against flat timing on the top's paths into the
   partitions, by 0.024 to 0.511 ns for setup at the slow corner
   (`u_ch0/resp_word[15]` the largest) and by up to 0.155 ns for hold (`make
-  compare-views` on the release build at `1fd6e7e`, both sides on each
-  corner's parasitics). On the inputs the difference fits the 5% derate that
-  the views' arcs leave out; that has not been tested.
-- The top's Liberty has wrong clock-path arcs (at fast, `core_clk` gives a
-  0.65 ns max fall arc against a 1.44 ns min fall arc), and it covers the
-  functional mode only.
+  compare-views` on the clean run's databases, both sides on each corner's
+  parasitics). With the derate at 1.0 in both sessions (a scratch copy of
+  the constraints) every row but one falls within -0.08 to +0.08 ns, so the
+  derate, which the views' arcs leave out, is most of it. The one left,
+  `u_ch0/resp_word[15]` at 0.298 ns, comes from the views' scalar setup and
+  hold arcs, taken at an ideal input slew: the top drives that pin with a
+  0.71 ns transition, which slows the hold delay cells behind it
+  (`runs/2026-12-23-clean-signoff.rst`).
+- The top's Liberty has wrong clock-tree arcs: at fast, `core_clk` gives a
+  0.61 ns minimum rise, which is the arrival at the partitions' clock pins
+  without their own trees (flat: 1.53 to 1.66 ns), and fall arcs whose minimum
+  lies above their maximum. Its setup, hold and output arcs are not affected.
+  The Liberty covers the functional mode only.
 - Flat functional setup at the slow corner is +0.076 ns
   (`u_ch1/u_regs/up_out_rsp_data[1]`) on the corner's own parasitics, and
   flat shift hold at the fast corner +0.029 ns (`make flat-timing`).
-- The bench's twelve runs take 45 s against the plan's 40 s (partition whole
-  run).
+- The bench's run time depends on the load beside it: 26.4 s in the clean
+  run, 45 s in earlier runs under a heavier load, against the plan's 40 s.
 - Four mutants survive at each scope's draw. At the partition's, three are
   registers without a reset that load from reset registers while their
   domain's reset synchronizer still holds them, and `backlog_change[4]` stuck
   at 0 shows only with two delay changes on one lane within 10 cycles, which
   the interface does not allow.
-- CI has not been timed on an idle machine. On a clean clone of `9974273` it
-  passed in 24 minutes at the lowest priority beside the sign-off runs.
+- CI passed in 1,229 s for the landing of `1bd9af9`, 29 s over the aim of
+  20 minutes.
 
 ## Building and testing
 
