@@ -102,6 +102,10 @@ CI for the landing of ``1bd9af9`` passed in 1,229 s on a clean checkout, as the
 landing's record gives: 29 s over the aim of 20 minutes. It runs both flows to
 placement beside the bench, coverage and mutants runs (``make ci``).
 
+``.ci/run`` on a fresh clone of ``1198236``, with an empty home and nothing else
+running on the machine, passed in 851 s (14.2 minutes), pytest's install
+included.
+
 Views against flat timing: the derate and the scalar checks
 -----------------------------------------------------------
 

@@ -145,8 +145,6 @@ These are listed limits. None of them fails a check.
   domain's reset synchronizer still holds them, and `backlog_change[4]` stuck
   at 0 shows only with two delay changes on one lane within 10 cycles, which
   the interface does not allow.
-- CI passed in 1,229 s for the landing of `1bd9af9`, 29 s over the aim of
-  20 minutes.
 
 ## Building and testing
 
