@@ -175,24 +175,40 @@ place: $(addprefix place-,$(LEVELS))
 
 # Partition views for the top, from the placed partition with a trial clock tree, or from
 # the routed one on its parasitics at each corner. One session a corner, as several loaded
-# at once give the fast view the slow clock-to-output.
+# at once give the fast view the slow clock-to-output. The clock latency for the top's tree
+# has sessions of its own, and the routed partition also gets views of the shift mode. The
+# sessions of one kind run side by side, two threads each.
 abstract_stage.place = 3_place
 abstract_stage.final = 6_final
-$(BUILD)/alc_channel/views/%/abstract.done: $(BUILD)/alc_channel/%.done flow/abstract.tcl flow/extract_corners.tcl
+abstract_modes.place = latency func
+abstract_modes.final = latency func shift
+abstract_inputs = flow/abstract.tcl flow/view_tables.py flow/extract_corners.tcl $(wildcard constraints/alc_channel.*.sdc)
+$(BUILD)/alc_channel/views/%/abstract.sha: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(abstract_inputs) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BUILD)/alc_channel/views/%/abstract.done: $(BUILD)/alc_channel/%.done $(BUILD)/alc_channel/views/%/abstract.sha
 	mkdir -p $(@D)
 	$(if $(filter final,$*),$(call extract_corners,alc_channel,$(CURDIR)/$(call results,alc_channel)/6_final.odb,$(CURDIR)/$(@D),$(@D)/extract.log))
-	for corner in fast typ slow; do \
-	  $(call orfs,alc_channel) CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl \
-	    ABSTRACT_STAGE=$(abstract_stage.$*) VIEWS_DIR=$(CURDIR)/$(@D) \
-	    RUN_LOG_NAME_STEM=abstract_$*_$$corner run > /dev/null; \
+	for mode in $(abstract_modes.$*); do \
+	  for corner in fast typ slow; do \
+	    $(call orfs,alc_channel) NUM_CORES=2 CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl \
+	      ABSTRACT_STAGE=$(abstract_stage.$*) ABSTRACT_MODE=$$mode VIEWS_DIR=$(CURDIR)/$(@D) \
+	      RUN_LOG_NAME_STEM=abstract_$*_$${mode}_$$corner run > $(@D)/abstract_$${mode}_$$corner.log 2>&1 & \
+	  done; \
+	  status=0; for job in 1 2 3; do wait -n || status=1; done; \
+	  grep -h '^view_tables\|^views: .* latency' $(@D)/abstract_$${mode}_*.log || true; \
+	  [ $$status -eq 0 ] || { tail -n 5 $(@D)/abstract_$${mode}_*.log; exit 1; }; \
 	done
 	touch $@
 
-# The top restarts at its floorplan when the views' content changes
+# The top restarts at its floorplan when the content of the views that its flow reads
+# changes, and not when the views are only written again
 VIEW_FILES = $(addprefix $(PARTITION_VIEWS)/alc_channel,.lef _slow.lib _fast.lib _typ.lib \
   _slow_latency.tcl _fast_latency.tcl _typ_latency.tcl)
-$(BUILD)/brodnica_alc/place.sha: $(BUILD)/alc_channel/views/$(PARTITION_STAGE)/abstract.done
-$(BUILD)/brodnica_alc/floorplan.done: $(BUILD)/alc_channel/views/$(PARTITION_STAGE)/abstract.done
+$(BUILD)/brodnica_alc/place.sha: | $(BUILD)/alc_channel/views/$(PARTITION_STAGE)/abstract.done
+$(BUILD)/brodnica_alc/floorplan.done: | $(BUILD)/alc_channel/views/$(PARTITION_STAGE)/abstract.done
 
 # Early sign-off on both placed levels; TOP_EARLY may name the top's synthesized netlist
 PARTITION_EARLY ?= $(call results,alc_channel)/3_place.odb
@@ -274,7 +290,7 @@ signoff:
 signoff-alc_channel signoff-brodnica_alc: signoff-%:
 	$(call signoff_run,$*)
 
-own-checks: scan-flush-alc_channel scan-flush-brodnica_alc reset-xcheck flat-timing clock-insertion \
+own-checks: scan-flush-alc_channel scan-flush-brodnica_alc reset-xcheck flat-timing clock-insertion compare-views \
   gray-report check-outline
 
 include scripts/verif.mk

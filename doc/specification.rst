@@ -849,6 +849,48 @@ repairs design rules, setup (in func only) and hold, the last two to 0.05 ns.
 Shift has 40 ns of setup to spare, so its setup is not repaired. Only new and
 resized cells move, and only the nets whose pins changed are routed again.
 
+Timing views
+~~~~~~~~~~~~
+
+The top is built and signed off with each partition copy replaced by the
+partition's Liberty view, one file for each corner, written from the final
+database and that corner's parasitics by ``flow/abstract.tcl`` in a session of
+its own. The shift mode has views of its own (``alc_channel_shift_*.lib``),
+written from the shift constraints with ``scan_en`` left free so that it gets
+setup and hold arcs.
+
+The top's drivers present transitions from 0.02 ns to 1.14 ns at the
+partition's data pins and from 0.04 ns to 0.53 ns at its clock pins, at the
+slow and fast corners of the release 1.0 layout. An arc taken at one bounding
+transition would therefore be far too pessimistic on most pins, so the views
+carry tables instead. Setup and hold arcs are indexed by the data pin's
+transition (0.02, 0.15, 0.4, 0.8 and 1.2 ns) and the clock pin's (0.02, 0.15
+and 0.5 ns), and clock-to-output arcs by the clock pin's transition and the
+load. ``write_timing_model`` writes one transition a run, so the session
+writes fifteen models and ``flow/view_tables.py`` merges them. The clocked
+arcs move by at most 15 ps with the data pins' transition, and the merge takes
+them at 0.15 ns.
+
+The top applies the 5% derates to the views' delay arcs, as to every cell,
+which is right for a clock-to-output arc because its clock and data paths are
+both late or both early. The top does not derate setup and hold arcs, which
+combine a late data path with an early clock path, and ``write_timing_model``
+leaves the derates out. The session therefore measures these arcs itself with
+the derates, from the slack at each input with a zero input delay on one
+clock at a time. With the derates removed, the measured arcs equal the
+model's to 0.01 ps at every arc of both corners. The derates move them by up
+to 0.37 ns at the slow corner. The resets' arcs stand under their 6 ns
+``set_max_delay`` bound rather than a clock edge and keep the model's values.
+
+``make compare-views`` times the top on the views and in flat timing and
+compares the worst path through each group of partition ports at both
+corners. The views may read optimistic by at most 30 ps and pessimistic by at
+most 200 ps. The integration notes (Known limits) give the result.
+
+The clock latency that the top's tree is balanced against comes from a
+session of its own. A timing update ahead of ``write_timing_model`` in the
+same session moved the models' clock-to-output arcs by up to 0.11 ns.
+
 Verification
 ------------
 

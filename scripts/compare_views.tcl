@@ -21,6 +21,10 @@ set port_groups {
 set copies {u_ch0 u_ch1 u_ch2 u_ch3}
 set checks {setup hold}
 
+# Tolerance in ns, views less flat: optimistic at most 30 ps, pessimistic at most 200 ps
+set optimistic_limit 0.030
+set pessimistic_limit 0.200
+
 proc fail_input {message} {
   puts "FAIL input: $message"
   exit 2
@@ -196,6 +200,22 @@ if {$step eq "table"} {
     puts [format "%-6s %-12s %-22s %-5s %8s %8s %8s  %s / %s" $corner $group $pin $check [slack_text $views_slack] \
       [slack_text $flat_slack] [slack_text $difference] $start $end]
   }
+  # Tolerance on every row; a pin that only one side times cannot be compared
+  set misses {}
+  foreach row $rows {
+    lassign $row corner group pin check views_slack flat_slack difference
+    set label "$corner $group $pin $check"
+    if {$difference eq "-"} {
+      lappend misses "FAIL tolerance $label: timed only [expr {$views_slack eq "-" ? "flat" : "on the views"}]"
+    } elseif {$difference > $::optimistic_limit} {
+      lappend misses [format "FAIL tolerance %s: views optimistic by %.3f ns, over %.3f" $label $difference \
+        $::optimistic_limit]
+    } elseif {$difference < -$::pessimistic_limit} {
+      lappend misses [format "FAIL tolerance %s: views pessimistic by %.3f ns, over %.3f" $label [expr {-$difference}] \
+        $::pessimistic_limit]
+    }
+  }
+
   foreach corner $corners {
     foreach check $::checks {
       set differences {}
@@ -223,7 +243,19 @@ if {$step eq "table"} {
   puts $rst "A group gets a row for its worst pin in flat timing and, where it differs, one for its"
   puts $rst "worst pin on the views. The difference is the views' slack less the flat slack, so a"
   puts $rst "positive difference means that the views are optimistic. The path's start and end are"
-  puts $rst "the flat ones, and slacks are in ns, in the functional mode."
+  puts $rst "the flat ones, and slacks are in ns, in the functional mode. A row passes when the views"
+  puts $rst [format "are optimistic by at most %.0f ps and pessimistic by at most %.0f ps." \
+    [expr {$::optimistic_limit * 1000}] [expr {$::pessimistic_limit * 1000}]]
+  puts $rst ""
+  if {[llength $misses]} {
+    puts $rst "Rows outside the tolerance:"
+    puts $rst ""
+    foreach miss $misses {
+      puts $rst "- [string map {"FAIL tolerance " ""} $miss]"
+    }
+  } else {
+    puts $rst "Every row is within the tolerance."
+  }
   puts $rst ""
   foreach corner $corners {
     set title [dict get {slow "Slow corner (1.08 V, 125 C)" fast "Fast corner (1.32 V, -40 C)"} $corner]
@@ -271,6 +303,16 @@ if {$step eq "table"} {
   }
   close $rst
   puts "compare_views: [llength $rows] rows, written to $::env(COMPARE_RST)"
+  foreach miss $misses {
+    puts $miss
+  }
+  if {[llength $misses]} {
+    puts [format "compare_views: %d of %d rows outside the tolerance (optimistic %.3f, pessimistic %.3f ns)" \
+      [llength $misses] [llength $rows] $::optimistic_limit $::pessimistic_limit]
+    exit 1
+  }
+  puts [format "PASS compare_views: every row within the tolerance (optimistic %.3f, pessimistic %.3f ns)" \
+    $::optimistic_limit $::pessimistic_limit]
   exit 0
 }
 
