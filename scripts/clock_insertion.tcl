@@ -1,21 +1,36 @@
-# Clock insertion delay and skew across brodnica_alc and its partitions in sta, one corner a session
+# Clock insertion delay and skew across brodnica_alc and its partitions in sta, one mode and corner a session
 
-set ::env(TIMING_MODE) func
+set mode [expr {[info exists ::env(CLOCK_MODE)] ? $::env(CLOCK_MODE) : "func"}]
+if {$mode ni {func shift}} {
+  puts "FAIL input: CLOCK_MODE $mode is neither func nor shift"
+  exit 2
+}
+set ::env(TIMING_MODE) $mode
 set ::flat_design_only 1
 source [file join [file dirname [info script]] flat_timing.tcl]
 
-set limits {
-  core_clk {5.1 0.7}
-  lane_clk0 {2.0 0.5}
-  lane_clk1 {2.0 0.5}
-  lane_clk2 {2.0 0.5}
-  lane_clk3 {2.0 0.5}
+# The specification sets no limit on scan_clk, so its figures carry none
+if {$mode eq "func"} {
+  set limits {
+    core_clk {5.1 0.7}
+    lane_clk0 {2.0 0.5}
+    lane_clk1 {2.0 0.5}
+    lane_clk2 {2.0 0.5}
+    lane_clk3 {2.0 0.5}
+  }
+  puts "Limits (the specification's): core_clk insertion at most 5.1 ns and skew at most 0.7 ns,"
+  puts "each lane clock insertion at most 2.0 ns and skew at most 0.5 ns"
+} else {
+  set limits {
+    scan_clk {}
+  }
+  puts "Limits: none for scan_clk in the specification, so its figures are reported without a verdict"
 }
-puts "Limits (the specification's): core_clk insertion at most 5.1 ns and skew at most 0.7 ns,"
-puts "each lane clock insertion at most 2.0 ns and skew at most 0.5 ns"
-puts "Sinks are every flop and SRAM clock pin, without the clock gates. A sink's figure is the late"
-puts "arrival of the rising edge from the clock port, with the constraints' 5% derate, and the skew"
-puts "is the latest less the earliest."
+puts "Sinks are every flop and SRAM clock pin, without the clock gates. A sink's figure is the"
+puts "late arrival of the rising edge from the clock port, with the constraints' 5% derate, and the"
+puts "skew is the latest less the earliest. Each arrival line gives the earliest and latest sink for"
+puts "one side (early or late, each with its derate) and one edge (rise or fall), counted from that"
+puts "edge at the clock port, which the constraints' sg13g2_buf_2 drives."
 
 # Sinks of each clock
 set sinks {}
@@ -38,7 +53,6 @@ set unmeasured 0
 puts ""
 puts [format "%-10s %-6s %-6s %6s %9s %9s %9s  %s" clock corner region sinks earliest latest skew latest_sink]
 dict for {name limit} $limits {
-  lassign $limit insertion_limit skew_limit
   set clock [get_clocks -quiet $name]
   if {![llength $clock] || ![get_property $clock is_propagated]} {
     puts "FAIL $name $corner: not a propagated clock, cannot measure"
@@ -51,15 +65,32 @@ dict for {name limit} $limits {
     continue
   }
 
+  # Every sink at both sides and both edges
+  set port [get_property $clock sources]
   set by_region {}
+  set arrivals {}
+  set complete 1
   foreach pin [dict get $sinks $name] {
-    set arrival [get_property $pin arrival_max_rise]
-    if {![string is double -strict $arrival]} {
-      puts "FAIL $name $corner: no arrival at [get_full_name $pin]"
-      incr unmeasured
-      continue
+    set pin_name [get_full_name $pin]
+    foreach side {early late} property {min max} {
+      foreach edge {rise fall} {
+        set arrival [get_property $pin arrival_${property}_$edge]
+        set start [get_property $port arrival_${property}_$edge]
+        if {![string is double -strict $arrival] || ![string is double -strict $start]} {
+          puts "FAIL $name $corner: no $side $edge arrival at $pin_name or at its port"
+          set complete 0
+          continue
+        }
+        dict lappend arrivals "$side $edge" [expr {$arrival - $start}]
+      }
     }
-    dict lappend by_region [region [get_full_name $pin]] [list $arrival [get_full_name $pin]]
+    if {$complete} {
+      dict lappend by_region [region $pin_name] [list [get_property $pin arrival_max_rise] $pin_name]
+    }
+  }
+  if {!$complete} {
+    incr unmeasured
+    continue
   }
 
   set all {}
@@ -71,9 +102,6 @@ dict for {name limit} $limits {
     puts [format "%-10s %-6s %-6s %6d %9.3f %9.3f %9.3f  %s" $name $corner $region [llength $sorted] \
       $earliest $latest [expr {$latest - $earliest}] [lindex $sorted end 1]]
   }
-  if {![llength $all]} {
-    continue
-  }
   set all [lsort -real -index 0 $all]
   set earliest [lindex $all 0 0]
   set latest [lindex $all end 0]
@@ -83,21 +111,40 @@ dict for {name limit} $limits {
     incr unmeasured
     continue
   }
+  puts [format "%-10s %-6s %-6s %6d %9.3f %9.3f %9.3f  %s" $name $corner all [llength $all] \
+    $earliest $latest $skew [lindex $all end 1]]
+
+  # The lines that the hand-off check reads
+  foreach key {{early rise} {early fall} {late rise} {late fall}} {
+    set values [dict get $arrivals $key]
+    puts [format "arrival %s %s %s %s earliest %.4f latest %.4f sinks %d" $name $mode $corner $key \
+      [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [llength $values]]
+  }
+
+  if {![llength $limit]} {
+    puts [format "%s %s: insertion %.3f ns, skew %.3f ns, earliest sink %s" \
+      $name $corner $latest $skew [lindex $all 0 1]]
+    continue
+  }
+  lassign $limit insertion_limit skew_limit
   set met [expr {$latest <= $insertion_limit && $skew <= $skew_limit}]
   if {!$met} {
     incr failures
   }
-  puts [format "%-10s %-6s %-6s %6d %9.3f %9.3f %9.3f  %s" $name $corner all [llength $all] \
-    $earliest $latest $skew [lindex $all end 1]]
   puts [format "%s %s %s: insertion %.3f ns (limit %.1f), skew %.3f ns (limit %.1f), earliest sink %s" \
     [expr {$met ? "PASS" : "FAIL"}] $name $corner $latest $insertion_limit $skew $skew_limit [lindex $all 0 1]]
 }
 
+set session [expr {$mode eq "func" ? $corner : "$mode $corner"}]
 if {$unmeasured} {
-  puts "clock_insertion $corner: clocks that could not be measured: $unmeasured"
+  puts "clock_insertion $session: clocks that could not be measured: $unmeasured"
   exit 2
 }
-puts "clock_insertion $corner: [expr {$failures ? "clocks over a limit: $failures" : "every clock within its limits"}]"
+if {$mode eq "shift"} {
+  puts "clock_insertion $session: every clock measured"
+} else {
+  puts "clock_insertion $session: [expr {$failures ? "clocks over a limit: $failures" : "every clock within its limits"}]"
+}
 if {$failures && [info exists ::env(CHECK)] && $::env(CHECK) eq "1"} {
   exit 1
 }

@@ -3,8 +3,8 @@
 set project [file normalize [file join [file dirname [info script]] ..]]
 set mode $::env(TIMING_MODE)
 set corner $::env(TIMING_CORNER)
-set stdcell_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
-set sram_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
+set stdcell_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
+set sram_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
 
 # The Gray-bus script may ask for the partition alone
 if {![info exists ::design_level]} {

@@ -197,7 +197,8 @@ def main():
         "Each corner was written in its own OpenROAD session from the final database and its SPEF, with the "
         "clock source latency at zero and without the driving cells of the block constraints, so the chip "
         "times its own drivers into the pins. The clock pins carry the insertion delay as minimum and maximum "
-        "clock tree path arcs, and every clock-to-output arc counts the tree from the clock pin."))
+        "clock tree path arcs, the partitions' own trees and the 5% derate included, and every clock-to-output "
+        "arc counts the tree from the clock pin. Files named LEVEL_shift_CORNER.lib model the shift mode."))
 
     out.append("Netlists and constraints\n\n")
     out.append(paragraph(
@@ -207,11 +208,12 @@ def main():
     sdc_log = handoff / "checks" / "sdc.log"
     reasons = sdc_log.exists() and "exit status 0" in sdc_log.read_text()
     out.append(paragraph(
-        "The constraints are one file for each level and mode, as written in the project. "
+        "The constraints are one file for each level and mode, written from the project's own. "
         + ("Every exception has its reason in the comment above it. " if reasons else
            "Not every exception has its reason in the comment above it yet: the sdc check below lists them. ")
-        + "They source /opt/signoff/sdc.tcl for at_mean_arrival, which turns a port budget into -clock CLOCK "
-        "-reference_pin PIN at the register nearest the mean clock arrival of the loaded layout."))
+        + "The project's files form each port budget as -clock CLOCK -reference_pin PIN at the register "
+        "nearest the mean clock arrival, with a library of the sign-off tool. Here that register is evaluated "
+        "on the final layout at all three corners and written out by name, so the files source nothing."))
 
     # The constraints that each database was placed with, from the flow's stamp
     for entry in arguments.stamp:
@@ -226,10 +228,10 @@ def main():
             key = f"constraints/{sdc.name}"
             if key not in stamped:
                 state = f"not in the placement stamp {os.path.relpath(stamp, ROOT)}"
-            elif stamped[key] == sha256(sdc):
-                state = "the file that the database was placed with"
+            elif stamped[key] == sha256(ROOT / key):
+                state = f"written from {key}, the file that the database was placed with"
             else:
-                state = "DIFFERS from the file that the database was placed with"
+                state = f"written from {key}, which DIFFERS from the file that the database was placed with"
             out.append(f"  {sdc.name:<26}{state}\n")
 
     out.append("\nChecks\n\n")

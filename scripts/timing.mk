@@ -27,7 +27,7 @@ TIMING_TOP_NETLIST ?= $(TIMING_BUILD)/views/brodnica_alc.$(TIMING_TOP_STAGE).v
 spef_of = $(if $(filter 6_final,$(2)),$(TIMING_BUILD)/views/extracted/$(1)/$(1)_$(3).spef,$(TIMING_BUILD)/views/$(1).$(2).spef)
 partition_spef = $(call spef_of,alc_channel,$(TIMING_PARTITION_STAGE),$(1))
 top_spef = $(call spef_of,brodnica_alc,$(TIMING_TOP_STAGE),$(1))
-TIMING_SPEF_FILES = $(sort $(foreach corner,slow fast,$(call partition_spef,$(corner)) $(call top_spef,$(corner))))
+TIMING_SPEF_FILES = $(sort $(foreach corner,slow typ fast,$(call partition_spef,$(corner)) $(call top_spef,$(corner))))
 parasitics_of = $(1) $(if $(filter 6_final,$(2)),extracted by OpenRCX at 6_final for the $(3) corner,estimated from placement at $(2))
 timing_parasitics = $(call parasitics_of,alc_channel,$(TIMING_PARTITION_STAGE),$(1)),\
   $(call parasitics_of,brodnica_alc,$(TIMING_TOP_STAGE),$(1))
@@ -108,15 +108,23 @@ flat-timing-%: $(TIMING_PARTITION_NETLIST) $(TIMING_TOP_NETLIST) $(TIMING_SPEF_F
 	  sed -n '/^check  group/,$$p' $(TIMING_BUILD)/flat/$*.log; \
 	  grep -E '^(FAIL (input|link|annotation)|Error)' $(TIMING_BUILD)/flat/$*.log || true; exit $$status
 
-# Insertion delay and skew of every clock, failing on a miss only with CHECK=1
-clock-insertion: clock-insertion-slow clock-insertion-fast
+# Insertion delay and skew of every clock, failing on a miss only with CHECK=1. scan_clk runs
+# in shift mode only, and the specification gives it no limit.
+clock-insertion: $(foreach corner,slow typ fast,clock-insertion-$(corner) clock-insertion-shift.$(corner))
 
 clock-insertion-%: $(TIMING_PARTITION_NETLIST) $(TIMING_TOP_NETLIST) $(TIMING_SPEF_FILES)
 	@mkdir -p $(TIMING_BUILD)/clock
-	status=0; env $(call timing_inputs,$*) TIMING_CORNER=$* $(sta_session) scripts/clock_insertion.tcl \
+	status=0; env $(call timing_inputs,$*) CLOCK_MODE=func TIMING_CORNER=$* $(sta_session) scripts/clock_insertion.tcl \
 	  > $(TIMING_BUILD)/clock/$*.log 2>&1 || status=$$?; \
 	  sed -n '/^Limits/,$$p' $(TIMING_BUILD)/clock/$*.log; \
 	  grep -E '^(FAIL (input|link|annotation)|Error)' $(TIMING_BUILD)/clock/$*.log || true; exit $$status
+
+clock-insertion-shift.%: $(TIMING_PARTITION_NETLIST) $(TIMING_TOP_NETLIST) $(TIMING_SPEF_FILES)
+	@mkdir -p $(TIMING_BUILD)/clock
+	status=0; env $(call timing_inputs,$*) CLOCK_MODE=shift TIMING_CORNER=$* $(sta_session) scripts/clock_insertion.tcl \
+	  > $(TIMING_BUILD)/clock/shift.$*.log 2>&1 || status=$$?; \
+	  sed -n '/^Limits/,$$p' $(TIMING_BUILD)/clock/shift.$*.log; \
+	  grep -E '^(FAIL (input|link|annotation)|Error)' $(TIMING_BUILD)/clock/shift.$*.log || true; exit $$status
 
 # Gray pointer buses: the partition alone, then all four copies in the flat top
 GRAY_SESSIONS := alc_channel.slow alc_channel.fast brodnica_alc.slow brodnica_alc.fast
@@ -182,7 +190,7 @@ test-gray-report: $(GRAY_TABLES) tests/cases/gray_late_bit.tcl tests/cases/gray_
 # The top on the partition's Liberty views against flat timing, at the partition's ports.
 # The views follow the partition stage: the final ones for 6_final, else the placed ones,
 # whose trial clock tree the placed partition netlist does not have.
-.PHONY: compare-views
+.PHONY: compare-views test-compare-views
 COMPARE_BUILD := $(TIMING_BUILD)/compare
 COMPARE_VIEWS ?= build/flow/alc_channel/views/$(if $(filter 6_final,$(TIMING_PARTITION_STAGE)),final,place)
 
@@ -203,6 +211,19 @@ compare-views-slow compare-views-fast: compare-views-%: $(TIMING_PARTITION_NETLI
 	  > $(COMPARE_BUILD)/flat.$*.log 2>&1 || status=$$?; \
 	  grep -E '^(FAIL|Error|compare_views)' $(COMPARE_BUILD)/flat.$*.log || true; exit $$status
 
+# The table must reject views that are optimistic at one pin
+COMPARE_CASES = $(TIMING_TESTS)/compare_views
+test-compare-views: tests/cases/views_optimistic.tcl
+	rm -rf $(COMPARE_CASES)
+	mkdir -p $(COMPARE_CASES)
+	cp $(addprefix $(COMPARE_BUILD)/,views.slow.tsv flat.slow.tsv views.fast.tsv flat.fast.tsv) $(COMPARE_CASES)
+	BAD_INPUT=$(COMPARE_BUILD)/views.slow.tsv BAD_OUTPUT=$(COMPARE_CASES)/views.slow.tsv \
+	  tclsh tests/cases/views_optimistic.tcl
+	status=0; COMPARE_STEP=table COMPARE_DIR=$(COMPARE_CASES) COMPARE_RST=$(COMPARE_CASES)/compare_views.rst \
+	  tclsh scripts/compare_views.tcl > $(COMPARE_CASES)/compare_views.log 2>&1 || status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "compare_views gave $$status on views 0.2 ns optimistic, not 1"; exit 1; fi
+	grep '^FAIL tolerance slow resp_\* in u_ch0/resp_word\[15\] setup: views optimistic' $(COMPARE_CASES)/compare_views.log
+
 # Partition utilization and the top's channels
 check-outline: $(TIMING_PARTITION_ODB) $(TIMING_TOP_ODB)
 	status=0; \
@@ -215,7 +236,7 @@ check-outline: $(TIMING_PARTITION_ODB) $(TIMING_TOP_ODB)
 # Every script must fail on its bad case, and for the expected reason
 TIMING_TESTS := $(TIMING_BUILD)/tests
 test_inputs = $(call view_inputs,slow) PARASITICS="estimated from placement where the bad case changed a database"
-test-timing-scripts: test-flat-timing test-clock-insertion test-gray-bus test-check-outline
+test-timing-scripts: test-flat-timing test-clock-insertion test-gray-bus test-check-outline test-compare-views
 
 test-flat-timing: $(TIMING_PARTITION_NETLIST) $(TIMING_TOP_NETLIST) $(TIMING_SPEF_FILES)
 	@mkdir -p $(TIMING_TESTS)
@@ -229,13 +250,19 @@ test-flat-timing: $(TIMING_PARTITION_NETLIST) $(TIMING_TOP_NETLIST) $(TIMING_SPE
 	grep '^FAIL annotation' $(TIMING_TESTS)/flat_timing.log
 
 test-clock-insertion: $(TIMING_PARTITION_NETLIST) $(call partition_spef,slow) \
-    $(TIMING_TESTS)/slow_lane_clock.v $(TIMING_TESTS)/slow_lane_clock.spef
+    $(TIMING_TESTS)/slow_lane_clock.v $(TIMING_TESTS)/slow_lane_clock.spef \
+    $(TIMING_TESTS)/scan_clock_open.v $(TIMING_TESTS)/scan_clock_open.spef
 	if env $(test_inputs) CHECK=1 TOP_NETLIST=$(TIMING_TESTS)/slow_lane_clock.v \
 	    TOP_SPEF=$(TIMING_TESTS)/slow_lane_clock.spef TIMING_CORNER=slow \
 	    $(sta_session) scripts/clock_insertion.tcl > $(TIMING_TESTS)/clock_insertion.log 2>&1; then \
 	  echo "clock_insertion passed four delay cells on lane_clk2"; exit 1; \
 	fi
 	grep '^FAIL lane_clk2' $(TIMING_TESTS)/clock_insertion.log
+	status=0; env $(test_inputs) CLOCK_MODE=shift TOP_NETLIST=$(TIMING_TESTS)/scan_clock_open.v \
+	  TOP_SPEF=$(TIMING_TESTS)/scan_clock_open.spef TIMING_CORNER=slow \
+	  $(sta_session) scripts/clock_insertion.tcl > $(TIMING_TESTS)/clock_insertion_shift.log 2>&1 || status=$$?; \
+	  if [ $$status -ne 2 ]; then echo "clock_insertion gave $$status with scan_clk driving nothing, not 2"; exit 1; fi
+	grep '^FAIL scan_clk slow: no sinks found' $(TIMING_TESTS)/clock_insertion_shift.log
 
 test-gray-bus: $(TIMING_TESTS)/gray_delay_cell.v $(TIMING_TESTS)/gray_delay_cell.spef
 	if env $(test_inputs) GRAY_LEVEL=alc_channel PARTITION_NETLIST=$(TIMING_TESTS)/gray_delay_cell.v \
@@ -256,6 +283,10 @@ test-check-outline: $(TIMING_TESTS)/narrow_channel.odb
 $(TIMING_TESTS)/slow_lane_clock.odb: $(TIMING_TOP_ODB) tests/cases/slow_lane_clock.tcl
 	@mkdir -p $(@D)
 	BAD_INPUT=$< BAD_OUTPUT=$@ $(openroad_session) tests/cases/slow_lane_clock.tcl > $@.log 2>&1
+
+$(TIMING_TESTS)/scan_clock_open.odb: $(TIMING_TOP_ODB) tests/cases/scan_clock_open.tcl
+	@mkdir -p $(@D)
+	BAD_INPUT=$< BAD_OUTPUT=$@ $(openroad_session) tests/cases/scan_clock_open.tcl > $@.log 2>&1
 
 $(TIMING_TESTS)/gray_delay_cell.odb: $(TIMING_PARTITION_ODB) tests/cases/gray_delay_cell.tcl
 	@mkdir -p $(@D)
