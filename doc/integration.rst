@@ -290,7 +290,10 @@ constraints' 5% derate, at every flop and SRAM clock pin (``make
 clock-insertion``). The target reads each level's final database extracted
 at the corner of the session, as sign-off does. The slow corner is 1.08 V and 125 C, the fast
 corner 1.32 V and -40 C. The lane rows span all four lanes, and their skew is
-that within one lane.
+that within one lane. ``scan_clk`` is measured in shift mode, where it clocks
+every flop of both levels. The target also prints early and late, rising and
+falling arrivals for each clock, at the typical corner too, which the
+block's clock-tree arcs are checked against (Hand-off views).
 
 .. list-table:: Clock arrival from the block pins (ns)
    :header-rows: 1
@@ -302,8 +305,8 @@ that within one lane.
      - Sinks
      - Limits
    * - ``core_clk``
-     - 3.526 to 3.874 (0.348)
-     - 1.534 to 1.664 (0.130)
+     - 3.549 to 3.909 (0.360)
+     - 1.548 to 1.682 (0.134)
      - 13,550, of which 2,710 in the top and 2,710 in each partition
      - 5.1, skew 0.7
    * - ``lane_clk0`` to ``lane_clk3``
@@ -311,11 +314,11 @@ that within one lane.
      - 0.444 to 0.464 (0.019)
      - 449 each
      - 2.0, skew 0.5
-   * - ``scan_clk``
-     - not measured
-     - not measured
-     - every scan flop
-     -
+   * - ``scan_clk``, shift mode
+     - 2.739 to 4.416 (1.676)
+     - 1.092 to 1.805 (0.712)
+     - 15,346, of which 2,710 in the top and 3,159 in each partition
+     - none
 
 .. list-table:: Parts of the core and lane trees (ns)
    :header-rows: 1
@@ -325,11 +328,11 @@ that within one lane.
      - Slow
      - Fast
    * - top's own sinks, from ``core_clk``
-     - 3.655 to 3.874
-     - 1.572 to 1.664
+     - 3.688 to 3.909
+     - 1.588 to 1.682
    * - partitions' sinks, from ``core_clk``
-     - 3.526 to 3.819
-     - 1.534 to 1.662
+     - 3.549 to 3.841
+     - 1.548 to 1.666
    * - inside a partition, from its ``core_clk`` pin
      - 1.973 to 2.218 (middle 2.096)
      - 0.855 to 0.961 (middle 0.908)
@@ -337,42 +340,39 @@ that within one lane.
      - 0.844 to 0.890 (middle 0.867)
      - 0.358 to 0.377 (middle 0.368)
    * - block pin to partition pin, core clock
-     - 1.55 (``u_ch2``) to 1.60 (``u_ch0``)
-     - 0.68 to 0.70
+     - 1.58 (``u_ch2``) to 1.62 (``u_ch0``)
+     - 0.69 to 0.71
    * - block pin to partition pin, lane clock
-     - 0.29
+     - 0.28
      - 0.09
 
 The partition's internal latency comes from its final views
 (``alc_channel_slow_latency.tcl`` and ``alc_channel_fast_latency.tcl``, the
 files that the top's spine was balanced against). These were written on each
 corner's own SPEF, with 1.12 (slow) and 0.88 (fast) times the nominal
-capacitance, as are the block figures. The latency files give arrivals
-without the 5% derate that the block figures carry. The last two rows are the
-differences between the block's and the partition's figures, so they hold the
-top's part of the tree and that derate on the partition's part. After
-routing, the middle of the top's own sinks lies 0.09 ns after the middle of
-the partitions' sinks at the slow corner (3.76 against 3.67 ns), and 0.02 ns
+capacitance, as are the block figures, and like them they carry the 5% late
+derate. The last two rows are the differences between the block's and the
+partition's figures, so they hold the top's part of the tree. After routing,
+the middle of the top's own sinks lies 0.10 ns after the middle of the
+partitions' sinks at the slow corner (3.80 against 3.70 ns), and 0.03 ns
 after it at the fast corner. At the slow corner that offset and half of each
-spread make up the skew, 0.09 + (0.22 + 0.29) / 2 = 0.35 ns.
+spread make up the skew, 0.10 + (0.22 + 0.29) / 2 = 0.36 ns.
 
-The forward and DAC budgets do not count from the block pin. The constraints
-call ``at_mean_arrival core_clk``, which turns each budget into one against the
-clock at a reference register, the one whose clock arrives nearest the mean
-arrival of the loaded layout. In the top's whole sign-off run of the release
-build that was a register of the adaptation engine at each corner
-(``u_adapt/difference_low_q[14]`` at the slow corner and
-``u_adapt/wr_data_q[28]`` at the fast corner, from the run's effective
-constraints). Flat timing on each corner's parasitics puts their clocks
-3.78 ns and 1.62 ns after the edge at ``core_clk`` (late arrivals with the 5%
-derate). For example, a forward input with 3.0 ns of input delay must settle
-at the block pin no more than 3.0 ns after the edge reaches that register,
-which is about 6.8 ns after the edge at the block pin at the slow corner. The
-register is chosen again on every layout.
+The forward and DAC budgets do not count from the block pin. The project's
+constraints call ``at_mean_arrival core_clk``, which turns each budget into one
+against the clock at a reference register, the one whose clock arrives nearest
+the mean arrival of the loaded layout. The hand-off SDC names that register
+(``u_adapt/corr_hi_part_q[12]`` for the block's ``core_clk`` and ``scan_clk``
+budgets), chosen on the final layout with all three corners loaded, where it
+lies nearest the mean at every corner. The top's whole run puts the mean of
+the top's own registers 3.63 ns (slow) and 1.55 ns (fast) after the edge at
+``core_clk``. For example, a forward input with 3.0 ns of input delay must
+settle at the block pin no more than 3.0 ns after the edge reaches that
+register, which is about 6.6 ns after the edge at the block pin at the slow
+corner. The register is chosen again on every layout.
 
 The chip's tree must therefore treat the block's ``core_clk`` pin as a sink
-that needs the clock about 3.8 ns (slow) and 1.6 ns (fast) early on the release
-build, so that the router's and the DAC interface's registers see the edge
+that needs the clock about 3.6 ns (slow) and 1.55 ns (fast) early, so that the router's and the DAC interface's registers see the edge
 together with the block's reference register. Any skew left between them counts against the
 budgets. A router register clocked s ns before the reference gives its forward
 path s ns more for setup and s ns less for hold, and a DAC interface register
@@ -461,8 +461,10 @@ budget only so that every endpoint is timed.
      -
 
 Flat timing of the whole hierarchy against these budgets, with the partition's
-netlist and parasitics in every copy, gives the worst slacks below at the block
-ports in functional mode (``make compare-views``, flat figures).
+netlist and parasitics in every copy, gave the worst slacks below at the block
+ports in functional mode on the release 1.0 layout (``make compare-views``,
+flat figures, at ``1bd9af9``). They were not measured again on the top that
+release 1.1 built on the new partition views.
 
 .. list-table:: Worst port slack in flat timing (ns)
    :header-rows: 1
@@ -663,14 +665,22 @@ the result of each check on the views.
      - ``brodnica_alc.lef``, ``alc_channel.lef``
      - Abstract with outline, pins, supply straps and the blockages above.
    * - Liberty
-     - ``*_slow.lib``, ``*_typ.lib``, ``*_fast.lib``
+     - ``*_slow.lib``, ``*_typ.lib``, ``*_fast.lib`` (functional mode),
+       ``*_shift_slow.lib``, ``*_shift_typ.lib``, ``*_shift_fast.lib``
+       (shift mode)
      - Timing model at 1.08 V and 125 C, 1.20 V and 25 C, 1.32 V and
        -40 C, each written in its own OpenROAD run from the final database
        and that corner's SPEF, with zero source latency and without driving
-       cells. Clock-to-output arcs count the tree from the clock pin (for
-       example ``core_clk`` to ``dac0_iq[0]`` is 5.402 ns slow, 3.408 ns
-       typical and 2.303 ns fast, ``make handoff-views`` on the release
-       build).
+       cells. Clock-to-output arcs count the tree from the clock pin. The
+       block's clock pins carry the insertion delay, the partitions' trees
+       included, as minimum and maximum clock-tree arcs, rising and falling,
+       with the 5% derate. The partition's setup and hold arcs are tables
+       over the data and clock pins' transitions and hold the 5% derate.
+       Its delay arcs do not, and the chip derates them as its own cells
+       (:doc:`specification`, Timing views). The shift files time
+       ``scan_clk`` against the scan ports and ``scan_en``, which they leave
+       free. They serve the shift mode only, and the functional files the
+       functional mode.
    * - netlist
      - ``brodnica_alc.v``, ``alc_channel.v``
      - Gate-level Verilog after scan insertion, without fill and decap
@@ -684,16 +694,21 @@ the result of each check on the views.
        and 0.88 times its capacitance with the same resistance.
    * - SDC
      - ``*.func.sdc``, ``*.shift.sdc``
-     - Constraints for each level and mode as the project writes them.
+     - Constraints for each level and mode, written from the project's with
+       each budget's reference register named (Clock latency). They source
+       nothing and read in any timer with the kit's Liberty and this folder.
    * - report
      - ``reports/gray_buses.rst``
      - The Gray-bus spread report at both corners (:doc:`gray_buses`).
        The longest pointer bit takes 2.387 ns against 6.0 ns and the largest
        spread is 0.592 ns against 1.0 ns (``make gray-report``).
 
-The SDC files source the sign-off command's SDC library for
-``at_mean_arrival``, so they can only be read where that library is
-installed. The manifest gives its path.
+Each check of the hand-off writes its log to ``checks/``, and ``make
+test-handoff`` shows each one failing on its bad case. ``clock_arcs`` holds
+the block's clock-tree arcs within 20 ps of ``make clock-insertion`` at each
+corner and mode, and ``sdc_alone`` reads each SDC in ``sta`` with the kit's
+Liberty and the hand-off folder alone and finds every clock, budget,
+exception, case analysis and derate of the project's constraints there.
 
 Known limits
 ------------
@@ -701,14 +716,22 @@ Known limits
 Views against flat timing
    ``make compare-views`` times the top on the partition's Liberty views and
    compares it with flat timing on the worst path through each group of
-   partition ports, both on each corner's own parasitics. For setup the views
-   read optimistic by 0.024 to 0.511 ns at the slow corner and by 0.008 to
-   0.164 ns at the fast corner, most on the top's paths into the partitions'
-   response inputs (``u_ch0/resp_word[15]`` and ``resp_word[13]``). For hold
-   they read optimistic by up to 0.155 ns at the slow corner and 0.069 ns at
-   the fast corner, and pessimistic by up to 0.075 ns (slow, ``dac2_iq[1]``).
-   The table gives the block's own ports, where a positive difference means
-   that the views are optimistic.
+   partition ports, both on each corner's own parasitics, and fails a row
+   whose views read optimistic by more than 30 ps or pessimistic by more than
+   200 ps. Every row passes at the fast corner (-0.019 to +0.017 ns). At the
+   slow corner the rows lie within -0.063 and +0.053 ns, and seven read
+   optimistic by 32 to 53 ps, so the check fails. The largest is hold on the
+   hop from ``u_ch2/dn_out_data[25]`` into ``u_ch3`` (+0.053 ns), the others
+   are ``fwd3_iq[0]`` hold, ``resp_word[15]`` and ``dsk_delay[0]`` setup into
+   the partitions, ``dac1_iq[12]`` setup and ``up_out_rsp_tag[4]`` hold. The
+   partition's ``core_clk`` pin has about 945 um of wire to its clock mux,
+   which a Liberty pin gives the top as one lumped capacitance (0.21 pF at
+   slow), so the top's tap buffer reads 0.03 to 0.04 ns slower into the pin
+   than in flat timing. The output budgets' reference register also differs
+   on the views, where the partitions' registers are hidden. The table gives
+   the difference of largest size in each group of the block's own ports,
+   views less flat, so a positive figure is optimistic (run record "Hand-off
+   views that chip integration can time against").
 
    .. list-table:: Views less flat (ns)
       :header-rows: 1
@@ -720,51 +743,36 @@ Views against flat timing
         - Setup, fast
         - Hold, fast
       * - ``fwd*`` in
-        - 0.158
-        - 0.154
-        - 0.073
-        - 0.055
+        - -0.036
+        - +0.035
+        - -0.007
+        - +0.007
       * - ``fb*`` in
-        - 0.091
-        - 0.155
-        - 0.037
-        - 0.051
+        - +0.001
+        - +0.004
+        - +0.003
+        - -0.000
       * - ``dac*`` out
-        - 0.082
-        - -0.075
-        - 0.015
-        - -0.012
-
-   On the inputs both setup and hold read optimistic by about 5% of the
-   partition's own clock latency and data path (0.1 to 0.15 ns at the slow
-   corner). Most of it is the 5% derate, which flat timing applies inside the
-   partition and the views' arcs do not hold, since ``write_timing_model``
-   writes the same arcs with the derate set: with the derate at 1.0 in both
-   sessions, every row but one falls within -0.08 to +0.08 ns. The one left is
-   setup into ``u_ch0/resp_word[15]`` (0.298 ns at slow without the derate).
-   The views' setup and hold arcs are scalars, taken at an ideal input slew,
-   and the top drives that pin with a 0.71 ns transition, which slows the hold
-   delay cells behind it. The
-   block's Liberty is written from the top timed on those views, so its arcs
-   through the partitions carry the same differences, and the port slacks
-   under Port timing are the flat ones. Flat timing of the hierarchy meets
-   setup by 0.076 ns (slow) and hold by 0.083 ns (fast) in functional mode,
-   and hold by 0.044 ns (slow) and 0.029 ns (fast) in shift (``make
-   flat-timing``).
+        - +0.038
+        - -0.036
+        - +0.006
+        - -0.004
 
 Clock arcs of the block's Liberty
-   The clock-tree-path arcs on the block's clock pins do not give the
-   insertion delay. In the release build's views, at the fast corner the
-   maximum falling arc of ``core_clk`` is 0.65 ns against a minimum of
-   1.44 ns, the minimum rising arc of 0.61 ns lies far below the earliest
-   sink's 1.59 ns, and the lane clock arcs are 0.0005 ns (``make
-   handoff-views``). The 0.61 ns is the arrival at the partitions'
-   ``core_clk`` pins (0.64 to 0.66 ns without the derate), where each view
-   counts as a sink although its own tree lies inside its arcs. The
-   chip's tree must be balanced to the figures under Clock latency. The
-   Liberty views also model the functional mode alone, and ``scan_clk`` has
-   no arcs, so shift timing of the scan ports needs the netlist and SPEF with
-   the shift SDC.
+   The ``core_clk`` arcs whose sink lies in a partition read late by up to
+   0.031 ns at the slow corner (maximum fall, 4.026 against 3.994 ns) and
+   0.020 ns at the typical corner, against the check's 20 ps, for the lumped
+   pin load above. The arcs at the fast corner, the lane clocks and
+   ``scan_clk`` lie within 16 ps. The chip's tree can take the figures under
+   Clock latency, which come from flat timing.
+
+Scan output hold in flat timing
+   Flat timing misses the hold budget of ``scan_out[18]`` at the fast corner
+   by 3 ps. Its budget counts from the register nearest the mean ``scan_clk``
+   arrival, which in flat timing is a partition register
+   (``u_ch0/u_regs/loop_thresh[3]``), 0.13 ns later than the launching
+   ``u_adapt/rem_q[32]``. The hand-off SDC names a top register, as the top's
+   whole run does, and against it the port has 0.118 ns of hold.
 
 Parasitics
    The hand-off gives one SPEF a corner, extracted with the kit's rules and
@@ -809,9 +817,11 @@ Status
 ------
 
 Both levels are signed off. The partition's whole sign-off run and the top's
-say SIGNOFF PASS, the top's ``levels`` item included (``make signoff`` on the
-release build at ``6055ece``). The partition's worst setup is +0.051 ns and
-hold +0.041 ns, and it catches 26 of 30 mutants at its own scope. The top's
-worst setup is +0.294 ns and hold +0.083 ns. Flat timing passes in both modes
-at both corners. The README (Status) gives the current status and the listed
-limits.
+say SIGNOFF PASS, the top's ``levels`` item included (``make signoff`` from a
+clean checkout of ``c87d4cc``). The partition's worst setup is +0.051 ns and
+hold +0.041 ns, and it catches 26 of 30 mutants at its own scope. The top,
+built on the views described here, has a worst setup of +0.382 ns and hold of
++0.100 ns. Flat timing passes in the functional mode at both corners and in
+shift at the slow corner, and misses shift hold at the fast corner by 3 ps
+at ``scan_out[18]`` (Known limits). The README (Status) gives the current
+status and the listed limits.

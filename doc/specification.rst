@@ -17,9 +17,9 @@ The block is built in IHP SG13G2 for a core period of 7.5 ns. Throughput is one
 complex sample per channel per core cycle, with no stalls. The ports, registers,
 packets and resets are specified in :doc:`interface`, and the arithmetic in
 :doc:`datapath`. Both levels are laid out to GDS, and the layouts described
-here are those of the release build (``make signoff`` from a clean checkout of
-``c270af1``). They follow the fifth layouts (built from ``56fab20``) with the
-partition's ECO and views on each corner's parasitics. Every figure measured on a layout
+here are those of ``make signoff`` from a clean checkout of ``c87d4cc``. The
+partition's is that of the release build (``c270af1``), and the top was built
+again on the partition's views as described under Timing views. Every figure measured on a layout
 names the run that made it. Both levels are signed off, and the README
 (Status) lists the known limits.
 
@@ -859,9 +859,10 @@ its own. The shift mode has views of its own (``alc_channel_shift_*.lib``),
 written from the shift constraints with ``scan_en`` left free so that it gets
 setup and hold arcs.
 
-The top's drivers present transitions from 0.02 ns to 1.14 ns at the
-partition's data pins and from 0.04 ns to 0.53 ns at its clock pins, at the
-slow and fast corners of the release 1.0 layout. An arc taken at one bounding
+The top's drivers present transitions of up to 1.14 ns at the partition's
+data pins (half of them under 0.15 ns at the slow corner) and from 0.04 ns to
+0.53 ns at its clock pins, at the slow and fast corners of the release 1.0
+layout. An arc taken at one bounding
 transition would therefore be far too pessimistic on most pins, so the views
 carry tables instead. Setup and hold arcs are indexed by the data pin's
 transition (0.02, 0.15, 0.4, 0.8 and 1.2 ns) and the clock pin's (0.02, 0.15
@@ -982,13 +983,12 @@ The integration notes (Known limits) give the figures for each of these.
   lands last, and at the ports this cannot be told from a write one cycle after
   the update (:doc:`interface`, Requests that meet on one resource). Equal
   engine updates likewise give the same DAC samples whichever of them landed.
-- The partition's views read optimistic against flat timing on the top's paths
-  into the partitions, by up to 0.51 ns for setup at the slow corner. Most of
-  it is the 5% derate that the views' arcs leave out; the rest is their scalar
-  setup and hold arcs, taken at an ideal input slew, behind a slow driver.
-- The clock-tree arcs of the block's Liberty do not give the insertion delay:
-  the minimum is the arrival at the partitions' clock pins, without their own
-  trees. The Liberty views model the functional mode alone.
+- At the slow corner the partition's views read optimistic against flat
+  timing by up to 53 ps on seven of the top's paths through partition ports,
+  against the 30 ps that ``make compare-views`` allows, and the block's
+  ``core_clk`` arcs lie up to 31 ps late against flat insertion, against
+  20 ps. The partition's clock pin reaches its clock mux over about 945 um of
+  wire, which its Liberty pin can only give as one lumped capacitance.
 
 References
 ----------

@@ -37,3 +37,5 @@ date,level,what,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 2026-12-23,brodnica_alc,same layout; partition run PASS,final,0.294,0.00,0.083,0.000,0,,make signoff on the release build at 6055ece: SIGNOFF PASS (levels included); mutants 26 of 30; IR 0.38%; core insertion 3.87 ns skew 0.35 ns at slow on corner parasitics
 2026-12-23,alc_channel,clean checkout of 1bd9af9 on a new machine; no flow input changed,final,0.051,0.00,0.041,0.000,0,,make signoff SIGNOFF_JOBS=12 from a clean checkout: SIGNOFF PASS; 120 min for both levels; figures as in the release build; lock compared in the project's checkout
 2026-12-23,brodnica_alc,same run,final,0.294,0.00,0.083,0.000,0,,make signoff SIGNOFF_JOBS=12 from a clean checkout of 1bd9af9: SIGNOFF PASS (levels included); own checks and hand-off checks pass; views vs flat within -0.08..+0.08 ns with the derate at 1.0 but resp_word[15] (scalar arcs)
+2026-12-24,alc_channel,clean checkout of c87d4cc; layout unchanged; views with derated check arcs and transition tables,final,0.051,0.00,0.041,0.000,0,,make signoff SIGNOFF_JOBS=12: SIGNOFF PASS; figures as in release 1.0; views vs flat -0.063..+0.053 ns at slow (7 rows over 30 ps) and -0.019..+0.017 ns at fast
+2026-12-24,brodnica_alc,top rebuilt from its floorplan on the new partition views,final,0.382,0.00,0.100,0.000,0,,make signoff SIGNOFF_JOBS=12 from a clean checkout of c87d4cc: SIGNOFF PASS (levels included); make signoff exit 2: compare-views 7 rows; clock_arcs core_clk 31 ps slow; flat shift hold -0.003 ns fast at scan_out[18]

@@ -18,24 +18,23 @@ partition (`alc_channel`) and ten SRAMs.
 
 Both levels are **signed off**: `signoff run` says SIGNOFF PASS for
 `alc_channel` and for `brodnica_alc`, its `levels` item included, and
-`signoff/pending` is empty. The figures below come from `make signoff
-SIGNOFF_JOBS=12` on a clean checkout of `1bd9af9` with an empty `build/`,
+`signoff/pending` is empty. The top is now built and signed off on the new
+partition views, whose setup and hold arcs hold the derate and follow the
+pins' transitions. The figures below come from `make signoff
+SIGNOFF_JOBS=12` on a clean checkout of `c87d4cc` with an empty `build/`,
 which built both levels from synthesis, ran both whole runs, the own checks and
-the hand-off, and exited 0 in 120 minutes
-(`runs/2026-12-23-clean-signoff.rst`). The clone had no locked limits beside
-it, so its `lock` item compared nothing; `signoff run --only lock` in the
-project's checkout at the same commit passed at both levels. Later commits
-change only records and documents. The figures that the whole runs record and
-those of the own checks came out as in the release build
-(`runs/2026-12-23-release.rst`, `runs/2026-12-23-write-landing.rst`). A row
-that names another run takes its figure from there.
+the hand-off in 136 minutes (`runs/2026-12-24-views.rst`). It exited 2
+because three checks fail, as listed under Open: `compare-views` and the
+hand-off's `clock_arcs` by up to 23 ps and 11 ps over their tolerances, and
+flat shift hold at the fast corner by 3 ps. Release 1.1 is therefore not
+declared. The clone had no locked limits beside it; `signoff run --only lock`
+in the project's checkout passed at both levels. Later commits change only
+records and documents. A row that names another run takes its figure from
+there.
 
-- `alc_channel`: SIGNOFF PASS. Mutants at its own scope reach 26 of 30, now
-  that the bench holds a coefficient write to the landing point that the
-  interface notes give.
-- `brodnica_alc`: SIGNOFF PASS.
-- Every own check passes. Flat timing, clock insertion, the Gray buses and the
-  views comparison read each corner's own parasitics.
+- `alc_channel`: SIGNOFF PASS, its layout and figures unchanged from release
+  1.0. Mutants at its own scope reach 26 of 30.
+- `brodnica_alc`: SIGNOFF PASS on the new views.
 
 `runs/signoff.csv` holds the whole runs.
 
@@ -55,27 +54,31 @@ The figures come from the two whole runs that `make signoff` makes
 | Coverage, partition scope (`dut.u_ch0`) | 90% of lines and branches | 99.7% lines, 99.5% branches | partition whole run |
 | Mutants caught, partition scope (`dut.u_ch0`) | 26 of 30 | 26 of 30, 20 of 20 control | partition whole run |
 | Routed setup / hold, `alc_channel`, all corners and modes | no negative slack | +0.051 ns (func, slow) / +0.041 ns (shift, fast) | partition whole run |
-| Routed setup / hold, `brodnica_alc`, all corners and modes | no negative slack | +0.294 ns (func, slow) / +0.083 ns (func and shift, fast) | top whole run |
+| Routed setup / hold, `brodnica_alc`, all corners and modes | no negative slack | +0.382 ns (func, slow) / +0.100 ns (func and shift, fast) | top whole run |
 | Electrical, both levels | within the limits | passes | both whole runs |
 | DRC, LVS, antenna, routing rules, `alc_channel` | clean | clean (DRC 0 markers, with the extra rules) | partition whole run |
 | DRC, LVS, antenna, routing rules, `brodnica_alc` | clean | clean (DRC 0 markers, with the extra rules; the partitions checked as black boxes that passed in their own run) | top whole run |
 | Static IR drop, `alc_channel` | 1.5% | 0.089% (1.07 mV) | partition whole run |
 | Static IR drop, `brodnica_alc` | 1.5% | 0.38% (4.5 mV) | top whole run |
 | Power, `alc_channel`, workload | | 47.8 mW | partition whole run |
-| Power, `brodnica_alc`, workload | | 214.0 mW, with each partition at its own run's 47.84 mW; 22.7 mW in the top's own cells, summed from the run's instance table | top whole run |
+| Power, `brodnica_alc`, workload | | 214.1 mW, with each partition at its own run's 47.84 mW | top whole run |
 | Gate-level simulation, both levels | every run passes | passes | both whole runs |
 | Partition outline | at most 1,460,000 um2 | 1,800 x 811 um, 1,459,800 um2 | `signoff run` goal `die_area_um2` |
 | Block outline | at most 7,090,000 um2 | 1,859.52 x 3,811.5 um, 7,087,600 um2 | `signoff run` goal `die_area_um2` |
 | Partition utilization (cells and SRAMs over the core) | 52% | 51.1% | `make check-outline` |
 | Top channels | at most 30 um | 29.40 to 29.84 um | `make check-outline` |
-| Core clock insertion and skew | 5.1 ns, 0.7 ns | 3.87 ns, 0.35 ns at slow; 1.66 ns, 0.13 ns at fast | `make clock-insertion` |
+| Core clock insertion and skew | 5.1 ns, 0.7 ns | 3.91 ns, 0.36 ns at slow; 1.68 ns, 0.13 ns at fast | `make clock-insertion` |
 | Lane clock insertion and skew | 2.0 ns, 0.5 ns | 1.18 ns, 0.05 ns at slow; 0.46 ns, 0.02 ns at fast | `make clock-insertion` |
+| Views against flat, each port group, both corners | optimistic 30 ps, pessimistic 200 ps | **fails**: up to +0.053 ns optimistic at slow (7 rows); -0.019 to +0.017 ns at fast | `make compare-views` |
+| Block Liberty clock arcs against flat insertion | 20 ps | **fails**: `core_clk` 31 ps at slow, 20.4 ps at typical; all other clocks and corners within 16 ps | hand-off `clock_arcs` |
+| Hand-off SDC read without the sign-off library | every clock and budget found | 4 of 4 files | hand-off `sdc_alone` |
+| `scan_clk` insertion and skew (shift) | none | 4.42 ns, 1.68 ns at slow; 1.81 ns, 0.71 ns at fast | `make clock-insertion` |
 | Gray-bus path and spread, both corners | 6.0 ns, 1.0 ns | worst bit 2.39 ns, spread 0.59 ns (slow); 0.99 ns, 0.25 ns (fast) | `make gray-report`, `doc/gray_buses.rst` |
-| Flat timing, func, both corners | no negative slack | setup +0.076 ns (slow), hold +0.083 ns (fast) | `make flat-timing` |
-| Flat timing, shift, both corners | no negative slack | hold +0.044 ns (slow), +0.029 ns (fast) | `make flat-timing` |
+| Flat timing, func, both corners | no negative slack | setup +0.076 ns (slow), hold +0.100 ns (fast) | `make flat-timing` |
+| Flat timing, shift, both corners | no negative slack | hold +0.084 ns (slow), **-0.003 ns (fast), fails** | `make flat-timing` |
 | Scan chains flushed | every chain | 20 of 20 block chains, 4 of 4 partition chains | `make scan-flush-LEVEL` |
 | Control outputs known after reset (Icarus) | none unknown | 9 of 9 known | `make reset-xcheck` |
-| Bench's twelve runs together | plan 40 s | 26.4 s (30.8 s in the top's run) | partition whole run, Verilator wall times |
+| Bench's twelve runs together | plan 40 s | 26.4 s (30.8 s in the top's run) | release 1.0 clean run, Verilator wall times |
 | Partition logic cells | plan 18,000; limit 54,000 | 29,704 | sign-off `size` |
 | Top logic cells | plan 12,000; limit 36,000 | 20,113 | `runs/synthesis_size.rst` |
 
@@ -114,32 +117,43 @@ The figures come from the two whole runs that `make signoff` makes
   (`doc/integration.rst`) on the release build's figures, which the clean run
   repeats.
 - `make signoff`, with both whole runs recorded in `runs/signoff.csv`.
+- Partition views with the derate in their setup and hold arcs and tables over
+  the pins' transitions (`flow/abstract.tcl`, `flow/view_tables.py`), and
+  `make compare-views` as a check with the specification's tolerance. The top
+  is built and signed off on them.
+- Shift-mode Liberty of both levels at three corners, block clock-tree arcs
+  that count the partitions' trees, `scan_clk` insertion in `make
+  clock-insertion`, and hand-off SDC that reads without the sign-off tool's
+  library, each with a hand-off check and its bad case.
 
 ### Open
 
-These are listed limits. None of them fails a check.
-
-- The views are optimistic against flat timing on the top's paths into the
-  partitions, by 0.024 to 0.511 ns for setup at the slow corner
-  (`u_ch0/resp_word[15]` the largest) and by up to 0.155 ns for hold (`make
-  compare-views` on the clean run's databases, both sides on each corner's
-  parasitics). With the derate at 1.0 in both sessions (a scratch copy of
-  the constraints) every row but one falls within -0.08 to +0.08 ns, so the
-  derate, which the views' arcs leave out, is most of it. The one left,
-  `u_ch0/resp_word[15]` at 0.298 ns, comes from the views' scalar setup and
-  hold arcs, taken at an ideal input slew: the top drives that pin with a
-  0.71 ns transition, which slows the hold delay cells behind it
-  (`runs/2026-12-23-clean-signoff.rst`).
-- The top's Liberty has wrong clock-tree arcs: at fast, `core_clk` gives a
-  0.61 ns minimum rise, which is the arrival at the partitions' clock pins
-  without their own trees (flat: 1.53 to 1.66 ns), and fall arcs whose minimum
-  lies above their maximum. Its setup, hold and output arcs are not affected.
-  The Liberty covers the functional mode only.
-- Flat functional setup at the slow corner is +0.076 ns
-  (`u_ch1/u_regs/up_out_rsp_data[1]`) on the corner's own parasitics, and
-  flat shift hold at the fast corner +0.029 ns (`make flat-timing`).
+- `make compare-views` fails seven of 53 rows at the slow corner: the
+  partition's views read optimistic by 32 to 53 ps against the specification's
+  30 ps (every fast-corner row passes, and release 1.0's views failed 35 rows
+  by up to 0.511 ns). The partition's `core_clk` pin reaches its clock mux over
+  about 945 um of wire, which the Liberty pin can only give as a lumped
+  0.21 pF, so the top's tap buffer reads 0.03 to 0.04 ns slow into it, and the
+  output budgets' reference register differs on the views
+  (`runs/2026-12-24-views.rst`).
+- The hand-off check `clock_arcs` fails on `core_clk` at the slow corner
+  (31 ps late against 20 ps) and at the typical corner (20.4 ps), on the arcs
+  whose sink lies in a partition, for the same lumped pin load. The lane
+  clocks, `scan_clk` and the fast corner pass. With these, `make signoff`
+  fails (exit 2) although both levels say SIGNOFF PASS.
+- The shift-mode views are checked for their pins and clock arcs, but not
+  compared with flat shift timing. `compare-views` runs the slow and fast
+  corners, not the typical one.
+- Flat shift hold fails at the fast corner by 3 ps, at `scan_out[18]` from
+  `u_adapt/rem_q[32]` (`make flat-timing`). The port's hold budget counts from
+  the register nearest the mean `scan_clk` arrival, and in flat timing that is
+  a partition register (`u_ch0/u_regs/loop_thresh[3]`, 0.13 ns later than the
+  launch), while the top's whole run and the hand-off SDC, which see the
+  partitions as views, take a top register and give +0.118 ns. Release 1.0
+  had +0.029 ns here. Flat functional setup at slow is +0.076 ns.
 - The bench's run time depends on the load beside it: 26.4 s in the clean
-  run, 45 s in earlier runs under a heavier load, against the plan's 40 s.
+  run of release 1.0, 45 s in earlier runs under a heavier load, against the
+  plan's 40 s.
 - Four mutants survive at each scope's draw. At the partition's, three are
   registers without a reset that load from reset registers while their
   domain's reset synchronizer still holds them, and `backlog_change[4]` stuck
