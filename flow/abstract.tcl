@@ -206,10 +206,66 @@ foreach clock [all_clocks] {
 }
 close $insertion_file
 
+# Load of the core_clk pin for the top's tap buffer
+# A Liberty pin gives its net's whole capacitance as one lumped load, and behind core_clk
+# lies about 945 um of wire to the clock mux. The wire's resistance hides part of that
+# capacitance from the driver, and the lumped load also slows the transition that the
+# partition's arcs are read at. With the whole capacitance, the top's tap buffer
+# (sg13g2_buf_16, flow/brodnica_alc/spine.tcl) brings the clock to the partition's
+# registers later than it does through the wire, by a few hundredths of a ns at the slow
+# corner. The registers' mean arrival is therefore measured here twice: with the tap
+# buffer driving the pin through the wire (set_driving_cell, whose delay the timer counts
+# beyond the cell's unloaded delay), and at a range of ideal transitions on the pin.
+# view_tables.py then gives the pin the capacitance at which the tap buffer's delay into
+# a lumped load, with the arrival at the transition that it makes, equals the arrival
+# through the wire. The pin's capacitance serves only this delay: the net's whole
+# capacitance stays in the partition's own sign-off.
+proc tap_means {sinks fall_edge} {
+  set means {}
+  foreach edge {rise fall} offset [list 0 $fall_edge] {
+    set total 0.0
+    foreach pin $sinks {
+      set total [expr {$total + [get_property $pin arrival_max_$edge] - $offset}]
+    }
+    lappend means [format %.5f [expr {$total / [llength $sinks]}]]
+  }
+  return $means
+}
+set tap_cell sg13g2_buf_16
+set tap_slew 0.15
+set tap_name $parts/${library}_${corner}_tap.tsv
+set tap [open $tap_name w]
+foreach clock [all_clocks] {
+  set port [get_full_name [get_property $clock sources]]
+  if {$port ne "core_clk"} {
+    continue
+  }
+  set sinks {}
+  foreach pin [all_registers -clock_pins] {
+    if {[get_name $clock] in [lmap other [get_property $pin clocks] {get_name $other}]} {
+      lappend sinks $pin
+    }
+  }
+  if {![llength $sinks]} {
+    continue
+  }
+  set fall_edge [sta::time_sta_ui [lindex [$clock waveform] 1]]
+  foreach slew {0.02 0.05 0.1 0.15 0.2 0.3 0.5} {
+    set_input_transition $slew [get_ports $port]
+    puts $tap [join [list $port ideal $slew {*}[tap_means $sinks $fall_edge]] \t]
+  }
+  set_driving_cell -lib_cell $tap_cell -pin X -input_transition_rise $tap_slew -input_transition_fall $tap_slew \
+    [get_ports $port]
+  puts $tap [join [list $port driven $tap_slew {*}[tap_means $sinks $fall_edge]] \t]
+}
+close $tap
+set tap_liberty [lsearch -inline $::env([string toupper $corner]_LIB_FILES) *sg13g2_stdcell_*]
+
 exec python3 $::env(PROJECT_DIR)/flow/view_tables.py --clock-slews [join $clock_slews ,] \
   --data-slews [join $data_slews ,] --checks $checks_name --asynchronous [join $asynchronous ,] \
+  --tap $tap_name --tap-cell $tap_cell --tap-liberty $tap_liberty \
   --output $::env(VIEWS_DIR)/${library}_$corner.lib {*}$models >@ stdout
-file delete -force {*}$models $checks_name
+file delete -force {*}$models $checks_name $tap_name
 
 # Abstract, which the functional views carry for both modes
 if {$mode eq "func"} {

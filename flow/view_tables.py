@@ -51,6 +51,157 @@ def read_checks(path, clock_slews, data_slews):
     return checks
 
 
+def sorted_timing(text):
+    """Each run of adjacent timing groups in the order of their text.
+
+    write_timing_model writes a pin's timing groups in an order that changes from one
+    session to the next, with the same values, so that views written twice would differ."""
+    lines = text.split('\n')
+    output = []
+    run = []
+    number = 0
+    while number < len(lines):
+        if lines[number].strip() != 'timing() {':
+            if run:
+                output.extend(line for group in sorted(run) for line in group)
+                run = []
+            output.append(lines[number])
+            number += 1
+            continue
+        depth = 0
+        group = []
+        while True:
+            if number >= len(lines):
+                fail('a timing group is not closed')
+            line = lines[number]
+            group.append(line)
+            depth += line.count('{') - line.count('}')
+            number += 1
+            if depth == 0:
+                break
+        run.append(group)
+    if run:
+        output.extend(line for group in sorted(run) for line in group)
+    return '\n'.join(output)
+
+
+def liberty_cell_tables(path, cell):
+    """Delay and transition tables of a single-input cell's first timing group."""
+    with open(path) as handle:
+        text = handle.read().replace('\\\n', '')
+    start = re.search(r'\bcell\s*\(\s*"?' + re.escape(cell) + r'"?\s*\)\s*\{', text)
+    if not start:
+        fail(f'no cell {cell} in {path}')
+    depth = 0
+    for end in range(start.end() - 1, len(text)):
+        depth += {'{': 1, '}': -1}.get(text[end], 0)
+        if depth == 0:
+            break
+    body = text[start.end():end]
+    tables = {}
+    for name in ('cell_rise', 'cell_fall', 'rise_transition', 'fall_transition'):
+        match = re.search(name + r'\s*\(\s*"?\w+"?\s*\)\s*\{\s*index_1\s*\(\s*"([^"]*)"\s*\);\s*'
+                          r'index_2\s*\(\s*"([^"]*)"\s*\);\s*values\s*\(([^;]*)\);', body)
+        if not match:
+            fail(f'no {name} table with two indices under {cell} in {path}')
+        rows = [numbers(row) for row in re.findall(r'"([^"]*)"', match.group(3))]
+        tables[name] = (numbers(match.group(1)), numbers(match.group(2)), rows)
+    return tables
+
+
+def segment(index, value):
+    """The table segment that holds or extrapolates to value, as the timer reads it."""
+    for number in range(len(index) - 2):
+        if value < index[number + 1]:
+            return number
+    return len(index) - 2
+
+
+def lookup(table, slew, load):
+    """Bilinear interpolation, with linear extrapolation beyond the indices."""
+    slews, loads, rows = table
+    i, j = segment(slews, slew), segment(loads, load)
+    x = (slew - slews[i]) / (slews[i + 1] - slews[i])
+    y = (load - loads[j]) / (loads[j + 1] - loads[j])
+    return (rows[i][j] * (1 - x) * (1 - y) + rows[i + 1][j] * x * (1 - y)
+            + rows[i][j + 1] * (1 - x) * y + rows[i + 1][j + 1] * x * y)
+
+
+def tap_loads(path, cell, liberty):
+    """Capacitance of each pin in the tap table, rise and fall, for the tap cell.
+
+    The table holds the registers' mean arrival at ideal transitions on the pin, and with the
+    tap cell driving the pin through its wire, which the timer counts beyond the cell's
+    unloaded delay. The capacitance C solves delay(C) + arrival(transition(C)) =
+    delay(0) + driven arrival, with the cell's tables at the tap's input transition."""
+    ideal = {}
+    driven = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.rstrip('\n').split('\t')
+            if len(fields) != 5 or fields[1] not in ('ideal', 'driven'):
+                fail(f'{path}:{number}: unparsed line {line.strip()}')
+            try:
+                slew, rise, fall = (float(value) for value in fields[2:])
+            except ValueError:
+                fail(f'{path}:{number}: unparsed line {line.strip()}')
+            if fields[1] == 'ideal':
+                ideal.setdefault(fields[0], []).append((slew, rise, fall))
+            else:
+                driven[fields[0]] = (slew, rise, fall)
+    if set(ideal) != set(driven):
+        fail(f'{path}: ideal rows for {sorted(ideal)}, driven rows for {sorted(driven)}')
+    if not driven:
+        return {}
+    tables = liberty_cell_tables(liberty, cell)
+    loads = {}
+    for pin, (tap_slew, *driven_means) in sorted(driven.items()):
+        points = sorted(ideal[pin])
+        if len(points) < 2:
+            fail(f'{path}: fewer than two ideal transitions for {pin}')
+        slews = [point[0] for point in points]
+        loads[pin] = []
+        for column, (delay, transition) in enumerate((('cell_rise', 'rise_transition'),
+                                                     ('cell_fall', 'fall_transition'))):
+            means = [point[1 + column] for point in points]
+
+            def arrival(load):
+                slew = lookup(tables[transition], tap_slew, load)
+                number = segment(slews, slew)
+                share = (slew - slews[number]) / (slews[number + 1] - slews[number])
+                mean = means[number] + (means[number + 1] - means[number]) * share
+                return lookup(tables[delay], tap_slew, load) + mean
+
+            target = lookup(tables[delay], tap_slew, 0.0) + driven_means[column]
+            low, high = 0.0, 1.0
+            if not arrival(low) <= target <= arrival(high):
+                fail(f'{pin}: no load between 0 and 1 pF gives the driven arrival {target:.4f} ns')
+            for _ in range(60):
+                middle = (low + high) / 2
+                if arrival(middle) < target:
+                    low = middle
+                else:
+                    high = middle
+            loads[pin].append((low + high) / 2)
+    return loads
+
+
+def with_pin_loads(text, loads):
+    """The pins' capacitance replaced by rise and fall capacitance; returns the text and the old values."""
+    written = {}
+    for pin, (rise, fall) in loads.items():
+        match = re.search(r'(\n(\s*)pin\("' + re.escape(pin) + r'"\) \{\n(?:\s*\w+ : [^;\n]*;\n)*?)'
+                          r'(\s*)capacitance : ([0-9.eE+-]+);\n', text)
+        if not match:
+            fail(f'no capacitance on pin {pin}')
+        indent = match.group(3)
+        written[pin] = float(match.group(4))
+        replacement = (f'{match.group(1)}{indent}capacitance : {max(rise, fall):.4f};\n'
+                       f'{indent}rise_capacitance : {rise:.4f};\n{indent}fall_capacitance : {fall:.4f};\n')
+        text = text[:match.start()] + replacement + text[match.end():]
+    return text, written
+
+
 def read(path):
     with open(path) as handle:
         return handle.read().split('\n')
@@ -62,6 +213,9 @@ def main():
     parser.add_argument('--clock-slews', required=True, help='comma-separated, in ns')
     parser.add_argument('--checks', required=True, help='slacks at each input, from the session')
     parser.add_argument('--asynchronous', default='', help='inputs whose checks keep the models\' values')
+    parser.add_argument('--tap', help='arrivals for the clock pins\' load, from the session')
+    parser.add_argument('--tap-cell', help='the cell that drives those pins at the top')
+    parser.add_argument('--tap-liberty', help='the Liberty that holds the tap cell')
     parser.add_argument('--output', required=True)
     parser.add_argument('models', nargs='+', help='one per clock slew and data slew, data slew fastest')
     args = parser.parse_args()
@@ -202,6 +356,17 @@ def main():
     if not loads:
         fail('no load template in the first model')
     text = text.replace('__LOADS__', loads.group(1))
+    text = sorted_timing(text)
+    if args.tap:
+        if not args.tap_cell or not args.tap_liberty:
+            fail('--tap needs --tap-cell and --tap-liberty')
+        loads = tap_loads(args.tap, args.tap_cell, args.tap_liberty)
+        text, written = with_pin_loads(text, loads)
+        for pin, (rise, fall) in loads.items():
+            print(f'view_tables: {pin} capacitance {written[pin]:.4f} pF as written, {rise:.4f} rise and '
+                  f'{fall:.4f} fall for {args.tap_cell}')
+        if not loads:
+            print('view_tables: no clock pin load measured, capacitances as written')
     with open(args.output, 'w') as handle:
         handle.write(text)
     print(f'view_tables: {tables} tables over {len(clock_slews)} clock and {len(data_slews)} data transitions '
