@@ -359,10 +359,22 @@ if {$step eq "views"} {
   }
   puts "Linked: [llength [get_cells *]] instances, [join $copies ", "] on the view"
 
-  # The port budgets take their reference from the clock arrivals, as in flat timing
-  read_spef $::env(TOP_SPEF)
-  set ::clock_tree_built 1
-  read_sdc $project/constraints/brodnica_alc.func.sdc
+  # The port budgets take their reference from the clock arrivals, so the parasitics are read
+  # ahead of the constraints and again after them, as in flat timing. FLAT_SDC names its
+  # reference registers and is read ahead of a single reading of the parasitics.
+  set constraints $project/constraints/brodnica_alc.func.sdc
+  if {[info exists ::env(FLAT_SDC)] && $::env(FLAT_SDC) ne ""} {
+    set constraints $::env(FLAT_SDC)
+  }
+  if {![file readable $constraints]} {
+    fail_input "constraints $constraints cannot be read"
+  }
+  puts "Constraints: $constraints"
+  if {$constraints eq "$project/constraints/brodnica_alc.func.sdc"} {
+    read_spef $::env(TOP_SPEF)
+    set ::clock_tree_built 1
+  }
+  read_sdc $constraints
   set_propagated_clock [all_clocks]
   read_spef $::env(TOP_SPEF)
 
@@ -530,6 +542,7 @@ set table [open $::env(COMPARE_TABLE) w]
 puts $table [join [list meta side $step] \t]
 puts $table [join [list meta corner $corner] \t]
 puts $table [join [list meta parasitics $::env(PARASITICS)] \t]
+puts $table [join [list meta constraints $constraints] \t]
 foreach name $inputs {
   puts $table [join [list meta [string tolower $name] $::env($name)] \t]
 }

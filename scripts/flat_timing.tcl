@@ -32,6 +32,22 @@ foreach name [lsearch -all -inline $inputs *_SPEF] {
   }
 }
 
+# Constraints: the level's own, or FLAT_SDC
+# The port budgets of the level's own constraints count from the mean clock arrival at every
+# register of the flat design, the partitions' included. The views comparison gives FLAT_SDC
+# instead: the top's constraints with each reference register written out as the top alone
+# on the partition's views takes it (scripts/timing.mk), so that both of its sides count
+# from the same register.
+set constraints $project/constraints/$::design_level.$mode.sdc
+if {[info exists ::env(FLAT_SDC)] && $::env(FLAT_SDC) ne ""} {
+  set constraints $::env(FLAT_SDC)
+}
+if {![file readable $constraints]} {
+  puts "FAIL input: constraints $constraints cannot be read"
+  exit 2
+}
+puts "Constraints: $constraints"
+
 # Libraries and netlists
 set kit $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
@@ -84,11 +100,20 @@ proc read_parasitics {} {
   }
 }
 
-read_parasitics
-set ::clock_tree_built 1
-read_sdc $project/constraints/$::design_level.$mode.sdc
-set_propagated_clock [all_clocks]
-read_parasitics
+# Constraints written out with their reference registers time nothing while they are read,
+# and they are read ahead of a single reading of the parasitics: read twice with no timing
+# update between, the partitions' parasitics were annotated twice.
+if {$constraints eq "$project/constraints/$::design_level.$mode.sdc"} {
+  read_parasitics
+  set ::clock_tree_built 1
+  read_sdc $constraints
+  set_propagated_clock [all_clocks]
+  read_parasitics
+} else {
+  read_sdc $constraints
+  set_propagated_clock [all_clocks]
+  read_parasitics
+}
 
 # Elastic buffer crossings in every copy
 # The top's constraints see each partition through its view, which has no path between

@@ -134,8 +134,12 @@ foreach line $lines {
     lappend written "# Reference registers"
     lappend written "# The port budgets count from the clock at these registers, which the final layout"
     set names [string map {typ typical} $corners]
-    set names "[join [lrange $names 0 end-1] {, }] and [lindex $names end]"
-    lappend written "# clocks nearest the mean arrival of their clock at the $names corners."
+    if {[llength $names] > 1} {
+      set names "[join [lrange $names 0 end-1] {, }] and [lindex $names end] corners"
+    } else {
+      set names "[lindex $names 0] corner"
+    }
+    lappend written "# clocks nearest the mean arrival of their clock at the $names."
     set placed 1
     continue
   }

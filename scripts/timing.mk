@@ -96,6 +96,40 @@ $(TIMING_BUILD)/tests/%.spef: $(TIMING_BUILD)/tests/%.odb
 .PHONY: flat-timing clock-insertion gray-bus check-outline test-timing-scripts \
   test-flat-timing test-clock-insertion test-gray-bus test-check-outline
 
+# Reference registers of the top's port budgets for the views comparison
+# The budgets count from the mean clock arrival at the level's registers. Sign-off times the
+# top with each partition copy as a macro, which it leaves out of that mean, while in flat
+# timing the partitions' registers are visible and the mean moves to another register. The
+# views comparison would then measure that move and not the views. This session times the top alone on the partition's views at one corner, as
+# sign-off does, and writes its functional constraints with each budget's reference register
+# named (scripts/handoff_write_sdc.tcl); both sides of the comparison read that file. Flat
+# timing itself keeps the project's constraints and their mean over every register: in shift
+# mode the top's sign-off, which reads the functional views, does not time the top's inputs
+# into the partitions' registers, and flat timing is where those budgets are held.
+# Parasitics at each corner exist for the final databases only; at an earlier stage both
+# sides read the project's constraints.
+REFERENCE_BUILD := $(TIMING_BUILD)/reference
+# The views follow the partition stage: the final ones for 6_final, else the placed ones.
+COMPARE_VIEWS ?= build/flow/alc_channel/views/$(if $(filter 6_final,$(TIMING_PARTITION_STAGE)),final,place)
+REFERENCE_VIEWS = $(COMPARE_VIEWS)
+stdcell_corner_of = $(patsubst $(1)=%,%,$(filter $(1)=%,slow=slow_1p08V_125C typ=typ_1p20V_25C fast=fast_1p32V_m40C))
+sram_corner_of = $(patsubst $(1)=%,%,$(filter $(1)=%,slow=slow_1p08V_125C typ=typ_1p20V_25C fast=fast_1p32V_m55C))
+reference_libs = $(kit_lib)/sg13g2_stdcell_$(call stdcell_corner_of,$(1)).lib \
+  $(sram_lib)/RM_IHPSG13_2P_256x32_c2_bm_bist_$(call sram_corner_of,$(1)).lib \
+  $(sram_lib)/RM_IHPSG13_1P_256x64_c2_bm_bist_$(call sram_corner_of,$(1)).lib $(REFERENCE_VIEWS)/alc_channel_$(1).lib
+flat_sdc = $(if $(filter 6_final,$(TIMING_TOP_STAGE)),$(REFERENCE_BUILD)/brodnica_alc.$(1).sdc)
+
+$(REFERENCE_BUILD)/brodnica_alc.%.sdc: $(TIMING_TOP_ODB) $(TIMING_SPEF_FILES) $(wildcard constraints/brodnica_alc.*.sdc) \
+    scripts/handoff_write_sdc.tcl scripts/handoff_sdc_derates.tcl $(wildcard $(REFERENCE_VIEWS)/alc_channel_*.lib)
+	@mkdir -p $(@D)
+	rm -f $@
+	SDC_LEVEL=brodnica_alc SDC_MODE=$(basename $*) SDC_CORNERS=$(subst .,,$(suffix $*)) SDC_DATABASE=$(TIMING_TOP_ODB) \
+	  SDC_LIBERTY_$(shell echo $(subst .,,$(suffix $*)) | tr a-z A-Z)="$(call reference_libs,$(subst .,,$(suffix $*)))" \
+	  SDC_PARASITICS=$(TIMING_BUILD)/views/extracted/brodnica_alc SDC_WORK=$(REFERENCE_BUILD)/$*.work SDC_OUTPUT=$@ \
+	  $(openroad_session) scripts/handoff_write_sdc.tcl > $(REFERENCE_BUILD)/$*.log 2>&1 \
+	  || { grep FAIL $(REFERENCE_BUILD)/$*.log; exit 1; }
+	grep '^reference' $(REFERENCE_BUILD)/$*.log
+
 # Flat timing: both modes at both corners, one session each
 FLAT_SESSIONS := func.slow func.fast shift.slow shift.fast
 flat-timing: $(addprefix flat-timing-,$(FLAT_SESSIONS))
@@ -188,32 +222,34 @@ test-gray-report: $(GRAY_TABLES) tests/cases/gray_late_bit.tcl tests/cases/gray_
 	test ! -e $(GRAY_CASES)/missing_bit.rst
 
 # The top on the partition's Liberty views against flat timing, at the partition's ports.
-# The views follow the partition stage: the final ones for 6_final, else the placed ones,
-# whose trial clock tree the placed partition netlist does not have.
+# Before 6_final the placed partition's views serve, whose trial clock tree the placed
+# partition netlist does not have. Both sides count the port budgets from the reference
+# registers above.
 .PHONY: compare-views test-compare-views
 COMPARE_BUILD := $(TIMING_BUILD)/compare
-COMPARE_VIEWS ?= build/flow/alc_channel/views/$(if $(filter 6_final,$(TIMING_PARTITION_STAGE)),final,place)
 
 compare-views: compare-views-slow compare-views-fast
 	COMPARE_STEP=table COMPARE_DIR=$(COMPARE_BUILD) COMPARE_RST=$(COMPARE_BUILD)/compare_views.rst \
 	  PARTITION_ODB=$(TIMING_PARTITION_ODB) TOP_ODB=$(TIMING_TOP_ODB) tclsh scripts/compare_views.tcl
 
 compare-views-slow compare-views-fast: compare-views-%: $(TIMING_PARTITION_NETLIST) $(TIMING_TOP_NETLIST) \
-    $(TIMING_SPEF_FILES)
+    $(TIMING_SPEF_FILES) $(call flat_sdc,func.slow) $(call flat_sdc,func.fast)
 	@mkdir -p $(COMPARE_BUILD)
 	rm -f $(COMPARE_BUILD)/views.$*.tsv $(COMPARE_BUILD)/flat.$*.tsv
 	status=0; env $(call timing_inputs,$*) COMPARE_STEP=views COMPARE_VIEWS=$(COMPARE_VIEWS) TIMING_CORNER=$* \
-	  COMPARE_TABLE=$(COMPARE_BUILD)/views.$*.tsv $(sta_session) scripts/compare_views.tcl \
+	  FLAT_SDC=$(call flat_sdc,func.$*) COMPARE_TABLE=$(COMPARE_BUILD)/views.$*.tsv $(sta_session) scripts/compare_views.tcl \
 	  > $(COMPARE_BUILD)/views.$*.log 2>&1 || status=$$?; \
 	  grep -E '^(FAIL|Error|compare_views)' $(COMPARE_BUILD)/views.$*.log || true; exit $$status
 	status=0; env $(call timing_inputs,$*) COMPARE_STEP=flat COMPARE_VIEWS_TABLE=$(COMPARE_BUILD)/views.$*.tsv \
+	  FLAT_SDC=$(call flat_sdc,func.$*) \
 	  TIMING_CORNER=$* COMPARE_TABLE=$(COMPARE_BUILD)/flat.$*.tsv $(sta_session) scripts/compare_views.tcl \
 	  > $(COMPARE_BUILD)/flat.$*.log 2>&1 || status=$$?; \
 	  grep -E '^(FAIL|Error|compare_views)' $(COMPARE_BUILD)/flat.$*.log || true; exit $$status
 
-# The table must reject views that are optimistic at one pin
+# The table must reject views that are optimistic at one pin, and a session constraints that
+# cannot be read
 COMPARE_CASES = $(TIMING_TESTS)/compare_views
-test-compare-views: tests/cases/views_optimistic.tcl
+test-compare-views: tests/cases/views_optimistic.tcl $(TIMING_TOP_NETLIST) $(call top_spef,slow)
 	rm -rf $(COMPARE_CASES)
 	mkdir -p $(COMPARE_CASES)
 	cp $(addprefix $(COMPARE_BUILD)/,views.slow.tsv flat.slow.tsv views.fast.tsv flat.fast.tsv) $(COMPARE_CASES)
@@ -223,6 +259,11 @@ test-compare-views: tests/cases/views_optimistic.tcl
 	  tclsh scripts/compare_views.tcl > $(COMPARE_CASES)/compare_views.log 2>&1 || status=$$?; \
 	  if [ $$status -ne 1 ]; then echo "compare_views gave $$status on views 0.2 ns optimistic, not 1"; exit 1; fi
 	grep '^FAIL tolerance slow resp_\* in u_ch0/resp_word\[15\] setup: views optimistic' $(COMPARE_CASES)/compare_views.log
+	status=0; env $(test_inputs) COMPARE_STEP=views COMPARE_VIEWS=$(COMPARE_VIEWS) TIMING_CORNER=slow \
+	  FLAT_SDC=$(COMPARE_CASES)/no_such_file.sdc COMPARE_TABLE=$(COMPARE_CASES)/views_without_sdc.tsv \
+	  $(sta_session) scripts/compare_views.tcl > $(COMPARE_CASES)/views_without_sdc.log 2>&1 || status=$$?; \
+	  if [ $$status -ne 2 ]; then echo "compare_views gave $$status on constraints that cannot be read, not 2"; exit 1; fi
+	grep '^FAIL input: constraints .*no_such_file.sdc cannot be read' $(COMPARE_CASES)/views_without_sdc.log
 
 # Partition utilization and the top's channels
 check-outline: $(TIMING_PARTITION_ODB) $(TIMING_TOP_ODB)
@@ -248,6 +289,10 @@ test-flat-timing: $(TIMING_PARTITION_NETLIST) $(TIMING_TOP_NETLIST) $(TIMING_SPE
 	  echo "flat_timing passed a SPEF without the lane receiver's nets"; exit 1; \
 	fi
 	grep '^FAIL annotation' $(TIMING_TESTS)/flat_timing.log
+	status=0; env $(test_inputs) FLAT_SDC=$(TIMING_TESTS)/no_such_file.sdc TIMING_MODE=func TIMING_CORNER=slow \
+	  $(sta_session) scripts/flat_timing.tcl > $(TIMING_TESTS)/flat_timing_sdc.log 2>&1 || status=$$?; \
+	  if [ $$status -ne 2 ]; then echo "flat_timing gave $$status on constraints that cannot be read, not 2"; exit 1; fi
+	grep '^FAIL input: constraints .*no_such_file.sdc cannot be read' $(TIMING_TESTS)/flat_timing_sdc.log
 
 test-clock-insertion: $(TIMING_PARTITION_NETLIST) $(call partition_spef,slow) \
     $(TIMING_TESTS)/slow_lane_clock.v $(TIMING_TESTS)/slow_lane_clock.spef \
