@@ -809,7 +809,7 @@ The run records name each miss.
      - 0.6 ns in func, 0.85 ns in the test mode
    * - top ``scan_out``, hold
      - 0.5 ns in shift
-     - 0.7 ns in the test mode
+     - 0.85 ns in the test mode
    * - top ``scan_in``, earliest change after the clock
      - 0.4 ns in shift
      - 0.25 ns in the test mode
@@ -818,9 +818,11 @@ The hop inputs need their margin because setup repair after global routing,
 which reads setup about 0.6 ns worse than extraction does, took a hold delay
 cell off ``dn_in_addr[2]`` again. Hold repair after global routing sees only
 func, so the scan outputs carry their shift hold into func. The top's scan
-inputs need their margin because flat timing takes the reference of
+inputs and outputs need their margin because flat timing takes the reference of
 ``scan_clk`` from every register, the partitions' included, which the top's own
-repair cannot see. The top also gives the tree's own repair a clock-path
+repair cannot see. For ``scan_out[18]`` that reference was a partition
+register whose clock came 0.13 ns after the launching top register's (run
+record "Hand-off views that chip integration can time against"). The top also gives the tree's own repair a clock-path
 transition target of 0.18 ns and design repair a data slew target of 1.5 ns,
 and ``scan_en`` has no hold requirement in the top's flow constraints, because
 it is constant in both sign-off modes.

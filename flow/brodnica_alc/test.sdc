@@ -7,9 +7,14 @@ unset_case_analysis [get_ports scan_en]
 set_input_delay -max 16.0 {*}$scan [get_ports scan_en]
 set_input_delay -min 0.4 {*}$scan [get_ports scan_en]
 
-# scan_out[17] met hold here and missed by 0.03 ns at sign-off after routing: the scan
-# outputs get 0.2 ns more budget for the repair
-set_output_delay {*}$scan -min -0.7 [get_ports {scan_out[*]}]
+# Scan outputs: scan_out[17] met hold here and missed by 0.03 ns at sign-off after
+# routing, which gave them 0.2 ns more budget for the repair. Flat timing then read
+# scan_out[18] from u_adapt/rem_q[32] 0.003 ns short of hold at the fast corner, where the
+# top's own timing gave +0.118 ns: it takes the reference of scan_clk from every register,
+# and the one nearest the mean there is a partition register whose clock comes 0.13 ns
+# after the launch (run record "Hand-off views that chip integration can time against").
+# The scan outputs get 0.15 ns more for that.
+set_output_delay {*}$scan -min -0.85 [get_ports {scan_out[*]}]
 
 # Scan inputs: flat timing takes its reference for scan_clk from every register, the
 # partitions' included, and read scan_in[16] into u_adapt/corr_pp1_q[11] 0.011 ns short
