@@ -20,9 +20,11 @@ derivation of the floorplan and of the budgets in :doc:`specification`.
 The figures in these notes come from the release build (``make signoff``
 from a clean checkout of ``c270af1``), read from the final databases of both
 levels or measured on them by the project's checks and by the whole sign-off
-runs. The clock, flat timing and view comparison figures were measured on the
-same databases with the checks of ``1fd6e7e``, which read each corner's own
-parasitics. Each figure names the target or run that gave it.
+runs. The top has since been built again on new partition views, and the
+clock, flat timing, view comparison and Liberty figures, and the top's slacks,
+come from ``make signoff`` on a clean checkout of ``186d355`` (run record "The
+partition's clock pin load and the views comparison"), whose partition layout
+is the release build's. Each figure names the target or run that gave it.
 
 Outline
 -------
@@ -305,8 +307,8 @@ block's clock-tree arcs are checked against (Hand-off views).
      - Sinks
      - Limits
    * - ``core_clk``
-     - 3.549 to 3.909 (0.360)
-     - 1.548 to 1.682 (0.134)
+     - 3.550 to 3.895 (0.345)
+     - 1.548 to 1.673 (0.125)
      - 13,550, of which 2,710 in the top and 2,710 in each partition
      - 5.1, skew 0.7
    * - ``lane_clk0`` to ``lane_clk3``
@@ -315,8 +317,8 @@ block's clock-tree arcs are checked against (Hand-off views).
      - 449 each
      - 2.0, skew 0.5
    * - ``scan_clk``, shift mode
-     - 2.739 to 4.416 (1.676)
-     - 1.092 to 1.805 (0.712)
+     - 2.754 to 4.430 (1.677)
+     - 1.093 to 1.803 (0.711)
      - 15,346, of which 2,710 in the top and 3,159 in each partition
      - none
 
@@ -328,11 +330,11 @@ block's clock-tree arcs are checked against (Hand-off views).
      - Slow
      - Fast
    * - top's own sinks, from ``core_clk``
-     - 3.688 to 3.909
-     - 1.588 to 1.682
+     - 3.672 to 3.895
+     - 1.578 to 1.672
    * - partitions' sinks, from ``core_clk``
-     - 3.549 to 3.841
-     - 1.548 to 1.666
+     - 3.550 to 3.849
+     - 1.548 to 1.673
    * - inside a partition, from its ``core_clk`` pin
      - 1.973 to 2.218 (middle 2.096)
      - 0.855 to 0.961 (middle 0.908)
@@ -340,10 +342,10 @@ block's clock-tree arcs are checked against (Hand-off views).
      - 0.844 to 0.890 (middle 0.867)
      - 0.358 to 0.377 (middle 0.368)
    * - block pin to partition pin, core clock
-     - 1.58 (``u_ch2``) to 1.62 (``u_ch0``)
+     - 1.58 (``u_ch2``) to 1.63 (``u_ch0``)
      - 0.69 to 0.71
    * - block pin to partition pin, lane clock
-     - 0.28
+     - 0.28 to 0.29
      - 0.09
 
 The partition's internal latency comes from its final views
@@ -353,20 +355,21 @@ corner's own SPEF, with 1.12 (slow) and 0.88 (fast) times the nominal
 capacitance, as are the block figures, and like them they carry the 5% late
 derate. The last two rows are the differences between the block's and the
 partition's figures, so they hold the top's part of the tree. After routing,
-the middle of the top's own sinks lies 0.10 ns after the middle of the
-partitions' sinks at the slow corner (3.80 against 3.70 ns), and 0.03 ns
+the middle of the top's own sinks lies 0.08 ns after the middle of the
+partitions' sinks at the slow corner (3.78 against 3.70 ns), and 0.01 ns
 after it at the fast corner. At the slow corner that offset and half of each
-spread make up the skew, 0.10 + (0.22 + 0.29) / 2 = 0.36 ns.
+spread make up the skew, 0.084 + (0.223 + 0.299) / 2 = 0.345 ns.
 
 The forward and DAC budgets do not count from the block pin. The project's
 constraints call ``at_mean_arrival core_clk``, which turns each budget into one
 against the clock at a reference register, the one whose clock arrives nearest
 the mean arrival of the loaded layout. The hand-off SDC names that register
-(``u_adapt/corr_hi_part_q[12]`` for the block's ``core_clk`` and ``scan_clk``
+(``u_adapt/rem_q[33]`` for the block's ``core_clk`` and ``scan_clk``
 budgets), chosen on the final layout with all three corners loaded, where it
-lies nearest the mean at every corner. The top's whole run puts the mean of
-the top's own registers 3.63 ns (slow) and 1.55 ns (fast) after the edge at
-``core_clk``. For example, a forward input with 3.0 ns of input delay must
+lies nearest the mean at every corner. The top's whole run, one corner a
+session, takes ``u_adapt/acc_q[23]`` at the slow corner and
+``u_adapt/mem1_q[4]`` at the fast corner, whose clock comes 3.62 ns (slow)
+and 1.55 ns (fast) after the edge at ``core_clk``. For example, a forward input with 3.0 ns of input delay must
 settle at the block pin no more than 3.0 ns after the edge reaches that
 register, which is about 6.6 ns after the edge at the block pin at the slow
 corner. The register is chosen again on every layout.
@@ -461,10 +464,10 @@ budget only so that every endpoint is timed.
      -
 
 Flat timing of the whole hierarchy against these budgets, with the partition's
-netlist and parasitics in every copy, gave the worst slacks below at the block
-ports in functional mode on the release 1.0 layout (``make compare-views``,
-flat figures, at ``1bd9af9``). They were not measured again on the top that
-release 1.1 built on the new partition views.
+netlist and parasitics in every copy and each budget counted from the
+reference register that the top's whole run takes at that corner, gave the
+worst slacks below at the partition pins that the block ports reach, in
+functional mode (``make compare-views``, flat side, ``186d355``).
 
 .. list-table:: Worst port slack in flat timing (ns)
    :header-rows: 1
@@ -476,20 +479,20 @@ release 1.1 built on the new partition views.
      - Setup, fast
      - Hold, fast
    * - ``fwd*`` in
-     - 1.620
-     - 0.577
-     - 3.167
-     - 0.408
+     - 1.466
+     - 0.667
+     - 3.195
+     - 0.436
    * - ``fb*`` in
-     - 2.943
-     - 0.444
-     - 3.381
-     - 0.502
+     - 2.909
+     - 0.414
+     - 3.394
+     - 0.515
    * - ``dac*`` out
-     - 1.672
-     - 1.110
-     - 2.930
-     - 0.167
+     - 1.680
+     - 1.065
+     - 2.960
+     - 0.149
 
 Resets
 ------
@@ -675,7 +678,11 @@ the result of each check on the views.
        block's clock pins carry the insertion delay, the partitions' trees
        included, as minimum and maximum clock-tree arcs, rising and falling,
        with the 5% derate. The partition's setup and hold arcs are tables
-       over the data and clock pins' transitions and hold the 5% derate.
+       over the data and clock pins' transitions and hold the 5% derate. Its
+       ``core_clk`` pin carries the capacitance that the top's tap buffer
+       sees through the pin's wire, not the wire's whole capacitance
+       (:doc:`specification`, Timing views), so that file serves the block's
+       own top and not a driver of another strength.
        Its delay arcs do not, and the chip derates them as its own cells
        (:doc:`specification`, Timing views). The shift files time
        ``scan_clk`` against the scan ports and ``scan_en``, which they leave
@@ -716,22 +723,19 @@ Known limits
 Views against flat timing
    ``make compare-views`` times the top on the partition's Liberty views and
    compares it with flat timing on the worst path through each group of
-   partition ports, both on each corner's own parasitics, and fails a row
-   whose views read optimistic by more than 30 ps or pessimistic by more than
-   200 ps. Every row passes at the fast corner (-0.019 to +0.017 ns). At the
-   slow corner the rows lie within -0.063 and +0.053 ns, and seven read
-   optimistic by 32 to 53 ps, so the check fails. The largest is hold on the
-   hop from ``u_ch2/dn_out_data[25]`` into ``u_ch3`` (+0.053 ns), the others
-   are ``fwd3_iq[0]`` hold, ``resp_word[15]`` and ``dsk_delay[0]`` setup into
-   the partitions, ``dac1_iq[12]`` setup and ``up_out_rsp_tag[4]`` hold. The
-   partition's ``core_clk`` pin has about 945 um of wire to its clock mux,
-   which a Liberty pin gives the top as one lumped capacitance (0.21 pF at
-   slow), so the top's tap buffer reads 0.03 to 0.04 ns slower into the pin
-   than in flat timing. The output budgets' reference register also differs
-   on the views, where the partitions' registers are hidden. The table gives
-   the difference of largest size in each group of the block's own ports,
-   views less flat, so a positive figure is optimistic (run record "Hand-off
-   views that chip integration can time against").
+   partition ports, both on each corner's own parasitics and with the budgets
+   counted from the same reference registers, and fails a row whose views
+   read optimistic by more than 30 ps or pessimistic by more than 200 ps. One
+   row of 47 fails: hold on the hop from ``u_ch2/dn_out_data[25]`` into
+   ``u_ch3`` reads 0.057 ns optimistic at the slow corner, with 2.889 ns of
+   slack in flat timing. The hop is driven by a delay cell, and the views give
+   its net 0.0198 pF, the partition's output pin carrying its whole internal
+   net with the coupling capacitance, where flat timing gives 0.0133 pF. The
+   other rows lie within -0.060 and +0.024 ns at the slow corner and -0.017
+   and +0.018 ns at the fast corner. The table gives the difference of largest
+   size in each group of the block's own ports, views less flat, so a
+   positive figure is optimistic (run record "The partition's clock pin load
+   and the views comparison").
 
    .. list-table:: Views less flat (ns)
       :header-rows: 1
@@ -743,9 +747,9 @@ Views against flat timing
         - Setup, fast
         - Hold, fast
       * - ``fwd*`` in
-        - -0.036
-        - +0.035
-        - -0.007
+        - -0.003
+        - +0.009
+        - -0.005
         - +0.007
       * - ``fb*`` in
         - +0.001
@@ -753,26 +757,24 @@ Views against flat timing
         - +0.003
         - -0.000
       * - ``dac*`` out
-        - +0.038
-        - -0.036
+        - +0.008
+        - -0.006
         - +0.006
-        - -0.004
+        - -0.003
 
-Clock arcs of the block's Liberty
-   The ``core_clk`` arcs whose sink lies in a partition read late by up to
-   0.031 ns at the slow corner (maximum fall, 4.026 against 3.994 ns) and
-   0.020 ns at the typical corner, against the check's 20 ps, for the lumped
-   pin load above. The arcs at the fast corner, the lane clocks and
-   ``scan_clk`` lie within 16 ps. The chip's tree can take the figures under
-   Clock latency, which come from flat timing.
-
-Scan output hold in flat timing
-   Flat timing misses the hold budget of ``scan_out[18]`` at the fast corner
-   by 3 ps. Its budget counts from the register nearest the mean ``scan_clk``
-   arrival, which in flat timing is a partition register
-   (``u_ch0/u_regs/loop_thresh[3]``), 0.13 ns later than the launching
-   ``u_adapt/rem_q[32]``. The hand-off SDC names a top register, as the top's
-   whole run does, and against it the port has 0.118 ns of hold.
+Shift budgets into the partitions
+   The top's whole run times shift mode on the partition's functional views,
+   which have no ``scan_clk`` arcs, so it does not time the top's inputs into
+   the partitions' registers. Flat timing does, counting the budgets from the
+   mean arrival over every register, and passes at both corners. The
+   hand-off's shift SDC counts them from a top register, whose ``scan_clk``
+   comes up to 1.14 ns before the partitions' latest registers at the slow
+   corner, and against it ``fwd3_iq[0]`` into ``u_ch3`` misses its 0.4 ns
+   hold budget by 0.280 ns there. The block's shift Liberty carries the
+   partitions' trees in its arcs (``fwd3_iq[0]`` must hold 3.61 ns after the
+   ``scan_clk`` edge at the block pin at the slow corner, before the derate),
+   though it has not been compared with flat shift timing, so a chip test flow
+   should time the shift ports against it rather than against those budgets.
 
 Parasitics
    The hand-off gives one SPEF a corner, extracted with the kit's rules and
@@ -818,10 +820,9 @@ Status
 
 Both levels are signed off. The partition's whole sign-off run and the top's
 say SIGNOFF PASS, the top's ``levels`` item included (``make signoff`` from a
-clean checkout of ``c87d4cc``). The partition's worst setup is +0.051 ns and
+clean checkout of ``186d355``). The partition's worst setup is +0.051 ns and
 hold +0.041 ns, and it catches 26 of 30 mutants at its own scope. The top,
-built on the views described here, has a worst setup of +0.382 ns and hold of
-+0.100 ns. Flat timing passes in the functional mode at both corners and in
-shift at the slow corner, and misses shift hold at the fast corner by 3 ps
-at ``scan_out[18]`` (Known limits). The README (Status) gives the current
+built on the views described here, has a worst setup of +0.318 ns and hold of
++0.109 ns. Flat timing passes in both modes at both corners, and the view
+comparison fails one row (Known limits). The README (Status) gives the current
 status and the listed limits.

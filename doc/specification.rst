@@ -17,7 +17,7 @@ The block is built in IHP SG13G2 for a core period of 7.5 ns. Throughput is one
 complex sample per channel per core cycle, with no stalls. The ports, registers,
 packets and resets are specified in :doc:`interface`, and the arithmetic in
 :doc:`datapath`. Both levels are laid out to GDS, and the layouts described
-here are those of ``make signoff`` from a clean checkout of ``c87d4cc``. The
+here are those of ``make signoff`` from a clean checkout of ``186d355``. The
 partition's is that of the release build (``c270af1``), and the top was built
 again on the partition's views as described under Timing views. Every figure measured on a layout
 names the run that made it. Both levels are signed off, and the README
@@ -885,10 +885,34 @@ model's to 0.01 ps at every arc of both corners. The derates move them by up
 to 0.37 ns at the slow corner. The resets' arcs stand under their 6 ns
 ``set_max_delay`` bound rather than a clock edge and keep the model's values.
 
+A Liberty pin gives the top its net's whole capacitance as one load. Behind
+the partition's ``core_clk`` pin lie about 945 um of wire to the clock mux,
+0.206 pF at the slow corner, and the wire's resistance hides part of it from
+the driver. With that capacitance the top's tap buffer (``sg13g2_buf_16``)
+read slower into the pin, and at a slower transition, than it is through the
+wire, and the partition's registers were clocked 0.03 ns late on the views at
+the slow corner (run record "Hand-off views that chip integration can time
+against"). The views session therefore measures the registers' mean arrival
+twice, with the tap buffer driving the pin through the wire and at ideal
+transitions on the pin, and gives the pin the rise and fall capacitance at
+which the tap buffer's delay into that load, with the arrival at the
+transition that it makes, equals the arrival through the wire. The
+capacitance is computed afresh for every view. The other pins keep the
+whole capacitance of their nets, and so does ``core_clk`` in the shift
+views, where it clocks no register. The lower capacitance serves only this
+delay. It lets the top's checks of the tap buffer's load and of the pin's
+transition read less than the wire gives, against a load limit of 4.8 pF for
+``sg13g2_buf_16`` in the kit's slow Liberty, and the partition's own sign-off
+times the wire from a weaker driver.
+
 ``make compare-views`` times the top on the views and in flat timing and
 compares the worst path through each group of partition ports at both
 corners. The views may read optimistic by at most 30 ps and pessimistic by at
-most 200 ps. The integration notes (Known limits) give the result.
+most 200 ps. Both sides count the top's port budgets from the reference
+registers that the top alone on the views takes at that corner, as sign-off
+does, so that the comparison measures the views and not the reference: in
+flat timing the partitions' registers would move the mean arrival to another
+register. The integration notes (Known limits) give the result.
 
 The clock latency that the top's tree is balanced against comes from a
 session of its own. A timing update ahead of ``write_timing_model`` in the
@@ -985,12 +1009,16 @@ The integration notes (Known limits) give the figures for each of these.
   lands last, and at the ports this cannot be told from a write one cycle after
   the update (:doc:`interface`, Requests that meet on one resource). Equal
   engine updates likewise give the same DAC samples whichever of them landed.
-- At the slow corner the partition's views read optimistic against flat
-  timing by up to 53 ps on seven of the top's paths through partition ports,
-  against the 30 ps that ``make compare-views`` allows, and the block's
-  ``core_clk`` arcs lie up to 31 ps late against flat insertion, against
-  20 ps. The partition's clock pin reaches its clock mux over about 945 um of
-  wire, which its Liberty pin can only give as one lumped capacitance.
+- At the slow corner the partition's views read hold on the hop from
+  ``u_ch2/dn_out_data[25]`` into ``u_ch3`` 57 ps optimistic against flat
+  timing, against the 30 ps that ``make compare-views`` allows. The hop's
+  driver is a delay cell, and the views give its net 0.0198 pF where flat
+  timing gives 0.0133 pF (run record "The partition's clock pin load and the
+  views comparison").
+- In shift mode the top's whole run, on the functional views, does not time
+  the top's inputs into the partitions' registers. Flat timing covers them
+  against the mean arrival over every register; counted from the top's own
+  reference register they miss hold by up to 0.280 ns at the slow corner.
 
 References
 ----------

@@ -18,15 +18,15 @@ partition (`alc_channel`) and ten SRAMs.
 
 Both levels are **signed off**: `signoff run` says SIGNOFF PASS for
 `alc_channel` and for `brodnica_alc`, its `levels` item included, and
-`signoff/pending` is empty. The top is now built and signed off on the new
-partition views, whose setup and hold arcs hold the derate and follow the
-pins' transitions. The figures below come from `make signoff
-SIGNOFF_JOBS=12` on a clean checkout of `c87d4cc` with an empty `build/`,
+`signoff/pending` is empty. The top is built and signed off on partition
+views whose setup and hold arcs hold the derate and follow the pins'
+transitions, and whose `core_clk` pin carries the load that the top's tap
+buffer sees through the pin's wire. The figures below come from `make signoff
+SIGNOFF_JOBS=12` on a clean checkout of `186d355` with an empty `build/`,
 which built both levels from synthesis, ran both whole runs, the own checks and
-the hand-off in 136 minutes (`runs/2026-12-24-views.rst`). It exited 2
-because three checks fail, as listed under Open: `compare-views` and the
-hand-off's `clock_arcs` by up to 23 ps and 11 ps over their tolerances, and
-flat shift hold at the fast corner by 3 ps. Release 1.1 is therefore not
+the hand-off in 115 minutes (`runs/2026-12-24-pin-load.rst`). It exited 2
+because one row of `compare-views` fails, as listed under Open; every other
+own check and all 17 hand-off checks pass. Release 1.1 is therefore not
 declared. The clone had no locked limits beside it; `signoff run --only lock`
 in the project's checkout passed at both levels. Later commits change only
 records and documents. A row that names another run takes its figure from
@@ -54,28 +54,28 @@ The figures come from the two whole runs that `make signoff` makes
 | Coverage, partition scope (`dut.u_ch0`) | 90% of lines and branches | 99.7% lines, 99.5% branches | partition whole run |
 | Mutants caught, partition scope (`dut.u_ch0`) | 26 of 30 | 26 of 30, 20 of 20 control | partition whole run |
 | Routed setup / hold, `alc_channel`, all corners and modes | no negative slack | +0.051 ns (func, slow) / +0.041 ns (shift, fast) | partition whole run |
-| Routed setup / hold, `brodnica_alc`, all corners and modes | no negative slack | +0.382 ns (func, slow) / +0.100 ns (func and shift, fast) | top whole run |
+| Routed setup / hold, `brodnica_alc`, all corners and modes | no negative slack | +0.318 ns (func, slow) / +0.109 ns (fast) | top whole run |
 | Electrical, both levels | within the limits | passes | both whole runs |
 | DRC, LVS, antenna, routing rules, `alc_channel` | clean | clean (DRC 0 markers, with the extra rules) | partition whole run |
 | DRC, LVS, antenna, routing rules, `brodnica_alc` | clean | clean (DRC 0 markers, with the extra rules; the partitions checked as black boxes that passed in their own run) | top whole run |
 | Static IR drop, `alc_channel` | 1.5% | 0.089% (1.07 mV) | partition whole run |
 | Static IR drop, `brodnica_alc` | 1.5% | 0.38% (4.5 mV) | top whole run |
 | Power, `alc_channel`, workload | | 47.8 mW | partition whole run |
-| Power, `brodnica_alc`, workload | | 214.1 mW, with each partition at its own run's 47.84 mW | top whole run |
+| Power, `brodnica_alc`, workload | | 214.0 mW, with each partition at its own run's 47.84 mW | top whole run |
 | Gate-level simulation, both levels | every run passes | passes | both whole runs |
 | Partition outline | at most 1,460,000 um2 | 1,800 x 811 um, 1,459,800 um2 | `signoff run` goal `die_area_um2` |
 | Block outline | at most 7,090,000 um2 | 1,859.52 x 3,811.5 um, 7,087,600 um2 | `signoff run` goal `die_area_um2` |
 | Partition utilization (cells and SRAMs over the core) | 52% | 51.1% | `make check-outline` |
 | Top channels | at most 30 um | 29.40 to 29.84 um | `make check-outline` |
-| Core clock insertion and skew | 5.1 ns, 0.7 ns | 3.91 ns, 0.36 ns at slow; 1.68 ns, 0.13 ns at fast | `make clock-insertion` |
+| Core clock insertion and skew | 5.1 ns, 0.7 ns | 3.895 ns, 0.345 ns at slow; 1.673 ns, 0.125 ns at fast | `make clock-insertion` |
 | Lane clock insertion and skew | 2.0 ns, 0.5 ns | 1.18 ns, 0.05 ns at slow; 0.46 ns, 0.02 ns at fast | `make clock-insertion` |
-| Views against flat, each port group, both corners | optimistic 30 ps, pessimistic 200 ps | **fails**: up to +0.053 ns optimistic at slow (7 rows); -0.019 to +0.017 ns at fast | `make compare-views` |
-| Block Liberty clock arcs against flat insertion | 20 ps | **fails**: `core_clk` 31 ps at slow, 20.4 ps at typical; all other clocks and corners within 16 ps | hand-off `clock_arcs` |
+| Views against flat, each port group, both corners | optimistic 30 ps, pessimistic 200 ps | **fails** on 1 of 47 rows: hop hold `u_ch2/dn_out_data[25]` +0.057 ns at slow; the others -0.060 to +0.024 ns at slow, -0.017 to +0.018 ns at fast | `make compare-views` |
+| Block Liberty clock arcs against flat insertion | 20 ps | within 7 ps for `core_clk`, 16 ps for the lane clocks, 11 ps for `scan_clk`, at all three corners | hand-off `clock_arcs` |
 | Hand-off SDC read without the sign-off library | every clock and budget found | 4 of 4 files | hand-off `sdc_alone` |
-| `scan_clk` insertion and skew (shift) | none | 4.42 ns, 1.68 ns at slow; 1.81 ns, 0.71 ns at fast | `make clock-insertion` |
+| `scan_clk` insertion and skew (shift) | none | 4.430 ns, 1.677 ns at slow; 1.803 ns, 0.711 ns at fast | `make clock-insertion` |
 | Gray-bus path and spread, both corners | 6.0 ns, 1.0 ns | worst bit 2.39 ns, spread 0.59 ns (slow); 0.99 ns, 0.25 ns (fast) | `make gray-report`, `doc/gray_buses.rst` |
-| Flat timing, func, both corners | no negative slack | setup +0.076 ns (slow), hold +0.100 ns (fast) | `make flat-timing` |
-| Flat timing, shift, both corners | no negative slack | hold +0.084 ns (slow), **-0.003 ns (fast), fails** | `make flat-timing` |
+| Flat timing, func, both corners | no negative slack | setup +0.076 ns (slow), hold +0.109 ns (fast) | `make flat-timing` |
+| Flat timing, shift, both corners | no negative slack | hold +0.091 ns (slow), +0.055 ns (fast) | `make flat-timing` |
 | Scan chains flushed | every chain | 20 of 20 block chains, 4 of 4 partition chains | `make scan-flush-LEVEL` |
 | Control outputs known after reset (Icarus) | none unknown | 9 of 9 known | `make reset-xcheck` |
 | Bench's twelve runs together | plan 40 s | 26.4 s (30.8 s in the top's run) | release 1.0 clean run, Verilator wall times |
@@ -125,32 +125,36 @@ The figures come from the two whole runs that `make signoff` makes
   that count the partitions' trees, `scan_clk` insertion in `make
   clock-insertion`, and hand-off SDC that reads without the sign-off tool's
   library, each with a hand-off check and its bad case.
+- The partition views' `core_clk` pin carries the rise and fall capacitance
+  at which the top's tap buffer brings the clock to the partition's registers
+  as it does through the pin's 945 um of wire, computed in each views session.
+  With it the block Liberty's clock arcs match flat insertion within 7 ps at
+  every corner, and `make compare-views`, whose two sides now count the
+  budgets from the same reference registers, fails one row of 47 instead of
+  seven.
+- Flat shift hold at `scan_out[18]`: the top's test-mode repair gives the scan
+  outputs 0.15 ns more hold budget, and flat shift hold is +0.055 ns at fast.
 
 ### Open
 
-- `make compare-views` fails seven of 53 rows at the slow corner: the
-  partition's views read optimistic by 32 to 53 ps against the specification's
-  30 ps (every fast-corner row passes, and release 1.0's views failed 35 rows
-  by up to 0.511 ns). The partition's `core_clk` pin reaches its clock mux over
-  about 945 um of wire, which the Liberty pin can only give as a lumped
-  0.21 pF, so the top's tap buffer reads 0.03 to 0.04 ns slow into it, and the
-  output budgets' reference register differs on the views
-  (`runs/2026-12-24-views.rst`).
-- The hand-off check `clock_arcs` fails on `core_clk` at the slow corner
-  (31 ps late against 20 ps) and at the typical corner (20.4 ps), on the arcs
-  whose sink lies in a partition, for the same lumped pin load. The lane
-  clocks, `scan_clk` and the fast corner pass. With these, `make signoff`
-  fails (exit 2) although both levels say SIGNOFF PASS.
+- `make compare-views` fails one of 47 rows: hold on the hop from
+  `u_ch2/dn_out_data[25]` into `u_ch3` reads 0.057 ns optimistic on the views
+  at the slow corner (2.945 against 2.889 ns of slack), against the
+  specification's 30 ps. The hop is driven by a delay cell, and the views give
+  its net 0.0198 pF, the output pin carrying its whole partition net with the
+  coupling capacitance, where flat timing gives 0.0133 pF; which of the two
+  counts the coupling rightly was not settled. With it `make signoff` exits 2
+  although both levels say SIGNOFF PASS (`runs/2026-12-24-pin-load.rst`).
+- In shift mode the top's whole run reads the functional views, which have no
+  `scan_clk` arcs, so it does not time the top's inputs into the partitions'
+  registers. Flat timing does, counting the budgets from the mean over every
+  register, and passes. Counted from the top's own reference register, as the
+  hand-off's shift SDC counts them, those inputs miss their 0.4 ns hold budget
+  by up to 0.280 ns at the slow corner, because the partitions' registers take
+  `scan_clk` up to 1.14 ns after that register (`make clock-insertion`).
 - The shift-mode views are checked for their pins and clock arcs, but not
   compared with flat shift timing. `compare-views` runs the slow and fast
   corners, not the typical one.
-- Flat shift hold fails at the fast corner by 3 ps, at `scan_out[18]` from
-  `u_adapt/rem_q[32]` (`make flat-timing`). The port's hold budget counts from
-  the register nearest the mean `scan_clk` arrival, and in flat timing that is
-  a partition register (`u_ch0/u_regs/loop_thresh[3]`, 0.13 ns later than the
-  launch), while the top's whole run and the hand-off SDC, which see the
-  partitions as views, take a top register and give +0.118 ns. Release 1.0
-  had +0.029 ns here. Flat functional setup at slow is +0.076 ns.
 - The bench's run time depends on the load beside it: 26.4 s in the clean
   run of release 1.0, 45 s in earlier runs under a heavier load, against the
   plan's 40 s.
