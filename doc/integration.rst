@@ -729,8 +729,9 @@ Views against flat timing
    row of 47 fails: hold on the hop from ``u_ch2/dn_out_data[25]`` into
    ``u_ch3`` reads 0.057 ns optimistic at the slow corner, with 2.889 ns of
    slack in flat timing. The hop is driven by a delay cell, and the views give
-   its net 0.0198 pF, the partition's output pin carrying its whole internal
-   net with the coupling capacitance, where flat timing gives 0.0133 pF. The
+   its net 0.0198 pF, the sum of its parts in the extracted files, where flat
+   timing gives 0.0134 pF, about the driving partition's part alone
+   (Parasitics). The
    other rows lie within -0.060 and +0.024 ns at the slow corner and -0.017
    and +0.018 ns at the fast corner. The table gives the difference of largest
    size in each group of the block's own ports, views less flat, so a
@@ -781,7 +782,11 @@ Parasitics
    scaled for the slow and fast corners. The scaling covers the capacitance
    alone, because the kit has one extraction rule set. The project's flat
    timing, clock insertion, Gray-bus and view comparison targets extract both
-   levels in the same way and read each corner's own file.
+   levels in the same way and read each corner's own file. On a net that runs
+   from one partition straight to another (420 of them, the hop chains),
+   flat timing keeps only the driving partition's parasitics and leaves out
+   the top's and the receiving partition's, as found on
+   ``u_ch2/dn_out_data[25]`` (0.0134 against 0.0198 pF).
 
 Adaptation at low levels
    With a linear amplifier the coefficient settles slightly negative, because

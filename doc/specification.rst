@@ -1012,8 +1012,10 @@ The integration notes (Known limits) give the figures for each of these.
 - At the slow corner the partition's views read hold on the hop from
   ``u_ch2/dn_out_data[25]`` into ``u_ch3`` 57 ps optimistic against flat
   timing, against the 30 ps that ``make compare-views`` allows. The hop's
-  driver is a delay cell, and the views give its net 0.0198 pF where flat
-  timing gives 0.0133 pF (run record "The partition's clock pin load and the
+  driver is a delay cell, and the views give its net 0.0198 pF, the sum of its
+  extracted parts, where flat timing gives 0.0134 pF: on a net from one
+  partition straight to another, flat timing keeps only the driving
+  partition's parasitics (run record "The partition's clock pin load and the
   views comparison").
 - In shift mode the top's whole run, on the functional views, does not time
   the top's inputs into the partitions' registers. Flat timing covers them

@@ -203,17 +203,24 @@ Every other own check passed, and all 17 hand-off checks passed.
 
 The row that fails is hold on the hop from ``u_ch2/dn_out_data[25]`` into
 ``u_ch3`` (2.945 ns on the views against 2.889 ns flat). Its driver is a delay
-cell, ``sg13g2_dlygate4sd3_1``, whose delay grows by about 5.6 ns per pF of load. On
-the views the hop net carries 0.0198 pF: the output pin's 0.0122 pF, which is
-the whole of the partition's net behind the pin with its coupling
-capacitance, the input pin's 0.0047 pF and the top's short wire. Flat timing
-gives the same driver 0.0133 pF for the whole net, partition parts and
-coupling included. The views therefore launch the hop about 0.03 ns later at
-the slow corner, which is optimistic for hold and pessimistic for setup (the
--0.060 ns rows of the same hop). Whether the output pin or flat timing counts
-the coupling capacitance rightly was not settled. A trial that took every
-output pin's capacitance out of the views made eleven rows fail, up to
-0.463 ns, so the pin's capacitance is not a figure to drop.
+cell, ``sg13g2_dlygate4sd3_1``, whose delay grows by about 5.6 ns per pF of
+load. On the views the hop net carries 0.0198 pF: the output pin's 0.0122 pF,
+which is the partition's net behind the pin with its coupling capacitance,
+the input pin's 0.0047 pF and the top's 0.0029 pF. The extracted files give
+the same three parts: 0.0122 pF in the partition's file for
+``dn_out_data[25]``, 0.0029 pF in the top's for the hop, and 0.0032 pF in the
+partition's file for ``dn_in_data[25]``, with 0.0014 pF of load pin. Flat
+timing gives the net 0.0134 pF in all (``report_net`` on
+``u_ch3/dn_in_data[25]``: 0.01196 pF of wire), about the driving partition's
+part alone. So the views launch the hop about 0.03 ns later than flat timing
+at the slow corner because flat timing leaves out the top's and the receiving
+partition's parasitics of that net. That makes the row read optimistic for
+hold, and the -0.060 ns setup rows of the same hop pessimistic. 420 of the
+top's nets run from one partition straight to another; the others were not
+checked one by one. Flat timing's annotation check passes such a net, since
+it has parasitics. A trial that took every output pin's capacitance out of
+the views made eleven rows fail, up to 0.463 ns, so the pin's capacitance is
+not a figure to drop.
 
 .. list-table:: The top's whole run
    :header-rows: 1
@@ -251,6 +258,10 @@ Not run or not closed
 
 - ``compare-views`` fails one row, the hop hold above, so ``make signoff``
   exits 2 and release 1.1 is not declared.
+- Flat timing annotates a net from one partition straight to another with the
+  driving partition's parasitics only, as found on the hop above. It needs
+  the three files stitched into one network for such nets, which was not
+  done.
 - In shift mode the top's whole run does not time the top's inputs into the
   partitions' registers, and counted from the top's own reference register,
   as the hand-off's shift SDC counts them, those inputs miss their hold budget

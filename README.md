@@ -141,10 +141,20 @@ The figures come from the two whole runs that `make signoff` makes
   `u_ch2/dn_out_data[25]` into `u_ch3` reads 0.057 ns optimistic on the views
   at the slow corner (2.945 against 2.889 ns of slack), against the
   specification's 30 ps. The hop is driven by a delay cell, and the views give
-  its net 0.0198 pF, the output pin carrying its whole partition net with the
-  coupling capacitance, where flat timing gives 0.0133 pF; which of the two
-  counts the coupling rightly was not settled. With it `make signoff` exits 2
-  although both levels say SIGNOFF PASS (`runs/2026-12-24-pin-load.rst`).
+  its net 0.0198 pF, the sum of its three parts in the extracted files (the
+  driving partition's 0.0122, the top's 0.0029 and the receiving partition's
+  0.0032 pF plus the load pin), where flat timing gives 0.0134 pF, about the
+  driving partition's part alone. So flat timing, not the views, leaves out
+  parasitics here. With it `make signoff` exits 2 although both levels say
+  SIGNOFF PASS (`runs/2026-12-24-pin-load.rst`).
+- Flat timing annotates a net that runs from one partition straight to
+  another with the driving partition's parasitics only, as found on the hop
+  net above, and 420 of the top's nets are of that kind (the hop chains). Its
+  annotation check passes such a net, since the net has parasitics. On a
+  delay-cell driver this reads about 0.03 ns early, so flat timing is
+  optimistic for setup and pessimistic for hold on those hops; the hops'
+  worst flat setup slack is 2.559 ns at slow. The other nets of that kind were
+  not checked one by one.
 - In shift mode the top's whole run reads the functional views, which have no
   `scan_clk` arcs, so it does not time the top's inputs into the partitions'
   registers. Flat timing does, counting the budgets from the mean over every
