@@ -25,7 +25,11 @@ TIMING_TOP_ODB ?= $(TIMING_TOP_RESULTS)/$(TIMING_TOP_STAGE).odb
 TIMING_PARTITION_NETLIST ?= $(TIMING_BUILD)/views/alc_channel.$(TIMING_PARTITION_STAGE).v
 TIMING_TOP_NETLIST ?= $(TIMING_BUILD)/views/brodnica_alc.$(TIMING_TOP_STAGE).v
 spef_of = $(if $(filter 6_final,$(2)),$(TIMING_BUILD)/views/extracted/$(1)/$(1)_$(3).spef,$(TIMING_BUILD)/views/$(1).$(2).spef)
-partition_spef = $(call spef_of,alc_channel,$(TIMING_PARTITION_STAGE),$(1))
+# The partition's extracted file is read once for each copy, and on a net that crosses
+# the partition's boundary the timer leaves out the part's coupling capacitance, which it
+# grounds on every other net. The copies read a file with that capacitance grounded at
+# its own net's node (scripts/spef_ground_coupling.py), which the timer reads alike.
+partition_spef = $(if $(filter 6_final,$(TIMING_PARTITION_STAGE)),$(TIMING_BUILD)/views/extracted/alc_channel/alc_channel_$(1).grounded.spef,$(call spef_of,alc_channel,$(TIMING_PARTITION_STAGE),$(1)))
 top_spef = $(call spef_of,brodnica_alc,$(TIMING_TOP_STAGE),$(1))
 TIMING_SPEF_FILES = $(sort $(foreach corner,slow typ fast,$(call partition_spef,$(corner)) $(call top_spef,$(corner))))
 parasitics_of = $(1) $(if $(filter 6_final,$(2)),extracted by OpenRCX at 6_final for the $(3) corner,estimated from placement at $(2))
@@ -84,7 +88,10 @@ $(TIMING_BUILD)/views/extracted/brodnica_alc/extract.done: $(TIMING_TOP_RESULTS)
 	$(call extract_corners,brodnica_alc,$(abspath $<),$(abspath $(@D)),$(@D)/extract.log)
 	touch $@
 
-$(TIMING_BUILD)/views/extracted/alc_channel/%.spef: $(TIMING_BUILD)/views/extracted/alc_channel/extract.done ;
+$(TIMING_BUILD)/views/extracted/alc_channel/alc_channel_%.grounded.spef: $(TIMING_BUILD)/views/extracted/alc_channel/alc_channel_%.spef \
+    scripts/spef_ground_coupling.py
+	python3 scripts/spef_ground_coupling.py $< $@
+$(TIMING_BUILD)/views/extracted/alc_channel/alc_channel_%.spef: $(TIMING_BUILD)/views/extracted/alc_channel/extract.done ;
 $(TIMING_BUILD)/views/extracted/brodnica_alc/%.spef: $(TIMING_BUILD)/views/extracted/brodnica_alc/extract.done ;
 
 $(TIMING_BUILD)/tests/%.v: $(TIMING_BUILD)/tests/%.odb
@@ -94,7 +101,7 @@ $(TIMING_BUILD)/tests/%.spef: $(TIMING_BUILD)/tests/%.odb
 	$(call estimate_spef,$<,$@)
 
 .PHONY: flat-timing clock-insertion gray-bus check-outline test-timing-scripts \
-  test-flat-timing test-clock-insertion test-gray-bus test-check-outline
+  test-flat-timing test-clock-insertion test-gray-bus test-check-outline test-spef-ground-coupling
 
 # Reference registers of the top's port budgets for the views comparison
 # The budgets count from the mean clock arrival at the level's registers. Sign-off times the
@@ -277,7 +284,8 @@ check-outline: $(TIMING_PARTITION_ODB) $(TIMING_TOP_ODB)
 # Every script must fail on its bad case, and for the expected reason
 TIMING_TESTS := $(TIMING_BUILD)/tests
 test_inputs = $(call view_inputs,slow) PARASITICS="estimated from placement where the bad case changed a database"
-test-timing-scripts: test-flat-timing test-clock-insertion test-gray-bus test-check-outline test-compare-views
+test-timing-scripts: test-flat-timing test-clock-insertion test-gray-bus test-check-outline test-compare-views \
+  test-spef-ground-coupling
 
 test-flat-timing: $(TIMING_PARTITION_NETLIST) $(TIMING_TOP_NETLIST) $(TIMING_SPEF_FILES)
 	@mkdir -p $(TIMING_TESTS)
@@ -293,6 +301,14 @@ test-flat-timing: $(TIMING_PARTITION_NETLIST) $(TIMING_TOP_NETLIST) $(TIMING_SPE
 	  $(sta_session) scripts/flat_timing.tcl > $(TIMING_TESTS)/flat_timing_sdc.log 2>&1 || status=$$?; \
 	  if [ $$status -ne 2 ]; then echo "flat_timing gave $$status on constraints that cannot be read, not 2"; exit 1; fi
 	grep '^FAIL input: constraints .*no_such_file.sdc cannot be read' $(TIMING_TESTS)/flat_timing_sdc.log
+
+# A coupling entry whose nodes both lie outside its net cannot be grounded
+test-spef-ground-coupling: tests/cases/spef_coupling_outside.spef
+	@mkdir -p $(TIMING_TESTS)
+	status=0; python3 scripts/spef_ground_coupling.py $< $(TIMING_TESTS)/spef_coupling_outside.spef \
+	  > $(TIMING_TESTS)/spef_ground_coupling.log 2>&1 || status=$$?; \
+	  if [ $$status -ne 2 ]; then echo "spef_ground_coupling gave $$status on a coupling outside its net, not 2"; exit 1; fi
+	grep 'FAIL .*:19: coupling \*2:2 to \*10:X lies outside net \*1' $(TIMING_TESTS)/spef_ground_coupling.log
 
 test-clock-insertion: $(TIMING_PARTITION_NETLIST) $(call partition_spef,slow) \
     $(TIMING_TESTS)/slow_lane_clock.v $(TIMING_TESTS)/slow_lane_clock.spef \
