@@ -467,7 +467,8 @@ Flat timing of the whole hierarchy against these budgets, with the partition's
 netlist and parasitics in every copy and each budget counted from the
 reference register that the top's whole run takes at that corner, gave the
 worst slacks below at the partition pins that the block ports reach, in
-functional mode (``make compare-views``, flat side, ``186d355``).
+functional mode (``make compare-views``, flat side, with the code of
+``1b5ff08`` on the build of ``186d355``).
 
 .. list-table:: Worst port slack in flat timing (ns)
    :header-rows: 1
@@ -489,9 +490,9 @@ functional mode (``make compare-views``, flat side, ``186d355``).
      - 3.394
      - 0.515
    * - ``dac*`` out
-     - 1.680
+     - 1.677
      - 1.065
-     - 2.960
+     - 2.959
      - 0.149
 
 Resets
@@ -725,15 +726,14 @@ Views against flat timing
    compares it with flat timing on the worst path through each group of
    partition ports, both on each corner's own parasitics and with the budgets
    counted from the same reference registers, and fails a row whose views
-   read optimistic by more than 30 ps or pessimistic by more than 200 ps. One
-   row of 47 fails: hold on the hop from ``u_ch2/dn_out_data[25]`` into
-   ``u_ch3`` reads 0.057 ns optimistic at the slow corner, with 2.889 ns of
-   slack in flat timing. The hop is driven by a delay cell, and the views give
-   its net 0.0198 pF, the sum of its parts in the extracted files, where flat
-   timing gives 0.0134 pF, about the driving partition's part alone
-   (Parasitics). The
-   other rows lie within -0.060 and +0.024 ns at the slow corner and -0.017
-   and +0.018 ns at the fast corner. The table gives the difference of largest
+   read optimistic by more than 30 ps or pessimistic by more than 200 ps.
+   Every row passes: the views lie within -0.007 and +0.024 ns of flat timing
+   at the slow corner and -0.009 and +0.018 ns at the fast corner (``make
+   compare-views`` with the code of ``1b5ff08`` on the build of ``186d355``).
+   The clean run of ``186d355`` itself failed one row, hold on the hop from
+   ``u_ch2/dn_out_data[25]`` into ``u_ch3`` at +0.057 ns, because flat timing
+   then left out the coupling capacitance of the partition's part of that net
+   (Parasitics). The table gives the difference of largest
    size in each group of the block's own ports, views less flat, so a
    positive figure is optimistic (run record "The partition's clock pin load
    and the views comparison").
@@ -758,9 +758,9 @@ Views against flat timing
         - +0.003
         - -0.000
       * - ``dac*`` out
-        - +0.008
+        - +0.010
         - -0.006
-        - +0.006
+        - +0.007
         - -0.003
 
 Shift budgets into the partitions
@@ -782,11 +782,12 @@ Parasitics
    scaled for the slow and fast corners. The scaling covers the capacitance
    alone, because the kit has one extraction rule set. The project's flat
    timing, clock insertion, Gray-bus and view comparison targets extract both
-   levels in the same way and read each corner's own file. On a net that runs
-   from one partition straight to another (420 of them, the hop chains),
-   flat timing keeps only the driving partition's parasitics and leaves out
-   the top's and the receiving partition's, as found on
-   ``u_ch2/dn_out_data[25]`` (0.0134 against 0.0198 pF).
+   levels in the same way and read each corner's own file. The timer left
+   out the coupling capacitance of a partition's part of a net that crosses
+   the partition's boundary (0.0120 against 0.0184 pF of wire on the hop from
+   ``u_ch2/dn_out_data[25]``), so those targets read the partition's file with
+   each coupling capacitance grounded at its own net, as the timer does with
+   the file alone.
 
 Adaptation at low levels
    With a linear amplifier the coefficient settles slightly negative, because
@@ -828,6 +829,7 @@ say SIGNOFF PASS, the top's ``levels`` item included (``make signoff`` from a
 clean checkout of ``186d355``). The partition's worst setup is +0.051 ns and
 hold +0.041 ns, and it catches 26 of 30 mutants at its own scope. The top,
 built on the views described here, has a worst setup of +0.318 ns and hold of
-+0.109 ns. Flat timing passes in both modes at both corners, and the view
-comparison fails one row (Known limits). The README (Status) gives the current
++0.109 ns. Flat timing passes in both modes at both corners, and so does the
+view comparison with the code of ``1b5ff08``; release 1.1 waits for a clean
+``make signoff`` of that code. The README (Status) gives the current
 status and the listed limits.

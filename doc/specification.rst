@@ -839,7 +839,11 @@ capacitance for the slow corner and one with 0.88 times for the fast corner,
 since the kit's rules are nominal. The partition's views, the hand-off and the
 project's flat timing, clock and Gray-bus checks read the same three files of
 the final database, one for each corner, written by
-``flow/extract_corners.tcl``. The extraction has its own session because
+``flow/extract_corners.tcl``. Flat timing reads the partition's file once for
+each copy, and the timer then left out the coupling capacitance of a
+partition's part of a net that crosses its boundary, so the flat checks read
+a copy with each coupling capacitance grounded at its own net
+(``scripts/spef_ground_coupling.py``), as the timer does with the file alone. The extraction has its own session because
 in the repair's session it reorders the stored wires. Detailed routing then
 stopped with DRT-1010 on wires that begin at off-track pins, and the database
 lost the router's minimum-area patches (run record "Hop-input hold, the rail
@@ -1009,14 +1013,6 @@ The integration notes (Known limits) give the figures for each of these.
   lands last, and at the ports this cannot be told from a write one cycle after
   the update (:doc:`interface`, Requests that meet on one resource). Equal
   engine updates likewise give the same DAC samples whichever of them landed.
-- At the slow corner the partition's views read hold on the hop from
-  ``u_ch2/dn_out_data[25]`` into ``u_ch3`` 57 ps optimistic against flat
-  timing, against the 30 ps that ``make compare-views`` allows. The hop's
-  driver is a delay cell, and the views give its net 0.0198 pF, the sum of its
-  extracted parts, where flat timing gives 0.0134 pF: on a net from one
-  partition straight to another, flat timing keeps only the driving
-  partition's parasitics (run record "The partition's clock pin load and the
-  views comparison").
 - In shift mode the top's whole run, on the functional views, does not time
   the top's inputs into the partitions' registers. Flat timing covers them
   against the mean arrival over every register; counted from the top's own

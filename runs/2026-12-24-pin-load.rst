@@ -5,8 +5,10 @@ The record "Hand-off views that chip integration can time against" left three
 checks failing: ``make compare-views`` on seven rows at the slow corner, the
 hand-off's ``clock_arcs`` on ``core_clk`` at the slow and typical corners, and
 flat shift hold at ``scan_out[18]`` at the fast corner. This record covers the
-changes made for them and the clean ``make signoff`` of ``186d355`` that
-checks them. Every figure comes from that run unless a row names another.
+changes made for them, the clean ``make signoff`` of ``186d355`` that checks
+them, and ``make own-checks`` and ``make handoff-check`` run again on that
+build with the code of ``1b5ff08``, which corrects flat timing's parasitics.
+Every figure comes from the clean run unless a row names another.
 
 The ``core_clk`` pin's load
 ---------------------------
@@ -211,16 +213,69 @@ the same three parts: 0.0122 pF in the partition's file for
 ``dn_out_data[25]``, 0.0029 pF in the top's for the hop, and 0.0032 pF in the
 partition's file for ``dn_in_data[25]``, with 0.0014 pF of load pin. Flat
 timing gives the net 0.0134 pF in all (``report_net`` on
-``u_ch3/dn_in_data[25]``: 0.01196 pF of wire), about the driving partition's
-part alone. So the views launch the hop about 0.03 ns later than flat timing
-at the slow corner because flat timing leaves out the top's and the receiving
-partition's parasitics of that net. That makes the row read optimistic for
-hold, and the -0.060 ns setup rows of the same hop pessimistic. 420 of the
-top's nets run from one partition straight to another; the others were not
-checked one by one. Flat timing's annotation check passes such a net, since
-it has parasitics. A trial that took every output pin's capacitance out of
-the views made eleven rows fail, up to 0.463 ns, so the pin's capacitance is
-not a figure to drop.
+``u_ch3/dn_in_data[25]``: 0.01196 pF of wire). That is the three parts' ground
+capacitance; the 0.0064 pF of coupling capacitance in the driving partition's
+part is missing. Sessions that read the files one at a time and in other
+orders showed the same: flat timing stitches the parts of a net that crosses
+a partition's boundary but leaves out the partition part's coupling
+capacitance, while on a net inside a partition (``u_ch2/net4955``, 0.01069 pF)
+it counts it as the partition's own session does. So the views launch the hop
+about 0.03 ns later than flat timing at the slow corner because flat timing
+was short of capacitance on that net. That made the row read optimistic for
+hold, and the -0.060 ns setup rows of the same hop pessimistic. Flat timing's
+annotation check passed such a net, since it has parasitics. A trial that
+took every output pin's capacitance out of the views made eleven rows fail,
+up to 0.463 ns, so the pin's capacitance is not a figure to drop.
+
+Flat timing's coupling capacitance
+----------------------------------
+
+``scripts/spef_ground_coupling.py`` writes a copy of the partition's file at
+each corner with every coupling capacitance grounded at the node of the net
+that it is listed under (546,224 entries at the slow corner), so that each
+net keeps its total. Flat timing, clock insertion, the Gray-bus report and
+the views comparison read that copy for the four partition copies
+(``1b5ff08``). The timer then gives the hop net 0.01836 pF of wire, the sum of
+its three parts, and ``u_ch2/net4955`` inside the partition keeps its
+0.01069 pF. The script fails on a coupling entry whose nodes both lie outside
+its net (``make test-spef-ground-coupling``).
+
+``make -k own-checks CHECK=1`` and ``make handoff-check`` were run again in
+the clone of the clean run after it was brought to ``1b5ff08``, on the same
+databases, and passed; ``make test-spef-ground-coupling test-flat-timing
+test-compare-views`` passed there too. The views comparison now passes every
+row. Flat timing, clock insertion and the Gray-bus report printed the clean
+run's summary figures again, except flat functional setup at the fast corner
+(+2.952 against +2.953 ns), and every hand-off check passed::
+
+    compare_views slow setup: views less flat from -0.003 to 0.024 ns over 11 paths
+    compare_views slow hold: views less flat from -0.007 to 0.010 ns over 11 paths
+    compare_views fast setup: views less flat from -0.005 to 0.018 ns over 11 paths
+    compare_views fast hold: views less flat from -0.009 to 0.007 ns over 11 paths
+    PASS compare_views: every row within the tolerance (optimistic 0.030, pessimistic 0.200 ns)
+
+.. list-table:: Rows that the coupling changed (ns, views less flat)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Row
+     - Clean run of ``186d355``
+     - ``1b5ff08``
+   * - ``dn_out_*`` out hold, slow (``u_ch2/dn_out_data[25]``)
+     - +0.057
+     - +0.004
+   * - ``dn_in_*`` and ``dn_out_*`` setup, slow (``dn_*_data[28]``)
+     - -0.060
+     - +0.005
+   * - ``up_in_*`` and ``up_out_*`` setup, slow (``up_*_rsp_tag[3]``)
+     - -0.010
+     - +0.005
+   * - ``dn_in_*`` and ``dn_out_*`` setup, fast
+     - -0.017
+     - +0.003
+   * - ``dac_*`` out setup, slow (``u_ch1/dac_iq[12]``)
+     - +0.008
+     - +0.010
 
 .. list-table:: The top's whole run
    :header-rows: 1
@@ -256,12 +311,9 @@ The partition's figures in ``runs/signoff.csv`` are unchanged.
 Not run or not closed
 ---------------------
 
-- ``compare-views`` fails one row, the hop hold above, so ``make signoff``
-  exits 2 and release 1.1 is not declared.
-- Flat timing annotates a net from one partition straight to another with the
-  driving partition's parasitics only, as found on the hop above. It needs
-  the three files stitched into one network for such nets, which was not
-  done.
+- The clean ``make signoff`` of ``186d355`` exited 2 on the hop row, and no
+  clean ``make signoff`` of ``1b5ff08`` has been run, so release 1.1 is not
+  declared although every check passes on that build with that code.
 - In shift mode the top's whole run does not time the top's inputs into the
   partitions' registers, and counted from the top's own reference register,
   as the hand-off's shift SDC counts them, those inputs miss their hold budget

@@ -25,9 +25,14 @@ buffer sees through the pin's wire. The figures below come from `make signoff
 SIGNOFF_JOBS=12` on a clean checkout of `186d355` with an empty `build/`,
 which built both levels from synthesis, ran both whole runs, the own checks and
 the hand-off in 115 minutes (`runs/2026-12-24-pin-load.rst`). It exited 2
-because one row of `compare-views` fails, as listed under Open; every other
-own check and all 17 hand-off checks pass. Release 1.1 is therefore not
-declared. The clone had no locked limits beside it; `signoff run --only lock`
+because one row of `compare-views` failed; every other own check and all 17
+hand-off checks passed. That row came from flat timing, which left out the
+coupling capacitance of a partition's part of a net across its boundary.
+`1b5ff08` grounds it, and `make own-checks` and `make handoff-check` run again
+on the same build with that code pass everything, `compare-views` included.
+The layouts do not depend on that change, but release 1.1 asks for one clean
+`make signoff` of the code it releases, which has not been run on `1b5ff08`,
+so release 1.1 is not declared. The clone had no locked limits beside it; `signoff run --only lock`
 in the project's checkout passed at both levels. Later commits change only
 records and documents. A row that names another run takes its figure from
 there.
@@ -69,7 +74,7 @@ The figures come from the two whole runs that `make signoff` makes
 | Top channels | at most 30 um | 29.40 to 29.84 um | `make check-outline` |
 | Core clock insertion and skew | 5.1 ns, 0.7 ns | 3.895 ns, 0.345 ns at slow; 1.673 ns, 0.125 ns at fast | `make clock-insertion` |
 | Lane clock insertion and skew | 2.0 ns, 0.5 ns | 1.18 ns, 0.05 ns at slow; 0.46 ns, 0.02 ns at fast | `make clock-insertion` |
-| Views against flat, each port group, both corners | optimistic 30 ps, pessimistic 200 ps | **fails** on 1 of 47 rows: hop hold `u_ch2/dn_out_data[25]` +0.057 ns at slow; the others -0.060 to +0.024 ns at slow, -0.017 to +0.018 ns at fast | `make compare-views` |
+| Views against flat, each port group, both corners | optimistic 30 ps, pessimistic 200 ps | -0.007 to +0.024 ns at slow, -0.009 to +0.018 ns at fast, every row within (1 of 47 failed, +0.057 ns, before `1b5ff08`) | `make compare-views` at `1b5ff08` on the same build |
 | Block Liberty clock arcs against flat insertion | 20 ps | within 7 ps for `core_clk`, 16 ps for the lane clocks, 11 ps for `scan_clk`, at all three corners | hand-off `clock_arcs` |
 | Hand-off SDC read without the sign-off library | every clock and budget found | 4 of 4 files | hand-off `sdc_alone` |
 | `scan_clk` insertion and skew (shift) | none | 4.430 ns, 1.677 ns at slow; 1.803 ns, 0.711 ns at fast | `make clock-insertion` |
@@ -130,31 +135,21 @@ The figures come from the two whole runs that `make signoff` makes
   as it does through the pin's 945 um of wire, computed in each views session.
   With it the block Liberty's clock arcs match flat insertion within 7 ps at
   every corner, and `make compare-views`, whose two sides now count the
-  budgets from the same reference registers, fails one row of 47 instead of
-  seven.
+  budgets from the same reference registers, failed one row of 47 instead of
+  seven, and none once flat timing counted the coupling capacitance below.
 - Flat shift hold at `scan_out[18]`: the top's test-mode repair gives the scan
   outputs 0.15 ns more hold budget, and flat shift hold is +0.055 ns at fast.
+- Flat timing reads the partition's parasitics with each coupling
+  capacitance grounded at its own net (`scripts/spef_ground_coupling.py`),
+  since the timer left out a partition part's coupling on nets across the
+  boundary: the hop net from `u_ch2/dn_out_data[25]` now reads 0.0184 pF, the
+  sum of its extracted parts, against 0.0120 pF before.
 
 ### Open
 
-- `make compare-views` fails one of 47 rows: hold on the hop from
-  `u_ch2/dn_out_data[25]` into `u_ch3` reads 0.057 ns optimistic on the views
-  at the slow corner (2.945 against 2.889 ns of slack), against the
-  specification's 30 ps. The hop is driven by a delay cell, and the views give
-  its net 0.0198 pF, the sum of its three parts in the extracted files (the
-  driving partition's 0.0122, the top's 0.0029 and the receiving partition's
-  0.0032 pF plus the load pin), where flat timing gives 0.0134 pF, about the
-  driving partition's part alone. So flat timing, not the views, leaves out
-  parasitics here. With it `make signoff` exits 2 although both levels say
-  SIGNOFF PASS (`runs/2026-12-24-pin-load.rst`).
-- Flat timing annotates a net that runs from one partition straight to
-  another with the driving partition's parasitics only, as found on the hop
-  net above, and 420 of the top's nets are of that kind (the hop chains). Its
-  annotation check passes such a net, since the net has parasitics. On a
-  delay-cell driver this reads about 0.03 ns early, so flat timing is
-  optimistic for setup and pessimistic for hold on those hops; the hops'
-  worst flat setup slack is 2.559 ns at slow. The other nets of that kind were
-  not checked one by one.
+- Release 1.1 is not declared: the own checks and hand-off checks pass on the
+  clean build of `186d355` with the code of `1b5ff08`, but no `make signoff`
+  from a clean checkout of `1b5ff08` has been run.
 - In shift mode the top's whole run reads the functional views, which have no
   `scan_clk` arcs, so it does not time the top's inputs into the partitions'
   registers. Flat timing does, counting the budgets from the mean over every
