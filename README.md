@@ -32,10 +32,11 @@ coupling capacitance of a partition's part of a net across its boundary.
 on the same build with that code pass everything, `compare-views` included.
 The layouts do not depend on that change, but release 1.1 asks for one clean
 `make signoff` of the code it releases, which has not been run on `1b5ff08`,
-so release 1.1 is not declared. The clone had no locked limits beside it; `signoff run --only lock`
-in the project's checkout passed at both levels. Later commits change only
-records and documents. A row that names another run takes its figure from
-there.
+so release 1.1 is not declared. The clone had no locked limits beside it;
+`signoff run --only lock` in the project's checkout passed at both levels.
+Later commits change flat timing's parasitics (`1b5ff08`, scripts of the own
+checks only) and records and documents. A row that names another run takes
+its figure from there.
 
 - `alc_channel`: SIGNOFF PASS, its layout and figures unchanged from release
   1.0. Mutants at its own scope reach 26 of 30.
