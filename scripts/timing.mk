@@ -88,10 +88,12 @@ $(TIMING_BUILD)/views/extracted/brodnica_alc/extract.done: $(TIMING_TOP_RESULTS)
 	$(call extract_corners,brodnica_alc,$(abspath $<),$(abspath $(@D)),$(@D)/extract.log)
 	touch $@
 
-$(TIMING_BUILD)/views/extracted/alc_channel/alc_channel_%.grounded.spef: $(TIMING_BUILD)/views/extracted/alc_channel/alc_channel_%.spef \
-    scripts/spef_ground_coupling.py
+# Explicit targets, not patterns: with the extraction not yet run, make 4.4 would take the
+# grounded file for an extraction output and never run the grounding.
+partition_extracted := $(foreach corner,slow typ fast,$(TIMING_BUILD)/views/extracted/alc_channel/alc_channel_$(corner).spef)
+$(partition_extracted): $(TIMING_BUILD)/views/extracted/alc_channel/extract.done ;
+$(partition_extracted:.spef=.grounded.spef): %.grounded.spef: %.spef scripts/spef_ground_coupling.py
 	python3 scripts/spef_ground_coupling.py $< $@
-$(TIMING_BUILD)/views/extracted/alc_channel/alc_channel_%.spef: $(TIMING_BUILD)/views/extracted/alc_channel/extract.done ;
 $(TIMING_BUILD)/views/extracted/brodnica_alc/%.spef: $(TIMING_BUILD)/views/extracted/brodnica_alc/extract.done ;
 
 $(TIMING_BUILD)/tests/%.v: $(TIMING_BUILD)/tests/%.odb
