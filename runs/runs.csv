@@ -41,3 +41,5 @@ date,level,what,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 2026-12-24,brodnica_alc,top rebuilt from its floorplan on the new partition views,final,0.382,0.00,0.100,0.000,0,,make signoff SIGNOFF_JOBS=12 from a clean checkout of c87d4cc: SIGNOFF PASS (levels included); make signoff exit 2: compare-views 7 rows; clock_arcs core_clk 31 ps slow; flat shift hold -0.003 ns fast at scan_out[18]
 2026-12-24,alc_channel,clean checkout of 186d355; layout unchanged; views with the core_clk pin load for the top's tap buffer,final,0.051,0.00,0.041,0.000,0,,make signoff SIGNOFF_JOBS=12: SIGNOFF PASS; figures as in release 1.0; core_clk pin 0.133/0.132 pF rise/fall at slow against 0.206 of net
 2026-12-24,brodnica_alc,top rebuilt from its floorplan on those views with the scan outputs' test-mode hold budget at 0.85 ns,final,0.318,0.00,0.109,0.000,0,,make signoff SIGNOFF_JOBS=12 from a clean checkout of 186d355 in 115 min: SIGNOFF PASS (levels included); exit 2: compare-views 1 of 47 rows (hop hold u_ch2/dn_out_data[25] +0.057 ns slow); clock_arcs within 7 ps; flat timing passes both modes
+2026-12-24,alc_channel,clean checkout of 73d3349; layout and views as in the run of 186d355,final,0.051,0.00,0.041,0.000,0,,make signoff SIGNOFF_JOBS=12 in 132 min: SIGNOFF PASS; runs/signoff.csv unchanged
+2026-12-24,brodnica_alc,clean checkout of 73d3349; layout as in the run of 186d355,final,0.318,0.00,0.109,0.000,0,,make signoff exit 2: SIGNOFF PASS (levels included); own checks that read the partition's grounded parasitics stopped on a missing input (make rule fault; fixed in 72b2d97); own checks and handoff with 72b2d97 on the same build pass

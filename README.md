@@ -24,19 +24,20 @@ transitions, and whose `core_clk` pin carries the load that the top's tap
 buffer sees through the pin's wire. The figures below come from `make signoff
 SIGNOFF_JOBS=12` on a clean checkout of `186d355` with an empty `build/`,
 which built both levels from synthesis, ran both whole runs, the own checks and
-the hand-off in 115 minutes (`runs/2026-12-24-pin-load.rst`). It exited 2
-because one row of `compare-views` failed; every other own check and all 17
-hand-off checks passed. That row came from flat timing, which left out the
-coupling capacitance of a partition's part of a net across its boundary.
-`1b5ff08` grounds it, and `make own-checks` and `make handoff-check` run again
-on the same build with that code pass everything, `compare-views` included.
-The layouts do not depend on that change, but release 1.1 asks for one clean
-`make signoff` of the code it releases, which has not been run on `1b5ff08`,
-so release 1.1 is not declared. The clone had no locked limits beside it;
-`signoff run --only lock` in the project's checkout passed at both levels.
-Later commits change flat timing's parasitics (`1b5ff08`, scripts of the own
-checks only) and records and documents. A row that names another run takes
-its figure from there.
+the hand-off in 115 minutes (`runs/2026-12-24-pin-load.rst`). A second clean
+run, of `73d3349`, rebuilt the same layouts and wrote the same sign-off
+figures, both levels SIGNOFF PASS, but every own check that reads the
+partition's parasitics stopped on a missing input: from an empty build, make
+never ran the step that grounds their coupling capacitance
+(`runs/2026-12-24-release-1.1.rst`). `72b2d97` corrects the make rules, and
+`make own-checks` and `make handoff` run again on that build with that code
+pass everything: flat timing, clock insertion, `compare-views` (every row
+within the tolerance), the Gray-bus report and all 17 hand-off checks.
+Release 1.1 asks for one clean `make signoff` of the code it releases, which
+has not yet been run on `72b2d97`, so release 1.1 is not declared. The clones
+had no locked limits beside them; `signoff run --only lock` in the project's
+checkout passed at both levels. A row that names another run takes its
+figure from there.
 
 - `alc_channel`: SIGNOFF PASS, its layout and figures unchanged from release
   1.0. Mutants at its own scope reach 26 of 30.
@@ -75,7 +76,7 @@ The figures come from the two whole runs that `make signoff` makes
 | Top channels | at most 30 um | 29.40 to 29.84 um | `make check-outline` |
 | Core clock insertion and skew | 5.1 ns, 0.7 ns | 3.895 ns, 0.345 ns at slow; 1.673 ns, 0.125 ns at fast | `make clock-insertion` |
 | Lane clock insertion and skew | 2.0 ns, 0.5 ns | 1.18 ns, 0.05 ns at slow; 0.46 ns, 0.02 ns at fast | `make clock-insertion` |
-| Views against flat, each port group, both corners | optimistic 30 ps, pessimistic 200 ps | -0.007 to +0.024 ns at slow, -0.009 to +0.018 ns at fast, every row within (1 of 47 failed, +0.057 ns, before `1b5ff08`) | `make compare-views` at `1b5ff08` on the same build |
+| Views against flat, each port group, both corners | optimistic 30 ps, pessimistic 200 ps | -0.007 to +0.024 ns at slow, -0.009 to +0.018 ns at fast, every row within (1 of 47 failed, +0.057 ns, before `1b5ff08`) | `make compare-views` at `72b2d97` on the clean build of `73d3349` |
 | Block Liberty clock arcs against flat insertion | 20 ps | within 7 ps for `core_clk`, 16 ps for the lane clocks, 11 ps for `scan_clk`, at all three corners | hand-off `clock_arcs` |
 | Hand-off SDC read without the sign-off library | every clock and budget found | 4 of 4 files | hand-off `sdc_alone` |
 | `scan_clk` insertion and skew (shift) | none | 4.430 ns, 1.677 ns at slow; 1.803 ns, 0.711 ns at fast | `make clock-insertion` |
@@ -149,8 +150,8 @@ The figures come from the two whole runs that `make signoff` makes
 ### Open
 
 - Release 1.1 is not declared: the own checks and hand-off checks pass on the
-  clean build of `186d355` with the code of `1b5ff08`, but no `make signoff`
-  from a clean checkout of `1b5ff08` has been run.
+  clean build of `73d3349` with the code of `72b2d97`, but no `make signoff`
+  from a clean checkout of `72b2d97` has finished.
 - In shift mode the top's whole run reads the functional views, which have no
   `scan_clk` arcs, so it does not time the top's inputs into the partitions'
   registers. Flat timing does, counting the budgets from the mean over every
