@@ -83,6 +83,12 @@ within 11 ps. These are the figures of the record "The partition's clock pin
 load and the views comparison" for the same code on the build of
 ``186d355``.
 
+``make -k PARTITION_STAGE=final test-timing-scripts`` on the same build
+(3 minutes, exit 0) saw each timing script fail on its bad case for its own
+reason, the grounding included (``spef_ground_coupling: FAIL
+tests/cases/spef_coupling_outside.spef:19: coupling *2:2 to *10:X lies outside
+net *1``).
+
 The bench's twelve runs, summed from Verilator's wall times in the whole
 runs' logs, took 22.5 s in the partition's run and 32.8 s in the top's, which
 ran beside the own checks.
