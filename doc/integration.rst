@@ -24,7 +24,11 @@ runs. The top has since been built again on new partition views, and the
 clock, flat timing, view comparison and Liberty figures, and the top's slacks,
 come from ``make signoff`` on a clean checkout of ``186d355`` (run record "The
 partition's clock pin load and the views comparison"), whose partition layout
-is the release build's. Each figure names the target or run that gave it.
+is the release build's. Release 1.1, ``make signoff`` from a clean checkout of
+``72b2d97`` (run record "Release 1.1 build: the own checks' parasitics from a
+clean build"), rebuilt the same layouts and gave the same figures, and its own
+checks and hand-off passed in full. Each figure names the target or run that
+gave it.
 
 Outline
 -------
@@ -467,8 +471,7 @@ Flat timing of the whole hierarchy against these budgets, with the partition's
 netlist and parasitics in every copy and each budget counted from the
 reference register that the top's whole run takes at that corner, gave the
 worst slacks below at the partition pins that the block ports reach, in
-functional mode (``make compare-views``, flat side, with the code of
-``1b5ff08`` on the build of ``186d355``).
+functional mode (``make compare-views``, flat side, release 1.1 run).
 
 .. list-table:: Worst port slack in flat timing (ns)
    :header-rows: 1
@@ -729,8 +732,8 @@ Views against flat timing
    read optimistic by more than 30 ps or pessimistic by more than 200 ps.
    Every row passes: the views lie within -0.007 and +0.024 ns of flat timing
    at the slow corner and -0.009 and +0.018 ns at the fast corner (``make
-   compare-views`` with the code of ``1b5ff08`` on the build of ``186d355``).
-   The clean run of ``186d355`` itself failed one row, hold on the hop from
+   compare-views``, release 1.1 run).
+   The clean run of ``186d355`` had failed one row, hold on the hop from
    ``u_ch2/dn_out_data[25]`` into ``u_ch3`` at +0.057 ns, because flat timing
    then left out the coupling capacitance of the partition's part of that net
    (Parasitics). The table gives the difference of largest
@@ -826,10 +829,10 @@ Status
 
 Both levels are signed off. The partition's whole sign-off run and the top's
 say SIGNOFF PASS, the top's ``levels`` item included (``make signoff`` from a
-clean checkout of ``186d355``). The partition's worst setup is +0.051 ns and
+clean checkout of ``72b2d97``, release 1.1). The partition's worst setup is +0.051 ns and
 hold +0.041 ns, and it catches 26 of 30 mutants at its own scope. The top,
 built on the views described here, has a worst setup of +0.318 ns and hold of
 +0.109 ns. Flat timing passes in both modes at both corners, and so does the
-view comparison with the code of ``1b5ff08``; release 1.1 waits for a clean
-``make signoff`` of that code. The README (Status) gives the current
+view comparison and all 17 hand-off checks, in the same run. The README
+(Status) gives the current
 status and the listed limits.

@@ -17,7 +17,8 @@ The block is built in IHP SG13G2 for a core period of 7.5 ns. Throughput is one
 complex sample per channel per core cycle, with no stalls. The ports, registers,
 packets and resets are specified in :doc:`interface`, and the arithmetic in
 :doc:`datapath`. Both levels are laid out to GDS, and the layouts described
-here are those of ``make signoff`` from a clean checkout of ``186d355``. The
+here are those of ``make signoff`` from a clean checkout of ``186d355``, which
+release 1.1 (``72b2d97``) rebuilt unchanged. The
 partition's is that of the release build (``c270af1``), and the top was built
 again on the partition's views as described under Timing views. Every figure measured on a layout
 names the run that made it. Both levels are signed off, and the README

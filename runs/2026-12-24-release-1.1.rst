@@ -92,3 +92,67 @@ net *1``).
 The bench's twelve runs, summed from Verilator's wall times in the whole
 runs' logs, took 22.5 s in the partition's run and 32.8 s in the top's, which
 ran beside the own checks.
+
+Release run: clean checkout of ``72b2d97``
+------------------------------------------
+
+``make signoff SIGNOFF_JOBS=12`` in a fresh clone of ``72b2d97``, with an empty
+``build/``: 142 minutes, exit status 0. This is release 1.1::
+
+    SIGNOFF PASS alc_channel: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS brodnica_alc: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+
+``runs/signoff.csv`` was written again with the same figures, byte for byte,
+and the own checks and the hand-off gave the figures of the section above
+line for line (``FLAT``, ``clock_insertion``, ``compare_views``, ``gray_bus``
+and ``clock_arcs`` lines compared). The Gray-bus page ``doc/gray_buses.rst`` is
+the one that this run wrote. DRC took 3632 s of the partition's whole run and
+1514 s of the top's; the bench's twelve runs 25.9 s in the partition's run and
+24.7 s in the top's, which ran beside the own checks.
+
+.. list-table:: Release 1.1 figures (release run)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``alc_channel``
+     - ``brodnica_alc``
+   * - Sign-off
+     - SIGNOFF PASS, 28 items
+     - SIGNOFF PASS, 29 items, ``levels`` included
+   * - Setup, worst of all corners and modes
+     - +0.051 ns
+     - +0.318 ns
+   * - Hold, worst of all corners and modes
+     - +0.041 ns
+     - +0.109 ns
+   * - Power, workload
+     - 47.84 mW
+     - 214.02 mW
+   * - Flat timing, func
+     -
+     - setup +0.076 ns (slow), hold +0.109 ns (fast)
+   * - Flat timing, shift
+     -
+     - hold +0.091 ns (slow), +0.055 ns (fast)
+   * - Views against flat
+     -
+     - -0.007 to +0.024 ns (slow), -0.009 to +0.018 ns (fast), 44 rows within
+   * - ``core_clk`` insertion and skew
+     -
+     - 3.895 / 0.345 ns (slow), 1.673 / 0.125 ns (fast)
+   * - Hand-off checks
+     -
+     - 17 of 17 pass
+
+``signoff run signoff/LEVEL.toml --only lock`` in the project's checkout, which
+holds the locked limits, passed at both levels.
+
+Not run or not finished
+-----------------------
+
+- CI was not run on ``72b2d97`` beside the release run. It passed on
+  ``73d3349``, whose code differs only in ``scripts/timing.mk``, which CI's
+  targets do not use; ``make -n ci`` reads the corrected file without error.
+- The typical corner is not part of ``compare-views``, and the shift views
+  are not compared with flat shift timing (README, Open).

@@ -43,3 +43,5 @@ date,level,what,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 2026-12-24,brodnica_alc,top rebuilt from its floorplan on those views with the scan outputs' test-mode hold budget at 0.85 ns,final,0.318,0.00,0.109,0.000,0,,make signoff SIGNOFF_JOBS=12 from a clean checkout of 186d355 in 115 min: SIGNOFF PASS (levels included); exit 2: compare-views 1 of 47 rows (hop hold u_ch2/dn_out_data[25] +0.057 ns slow); clock_arcs within 7 ps; flat timing passes both modes
 2026-12-24,alc_channel,clean checkout of 73d3349; layout and views as in the run of 186d355,final,0.051,0.00,0.041,0.000,0,,make signoff SIGNOFF_JOBS=12 in 132 min: SIGNOFF PASS; runs/signoff.csv unchanged
 2026-12-24,brodnica_alc,clean checkout of 73d3349; layout as in the run of 186d355,final,0.318,0.00,0.109,0.000,0,,make signoff exit 2: SIGNOFF PASS (levels included); own checks that read the partition's grounded parasitics stopped on a missing input (make rule fault; fixed in 72b2d97); own checks and handoff with 72b2d97 on the same build pass
+2026-12-24,alc_channel,release 1.1: clean checkout of 72b2d97; layout as in the runs of 186d355 and 73d3349,final,0.051,0.00,0.041,0.000,0,,make signoff SIGNOFF_JOBS=12 in 142 min: SIGNOFF PASS; runs/signoff.csv unchanged
+2026-12-24,brodnica_alc,release 1.1: clean checkout of 72b2d97; layout as in the runs of 186d355 and 73d3349,final,0.318,0.00,0.109,0.000,0,,make signoff exit 0: SIGNOFF PASS (levels included); every own check (CHECK=1) and all 17 hand-off checks pass; compare-views 44 rows within

@@ -21,23 +21,17 @@ Both levels are **signed off**: `signoff run` says SIGNOFF PASS for
 `signoff/pending` is empty. The top is built and signed off on partition
 views whose setup and hold arcs hold the derate and follow the pins'
 transitions, and whose `core_clk` pin carries the load that the top's tap
-buffer sees through the pin's wire. The figures below come from `make signoff
-SIGNOFF_JOBS=12` on a clean checkout of `186d355` with an empty `build/`,
+buffer sees through the pin's wire. **Release 1.1** is the build below. Its figures come from `make signoff
+SIGNOFF_JOBS=12` on a clean checkout of `72b2d97` with an empty `build/`,
 which built both levels from synthesis, ran both whole runs, the own checks and
-the hand-off in 115 minutes (`runs/2026-12-24-pin-load.rst`). A second clean
-run, of `73d3349`, rebuilt the same layouts and wrote the same sign-off
-figures, both levels SIGNOFF PASS, but every own check that reads the
-partition's parasitics stopped on a missing input: from an empty build, make
-never ran the step that grounds their coupling capacitance
-(`runs/2026-12-24-release-1.1.rst`). `72b2d97` corrects the make rules, and
-`make own-checks` and `make handoff` run again on that build with that code
-pass everything: flat timing, clock insertion, `compare-views` (every row
-within the tolerance), the Gray-bus report and all 17 hand-off checks.
-Release 1.1 asks for one clean `make signoff` of the code it releases, which
-has not yet been run on `72b2d97`, so release 1.1 is not declared. The clones
-had no locked limits beside them; `signoff run --only lock` in the project's
-checkout passed at both levels. A row that names another run takes its
-figure from there.
+the hand-off in 142 minutes and exited 0: both levels SIGNOFF PASS, every own
+check passing (`CHECK=1`), and all 17 hand-off checks passing
+(`runs/2026-12-24-release-1.1.rst`). Its layouts and sign-off figures are
+those of the clean runs of `186d355` (`runs/2026-12-24-pin-load.rst`) and
+`73d3349`. The clone had no locked limits beside it; `signoff run --only
+lock` in the project's checkout passed at both levels. Later commits change
+records and documents only. A row that names another run takes its figure
+from there.
 
 - `alc_channel`: SIGNOFF PASS, its layout and figures unchanged from release
   1.0. Mutants at its own scope reach 26 of 30.
@@ -76,7 +70,7 @@ The figures come from the two whole runs that `make signoff` makes
 | Top channels | at most 30 um | 29.40 to 29.84 um | `make check-outline` |
 | Core clock insertion and skew | 5.1 ns, 0.7 ns | 3.895 ns, 0.345 ns at slow; 1.673 ns, 0.125 ns at fast | `make clock-insertion` |
 | Lane clock insertion and skew | 2.0 ns, 0.5 ns | 1.18 ns, 0.05 ns at slow; 0.46 ns, 0.02 ns at fast | `make clock-insertion` |
-| Views against flat, each port group, both corners | optimistic 30 ps, pessimistic 200 ps | -0.007 to +0.024 ns at slow, -0.009 to +0.018 ns at fast, every row within (1 of 47 failed, +0.057 ns, before `1b5ff08`) | `make compare-views` at `72b2d97` on the clean build of `73d3349` |
+| Views against flat, each port group, both corners | optimistic 30 ps, pessimistic 200 ps | -0.007 to +0.024 ns at slow, -0.009 to +0.018 ns at fast, every row within | `make compare-views`, release 1.1 run |
 | Block Liberty clock arcs against flat insertion | 20 ps | within 7 ps for `core_clk`, 16 ps for the lane clocks, 11 ps for `scan_clk`, at all three corners | hand-off `clock_arcs` |
 | Hand-off SDC read without the sign-off library | every clock and budget found | 4 of 4 files | hand-off `sdc_alone` |
 | `scan_clk` insertion and skew (shift) | none | 4.430 ns, 1.677 ns at slow; 1.803 ns, 0.711 ns at fast | `make clock-insertion` |
@@ -85,7 +79,7 @@ The figures come from the two whole runs that `make signoff` makes
 | Flat timing, shift, both corners | no negative slack | hold +0.091 ns (slow), +0.055 ns (fast) | `make flat-timing` |
 | Scan chains flushed | every chain | 20 of 20 block chains, 4 of 4 partition chains | `make scan-flush-LEVEL` |
 | Control outputs known after reset (Icarus) | none unknown | 9 of 9 known | `make reset-xcheck` |
-| Bench's twelve runs together | plan 40 s | 26.4 s (30.8 s in the top's run) | release 1.0 clean run, Verilator wall times |
+| Bench's twelve runs together | plan 40 s | 25.9 s (24.7 s in the top's run) | release 1.1 run, Verilator wall times |
 | Partition logic cells | plan 18,000; limit 54,000 | 29,704 | sign-off `size` |
 | Top logic cells | plan 12,000; limit 36,000 | 20,113 | `runs/synthesis_size.rst` |
 
@@ -146,12 +140,13 @@ The figures come from the two whole runs that `make signoff` makes
   since the timer left out a partition part's coupling on nets across the
   boundary: the hop net from `u_ch2/dn_out_data[25]` now reads 0.0184 pF, the
   sum of its extracted parts, against 0.0120 pF before.
+- The own checks build the grounded parasitics from an empty build: the
+  extraction's outputs are explicit make targets (`scripts/timing.mk`).
+- Release 1.1: one `make signoff` from a clean checkout of `72b2d97`, SIGNOFF
+  PASS at both levels, every own check and every hand-off check passing.
 
 ### Open
 
-- Release 1.1 is not declared: the own checks and hand-off checks pass on the
-  clean build of `73d3349` with the code of `72b2d97`, but no `make signoff`
-  from a clean checkout of `72b2d97` has finished.
 - In shift mode the top's whole run reads the functional views, which have no
   `scan_clk` arcs, so it does not time the top's inputs into the partitions'
   registers. Flat timing does, counting the budgets from the mean over every
@@ -162,9 +157,10 @@ The figures come from the two whole runs that `make signoff` makes
 - The shift-mode views are checked for their pins and clock arcs, but not
   compared with flat shift timing. `compare-views` runs the slow and fast
   corners, not the typical one.
-- The bench's run time depends on the load beside it: 26.4 s in the clean
-  run of release 1.0, 45 s in earlier runs under a heavier load, against the
-  plan's 40 s.
+- The bench's run time depends on the load beside it: 25.9 s in the
+  partition's whole run of release 1.1 and 24.7 s in the top's, which runs
+  beside the own checks, 26.4 s in the clean run of release 1.0, 45 s in
+  earlier runs under a heavier load, against the plan's 40 s.
 - Four mutants survive at each scope's draw. At the partition's, three are
   registers without a reset that load from reset registers while their
   domain's reset synchronizer still holds them, and `backlog_change[4]` stuck
