@@ -45,13 +45,14 @@ synth_inputs = $(call level_rtl,$(1),$(patsubst $(CURDIR)/%,%,$(RTL_FILES))) flo
 # Files read only after placement stay out of the placement stamp, so that a change to them
 # restarts the flow from the stage that reads them
 LATE_FLOW = flow/$(1)/clock.tcl flow/$(1)/test.sdc flow/$(1)/route.tcl $(wildcard flow/$(1)/margins.sdc) \
-  $(wildcard flow/$(1)/spine.tcl) $(wildcard flow/late*)
+  $(wildcard flow/$(1)/spine.tcl) $(wildcard flow/$(1)/scan_clock.tcl) $(wildcard flow/late*)
 PLACE_FLOW = $(addprefix flow/,checks.tcl grid_check.tcl pins.tcl scan.tcl tracks.tcl \
   detail_place.tcl rebuffer.tcl report_place.tcl)
 place_inputs = $(PLACE_FLOW) $(filter-out $(LATE_FLOW),$(wildcard flow/$(1)/*)) \
   $(wildcard constraints/$(1).*.sdc) /opt/signoff/sdc.tcl $(if $(filter brodnica_alc,$(1)),$(VIEW_FILES))
 cts_inputs = flow/$(1)/clock.tcl flow/$(1)/test.sdc $(wildcard flow/$(1)/margins.sdc) flow/test_hold.tcl \
-  flow/late.mk $(wildcard flow/$(1)/spine.tcl) $(if $(filter brodnica_alc,$(1)),$(VIEW_FILES))
+  flow/late.mk $(wildcard flow/$(1)/spine.tcl) $(wildcard flow/$(1)/scan_clock.tcl) \
+  $(if $(filter brodnica_alc,$(1)),$(VIEW_FILES))
 route_inputs = flow/$(1)/route.tcl $(wildcard flow/late*)
 
 $(BUILD)/%/synth.sha: FORCE
@@ -140,14 +141,18 @@ extract_corners = EXTRACT_NAME=$(1) EXTRACT_DATABASE=$(2) EXTRACT_DIR=$(3) EXTRA
 ECO_SETUP_MARGIN = 0.05
 ECO_HOLD_MARGIN = 0.05
 ECO_RCX_RULES = $(RCX_RULES)
+# The top's setup repair only resizes cells: a pin swap there read 0.12 ns of gain on a net
+# without parasitics, and sign-off then found the path 0.018 ns short (flow/eco.tcl)
+ECO_SETUP_MOVES.brodnica_alc = -skip_pin_swap -skip_buffering -skip_gate_cloning
 eco_run = $(call orfs,$(1)) RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl ECO_INPUT=$(3) ECO_STEM=$(5) \
     ECO_RCX_RULES=$(ECO_RCX_RULES) RUN_LOG_NAME_STEM=$(5)_extract run > /dev/null; \
   $(call orfs,$(1)) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_MODE=$(2) ECO_INPUT=$(3) ECO_OUTPUT=$(4) \
     ECO_STEM=$(5) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-    RUN_LOG_NAME_STEM=$(5) run > /dev/null
+    ECO_SETUP_MOVES="$(ECO_SETUP_MOVES.$(1))" RUN_LOG_NAME_STEM=$(5) run > /dev/null
 $(BUILD)/%/eco.sha: FORCE
 	@mkdir -p $(@D)
-	@{ echo "margins $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN)"; sha256sum flow/eco.tcl flow/eco_extract.tcl; } > $@.new
+	@{ echo "margins $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN)$(if $(ECO_SETUP_MOVES.$*), moves $(ECO_SETUP_MOVES.$*))"; \
+	  sha256sum flow/eco.tcl flow/eco_extract.tcl; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(BUILD)/%/eco.done: $(BUILD)/%/route.done $(BUILD)/%/eco.sha
@@ -177,12 +182,14 @@ place: $(addprefix place-,$(LEVELS))
 # the routed one on its parasitics at each corner. One session a corner, as several loaded
 # at once give the fast view the slow clock-to-output. The clock latency for the top's tree
 # has sessions of its own, and the routed partition also gets views of the shift mode. The
-# sessions of one kind run side by side, two threads each.
+# sessions of one kind run side by side, two threads each. The top reads one Liberty a
+# corner, which carries the shift mode's arcs on scan_clk beside the functional ones.
 abstract_stage.place = 3_place
 abstract_stage.final = 6_final
 abstract_modes.place = latency func
 abstract_modes.final = latency func shift
-abstract_inputs = flow/abstract.tcl flow/view_tables.py flow/extract_corners.tcl $(wildcard constraints/alc_channel.*.sdc)
+abstract_inputs = flow/abstract.tcl flow/view_tables.py flow/merge_views.py flow/extract_corners.tcl \
+  $(wildcard constraints/alc_channel.*.sdc)
 $(BUILD)/alc_channel/views/%/abstract.sha: FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(abstract_inputs) > $@.new
@@ -201,12 +208,17 @@ $(BUILD)/alc_channel/views/%/abstract.done: $(BUILD)/alc_channel/%.done $(BUILD)
 	  grep -h '^view_tables\|^views: .* latency' $(@D)/abstract_$${mode}_*.log || true; \
 	  [ $$status -eq 0 ] || { tail -n 5 $(@D)/abstract_$${mode}_*.log; exit 1; }; \
 	done
+	for corner in fast typ slow; do \
+	  python3 flow/merge_views.py --func $(@D)/alc_channel_func_$$corner.lib \
+	    $(if $(filter shift,$(abstract_modes.$*)),--shift $(@D)/alc_channel_shift_$$corner.lib) \
+	    --output $(@D)/alc_channel_$$corner.lib; \
+	done
 	touch $@
 
 # The top restarts at its floorplan when the content of the views that its flow reads
 # changes, and not when the views are only written again
 VIEW_FILES = $(addprefix $(PARTITION_VIEWS)/alc_channel,.lef _slow.lib _fast.lib _typ.lib \
-  _slow_latency.tcl _fast_latency.tcl _typ_latency.tcl)
+  _slow_latency.tcl _fast_latency.tcl _typ_latency.tcl) $(wildcard $(PARTITION_VIEWS)/alc_channel_shift_slow_insertion.tcl)
 $(BUILD)/brodnica_alc/place.sha: | $(BUILD)/alc_channel/views/$(PARTITION_STAGE)/abstract.done
 $(BUILD)/brodnica_alc/floorplan.done: | $(BUILD)/alc_channel/views/$(PARTITION_STAGE)/abstract.done
 

@@ -17,6 +17,10 @@ set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports {scan_in[*]}]
 
+# scan_clk is held low in functional operation. The partitions' views carry the shift
+# mode's arcs on their scan_clk pins, which this keeps out of the functional mode.
+set_case_analysis 0 [get_ports scan_clk]
+
 # Derates
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

@@ -9,8 +9,9 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 # scan_mode high puts scan_clk on every clock tree and passes the reset ports straight
 # through the synchronizers; holding the resets high keeps every chain from clearing
 # itself in mid-shift. scan_en high selects the scan inputs. The tester holds the
-# functional clocks low, which the partitions' views need, since they show the
-# functional clock pins alone.
+# functional clocks low while it shifts, so they are constants here and not inputs
+# without a budget. The partitions' views need none of these: their functional arcs hang
+# on core_clk and lane_clk, which are no clocks in this mode.
 set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports {core_rst_n lane_rst_n*}]

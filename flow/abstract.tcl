@@ -189,6 +189,7 @@ foreach clock [all_clocks] {
     }
   }
   set rows {}
+  set means {}
   foreach clock_slew {0.02 0.15 0.5 1.0} {
     set_input_transition $clock_slew [get_ports $port]
     foreach side {early late} property {min max} {
@@ -197,11 +198,18 @@ foreach clock [all_clocks] {
         set arrivals [lmap pin $sinks {expr {[get_property $pin arrival_${property}_$edge] - $start}}]
         dict lappend rows $side,$edge [format "%s %.4f %.4f %d" $clock_slew \
           [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [llength $arrivals]]
+        dict lappend means $side,$edge [format "%s %.4f" $clock_slew \
+          [expr {[::tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
       }
     }
   }
   dict for {key value} $rows {
     puts $insertion_file [list set latency($port,$corner,$key) $value]
+  }
+
+  # Mean over the sinks, which the top's scan clock step balances against
+  dict for {key value} $means {
+    puts $insertion_file [list set latency_mean($port,$corner,$key) $value]
   }
 }
 close $insertion_file
@@ -264,7 +272,7 @@ set tap_liberty [lsearch -inline $::env([string toupper $corner]_LIB_FILES) *sg1
 exec python3 $::env(PROJECT_DIR)/flow/view_tables.py --clock-slews [join $clock_slews ,] \
   --data-slews [join $data_slews ,] --checks $checks_name --asynchronous [join $asynchronous ,] \
   --tap $tap_name --tap-cell $tap_cell --tap-liberty $tap_liberty \
-  --output $::env(VIEWS_DIR)/${library}_$corner.lib {*}$models >@ stdout
+  --output $::env(VIEWS_DIR)/${library}[expr {$mode eq "func" ? "_func" : ""}]_$corner.lib {*}$models >@ stdout
 file delete -force {*}$models $checks_name $tap_name
 
 # Abstract, which the functional views carry for both modes

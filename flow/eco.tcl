@@ -91,8 +91,12 @@ source $::env(BLOCK_DIR)/route.tcl
 remove_fillers
 global_route -start_incremental
 repair_design -cap_margin 20 -verbose
+# ECO_SETUP_MOVES can keep setup repair to moves that leave every net's pins as they are.
+# A pin swap or a new buffer changes a net whose extracted parasitics are then dropped, and
+# the repair judges it without wire: at the top a pin swap read 0.12 ns of gain that the
+# routed layout did not give.
 if {$mode eq "func"} {
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose {*}$::env(ECO_SETUP_MOVES)
 }
 repair_timing -hold -hold_margin $hold_margin -verbose
 

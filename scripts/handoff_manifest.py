@@ -198,7 +198,9 @@ def main():
         "clock source latency at zero and without the driving cells of the block constraints, so the chip "
         "times its own drivers into the pins. The clock pins carry the insertion delay as minimum and maximum "
         "clock tree path arcs, the partitions' own trees and the 5% derate included, and every clock-to-output "
-        "arc counts the tree from the clock pin. Files named LEVEL_shift_CORNER.lib model the shift mode."))
+        "arc counts the tree from the clock pin. The partition's alc_channel_CORNER.lib carries both modes, "
+        "the functional arcs on core_clk and lane_clk and the shift arcs on scan_clk, since each mode makes "
+        "only its own clocks. The block's brodnica_alc_shift_CORNER.lib models its shift mode."))
 
     out.append("Netlists and constraints\n\n")
     out.append(paragraph(

@@ -42,11 +42,11 @@ foreach pattern $left_out {
   puts "handoff: [llength [dict get $dropped $pattern]] '$pattern' lines left out of $source_name"
 }
 
-# The partition's view of the mode. One corner a session: with several loaded, the fast model
-# got the slow clock-to-output.
+# The partition's view, which carries both modes. One corner a session: with several loaded,
+# the fast model got the slow clock-to-output.
 set partition_views $::env(PARTITION_VIEWS)
 set view_name [expr {$mode eq "func" ? "alc_channel_$corner" : "alc_channel_shift_$corner"}]
-set partition_lib $partition_views/$view_name.lib
+set partition_lib $partition_views/alc_channel_$corner.lib
 set lib_key [string toupper $corner]_LIB_FILES
 set ::env($lib_key) [lmap file $::env($lib_key) {
   expr {[file tail $file] eq "alc_channel_$corner.lib" ? $partition_lib : $file}

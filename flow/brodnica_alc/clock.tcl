@@ -8,6 +8,15 @@ estimate_parasitics -placement
 source $::env(BLOCK_DIR)/spine.tcl
 estimate_parasitics -placement
 
+# The placed partition has no shift views, so a top built on them keeps its scan clock as
+# the flow left it
+if {[file exists $::env(PARTITION_VIEWS)/alc_channel_shift_slow_insertion.tcl]} {
+  source $::env(BLOCK_DIR)/scan_clock.tcl
+  estimate_parasitics -placement
+} else {
+  puts "scan clock: WARNING no shift views in $::env(PARTITION_VIEWS), scan_clk not balanced"
+}
+
 # Setup repair after the tree leaves the margin that global routing keeps (route.tcl)
 set ::env(SETUP_SLACK_MARGIN) 0.2
 
