@@ -37,6 +37,67 @@ top_scan_ports 300.0
 scan_mode_tree 300.0
 estimate_parasitics -placement
 
+# Long nets from partition outputs
+# The partition is signed off with 20 fF on each output, where its port buffers are
+# sg13g2_buf_2. A top net running to the strip gave u_ch3/dsk_mark 0.21 pF, and on such a
+# load the views' clock-to-output arcs read 0.030 ns faster than flat timing. Each output net
+# longer than 200 um gets a buffer just outside the partition's edge, beside the pin.
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set buffered 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "alc_channel"} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach other [$net getITerms] {
+      lassign [$other getAvgXY] found x y
+      if {!$found} {
+        lassign [[$other getInst] getLocation] x y
+      }
+      lappend xs $x
+      lappend ys $y
+    }
+    foreach bterm [$net getBTerms] {
+      lappend xs [[$bterm getBBox] xCenter]
+      lappend ys [[$bterm getBBox] yCenter]
+    }
+    set length [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $micron}]
+    if {$length <= 200.0} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set step [expr {6 * $micron}]
+    if {$x <= [$box xMin]} {
+      set x [expr {[$box xMin] - $step}]
+    } elseif {$x >= [$box xMax]} {
+      set x [expr {[$box xMax] + $step}]
+    } elseif {$y >= [$box yMax]} {
+      set y [expr {[$box yMax] + $step}]
+    } else {
+      set y [expr {[$box yMin] - $step}]
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] partition_out_buffer_$buffered]
+    set stub [odb::dbNet_create $block partition_out_$buffered]
+    $iterm disconnect
+    $iterm connect $stub
+    [$buffer findITerm A] connect $stub
+    [$buffer findITerm X] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr buffered
+  }
+}
+utl::info FLW 941 "$buffered partition outputs with nets over 200 um buffered at the pin."
+
 # Port buffers came in with global placement
 global_connect
 
