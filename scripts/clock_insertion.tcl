@@ -93,6 +93,14 @@ dict for {name limit} $limits {
     continue
   }
 
+  # Offset of each partition copy's registers from the top's own, mean against mean, which
+  # the top's port budgets count from
+  set means {}
+  foreach region [lsort [dict keys $by_region]] {
+    set values [lmap row [dict get $by_region $region] {lindex $row 0}]
+    dict set means $region [expr {[::tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+
   set all {}
   foreach region [lsort [dict keys $by_region]] {
     set sorted [lsort -real -index 0 [dict get $by_region $region]]
@@ -113,6 +121,14 @@ dict for {name limit} $limits {
   }
   puts [format "%-10s %-6s %-6s %6d %9.3f %9.3f %9.3f  %s" $name $corner all [llength $all] \
     $earliest $latest $skew [lindex $all end 1]]
+  if {[dict exists $means top]} {
+    dict for {region mean} $means {
+      if {$region ne "top"} {
+        puts [format "offset %s %s %s %s: registers' mean %.3f ns, the top's %.3f ns, offset %+.3f ns" $name $mode \
+          $corner $region $mean [dict get $means top] [expr {$mean - [dict get $means top]}]]
+      }
+    }
+  }
 
   # The lines that the hand-off check reads
   foreach key {{early rise} {early fall} {late rise} {late fall}} {

@@ -1,11 +1,13 @@
 # The top timed on the partition's Liberty views against flat timing, at the partition's ports
 
-# COMPARE_STEP: views or flat, one sta session a corner, then table in tclsh
+# COMPARE_STEP: views or flat, one sta session a mode and corner, then table in tclsh
 set step $::env(COMPARE_STEP)
 set project [file normalize [file join [file dirname [info script]] ..]]
+set modes {func shift}
+set corners {slow typ fast}
 
 # Partition ports, in the groups that the table reports
-set port_groups {
+set functional_groups {
   {fwd_* input}
   {fb_* input}
   {resp_* input}
@@ -18,6 +20,10 @@ set port_groups {
   {up_out_* output}
   {dsk_* output}
 }
+# Shift times the scan ports and every functional group as well. The scan flops keep the
+# check at their data pins with scan_en high, and the top's shift constraints budget the
+# data ports.
+set port_groups [dict create func $functional_groups shift [list {scan_in* input} {scan_out* output} {*}$functional_groups]]
 set copies {u_ch0 u_ch1 u_ch2 u_ch3}
 set checks {setup hold}
 
@@ -137,50 +143,85 @@ proc slack_text {slack} {
   return [format %.3f $slack]
 }
 
-# Comparison table of both corners, from the four session tables
+proc meta_value {table name path} {
+  if {![dict exists $table meta $name]} {
+    fail_input "$path has no $name row"
+  }
+  return [dict get $table meta $name]
+}
+
+proc timed_in_group {pins group index} {
+  dict for {pin entry} $pins {
+    if {[lindex $entry 0] eq $group && [lindex $entry $index] ne "-"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Comparison table of both modes at every corner, from the session tables
 if {$step eq "table"} {
-  set corners {slow fast}
   set rows {}
+  set coverage {}
   set inputs {}
-  foreach corner $corners {
-    set views [read_table $::env(COMPARE_DIR)/views.$corner.tsv]
-    set flat [read_table $::env(COMPARE_DIR)/flat.$corner.tsv]
-    foreach table [list $views $flat] {
-      if {[dict get $table meta corner] ne $corner} {
-        fail_input "a table for the $corner corner holds the [dict get $table meta corner] corner"
+  foreach mode $modes {
+    foreach corner $corners {
+      set tables {}
+      foreach side {views flat} {
+        set path $::env(COMPARE_DIR)/$side.$mode.$corner.tsv
+        set table [read_table $path]
+        set held "[meta_value $table mode $path] [meta_value $table corner $path]"
+        if {$held ne "$mode $corner"} {
+          fail_input "$path holds $held, not $mode $corner"
+        }
+        dict for {name value} [dict get $table meta] {
+          if {$name ni {side mode corner}} {
+            dict lappend inputs "$name in $mode at $corner" $value
+          }
+        }
+        dict set tables $side $table
       }
-      dict for {name value} [dict get $table meta] {
-        if {$name ni {side corner}} {
-          dict lappend inputs "$name at $corner" $value
+      set views [dict get $tables views]
+      set flat [dict get $tables flat]
+      if {[dict size [dict get $views pins]] == 0 || [dict size [dict get $flat pins]] == 0} {
+        fail_input "no partition pins measured in $mode mode at the $corner corner"
+      }
+      set first [llength $rows]
+      foreach group [dict get $::port_groups $mode] {
+        foreach check $::checks {
+          set index [expr {$check eq "setup" ? 1 : 2}]
+          set label "$mode $corner [group_name $group] $check"
+          if {![timed_in_group [dict get $views pins] [group_name $group] $index]} {
+            lappend coverage "FAIL coverage $label: no timed path on the views"
+          }
+          if {![timed_in_group [dict get $flat pins] [group_name $group] $index]} {
+            lappend coverage "FAIL coverage $label: no timed path in flat timing"
+          }
+          foreach pin [row_pins [dict get $views pins] [dict get $flat pins] [group_name $group] $check] {
+            set views_slack -
+            set flat_slack -
+            if {[dict exists $views pins $pin]} {
+              set views_slack [lindex [dict get $views pins $pin] $index]
+            }
+            if {[dict exists $flat pins $pin]} {
+              set flat_slack [lindex [dict get $flat pins $pin] $index]
+            }
+            set source [expr {$flat_slack ne "-" ? $flat : $views}]
+            if {![dict exists $source paths $pin,$check]} {
+              fail_input "no $check path through $pin in $mode mode at the $corner corner"
+            }
+            lassign [dict get $source paths $pin,$check] - start end
+            if {$flat_slack eq "-"} {
+              set end "$end (views)"
+            }
+            set difference [expr {$views_slack eq "-" || $flat_slack eq "-" ? "-" : $views_slack - $flat_slack}]
+            lappend rows [list $mode $corner [group_name $group] $pin $check $views_slack $flat_slack $difference \
+              $start $end]
+          }
         }
       }
-    }
-    if {[dict size [dict get $views pins]] == 0 || [dict size [dict get $flat pins]] == 0} {
-      fail_input "no partition pins measured at the $corner corner"
-    }
-    foreach group $::port_groups {
-      foreach check $::checks {
-        set index [expr {$check eq "setup" ? 1 : 2}]
-        foreach pin [row_pins [dict get $views pins] [dict get $flat pins] [group_name $group] $check] {
-          set views_slack -
-          set flat_slack -
-          if {[dict exists $views pins $pin]} {
-            set views_slack [lindex [dict get $views pins $pin] $index]
-          }
-          if {[dict exists $flat pins $pin]} {
-            set flat_slack [lindex [dict get $flat pins $pin] $index]
-          }
-          set source [expr {$flat_slack ne "-" ? $flat : $views}]
-          if {![dict exists $source paths $pin,$check]} {
-            fail_input "no $check path through $pin at the $corner corner"
-          }
-          lassign [dict get $source paths $pin,$check] - start end
-          if {$flat_slack eq "-"} {
-            set end "$end (views)"
-          }
-          set difference [expr {$views_slack eq "-" || $flat_slack eq "-" ? "-" : $views_slack - $flat_slack}]
-          lappend rows [list $corner [group_name $group] $pin $check $views_slack $flat_slack $difference $start $end]
-        }
+      if {[llength $rows] == $first} {
+        fail_input "no rows in $mode mode at the $corner corner"
       }
     }
   }
@@ -188,23 +229,25 @@ if {$step eq "table"} {
     set values [lsort -unique $values]
     dict set inputs $name $values
     if {![string match "views_liberty *" $name] && [llength $values] != 1} {
-      fail_input "the sessions read different $name: [lsort -unique $values]"
+      fail_input "the sessions read different $name: $values"
     }
   }
 
   # Printed table
   puts "Slack in ns on the partition's views, in flat timing, and views less flat"
-  puts [format "%-6s %-12s %-22s %-5s %8s %8s %8s  %s" corner ports pin check views flat difference "start / end (flat)"]
+  puts [format "%-5s %-6s %-12s %-22s %-5s %8s %8s %8s  %s" mode corner ports pin check views flat difference \
+    "start / end (flat)"]
   foreach row $rows {
-    lassign $row corner group pin check views_slack flat_slack difference start end
-    puts [format "%-6s %-12s %-22s %-5s %8s %8s %8s  %s / %s" $corner $group $pin $check [slack_text $views_slack] \
-      [slack_text $flat_slack] [slack_text $difference] $start $end]
+    lassign $row mode corner group pin check views_slack flat_slack difference start end
+    puts [format "%-5s %-6s %-12s %-22s %-5s %8s %8s %8s  %s / %s" $mode $corner $group $pin $check \
+      [slack_text $views_slack] [slack_text $flat_slack] [slack_text $difference] $start $end]
   }
+
   # Tolerance on every row; a pin that only one side times cannot be compared
-  set misses {}
+  set misses $coverage
   foreach row $rows {
-    lassign $row corner group pin check views_slack flat_slack difference
-    set label "$corner $group $pin $check"
+    lassign $row mode corner group pin check views_slack flat_slack difference
+    set label "$mode $corner $group $pin $check"
     if {$difference eq "-"} {
       lappend misses "FAIL tolerance $label: timed only [expr {$views_slack eq "-" ? "flat" : "on the views"}]"
     } elseif {$difference > $::optimistic_limit} {
@@ -216,17 +259,22 @@ if {$step eq "table"} {
     }
   }
 
-  foreach corner $corners {
-    foreach check $::checks {
-      set differences {}
-      foreach row $rows {
-        if {[lindex $row 0] eq $corner && [lindex $row 3] eq $check && [lindex $row 6] ne "-"} {
-          lappend differences [lindex $row 6]
+  foreach mode $modes {
+    foreach corner $corners {
+      foreach check $::checks {
+        set differences {}
+        foreach row $rows {
+          lassign $row row_mode row_corner - - row_check - - difference
+          if {"$row_mode $row_corner $row_check" eq "$mode $corner $check" && $difference ne "-"} {
+            lappend differences $difference
+          }
         }
-      }
-      if {[llength $differences]} {
-        puts [format "compare_views %s %s: views less flat from %.3f to %.3f ns over %d paths" $corner $check \
-          [tcl::mathfunc::min {*}$differences] [tcl::mathfunc::max {*}$differences] [llength $differences]]
+        if {[llength $differences]} {
+          puts [format "compare_views %s %s %s: views less flat from %.3f to %.3f ns over %d paths" $mode $corner \
+            $check [tcl::mathfunc::min {*}$differences] [tcl::mathfunc::max {*}$differences] [llength $differences]]
+        } else {
+          puts "compare_views $mode $corner $check: no path timed on both sides"
+        }
       }
     }
   }
@@ -243,39 +291,35 @@ if {$step eq "table"} {
   puts $rst "A group gets a row for its worst pin in flat timing and, where it differs, one for its"
   puts $rst "worst pin on the views. The difference is the views' slack less the flat slack, so a"
   puts $rst "positive difference means that the views are optimistic. The path's start and end are"
-  puts $rst "the flat ones, and slacks are in ns, in the functional mode. A row passes when the views"
-  puts $rst [format "are optimistic by at most %.0f ps and pessimistic by at most %.0f ps." \
+  puts $rst "the flat ones, and slacks are in ns. Both modes are compared at the slow (1.08 V, 125 C),"
+  puts $rst "typical (1.20 V, 25 C) and fast (1.32 V, -40 C) corners, and in shift mode the groups"
+  puts $rst "also hold the scan ports. Every group must have a timed path on both sides, and a row"
+  puts $rst [format "passes when the views are optimistic by at most %.0f ps and pessimistic by at most %.0f ps." \
     [expr {$::optimistic_limit * 1000}] [expr {$::pessimistic_limit * 1000}]]
   puts $rst ""
   if {[llength $misses]} {
     puts $rst "Rows outside the tolerance:"
     puts $rst ""
     foreach miss $misses {
-      puts $rst "- [string map {"FAIL tolerance " ""} $miss]"
+      puts $rst "- [regsub {^FAIL (tolerance|coverage) } $miss ""]"
     }
   } else {
     puts $rst "Every row is within the tolerance."
   }
   puts $rst ""
-  foreach corner $corners {
-    set title [dict get {slow "Slow corner (1.08 V, 125 C)" fast "Fast corner (1.32 V, -40 C)"} $corner]
-    puts $rst $title
-    puts $rst [string repeat - [string length $title]]
-    puts $rst ""
-    puts $rst ".. list-table::"
-    puts $rst "   :header-rows: 1"
-    puts $rst "   :widths: 10 14 6 24 24 7 7 8"
-    puts $rst ""
-    puts $rst "   * - Ports\n     - Pin\n     - Check\n     - Start\n     - End\n     - Views\n     - Flat\n     - Difference"
-    foreach row $rows {
-      lassign $row row_corner group pin check views_slack flat_slack difference start end
-      if {$row_corner eq $corner} {
-        puts $rst "   * - ``$group``\n     - ``$pin``\n     - $check\n     - ``$start``\n     - ``$end``"
-        puts $rst "     - [slack_text $views_slack]\n     - [slack_text $flat_slack]\n     - [slack_text $difference]"
-      }
-    }
-    puts $rst ""
+  puts $rst ".. list-table::"
+  puts $rst "   :header-rows: 1"
+  puts $rst "   :widths: 6 6 10 14 6 20 20 6 6 6"
+  puts $rst ""
+  puts $rst "   * - Mode\n     - Corner\n     - Ports\n     - Pin\n     - Check\n     - Start\n     - End\n     - Views"
+  puts $rst "     - Flat\n     - Difference"
+  foreach row $rows {
+    lassign $row mode corner group pin check views_slack flat_slack difference start end
+    puts $rst "   * - $mode\n     - $corner\n     - ``$group``\n     - ``$pin``\n     - $check\n     - ``$start``"
+    puts $rst "     - ``$end``\n     - [slack_text $views_slack]\n     - [slack_text $flat_slack]"
+    puts $rst "     - [slack_text $difference]"
   }
+  puts $rst ""
   puts $rst "Run"
   puts $rst "---"
   puts $rst ""
@@ -307,8 +351,9 @@ if {$step eq "table"} {
     puts $miss
   }
   if {[llength $misses]} {
-    puts [format "compare_views: %d of %d rows outside the tolerance (optimistic %.3f, pessimistic %.3f ns)" \
-      [llength $misses] [llength $rows] $::optimistic_limit $::pessimistic_limit]
+    puts [format "compare_views: %d of %d rows outside the tolerance, %d group checks without a path on one side\
+      (optimistic %.3f, pessimistic %.3f ns)" [expr {[llength $misses] - [llength $coverage]}] [llength $rows] \
+      [llength $coverage] $::optimistic_limit $::pessimistic_limit]
     exit 1
   }
   puts [format "PASS compare_views: every row within the tolerance (optimistic %.3f, pessimistic %.3f ns)" \
@@ -317,10 +362,19 @@ if {$step eq "table"} {
 }
 
 # Design: the top on the views, or flat
+if {$step ni {views flat}} {
+  fail_input "COMPARE_STEP is '$step', not views, flat or table"
+}
+foreach {name values} [list TIMING_MODE $modes TIMING_CORNER $corners] {
+  if {![info exists ::env($name)] || $::env($name) ni $values} {
+    fail_input "$name is [expr {[info exists ::env($name)] ? "'$::env($name)'" : "not set"}], not one of $values"
+  }
+}
+set mode $::env(TIMING_MODE)
 set corner $::env(TIMING_CORNER)
 if {$step eq "views"} {
-  set stdcell_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
-  set sram_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
+  set stdcell_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
+  set sram_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
   set ::env(VIEWS_LIBERTY) $::env(COMPARE_VIEWS)/alc_channel_$corner.lib
   set inputs {TOP_NETLIST TOP_SPEF VIEWS_LIBERTY}
   foreach name $inputs {
@@ -362,7 +416,7 @@ if {$step eq "views"} {
   # The port budgets take their reference from the clock arrivals, so the parasitics are read
   # ahead of the constraints and again after them, as in flat timing. FLAT_SDC names its
   # reference registers and is read ahead of a single reading of the parasitics.
-  set constraints $project/constraints/brodnica_alc.func.sdc
+  set constraints $project/constraints/brodnica_alc.$mode.sdc
   if {[info exists ::env(FLAT_SDC)] && $::env(FLAT_SDC) ne ""} {
     set constraints $::env(FLAT_SDC)
   }
@@ -370,7 +424,7 @@ if {$step eq "views"} {
     fail_input "constraints $constraints cannot be read"
   }
   puts "Constraints: $constraints"
-  if {$constraints eq "$project/constraints/brodnica_alc.func.sdc"} {
+  if {$constraints eq "$project/constraints/brodnica_alc.$mode.sdc"} {
     read_spef $::env(TOP_SPEF)
     set ::clock_tree_built 1
   }
@@ -379,41 +433,21 @@ if {$step eq "views"} {
   read_spef $::env(TOP_SPEF)
 
   # Annotation of every driven net with a load
-  sta::redirect_string_begin
-  report_parasitic_annotation -report_unannotated
-  set annotation [sta::redirect_string_end]
-  set missing {}
-  foreach line [split $annotation \n] {
-    set name [string trim $line]
-    if {$name eq "" || [string match "Found *" $name]} {
-      continue
-    }
-    set driver [get_pins -quiet $name]
-    if {![llength $driver]} {
-      set driver [sta::get_port_pin [get_ports $name]]
-    }
-    set pins [$driver connected_pin_iterator]
-    while {[$pins has_next]} {
-      set pin [$pins next]
-      if {$pin ne $driver && [$pin is_load]} {
-        lappend missing $name
-        break
-      }
-    }
-    $pins finish
+  source [file join [file dirname [info script]] annotation.tcl]
+  if {[catch {unannotated_drivers} result]} {
+    puts "FAIL annotation: $result"
+    exit 2
   }
+  set missing [lindex $result 0]
   if {[llength $missing]} {
     puts "FAIL annotation: [llength $missing] driven nets without parasitics, such as [lrange $missing 0 4]"
     exit 2
   }
   puts "Annotated: every driven net with a load"
-} elseif {$step eq "flat"} {
-  set ::env(TIMING_MODE) func
+} else {
   set ::design_level brodnica_alc
   set ::flat_design_only 1
   source [file join [file dirname [info script]] flat_timing.tcl]
-} else {
-  fail_input "COMPARE_STEP is '$step', not views, flat or table"
 }
 
 # Slack through a partition pin
@@ -477,12 +511,13 @@ proc worst_path {pin check} {
 }
 
 # Slack of every partition pin in the groups
+set groups [dict get $port_groups $mode]
 set measured {}
 foreach copy $copies {
   foreach pin [get_pins $copy/*] {
     set port [string range [get_full_name $pin] [string length $copy/] end]
     set direction [get_property $pin direction]
-    foreach group $port_groups {
+    foreach group $groups {
       lassign $group pattern group_direction
       if {[string match $pattern $port] && $direction eq $group_direction} {
         set slacks [list [boundary_slack $pin max] [boundary_slack $pin min]]
@@ -500,6 +535,24 @@ if {![dict size $measured]} {
 }
 puts "Measured [dict size $measured] partition pins"
 
+# Late transition of the core clock at each copy, as the views read it
+if {$step eq "views" && $mode eq "func"} {
+  foreach copy $copies {
+    set pin [get_pins $copy/core_clk]
+    set transitions {}
+    foreach edge {rise fall} {
+      set transition [get_property $pin slew_max_$edge]
+      if {![string is double -strict $transition]} {
+        puts "FAIL: no $edge transition at $copy/core_clk"
+        exit 2
+      }
+      lappend transitions [format %.4f $transition]
+    }
+    puts "TAP views $mode $corner $copy/core_clk transition_rise=[lindex $transitions 0]\
+      transition_fall=[lindex $transitions 1]"
+  }
+}
+
 # Paths: on the views through every timed pin, in flat timing through the rows' pins
 set traced {}
 if {$step eq "views"} {
@@ -512,10 +565,11 @@ if {$step eq "views"} {
   }
 } else {
   set views [read_table $::env(COMPARE_VIEWS_TABLE)]
-  if {[dict get $views meta corner] ne $corner} {
-    fail_input "$::env(COMPARE_VIEWS_TABLE) holds the [dict get $views meta corner] corner, not $corner"
+  set held "[meta_value $views mode $::env(COMPARE_VIEWS_TABLE)] [meta_value $views corner $::env(COMPARE_VIEWS_TABLE)]"
+  if {$held ne "$mode $corner"} {
+    fail_input "$::env(COMPARE_VIEWS_TABLE) holds $held, not $mode $corner"
   }
-  foreach group $port_groups {
+  foreach group $groups {
     foreach check $checks {
       foreach pin [row_pins [dict get $views pins] $measured [group_name $group] $check] {
         if {[dict exists $measured $pin] && [lindex [dict get $measured $pin] [expr {$check eq "setup" ? 1 : 2}]] ne "-"} {
@@ -540,6 +594,7 @@ puts "Traced [dict size $paths] paths"
 # Table of this session
 set table [open $::env(COMPARE_TABLE) w]
 puts $table [join [list meta side $step] \t]
+puts $table [join [list meta mode $mode] \t]
 puts $table [join [list meta corner $corner] \t]
 puts $table [join [list meta parasitics $::env(PARASITICS)] \t]
 puts $table [join [list meta constraints $constraints] \t]
@@ -554,4 +609,4 @@ dict for {key path} $paths {
 }
 puts $table end
 close $table
-puts "compare_views $step $corner: [dict size $measured] pins, [dict size $paths] paths"
+puts "compare_views $step $mode $corner: [dict size $measured] pins, [dict size $paths] paths"

@@ -145,41 +145,12 @@ if {$flat && $mode eq "func"} {
 }
 
 # Annotation
-# A driver without parasitics counts only when its net has a load. Unused SRAM outputs and
-# the clock tree's dummy loads drive nothing and stay unannotated.
-proc drives_load {driver} {
-  set found 0
-  set pins [$driver connected_pin_iterator]
-  while {[$pins has_next]} {
-    set pin [$pins next]
-    if {$pin ne $driver && [$pin is_load] && ![$pin is_hierarchical]} {
-      set found 1
-    }
-  }
-  $pins finish
-  return $found
+source [file join [file dirname [info script]] annotation.tcl]
+if {[catch {unannotated_drivers} result]} {
+  puts "FAIL annotation: $result"
+  exit 2
 }
-
-sta::redirect_string_begin
-report_parasitic_annotation -report_unannotated
-set annotation [sta::redirect_string_end]
-set missing {}
-set loadless 0
-foreach line [split $annotation \n] {
-  set name [string trim $line]
-  if {$name eq "" || [string match "Found *" $name]} {
-    continue
-  }
-  set driver [get_pins -quiet $name]
-  if {![llength $driver]} {
-    set driver [sta::get_port_pin [get_ports $name]]
-  }
-  if {[drives_load $driver]} {
-    lappend missing $name
-  } else {
-    incr loadless
-  }
-}
+lassign $result missing loadless
 if {[llength $missing]} {
   puts "FAIL annotation: [llength $missing] driven nets without parasitics, such as [lrange $missing 0 4]"
   exit 2
@@ -219,6 +190,146 @@ set hold_tns [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
 set met [expr {$setup_wns >= 0.0 && $hold_wns >= 0.0}]
 puts [format "FLAT %s %s setup_wns=%.3f setup_tns=%.3f hold_wns=%.3f hold_tns=%.3f %s" \
   $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns [expr {$met ? "PASS" : "FAIL"}]]
+
+# Nets across the partition boundaries
+# The top's sign-off loads each partition pin with the view's effective capacitance, so the
+# transition and capacitance of these nets are checked here on the flat design, against the
+# tighter of the Liberty and the constraints' limits. The top leaves some partition outputs
+# open, so such a pin has no net on the top's side, and its partition side is found by name.
+proc boundary_checks {net} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -net $net -max_count 100000 -digits 3 -no_line_splits
+  set report [sta::redirect_string_end]
+  set rows {}
+  foreach line [split $report \n] {
+    if {[regexp {^max (slew|capacitance)$} $line -> check]} {
+      set check [dict get {slew transition capacitance capacitance} $check]
+    } elseif {[regexp {^(\S+) +(-?[0-9.]+) +(-?[0-9.]+) +(-?[0-9.]+) \((MET|VIOLATED)\)$} $line -> pin limit value slack]} {
+      lappend rows [list $check $pin $value $limit $slack]
+    } elseif {![regexp {^(|Pin +Limit .*|-+)$} $line]} {
+      puts "FAIL input: unparsed line in the checks of net [get_full_name $net]: $line"
+      exit 2
+    }
+  }
+  return $rows
+}
+
+if {$flat} {
+  set boundary_nets {}
+  set boundary_sides {}
+  foreach index {0 1 2 3} {
+    foreach pin [get_pins u_ch$index/*] {
+      set pins {}
+      set sides [lsearch -all -inline -not -exact [list [$pin net] [sta::find_net [get_full_name $pin]]] NULL]
+      foreach net $sides {
+        set connected [$net connected_pin_iterator]
+        while {[$connected has_next]} {
+          set other [$connected next]
+          if {![$other is_hierarchical]} {
+            lappend pins $other
+            if {![$other is_top_level_port]} {
+              lappend sides [$other net]
+            }
+          }
+        }
+        $connected finish
+      }
+      set pins [lsort -unique $pins]
+      dict lappend boundary_nets $pins [get_full_name $pin]
+      dict set boundary_sides $pins [lsort -unique $sides]
+    }
+  }
+  if {![dict size $boundary_nets]} {
+    puts "FAIL input: no nets found across the partition boundaries"
+    exit 2
+  }
+
+  set worst {transition {inf -} capacitance {inf -}}
+  set violations {}
+  set constant_drivers 0
+  set unlimited_ports {}
+  dict for {pins partition_pins} $boundary_nets {
+    set rows {}
+    foreach net [dict get $boundary_sides $pins] {
+      lappend rows {*}[boundary_checks $net]
+    }
+    set checked {}
+    foreach row $rows {
+      lassign $row check pin value limit slack
+      dict set checked $check $pin 1
+      if {$slack < [lindex [dict get $worst $check] 0]} {
+        dict set worst $check [list $slack $pin]
+      }
+      if {$slack < 0.0} {
+        lappend violations [format "VIOLATED %s %s %.3f limit %.3f slack %.3f" $check $pin $value $limit $slack]
+      }
+    }
+
+    # Limits at every pin
+    # The timer checks no capacitance at a driver that is constant in this mode, such as a tie
+    # cell or a scan enable under case analysis, and it takes a port's limits from the
+    # constraints alone. Such drivers and ports are counted on the summary line.
+    set drivers 0
+    foreach other $pins {
+      set name [get_full_name $other]
+      if {[$other is_driver]} {
+        incr drivers
+      }
+      if {[$other is_top_level_port]} {
+        if {![dict exists $checked transition $name] || ([$other is_driver] && ![dict exists $checked capacitance $name])} {
+          dict set unlimited_ports $name 1
+        }
+        continue
+      }
+      if {![dict exists $checked transition $name]} {
+        puts "FAIL input: no transition limit at $name on the net of [lindex $partition_pins 0]"
+        exit 2
+      }
+      if {[$other is_driver] && ![dict exists $checked capacitance $name]} {
+        if {[sta::pin_sim_logic_value $other] ni {0 1}} {
+          puts "FAIL input: no capacitance limit at driver $name on the net of [lindex $partition_pins 0]"
+          exit 2
+        }
+        incr constant_drivers
+      }
+    }
+    if {!$drivers} {
+      puts "FAIL input: no driver on the net of [join $partition_pins {, }]"
+      exit 2
+    }
+  }
+
+  foreach line $violations {
+    puts $line
+  }
+  lassign [dict get $worst transition] transition_slack transition_pin
+  lassign [dict get $worst capacitance] capacitance_slack capacitance_pin
+  set boundary_met [expr {![llength $violations]}]
+  if {[dict size $unlimited_ports]} {
+    puts "Ports without a limit in the constraints, checked at their nets' cells only: [dict keys $unlimited_ports]"
+  }
+  puts [format "BOUNDARY %s %s nets=%d transition_worst_slack=%.3f at %s capacitance_worst_slack=%.3f at %s\
+    constant_drivers=%d unlimited_ports=%d %s" $mode $corner [dict size $boundary_nets] $transition_slack $transition_pin \
+    $capacitance_slack $capacitance_pin $constant_drivers [dict size $unlimited_ports] [expr {$boundary_met ? "PASS" : "FAIL"}]]
+  set met [expr {$met && $boundary_met}]
+
+  # core_clk at the first cell inside each copy, the clock mux, leaving out the antenna diodes
+  foreach index {0 1 2 3} {
+    set first {}
+    foreach other [get_pins -quiet -of_objects [get_nets -quiet u_ch$index/core_clk]] {
+      if {[$other is_load] && ![string match *antenna* [get_property [$other instance] ref_name]]} {
+        lappend first $other
+      }
+    }
+    if {[llength $first] != 1} {
+      puts "FAIL input: core_clk of u_ch$index reaches [llength $first] cells first, not one"
+      exit 2
+    }
+    puts [format "TAP %s %s u_ch%d first_cell=%s transition_rise=%.3f transition_fall=%.3f" $mode $corner $index \
+      [get_full_name $first] [get_property $first slew_max_rise] [get_property $first slew_max_fall]]
+  }
+}
+
 if {!$met && [info exists ::env(CHECK)] && $::env(CHECK) eq "1"} {
   exit 1
 }

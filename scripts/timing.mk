@@ -82,6 +82,7 @@ $(TIMING_BUILD)/views/extracted/alc_channel/extract.done: $(TIMING_PARTITION_RES
 	@mkdir -p $(@D)
 	$(call extract_corners,alc_channel,$(abspath $<),$(abspath $(@D)),$(@D)/extract.log)
 	touch $@
+	touch -r $@ $(partition_extracted)
 
 $(TIMING_BUILD)/views/extracted/brodnica_alc/extract.done: $(TIMING_TOP_RESULTS)/6_final.odb flow/extract_corners.tcl
 	@mkdir -p $(@D)
@@ -109,12 +110,11 @@ $(TIMING_BUILD)/tests/%.spef: $(TIMING_BUILD)/tests/%.odb
 # The budgets count from the mean clock arrival at the level's registers. Sign-off times the
 # top with each partition copy as a macro, which it leaves out of that mean, while in flat
 # timing the partitions' registers are visible and the mean moves to another register. The
-# views comparison would then measure that move and not the views. This session times the top alone on the partition's views at one corner, as
-# sign-off does, and writes its functional constraints with each budget's reference register
-# named (scripts/handoff_write_sdc.tcl); both sides of the comparison read that file. Flat
-# timing itself keeps the project's constraints and their mean over every register: in shift
-# mode the top's sign-off, which reads the functional views, does not time the top's inputs
-# into the partitions' registers, and flat timing is where those budgets are held.
+# views comparison would then measure that move and not the views. This session times the
+# top alone on the partition's views at one corner, as sign-off does, and writes the
+# constraints of one mode with each budget's reference register named
+# (scripts/handoff_write_sdc.tcl); both sides of the comparison read that file. Flat timing
+# itself keeps the project's constraints and their mean over every register.
 # Parasitics at each corner exist for the final databases only; at an earlier stage both
 # sides read the project's constraints.
 REFERENCE_BUILD := $(TIMING_BUILD)/reference
@@ -142,7 +142,7 @@ $(REFERENCE_BUILD)/brodnica_alc.%.sdc: $(TIMING_TOP_ODB) $(TIMING_SPEF_FILES) $(
 # Flat timing: both modes at both corners, one session each
 FLAT_SESSIONS := func.slow func.fast shift.slow shift.fast
 flat-timing: $(addprefix flat-timing-,$(FLAT_SESSIONS))
-	@grep -h '^FLAT ' $(addprefix $(TIMING_BUILD)/flat/,$(addsuffix .log,$(FLAT_SESSIONS)))
+	@grep -h -E '^(FLAT|BOUNDARY|TAP) ' $(addprefix $(TIMING_BUILD)/flat/,$(addsuffix .log,$(FLAT_SESSIONS)))
 
 flat-timing-%: $(TIMING_PARTITION_NETLIST) $(TIMING_TOP_NETLIST) $(TIMING_SPEF_FILES)
 	@mkdir -p $(TIMING_BUILD)/flat
@@ -230,45 +230,61 @@ test-gray-report: $(GRAY_TABLES) tests/cases/gray_late_bit.tcl tests/cases/gray_
 	grep 'FAIL input: .*missing u_ch1 read bit 2$$' $(GRAY_CASES)/missing_bit.log
 	test ! -e $(GRAY_CASES)/missing_bit.rst
 
-# The top on the partition's Liberty views against flat timing, at the partition's ports.
+# The top on the partition's Liberty views against flat timing, at the partition's ports, in
+# both modes at every corner. One Liberty a corner carries the functional and the shift arcs.
 # Before 6_final the placed partition's views serve, whose trial clock tree the placed
 # partition netlist does not have. Both sides count the port budgets from the reference
 # registers above.
 .PHONY: compare-views test-compare-views
 COMPARE_BUILD := $(TIMING_BUILD)/compare
+COMPARE_SESSIONS := $(foreach mode,func shift,$(addprefix $(mode).,slow typ fast))
 
-compare-views: compare-views-slow compare-views-fast
+compare-views: $(addprefix compare-views-,$(COMPARE_SESSIONS))
 	COMPARE_STEP=table COMPARE_DIR=$(COMPARE_BUILD) COMPARE_RST=$(COMPARE_BUILD)/compare_views.rst \
 	  PARTITION_ODB=$(TIMING_PARTITION_ODB) TOP_ODB=$(TIMING_TOP_ODB) tclsh scripts/compare_views.tcl
 
-compare-views-slow compare-views-fast: compare-views-%: $(TIMING_PARTITION_NETLIST) $(TIMING_TOP_NETLIST) \
-    $(TIMING_SPEF_FILES) $(call flat_sdc,func.slow) $(call flat_sdc,func.fast)
+$(addprefix compare-views-,$(COMPARE_SESSIONS)): compare-views-%: $(TIMING_PARTITION_NETLIST) $(TIMING_TOP_NETLIST) \
+    $(TIMING_SPEF_FILES) $(call flat_sdc,%)
 	@mkdir -p $(COMPARE_BUILD)
 	rm -f $(COMPARE_BUILD)/views.$*.tsv $(COMPARE_BUILD)/flat.$*.tsv
-	status=0; env $(call timing_inputs,$*) COMPARE_STEP=views COMPARE_VIEWS=$(COMPARE_VIEWS) TIMING_CORNER=$* \
-	  FLAT_SDC=$(call flat_sdc,func.$*) COMPARE_TABLE=$(COMPARE_BUILD)/views.$*.tsv $(sta_session) scripts/compare_views.tcl \
+	status=0; env $(call timing_inputs,$(subst .,,$(suffix $*))) COMPARE_STEP=views COMPARE_VIEWS=$(COMPARE_VIEWS) \
+	  TIMING_MODE=$(basename $*) TIMING_CORNER=$(subst .,,$(suffix $*)) FLAT_SDC=$(call flat_sdc,$*) \
+	  COMPARE_TABLE=$(COMPARE_BUILD)/views.$*.tsv $(sta_session) scripts/compare_views.tcl \
 	  > $(COMPARE_BUILD)/views.$*.log 2>&1 || status=$$?; \
-	  grep -E '^(FAIL|Error|compare_views)' $(COMPARE_BUILD)/views.$*.log || true; exit $$status
-	status=0; env $(call timing_inputs,$*) COMPARE_STEP=flat COMPARE_VIEWS_TABLE=$(COMPARE_BUILD)/views.$*.tsv \
-	  FLAT_SDC=$(call flat_sdc,func.$*) \
-	  TIMING_CORNER=$* COMPARE_TABLE=$(COMPARE_BUILD)/flat.$*.tsv $(sta_session) scripts/compare_views.tcl \
+	  grep -E '^(FAIL|Error|compare_views|TAP)' $(COMPARE_BUILD)/views.$*.log || true; exit $$status
+	status=0; env $(call timing_inputs,$(subst .,,$(suffix $*))) COMPARE_STEP=flat COMPARE_VIEWS_TABLE=$(COMPARE_BUILD)/views.$*.tsv \
+	  TIMING_MODE=$(basename $*) TIMING_CORNER=$(subst .,,$(suffix $*)) FLAT_SDC=$(call flat_sdc,$*) \
+	  COMPARE_TABLE=$(COMPARE_BUILD)/flat.$*.tsv $(sta_session) scripts/compare_views.tcl \
 	  > $(COMPARE_BUILD)/flat.$*.log 2>&1 || status=$$?; \
 	  grep -E '^(FAIL|Error|compare_views)' $(COMPARE_BUILD)/flat.$*.log || true; exit $$status
 
-# The table must reject views that are optimistic at one pin, and a session constraints that
-# cannot be read
+# The table must reject views that are optimistic at one group in either mode, a group that
+# one side does not time, and a session whose constraints cannot be read
 COMPARE_CASES = $(TIMING_TESTS)/compare_views
-test-compare-views: tests/cases/views_optimistic.tcl $(TIMING_TOP_NETLIST) $(call top_spef,slow)
+compare_tables = $(foreach session,$(COMPARE_SESSIONS),$(COMPARE_BUILD)/views.$(session).tsv $(COMPARE_BUILD)/flat.$(session).tsv)
+compare_table_case = status=0; COMPARE_STEP=table COMPARE_DIR=$(COMPARE_CASES)/$(1) COMPARE_RST=$(COMPARE_CASES)/$(1).rst \
+  tclsh scripts/compare_views.tcl > $(COMPARE_CASES)/$(1).log 2>&1 || status=$$?; \
+  if [ $$status -ne 1 ]; then echo "compare_views gave $$status on the case $(1), not 1"; exit 1; fi
+
+test-compare-views: tests/cases/views_optimistic.tcl tests/cases/flat_scan_out_untimed.sed $(TIMING_TOP_NETLIST) \
+    $(call top_spef,slow)
 	rm -rf $(COMPARE_CASES)
-	mkdir -p $(COMPARE_CASES)
-	cp $(addprefix $(COMPARE_BUILD)/,views.slow.tsv flat.slow.tsv views.fast.tsv flat.fast.tsv) $(COMPARE_CASES)
-	BAD_INPUT=$(COMPARE_BUILD)/views.slow.tsv BAD_OUTPUT=$(COMPARE_CASES)/views.slow.tsv \
-	  tclsh tests/cases/views_optimistic.tcl
-	status=0; COMPARE_STEP=table COMPARE_DIR=$(COMPARE_CASES) COMPARE_RST=$(COMPARE_CASES)/compare_views.rst \
-	  tclsh scripts/compare_views.tcl > $(COMPARE_CASES)/compare_views.log 2>&1 || status=$$?; \
-	  if [ $$status -ne 1 ]; then echo "compare_views gave $$status on views 0.2 ns optimistic, not 1"; exit 1; fi
-	grep '^FAIL tolerance slow resp_\* in u_ch0/resp_word\[15\] setup: views optimistic' $(COMPARE_CASES)/compare_views.log
-	status=0; env $(test_inputs) COMPARE_STEP=views COMPARE_VIEWS=$(COMPARE_VIEWS) TIMING_CORNER=slow \
+	mkdir -p $(COMPARE_CASES)/func_optimistic $(COMPARE_CASES)/shift_optimistic $(COMPARE_CASES)/shift_untimed
+	for case in func_optimistic shift_optimistic shift_untimed; do cp $(compare_tables) $(COMPARE_CASES)/$$case || exit 1; done
+	BAD_INPUT=$(COMPARE_BUILD)/views.func.slow.tsv BAD_OUTPUT=$(COMPARE_CASES)/func_optimistic/views.func.slow.tsv \
+	  BAD_PORTS='resp_*' BAD_CHECK=setup tclsh tests/cases/views_optimistic.tcl
+	$(call compare_table_case,func_optimistic)
+	grep '^FAIL tolerance func slow resp_\* in u_ch0/resp_[^ ]* setup: views optimistic' $(COMPARE_CASES)/func_optimistic.log
+	BAD_INPUT=$(COMPARE_BUILD)/views.shift.fast.tsv BAD_OUTPUT=$(COMPARE_CASES)/shift_optimistic/views.shift.fast.tsv \
+	  BAD_PORTS='scan_in*' BAD_CHECK=hold tclsh tests/cases/views_optimistic.tcl
+	$(call compare_table_case,shift_optimistic)
+	grep '^FAIL tolerance shift fast scan_in\* in u_ch[0-3]/scan_in\[[0-9]*\] hold: views optimistic' \
+	  $(COMPARE_CASES)/shift_optimistic.log
+	sed -f tests/cases/flat_scan_out_untimed.sed $(COMPARE_BUILD)/flat.shift.typ.tsv \
+	  > $(COMPARE_CASES)/shift_untimed/flat.shift.typ.tsv
+	$(call compare_table_case,shift_untimed)
+	grep '^FAIL coverage shift typ scan_out\* out hold: no timed path in flat timing' $(COMPARE_CASES)/shift_untimed.log
+	status=0; env $(test_inputs) COMPARE_STEP=views COMPARE_VIEWS=$(COMPARE_VIEWS) TIMING_MODE=func TIMING_CORNER=slow \
 	  FLAT_SDC=$(COMPARE_CASES)/no_such_file.sdc COMPARE_TABLE=$(COMPARE_CASES)/views_without_sdc.tsv \
 	  $(sta_session) scripts/compare_views.tcl > $(COMPARE_CASES)/views_without_sdc.log 2>&1 || status=$$?; \
 	  if [ $$status -ne 2 ]; then echo "compare_views gave $$status on constraints that cannot be read, not 2"; exit 1; fi
@@ -289,7 +305,8 @@ test_inputs = $(call view_inputs,slow) PARASITICS="estimated from placement wher
 test-timing-scripts: test-flat-timing test-clock-insertion test-gray-bus test-check-outline test-compare-views \
   test-spef-ground-coupling
 
-test-flat-timing: $(TIMING_PARTITION_NETLIST) $(TIMING_TOP_NETLIST) $(TIMING_SPEF_FILES)
+test-flat-timing: $(TIMING_PARTITION_NETLIST) $(TIMING_TOP_NETLIST) $(TIMING_SPEF_FILES) \
+    $(TIMING_TESTS)/shared_clock_tap.v $(TIMING_TESTS)/shared_clock_tap.spef
 	@mkdir -p $(TIMING_TESTS)
 	BAD_INPUT=$(call partition_spef,slow) BAD_OUTPUT=$(TIMING_TESTS)/spef_without_lane_rx.spef \
 	  tclsh tests/cases/spef_without_lane_rx.tcl
@@ -303,6 +320,12 @@ test-flat-timing: $(TIMING_PARTITION_NETLIST) $(TIMING_TOP_NETLIST) $(TIMING_SPE
 	  $(sta_session) scripts/flat_timing.tcl > $(TIMING_TESTS)/flat_timing_sdc.log 2>&1 || status=$$?; \
 	  if [ $$status -ne 2 ]; then echo "flat_timing gave $$status on constraints that cannot be read, not 2"; exit 1; fi
 	grep '^FAIL input: constraints .*no_such_file.sdc cannot be read' $(TIMING_TESTS)/flat_timing_sdc.log
+	status=0; env $(test_inputs) CHECK=1 TOP_NETLIST=$(TIMING_TESTS)/shared_clock_tap.v \
+	  TOP_SPEF=$(TIMING_TESTS)/shared_clock_tap.spef TIMING_MODE=func TIMING_CORNER=slow \
+	  $(sta_session) scripts/flat_timing.tcl > $(TIMING_TESTS)/flat_timing_boundary.log 2>&1 || status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "flat_timing gave $$status on one sg13g2_buf_1 tap for two partitions, not 1"; exit 1; fi
+	grep '^VIOLATED capacitance spine_tap_u_ch0_[0-9]*/X ' $(TIMING_TESTS)/flat_timing_boundary.log
+	grep '^BOUNDARY func slow .* FAIL$$' $(TIMING_TESTS)/flat_timing_boundary.log
 
 # A coupling entry whose nodes both lie outside its net cannot be grounded
 test-spef-ground-coupling: tests/cases/spef_coupling_outside.spef
@@ -346,6 +369,10 @@ test-check-outline: $(TIMING_TESTS)/narrow_channel.odb
 $(TIMING_TESTS)/slow_lane_clock.odb: $(TIMING_TOP_ODB) tests/cases/slow_lane_clock.tcl
 	@mkdir -p $(@D)
 	BAD_INPUT=$< BAD_OUTPUT=$@ $(openroad_session) tests/cases/slow_lane_clock.tcl > $@.log 2>&1
+
+$(TIMING_TESTS)/shared_clock_tap.odb: $(TIMING_TOP_ODB) tests/cases/shared_clock_tap.tcl
+	@mkdir -p $(@D)
+	BAD_INPUT=$< BAD_OUTPUT=$@ $(openroad_session) tests/cases/shared_clock_tap.tcl > $@.log 2>&1
 
 $(TIMING_TESTS)/scan_clock_open.odb: $(TIMING_TOP_ODB) tests/cases/scan_clock_open.tcl
 	@mkdir -p $(@D)
