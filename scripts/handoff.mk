@@ -15,10 +15,10 @@ handoff_results = $(if $(filter alc_channel,$(1)),$(HANDOFF_PARTITION_RESULTS),$
 handoff_sources = $(foreach level,$(LEVELS),$(addprefix $(call handoff_results,$(level))/6_final.,odb gds spef sdc def)) \
   $(addprefix $(HANDOFF_PARTITION_VIEWS)/alc_channel,.lef $(addsuffix .lib,$(addprefix _,$(HANDOFF_CORNERS)))) \
   $(foreach corner,$(HANDOFF_CORNERS),$(addprefix $(HANDOFF_PARTITION_VIEWS)/alc_channel,_$(corner)_insertion.tcl \
-    _shift_$(corner).lib _shift_$(corner)_insertion.tcl))
+    _shift_$(corner)_insertion.tcl))
 
 .PHONY: handoff handoff-views handoff-check test-handoff test-handoff-gds test-handoff-abstract \
-  test-handoff-spef test-handoff-sdc test-handoff-clock test-handoff-sdc-alone
+  test-handoff-spef test-handoff-sdc test-handoff-clock test-handoff-sdc-alone test-handoff-timing
 
 # The top's final database must be the one built on the routed partition. Without
 # PARTITION_STAGE=final its prerequisites would rebuild it on the placed partition's views.
@@ -41,7 +41,6 @@ handoff-views:
 	cp $(HANDOFF_PARTITION_RESULTS)/6_final.gds $(HANDOFF)/alc_channel/alc_channel.gds
 	cp $(HANDOFF_PARTITION_VIEWS)/alc_channel.lef $(HANDOFF)/alc_channel
 	cp $(addprefix $(HANDOFF_PARTITION_VIEWS)/alc_channel_,$(addsuffix .lib,$(HANDOFF_CORNERS))) $(HANDOFF)/alc_channel
-	cp $(addprefix $(HANDOFF_PARTITION_VIEWS)/alc_channel_shift_,$(addsuffix .lib,$(HANDOFF_CORNERS))) $(HANDOFF)/alc_channel
 	cp $(HANDOFF_TOP_RESULTS)/6_final.gds $(HANDOFF)/brodnica_alc/brodnica_alc.gds
 	$(call handoff_extract,alc_channel)
 	$(call handoff_extract,brodnica_alc)
@@ -153,23 +152,32 @@ handoff_sdc_alone_check = mkdir -p $(4) && $(call handoff_sdc_project,$(1),$(2),
   && $(call handoff_sdc_alone,$(1),$(3),$(4)/$(1).$(2).alone.sdc) \
   && $(call handoff_sdc_compare,$(1),$(2),$(4)/$(1).$(2).project.sdc,$(4)/$(1).$(2).alone.sdc)
 
+# The block timed on the hand-off's own netlist, SPEF, SDC and Liberty, as chip integration
+# reads them, in one mode at one corner. A third argument replaces the partition's model.
+handoff_timing_check = TIMING_LEVEL=brodnica_alc TIMING_PARTITION=alc_channel TIMING_MODE=$(1) TIMING_CORNER=$(2) \
+  TIMING_NETLIST=$(HANDOFF)/brodnica_alc/brodnica_alc.v TIMING_SPEF=$(HANDOFF)/brodnica_alc/brodnica_alc_$(2).spef \
+  TIMING_SDC=$(HANDOFF)/brodnica_alc/brodnica_alc.$(1).sdc \
+  TIMING_LIBERTY="$(if $(3),$(filter-out $(HANDOFF)/alc_channel/%,$(call handoff_$(2)_libs,brodnica_alc)) $(3),$(call handoff_$(2)_libs,brodnica_alc))" \
+  sta -no_splash -threads $(HANDOFF_THREADS) -exit scripts/handoff_timing.tcl
+
 handoff-check:
 	mkdir -p $(HANDOFF)/checks
 	status=0; \
 	$(call handoff_check,gds,$(HANDOFF_PYTHON) scripts/handoff_gds.py --gds $(HANDOFF)/brodnica_alc/brodnica_alc.gds \
 	  --partition-gds $(HANDOFF)/alc_channel/alc_channel.gds --allow-empty '$(handoff_allow_empty)') \
 	$(foreach level,$(LEVELS),$(call handoff_check,abstract_$(level),$(call handoff_abstract_check,$(level),$(HANDOFF)/$(level)))) \
-	$(foreach level,$(LEVELS),$(call handoff_check,abstract_shift_$(level),$(call handoff_abstract_check,$(level),$(HANDOFF)/$(level),_shift))) \
+	$(call handoff_check,abstract_shift_brodnica_alc,$(call handoff_abstract_check,brodnica_alc,$(HANDOFF)/brodnica_alc,_shift)) \
 	$(call handoff_check,clock_arcs,$(call handoff_clock_check,$(HANDOFF)/brodnica_alc,$(HANDOFF_CLOCK_LOGS))) \
 	$(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_spef_corner,$(level),$(corner)))) \
 	$(call handoff_check,sdc,python3 scripts/handoff_sdc.py $(wildcard $(HANDOFF)/*/*.sdc)) \
 	$(foreach level,$(LEVELS),$(foreach mode,func shift,$(call handoff_check,sdc_alone_$(level)_$(mode),\
 	  $(call handoff_sdc_alone_check,$(level),$(mode),$(HANDOFF)/$(level)/$(level).$(mode).sdc,$(HANDOFF_WORK)/sdc_check)))) \
+	$(foreach mode,func shift,$(foreach corner,slow fast,$(call handoff_check,timing_$(mode)_$(corner),$(call handoff_timing_check,$(mode),$(corner))))) \
 	exit $$status
 
 # Every check must fail on its bad case, and for the expected reason
 test-handoff: test-handoff-gds test-handoff-abstract test-handoff-spef test-handoff-sdc test-handoff-clock \
-  test-handoff-sdc-alone
+  test-handoff-sdc-alone test-handoff-timing
 
 test-handoff-gds:
 	mkdir -p $(HANDOFF_TESTS)
@@ -264,3 +272,25 @@ test-handoff-clock:
 	  > $(HANDOFF_CLOCK_TESTS)/without_arrival.log 2>&1 || status=$$?; \
 	  if [ $$status -ne 2 ]; then echo "handoff_clock_arcs gave $$status on a log without an arrival, not 2"; exit 1; fi
 	grep '^FAIL input: .*no early rise arrival for scan_clk' $(HANDOFF_CLOCK_TESTS)/without_arrival.log
+
+# The partition's scan_clk hold arcs on fwd_iq 1.0 ns late, at the fast corner, where the good
+# model meets hold in shift mode, and a partition model without its scan_clk arcs
+HANDOFF_TIMING_TESTS = $(HANDOFF_TESTS)/timing
+test-handoff-timing:
+	rm -rf $(HANDOFF_TIMING_TESTS)
+	mkdir -p $(HANDOFF_TIMING_TESTS)
+	BAD_INPUT=$(HANDOFF)/alc_channel/alc_channel_fast.lib BAD_OUTPUT=$(HANDOFF_TIMING_TESTS) \
+	  $(HANDOFF_PYTHON) tests/cases/partition_shift_arcs.py
+	status=0; $(call handoff_timing_check,shift,fast,$(HANDOFF_TIMING_TESTS)/hold_late/alc_channel_fast.lib) \
+	  > $(HANDOFF_TIMING_TESTS)/hold_late.log 2>&1 || status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "handoff_timing gave $$status on scan_clk hold arcs 1.0 ns late, not 1"; exit 1; fi
+	grep '^FAIL hold shift fast' $(HANDOFF_TIMING_TESTS)/hold_late.log
+	grep '^handoff_timing brodnica_alc shift fast .* partition_pin_hold_wns=-[0-9.]* at u_ch[0-3]/fwd_iq\[[0-9]*\] FAIL$$' \
+	  $(HANDOFF_TIMING_TESTS)/hold_late.log
+	status=0; $(call handoff_timing_check,shift,fast,$(HANDOFF_TIMING_TESTS)/without_shift/alc_channel_fast.lib) \
+	  > $(HANDOFF_TIMING_TESTS)/without_shift.log 2>&1 || status=$$?; \
+	  if [ $$status -ne 2 ]; then echo "handoff_timing gave $$status on a partition model without scan_clk arcs, not 2"; exit 1; fi
+	grep '^FAIL input: 4 clock pins .* such as u_ch0/scan_clk (scan_clk, without setup and hold arcs)' \
+	  $(HANDOFF_TIMING_TESTS)/without_shift.log
+	grep '^FAIL input: [0-9]* data inputs of the copies .* not timed in shift mode, such as u_ch0/' \
+	  $(HANDOFF_TIMING_TESTS)/without_shift.log
