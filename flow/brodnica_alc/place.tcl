@@ -74,17 +74,15 @@ foreach inst [$block getInsts] {
     if {$length <= 200.0} {
       continue
     }
+    # The nearest edge, since a pin's shape lies just inside the outline
     lassign [$iterm getAvgXY] found x y
     set step [expr {6 * $micron}]
-    if {$x <= [$box xMin]} {
-      set x [expr {[$box xMin] - $step}]
-    } elseif {$x >= [$box xMax]} {
-      set x [expr {[$box xMax] + $step}]
-    } elseif {$y >= [$box yMax]} {
-      set y [expr {[$box yMax] + $step}]
-    } else {
-      set y [expr {[$box yMin] - $step}]
-    }
+    set edges [list [list [expr {$x - [$box xMin]}] x [expr {[$box xMin] - $step}]] \
+      [list [expr {[$box xMax] - $x}] x [expr {[$box xMax] + $step}]] \
+      [list [expr {$y - [$box yMin]}] y [expr {[$box yMin] - $step}]] \
+      [list [expr {[$box yMax] - $y}] y [expr {[$box yMax] + $step}]]]
+    lassign [lindex [lsort -integer -index 0 $edges] 0] distance axis value
+    set $axis $value
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] partition_out_buffer_$buffered]
     set stub [odb::dbNet_create $block partition_out_$buffered]
     $iterm disconnect
