@@ -17,18 +17,15 @@ and beside the partitions carry the port buffers, the clock spine and the
 chain hops. The ports and registers are specified in :doc:`interface`, and the
 derivation of the floorplan and of the budgets in :doc:`specification`.
 
-The figures in these notes come from the release build (``make signoff``
-from a clean checkout of ``c270af1``), read from the final databases of both
-levels or measured on them by the project's checks and by the whole sign-off
-runs. The top has since been built again on new partition views, and the
-clock, flat timing, view comparison and Liberty figures, and the top's slacks,
-come from ``make signoff`` on a clean checkout of ``186d355`` (run record "The
-partition's clock pin load and the views comparison"), whose partition layout
-is the release build's. Release 1.1, ``make signoff`` from a clean checkout of
-``72b2d97`` (run record "Release 1.1 build: the own checks' parasitics from a
-clean build"), rebuilt the same layouts and gave the same figures, and its own
-checks and hand-off passed in full. Each figure names the target or run that
-gave it.
+The figures in these notes come from release 1.2, ``make signoff`` from a
+clean checkout of ``cb65105`` (run record "Release 1.2: shift mode timed
+across the partition boundary"), read from the final databases of both levels
+or measured on them by the project's checks and by the whole sign-off runs.
+The partition's layout is the one of release 1.0 (``make signoff`` from a
+clean checkout of ``c270af1``) and release 1.1, and the partition's own
+figures come from those builds where a section says so. The top was laid out
+again for release 1.2 with the scan clock spine and the buffers at the
+partition outputs. Each figure names the target or run that gave it.
 
 Outline
 -------
@@ -244,14 +241,15 @@ comes on top.
      - partition's whole sign-off run
    * - ``brodnica_alc``
      - 1.5%
-     - VDD 0.38% (4.5 mV), VSS 0.12% (1.5 mV)
+     - VDD 0.71% (8.5 mV), VSS 0.13% (1.5 mV)
      - top's whole sign-off run
 
 Both levels are well inside their shares, and even added at one point the
-partition's drop and the top's drop come to 0.47% against
-the block's 3%. During the workload run of the testbench the partition's
-sign-off run gives 47.8 mW in each partition, and the top's run gives 22.7 mW
-in the top's own cells, 214 mW for the block.
+partition's drop and the top's drop come to 0.80% against the block's 3%.
+The top's worst VDD drop lies at a buffer of a partition output in the strip
+(``partition_out_buffer_4``). During the workload run of the testbench the
+partition's sign-off run gives 47.8 mW in each partition, and the top's run
+gives 214.1 mW for the block.
 
 Clocks
 ------
@@ -311,8 +309,8 @@ block's clock-tree arcs are checked against (Hand-off views).
      - Sinks
      - Limits
    * - ``core_clk``
-     - 3.550 to 3.895 (0.345)
-     - 1.548 to 1.673 (0.125)
+     - 3.583 to 4.006 (0.422)
+     - 1.562 to 1.708 (0.147)
      - 13,550, of which 2,710 in the top and 2,710 in each partition
      - 5.1, skew 0.7
    * - ``lane_clk0`` to ``lane_clk3``
@@ -321,8 +319,8 @@ block's clock-tree arcs are checked against (Hand-off views).
      - 449 each
      - 2.0, skew 0.5
    * - ``scan_clk``, shift mode
-     - 2.754 to 4.430 (1.677)
-     - 1.093 to 1.803 (0.711)
+     - 3.617 to 4.882 (1.265)
+     - 1.470 to 1.987 (0.517)
      - 15,346, of which 2,710 in the top and 3,159 in each partition
      - none
 
@@ -334,11 +332,11 @@ block's clock-tree arcs are checked against (Hand-off views).
      - Slow
      - Fast
    * - top's own sinks, from ``core_clk``
-     - 3.672 to 3.895
-     - 1.578 to 1.672
+     - 3.750 to 4.006
+     - 1.612 to 1.708
    * - partitions' sinks, from ``core_clk``
-     - 3.550 to 3.849
-     - 1.548 to 1.673
+     - 3.583 to 3.836
+     - 1.562 to 1.680
    * - inside a partition, from its ``core_clk`` pin
      - 1.973 to 2.218 (middle 2.096)
      - 0.855 to 0.961 (middle 0.908)
@@ -346,8 +344,8 @@ block's clock-tree arcs are checked against (Hand-off views).
      - 0.844 to 0.890 (middle 0.867)
      - 0.358 to 0.377 (middle 0.368)
    * - block pin to partition pin, core clock
-     - 1.58 (``u_ch2``) to 1.63 (``u_ch0``)
-     - 0.69 to 0.71
+     - 1.61 (``u_ch0``) to 1.62 (``u_ch1``)
+     - 0.71 to 0.72
    * - block pin to partition pin, lane clock
      - 0.28 to 0.29
      - 0.09
@@ -359,27 +357,59 @@ corner's own SPEF, with 1.12 (slow) and 0.88 (fast) times the nominal
 capacitance, as are the block figures, and like them they carry the 5% late
 derate. The last two rows are the differences between the block's and the
 partition's figures, so they hold the top's part of the tree. After routing,
-the middle of the top's own sinks lies 0.08 ns after the middle of the
-partitions' sinks at the slow corner (3.78 against 3.70 ns), and 0.01 ns
+the middle of the top's own sinks lies 0.17 ns after the middle of the
+partitions' sinks at the slow corner (3.878 against 3.710 ns), and 0.04 ns
 after it at the fast corner. At the slow corner that offset and half of each
-spread make up the skew, 0.084 + (0.223 + 0.299) / 2 = 0.345 ns.
+spread make up the skew, 0.168 + (0.256 + 0.253) / 2 = 0.422 ns. The
+clock tree stage's estimate had put the two middles 0.048 ns apart.
+
+``scan_clk`` runs from its north pin along a spine of its own, laid as the
+core clock's 5 um north of it, to the partitions' ``scan_clk`` pins, and from
+the same root to the clock mux's scan input, where the clock tree stage adds
+delay buffers until the mean arrival of the top's own registers meets the mean
+arrival of the partitions' registers at the slow corner (:doc:`specification`,
+Clock trees). The shift budgets count from a register nearest the mean of the
+top's registers, and the partition's own shift budgets from the mean of its
+registers, so the two means must meet. The table gives the offset of each
+partition copy's mean from the top's mean (``make clock-insertion``, shift
+sessions, ``offset`` lines). Release 1.1 had no scan clock spine.
+
+.. list-table:: ``scan_clk`` offset, partition registers' mean less the top's (ns)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Build
+     - Slow, ``u_ch0``
+     - Slow, ``u_ch3``
+     - Fast, ``u_ch0``
+     - Fast, ``u_ch3``
+   * - release 1.1
+     - +0.273
+     - +0.726
+     - +0.005
+     - +0.221
+   * - release 1.2
+     - -0.005
+     - -0.038
+     - -0.077
+     - -0.093
 
 The forward and DAC budgets do not count from the block pin. The project's
 constraints call ``at_mean_arrival core_clk``, which turns each budget into one
 against the clock at a reference register, the one whose clock arrives nearest
 the mean arrival of the loaded layout. The hand-off SDC names that register
-(``u_adapt/rem_q[33]`` for the block's ``core_clk`` and ``scan_clk``
+(``u_adapt/moment_pp3_q[3]`` for the block's ``core_clk`` and ``scan_clk``
 budgets), chosen on the final layout with all three corners loaded, where it
 lies nearest the mean at every corner. The top's whole run, one corner a
-session, takes ``u_adapt/acc_q[23]`` at the slow corner and
-``u_adapt/mem1_q[4]`` at the fast corner, whose clock comes 3.62 ns (slow)
-and 1.55 ns (fast) after the edge at ``core_clk``. For example, a forward input with 3.0 ns of input delay must
+session, takes ``u_adapt/corr_a_q[13]`` at the slow corner and
+``u_adapt/corr_row1_q[5]`` at the fast corner, whose clock comes close to the mean of the top's registers, 3.94 ns (slow) and 1.68 ns (fast) after
+the edge at ``core_clk`` (``make clock-insertion``, ``offset`` lines). For example, a forward input with 3.0 ns of input delay must
 settle at the block pin no more than 3.0 ns after the edge reaches that
-register, which is about 6.6 ns after the edge at the block pin at the slow
+register, which is about 6.9 ns after the edge at the block pin at the slow
 corner. The register is chosen again on every layout.
 
 The chip's tree must therefore treat the block's ``core_clk`` pin as a sink
-that needs the clock about 3.6 ns (slow) and 1.55 ns (fast) early, so that the router's and the DAC interface's registers see the edge
+that needs the clock about 3.9 ns (slow) and 1.7 ns (fast) early, so that the router's and the DAC interface's registers see the edge
 together with the block's reference register. Any skew left between them counts against the
 budgets. A router register clocked s ns before the reference gives its forward
 path s ns more for setup and s ns less for hold, and a DAC interface register
@@ -672,8 +702,8 @@ the result of each check on the views.
      - ``brodnica_alc.lef``, ``alc_channel.lef``
      - Abstract with outline, pins, supply straps and the blockages above.
    * - Liberty
-     - ``*_slow.lib``, ``*_typ.lib``, ``*_fast.lib`` (functional mode),
-       ``*_shift_slow.lib``, ``*_shift_typ.lib``, ``*_shift_fast.lib``
+     - ``*_slow.lib``, ``*_typ.lib``, ``*_fast.lib``, and for the block
+       also ``brodnica_alc_shift_slow.lib``, ``_typ.lib``, ``_fast.lib``
        (shift mode)
      - Timing model at 1.08 V and 125 C, 1.20 V and 25 C, 1.32 V and
        -40 C, each written in its own OpenROAD run from the final database
@@ -688,10 +718,13 @@ the result of each check on the views.
        (:doc:`specification`, Timing views), so that file serves the block's
        own top and not a driver of another strength.
        Its delay arcs do not, and the chip derates them as its own cells
-       (:doc:`specification`, Timing views). The shift files time
-       ``scan_clk`` against the scan ports and ``scan_en``, which they leave
-       free. They serve the shift mode only, and the functional files the
-       functional mode.
+       (:doc:`specification`, Timing views). The partition's file carries
+       both modes, the functional arcs on ``core_clk`` and ``lane_clk`` and
+       the shift arcs on ``scan_clk``, which time the scan ports and
+       ``scan_en`` as well. Each mode makes only its own clocks, and holds
+       the other mode's clock pins low, so the other mode's arcs never fire.
+       The block's shift files serve its shift mode only, and its
+       functional files the functional mode.
    * - netlist
      - ``brodnica_alc.v``, ``alc_channel.v``
      - Gate-level Verilog after scan insertion, without fill and decap
@@ -720,6 +753,16 @@ the block's clock-tree arcs within 20 ps of ``make clock-insertion`` at each
 corner and mode, and ``sdc_alone`` reads each SDC in ``sta`` with the kit's
 Liberty and the hand-off folder alone and finds every clock, budget,
 exception, case analysis and derate of the project's constraints there.
+``timing`` times the block in each mode at the slow and fast corners on the
+hand-off's own netlist, SPEF, SDC and Liberty, as the chip reads them, and
+fails on a negative slack or on a partition input that its mode leaves
+untimed. On release 1.1's files it failed in shift mode, with partition
+inputs untimed on the functional Liberty, and with a hold miss of 0.271 ns at
+``u_ch3/fwd_iq[0]`` at the slow corner on that release's shift Liberty.
+On the release 1.2 hand-off every session passes: func setup +0.297 ns and
+hold +0.328 ns (slow), +0.094 ns hold (fast); shift hold +0.328 ns (slow) and
++0.094 ns (fast), of which the worst at a partition pin is +0.334 ns and
++0.401 ns, both at ``u_ch1/fwd_iq[0]``.
 
 Known limits
 ------------
@@ -727,58 +770,71 @@ Known limits
 Views against flat timing
    ``make compare-views`` times the top on the partition's Liberty views and
    compares it with flat timing on the worst path through each group of
-   partition ports, both on each corner's own parasitics and with the budgets
-   counted from the same reference registers, and fails a row whose views
-   read optimistic by more than 30 ps or pessimistic by more than 200 ps.
-   Every row passes: the views lie within -0.007 and +0.024 ns of flat timing
-   at the slow corner and -0.009 and +0.018 ns at the fast corner (``make
-   compare-views``, release 1.1 run).
-   The clean run of ``186d355`` had failed one row, hold on the hop from
-   ``u_ch2/dn_out_data[25]`` into ``u_ch3`` at +0.057 ns, because flat timing
-   then left out the coupling capacitance of the partition's part of that net
-   (Parasitics). The table gives the difference of largest
-   size in each group of the block's own ports, views less flat, so a
-   positive figure is optimistic (run record "The partition's clock pin load
-   and the views comparison").
+   partition ports, in both modes at the slow, typical and fast corners, both
+   sides on each corner's own parasitics and with the budgets counted from
+   the same reference registers. It fails a row whose views read optimistic
+   by more than 30 ps or pessimistic by more than 200 ps. Every row passes
+   (release 1.2 run, figures below). The table gives the range of views less
+   flat over the port groups, so a positive figure is optimistic.
 
    .. list-table:: Views less flat (ns)
       :header-rows: 1
-      :widths: 28 18 18 18 18
+      :widths: 16 14 35 35
 
-      * - Ports
-        - Setup, slow
-        - Hold, slow
-        - Setup, fast
-        - Hold, fast
-      * - ``fwd*`` in
-        - -0.003
-        - +0.009
-        - -0.005
-        - +0.007
-      * - ``fb*`` in
-        - +0.001
-        - +0.004
-        - +0.003
-        - -0.000
-      * - ``dac*`` out
-        - +0.010
-        - -0.006
-        - +0.007
-        - -0.003
+      * - Mode
+        - Corner
+        - Setup
+        - Hold
+      * - func
+        - slow
+        - -0.005 to +0.015 (11 paths)
+        - -0.007 to +0.010 (11 paths)
+      * - func
+        - typ
+        - -0.007 to +0.015 (11 paths)
+        - -0.006 to +0.009 (11 paths)
+      * - func
+        - fast
+        - -0.005 to +0.012 (11 paths)
+        - -0.003 to +0.007 (12 paths)
+      * - shift
+        - slow
+        - -0.001 to +0.008 (13 paths)
+        - -0.001 to +0.006 (13 paths)
+      * - shift
+        - typ
+        - +0.001 to +0.006 (13 paths)
+        - -0.002 to +0.003 (13 paths)
+      * - shift
+        - fast
+        - 0.000 to +0.006 (13 paths)
+        - -0.002 to +0.003 (13 paths)
 
-Shift budgets into the partitions
-   The top's whole run times shift mode on the partition's functional views,
-   which have no ``scan_clk`` arcs, so it does not time the top's inputs into
-   the partitions' registers. Flat timing does, counting the budgets from the
-   mean arrival over every register, and passes at both corners. The
-   hand-off's shift SDC counts them from a top register, whose ``scan_clk``
-   comes up to 1.14 ns before the partitions' latest registers at the slow
-   corner, and against it ``fwd3_iq[0]`` into ``u_ch3`` misses its 0.4 ns
-   hold budget by 0.280 ns there. The block's shift Liberty carries the
-   partitions' trees in its arcs (``fwd3_iq[0]`` must hold 3.61 ns after the
-   ``scan_clk`` edge at the block pin at the slow corner, before the derate),
-   though it has not been compared with flat shift timing, so a chip test flow
-   should time the shift ports against it rather than against those budgets.
+Clock pin load at the tap
+   The partition view's ``core_clk`` pin carries the capacitance at which the
+   top's tap buffer brings the clock to the partition's registers as it does
+   through the pin's wire (:doc:`specification`, Timing views), not the
+   wire's whole capacitance. The top's own run therefore reads a faster
+   transition at the pin than the wire gives at the partition's first cell,
+   the clock mux input ``u_chN/u_core_clock_mux/u_mux/A0``, and its load
+   check of the tap buffer reads less load. Flat timing checks transition and
+   capacitance on every net across a partition boundary, the clock nets
+   included, against the kit's Liberty and the constraints' limits, and
+   passes at both corners (``make flat-timing``, ``BOUNDARY`` lines).
+
+   .. list-table:: ``core_clk`` transition at the partition, rise / fall (ns)
+      :header-rows: 1
+      :widths: 40 30 30
+
+      * - Read
+        - Slow
+        - Fast
+      * - flat timing, at the clock mux input (``make flat-timing``)
+        - 0.185 / 0.180
+        - 0.120 / 0.118
+      * - the top alone on the views, at the pin (``make compare-views``)
+        - 0.074 / 0.067
+        - 0.027 / 0.025
 
 Parasitics
    The hand-off gives one SPEF a corner, extracted with the kit's rules and

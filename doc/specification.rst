@@ -626,8 +626,24 @@ about 0.13 ns at the slow corner (the balancing log in the run record "Core
 clock spine, clock pins on the partition's west edge, outline of 1,800 x
 811 um"). In shift the top's registers are clocked through the mux, and the
 engine's gated registers through the clock gate's delay buffers as well, but no
-shift clock passes the delay at the mux's functional input or the spine. Each
-partition takes ``scan_clk`` at its own pin.
+shift clock passes the delay at the mux's functional input or the core spine.
+
+``scan_clk`` gets a spine of its own in the same stage, laid like the core
+clock's from a ``sg13g2_buf_16`` beside its north pin, which also drives the
+mux's scan input, and ending at the partitions' ``scan_clk`` pins 5 um above
+their ``core_clk`` pins. Without it the flow buffered ``scan_clk`` as a signal
+net, which brought ``u_ch2`` and ``u_ch3`` the clock 0.45 ns after ``u_ch0``
+at the slow corner. A partition's registers take ``scan_clk`` about 1 ns later
+than ``core_clk`` from their pins, since its lane-domain and core-domain
+registers share the shift clock behind its clock muxes. The top's shift
+budgets count from the mean of its own registers and the partition's from the
+mean of its registers, so the two means are brought together: at the slow
+corner the mux's scan input gets one ``sg13g2_buf_4`` at a time until the
+mean of the top's registers lies within 0.04 ns of the mean of the partitions'
+registers (pin arrival plus the mean from the partition's shift views), or
+passes it, in which case the last buffer stays only if that leaves the two
+means closer. The step logs every round (``scan clock:`` lines in the clock
+tree stage's log).
 
 Two spreads balanced at their middles give a skew equal to the offset between
 the middles plus half of each spread. The budget at the slow corner, with the
@@ -862,9 +878,22 @@ Timing views
 The top is built and signed off with each partition copy replaced by the
 partition's Liberty view, one file for each corner, written from the final
 database and that corner's parasitics by ``flow/abstract.tcl`` in a session of
-its own. The shift mode has views of its own (``alc_channel_shift_*.lib``),
-written from the shift constraints with ``scan_en`` left free so that it gets
-setup and hold arcs.
+its own. The shift mode's arcs come from a session of their own, written from
+the shift constraints with ``scan_en`` left free so that it gets setup and hold
+arcs, and ``flow/merge_views.py`` adds them to the functional view of the same
+corner. Each corner therefore has one Liberty, ``alc_channel_CORNER.lib``,
+which both of the top's modes read.
+
+The arcs of one mode cannot fire in the other because each mode makes only its
+own clocks. The functional arcs hang on ``core_clk`` and ``lane_clk``, which
+the shift constraints hold low (the tester holds them low while it shifts),
+and the shift arcs hang on ``scan_clk``, which the functional constraints hold
+low. The top's ``scan_mode`` selects the same clock at every partition's clock
+muxes, so a partition register never sees the other mode's clock. A
+timer's check of unconstrained endpoints still lists a partition pin for its
+checks against the other mode's clock, and the top's flow check after
+placement therefore passes a partition pin that is held constant or has a
+slack in the mode that it times.
 
 The top's drivers present transitions of up to 1.14 ns at the partition's
 data pins (half of them under 0.15 ns at the slow corner) and from 0.04 ns to
@@ -910,9 +939,18 @@ transition read less than the wire gives, against a load limit of 4.8 pF for
 ``sg13g2_buf_16`` in the kit's slow Liberty, and the partition's own sign-off
 times the wire from a weaker driver.
 
+The partition is signed off with 20 fF on each output, behind
+``sg13g2_buf_2`` port buffers, and its views' clock-to-output arcs are
+tables over the load up to 0.3 pF. A long top net on such an output read
+faster on the views than in flat timing: ``u_ch3/dsk_mark`` drove 0.21 pF to
+the strip and its setup read 0.030 ns optimistic at the slow corner. After
+global placement the top therefore puts an ``sg13g2_buf_8`` 6 um outside the
+partition's edge beside every output pin whose net is longer than 200 um, so
+the partition's buffer drives a short stub.
+
 ``make compare-views`` times the top on the views and in flat timing and
-compares the worst path through each group of partition ports at both
-corners. The views may read optimistic by at most 30 ps and pessimistic by at
+compares the worst path through each group of partition ports in both modes
+at the slow, typical and fast corners. The views may read optimistic by at most 30 ps and pessimistic by at
 most 200 ps. Both sides count the top's port budgets from the reference
 registers that the top alone on the views takes at that corner, as sign-off
 does, so that the comparison measures the views and not the reference: in
@@ -930,8 +968,8 @@ A bit-accurate reference model in ``model/`` comes before the RTL. The block
 testbench ``brodnica_alc_tb`` is written from this specification by someone
 other than the RTL's author. It tests the partition where it stands
 (``dut.u_ch0``) and has twelve runs. The plan allows them 40 s together. They
-took 26.4 s in the partition's whole run from a clean checkout and 45 s in
-earlier runs under a heavier load.
+took 30.0 s in the partition's whole run of release 1.2, from a clean
+checkout, and 45 s in earlier runs under a heavier load.
 
 .. list-table::
    :header-rows: 1
@@ -1014,10 +1052,11 @@ The integration notes (Known limits) give the figures for each of these.
   lands last, and at the ports this cannot be told from a write one cycle after
   the update (:doc:`interface`, Requests that meet on one resource). Equal
   engine updates likewise give the same DAC samples whichever of them landed.
-- In shift mode the top's whole run, on the functional views, does not time
-  the top's inputs into the partitions' registers. Flat timing covers them
-  against the mean arrival over every register; counted from the top's own
-  reference register they miss hold by up to 0.280 ns at the slow corner.
+- The partition views' ``core_clk`` pin carries the capacitance that the
+  top's tap buffer sees through the pin's wire (Timing views), so the top's
+  own run reads a faster transition at the pin than the wire gives at the
+  partition's clock mux. Flat timing checks the transition and capacitance of
+  every net across a partition boundary.
 
 References
 ----------

@@ -18,24 +18,24 @@ partition (`alc_channel`) and ten SRAMs.
 
 Both levels are **signed off**: `signoff run` says SIGNOFF PASS for
 `alc_channel` and for `brodnica_alc`, its `levels` item included, and
-`signoff/pending` is empty. The top is built and signed off on partition
-views whose setup and hold arcs hold the derate and follow the pins'
-transitions, and whose `core_clk` pin carries the load that the top's tap
-buffer sees through the pin's wire. **Release 1.1** is the build below. Its figures come from `make signoff
-SIGNOFF_JOBS=12` on a clean checkout of `72b2d97` with an empty `build/`,
-which built both levels from synthesis, ran both whole runs, the own checks and
-the hand-off in 142 minutes and exited 0: both levels SIGNOFF PASS, every own
-check passing (`CHECK=1`), and all 17 hand-off checks passing
-(`runs/2026-12-24-release-1.1.rst`). Its layouts and sign-off figures are
-those of the clean runs of `186d355` (`runs/2026-12-24-pin-load.rst`) and
-`73d3349`. The clone had no locked limits beside it; `signoff run --only
-lock` in the project's checkout passed at both levels. Later commits change
-records and documents only. A row that names another run takes its figure
-from there.
+`signoff/pending` is empty. The top is built and signed off on one partition
+Liberty a corner that carries the functional arcs on `core_clk` and
+`lane_clk` and the shift arcs on `scan_clk`, so its whole run times both
+modes at the partition pins. `scan_clk` has a spine of its own, balanced so
+that the partitions' registers and the top's meet at their means. **Release
+1.2** is the build below. Its figures come from `make signoff SIGNOFF_JOBS=12`
+on a clean checkout of `cb65105` with an empty `build/`, which built both
+levels from synthesis, ran both whole runs, the own checks and the hand-off in
+140 minutes and exited 0: both levels SIGNOFF PASS, every own check
+passing (`CHECK=1`), and all 20 hand-off checks passing
+(`runs/2026-12-24-release-1.2.rst`). The partition's layout is release 1.1's.
+The clone had no locked limits beside it; `signoff run --only lock` in the
+project's checkout passed at both levels. Later commits change records and
+documents only. A row that names another run takes its figure from there.
 
-- `alc_channel`: SIGNOFF PASS, its layout and figures unchanged from release
-  1.0. Mutants at its own scope reach 26 of 30.
-- `brodnica_alc`: SIGNOFF PASS on the new views.
+- `alc_channel`: SIGNOFF PASS, its layout unchanged since release 1.0.
+  Mutants at its own scope reach 26 of 30.
+- `brodnica_alc`: SIGNOFF PASS on the views of both modes.
 
 `runs/signoff.csv` holds the whole runs.
 
@@ -55,31 +55,34 @@ The figures come from the two whole runs that `make signoff` makes
 | Coverage, partition scope (`dut.u_ch0`) | 90% of lines and branches | 99.7% lines, 99.5% branches | partition whole run |
 | Mutants caught, partition scope (`dut.u_ch0`) | 26 of 30 | 26 of 30, 20 of 20 control | partition whole run |
 | Routed setup / hold, `alc_channel`, all corners and modes | no negative slack | +0.051 ns (func, slow) / +0.041 ns (shift, fast) | partition whole run |
-| Routed setup / hold, `brodnica_alc`, all corners and modes | no negative slack | +0.318 ns (func, slow) / +0.109 ns (fast) | top whole run |
+| Routed setup / hold, `brodnica_alc`, all corners and modes | no negative slack | +0.297 ns (func, slow) / +0.094 ns (fast) | top whole run |
 | Electrical, both levels | within the limits | passes | both whole runs |
 | DRC, LVS, antenna, routing rules, `alc_channel` | clean | clean (DRC 0 markers, with the extra rules) | partition whole run |
 | DRC, LVS, antenna, routing rules, `brodnica_alc` | clean | clean (DRC 0 markers, with the extra rules; the partitions checked as black boxes that passed in their own run) | top whole run |
 | Static IR drop, `alc_channel` | 1.5% | 0.089% (1.07 mV) | partition whole run |
-| Static IR drop, `brodnica_alc` | 1.5% | 0.38% (4.5 mV) | top whole run |
+| Static IR drop, `brodnica_alc` | 1.5% | 0.71% (8.5 mV), at a partition output buffer in the strip; 0.38% in release 1.1 | top whole run |
 | Power, `alc_channel`, workload | | 47.8 mW | partition whole run |
-| Power, `brodnica_alc`, workload | | 214.0 mW, with each partition at its own run's 47.84 mW | top whole run |
+| Power, `brodnica_alc`, workload | | 214.1 mW, with each partition at its own run's 47.84 mW | top whole run |
 | Gate-level simulation, both levels | every run passes | passes | both whole runs |
 | Partition outline | at most 1,460,000 um2 | 1,800 x 811 um, 1,459,800 um2 | `signoff run` goal `die_area_um2` |
 | Block outline | at most 7,090,000 um2 | 1,859.52 x 3,811.5 um, 7,087,600 um2 | `signoff run` goal `die_area_um2` |
 | Partition utilization (cells and SRAMs over the core) | 52% | 51.1% | `make check-outline` |
 | Top channels | at most 30 um | 29.40 to 29.84 um | `make check-outline` |
-| Core clock insertion and skew | 5.1 ns, 0.7 ns | 3.895 ns, 0.345 ns at slow; 1.673 ns, 0.125 ns at fast | `make clock-insertion` |
+| Core clock insertion and skew | 5.1 ns, 0.7 ns | 4.006 ns, 0.422 ns at slow; 1.708 ns, 0.147 ns at fast | `make clock-insertion` |
 | Lane clock insertion and skew | 2.0 ns, 0.5 ns | 1.18 ns, 0.05 ns at slow; 0.46 ns, 0.02 ns at fast | `make clock-insertion` |
-| Views against flat, each port group, both corners | optimistic 30 ps, pessimistic 200 ps | -0.007 to +0.024 ns at slow, -0.009 to +0.018 ns at fast, every row within | `make compare-views`, release 1.1 run |
-| Block Liberty clock arcs against flat insertion | 20 ps | within 7 ps for `core_clk`, 16 ps for the lane clocks, 11 ps for `scan_clk`, at all three corners | hand-off `clock_arcs` |
+| Views against flat, each port group, both modes, three corners | optimistic 30 ps, pessimistic 200 ps | -0.007 to +0.015 ns in func, -0.002 to +0.008 ns in shift, all 145 rows within | `make compare-views` |
+| Block Liberty clock arcs against flat insertion | 20 ps | within 7 ps for `core_clk`, 16 ps for the lane clocks, 14 ps for `scan_clk`, at all three corners | hand-off `clock_arcs` |
 | Hand-off SDC read without the sign-off library | every clock and budget found | 4 of 4 files | hand-off `sdc_alone` |
-| `scan_clk` insertion and skew (shift) | none | 4.430 ns, 1.677 ns at slow; 1.803 ns, 0.711 ns at fast | `make clock-insertion` |
+| `scan_clk` insertion and skew (shift) | none | 4.882 ns, 1.265 ns at slow; 1.987 ns, 0.517 ns at fast | `make clock-insertion` |
+| `scan_clk` offset, partition registers' mean less the top's | none | -0.038 to +0.003 ns at slow, -0.093 to -0.070 ns at fast (release 1.1: +0.27 to +0.73 ns at slow) | `make clock-insertion` |
 | Gray-bus path and spread, both corners | 6.0 ns, 1.0 ns | worst bit 2.39 ns, spread 0.59 ns (slow); 0.99 ns, 0.25 ns (fast) | `make gray-report`, `doc/gray_buses.rst` |
-| Flat timing, func, both corners | no negative slack | setup +0.076 ns (slow), hold +0.109 ns (fast) | `make flat-timing` |
-| Flat timing, shift, both corners | no negative slack | hold +0.091 ns (slow), +0.055 ns (fast) | `make flat-timing` |
+| Flat timing, func, both corners | no negative slack | setup +0.076 ns (slow), hold +0.094 ns (fast) | `make flat-timing` |
+| Flat timing, shift, both corners | no negative slack | hold +0.211 ns (slow), +0.055 ns (fast) | `make flat-timing` |
+| Nets across partition boundaries, flat, transition and capacitance | the kit's and the constraints' limits | 1,330 nets within, worst transition slack +1.565 ns and capacitance slack +0.151 pF (slow) | `make flat-timing` |
+| Block timed on the hand-off's files, both modes, slow and fast | no negative slack | func setup +0.297 ns, hold +0.094 ns; shift hold +0.328 ns (slow), +0.094 ns (fast), at the partition pins +0.334 ns and +0.401 ns | hand-off `timing` |
 | Scan chains flushed | every chain | 20 of 20 block chains, 4 of 4 partition chains | `make scan-flush-LEVEL` |
 | Control outputs known after reset (Icarus) | none unknown | 9 of 9 known | `make reset-xcheck` |
-| Bench's twelve runs together | plan 40 s | 25.9 s (24.7 s in the top's run) | release 1.1 run, Verilator wall times |
+| Bench's twelve runs together | plan 40 s | 30.0 s (31.1 s in the top's run) | release 1.2 run, Verilator wall times |
 | Partition logic cells | plan 18,000; limit 54,000 | 29,704 | sign-off `size` |
 | Top logic cells | plan 12,000; limit 36,000 | 20,113 | `runs/synthesis_size.rst` |
 
@@ -144,23 +147,43 @@ The figures come from the two whole runs that `make signoff` makes
   extraction's outputs are explicit make targets (`scripts/timing.mk`).
 - Release 1.1: one `make signoff` from a clean checkout of `72b2d97`, SIGNOFF
   PASS at both levels, every own check and every hand-off check passing.
+- One partition Liberty a corner for both modes (`flow/merge_views.py`): the
+  top's whole run times shift at the partition pins, where release 1.1 timed
+  none. The top's functional constraints hold `scan_clk` low, as the shift
+  constraints hold the functional clocks low.
+- The scan clock's offset at its cause: `scan_clk` runs on a spine of its own
+  (`flow/brodnica_alc/scan_clock.tcl`), and the clock mux's scan input is
+  delayed until the top's registers meet the partitions' at their means.
+  `fwd3_iq[0]` into `u_ch3`, 0.280 ns short of shift hold in release 1.1,
+  now has +0.375 ns at the slow corner in the top's whole run.
+- Partition outputs on nets over 200 um get a buffer at the pin, so that the
+  partition's output buffers see loads near the 20 fF they are signed off
+  with.
+- `make compare-views` in both modes at three corners, the flat check of
+  transition and capacitance on every net across a partition boundary, and
+  the hand-off's `timing` check on its own files, each seen to fail on its
+  bad case.
+- Release 1.2: one `make signoff` from a clean checkout of `cb65105`, SIGNOFF
+  PASS at both levels, every own check and every hand-off check passing.
 
 ### Open
 
-- In shift mode the top's whole run reads the functional views, which have no
-  `scan_clk` arcs, so it does not time the top's inputs into the partitions'
-  registers. Flat timing does, counting the budgets from the mean over every
-  register, and passes. Counted from the top's own reference register, as the
-  hand-off's shift SDC counts them, those inputs miss their 0.4 ns hold budget
-  by up to 0.280 ns at the slow corner, because the partitions' registers take
-  `scan_clk` up to 1.14 ns after that register (`make clock-insertion`).
-- The shift-mode views are checked for their pins and clock arcs, but not
-  compared with flat shift timing. `compare-views` runs the slow and fast
-  corners, not the typical one.
-- The bench's run time depends on the load beside it: 25.9 s in the
-  partition's whole run of release 1.1 and 24.7 s in the top's, which runs
-  beside the own checks, 26.4 s in the clean run of release 1.0, 45 s in
-  earlier runs under a heavier load, against the plan's 40 s.
+- The partition views' `core_clk` pin carries the capacitance that the top's
+  tap buffer sees through the pin's wire, so the top's own run reads a faster
+  transition at the pin than the wire gives at the partition's clock mux
+  (0.074 ns rising at the pin against 0.185 ns at the mux flat, at the slow corner). Flat timing reads the wire and passes the boundary nets' limits.
+- The flat boundary check takes its limits from the timer, which checks no
+  capacitance at a driver that the mode holds constant (tie cells, scan
+  enables, `scan_clk` in func), and gives the four lane clock ports no limit
+  of their own, since the constraints set none. They are counted on its
+  summary line, and their nets' cell pins are checked.
+- The ECO times a net that it has changed without wire, since the net has no
+  extracted parasitics yet. The top's setup repair there therefore only
+  resizes cells, and a hold buffer that the ECO adds is judged optimistic
+  until sign-off extracts it again.
+- The bench's run time depends on the load beside it: 30.0 s in the partition's whole run of release 1.2 and 31.1 s in the top's, which runs beside the own checks, 25.9 s
+  and 24.7 s in release 1.1, 45 s in earlier runs under a heavier load,
+  against the plan's 40 s.
 - Four mutants survive at each scope's draw. At the partition's, three are
   registers without a reset that load from reset registers while their
   domain's reset synchronizer still holds them, and `backlog_change[4]` stuck
