@@ -5,8 +5,10 @@ A channel's forward path, level loop and subband detector, and the top's
 adaptation engine, compute with integers only. The reference model in
 ``model/`` computes the same integers, and the RTL must give identical results. ``>>>`` is an arithmetic shift right
 (rounding toward minus infinity), ``>>`` a shift of an unsigned value, and
-``div(a, b)`` is integer division rounded toward zero. ``sat_n(v)`` limits v to
-the range of an n-bit two's complement number.
+``div(a, b)`` is integer division rounded toward zero. ``div_n(a, b)`` is integer
+division rounded to nearest, with ties rounded away from zero, so div_n(5, 2) = 3
+and div_n(-5, 2) = -3. ``sat_n(v)`` limits v to the range of an n-bit two's
+complement number.
 
 Forward path
 ------------
@@ -162,7 +164,7 @@ discarded. Otherwise
 
 .. math::
 
-   g &= \mathrm{sat}_{16}(\mathrm{div}(S_{fy} \cdot 2^{14},\ S_{yy}))
+   g &= \mathrm{sat}_{16}(\mathrm{div_n}(S_{fy} \cdot 2^{14},\ S_{yy}))
 
    R &= S_{fc} - ((g \cdot S_4) >>> 14)
 
@@ -173,6 +175,14 @@ discarded. Otherwise
    e &= \mathrm{sat}_{16}(\mathrm{div}(v \cdot 2^{14},\ S_6))
 
    \delta &= \mathrm{sat}_{16}(-(e >>> \mu))
+
+Divided toward zero, g comes out low by half a unit in the last place on average.
+R turns that gain error into a cubic term in proportion to S_4 / S_6, so with a
+linear amplifier c settles slightly negative, about four times further for each
+6 dB of lower level. The top's functional ECO therefore rounds g. Release 1.2's
+layout divides g toward zero (div in place of div_n), and both revisions divide e
+toward zero. The restoring divider takes an 18th step for the half bit of the
+quotient and adds that bit to the magnitude of g.
 
 g is the loop gain in Q2.14, R the correlation of the residual f - g y with the
 cubic term, and conj(g) R turns the correction back through the loop's phase.

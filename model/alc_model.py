@@ -29,6 +29,16 @@ def div(numerator, denominator):
     return quotient
 
 
+def div_nearest(numerator, denominator):
+    # Rounds to nearest, ties away from zero
+    quotient, remainder = divmod(abs(numerator), abs(denominator))
+    if 2 * remainder >= abs(denominator):
+        quotient += 1
+    if (numerator < 0) != (denominator < 0):
+        return -quotient
+    return quotient
+
+
 def round_half_up(value):
     return math.floor(value + 0.5)
 
@@ -295,10 +305,13 @@ def update_delta(e, mu):
     return saturate(-(e >> mu), 16)
 
 
-def adapt_from_sums(s_yy, s_fy, s_fc, s_4, s_6, mu):
+def adapt_from_sums(s_yy, s_fy, s_fc, s_4, s_6, mu, gain_division=div_nearest):
+    # The ECO'd top rounds g to nearest; release 1.2's layout divides it toward zero
+    # (gain_division=div)
     if s_yy == 0 or s_6 == 0:
         return None
-    g = (saturate(div(s_fy[0] << 14, s_yy), 16), saturate(div(s_fy[1] << 14, s_yy), 16))
+    g = (saturate(gain_division(s_fy[0] << 14, s_yy), 16),
+         saturate(gain_division(s_fy[1] << 14, s_yy), 16))
     r = (s_fc[0] - ((g[0] * s_4) >> 14), s_fc[1] - ((g[1] * s_4) >> 14))
     v = (saturate((g[0] * r[0] + g[1] * r[1]) >> 14, 48),
          saturate((g[0] * r[1] - g[1] * r[0]) >> 14, 48))
@@ -307,9 +320,9 @@ def adapt_from_sums(s_yy, s_fy, s_fc, s_4, s_6, mu):
     return AdaptResult(s_yy, s_fy, s_fc, s_4, s_6, g, r, v, e, delta)
 
 
-def adapt_update(references, feedback, mu):
+def adapt_update(references, feedback, mu, gain_division=div_nearest):
     # Returns None for a capture that counts as discarded.
-    return adapt_from_sums(*adapt_sums(references, feedback), mu)
+    return adapt_from_sums(*adapt_sums(references, feedback), mu, gain_division)
 
 
 def apply_update(coefficient, delta):

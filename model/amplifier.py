@@ -29,6 +29,13 @@ def cancelling_coefficient(cubic):
     return (round(value.real), round(value.imag))
 
 
+def cubic_term_dbc(coefficient, rms):
+    # Power of the canceller's term c y |y|^2 / 2^41 against y for complex Gaussian input of
+    # this rms at step 224 (y = 2x), where E|y|^6 = 6 (E|y|^2)^3
+    power = (2 * rms) ** 2
+    return 10 * math.log10(6) + 20 * math.log10(abs(complex(*coefficient)) * power / CANCELLER_SCALE)
+
+
 def test_signal(seed, rms, count):
     # Complex Gaussian samples clipped to the 12-bit input, rms in input LSB
     generator = random.Random(seed)
@@ -49,14 +56,14 @@ def closed_loop_frame(samples, step, coefficient, gain, cubic):
 
 
 def adaptation_study(gain, cubic, updates, mu=2, rms=514, seed=1, step=alc.UNITY_STEP,
-                     coefficient=(0, 0)):
+                     coefficient=(0, 0), gain_division=alc.div_nearest):
     # Returns the coefficient after each update (entry 0 is the start value).
     generator = random.Random(seed)
     history = [coefficient]
     for _ in range(updates):
         samples = test_signal(generator.getrandbits(32), rms, alc.FRAME_LEN)
         references, feedback = closed_loop_frame(samples, step, coefficient, gain, cubic)
-        result = alc.adapt_update(references, feedback, mu)
+        result = alc.adapt_update(references, feedback, mu, gain_division)
         if result is not None:
             coefficient = alc.apply_update(coefficient, result.delta)
         history.append(coefficient)
