@@ -363,6 +363,29 @@ after it at the fast corner. At the slow corner that offset and half of each
 spread make up the skew, 0.168 + (0.256 + 0.253) / 2 = 0.422 ns. The
 clock tree stage's estimate had put the two middles 0.048 ns apart.
 
+Release 1.1 read 0.345 ns here. The rise comes from a third delay buffer ahead
+of the adaptation engine's clock gate (``spine_gate_delay_0_2``, a
+``sg13g2_buf_4`` of 0.136 ns), which delays 2,056 of the top's 2,710 core clock
+sinks. The spine's loop balances the gated sinks against the free ones on the
+middle of the earliest and the latest arrival, and three gated registers
+(``u_adapt/corr_pp3_q[8]``, ``mem1_q[17]`` and ``corr_lo_q[3]``) lie 0.13 to
+0.15 ns ahead of the rest of their group. After two buffers that middle read
+0.091 ns early against the loop's 0.06 ns, so a third went in, although the
+median of the gated group was only about 0.04 ns early. Sink by sink against
+release 1.1, the gated registers arrive 0.171 ns later (median) and the free
+ones 0.014 ns later, and the latest sink is now a gated one
+(``u_adapt/divisor_q[15]``, 4.006 ns). With that buffer bypassed in a timing
+session of the released layout, the skew reads 0.343 ns. The clock tree
+stage's estimate of the spine also differs from the extracted one: it counts
+2.49 ohm/um of clock wire where extraction gives about 0.63 on the Metal2
+spine, which makes the partitions' side 0.344 ns and the top's side 0.218 ns
+earlier after extraction, and turns the estimate's 0.048 ns into 0.168 ns.
+The ``scan_clk`` spine, the partition output buffers and detours were ruled out.
+The core spine's nets couple 0.233 pF to the scan spine, and the partitions'
+middle moved by only 0.010 ns. The routed clock nets are no longer than their
+global routes, and the clock mux output moved by 0.005 ns. The ECO keeps the
+clock tree as released, so the finding stays open.
+
 ``scan_clk`` runs from its north pin along a spine of its own, laid as the
 core clock's 5 um north of it, to the partitions' ``scan_clk`` pins, and from
 the same root to the clock mux's scan input, where the clock tree stage adds
