@@ -34,7 +34,7 @@ PARTITION_VIEWS := $(CURDIR)/$(BUILD)/alc_channel/views/$(PARTITION_STAGE)
 PARTITION_GDS := $(CURDIR)/$(call results,alc_channel)/6_final.gds
 export PARTITION_VIEWS PARTITION_GDS
 
-.PHONY: all synth place ci ci-bench ci-coverage ci-model ci-partition ci-top early check-floorplan test-check-floorplan clean-flow detector-sweep pictures \
+.PHONY: all synth place ci ci-bench ci-coverage ci-eco-bench ci-model ci-partition ci-top early check-floorplan test-check-floorplan clean-flow detector-sweep pictures \
   picture-assembled
 all: place
 
@@ -137,16 +137,17 @@ extract_corners = EXTRACT_NAME=$(1) EXTRACT_DATABASE=$(2) EXTRACT_DIR=$(3) EXTRA
 # ECO on the routed database, one session a mode (flow/eco.tcl): the last misses of the
 # sign-off constraints repaired on extracted parasitics, shift first and func last, so that
 # the functional setup repair has the last word. Each session passes the database through
-# unchanged when nothing misses its margins.
+# unchanged when nothing misses its margins. A sixth argument adds make variables (a flow
+# variant).
 ECO_SETUP_MARGIN = 0.05
 ECO_HOLD_MARGIN = 0.05
 ECO_RCX_RULES = $(RCX_RULES)
 # The top's setup repair only resizes cells: a pin swap there read 0.12 ns of gain on a net
 # without parasitics, and sign-off then found the path 0.018 ns short (flow/eco.tcl)
 ECO_SETUP_MOVES.brodnica_alc = -skip_pin_swap -skip_buffering -skip_gate_cloning
-eco_run = $(call orfs,$(1)) RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl ECO_INPUT=$(3) ECO_STEM=$(5) \
+eco_run = $(call orfs,$(1)) $(6) RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl ECO_INPUT=$(3) ECO_STEM=$(5) \
     ECO_RCX_RULES=$(ECO_RCX_RULES) RUN_LOG_NAME_STEM=$(5)_extract run > /dev/null; \
-  $(call orfs,$(1)) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_MODE=$(2) ECO_INPUT=$(3) ECO_OUTPUT=$(4) \
+  $(call orfs,$(1)) $(6) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_MODE=$(2) ECO_INPUT=$(3) ECO_OUTPUT=$(4) \
     ECO_STEM=$(5) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
     ECO_SETUP_MOVES="$(ECO_SETUP_MOVES.$(1))" RUN_LOG_NAME_STEM=$(5) run > /dev/null
 $(BUILD)/%/eco.sha: FORCE
@@ -256,19 +257,23 @@ test-check-floorplan: $(BUILD)/alc_channel/place.done
 	grep -c "^FAIL" $(BUILD)/bad_floorplan_check.log
 	grep "^FAIL" $(BUILD)/bad_floorplan_check.log
 
-# What CI runs: the bench and the model beside the flow, and the partition's checks beside
-# the top's placement. The placements run at the layouts' thread count, so that CI checks the
-# placement that a full build makes.
+# What CI runs: the bench, the ECO's bench and the model beside the flow, and the
+# partition's checks beside the top's placement. The placements run at the layouts' thread
+# count, so that CI checks the placement that a full build makes.
 ci:
-	$(MAKE) -k -j5 --output-sync=target ci-bench ci-coverage ci-model ci-partition ci-top
+	$(MAKE) -k -j6 --output-sync=target ci-bench ci-coverage ci-eco-bench ci-model ci-partition ci-top
 
-# The bench and its coverage build compile side by side, as each compile takes most of ten
-# minutes; with the placements that makes 3 + 3 + 8 threads
+# The bench, its coverage build and the ECO's bench compile side by side; with the
+# placements that makes 3 + 3 + 3 + 8 threads
 ci-bench:
 	signoff run signoff/brodnica_alc.toml --only lock,design,bench,mutants -j 3 --out $(BUILD)/signoff/brodnica_alc.ci
 
 ci-coverage:
 	signoff run signoff/brodnica_alc.toml --only coverage -j 3 --out $(BUILD)/signoff/brodnica_alc.coverage
+
+# The ECO's patched RTL and bench
+ci-eco-bench: $(ECO)/tree.done
+	signoff run signoff/brodnica_alc_eco.toml --only lock,design,bench -j 3 --out $(BUILD)/signoff/brodnica_alc_eco.ci
 
 ci-partition: $(BUILD)/alc_channel/place.done
 	$(MAKE) --no-print-directory check-floorplan-alc_channel test-check-floorplan reset-xcheck scan-flush-alc_channel \
@@ -280,31 +285,34 @@ ci-top: $(BUILD)/brodnica_alc/place.done
 ci-model:
 	python3 -m pytest -q model
 
-# Every level from the sources to GDS, the sign-off tool on each, then the project's own
-# checks and the hand-off views. The top is rebuilt on the routed partition's views, while
-# the partition's sign-off runs beside it (8 + 6 threads); the top's sign-off, which wants
-# the partition's report, runs beside the own checks. Every step runs even when one before
-# it fails, and the target fails if any did. Each sign-off run writes its figures to
-# runs/signoff.csv. The top's levels item reads the partition's report under build/signoff.
+# Every level from the sources to GDS, the functional ECO of the top, the sign-off tool on
+# the partition, the release's top and the ECO'd top, then the project's own checks and the
+# hand-off views of the ECO'd top. The top is rebuilt on the routed partition's views, while
+# the partition's sign-off runs beside it (8 + 6 threads); the ECO runs beside the release
+# top's sign-off, and the ECO'd top's sign-off, which like the release top's wants the
+# partition's report, beside the own checks. Every step runs even when one before it fails,
+# and the target fails if any did. Each sign-off run writes its figures to runs/signoff.csv.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_RECORD ?= --record
 signoff_run = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/$(1)
-.PHONY: signoff own-checks signoff-alc_channel signoff-brodnica_alc
+.PHONY: signoff own-checks signoff-alc_channel signoff-brodnica_alc signoff-brodnica_alc_eco
 signoff:
 	$(MAKE) PARTITION_STAGE=final final-alc_channel $(BUILD)/alc_channel/views/final/abstract.done
 	status=0; \
 	$(MAKE) -k -j2 PARTITION_STAGE=final signoff-alc_channel final-brodnica_alc || status=1; \
-	$(MAKE) -k -j2 PARTITION_STAGE=final CHECK=1 signoff-brodnica_alc own-checks || status=1; \
+	$(MAKE) -k -j2 PARTITION_STAGE=final signoff-brodnica_alc functional-eco || status=1; \
+	$(MAKE) -k -j2 PARTITION_STAGE=final CHECK=1 signoff-brodnica_alc_eco own-checks || status=1; \
 	$(MAKE) PARTITION_STAGE=final handoff || status=1; \
 	exit $$status
 
 # One level's whole sign-off run on what is built; it starts no flow
-signoff-alc_channel signoff-brodnica_alc: signoff-%:
+signoff-alc_channel signoff-brodnica_alc signoff-brodnica_alc_eco: signoff-%:
 	$(call signoff_run,$*)
 
 own-checks: scan-flush-alc_channel scan-flush-brodnica_alc reset-xcheck flat-timing clock-insertion compare-views \
   gray-report check-outline
 
+include eco/eco.mk
 include scripts/verif.mk
 include scripts/timing.mk
 include scripts/handoff.mk

@@ -2,7 +2,7 @@
 
 VERIF := build/verif
 PARTITION_SCAN ?= build/flow/alc_channel/results/ihp-sg13g2/alc_channel/base/6_final.odb
-TOP_SCAN ?= build/flow/brodnica_alc/results/ihp-sg13g2/brodnica_alc/base/6_final.odb
+TOP_SCAN ?= $(eco_results)/6_final.odb
 
 .PHONY: scan-flush-alc_channel scan-flush-brodnica_alc reset-xcheck test-verif-scripts
 
