@@ -137,17 +137,16 @@ extract_corners = EXTRACT_NAME=$(1) EXTRACT_DATABASE=$(2) EXTRACT_DIR=$(3) EXTRA
 # ECO on the routed database, one session a mode (flow/eco.tcl): the last misses of the
 # sign-off constraints repaired on extracted parasitics, shift first and func last, so that
 # the functional setup repair has the last word. Each session passes the database through
-# unchanged when nothing misses its margins. A sixth argument adds make variables (a flow
-# variant).
+# unchanged when nothing misses its margins.
 ECO_SETUP_MARGIN = 0.05
 ECO_HOLD_MARGIN = 0.05
 ECO_RCX_RULES = $(RCX_RULES)
 # The top's setup repair only resizes cells: a pin swap there read 0.12 ns of gain on a net
 # without parasitics, and sign-off then found the path 0.018 ns short (flow/eco.tcl)
 ECO_SETUP_MOVES.brodnica_alc = -skip_pin_swap -skip_buffering -skip_gate_cloning
-eco_run = $(call orfs,$(1)) $(6) RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl ECO_INPUT=$(3) ECO_STEM=$(5) \
+eco_run = $(call orfs,$(1)) RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl ECO_INPUT=$(3) ECO_STEM=$(5) \
     ECO_RCX_RULES=$(ECO_RCX_RULES) RUN_LOG_NAME_STEM=$(5)_extract run > /dev/null; \
-  $(call orfs,$(1)) $(6) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_MODE=$(2) ECO_INPUT=$(3) ECO_OUTPUT=$(4) \
+  $(call orfs,$(1)) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_MODE=$(2) ECO_INPUT=$(3) ECO_OUTPUT=$(4) \
     ECO_STEM=$(5) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
     ECO_SETUP_MOVES="$(ECO_SETUP_MOVES.$(1))" RUN_LOG_NAME_STEM=$(5) run > /dev/null
 $(BUILD)/%/eco.sha: FORCE

@@ -27,6 +27,16 @@ figures come from those builds where a section says so. The top was laid out
 again for release 1.2 with the scan clock spine and the buffers at the
 partition outputs. Each figure names the target or run that gave it.
 
+The top that ``make handoff`` now delivers carries a functional ECO of release
+1.2's routed top, which rounds the adaptation engine's loop gain estimate to
+nearest (:doc:`datapath`, Adaptation engine; run record "Functional ECO of
+the top"). It changes 417 cells in the engine and no port, pin, outline or
+placed cell of release 1.2. The ECO'd top was signed off and checked on a
+development build, not yet from a clean checkout. Where its figures differ
+from release 1.2's, the section says so. Its func setup slack is +0.084 ns at
+the slow corner (release 1.2: +0.297 ns), its core clock insertion and skew
+4.014 and 0.431 ns at slow, and its VDD drop 0.72%.
+
 Outline
 -------
 
@@ -872,13 +882,43 @@ Parasitics
    the file alone.
 
 Adaptation at low levels
-   With a linear amplifier the coefficient settles slightly negative, because
-   the loop gain estimate is divided toward zero. The settled coefficient
-   grows about four times for each 6 dB of lower level and adds a cubic term
-   near -78 dBc at each level (reference model tests, ``make ci-model``, from
-   -6 to -18 dBFS). Near -33 dBFS the engine's S\ :sub:`6` sum starts to
-   reach zero, and such captures are discarded and counted in
+   With a linear amplifier the coefficient settles away from zero, by an
+   amount that grows about four times for each 6 dB of lower level. The table
+   gives the reference model's settled coefficient over twelve loop phases and
+   two seeds (``model/bias_study.py``). Release 1.2's layout divides the loop
+   gain estimate toward zero, which adds a bias along the negative real axis.
+   The ECO'd top rounds it, and carrying g with eight more fraction bits gives
+   the same figures as rounding, so the offset that remains does not come from
+   g's division. The bench's adaptation run holds the mean settled coefficient
+   at -9 dBFS to the model's bound of 32: it reads 10.1 on the ECO'd top and
+   43.3 on release 1.2's RTL. Near -33 dBFS the engine's S\ :sub:`6` sum
+   starts to reach zero, and such captures are discarded and counted in
    ``ADAPT_STAT``.
+
+   .. list-table:: Settled coefficient with a linear amplifier, rms over phases (cubic term)
+      :header-rows: 1
+      :widths: 16 28 28 28
+
+      * - Level
+        - ECO'd top
+        - Release 1.2's layout
+        - Bias of release 1.2's layout
+      * - -6 dBFS
+        - 13.1 (-84.2 dBc)
+        - 27.8 (-77.7 dBc)
+        - -26.1 + 1.7j
+      * - -12 dBFS
+        - 55.4 (-83.7 dBc)
+        - 104.2 (-78.2 dBc)
+        - -89.9 - 5.9j
+      * - -15 dBFS
+        - 114.0 (-83.4 dBc)
+        - 282.3 (-75.6 dBc)
+        - -252.7 + 0.4j
+      * - -18 dBFS
+        - 352.3 (-79.6 dBc)
+        - 632.9 (-74.5 dBc)
+        - -496.1 - 117.0j
 
 Constant-envelope traffic
    Traffic of constant envelope cannot be adapted, because its cubic term

@@ -76,16 +76,25 @@ $(ECO)/route.done: $(ECO)/route.sha
 
 patched-route: $(ECO)/route.done
 
-# Timing of the patched layout on its own extracted parasitics, both modes, and the top's
-# resize-only setup repair where a margin is missed; then fill, the final report and GDS
+# Timing of the patched layout on parasitics extracted from it, both modes at the slow and
+# fast corners (eco/repair.tcl), with up to two rounds of resizing for func setup; then fill,
+# the final report and GDS
+ECO_REPAIR_MARGIN = 0.1
+eco_timing = $(orfs_eco) RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl ECO_INPUT=$(2) ECO_STEM=$(3) \
+    ECO_RCX_RULES=$(ECO_RCX_RULES) RUN_LOG_NAME_STEM=$(3)_extract run > /dev/null; \
+  $(orfs_eco) RUN_SCRIPT=$(CURDIR)/eco/repair.tcl ECO_MODE=$(1) ECO_INPUT=$(2) ECO_OUTPUT=$(4) ECO_STEM=$(3) \
+    ECO_SETUP_MARGIN=$(ECO_REPAIR_MARGIN) RUN_LOG_NAME_STEM=$(3) run > /dev/null
+eco_logs := $(BUILD)/brodnica_alc/logs/ihp-sg13g2/brodnica_alc/$(ECO_VARIANT)
 $(ECO)/repair.sha: FORCE
-	@{ echo "margins $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) moves $(ECO_SETUP_MOVES.brodnica_alc)"; \
-	  sha256sum flow/eco.tcl flow/eco_extract.tcl; } > $@.new
+	@mkdir -p $(@D)
+	@{ echo "margin $(ECO_REPAIR_MARGIN)"; sha256sum eco/repair.tcl flow/eco_extract.tcl; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(ECO)/repair.done: $(ECO)/route.done $(ECO)/repair.sha
-	$(call eco_run,brodnica_alc,shift,5_3_fillcell.odb,5_4_eco_shift.odb,5_4_eco_shift,FLOW_VARIANT=$(ECO_VARIANT))
-	$(call eco_run,brodnica_alc,func,5_4_eco_shift.odb,5_route.odb,5_5_eco_func,FLOW_VARIANT=$(ECO_VARIANT))
+	$(call eco_timing,shift,5_3_fillcell.odb,5_4_eco_shift,5_4_eco_shift.odb)
+	$(call eco_timing,func,5_4_eco_shift.odb,5_5_eco_func,5_5_eco_func.odb)
+	$(call eco_timing,func,5_5_eco_func.odb,5_6_eco_func,5_route.odb)
+	grep -h 'FLW-093' $(addprefix $(eco_logs)/,5_4_eco_shift.log 5_5_eco_func.log 5_6_eco_func.log)
 	touch $@
 
 $(ECO)/final.done: $(ECO)/repair.done $(ECO)/frozen.done

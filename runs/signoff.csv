@@ -31,3 +31,20 @@ brodnica_alc,setup_slack_ns,0.296898
 brodnica_alc,synth_cells,23141
 brodnica_alc,timed_endpoints,15516
 brodnica_alc,wire_length_um,1.44239e+06
+brodnica_alc_eco,bench_cycles,15884
+brodnica_alc_eco,bench_forward_latency_cycles,11
+brodnica_alc_eco,bench_low_level_coefficient,13.4
+brodnica_alc_eco,bench_samples_per_cycle,1
+brodnica_alc_eco,cell_area_um2,397109
+brodnica_alc_eco,core_area_um2,7.03465e+06
+brodnica_alc_eco,die_area_um2,7.08756e+06
+brodnica_alc_eco,excepted_endpoints,24
+brodnica_alc_eco,exceptions,10
+brodnica_alc_eco,hold_slack_ns,0.09406
+brodnica_alc_eco,max_delays_ns,6
+brodnica_alc_eco,period_ns,7.5
+brodnica_alc_eco,power_mw,214.084
+brodnica_alc_eco,setup_slack_ns,0.083901
+brodnica_alc_eco,synth_cells,23002
+brodnica_alc_eco,timed_endpoints,15516
+brodnica_alc_eco,wire_length_um,1.46276e+06

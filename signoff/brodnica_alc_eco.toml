@@ -13,8 +13,8 @@ synth = "build/flow/brodnica_alc/results/ihp-sg13g2/brodnica_alc/eco/1_2_yosys.v
 odb = "build/flow/brodnica_alc/results/ihp-sg13g2/brodnica_alc/eco/6_final.odb"
 gds = "build/flow/brodnica_alc/results/ihp-sg13g2/brodnica_alc/eco/6_final.gds"
 
-# The patched netlist's cones of the changed registers hold 393 cells. The margin of 15%
-# covers the buffers and antenna diodes that the ECO's repairs add.
+# The patched netlist's cones of the changed registers hold 403 cells. The margin of 47
+# cells covers the buffers and antenna diodes that the ECO's repairs add.
 [[goal]]
 figure = "cells_added"
 max = 450

@@ -39,6 +39,38 @@ documents only. A row that names another run takes its figure from there.
 
 `runs/signoff.csv` holds the whole runs.
 
+**Functional ECO of the top, not yet released.** The adaptation engine's loop
+gain estimate is now rounded to nearest (ties away from zero) instead of
+divided toward zero, as a functional ECO on release 1.2's routed top
+(`eco/`, `make functional-eco`; `runs/2026-12-25-functional-eco.rst`).
+`rtl/`, `tb/` and the flow scripts stay as released: patches in `eco/` are
+applied to a copy in `build/eco`, the changed registers' cones (403 cells) go
+into the release's database, 247 dead cells are swept, and only changed nets
+are routed again. The ECO'd top has a sign-off configuration of its own,
+`signoff/brodnica_alc_eco.toml`, with the top's locked limits, a `[frozen]`
+table against release 1.2's routed top and two goals. On the development
+build of `6712fe4` with the working tree after it (the commit that adds this
+paragraph), its whole run said **SIGNOFF PASS**, and the own checks on the
+ECO'd top passed. The hand-off now comes from the ECO'd top. **Release 1.3**,
+one `make signoff` from a clean checkout with all three whole runs, has not
+been run; it is the open item below.
+
+| ECO'd top, development build | Limit or goal | Measured | Run |
+|---|---|---|---|
+| Settled coefficient, linear amplifier, -9 dBFS | at most 32 (the model's bound) | 13.4; 43.3 on release 1.2's RTL | ECO whole run; `make test-patched-bench` |
+| Cells added by the ECO | at most 450 | 417 (247 removed, none moved) | ECO whole run, `frozen` |
+| Routed setup / hold, all corners and modes | no negative slack | +0.084 ns (func, slow, at `gain_*_q`) / +0.094 ns (fast) | ECO whole run |
+| Static IR drop | 1.5% | 0.72% (8.66 mV) | ECO whole run |
+| Power, workload | | 214.1 mW | ECO whole run |
+| Coverage; mutants | 90%; 26 of 30, 14 of 20 control | 99.72% lines, 99.56% branches; 26 of 30, 19 of 20 | ECO whole run |
+| Core clock insertion and skew | 5.1 ns, 0.7 ns | 4.014 ns, 0.431 ns at slow | `make clock-insertion` |
+| Flat timing, func | no negative slack | setup +0.076 ns (slow), hold +0.094 ns (fast) | `make flat-timing` |
+| Bench's twelve runs together | plan 40 s | 42.3 s, the adaptation run now with its low-level part | ECO whole run |
+
+The reference model (`model/`) describes the ECO'd top and keeps release
+1.2's division as an option. The figures of the table below are release
+1.2's.
+
 **RTL freeze** is declared. The RTL has not changed since `7070bcd`, and a later
 change needs a reason from a report, a review or a failing test.
 
@@ -165,8 +197,29 @@ The figures come from the two whole runs that `make signoff` makes
   bad case.
 - Release 1.2: one `make signoff` from a clean checkout of `cb65105`, SIGNOFF
   PASS at both levels, every own check and every hand-off check passing.
+- The loop gain estimate rounded to nearest in the model and as a functional
+  ECO of the routed top, with its own sign-off configuration (SIGNOFF PASS on
+  the development build), a bench part that fails on release 1.2's RTL, and
+  the own checks and the hand-off on the ECO'd top.
+- The cause of the core clock skew's rise in release 1.2 (0.345 to 0.422 ns
+  at slow): a third delay buffer ahead of the engine's clock gate, put in by
+  a balance on earliest and latest arrivals (integration notes, Clock
+  latency). The layout pictures show release 1.2's top.
 
 ### Open
+
+- Release 1.3: one `make signoff` from a clean checkout with an empty
+  `build/`, which builds the ECO and runs the partition's, the release top's
+  and the ECO'd top's whole runs, has not been run.
+- The core clock skew's cause above stays in the layout, since the ECO keeps
+  the clock tree as released.
+- The ECO's repair on placement estimates read its new cones as meeting a
+  0.3 ns margin, and extraction read them 0.711 ns short; two resize-only
+  rounds on extracted parasitics closed them. The sign-off derates, which the
+  flow's constraints leave out, explain about a third of that.
+- The bench's low-level part checks channel 1 through its coefficient reads
+  and not its DAC samples, and a read check with many pending updates accepts
+  almost any value.
 
 - The partition views' `core_clk` pin carries the capacitance that the top's
   tap buffer sees through the pin's wire, so the top's own run reads a faster
@@ -203,24 +256,31 @@ The test command is
     make ci
 
 It runs `signoff run signoff/brodnica_alc.toml --only lock,design,bench,mutants`,
-a second run `--only coverage` and the model tests beside synthesis and
-placement of both levels. Once the
+a second run `--only coverage`, the ECO configuration's
+`signoff run signoff/brodnica_alc_eco.toml --only lock,design,bench` on the
+patched copy, and the model tests beside synthesis and placement of both
+levels. CI leaves out the ECO configuration's coverage and mutants, which its
+whole run checks. Once the
 partition is placed, its floorplan and scan checks (and their failure on a bad
 floorplan), the four-state reset check, the scan flush and its failing cases
 and `signoff run --early` on the placed partition run beside the top's
 placement, which is then checked the same way. The placements use the layouts'
 thread count (8), so that CI checks the placement that a full build makes.
 
-`make signoff` rebuilds both levels to GDS and runs `signoff run --record` on
-each, the partition's beside the top's flow and the top's beside the project's
-own checks (`make own-checks`). It then writes the hand-off views to
-`build/handoff/` (`make handoff`).
+`make signoff` rebuilds both levels to GDS, builds the functional ECO of the
+top (`make functional-eco`), and runs `signoff run --record` on the partition,
+the release's top and the ECO'd top, the last beside the project's own checks
+(`make own-checks`), which read the ECO'd top. It then writes the hand-off
+views of the ECO'd top to `build/handoff/` (`make handoff`).
 
 Other targets: `make synth`,
 `make place`, `make cts-LEVEL`, `make grt-LEVEL`, `make route-LEVEL`,
 `make eco-LEVEL`, `make final-LEVEL`, `make signoff-LEVEL` (one whole run on
 what is built), `make early`, `make check-floorplan`, `make own-checks`,
-`make detector-sweep`, `make pictures`, `make picture-assembled`, `make gray-report`, `make compare-views`, `make handoff`. The top reads the partition's placed
+`make detector-sweep`, `make pictures`, `make picture-assembled`, `make gray-report`, `make compare-views`, `make handoff`,
+and for the ECO `make patched-tree`, `make patched-synth`, `make patched-cones`,
+`make patched-route`, `make functional-eco`, `make test-patched-bench` and
+`make patched-picture`. The top reads the partition's placed
 views unless `PARTITION_STAGE=final` is given. Results go to
 `build/`, which each stage redoes when the content of its inputs changes.
 
@@ -235,6 +295,7 @@ views unless `PARTITION_STAGE=final` is given. Results go to
 | `constraints/` | SDC per level and mode |
 | `flow/` | Tcl flow library and per-block settings on OpenROAD-flow-scripts |
 | `designs/`, `signoff/` | sign-off descriptions, locked limits and the pending list |
+| `eco/` | the functional ECO: patches to the released RTL and bench, the cone extraction, the ECO and repair scripts, its make rules |
 | `runs/` | run table and records |
 | `scripts/` | generators, cell counter, floorplan checker, layout pictures |
 | `tests/cases/` | inputs the project's own checks are tested on |
