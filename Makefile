@@ -38,6 +38,9 @@ export PARTITION_VIEWS PARTITION_GDS
   picture-assembled
 all: place
 
+# The functional ECO of the top; its folder is a prerequisite below
+include eco/eco.mk
+
 # Stamps: a stage reruns when the content of its inputs changes, never on dates alone
 TOP_ONLY_RTL = $(addprefix rtl/,alc_adapt.sv alc_config.sv alc_deskew.sv alc_sram_1p256x64.sv brodnica_alc.sv)
 level_rtl = $(if $(filter alc_channel,$(1)),$(filter-out $(TOP_ONLY_RTL),$(2)),$(2))
@@ -311,7 +314,6 @@ signoff-alc_channel signoff-brodnica_alc signoff-brodnica_alc_eco: signoff-%:
 own-checks: scan-flush-alc_channel scan-flush-brodnica_alc reset-xcheck flat-timing clock-insertion compare-views \
   gray-report check-outline
 
-include eco/eco.mk
 include scripts/verif.mk
 include scripts/timing.mk
 include scripts/handoff.mk

@@ -10,6 +10,7 @@ HANDOFF_CORNERS := slow typ fast
 # Sources: the final databases, and the partition views that the top was built on
 HANDOFF_PARTITION_RESULTS ?= $(call results,alc_channel)
 HANDOFF_TOP_RESULTS ?= $(eco_results)
+HANDOFF_TOP_CONFIG ?= signoff/brodnica_alc_eco.toml
 HANDOFF_PARTITION_VIEWS ?= $(BUILD)/alc_channel/views/final
 handoff_results = $(if $(filter alc_channel,$(1)),$(HANDOFF_PARTITION_RESULTS),$(HANDOFF_TOP_RESULTS))
 handoff_sources = $(foreach level,$(LEVELS),$(addprefix $(call handoff_results,$(level))/6_final.,odb gds spef sdc def)) \
@@ -164,7 +165,8 @@ handoff-check:
 	mkdir -p $(HANDOFF)/checks
 	status=0; \
 	$(call handoff_check,gds,$(HANDOFF_PYTHON) scripts/handoff_gds.py --gds $(HANDOFF)/brodnica_alc/brodnica_alc.gds \
-	  --partition-gds $(HANDOFF)/alc_channel/alc_channel.gds --allow-empty '$(handoff_allow_empty)') \
+	  --partition-gds $(HANDOFF)/alc_channel/alc_channel.gds --allow-empty '$(handoff_allow_empty)' \
+	  --top-config $(HANDOFF_TOP_CONFIG)) \
 	$(foreach level,$(LEVELS),$(call handoff_check,abstract_$(level),$(call handoff_abstract_check,$(level),$(HANDOFF)/$(level)))) \
 	$(call handoff_check,abstract_shift_brodnica_alc,$(call handoff_abstract_check,brodnica_alc,$(HANDOFF)/brodnica_alc,_shift)) \
 	$(call handoff_check,clock_arcs,$(call handoff_clock_check,$(HANDOFF)/brodnica_alc,$(HANDOFF_CLOCK_LOGS))) \
@@ -185,7 +187,7 @@ test-handoff-gds:
 	  $(HANDOFF_PYTHON) tests/cases/gds_abstract_partition.py
 	if $(HANDOFF_PYTHON) scripts/handoff_gds.py --gds $(HANDOFF_TESTS)/gds_abstract_partition.gds \
 	    --partition-gds $(HANDOFF)/alc_channel/alc_channel.gds --allow-empty '$(handoff_allow_empty)' \
-	    > $(HANDOFF_TESTS)/gds.log 2>&1; then \
+	    --top-config $(HANDOFF_TOP_CONFIG) > $(HANDOFF_TESTS)/gds.log 2>&1; then \
 	  echo "handoff_gds passed a block whose partition is an abstract"; exit 1; \
 	fi
 	grep '^FAIL partition_content' $(HANDOFF_TESTS)/gds.log

@@ -91,15 +91,27 @@ def empty_cells(layout, cell, allowed):
     return sorted(found)
 
 
-def signoff_gds(toml_path, macro=None):
-    """The GDS that a sign-off configuration names: [files] gds, or a [[macro]]'s gds."""
+def load_config(toml_path):
+    """A sign-off configuration with its included files' macros added."""
     with open(toml_path, "rb") as handle:
         config = tomllib.load(handle)
+    included = config.get("include", [])
+    for path in [included] if isinstance(included, str) else included:
+        with open(ROOT / path, "rb") as handle:
+            config.setdefault("macro", []).extend(tomllib.load(handle).get("macro", []))
+    return config
+
+
+def signoff_gds(toml_path, macro=None):
+    """The GDS that a sign-off configuration names: [files] gds, or a [[macro]]'s gds."""
+    config = load_config(toml_path)
     variables = config.get("vars", {})
     if macro is None:
         path = config["files"]["gds"]
     else:
-        path = next(entry["gds"] for entry in config.get("macro", []) if entry["name"] == macro)
+        path = next((entry["gds"] for entry in config["macro"] if entry["name"] == macro and "gds" in entry), None)
+        if path is None:
+            return ROOT / f"no gds for {macro} in {toml_path.name}"
     return ROOT / string.Template(path).substitute(variables)
 
 
@@ -119,6 +131,7 @@ def main():
     parser.add_argument("--gds", required=True, type=Path, help="the block's merged GDS")
     parser.add_argument("--partition-gds", required=True, type=Path, help="the partition's own GDS")
     parser.add_argument("--allow-empty", default="", help="regular expression of kit cells that may be empty")
+    parser.add_argument("--top-config", default=f"signoff/{TOP}.toml", help="the top's sign-off configuration")
     arguments = parser.parse_args()
 
     for path in (arguments.gds, arguments.partition_gds):
@@ -128,10 +141,10 @@ def main():
     allowed = re.compile(arguments.allow_empty) if arguments.allow_empty else None
 
     # The files that sign-off read
-    check_checksum("signoff_block_gds", arguments.gds, signoff_gds(ROOT / f"signoff/{TOP}.toml"))
+    check_checksum("signoff_block_gds", arguments.gds, signoff_gds(ROOT / arguments.top_config))
     check_checksum("signoff_partition_gds", arguments.partition_gds, signoff_gds(ROOT / f"signoff/{PARTITION}.toml"))
     check_checksum("signoff_partition_macro_gds", arguments.partition_gds,
-                   signoff_gds(ROOT / f"signoff/{TOP}.toml", macro=PARTITION))
+                   signoff_gds(ROOT / arguments.top_config, macro=PARTITION))
 
     layout = read(arguments.gds)
     tops = [cell.name for cell in layout.top_cells()]
