@@ -310,6 +310,15 @@ known after reset. Core clock insertion and skew read 4.014 ns and 0.431 ns
 at slow, against 4.006 and 0.422 ns on release 1.2's top, with the clock tree
 unchanged; the new wires near the gated branch were not analysed as the cause.
 
+``make handoff`` now writes the hand-off from the ECO'd top, and all 20
+hand-off checks passed on it. The block timed on the hand-off's own files
+reads func setup +0.084 ns (slow) and hold +0.094 ns (fast), and shift hold at
+the partition pins +0.346 ns (slow) and +0.407 ns (fast). The first hand-off
+run failed its ``gds`` check: the check took the signed-off GDS from the
+release top's configuration, which no longer holds the partition's
+``[[macro]]`` since the shared settings moved to a file of their own. The check
+now takes the top's configuration as an argument and follows its includes.
+
 Findings from the release 1.2 records
 -------------------------------------
 
@@ -371,12 +380,30 @@ side 0.218 ns earlier after extraction. Ruled out: the ``scan_clk`` spine
 routing detours (no clock net longer than its global route). The ECO keeps
 the clock tree as released, so the finding stays open.
 
+Tests and CI
+------------
+
+``make test-handoff`` and ``make test-timing-scripts`` passed on the ECO'd
+top's hand-off and timing files: every hand-off check and every own timing
+check failed on its bad case. The committed ``[frozen]`` list was seen to be
+refused when one removed cell is left out of it, and ``eco/cone.py`` stops
+when the two RTL versions do not differ (``cone: no register of the two RTL
+versions differs``). CI (``.ci/run``, with the ECO's lock, design and bench
+run) passed on a clean clone of ``c372030`` in 13 min 50 s at
+nice 10, beside the hand-off tests. The first CI attempt, on a clean clone of
+``1625589``, stopped at once in ``ci-eco-bench``, because ``eco/eco.mk`` was
+included after the rule that names its folder.
+
 Not done
 --------
 
 - No ``make signoff`` from a clean checkout with the ECO. Release 1.3 waits
   for it.
 - The estimate's optimism on the new cones is only partly explained.
+- ``eco/repair.tcl`` stops on a hold, slew or capacitance miss, which no run
+  here has shown on a bad input.
+- The lock-and-legalise step of ``eco/repair.tcl`` repeats that of the
+  release's ECO stage, whose script stays as released.
 - The bench's low-level part checks channel 1's coefficient reads, not its
   DAC samples, and a read passes once it is a sum of the pending updates,
   which with about 12 pending updates accepts almost any value.

@@ -51,7 +51,8 @@ are routed again. The ECO'd top has a sign-off configuration of its own,
 table against release 1.2's routed top and two goals. On the development
 build of `6712fe4` with the working tree after it (the commit that adds this
 paragraph), its whole run said **SIGNOFF PASS**, and the own checks on the
-ECO'd top passed. The hand-off now comes from the ECO'd top. **Release 1.3**,
+ECO'd top passed. The hand-off now comes from the ECO'd top, and all 20
+hand-off checks pass on it. **Release 1.3**,
 one `make signoff` from a clean checkout with all three whole runs, has not
 been run; it is the open item below.
 
@@ -66,6 +67,7 @@ been run; it is the open item below.
 | Core clock insertion and skew | 5.1 ns, 0.7 ns | 4.014 ns, 0.431 ns at slow | `make clock-insertion` |
 | Flat timing, func | no negative slack | setup +0.076 ns (slow), hold +0.094 ns (fast) | `make flat-timing` |
 | Bench's twelve runs together | plan 40 s | 42.3 s, the adaptation run now with its low-level part | ECO whole run |
+| Hand-off checks on the ECO'd top | every check passes | 20 of 20; the block timed on its files: func setup +0.084 ns, hold +0.094 ns, shift hold at the partition pins +0.346 ns (slow), +0.407 ns (fast) | `make handoff` |
 
 The reference model (`model/`) describes the ECO'd top and keeps release
 1.2's division as an option. The figures of the table below are release
@@ -210,7 +212,10 @@ The figures come from the two whole runs that `make signoff` makes
 
 - Release 1.3: one `make signoff` from a clean checkout with an empty
   `build/`, which builds the ECO and runs the partition's, the release top's
-  and the ECO'd top's whole runs, has not been run.
+  and the ECO'd top's whole runs, has not been run. The ECO'd top's figures
+  above come from the development build; `make test-handoff` and
+  `make test-timing-scripts` passed on it, and CI passed on a clean clone of
+  `c372030` in 13 min 50 s.
 - The core clock skew's cause above stays in the layout, since the ECO keeps
   the clock tree as released.
 - The ECO's repair on placement estimates read its new cones as meeting a
