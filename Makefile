@@ -312,7 +312,7 @@ signoff-alc_channel signoff-brodnica_alc signoff-brodnica_alc_eco: signoff-%:
 	$(call signoff_run,$*)
 
 own-checks: scan-flush-alc_channel scan-flush-brodnica_alc reset-xcheck flat-timing clock-insertion compare-views \
-  gray-report check-outline
+  gray-report check-outline test-patched-bench
 
 include scripts/verif.mk
 include scripts/timing.mk

@@ -327,7 +327,11 @@ layout. They were made again from the release build of ``cb65105`` with the
 pictures target's commands, run by hand so that the release build was only
 read. The scan clock spine and the output buffers are one or two pixels wide
 at that scale, and most of the change is in the strip, where the top's cells
-now fill its north-west corner further.
+now fill its north-west corner further. The picture script left every kit cell
+empty, since their LEF macros carry a FOREIGN line, so the routed pictures
+showed wires alone. It now asks for the LEF geometry, and both levels' routed
+pictures were drawn again with it from the release build's final DEFs. The
+placed pictures were not drawn again.
 
 The core clock skew at the slow corner rose from 0.345 ns (release 1.1) to
 0.422 ns (release 1.2). Its cause is a third delay buffer ahead of the

@@ -18,6 +18,9 @@ else:
     config.map_file = os.path.join(platform, "sg13g2.map")
     config.lef_files = lef_files.split()
     config.read_lef_with_def = False
+    # The kit's cells carry a FOREIGN line, and by default they are then left as empty
+    # ghost cells, so the LEF geometry is asked for
+    config.macro_resolution_mode = 1
     config.produce_cell_outlines = True
     config.cell_outline_layer = "OUTLINE (189/4)"
     view.load_layout(def_file, options, True)

@@ -275,7 +275,8 @@ thread count (8), so that CI checks the placement that a full build makes.
 `make signoff` rebuilds both levels to GDS, builds the functional ECO of the
 top (`make functional-eco`), and runs `signoff run --record` on the partition,
 the release's top and the ECO'd top, the last beside the project's own checks
-(`make own-checks`), which read the ECO'd top. It then writes the hand-off
+(`make own-checks`), which read the ECO'd top and include
+`make test-patched-bench`. It then writes the hand-off
 views of the ECO'd top to `build/handoff/` (`make handoff`).
 
 Other targets: `make synth`,
