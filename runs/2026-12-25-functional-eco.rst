@@ -387,6 +387,12 @@ the clock tree as released, so the finding stays open.
 Tests and CI
 ------------
 
+The ECO repeats exactly: ``eco/function.tcl`` and the three timing sessions,
+run a second time on the same inputs at 8 threads into a scratch flow variant,
+gave the same log figures (403 cells, 247 removed, 558 nets; -0.711 ns with 9
+cells resized, then -0.004 ns with 1) and a routed DEF identical to the first,
+line for line apart from its date.
+
 ``make test-handoff`` and ``make test-timing-scripts`` passed on the ECO'd
 top's hand-off and timing files: every hand-off check and every own timing
 check failed on its bad case. The committed ``[frozen]`` list was seen to be
