@@ -242,10 +242,14 @@ capacitance miss.
      - +0.084 / +0.094
 
 The repair on placement estimates read the cones as meeting a 0.3 ns margin,
-and the first extraction read them 0.711 ns short: for these paths the
-estimate was about 1 ns optimistic. The flow's constraints that this repair
-reads carry no derate, unlike the sign-off constraints, which accounts for
-about a third of it. The rest was not analysed.
+and the first extraction read them 0.711 ns short. An analysis session on the
+routed database before the timing rounds (``5_4_eco_shift.odb``) gives the
+``gain_i_q`` endpoints +3.530 ns at the slow corner on placement estimates,
+with the flow's constraints and with the sign-off ones alike, and -0.711 ns on
+that database's extracted parasitics. On the estimate the worst of them starts
+at ``source_q[47]``, whose clock arrives at 3.119 ns, while extraction puts
+the worst start at ``op_q`` with its clock near 4.0 ns. The cause of that gap
+was not found; the session's script is not part of the repository.
 
 The ECO'd top's sign-off
 ------------------------

@@ -220,8 +220,9 @@ The figures come from the two whole runs that `make signoff` makes
   the clock tree as released.
 - The ECO's repair on placement estimates read its new cones as meeting a
   0.3 ns margin, and extraction read them 0.711 ns short; two resize-only
-  rounds on extracted parasitics closed them. The sign-off derates, which the
-  flow's constraints leave out, explain about a third of that.
+  rounds on extracted parasitics closed them. On the same routed database the
+  placement estimate gives the `gain_i_q` endpoints +3.530 ns at slow where
+  extraction gives -0.711 ns; the cause is not found.
 - The bench's low-level part checks channel 1 through its coefficient reads
   and not its DAC samples, and a read check with many pending updates accepts
   almost any value.
