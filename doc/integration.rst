@@ -31,11 +31,14 @@ The top that ``make handoff`` now delivers carries a functional ECO of release
 1.2's routed top, which rounds the adaptation engine's loop gain estimate to
 nearest (:doc:`datapath`, Adaptation engine; run record "Functional ECO of
 the top"). It changes 417 cells in the engine and no port, pin, outline or
-placed cell of release 1.2. The ECO'd top was signed off and checked on a
-development build, not yet from a clean checkout. Where its figures differ
-from release 1.2's, the section says so. Its func setup slack is +0.084 ns at
-the slow corner (release 1.2: +0.297 ns), its core clock insertion and skew
-4.014 and 0.431 ns at slow, and its VDD drop 0.72%.
+placed cell of release 1.2. The ECO'd top is release 1.3, signed off and
+checked from a clean checkout (run record "Release 1.3"). Where its figures
+differ from release 1.2's, the section says so. Its func setup slack is
++0.084 ns at the slow corner (release 1.2: +0.297 ns), its core clock
+insertion and skew 4.014 and 0.431 ns at slow, and its VDD drop 0.72%. The
+ECO's routing rewired some of the top's clock nets, which moves the top's
+registers 6 to 8 ps later and leaves the partitions' registers where they
+were.
 
 Outline
 -------

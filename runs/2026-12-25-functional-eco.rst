@@ -9,8 +9,9 @@ release 1.2's routed top: the patches, the ECO script, its timing on
 extracted parasitics, the ECO'd top's own sign-off configuration, and two
 findings from the release 1.2 records. The partition and its views did not
 change. The figures come from the development build of commit ``6712fe4`` and
-the working tree after it, whose layouts the text names. No ``make signoff``
-from a clean checkout has been run with the ECO, so this is not release 1.3.
+the working tree after it, whose layouts the text names. The clean run of
+release 1.3 repeated them, with the same routed layout (run record
+"Release 1.3").
 
 The model first
 ---------------
@@ -241,15 +242,82 @@ capacitance miss.
    * - sign-off, func setup / hold
      - +0.084 / +0.094
 
-The repair on placement estimates read the cones as meeting a 0.3 ns margin,
-and the first extraction read them 0.711 ns short. An analysis session on the
-routed database before the timing rounds (``5_4_eco_shift.odb``) gives the
-``gain_i_q`` endpoints +3.530 ns at the slow corner on placement estimates,
-with the flow's constraints and with the sign-off ones alike, and -0.711 ns on
-that database's extracted parasitics. On the estimate the worst of them starts
-at ``source_q[47]``, whose clock arrives at 3.119 ns, while extraction puts
-the worst start at ``op_q`` with its clock near 4.0 ns. The cause of that gap
-was not found; the session's script is not part of the repository.
+The repair on placement estimates read the cones as meeting a 0.3 ns margin
+(+0.517 ns at ``gain_i_q[14]`` in its own session), so ``repair_timing``
+changed nothing there, and the first extraction read them 0.711 ns short.
+An analysis session of an earlier draft of this record gave the ``gain_i_q``
+endpoints +3.530 ns on placement estimates. That figure was wrong: the
+session never set the wire RC, and ``estimate_parasitics`` warned EST-0018
+(wire capacitance zero). ``eco/function.tcl`` does get the platform's wire RC
+from ``load_design``, and with it the routed database ``5_4_eco_shift.odb``
+reads +0.481 ns at ``gain_i_q[14]`` against -0.711 ns extracted. The sessions
+of this analysis and their scripts are not part of the repository.
+
+.. list-table:: ``op_q[0]`` to ``gain_i_q[14]``, func, slow, same start (ns)
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Component
+     - Placement estimate
+     - Extracted
+     - Slack change
+   * - Launch clock
+     - 4.188
+     - 3.984
+     - +0.204
+   * - Data path, cell delays (24 stages)
+     - 6.203
+     - 7.329
+     - -1.126
+   * - Data path, wire delays
+     - 0.036
+     - 0.057
+     - -0.021
+   * - Capture clock, less the period
+     - 3.784
+     - 3.563
+     - -0.221
+   * - Clock reconvergence pessimism removed
+     - 0.279
+     - 0.251
+     - -0.028
+   * - Setup time
+     - 0.404
+     - 0.406
+     - -0.002
+   * - Slack
+     - +0.481
+     - -0.711
+     - -1.192
+
+The gap is wire capacitance. Every cell stage on the path is slower once
+extracted, because its load is larger: the path's 24 nets carry 326.6 fF on
+the estimate and 430.7 fF extracted. Over the 515 nets that touch a new cell
+the ratio is 1.28, against 1.14 on the rest of the top. It is the product of
+three factors. The slow corner's parasitics carry 1.12 times the nominal
+capacitance (``flow/eco_extract.tcl``, as sign-off reads them), which the
+estimate never applies. The new nets run 5% longer than their Steiner
+estimate. They also carry 9% more capacitance per micron (0.188 against
+0.173 fF/um), since 55% of their length lies on Metal4 and Metal5, against 32%
+for the rest, routed among the finished wiring. The cones feel it more than
+the rest of the top, because their cells were placed into the free sites that
+the locked layout left: the median pin spread of their nets is 56 um, against
+12 um elsewhere, and their paths are dominated by wire load. Routing detours,
+wire resistance and the clock are not the cause. The clock's net effect on
+this path is 0.045 ns.
+
+Two changes to the repair on estimates were tried on copies of the scripts
+(same inputs, 4 threads, whose unchanged copy repeats the build's result
+exactly). A placement estimate with 1.28 times the signal capacitance read
+the first extraction at -0.316 ns, but took 460 cells, over the goal of 450,
+because it loads every held net too. Splitting the step into two sessions, so
+that the second reads every net's global route from the stored guides with
+the route layers' capacitance at 1.12 times, read -0.094 ns at the first
+extraction with 431 cells added. That second session's incremental global
+route stopped with GRT-0183 (heap underflow), and a plain ``global_route`` of
+the 569 unrouted nets replaced it. Neither change went into ``eco/function.tcl``,
+whose result this release keeps. The resize rounds of ``eco/repair.tcl`` on
+extracted parasitics close the gap either way.
 
 The ECO'd top's sign-off
 ------------------------
@@ -411,11 +479,11 @@ included after the rule that names its folder.
 Not done
 --------
 
-- No ``make signoff`` from a clean checkout with the ECO. Release 1.3 waits
-  for it.
-- The estimate's optimism on the new cones is only partly explained.
-- ``eco/repair.tcl`` stops on a hold, slew or capacitance miss, which no run
-  here has shown on a bad input.
+- The clean run with the ECO is in the release 1.3 record, not here.
+- The estimate's optimism on the new cones is explained (wire capacitance,
+  above), and ``eco/function.tcl`` still repairs on the placement estimate.
+- ``eco/repair.tcl``'s stop on a hold, slew or capacitance miss was first
+  seen on a bad input in the release 1.3 record.
 - The lock-and-legalise step of ``eco/repair.tcl`` repeats that of the
   release's ECO stage, whose script stays as released.
 - The bench's low-level part checks channel 1's coefficient reads, not its

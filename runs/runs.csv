@@ -48,3 +48,6 @@ date,level,what,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 2026-12-24,alc_channel,release 1.2: clean checkout of cb65105; layout as in release 1.1 (final DEF identical),final,0.051,0.00,0.041,0.000,0,,make signoff SIGNOFF_JOBS=12 in 140 min: SIGNOFF PASS
 2026-12-24,brodnica_alc,release 1.2: clean checkout of cb65105; merged views; scan_clk spine; partition output buffers,final,0.297,0.00,0.094,0.000,0,,make signoff exit 0: SIGNOFF PASS (levels included); every own check (CHECK=1) and all 20 hand-off checks pass; compare-views 145 rows within; shift hold at partition pins +0.335 ns slow
 2026-12-25,brodnica_alc_eco,functional ECO on release 1.2's routed top (g rounded to nearest); development build of 6712fe4 and its working tree,final,0.084,0.00,0.094,0.000,0,,signoff run -j 8 --record: SIGNOFF PASS (frozen and goals included); own checks (CHECK=1) pass; 417 cells added 247 removed; bench low-level coefficient 13.4 (43.3 on release 1.2's RTL)
+2026-12-25,alc_channel,release 1.3: clean checkout of d281e03; layout as in release 1.2 (final DEF identical),final,0.051,0.00,0.041,0.000,0,,make signoff SIGNOFF_JOBS=12 in 138 min: SIGNOFF PASS; runs/signoff.csv unchanged
+2026-12-25,brodnica_alc,release 1.3: clean checkout of d281e03; release 1.2's top (final DEF identical),final,0.297,0.00,0.094,0.000,0,,make signoff exit 0: SIGNOFF PASS (levels included)
+2026-12-25,brodnica_alc_eco,release 1.3: clean checkout of d281e03; functional ECO (final DEF identical to the development build's),final,0.084,0.00,0.094,0.000,0,,make signoff exit 0: SIGNOFF PASS (frozen and goals included); every own check (CHECK=1) and all 20 hand-off checks pass; bench 22.9 s

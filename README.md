@@ -16,47 +16,40 @@ partition (`alc_channel`) and ten SRAMs.
 
 ## Status
 
-Both levels are **signed off**: `signoff run` says SIGNOFF PASS for
-`alc_channel` and for `brodnica_alc`, its `levels` item included, and
-`signoff/pending` is empty. The top is built and signed off on one partition
-Liberty a corner that carries the functional arcs on `core_clk` and
-`lane_clk` and the shift arcs on `scan_clk`, so its whole run times both
-modes at the partition pins. `scan_clk` has a spine of its own, balanced so
-that the partitions' registers and the top's meet at their means. **Release
-1.2** is the build below. Its figures come from `make signoff SIGNOFF_JOBS=12`
-on a clean checkout of `cb65105` with an empty `build/`, which built both
-levels from synthesis, ran both whole runs, the own checks and the hand-off in
-140 minutes and exited 0: both levels SIGNOFF PASS, every own check
-passing (`CHECK=1`), and all 20 hand-off checks passing
-(`runs/2026-12-24-release-1.2.rst`). The partition's layout is release 1.1's.
-The clone had no locked limits beside it; `signoff run --only lock` in the
-project's checkout passed at both levels. Later commits change records and
-documents only. A row that names another run takes its figure from there.
+**Release 1.3** is signed off at every level: `signoff run` says SIGNOFF PASS
+for the partition `alc_channel`, for release 1.2's top `brodnica_alc`, its
+`levels` item included, and for the ECO'd top `brodnica_alc_eco`, with its
+`[frozen]` table and goals. `signoff/pending` is empty. The figures come from
+`make signoff SIGNOFF_JOBS=12` on a clean checkout of `d281e03` with an empty
+`build/`, which built both levels from synthesis, built the functional ECO,
+ran the three whole runs, the own checks on the ECO'd top and its hand-off in
+138 minutes, and exited 0 (`runs/2026-12-25-release-1.3.rst`). Every own check
+passed (`CHECK=1`), and all 20 hand-off checks passed. The clone had no locked
+limits beside it; `signoff run --only lock` in the project's checkout passed
+for all three configurations. The three routed layouts are those of the
+earlier builds, line for line. Later commits change records and documents
+only. A row that names another run takes its figure from there.
 
 - `alc_channel`: SIGNOFF PASS, its layout unchanged since release 1.0.
   Mutants at its own scope reach 26 of 30.
-- `brodnica_alc`: SIGNOFF PASS on the views of both modes.
+- `brodnica_alc`: SIGNOFF PASS, release 1.2's layout, kept as the database
+  that the ECO starts from.
+- `brodnica_alc_eco`: SIGNOFF PASS. This is the top that is handed off.
 
 `runs/signoff.csv` holds the whole runs.
 
-**Functional ECO of the top, not yet released.** The adaptation engine's loop
-gain estimate is now rounded to nearest (ties away from zero) instead of
-divided toward zero, as a functional ECO on release 1.2's routed top
-(`eco/`, `make functional-eco`; `runs/2026-12-25-functional-eco.rst`).
-`rtl/`, `tb/` and the flow scripts stay as released: patches in `eco/` are
-applied to a copy in `build/eco`, the changed registers' cones (403 cells) go
-into the release's database, 247 dead cells are swept, and only changed nets
-are routed again. The ECO'd top has a sign-off configuration of its own,
-`signoff/brodnica_alc_eco.toml`, with the top's locked limits, a `[frozen]`
-table against release 1.2's routed top and two goals. On the development
-build of `6712fe4` with the working tree after it (the commit that adds this
-paragraph), its whole run said **SIGNOFF PASS**, and the own checks on the
-ECO'd top passed. The hand-off now comes from the ECO'd top, and all 20
-hand-off checks pass on it. **Release 1.3**,
-one `make signoff` from a clean checkout with all three whole runs, has not
-been run; it is the open item below.
+The ECO'd top rounds the adaptation engine's loop gain estimate to nearest
+(ties away from zero) instead of dividing it toward zero, as a functional ECO
+on release 1.2's routed top (`eco/`, `make functional-eco`;
+`runs/2026-12-25-functional-eco.rst`). `rtl/`, `tb/` and the flow scripts
+stay as released: patches in `eco/` are applied to a copy in `build/eco`, the
+changed registers' cones (403 cells) go into the release's database, 247 dead
+cells are swept, and only changed nets are routed again. Its sign-off
+configuration, `signoff/brodnica_alc_eco.toml`, holds the top's locked limits,
+a `[frozen]` table against release 1.2's routed top and two goals. The own
+checks and the hand-off read the ECO'd top.
 
-| ECO'd top, development build | Limit or goal | Measured | Run |
+| ECO'd top, release 1.3 | Limit or goal | Measured | Run |
 |---|---|---|---|
 | Settled coefficient, linear amplifier, -9 dBFS | at most 32 (the model's bound) | 13.4; 43.3 on release 1.2's RTL | ECO whole run; `make test-patched-bench` |
 | Cells added by the ECO | at most 450 | 417 (247 removed, none moved) | ECO whole run, `frozen` |
@@ -64,21 +57,34 @@ been run; it is the open item below.
 | Static IR drop | 1.5% | 0.72% (8.66 mV) | ECO whole run |
 | Power, workload | | 214.1 mW | ECO whole run |
 | Coverage; mutants | 90%; 26 of 30, 14 of 20 control | 99.72% lines, 99.56% branches; 26 of 30, 19 of 20 | ECO whole run |
-| Core clock insertion and skew | 5.1 ns, 0.7 ns | 4.014 ns, 0.431 ns at slow | `make clock-insertion` |
-| Flat timing, func | no negative slack | setup +0.076 ns (slow), hold +0.094 ns (fast) | `make flat-timing` |
-| Bench's twelve runs together | plan 40 s | 42.3 s, the adaptation run now with its low-level part | ECO whole run |
-| Hand-off checks on the ECO'd top | every check passes | 20 of 20; the block timed on its files: func setup +0.084 ns, hold +0.094 ns, shift hold at the partition pins +0.346 ns (slow), +0.407 ns (fast) | `make handoff` |
+| Bench's twelve runs together | plan 40 s | 22.9 s, the adaptation run with its low-level part | ECO whole run, Verilator wall times |
+| Core clock insertion and skew | 5.1 ns, 0.7 ns | 4.014 ns, 0.431 ns at slow; 1.714 ns, 0.152 ns at fast | `make clock-insertion` |
+| Lane clock insertion and skew | 2.0 ns, 0.5 ns | 1.18 ns, 0.05 ns at slow; 0.46 ns, 0.02 ns at fast | `make clock-insertion` |
+| `scan_clk` insertion and skew (shift) | none | 4.885 ns, 1.265 ns at slow; 1.989 ns, 0.517 ns at fast | `make clock-insertion` |
+| `scan_clk` offset, partition registers' mean less the top's | none | -0.051 to -0.010 ns at slow, -0.100 to -0.078 ns at fast | `make clock-insertion` |
+| Flat timing, func, both corners | no negative slack | setup +0.076 ns (slow), hold +0.094 ns (fast) | `make flat-timing` |
+| Flat timing, shift, both corners | no negative slack | hold +0.211 ns (slow), +0.055 ns (fast) | `make flat-timing` |
+| Nets across partition boundaries, flat, transition and capacitance | the kit's and the constraints' limits | 1,330 nets within, worst transition slack +1.565 ns and capacitance slack +0.151 pF (slow) | `make flat-timing` |
+| Views against flat, each port group, both modes, three corners | optimistic 30 ps, pessimistic 200 ps | -0.007 to +0.015 ns in func, -0.002 to +0.008 ns in shift, all 145 rows within | `make compare-views` |
+| Gray-bus path and spread, both corners | 6.0 ns, 1.0 ns | worst bit 2.39 ns, spread 0.59 ns (slow); 0.99 ns, 0.25 ns (fast) | `make gray-report`, `doc/gray_buses.rst` |
+| Scan chains flushed | every chain | 20 of 20 block chains, 4 of 4 partition chains | `make scan-flush-LEVEL` |
+| Control outputs known after reset (Icarus) | none unknown | 9 of 9 known | `make reset-xcheck` |
+| Block Liberty clock arcs against flat insertion | 20 ps | within 7 ps for `core_clk`, 16 ps for the lane clocks, 14 ps for `scan_clk`, at all three corners | hand-off `clock_arcs` |
+| Block timed on the hand-off's files, both modes, slow and fast | no negative slack | func setup +0.084 ns, hold +0.094 ns; shift hold at the partition pins +0.346 ns (slow), +0.407 ns (fast) | hand-off `timing` |
+| Hand-off SDC read without the sign-off library | every clock and budget found | 4 of 4 files | hand-off `sdc_alone` |
+| Hand-off checks | every check passes | 20 of 20 | `make handoff` |
 
 The reference model (`model/`) describes the ECO'd top and keeps release
-1.2's division as an option. The figures of the table below are release
-1.2's.
+1.2's division as an option.
 
 **RTL freeze** is declared. The RTL has not changed since `7070bcd`, and a later
 change needs a reason from a report, a review or a failing test.
 
-The figures come from the two whole runs that `make signoff` makes
-(`signoff run signoff/LEVEL.toml -j 12 --record`) and from its own checks
-(`make -k own-checks`).
+The table below gives the partition's and release 1.2's top's figures from
+their whole runs in the release 1.3 run (`signoff run signoff/LEVEL.toml -j 12
+--record`), and the outline checks. The own checks that read the top now read
+the ECO'd top, in the table above; release 1.2's top's own figures are in its
+run record (`runs/2026-12-24-release-1.2.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -102,21 +108,7 @@ The figures come from the two whole runs that `make signoff` makes
 | Block outline | at most 7,090,000 um2 | 1,859.52 x 3,811.5 um, 7,087,600 um2 | `signoff run` goal `die_area_um2` |
 | Partition utilization (cells and SRAMs over the core) | 52% | 51.1% | `make check-outline` |
 | Top channels | at most 30 um | 29.40 to 29.84 um | `make check-outline` |
-| Core clock insertion and skew | 5.1 ns, 0.7 ns | 4.006 ns, 0.422 ns at slow; 1.708 ns, 0.147 ns at fast | `make clock-insertion` |
-| Lane clock insertion and skew | 2.0 ns, 0.5 ns | 1.18 ns, 0.05 ns at slow; 0.46 ns, 0.02 ns at fast | `make clock-insertion` |
-| Views against flat, each port group, both modes, three corners | optimistic 30 ps, pessimistic 200 ps | -0.007 to +0.015 ns in func, -0.002 to +0.008 ns in shift, all 145 rows within | `make compare-views` |
-| Block Liberty clock arcs against flat insertion | 20 ps | within 7 ps for `core_clk`, 16 ps for the lane clocks, 14 ps for `scan_clk`, at all three corners | hand-off `clock_arcs` |
-| Hand-off SDC read without the sign-off library | every clock and budget found | 4 of 4 files | hand-off `sdc_alone` |
-| `scan_clk` insertion and skew (shift) | none | 4.882 ns, 1.265 ns at slow; 1.987 ns, 0.517 ns at fast | `make clock-insertion` |
-| `scan_clk` offset, partition registers' mean less the top's | none | -0.038 to +0.003 ns at slow, -0.093 to -0.070 ns at fast (release 1.1: +0.27 to +0.73 ns at slow) | `make clock-insertion` |
-| Gray-bus path and spread, both corners | 6.0 ns, 1.0 ns | worst bit 2.39 ns, spread 0.59 ns (slow); 0.99 ns, 0.25 ns (fast) | `make gray-report`, `doc/gray_buses.rst` |
-| Flat timing, func, both corners | no negative slack | setup +0.076 ns (slow), hold +0.094 ns (fast) | `make flat-timing` |
-| Flat timing, shift, both corners | no negative slack | hold +0.211 ns (slow), +0.055 ns (fast) | `make flat-timing` |
-| Nets across partition boundaries, flat, transition and capacitance | the kit's and the constraints' limits | 1,330 nets within, worst transition slack +1.565 ns and capacitance slack +0.151 pF (slow) | `make flat-timing` |
-| Block timed on the hand-off's files, both modes, slow and fast | no negative slack | func setup +0.297 ns, hold +0.094 ns; shift hold +0.328 ns (slow), +0.094 ns (fast), at the partition pins +0.334 ns and +0.401 ns | hand-off `timing` |
-| Scan chains flushed | every chain | 20 of 20 block chains, 4 of 4 partition chains | `make scan-flush-LEVEL` |
-| Control outputs known after reset (Icarus) | none unknown | 9 of 9 known | `make reset-xcheck` |
-| Bench's twelve runs together | plan 40 s | 30.0 s (31.1 s in the top's run) | release 1.2 run, Verilator wall times |
+| Bench's twelve runs together | plan 40 s | 19.7 s in the partition's run, 18.8 s in the top's | whole runs, Verilator wall times |
 | Partition logic cells | plan 18,000; limit 54,000 | 29,704 | sign-off `size` |
 | Top logic cells | plan 12,000; limit 36,000 | 20,113 | `runs/synthesis_size.rst` |
 
@@ -200,49 +192,55 @@ The figures come from the two whole runs that `make signoff` makes
 - Release 1.2: one `make signoff` from a clean checkout of `cb65105`, SIGNOFF
   PASS at both levels, every own check and every hand-off check passing.
 - The loop gain estimate rounded to nearest in the model and as a functional
-  ECO of the routed top, with its own sign-off configuration (SIGNOFF PASS on
-  the development build), a bench part that fails on release 1.2's RTL, and
-  the own checks and the hand-off on the ECO'd top.
+  ECO of the routed top, with its own sign-off configuration, a bench part
+  that fails on release 1.2's RTL, and the own checks and the hand-off on the
+  ECO'd top.
 - The cause of the core clock skew's rise in release 1.2 (0.345 to 0.422 ns
   at slow): a third delay buffer ahead of the engine's clock gate, put in by
   a balance on earliest and latest arrivals (integration notes, Clock
   latency). The layout pictures show release 1.2's top.
+- The cause of the ECO's optimistic placement estimate: wire capacitance on
+  the cones' long nets, 1.28 times the estimate once extracted at the slow
+  corner, which reads the cones 1.19 ns optimistic
+  (`runs/2026-12-25-functional-eco.rst`). An earlier figure of 3.53 ns came
+  from a session without wire RC.
+- `eco/repair.tcl`'s stop on a hold or an electrical miss, seen on two bad
+  constraints (`runs/2026-12-25-release-1.3.rst`).
+- Release 1.3: one `make signoff` from a clean checkout of `d281e03`, SIGNOFF
+  PASS in all three whole runs, every own check and every hand-off check
+  passing.
 
 ### Open
 
-- Release 1.3: one `make signoff` from a clean checkout with an empty
-  `build/`, which builds the ECO and runs the partition's, the release top's
-  and the ECO'd top's whole runs, has not been run. The ECO'd top's figures
-  above come from the development build; `make test-handoff` and
-  `make test-timing-scripts` passed on it, and CI passed on a clean clone of
-  `c372030` in 13 min 50 s.
 - The core clock skew's cause above stays in the layout, since the ECO keeps
-  the clock tree as released.
-- The ECO's repair on placement estimates read its new cones as meeting a
-  0.3 ns margin, and extraction read them 0.711 ns short; two resize-only
-  rounds on extracted parasitics closed them. On the same routed database the
-  placement estimate gives the `gain_i_q` endpoints +3.530 ns at slow where
-  extraction gives -0.711 ns; the cause is not found.
+  the clock tree as released. The ECO's detailed route also rewired 41 of the
+  top's 630 clock nets, which it does not touch, and the top's sinks arrive
+  6 to 8 ps later (skew 0.431 ns against 0.422 ns).
+- `eco/function.tcl` still repairs its new cones on the placement estimate.
+  Two resize-only rounds on extracted parasitics closed the 0.711 ns that
+  extraction found. A second session that estimates from the stored global
+  route read the first extraction at -0.094 ns in a trial on a copy of the
+  script, and is not in the flow.
 - The bench's low-level part checks channel 1 through its coefficient reads
   and not its DAC samples, and a read check with many pending updates accepts
   almost any value.
-
 - The partition views' `core_clk` pin carries the capacitance that the top's
   tap buffer sees through the pin's wire, so the top's own run reads a faster
   transition at the pin than the wire gives at the partition's clock mux
-  (0.074 ns rising at the pin against 0.185 ns at the mux flat, at the slow corner). Flat timing reads the wire and passes the boundary nets' limits.
+  (0.074 ns rising at the pin against 0.185 ns at the mux flat, at the slow
+  corner). Flat timing reads the wire and passes the boundary nets' limits.
 - The flat boundary check takes its limits from the timer, which checks no
   capacitance at a driver that the mode holds constant (tie cells, scan
   enables, `scan_clk` in func), and gives the four lane clock ports no limit
   of their own, since the constraints set none. They are counted on its
   summary line, and their nets' cell pins are checked.
-- The ECO times a net that it has changed without wire, since the net has no
-  extracted parasitics yet. The top's setup repair there therefore only
-  resizes cells, and a hold buffer that the ECO adds is judged optimistic
-  until sign-off extracts it again.
-- The bench's run time depends on the load beside it: 30.0 s in the partition's whole run of release 1.2 and 31.1 s in the top's, which runs beside the own checks, 25.9 s
-  and 24.7 s in release 1.1, 45 s in earlier runs under a heavier load,
-  against the plan's 40 s.
+- The ECO stage of the release flow (`flow/eco.tcl`) times a net that it has
+  changed without wire, since the net has no extracted parasitics yet. The
+  top's setup repair there therefore only resizes cells, and a hold buffer
+  that the ECO adds is judged optimistic until sign-off extracts it again.
+- The bench's run time depends on the load beside it: 22.9 s on the ECO'd top
+  in release 1.3 and 42.3 s on the development build under a heavier load,
+  against the plan's 40 s. Release 1.2's runs took 30.0 s and 31.1 s.
 - Four mutants survive at each scope's draw. At the partition's, three are
   registers without a reset that load from reset registers while their
   domain's reset synchronizer still holds them, and `backlog_change[4]` stuck
