@@ -70,8 +70,8 @@ set_input_delay 0.0 -clock lane_clk [get_ports lane_rst_n]
 # (alc_reset_sync), so a port path needs only a bound on its length, not a clock edge.
 set_max_delay 6.0 -ignore_clock_latency -from [get_ports {core_rst_n lane_rst_n}]
 # No hold or removal check from the reset ports: a release that a synchronizer's first
-# stage takes one edge early or late only moves the release by one cycle, which the second
-# stage absorbs. Sign-off's crossings item (its reset entry) traces each port into its
+# stage takes one edge early or late moves that level's release by one cycle, and the
+# levels can differ by that cycle, which the interface allows. Sign-off's crossings item (its reset entry) traces each port into its
 # synchronizer; the four-state reset check (make reset-xcheck) releases the resets between
 # clock edges with every clock running and finds no unknown output after the release.
 set_false_path -hold -from [get_ports {core_rst_n lane_rst_n}]

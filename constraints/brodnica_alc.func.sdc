@@ -72,8 +72,8 @@ set_input_delay 0.0 -clock core_clk $resets
 # on its length, not a clock edge.
 set_max_delay 6.0 -ignore_clock_latency -from $resets
 # No hold or removal check from the reset ports: a release that a synchronizer's first
-# stage takes one edge early or late only moves the release by one cycle, which the second
-# stage absorbs. Sign-off's crossings item (its reset entry) traces core_rst_n into the
+# stage takes one edge early or late moves that level's release by one cycle, and the
+# levels can differ by that cycle, which the interface allows. Sign-off's crossings item (its reset entry) traces core_rst_n into the
 # top's synchronizer, and each partition's own run traces both resets into its own; the
 # four-state reset check (make reset-xcheck) releases the resets between clock edges with
 # every clock running and finds no unknown output after the release.

@@ -96,9 +96,12 @@ is enabled, not manual, and the frame was not frozen by the detector, then
    v &= I + e
 
 where I is the 24-bit signed integrator. If v > ``LOOP_THRESH`` the step rises
-by one unless it is already ``STEP_MAX``, and I becomes 0. If v < -``LOOP_THRESH``
-the step falls by one unless it is already ``STEP_MIN``, and I becomes 0.
+by one if it is below ``STEP_MAX``, and I becomes 0. If v < -``LOOP_THRESH``
+the step falls by one if it is above ``STEP_MIN``, and I becomes 0.
 Otherwise I = sat_24(v). A core reset and every write of ``GAIN_STEP`` clear I.
+The loop makes at most one step per complete feedback frame. In the frame in
+which ``CTRL[2]`` changes the step lands earlier or later than usual, so the
+forward path can then take two steps at one marker.
 
 Subband detector
 ----------------
@@ -149,7 +152,8 @@ Adaptation engine
 -----------------
 
 The engine captures 256 consecutive pairs of one channel, from a feedback marker
-(slot 0) to slot 255, into the idle snapshot bank. The capture is discarded if
+(slot 0) to slot 255, into the idle snapshot bank. A capture starts only at a
+usable slot 0 pair. The capture is discarded if
 any pair of slots 0 to 255 is not usable, if the step of slots 1 to 255 is not
 the same throughout, if the channel's lane stops being live or aligned, or if
 ``ADAPT_CTRL`` is written. In one pass over slots 1 to 255 it forms, with

@@ -579,7 +579,8 @@ of each domain must run for a release to take effect. Each reset must be held
 low for at least four cycles of every clock that it reaches. The constraints
 bound each reset path at 6.0 ns to its synchronizers and give it no hold or
 removal check, since a release that the first stage takes one edge early or
-late only moves the release by a cycle.
+late only moves that level's release by a cycle, and the levels can differ by
+that cycle, which the interface allows.
 
 .. list-table::
    :header-rows: 1
@@ -590,7 +591,9 @@ late only moves the release by a cycle.
    * - ``core_rst_n``
      - Every DAC port sends zero with the marker low, the forward and
        feedback ports accept nothing, and every lane stops. After a release
-       before edge 1 the forward ports accept the sample at edge 3, the
+       before edge 1 each level (the top and each channel) takes the release
+       on edge 1 or edge 2 on its own, so each forward port accepts from edge
+       3 or edge 4, and the first marker must come at edge 4 or later. The
        coefficient tables are cleared over 256 cycles, and deskew acquires
        once every lane in ``LANE_MASK`` is live.
    * - ``lane_rst_nN``
@@ -609,7 +612,7 @@ A typical start-up runs as follows.
 
 #. Hold ``core_rst_n`` and all lane resets low, with ``core_clk`` running and
    ``scan_mode`` and ``scan_en`` at 0.
-#. Release ``core_rst_n``. From then on the router must send a forward marker
+#. Release ``core_rst_n``. From edge 4 on, the router must send a forward marker
    every 256 samples, with idle words in channel 0's marker slot when it has
    no packet to send. For the next 256 cycles each channel shows ``STATUS[3]``
    (clear busy).
@@ -923,11 +926,16 @@ Adaptation at low levels
         - -80.8 dBc
         - 450, -79 dBc
 
-   The bench's adaptation run holds the mean coefficient of channel 1 behind
-   a linear amplifier at -9 dBFS to at most 32, and the model's test of the
-   same conditions stays below that over eight seeds (largest 18.2). Release
-   1.3's whole run read 13.4 (run record "Release 1.3"), and release 1.4's
-   has not been run. ``make test-bench-division`` runs the bench on a copy of
+   The bench's adaptation run reads the coefficient of channel 1 behind a
+   linear amplifier at -9 dBFS, with a loop gain of 0.25 at 50 degrees, mu 0
+   and complex Gaussian traffic of complex rms 2048 x 10\ :sup:`-9/20`. The
+   magnitude of its mean over updates 41 to 163, starting from c = 0, must
+   be at most 32. That figure is the result on the bench's traffic, not a
+   bound of the design. Other traffic of the same statistics gives other
+   results: the bench's run with seeds 1 to 9 read 2.4 to 23.7, and the
+   model's test of these conditions gives 5.7 to 18.2 over eight seeds (run
+   record "Mends at the ports and the layout of both levels"). Release
+   1.3's whole run read 13.4 (run record "Release 1.3"). ``make test-bench-division`` runs the bench on a copy of
    the RTL that divides g toward zero, where the adaptation run must fail.
    Release 1.3's check of that kind read 43.3 on release 1.2's RTL.
 

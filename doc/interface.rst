@@ -61,7 +61,9 @@ Bits       Status word          Read response
 =========  ===================  ===============================================
 [27]       0                    1
 [26:24]    0                    0
-[23:16]    active gain step     [23] 0, [22:16] tag of the request
+[23:16]    gain step of the     [23] 0, [22:16] tag of the request
+           frame that this
+           marker slot opens
 [15:5]     0                    data [15:5]
 [4]        delay fault          data [4]
 [3]        clear busy           data [3]
@@ -200,7 +202,8 @@ Block registers
      - ``ADAPT_STAT``
      - R
      - 0x0000
-     - [7:0] updates sent, [15:8] captures discarded (both wrap)
+     - [7:0] updates sent, [15:8] captures abandoned after they started and
+       captures with S_yy or S_6 = 0 (both wrap)
    * - 0x6
      - ``BAD_PACKETS``
      - RW
@@ -283,7 +286,9 @@ Channel registers
      - ``LANE_ERRORS``
      - RW
      - 0x0000
-     - elastic buffer overflow and underflow count, saturates at 0xFFFF
+     - one count for each run of cycles in which the read side finds its
+       buffer empty and for each run of words dropped at a full buffer,
+       saturates at 0xFFFF
    * - 0x10+k
      - ``DET_BIN[k]``
      - R
@@ -329,12 +334,14 @@ Requests that meet on one resource
    * - ``LOOP_OFFSET`` written in mid-frame
      - The new value takes effect at the next aligned feedback marker.
    * - ``ADAPT_CTRL`` written in mid-capture
-     - The capture is discarded and the new setting is used at once. Arming
-       waits one whole frame, so that the up chain has drained when the
-       channel changes.
+     - The capture is discarded and the new setting is used at once. When
+       the channel differs from the last one the engine ran on (channel 0
+       after reset), arming waits one whole frame, so that the up chain has
+       drained. Otherwise the next feedback marker can start a capture. A
+       write that enables an idle engine does the same.
    * - ``LANE_MASK`` written in mid-frame
      - The new mask is used from the next acquisition only.
-   * - ``CTRL[2]`` (detector) written in mid-frame
+   * - ``CTRL[2]`` (detector) changed in mid-frame
      - The frame in progress is not judged. Judging restarts with the next
        complete frame.
    * - packet accepted while a read response is pending
@@ -360,7 +367,9 @@ high the synchronizers pass the port reset straight through.
        marker low, and the forward ports accept nothing. Every lane's elastic
        buffer is held in reset.
    * - ``core_rst_n`` rises before edge 1
-     - The forward ports accept the sample at edge 3. The coefficient tables
+     - Each level (the top and each channel) takes the release on edge 1 or
+       edge 2 on its own, so each forward port accepts from edge 3 or edge 4.
+       The first marker must come at edge 4 or later. The coefficient tables
        are cleared over the next 256 cycles, with a zero coefficient until
        then. Deskew acquires once every masked lane is live.
    * - ``lane_rst_nN`` low
@@ -390,7 +399,10 @@ its marker cycle (1 to 10 cycles). The delay is a lane's total delay since its
 read side started, as ``DSK_DELAY`` reports it. Raising it stalls the read side
 for the difference, and a later acquisition that lowers it drops that many
 words, so repeated acquisitions never add up. If any masked lane would need more than 10, that lane is marked out of
-range and the acquisition is tried again on the next frame.
+range and the acquisition is tried again on the next frame. With ``LANE_MASK`` =
+0 an acquisition never completes. While one waits, every lane keeps its delay
+and its alignment to the previous reference, and no lane joins until it
+completes.
 
 After acquisition the reference recurs every 256 cycles. A lane is aligned while
 it is live and its last marker arrived in the reference cycle. A lane that

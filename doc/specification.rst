@@ -85,7 +85,9 @@ Channel partition
    * - level loop
      - ``alc_level_loop``
      - measures the feedback power of each frame and moves the gain step by
-       at most one step a frame, within limits
+       at most one step per complete feedback frame, within limits. In the
+       frame in which ``CTRL[2]`` changes the step lands earlier or later
+       than usual, so the forward path can then take two steps at one marker
    * - subband detector
      - ``alc_subband``
      - a ``DETECTOR_BINS``-point transform of the aligned feedback with
@@ -401,7 +403,10 @@ under the synchronized pointer. All of them carry the max-delay bound above, and
 their hold checks are removed. The reset ports are bounded in the same way, at
 6.0 ns to their synchronizers, and have no hold or removal check, because a
 release that a synchronizer's first stage takes one edge early or late only
-moves the release by one cycle. There are no divided or generated clocks.
+moves that level's release by one cycle. Each level (the top and each channel)
+takes the release of ``core_rst_n`` on edge 1 or edge 2 on its own, so each
+forward port accepts from edge 3 or edge 4. The first marker must come at edge
+4 or later. There are no divided or generated clocks.
 
 .. list-table::
    :header-rows: 1
@@ -437,8 +442,13 @@ that must return to zero in the cycle after a load, such as ``step_load`` and
 ``integ_clear``, stay on the free clock. A gate whose registers have a reset
 value that matters is also open until the first edge after a reset, from a
 register of its module (``started``, or ``clear_busy`` in the channel
-registers). In the hardware the reset acts without a clock edge, but in
-simulation a reset that is low from the start reaches a register only on one.
+registers). Two gates are exceptions: ``u_subband/u_clock_gate``, whose
+``frame_q`` loads ``DET_BIN`` on the first edge after reset, and
+``u_adapt/u_clock_gate``, whose ``upd_valid_q`` holds off every channel access
+while it is set. In the hardware the reset acts without a clock edge, but in
+simulation a reset that is low from the start reaches a register only on one,
+so a simulation must release the reset with the clocks running before it first
+asserts it.
 The table gives the gates and the release 1.3 power on the workload of the
 registers that each one clocks, per partition copy or at the top.
 
@@ -1129,8 +1139,11 @@ checkout, and 45 s in earlier runs under a heavier load.
        updates of the step in use while the canceller runs, which reach the
        coefficient register through the write forwarding, a lane reset during
        a capture of its channel followed by adaptation of another channel,
-       and a linear amplifier at -9 dBFS on channel 1, whose mean coefficient
-       over about 120 updates must stay at most 32. An update meets a port B
+       and a linear amplifier at -9 dBFS on channel 1 (loop gain 0.25 at 50
+       degrees, mu 0, complex Gaussian traffic of complex rms
+       2048 x 10\ :sup:`-9/20`), where the magnitude of the mean coefficient
+       over updates 41 to 163, starting from c = 0, must be at most 32. That
+       figure is the result on this traffic, not a bound of the design. An update meets a port B
        read of its step in one cycle only where it lands on the read after a
        step change, a rise of ``CTRL[3]``, the end of the clear or a forward
        marker. The run does not aim at that case.

@@ -11,8 +11,9 @@ synth = "build/flow/brodnica_alc/results/ihp-sg13g2/brodnica_alc/base/1_2_yosys.
 odb = "build/flow/brodnica_alc/results/ihp-sg13g2/brodnica_alc/base/6_final.odb"
 gds = "build/flow/brodnica_alc/results/ihp-sg13g2/brodnica_alc/base/6_final.gds"
 
-# Settled coefficient with a linear amplifier at -9 dBFS (the adaptation run's last part),
-# against the reference model's bound at that level
+# Mean coefficient with a linear amplifier at -9 dBFS (the adaptation run's last part),
+# loop gain 0.25 at 50 degrees, mu 0, updates 41 to 163 from c = 0: the result on the
+# bench's traffic, not a bound of the design
 [[goal]]
 figure = "bench_low_level_coefficient"
 max = 32

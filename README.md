@@ -51,7 +51,7 @@ not signed off yet:
 
 | ECO'd top, release 1.3 | Limit or goal | Measured | Run |
 |---|---|---|---|
-| Settled coefficient, linear amplifier, -9 dBFS | at most 32 (the model's bound) | 13.4; 43.3 on release 1.2's RTL | ECO whole run; `make test-patched-bench` |
+| Mean coefficient behind a linear amplifier at -9 dBFS, on the bench's traffic (loop gain 0.25 at 50 degrees, mu 0, complex Gaussian, updates 41 to 163 from c = 0) | at most 32, the result on that traffic, not a bound of the design | 13.4; 43.3 on release 1.2's RTL | ECO whole run; `make test-patched-bench` |
 | Cells added by the ECO | at most 450 | 417 (247 removed, none moved) | ECO whole run, `frozen` |
 | Routed setup / hold, all corners and modes | no negative slack | +0.084 ns (func, slow, at `gain_*_q`) / +0.094 ns (fast) | ECO whole run |
 | Static IR drop | 1.5% | 0.72% (8.66 mV) | ECO whole run |
