@@ -18,22 +18,20 @@ module alc_elastic #(
   input  logic             rd_advance,
   input  logic             rd_skip,
   output logic             rd_empty,
+  output logic             rd_ahead,
   output logic             rd_can_skip,
   output logic [WIDTH-1:0] rd_data,
   output logic             rd_overflow
 );
 
-  // Occupancy budget, in words, for lanes whose markers lie within 6 samples of each other.
-  // The read side starts 2 to 3 core cycles after the first write: two synchronizer stages,
-  // the clock phase, and one more cycle when the first stage resolves late. Deskew then
-  // stalls each lane by 1 to 10 cycles so that its marker leaves one cycle after the latest
-  // undelayed marker. A long delay therefore goes only to a lane that started early, and the
-  // time from writing a word to reading it is at most
-  //   1 (reference after latest) + 6 (marker offset) + 1 (lane clock phase) + 3 (start) = 11
-  // cycles, which is the number of words held. A rejoining lane is delayed back to the same
-  // reference, so the same bound holds for it. The write side learns of each read 2 to 3
-  // cycles late through the read pointer synchronizer and counts up to 3 more words, 14 in
-  // all. One cycle of phase drift brings this to 15, below the 16 at which words are dropped.
+  // Occupancy budget, as the words that the write side still counts as unread. The read side
+  // starts once two words have crossed, so at read delay d the count is 5 + d: the word kept
+  // visible ahead of the reader, about two cycles for each pointer crossing and d stall
+  // cycles. A lane edge inside a synchronizer's setup window adds one, and so does a drift of
+  // the lane phase by one word toward earlier edges. Markers within 6 samples of each other
+  // need delays of at most 8, which keeps the count at or below 15, and a word is dropped only
+  // at 16. Delays of 9 and 10, which only wider offsets need, can reach 16 with one word of
+  // drift.
   localparam int DEPTH = alc_pkg::BUFFER_DEPTH;
   localparam int INDEX_W = $clog2(DEPTH);
   localparam int POINTER_W = INDEX_W + 1;
@@ -146,6 +144,7 @@ module alc_elastic #(
 
   assign fill = wr_bin_core - rd_bin_q;
   assign rd_empty = wr_gray_core == rd_gray_q;
+  assign rd_ahead = fill > POINTER_W'(1);
   // A skip moves the read pointer two steps, so two Gray bits change together. Starting
   // from an odd pointer, a synchronizer that catches only one of them sees a value between
   // the old and new pointers or one behind, never ahead, so the write side stays safe.

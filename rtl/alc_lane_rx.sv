@@ -1,5 +1,6 @@
 // Feedback lane receiver: capture on lane_clk, elastic buffer, read side on core_clk.
-// The read side starts when the first word has crossed and then takes one word every cycle.
+// The read side starts when two words have crossed and then takes one word every cycle, so
+// one visible word stays ahead of it at every read delay.
 // The deskew controller moves it with apply: delay is the lane's total read delay, so the
 // read side stalls for the increase or, for a decrease, takes two words in one cycle until
 // the difference is made up. A lane reset reaches the core through a synchronizer and
@@ -58,6 +59,7 @@ module alc_lane_rx (
   logic        advance;
   logic        skip;
   logic        empty;
+  logic        ahead;
   logic        can_skip;
   logic [24:0] head;
   logic        overflow;
@@ -74,6 +76,7 @@ module alc_lane_rx (
     .rd_advance  (advance),
     .rd_skip     (skip),
     .rd_empty    (empty),
+    .rd_ahead    (ahead),
     .rd_can_skip (can_skip),
     .rd_data     (head),
     .rd_overflow (overflow)
@@ -105,8 +108,11 @@ module alc_lane_rx (
   logic              error_q;
 
   // A positive backlog is stall cycles still owed, a negative one words still to skip.
+  // The start waits for a second visible word. Starting on the first would leave no visible
+  // word ahead at delay 0, and a lane phase that drifts across a core edge adds a cycle of
+  // synchronizer latency, which then empties the buffer.
   assign stall = running_q & ~backlog_q[5] & (|backlog_q);
-  assign start = ~running_q & ~empty;
+  assign start = ~running_q & ahead;
   assign advance = start | (running_q & ~stall & ~empty);
   assign skip = running_q & ~stall & backlog_q[5] & can_skip;
   assign underflow = running_q & ~stall & empty;
