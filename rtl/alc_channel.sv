@@ -92,6 +92,7 @@ module alc_channel (
   logic        dsk_apply_q;
   logic        dsk_aligned_q;
   logic        lane_live;
+  logic        lane_aligned;
   logic        rd_valid;
   logic        rd_mark;
   logic [23:0] rd_iq;
@@ -218,7 +219,7 @@ module alc_channel (
     end else if (resp_valid_q) begin
       marker_word <= resp_word_q;
     end else begin
-      marker_word <= {4'd0, gain_step, 11'd0, delay_fault, clear_busy, loop_frozen, dsk_aligned_q, lane_live};
+      marker_word <= {4'd0, gain_step, 11'd0, delay_fault, clear_busy, loop_frozen, lane_aligned, lane_live};
     end
   end
 
@@ -308,6 +309,11 @@ module alc_channel (
     .rd_iq      (rd_iq),
     .error      (lane_error)
   );
+
+  // Reported alignment
+  // The top's aligned bit falls five registers after live, so it is masked with the local
+  // live bit to keep a lane that is not live from reading aligned.
+  assign lane_aligned = dsk_aligned_q & lane_live;
 
   // Deskew outputs
   always_ff @(posedge clk or negedge rst_n) begin
@@ -462,7 +468,7 @@ module alc_channel (
     .loop_delay       (loop_delay),
     .delay_fault      (delay_fault),
     .lane_live        (lane_live),
-    .lane_aligned     (dsk_aligned_q),
+    .lane_aligned     (lane_aligned),
     .loop_frozen      (loop_frozen),
     .lane_error       (lane_error),
     .table_en         (table_en),

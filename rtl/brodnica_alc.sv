@@ -280,7 +280,7 @@ module brodnica_alc (
     .lane_mask         (lane_mask),
     .acquire           (acquire),
     .lane_live         (dsk_live_q),
-    .lane_aligned      (deskew_aligned),
+    .lane_aligned      (lane_ok),
     .lane_out_of_range (deskew_out_of_range),
     .acquired          (deskew_acquired),
     .acquiring         (deskew_acquiring),
@@ -317,6 +317,8 @@ module brodnica_alc (
   );
 
   // Adaptation
+  // The deskew controller clears aligned one cycle after live falls, so DSK_CTRL also reads
+  // this masked copy.
   assign lane_ok = dsk_live_q & deskew_aligned;
 
   alc_adapt u_adapt (
