@@ -262,13 +262,15 @@ module alc_channel_regs #(
 
   // Gain step, a configuration write wins over the loop
   // The loop computes step_next from the step of the cycle before step_load, so a write in
-  // that cycle, seen here as integ_clear, makes the loop's step stale and it is dropped.
+  // that cycle, seen here as integ_clear, makes the loop's step stale and it is dropped. The
+  // loop checks its mode three cycles before the load, so the load checks it again to keep
+  // a CTRL write that leaves automatic mode from being followed by a loop step.
   always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       gain_step <= UNITY_STEP;
     end else if (register_write && (dn_addr[8:0] == 9'h001)) begin
       gain_step <= dn_data[7:0];
-    end else if (step_load && !integ_clear) begin
+    end else if (step_load && !integ_clear && loop_enable && !manual) begin
       gain_step <= step_next;
     end
   end
