@@ -1,5 +1,5 @@
 // Channel and adaptation-engine arithmetic for the block testbench
-`timescale 1ns/1ps
+`timescale 1ns/1fs
 package alc_bench_pkg;
 
   localparam int FRAME_LEN = 256;

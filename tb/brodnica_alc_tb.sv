@@ -1,5 +1,5 @@
 // Self-checking block testbench for brodnica_alc
-`timescale 1ns/1ps
+`timescale 1ns/1fs
 
 module brodnica_alc_tb;
 
@@ -279,6 +279,7 @@ module brodnica_alc_tb;
   int deferred_expected [128];
   int deferred_mask [128];
   string deferred_label [128];
+  int read_address [128];
   int responses;
 
   // Lane models
@@ -488,6 +489,7 @@ module brodnica_alc_tb;
       response_seen[t] = 0;
       response_data[t] = 0;
       deferred_active[t] = 0;
+      read_address[t] = -1;
     end
     for (int c = 0; c < CHANNELS; c++) begin
       fwd_iq[c] = '0;
@@ -923,11 +925,17 @@ module brodnica_alc_tb;
     logic [4:0] value;
     longint since;
     int n;
+    string reason;
     status_seen[channel][entry.frame % STATUS_KEPT] = word;
     status_frame[channel][entry.frame % STATUS_KEPT] = entry.frame;
     if (word[27:24] != 0 || word[15:5] != 0) begin
       fail($sformatf("ch%0d status word %07h has bits set outside its fields", channel, word));
       return;
+    end
+    if (word[1] && !word[0]) begin
+      n = down_log[channel].size();
+      reason = lane_down(channel) ? $sformatf(", lane reset %0d cycles before the marker", edge_count - LATENCY - down_log[channel][n - 1].assert_edge) : "";
+      fail($sformatf("ch%0d frame %0d status word %07h reports the lane aligned but not live%s", channel, entry.frame, word, reason));
     end
     index = entry.frame % FRAMES_KEPT;
     listed = 0;
@@ -970,6 +978,14 @@ module brodnica_alc_tb;
     end
   endfunction
 
+  // A lane is aligned only while it is live, in STATUS and in DSK_CTRL alike
+  function automatic void check_lane_bits(input int address, input int data);
+    if (address[13] && address[9:0] == CH_STATUS && data[1] && !data[0])
+      fail($sformatf("ch%0d STATUS reads %04h, aligned but not live", address[12:11], data));
+    if (!address[13] && address[3:0] == REG_DSK_CTRL && (data[7:4] & ~data[3:0]) != 0)
+      fail($sformatf("DSK_CTRL reads %04h, lanes %04b aligned but not live", data, data[7:4] & ~data[3:0]));
+  endfunction
+
   function automatic void check_marker(input int channel, input forward_entry_t entry, input logic [27:0] word);
     int tag;
     if (channel == 0 && word[27]) begin
@@ -985,6 +1001,7 @@ module brodnica_alc_tb;
         response_seen[tag] = 1;
         response_data[tag] = int'(word[15:0]);
         responses++;
+        check_lane_bits(read_address[tag], response_data[tag]);
         if (deferred_active[tag]) begin
           deferred_active[tag] = 0;
           if ((response_data[tag] & deferred_mask[tag]) != (deferred_expected[tag] & deferred_mask[tag]))
@@ -1085,6 +1102,8 @@ module brodnica_alc_tb;
     longint stop;
     int result;
     index = frame % FRAMES_KEPT;
+    // 3: the feedback frame that a loop step comes from is not modelled, so each frame may step or not
+    if (lane_force[channel] == 3) return FRAME_UNKNOWN;
     if (frame < 0 || frames[channel][index].frame != frame || frames[channel][index].lane_mark_edge < 0) return FRAME_BAD;
     if (!frames[channel][index].measured) return FRAME_BAD;
     if (lane_force[channel] == 1) return FRAME_BAD;
@@ -1755,6 +1774,7 @@ module brodnica_alc_tb;
     longint limit;
     tag = take_tag();
     response_seen[tag] = 0;
+    read_address[tag] = address;
     expected_tags.push_back(tag);
     header = header_word(0, tag, address);
     payload = data_word(0);
@@ -1788,6 +1808,7 @@ module brodnica_alc_tb;
     deferred_expected[tag] = expected;
     deferred_mask[tag] = mask;
     deferred_label[tag] = $sformatf("%s (%04h)", label, address);
+    read_address[tag] = address;
     expected_tags.push_back(tag);
     header = header_word(0, tag, address);
     payload = data_word(0);
@@ -2176,6 +2197,7 @@ module brodnica_alc_tb;
     logic [23:0] payload;
     header = header_word(0, tag, address);
     payload = data_word(0);
+    read_address[tag] = address;
     words.delete();
     words.push_back(header);
     words.push_back(payload);
@@ -2344,7 +2366,7 @@ module brodnica_alc_tb;
     logic [23:0] header;
     logic [23:0] payload;
     logic [23:0] check;
-    watchdog_cycles = 85000;
+    watchdog_cycles = 100000;
     start_block();
 
     // block registers
@@ -2506,6 +2528,102 @@ module brodnica_alc_tb;
     await_response(tag_b, 'hA1C4, "second of two reads back to back");
     expect_read(REG_BAD_PACKETS, 0, "BAD_PACKETS after reads back to back");
     check_lane_errors_except(2, 7);
+    gain_write_against_loop();
+  endtask
+
+  // Lane 0 is the latest lane, so an acquisition after moving it moves the reference, and with it the
+  // feedback marker position D of every channel, by the same number of cycles. LOOP_DELAY then gives D.
+  task automatic move_reference(input int shift, output int position);
+    int data;
+    note($sformatf("lane 0 moves %0d samples and every lane is acquired again", shift));
+    assert_lane(0);
+    lane_delay[0] += shift;
+    wait_edges(20);
+    release_lane(0, edge_count + 4);
+    reg_write(REG_DSK_CTRL, 1);
+    read_loop_delay(0, data);
+    position = (loop_delay_of(data) - 25) & 'hFF;
+  endtask
+
+  // A channel 0 register write lands 5 cycles after the edge that samples its check word, and the loop
+  // compares 9 cycles after the position D of the feedback marker. Neither is fixed by the specification
+  // or seen at a port, so both are this RTL's, and a change to either pipeline must be followed here.
+  localparam int WRITE_LANDING = 5;
+  localparam int COMPARE_LATENCY = 9;
+
+  // GAIN_STEP written so that it lands one cycle before channel 0's loop compare, in the same cycle and one
+  // cycle after. The lanes return their markers a few cycles ahead of the next forward marker, which puts
+  // the compare beside the cycle in which a channel 0 write lands, and LOOP_OFFSET 25 brings T back into
+  // range. The written step must win, and the loop must go on from it in the next frames.
+  task automatic gain_write_against_loop();
+    int lead [3];
+    int position;
+    int target;
+    int frame;
+    int index;
+    int steps [4];
+    int first;
+    int data;
+    string where;
+    string allowed;
+    note("GAIN_STEP writes against channel 0's loop steps");
+    lead = '{1, 0, -1};
+    assert_core();
+    wait_edges(50);
+    set_lane(0, 238, 0.9, 20.0, 0.0);
+    for (int c = 1; c < CHANNELS; c++) set_lane(c, 234, 0.9, 20.0 + 40.0 * c, 0.0);
+    signal_amplitude[0] = 600;
+    // the model does not follow channel 0's loop timing here, and T is out of range on the other channels
+    lane_force[0] = 3;
+    for (int c = 1; c < CHANNELS; c++) delay_fault_expect[c] = -1;
+    wait_edges(50);
+    release_core(edge_count + 10);
+    wait_frames(4);
+    reg_write(channel_address(0, CH_LOOP_OFFSET), 25);
+    reg_write(channel_address(0, CH_CTRL), 'h1);
+    read_loop_delay(0, data);
+    position = (loop_delay_of(data) - 25) & 'hFF;
+
+    // lead is the compare's cycle minus the write's
+    for (int i = 0; i < 3; i++) begin
+      target = WRITE_LANDING + 256 - COMPARE_LATENCY + lead[i];
+      if (position != target) begin
+        move_reference(target - position, position);
+        if (position != target) begin
+          fail($sformatf("ch0 feedback marker at write address %0d after the acquisition, planned %0d", position, target));
+          continue;
+        end
+      end
+      where = (lead[i] > 0) ? "one cycle before" : (lead[i] == 0) ? "in the cycle of" : "one cycle after";
+      allowed = (lead[i] > 0) ? "50 or 51" : "50, the written value winning over the loop step";
+      reg_write(channel_address(0, CH_GAIN_STEP), 50);
+      frame = last_sent_frame;
+      wait_until_edge(marker_edge(frame + 2) + LATENCY + 2);
+      for (int j = 0; j <= 3; j++) begin
+        index = (frame + j - 1) % STATUS_KEPT;
+        steps[j] = (status_frame[0][index] == frame + j - 1) ? int'(status_seen[0][index][23:16]) : -1;
+      end
+      note($sformatf("GAIN_STEP = 50 lands %s the loop's compare: frames %0d to %0d run at steps %0d %0d %0d %0d", where,
+                     frame - 1, frame + 2, steps[0], steps[1], steps[2], steps[3]));
+      // the loop steps in every frame, and the written step wins; a compare after the write may step from it
+      if (steps[1] != steps[0] + 1)
+        fail($sformatf("ch0 loop makes no step before the write: frames %0d and %0d run at steps %0d and %0d", frame - 1,
+                       frame, steps[0], steps[1]));
+      else if (steps[2] != 50 && !(lead[i] > 0 && steps[2] == 51))
+        fail($sformatf("ch0 GAIN_STEP write of 50 %s the loop's compare: frame %0d runs at step %0d, expected %s", where,
+                       frame + 1, steps[2], allowed));
+      else if (steps[3] != steps[2] + 1)
+        fail($sformatf("ch0 loop does not go on from a written step: frames %0d and %0d run at steps %0d and %0d",
+                       frame + 1, frame + 2, steps[2], steps[3]));
+      else checks++;
+      if (lead[i] == 0) begin
+        reg_read(channel_address(0, CH_GAIN_STEP), data);
+        first = 50 + last_sent_frame - frame - 1;
+        if (data != first && data != first + 1)
+          fail($sformatf("ch0 GAIN_STEP reads %0d after a write of 50 that met a loop step, expected %0d or %0d", data,
+                         first, first + 1));
+      end
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2680,6 +2798,46 @@ module brodnica_alc_tb;
     wait_edges(lane_drift_cycles[other] + 300);
     check_dsk_ctrl('h10FF);
     check_lane_errors();
+    drift_at_delay_zero();
+  endtask
+
+  // Lane 1 starts 4 ps ahead of a core edge and drifts later by 0.11 ps a cycle, so it crosses the edge
+  // about 36 cycles after its release, while its read delay is still 0. Each crossing adds a cycle of
+  // synchronizer latency, which the buffer must absorb without running empty or moving the marker. Then
+  // lane 1 rejoins one cycle later, at delay 0, and drifts across the next edge.
+  task automatic drift_at_delay_zero();
+    int cycles;
+    note("lane 1 drifts across a core edge at read delay 0");
+    assert_core();
+    wait_edges(50);
+    // every lane the same whole number of cycles late, so that all markers cross in one cycle
+    cycles = 0;
+    for (int c = 0; c < CHANNELS; c++) if ($rtoi($floor(lane_phase[c] / period)) + 1 > cycles) cycles = $rtoi($floor(lane_phase[c] / period)) + 1;
+    for (int c = 0; c < CHANNELS; c++) begin
+      set_lane(c, 4, 0.9, 30.0 * c - 40.0, 0.0);
+      lane_phase[c] = cycles * period + ((c == 1) ? period - 0.004 : 1.5 + 4.5 * ($urandom_range(1000, 0) / 1000.0));
+    end
+    wait_edges(50);
+    // the first forward marker comes 120 cycles after the release, well after the crossing
+    release_core(marker_edge(current_frame() + 2) - 120);
+    lane_drift_step[1] = 0.00011;
+    lane_drift_cycles[1] = 400;
+    wait_frames(4);
+    expect_read(channel_address(1, CH_LANE_ERRORS), 0, "ch1 LANE_ERRORS after lane 1 crossed a core edge at read delay 0");
+    expect_read(REG_DSK_DELAY, 'h1111, "DSK_DELAY with every marker in one cycle and lane 1 drifting");
+    check_dsk_ctrl('h10FF);
+
+    note("lane 1 rejoins at read delay 0 and drifts across the next core edge");
+    assert_lane(1);
+    wait_edges(200);
+    lane_phase[1] = (cycles + 2) * period - 0.004;
+    wait_edges(100);
+    release_lane(1, edge_count + 4);
+    lane_drift_cycles[1] = 400;
+    wait_frames(3);
+    expect_read(channel_address(1, CH_LANE_ERRORS), 0, "ch1 LANE_ERRORS after lane 1 rejoined at delay 0 and crossed a core edge");
+    expect_read(REG_DSK_DELAY, 'h1101, "DSK_DELAY after lane 1 rejoined one cycle later");
+    check_dsk_ctrl('h10FF);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2742,6 +2900,83 @@ module brodnica_alc_tb;
     wait_frames(4);
     check_dsk_ctrl('h10FF);
     check_lane_errors();
+    aligned_after_lane_reset();
+  endtask
+
+  // Lane reset asserted half a cycle after core edge `at_edge`, so that the core synchronizer takes it at a
+  // known edge
+  task automatic assert_lane_after(input int channel, input longint at_edge);
+    wait_until_edge(at_edge);
+    #(period / 2.0);
+    lane_rst_n[channel] = 1'b0;
+    stall_total[channel] = 0;
+    down_log[channel].push_back('{assert_edge: edge_count, release_edge: NEVER});
+  endtask
+
+  // Lane resets a few cycles ahead of a forward marker, and ahead of a STATUS or DSK_CTRL read whose check
+  // word rides in that marker slot. Lanes 3 to 1 go down 3 to 8 cycles before the marker, and lane 0 so that
+  // it stops being live just before the read. A lane that is not live must never be reported aligned,
+  // which the status word and read checks enforce; here they meet the cycles where the two bits part.
+  task automatic aligned_after_lane_reset();
+    int base;
+    int frame;
+    int tag [2];
+    int joined [2];
+    int lead [CHANNELS];
+    int address;
+    int index;
+    logic [23:0] words [$];
+    logic [27:0] word;
+    string label;
+    base = current_frame() + 3;
+    for (int round = 0; round < 2; round++) begin
+      frame = base + 5 * round;
+      wait_until_edge(marker_edge(frame - 3) + 8);
+      address = (round == 0) ? channel_address(0, CH_STATUS) : REG_DSK_CTRL;
+      tag[round] = take_tag();
+      read_packet(tag[round], address, words);
+      expect_response(tag[round]);
+      foreach (words[i]) packet_queue.push_back(words[i]);
+      words_pushed += 3;
+      for (int c = 1; c < CHANNELS; c++) lead[c] = 3 + 3 * round + (3 - c);
+      lead[0] = (round == 0) ? 0 : 2;
+      note($sformatf("lane resets %0d %0d %0d %0d cycles before the marker of frame %0d, with a read of %04h", lead[0], lead[1],
+                     lead[2], lead[3], frame, address));
+
+      // every lane aligned in the frame before
+      wait_until_edge(marker_edge(frame - 1) + LATENCY + 1);
+      for (int c = 0; c < CHANNELS; c++) begin
+        index = (frame - 1) % STATUS_KEPT;
+        if (status_frame[c][index] == frame - 1 && status_seen[c][index][1:0] != 2'b11)
+          fail($sformatf("ch%0d status word %07h in frame %0d, before its lane reset, is not live and aligned", c,
+                         status_seen[c][index], frame - 1));
+      end
+
+      for (int k = 8; k >= 0; k--) begin
+        for (int c = 0; c < CHANNELS; c++) if (lead[c] == k) assert_lane_after(c, marker_edge(frame) - k);
+      end
+      for (int c = 0; c < CHANNELS; c++) release_lane_after_marker(c, marker_edge(frame) + 16, joined[round]);
+    end
+
+    // each lane back, live from the frame after its release and aligned two frames later
+    wait_until_edge(marker_edge(joined[1] + 3) + LATENCY + 2);
+    for (int round = 0; round < 2; round++) begin
+      label = (round == 0) ? "ch0 STATUS" : "DSK_CTRL";
+      await_response(tag[round], -1, label);
+      note($sformatf("%s read %04h while its lanes went down", label, response_data[tag[round]]));
+      for (int c = 0; c < CHANNELS; c++) begin
+        for (int j = 1; j <= 3; j += 2) begin
+          index = (joined[round] + j) % STATUS_KEPT;
+          if (status_frame[c][index] != joined[round] + j) continue;
+          word = status_seen[c][index];
+          if (word[0] != 1'b1 || word[1] != (j == 3))
+            fail($sformatf("ch%0d status of frame %0d shows live %0d aligned %0d, expected 1 %0d (lane released for frame %0d)",
+                           c, joined[round] + j, word[0], word[1], j == 3, joined[round]));
+          else checks++;
+        end
+      end
+    end
+    check_dsk_ctrl('h10FF);
   endtask
 
   // ---------------------------------------------------------------------------
