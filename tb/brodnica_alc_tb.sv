@@ -3637,8 +3637,9 @@ module brodnica_alc_tb;
       expect_read(channel_address(k, CH_DET_BIN + bin), kept_bins[bin], $sformatf("ch%0d DET_BIN[%0d] with its lane clock stopped", k, bin));
       bin = DETECTOR_BINS - 1 - bin;
       expect_read(channel_address(k, CH_DET_BIN + bin), kept_bins[bin], $sformatf("ch%0d DET_BIN[%0d] with its lane clock stopped", k, bin));
+      // the buffer has been empty in every cycle since the last word, which is one run
       reg_read(channel_address(k, CH_LANE_ERRORS), data);
-      if (data == 0) fail($sformatf("ch%0d LANE_ERRORS 0 after its buffer ran empty", k));
+      if (data != 1) fail($sformatf("ch%0d LANE_ERRORS %0d after its buffer ran empty once, expected 1", k, data));
       if (k % 2 == 0) begin
         note($sformatf("lane %0d clock back, then a lane reset", k));
         lane_stopped[k] = 0;
