@@ -167,8 +167,8 @@ the scripts are the project's own checks listed in the same section.
        handle.
      - Serious
      - The read delay range is 0 to 10 (``MAX_READ_DELAY``), the read side
-       starts when one word has crossed, and the 16 entries hold the peak
-       occupancy, as derived in :doc:`specification` (Feedback path and
+       starts when two words have crossed, and the 16 entries hold the peak
+       occupancy up to the delay of 8 that the offsets need, as derived in :doc:`specification` (Feedback path and
        elastic buffer, Deskew range).
      - deskew run at offset 6 with a random clock phase per lane, so that
        lanes resolve differently

@@ -617,7 +617,7 @@ A typical start-up runs as follows.
    no packet to send. For the next 256 cycles each channel shows ``STATUS[3]``
    (clear busy).
 #. Release each ``lane_rst_nN`` once its converter delivers data. A lane is
-   live once its first word has crossed into the core clock, as
+   live once its first two words have crossed into the core clock, as
    ``DSK_CTRL[3:0]`` and each channel's ``STATUS[0]`` show.
 #. The acquisition completes at the next markers of the lanes in
    ``LANE_MASK`` (all four after reset). ``DSK_CTRL[12]`` then reads 1 and

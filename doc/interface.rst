@@ -321,8 +321,13 @@ Requests that meet on one resource
        cycles. In the same cycle the engine goes first, so a configuration
        write lands last. At the ports this gives the same result as a write one
        cycle after the update, so the two cannot be told apart from outside.
-   * - configuration write of ``GAIN_STEP`` and a loop step in one cycle
-     - The written value wins and the loop's step is lost.
+   * - configuration write of ``GAIN_STEP`` and a loop step that the loop
+       decided before the write landed
+     - The written value wins and the loop's step is lost. The next loop
+       step starts from the written value.
+   * - ``CTRL`` write that leaves automatic mode and a loop step that the
+       loop decided before the write landed
+     - The loop's step is lost.
    * - configuration write of a counter (``BAD_PACKETS``, ``LANE_ERRORS``)
        and an increment in one cycle
      - The counter becomes the written value plus one.
@@ -380,7 +385,7 @@ high the synchronizers pass the port reset straight through.
        The forward path runs on.
    * - ``lane_rst_nN`` (and ``core_rst_n``) rises before lane edge 1
      - ``fbN_iq`` is accepted from the third rising edge of ``lane_clkN``.
-       The lane becomes live once its first word has crossed, and it rejoins
+       The lane becomes live once its first two words have crossed, and it rejoins
        the deskew reference at its next marker.
 
 Each reset must be held low for at least four cycles of every clock that it
@@ -411,8 +416,11 @@ delay that puts its next marker in the reference cycle, if that delay is 0 to
 10. Otherwise it is reported out of range until the next acquisition.
 A live lane whose marker arrives outside the reference cycle is not aligned
 until it rejoins or the next acquisition runs; it is not delayed again on its
-own. The read side starts with three to four words in the buffer, so a lane
-at delay 0 keeps at least two words after one word of phase drift.
+own. The read side starts with four to five words in the buffer, one of them
+visible ahead of the reader, so a lane at delay 0 keeps a visible word after one
+word of phase drift. With lane offsets of up to 6 samples (delays of at most 8)
+the buffer never fills. At delays of 9 and 10 a drift can fill it, and a word is
+then dropped and counted in ``LANE_ERRORS``.
 
 Partition ports
 ---------------

@@ -279,14 +279,18 @@ Gray-bus spread report gives the delay and spread of every pointer at both
 corners.
 
 The occupancy budget fixes the buffer depth. The read side starts when the
-synchronized write pointer shows one word, and by then the writer has added the
-words of the two or three cycles that the pointer took to cross, about four in
-all. The deskew controller can then stall the read side for up to 10 cycles
-(``MAX_READ_DELAY``), which adds up to 10 words. A slow drift of the lane phase
-across a core edge can add one more. The peak is about 4 + 10 + 1 = 15 of the 16
-entries. Such a drift does not move a marker relative to the reference cycle,
-because the read side keeps reading one word per cycle. It changes only the
-occupancy.
+synchronized write pointer shows two words, so that one visible word stays ahead
+of the reader at every read delay. Without it a lane at delay 0 would find its
+buffer empty as soon as a drifting phase added a cycle of synchronizer latency.
+Counted as the write side sees it, with the read pointer's own crossing, the
+buffer then holds 5 + d words at read delay d. A lane edge inside a first
+stage's setup window can add one, and a slow drift of the lane phase across a
+core edge one more. Lane offsets of up to 6 samples need delays of at most 8
+(Deskew range below), so the peak is 5 + 8 + 1 + 1 = 15 of the 16 entries. The
+delays of 9 and 10 that the range allows beyond the requirement can reach 16
+with both, and the next word is then dropped and counted in ``LANE_ERRORS``.
+A drift does not move a marker relative to the reference cycle, because the
+read side keeps reading one word per cycle. It changes only the occupancy.
 
 Block top
 ---------
@@ -341,8 +345,9 @@ of up to 6 samples. The read side of each buffer starts after a pointer crossing
 that takes two or three cycles, so two lanes can differ by one more cycle. The
 reference is placed one cycle after the latest marker, to leave room for a lane
 that joins later. The largest delay that acquisition can ask for is then
-6 + 1 + 1 = 8 cycles. The range of 0 to 10 leaves two cycles of margin, and it
-fits the 4-bit ``dsk_delay`` and the occupancy budget above.
+6 + 1 + 1 = 8 cycles. The range of 0 to 10 leaves two cycles of margin for
+wider offsets and fits the 4-bit ``dsk_delay``. The occupancy budget above holds
+with phase drift up to a delay of 8.
 
 Chains
 ~~~~~~

@@ -3758,10 +3758,10 @@ module brodnica_alc_tb;
 
     // The reference model's adaptation study under these conditions (loop gain 0.25 at 50 degrees, -9 dBFS,
     // mu 0, 96 seeds), averaged over every 2.5th of updates 41 to 163 as these reads sample them, settles at
-    // |c| 38 to 64 with g divided toward zero and at 0 to 30 with g rounded to nearest. The bound of 32 lies
-    // between the two.
+    // |c| 38 to 64 with g divided toward zero and at 0 to 30 with g rounded to nearest. The limit of 32 lies
+    // between the two. It holds for this run's traffic and is not a bound of the design.
     if (magnitude > 32.0)
-      fail($sformatf("ch1 mean coefficient %0.1f behind a linear amplifier at -9 dBFS, the model's bound is 32",
+      fail($sformatf("ch1 mean coefficient %0.1f behind a linear amplifier at -9 dBFS, at most 32 on this traffic",
                      magnitude));
     if (updates < 100) fail($sformatf("ch1 got %0d updates in the window, expected at least 100", updates));
   endtask
