@@ -61,7 +61,7 @@ def read_table(path):
             table["limits"][fields[2]] = number(fields[3], where)
         elif fields[0] == "unmeasured" and len(fields) == 4:
             raise BadInput(f"{where}: {fields[1]} {fields[2]} pointer was not measured ({fields[3]})")
-        elif fields[0] == "bit" and len(fields) == 8:
+        elif fields[0] == "bit" and len(fields) == 9:
             copy, pointer, bit = fields[1], fields[2], fields[3]
             if not bit.isdigit() or int(bit) not in BITS:
                 raise BadInput(f"{where}: bit '{bit}' is not one of 0 to 4")
@@ -70,9 +70,10 @@ def read_table(path):
                 raise BadInput(f"{where}: {copy} {pointer} bit {bit} appears twice")
             table["bits"][key] = {
                 "delay": number(fields[4], where),
-                "arrival": number(fields[5], where),
-                "launch": fields[6],
-                "stage": fields[7],
+                "late": number(fields[5], where),
+                "early": number(fields[6], where),
+                "launch": fields[7],
+                "stage": fields[8],
             }
         else:
             raise BadInput(f"{where}: unparsed line '{line}'")
@@ -120,13 +121,15 @@ def buses(table):
         for pointer in POINTERS:
             bits = [table["bits"][(copy, pointer, bit)] for bit in BITS]
             worst = max(bits, key=lambda entry: entry["delay"])
-            arrivals = [entry["arrival"] for entry in bits]
-            spread = max(arrivals) - min(arrivals)
+            late = [entry["late"] for entry in bits]
+            early = [entry["early"] for entry in bits]
+            spread = max(late) - min(early)
             rows.append({
                 "copy": copy,
                 "pointer": pointer,
-                "bits": len(bits),
                 "delay": worst["delay"],
+                "late": late,
+                "early": early,
                 "spread": spread,
                 "met": worst["delay"] <= DELAY_LIMIT and spread <= SPREAD_LIMIT,
             })
@@ -178,11 +181,19 @@ def document(tables, databases, command):
         "",
         f"Every pointer bit must reach its first synchronizer stage within {DELAY_LIMIT:.1f} ns of its",
         f"launch register's clock, and the bits of one pointer must arrive within {SPREAD_LIMIT:.1f} ns of",
-        "each other, at the slow and the fast corner. A bit's delay is measured from the launch",
-        "register's clock pin to the stage's D pin without clock latency. The spread is the latest",
-        "less the earliest arrival at the D pins of one pointer, with the launch registers' clock",
-        "latency. Both use late arrivals with the constraints' 5% derate. The partition is timed",
-        "alone (copy ``alone``) and as its four copies ``u_ch0`` to ``u_ch3`` in the flat block.",
+        "each other, at the slow and the fast corner. A bit's delay is measured on its max path",
+        "from the launch register's clock pin to the stage's D pin, with the late derate and",
+        "without clock latency.",
+        "",
+        "Each bit has two arrivals at the D pin, both with the launch register's clock latency. The",
+        "late arrival is the later of rise and fall on the max path with the late derate, and the",
+        "early arrival the earlier of rise and fall on the min path with the early derate (the",
+        "constraints derate by 5% either way). The spread of a pointer is its latest late arrival",
+        "less its earliest early arrival, because its bits can change at any time in that window.",
+        "These are the max- and min-delay bounds of *Sequential Circuits* (S. P. Mohanty, Digital",
+        "CMOS VLSI Design), sections \"Max-Delay: Flip-Flops\", \"Min-Delay: Flip-Flops\" and",
+        "\"Skew: Flip-Flops\", taken between the bits of one pointer. The partition is timed alone",
+        "(copy ``alone``) and as its four copies ``u_ch0`` to ``u_ch3`` in the flat block.",
         "",
     ]
     every = [row for rows in results.values() for row in rows]
@@ -201,16 +212,27 @@ def document(tables, databases, command):
             [
                 POINTERS[row["pointer"]],
                 f"``{row['copy']}``",
-                str(row["bits"]),
                 f"{row['delay']:.3f}",
+                f"{max(row['late']):.3f}",
+                f"{min(row['early']):.3f}",
                 f"{row['spread']:.3f}",
                 f"{DELAY_LIMIT:.1f} / {SPREAD_LIMIT:.1f}",
                 "PASS" if row["met"] else "**FAIL**",
             ]
             for row in results[corner]
         ]
-        header = ["Bus", "Copy", "Bits", "Worst delay (ns)", "Spread (ns)", "Limit (ns)", "Result"]
-        lines += list_table(header, rows, [18, 12, 8, 18, 14, 16, 14])
+        header = ["Bus", "Copy", "Worst delay (ns)", "Latest late (ns)", "Earliest early (ns)", "Spread (ns)",
+                  "Limit (ns)", "Result"]
+        lines += list_table(header, rows, [16, 10, 14, 14, 14, 12, 12, 10])
+
+        lines += [f"Arrivals of every bit at the {corner} corner, in ns:", ""]
+        rows = [
+            [POINTERS[row["pointer"]], f"``{row['copy']}``", kind, *(f"{value:.3f}" for value in row[kind])]
+            for row in results[corner]
+            for kind in ("late", "early")
+        ]
+        header = ["Bus", "Copy", "Arrival", *(f"Bit {bit}" for bit in BITS)]
+        lines += list_table(header, rows, [18, 12, 10, 12, 12, 12, 12, 12])
 
     source = f"commit ``{commit}``"
     if changed_count:

@@ -104,7 +104,7 @@ $(TIMING_BUILD)/tests/%.spef: $(TIMING_BUILD)/tests/%.odb
 	$(call estimate_spef,$<,$@)
 
 .PHONY: flat-timing clock-insertion gray-bus check-outline test-timing-scripts \
-  test-flat-timing test-clock-insertion test-gray-bus test-check-outline test-spef-ground-coupling
+  test-flat-timing test-clock-insertion test-gray-bus test-gray-bus-early test-check-outline test-spef-ground-coupling
 
 # Reference registers of the top's port budgets for the views comparison
 # The budgets count from the mean clock arrival at the level's registers. Sign-off times the
@@ -206,12 +206,15 @@ $(GRAY_RUN)/%.tsv: $(TIMING_PARTITION_NETLIST) $(TIMING_TOP_NETLIST) $(TIMING_SP
 gray-report: $(GRAY_TABLES)
 	$(gray_report) --output doc/gray_buses.rst $^
 
-# The report must mark a late bit as a failure, and refuse a table with a bit missing
+# The report must mark a late bit and an early bit as failures, and refuse a table with a
+# bit missing
 GRAY_CASES = $(TIMING_TESTS)/gray_report
-test-gray-report: $(GRAY_TABLES) tests/cases/gray_late_bit.tcl tests/cases/gray_missing_bit.sed
+test-gray-report: $(GRAY_TABLES) tests/cases/gray_late_bit.tcl tests/cases/gray_early_bit.tcl \
+    tests/cases/gray_missing_bit.sed
 	rm -rf $(GRAY_CASES)
-	mkdir -p $(GRAY_CASES)/late_bit $(GRAY_CASES)/missing_bit
+	mkdir -p $(GRAY_CASES)/late_bit $(GRAY_CASES)/early_bit $(GRAY_CASES)/missing_bit
 	cp $(GRAY_TABLES) $(GRAY_CASES)/late_bit
+	cp $(GRAY_TABLES) $(GRAY_CASES)/early_bit
 	cp $(GRAY_TABLES) $(GRAY_CASES)/missing_bit
 	BAD_INPUT=$(GRAY_RUN)/brodnica_alc.fast.tsv BAD_OUTPUT=$(GRAY_CASES)/late_bit/brodnica_alc.fast.tsv \
 	  tclsh tests/cases/gray_late_bit.tcl
@@ -222,7 +225,15 @@ test-gray-report: $(GRAY_TABLES) tests/cases/gray_late_bit.tcl tests/cases/gray_
 	  cat $(GRAY_CASES)/late_bit.log; \
 	  if [ $$status -ne 1 ]; then echo "gray_report gave $$status on a bit 1.2 ns late, not 1"; exit 1; fi
 	grep '^gray_report: FAIL u_ch2 write fast' $(GRAY_CASES)/late_bit.log
-	grep -A5 -F -e '- ``u_ch2``' $(GRAY_CASES)/late_bit.rst | grep -F '**FAIL**'
+	grep -A6 -F -e '- ``u_ch2``' $(GRAY_CASES)/late_bit.rst | grep -F '**FAIL**'
+	BAD_INPUT=$(GRAY_RUN)/alc_channel.slow.tsv BAD_OUTPUT=$(GRAY_CASES)/early_bit/alc_channel.slow.tsv \
+	  tclsh tests/cases/gray_early_bit.tcl
+	status=0; $(gray_report) --output $(GRAY_CASES)/early_bit.rst $(GRAY_CASES)/early_bit/*.tsv \
+	  > $(GRAY_CASES)/early_bit.log 2>&1 || status=$$?; \
+	  cat $(GRAY_CASES)/early_bit.log; \
+	  if [ $$status -ne 1 ]; then echo "gray_report gave $$status on an early arrival 1.2 ns before the latest, not 1"; exit 1; fi
+	grep '^gray_report: FAIL alone write slow: worst bit [0-5]\.[0-9]* ns, spread 1\.200 ns$$' $(GRAY_CASES)/early_bit.log
+	grep -A6 -F -e '- ``alone``' $(GRAY_CASES)/early_bit.rst | grep -F '**FAIL**'
 	status=0; $(gray_report) --output $(GRAY_CASES)/missing_bit.rst $(GRAY_CASES)/missing_bit/*.tsv \
 	  > $(GRAY_CASES)/missing_bit.log 2>&1 || status=$$?; \
 	  cat $(GRAY_CASES)/missing_bit.log; \
@@ -302,8 +313,8 @@ check-outline: $(TIMING_PARTITION_ODB) $(TIMING_TOP_ODB)
 # Every script must fail on its bad case, and for the expected reason
 TIMING_TESTS := $(TIMING_BUILD)/tests
 test_inputs = $(call view_inputs,slow) PARASITICS="estimated from placement where the bad case changed a database"
-test-timing-scripts: test-flat-timing test-clock-insertion test-gray-bus test-check-outline test-compare-views \
-  test-spef-ground-coupling
+test-timing-scripts: test-flat-timing test-clock-insertion test-gray-bus test-gray-bus-early test-check-outline \
+  test-compare-views test-spef-ground-coupling
 
 test-flat-timing: $(TIMING_PARTITION_NETLIST) $(TIMING_TOP_NETLIST) $(TIMING_SPEF_FILES) \
     $(TIMING_TESTS)/shared_clock_tap.v $(TIMING_TESTS)/shared_clock_tap.spef
@@ -358,6 +369,19 @@ test-gray-bus: $(TIMING_TESTS)/gray_delay_cell.v $(TIMING_TESTS)/gray_delay_cell
 	fi
 	grep '^FAIL alone write' $(TIMING_TESTS)/gray_bus.log
 
+# The late arrivals of the bad case must stay within the spread limit, so that the failure
+# comes from the early side alone
+test-gray-bus-early: $(TIMING_TESTS)/gray_fast_min_path.v $(TIMING_TESTS)/gray_fast_min_path.spef
+	status=0; env $(test_inputs) GRAY_LEVEL=alc_channel PARTITION_NETLIST=$(TIMING_TESTS)/gray_fast_min_path.v \
+	  PARTITION_SPEF=$(TIMING_TESTS)/gray_fast_min_path.spef TIMING_CORNER=slow \
+	  $(sta_session) scripts/gray_bus.tcl > $(TIMING_TESTS)/gray_bus_early.log 2>&1 || status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "gray_bus gave $$status on a write pointer bit with a direct min path, not 1"; exit 1; fi
+	grep '^FAIL alone write slow: worst bit [0-5]\.[0-9]* ns (limit 6.0), spread ' $(TIMING_TESTS)/gray_bus_early.log
+	awk '$$1 == "alone" && $$2 == "write" && $$3 ~ /^[0-4]$$/ { \
+	    if (!n || $$5 > latest) latest = $$5; if (!n || $$5 < earliest) earliest = $$5; n++ } \
+	  END { printf "late arrivals of the write pointer within %.3f ns\n", latest - earliest; exit !(n == 5 && latest - earliest <= 1.0) }' \
+	  $(TIMING_TESTS)/gray_bus_early.log
+
 test-check-outline: $(TIMING_TESTS)/narrow_channel.odb
 	if OUTLINE_LEVEL=brodnica_alc OUTLINE_ODB=$< $(openroad_session) scripts/check_outline.tcl \
 	    > $(TIMING_TESTS)/check_outline.log 2>&1; then \
@@ -381,6 +405,10 @@ $(TIMING_TESTS)/scan_clock_open.odb: $(TIMING_TOP_ODB) tests/cases/scan_clock_op
 $(TIMING_TESTS)/gray_delay_cell.odb: $(TIMING_PARTITION_ODB) tests/cases/gray_delay_cell.tcl
 	@mkdir -p $(@D)
 	BAD_INPUT=$< BAD_OUTPUT=$@ $(openroad_session) tests/cases/gray_delay_cell.tcl > $@.log 2>&1
+
+$(TIMING_TESTS)/gray_fast_min_path.odb: $(TIMING_PARTITION_ODB) tests/cases/gray_fast_min_path.tcl
+	@mkdir -p $(@D)
+	BAD_INPUT=$< BAD_OUTPUT=$@ $(openroad_session) tests/cases/gray_fast_min_path.tcl > $@.log 2>&1
 
 $(TIMING_TESTS)/narrow_channel.odb: $(TIMING_TOP_ODB) tests/cases/narrow_channel.tcl
 	@mkdir -p $(@D)

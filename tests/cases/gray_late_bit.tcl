@@ -1,6 +1,6 @@
-# A Gray-bus table in which bit 3 of u_ch2's write pointer arrives 1.2 ns after the
-# pointer's latest other bit, for the report to mark as a failure. Reads BAD_INPUT,
-# writes BAD_OUTPUT.
+# A Gray-bus table in which bit 3 of u_ch2's write pointer has its late arrival 1.2 ns
+# after the latest late arrival of the pointer's other bits, for the report to mark as a
+# failure. Reads BAD_INPUT, writes BAD_OUTPUT.
 set input [open $::env(BAD_INPUT)]
 set lines [split [string trimright [read $input] \n] \n]
 close $input
@@ -31,4 +31,4 @@ foreach line $lines {
   puts $output [expr {[split $line \t] eq $target ? [join $late \t] : $line}]
 }
 close $output
-puts "u_ch2 write bit 3 moved from [lindex $target 5] ns to [format %.4f $arrival] ns"
+puts "u_ch2 write bit 3 late arrival moved from [lindex $target 5] ns to [format %.4f $arrival] ns"
