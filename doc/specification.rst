@@ -263,7 +263,11 @@ can select it.
 The Gray-bus budget follows from the same picture. Each pointer bit must reach
 its first synchronizer stage within 6.0 ns of its launch register's clock pin,
 with clock latency ignored, and the bits of one pointer must arrive within
-1.0 ns of each other, at both corners. Consecutive pointer values leave their
+1.0 ns of each other, at both corners. That spread is taken from the earliest
+early arrival of any bit (minimum path, early derate) to the latest late
+arrival (maximum path, late derate), with the launch registers' clock latency,
+as [Sequential]_ takes the skew between two paths (sections "Min-Delay:
+Flip-Flops" and "Skew: Flip-Flops"). Consecutive pointer values leave their
 register one lane period apart, that is 7.5 ns, or 7.25 ns after uncertainty.
 With a spread of at most 1.0 ns, one change has settled everywhere at least
 6.25 ns before the next can arrive, so a sampling edge sees at most one bit in
