@@ -103,21 +103,18 @@ repair_design -cap_margin 20 -verbose
 # A pin swap or a new buffer changes a net whose extracted parasitics are then dropped, and
 # the repair judges it without wire: at the top a pin swap read 0.12 ns of gain that the
 # routed layout did not give.
-# A net can reach a session with a stored global route that no longer joins all of its pins
-# after an earlier session's changes, and the setup repair then stops on it (RSZ-0074, seen
-# on the partition's second func session). The global routes of every net are then built
-# again and the repair runs once more. A session that does not meet it is unchanged.
+# On the partition's second func session the setup repair stopped in its rebuffering, which
+# could not build a tree from a net's global route (RSZ-0074), and routing every net
+# globally again did not clear it. The repair then runs once more without buffer moves, as
+# the top's always does. A session that does not meet the error is unchanged.
 if {$mode eq "func"} {
   set setup_repair [list repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose {*}$::env(ECO_SETUP_MOVES)]
   if {[catch $setup_repair message]} {
     if {![string match *RSZ-0074* $message]} {
       error $message
     }
-    utl::warn FLW 915 "ECO $mode: setup repair stopped on a stale global route ($message), every net routed globally again"
-    global_route -end_incremental
-    global_route
-    global_route -start_incremental
-    {*}$setup_repair
+    utl::warn FLW 915 "ECO $mode: setup repair stopped in rebuffering ($message), repaired again without buffer moves"
+    {*}$setup_repair -skip_buffering
   }
 }
 repair_timing -hold -hold_margin $hold_margin -verbose
