@@ -54,3 +54,5 @@ date,level,what,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 2026-12-25,alc_channel,power RTL (17ac558) with release 1.3's flow; development build,final,-0.243,-0.94,0.006,,,,signoff --only power slack clocks electrical: 40.35 mW; setup and capacitance missed (ECO buffer judged without wire)
 2026-12-25,alc_channel,power RTL and smaller clock trees; first layout,final,-0.093,-0.74,0.050,,,508070,whole run SIGNOFF FAIL (slack; clocks slew 158 ps; fanout 16 on three gated roots); 36.27 mW
 2026-12-25,alc_channel,flow fixes: fanout split; buffers over 0.15 ns upsized; budgets re-read; second func ECO session,final,0.040,0.00,0.038,,,,signoff --only power slack clocks electrical ir: all pass; 36.24 mW; IR 0.095%
+2026-12-26,alc_channel,RTL mends; third func ECO session repaired again without buffer moves after RSZ-0074,final,-0.056,-0.07,0.026,,,,whole run stopped in its DRC; slack FAIL at ch_id[0] to u_regs/lane_errors[14]; 36.16 mW; own core_clk sinks 2.009 to 2.880 ns at slow
+2026-12-26,brodnica_alc,on the partition's final views,final,0.204,0.00,0.063,,,,whole run passes slack; LVS stopped at the partition; block core clock skew 0.892 ns at slow (limit 0.7)

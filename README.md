@@ -12,105 +12,76 @@ partition (`alc_channel`) and ten SRAMs.
 
 <img src="doc/figures/brodnica_alc-assembled.png" width="300" alt="brodnica_alc assembled from its final GDS: the top's strip and snapshot banks along the north edge, the four alc_channel partitions below with their logic and SRAMs">
 
-*`brodnica_alc` from its final GDS (`make picture-assembled`), 1,859.52 x 3,811.5 um: the top's logic and the two snapshot banks along the north edge, and the four `alc_channel` partitions with their own layouts, each with its delay line and coefficient table SRAMs along its south edge. The routed partition alone is in `doc/figures/alc_channel-routed.png`.*
+*`brodnica_alc` from its final GDS (`make picture-assembled`, layout of `43639b9`), 1,859.52 x 3,811.5 um: the top's logic and the two snapshot banks along the north edge, and the four `alc_channel` partitions with their own layouts, each with its delay line and coefficient table SRAMs along its south edge. The routed partition alone is in `doc/figures/alc_channel-routed.png`.*
 
 ## Status
 
-**Release 1.3** (`3ddea67`) is the signed-off release: SIGNOFF PASS for the
-partition, for release 1.2's top and for the top after the functional ECO that
-rounds the loop gain estimate to nearest. Its figures are in the two tables
-below, from `make signoff SIGNOFF_JOBS=12` on a clean checkout of `d281e03`
-(`runs/2026-12-25-release-1.3.rst`). That commit also holds the ECO's scripts
-and make targets named there (`make functional-eco`,
+**Release 1.3** (`3ddea67`) is the last signed-off release: SIGNOFF PASS for
+the partition, for release 1.2's top and for the top after the functional ECO
+that rounds the loop gain estimate to nearest, from `make signoff
+SIGNOFF_JOBS=12` on a clean checkout of `d281e03`. Its figures are in its run
+record (`runs/2026-12-25-release-1.3.rst`). That commit also holds the ECO's
+scripts and make targets (`make functional-eco`,
 `signoff/brodnica_alc_eco.toml`).
 
-**Toward release 1.4** the main branch is a new implementation of both levels,
-not signed off yet:
+**The main branch** carries the RTL of record: the rounding of g, the power
+changes (coefficient table reads only when its word can change, 28 clock gates
+in the partition and two at the top, `runs/2026-12-25-power-rtl.rst`) and three
+mends at the ports (`runs/2026-12-26-mends.rst`). Both levels were laid out
+again from it with the flow of `43639b9` (`make signoff SIGNOFF_JOBS=6` on a
+development build, runs stopped by hand as the record says). Neither level is
+signed off:
 
-- The RTL carries the rounding of g, and `tb/` equals the locked bench. The
-  ECO's configuration, patches and make rules have left `make signoff` and CI.
-  `make test-bench-division` shows the bench failing on release 1.2's division
-  (low-level coefficient 43.3 against at most 32).
-- Power changes measured on routed partitions
-  (`runs/2026-12-25-power.rst`): the coefficient table reads only when its
-  word can change, 28 clock gates in the partition and two more at the top
-  (`runs/2026-12-25-power-rtl.rst`), and clock trees of smaller buffers built
-  on the routed wires' RC. The partition's first layout with both drew
-  36.27 mW against release 1.3's 47.84 mW and the goal of 43.0 mW, but missed
-  setup by 0.093 ns, fanout on three clock nets and clock slew on seven pins.
-  The flow was fixed for each. Rebuilt with the fixes, the partition passes
-  sign-off's power, slack, clocks, electrical and IR checks (`--only`):
-  36.24 mW, setup +0.040 ns, hold +0.038 ns, clock slew 103 ps. Its whole run,
-  the top on the new RTL and the top's whole run are open, and the block's
-  power on the new RTL is not measured.
-- The configurations carry the power goals (partition 43.0 mW, block
-  192.6 mW) and the top's goal on the bench's low-level coefficient.
-- `signoff/pending` lists the partition's two new control mutant survivors,
-  with why each survives; the mutants check itself passes (26 of 30, 18 of 20
-  control).
+- `alc_channel`: its whole run was stopped by hand in its DRC, after every
+  other check had finished. Setup misses by 0.056 ns on one path at the slow
+  corner (`ch_id[0]` to `u_regs/lane_errors[14]`, a budgeted input that the
+  top ties). Every other finished check passed, and DRC was run again alone.
+- `brodnica_alc`: its whole run (`signoff run -j 8`, not recorded) passes
+  timing in every mode and corner, but its LVS stops at the partition, which
+  has no passing run of its own, and its power counts no partition power.
+- Own checks: the core clock's skew is 0.892 ns at the slow corner against
+  0.7 ns. The clock gates' trees are not balanced against the free tree inside
+  the partition (`runs/2026-12-26-mends.rst`, Clock trees). Flat timing, the
+  Gray buses, the views against flat, the outline, the scan flush and the
+  reset check pass.
+- The hand-off views were not written from this layout.
 
-| ECO'd top, release 1.3 | Limit or goal | Measured | Run |
-|---|---|---|---|
-| Mean coefficient behind a linear amplifier at -9 dBFS, on the bench's traffic (loop gain 0.25 at 50 degrees, mu 0, complex Gaussian, updates 41 to 163 from c = 0) | at most 32, the result on that traffic, not a bound of the design | 13.4; 43.3 on release 1.2's RTL | ECO whole run; `make test-patched-bench` |
-| Cells added by the ECO | at most 450 | 417 (247 removed, none moved) | ECO whole run, `frozen` |
-| Routed setup / hold, all corners and modes | no negative slack | +0.084 ns (func, slow, at `gain_*_q`) / +0.094 ns (fast) | ECO whole run |
-| Static IR drop | 1.5% | 0.72% (8.66 mV) | ECO whole run |
-| Power, workload | | 214.1 mW | ECO whole run |
-| Coverage; mutants | 90%; 26 of 30, 14 of 20 control | 99.72% lines, 99.56% branches; 26 of 30, 19 of 20 | ECO whole run |
-| Bench's twelve runs together | plan 40 s | 22.9 s, the adaptation run with its low-level part | ECO whole run, Verilator wall times |
-| Core clock insertion and skew | 5.1 ns, 0.7 ns | 4.014 ns, 0.431 ns at slow; 1.714 ns, 0.152 ns at fast | `make clock-insertion` |
-| Lane clock insertion and skew | 2.0 ns, 0.5 ns | 1.18 ns, 0.05 ns at slow; 0.46 ns, 0.02 ns at fast | `make clock-insertion` |
-| `scan_clk` insertion and skew (shift) | none | 4.885 ns, 1.265 ns at slow; 1.989 ns, 0.517 ns at fast | `make clock-insertion` |
-| `scan_clk` offset, partition registers' mean less the top's | none | -0.051 to -0.010 ns at slow, -0.100 to -0.078 ns at fast | `make clock-insertion` |
-| Flat timing, func, both corners | no negative slack | setup +0.076 ns (slow), hold +0.094 ns (fast) | `make flat-timing` |
-| Flat timing, shift, both corners | no negative slack | hold +0.211 ns (slow), +0.055 ns (fast) | `make flat-timing` |
-| Nets across partition boundaries, flat, transition and capacitance | the kit's and the constraints' limits | 1,330 nets within, worst transition slack +1.565 ns and capacitance slack +0.151 pF (slow) | `make flat-timing` |
-| Views against flat, each port group, both modes, three corners | optimistic 30 ps, pessimistic 200 ps | -0.007 to +0.015 ns in func, -0.002 to +0.008 ns in shift, all 145 rows within | `make compare-views` |
-| Gray-bus path and spread, both corners | 6.0 ns, 1.0 ns | worst bit 2.39 ns, spread 0.59 ns (slow); 0.99 ns, 0.25 ns (fast) | `make gray-report`, `doc/gray_buses.rst` |
-| Scan chains flushed | every chain | 20 of 20 block chains, 4 of 4 partition chains | `make scan-flush-LEVEL` |
-| Control outputs known after reset (Icarus) | none unknown | 9 of 9 known | `make reset-xcheck` |
-| Block Liberty clock arcs against flat insertion | 20 ps | within 7 ps for `core_clk`, 16 ps for the lane clocks, 14 ps for `scan_clk`, at all three corners | hand-off `clock_arcs` |
-| Block timed on the hand-off's files, both modes, slow and fast | no negative slack | func setup +0.084 ns, hold +0.094 ns; shift hold at the partition pins +0.346 ns (slow), +0.407 ns (fast) | hand-off `timing` |
-| Hand-off SDC read without the sign-off library | every clock and budget found | 4 of 4 files | hand-off `sdc_alone` |
-| Hand-off checks | every check passes | 20 of 20 | `make handoff` |
+The figures in the table come from that layout, each from the run named in its
+row (`runs/2026-12-26-mends.rst`).
 
-The reference model (`model/`) describes one division for g, to nearest.
-
-**RTL freeze** is declared. After release 1.3 the RTL took the ECO's rounding and
-the power changes, each with its reason from the power breakdown and a design
-review (DR16 to DR19).
-
-The table below gives the partition's and release 1.2's top's figures from
-their whole runs in the release 1.3 run (`signoff run signoff/LEVEL.toml -j 12
---record`), and the outline checks. In release 1.3 the own checks read the
-ECO'd top, in the table above; release 1.2's top's own figures are in its run
-record (`runs/2026-12-24-release-1.2.rst`).
-
-| Target | Limit | Measured | Run |
+| Target | Limit or goal | Measured | Run |
 |---|---|---|---|
 | Throughput, samples per channel per cycle | at least 1.0 | 1.0 | bench `workload` |
 | Forward latency, port to port | at most 12 cycles | 11 cycles | bench `workload` |
-| Coverage of the block bench | 90% of lines and branches | 99.7% lines, 99.4% branches | top whole run |
-| Mutants caught, block | 26 of 30, 14 of 20 control | 26 of 30, 19 of 20 | top whole run |
-| Coverage, partition scope (`dut.u_ch0`) | 90% of lines and branches | 99.7% lines, 99.5% branches | partition whole run |
-| Mutants caught, partition scope (`dut.u_ch0`) | 26 of 30 | 26 of 30, 20 of 20 control | partition whole run |
-| Routed setup / hold, `alc_channel`, all corners and modes | no negative slack | +0.051 ns (func, slow) / +0.041 ns (shift, fast) | partition whole run |
-| Routed setup / hold, `brodnica_alc`, all corners and modes | no negative slack | +0.297 ns (func, slow) / +0.094 ns (fast) | top whole run |
-| Electrical, both levels | within the limits | passes | both whole runs |
-| DRC, LVS, antenna, routing rules, `alc_channel` | clean | clean (DRC 0 markers, with the extra rules) | partition whole run |
-| DRC, LVS, antenna, routing rules, `brodnica_alc` | clean | clean (DRC 0 markers, with the extra rules; the partitions checked as black boxes that passed in their own run) | top whole run |
-| Static IR drop, `alc_channel` | 1.5% | 0.089% (1.07 mV) | partition whole run |
-| Static IR drop, `brodnica_alc` | 1.5% | 0.71% (8.5 mV), at a partition output buffer in the strip; 0.38% in release 1.1 | top whole run |
-| Power, `alc_channel`, workload | | 47.8 mW | partition whole run |
-| Power, `brodnica_alc`, workload | | 214.1 mW, with each partition at its own run's 47.84 mW | top whole run |
-| Gate-level simulation, both levels | every run passes | passes | both whole runs |
-| Partition outline | at most 1,460,000 um2 | 1,800 x 811 um, 1,459,800 um2 | `signoff run` goal `die_area_um2` |
-| Block outline | at most 7,090,000 um2 | 1,859.52 x 3,811.5 um, 7,087,600 um2 | `signoff run` goal `die_area_um2` |
-| Partition utilization (cells and SRAMs over the core) | 52% | 51.1% | `make check-outline` |
+| Mean coefficient behind a linear amplifier at -9 dBFS, on the bench's traffic (loop gain 0.25 at 50 degrees, mu 0, complex Gaussian, updates 41 to 163 from c = 0) | at most 32, the result on that traffic, not a bound of the design | 13.4; 43.3 on a copy with release 1.2's division | top's run, bench `adaptation`; `make test-bench-division` |
+| Routed setup / hold, `alc_channel`, all corners and modes | no negative slack | **-0.056 ns** (func, slow, `ch_id[0]` to `u_regs/lane_errors[14]`) / +0.026 ns (shift, fast) | partition's run, `slack` |
+| Routed setup / hold, `brodnica_alc`, all corners and modes | no negative slack | +0.204 ns (func, slow) / +0.063 ns (fast) | top's run, `slack` |
+| Flat timing, both modes, both corners | no negative slack | func setup +0.037 ns (slow), hold +0.056 ns (fast); shift hold +0.056 ns (fast) | `make flat-timing` |
+| Nets across partition boundaries, flat | the kit's and the constraints' limits | 1,329 nets within, worst transition slack +1.506 ns and capacitance slack +0.178 pF (slow) | `make flat-timing` |
+| Core clock insertion and skew | 5.1 ns, 0.7 ns | 4.492 ns, **0.892 ns** at slow; 2.815 ns, 0.547 ns at typ; 1.875 ns, 0.365 ns at fast | `make clock-insertion` |
+| Lane clock insertion and skew | 2.0 ns, 0.5 ns | 1.553 ns, 0.229 ns at slow; 0.608 ns, 0.084 ns at fast | `make clock-insertion` |
+| `scan_clk` insertion and skew (shift) | none | 5.512 ns, 1.682 ns at slow; 2.200 ns, 0.628 ns at fast | `make clock-insertion` |
+| `scan_clk` offset, partition registers' mean less the top's | none | -0.122 to -0.076 ns at slow, -0.098 to -0.074 ns at fast | `make clock-insertion` |
+| Views against flat, each port group, both modes, three corners | optimistic 30 ps, pessimistic 200 ps | -0.006 to +0.015 ns, all 146 rows within | `make compare-views` |
+| Gray-bus delay and spread (earliest early to latest late arrival), both corners | 6.0 ns, 1.0 ns | worst bit 2.449 ns, spread 0.552 ns (slow); 1.010 ns, 0.232 ns (fast) | `make gray-report`, `doc/gray_buses.rst` |
+| Static IR drop, `alc_channel` | 1.5% | VDD 0.07%, VSS 0.06% | partition's run, `ir` |
+| Static IR drop, `brodnica_alc` | 1.5% | VDD 0.31%, VSS 0.10%, without the partitions' currents | top's run, `ir` |
+| Power, `alc_channel`, workload, typical corner | goal 43.0 mW | 36.16 mW | partition's run, `power` instance table |
+| Power, block, workload, typical corner | goal 192.6 mW | 162.1 mW: the top's own 17.41 mW and four partitions at 36.16 mW, summed from the two runs' tables, not a sign-off figure | both runs, `power` instance tables |
+| DRC, LVS, antenna, routing rules, `alc_channel` | clean | LVS, antenna and routing pass; DRC not finished (the whole run's was stopped, and a run of its own was still going at this commit) | partition's run; `--only drc` |
+| LVS, `brodnica_alc` | clean | **stopped**: the partition has no passing run to stand for it | top's run, `lvs` |
+| Gate-level simulation, coverage, mutants | every run passes; 90%; 26 of 30, 14 of 20 control | pass at both levels, with the top's mutants not finished at this commit; the figures were not written, since neither run reached its summary | both runs |
+| Partition utilization (cells and SRAMs over the core) | 52% | 50.1% | `make check-outline` |
 | Top channels | at most 30 um | 29.40 to 29.84 um | `make check-outline` |
-| Bench's twelve runs together | plan 40 s | 19.7 s in the partition's run, 18.8 s in the top's | whole runs, Verilator wall times |
-| Partition logic cells | plan 18,000; limit 54,000 | 29,704 | sign-off `size` |
-| Top logic cells | plan 12,000; limit 36,000 | 20,113 | `runs/synthesis_size.rst` |
+| Scan chains flushed | every chain | 20 of 20 block chains, 4 of 4 partition chains | `make scan-flush-LEVEL` |
+| Control outputs known after reset (Icarus) | none unknown | 9 of 9 known | `make reset-xcheck` |
+| Bench's twelve runs together | plan 40 s | 97 s in the partition's run, 103 s in the top's, on a loaded machine | both runs, Verilator wall times |
+
+The reference model (`model/`) describes one division for g, to nearest.
+
+**RTL freeze** is declared. After release 1.3 the RTL took the ECO's rounding,
+the power changes, each with its reason from the power breakdown and a design
+review (DR16 to DR19), and the three mends.
 
 ### Closed
 
@@ -218,16 +189,40 @@ record (`runs/2026-12-24-release-1.2.rst`).
 - Four flow causes of the first changed layout's misses: port budgets picked
   before the parasitics, ECO buffers judged without wire, gated trees over the
   fanout limit and a gated tree's last stage over the clock slew limit.
+- Three faults seen at the block's ports, mended at their causes, each with a
+  bench test that fails on the RTL before the mend
+  (`runs/2026-12-26-mends.rst`): a `GAIN_STEP` write (or a `CTRL` write out of
+  automatic mode) against a loop step decided before it, the elastic buffer's
+  reader at read delay 0 under phase drift (now one visible word ahead at every
+  delay), and aligned reported while a lane is not live. The clock_loss run
+  checks one `LANE_ERRORS` count for one run of empty reads.
+- The Gray-bus spread from the earliest early to the latest late arrival of a
+  pointer's bits, with a bad case where only the early side is over the limit.
 
 ### Open
 
-- Release 1.4: the partition with the flow fixes, the top on its views, both
-  whole runs with the power goals, the own checks and the hand-off, and the
-  clean run.
-- The block's power on the new RTL is not measured; the integration notes
-  still give release 1.3's power and clock trees.
-- The spine's balance on medians replaces release 1.2's third delay buffer;
-  its effect on the skew is not measured yet.
+- Sign-off of both levels on the RTL of record. The next layout needs the
+  partition's clock gates balanced against its free tree (a trial at the
+  clock tree stage put the partition's core clock sinks within 0.25 ns, with
+  30 buffers, where this layout has 0.87 ns), and the partition's setup miss
+  repaired: the ECO's fallback repair after RSZ-0074 kept pin swaps, which it
+  judges without wire. Then both whole runs, the own checks, the hand-off
+  and the integration notes' figures from them, and the clean run of
+  release 1.4.
+- The ECO stage's fallback for RSZ-0074 (a setup repair that stops in
+  rebuffering on a net's global route) repairs again without buffer moves;
+  routing every net globally again did not clear the error. Its cause in the
+  tool is not known.
+- The bench test of a `GAIN_STEP` write against the loop's compare finds the
+  compare cycle from two pipeline constants of this RTL, which the
+  specification does not fix. A change to either pipeline must be followed
+  in the bench.
+- At read delays of 9 and 10, which lane offsets beyond the requirement's 6
+  samples need, a lane edge in a synchronizer's setup window and one word of
+  phase drift can fill the elastic buffer and drop a word.
+- `signoff/pending` names the partition's two control survivors at the lines
+  of the RTL before the mends (now `alc_channel_regs.sv` line 398), and the
+  `underflow_q` survivor that it lists is now caught by the clock_loss run.
 - A mutant that removed the coefficient register's refresh once a frame
   would survive, since the locked bench injects no upset.
 - The new clock gates repeat one pattern in each unit (a `started` register
@@ -253,9 +248,8 @@ record (`runs/2026-12-24-release-1.2.rst`).
   extraction, but what that session changes is judged only by sign-off. The
   top's setup repair there only resizes cells.
 - The bench's run time depends on the load beside it: 22.9 s on the ECO'd top
-  in release 1.3 and 42.3 s on the development build under a heavier load,
-  against the plan's 40 s. Release 1.2's runs took 30.0 s and 31.1 s. With the
-  new clock gates the partition's whole run read 61 s on a loaded machine.
+  in release 1.3, and 97 s and 103 s in this layout's runs on a loaded machine,
+  against the plan's 40 s. The new tests added about 15,000 cycles.
 - Four mutants survive at each scope's draw. At the partition's, three are
   registers without a reset that load from reset registers while their
   domain's reset synchronizer still holds them, and `backlog_change[4]` stuck
