@@ -135,10 +135,14 @@ arrival (minimum path, early derate, both transitions) to the latest late
 arrival (maximum path, late derate, both transitions). The minimum paths need
 the constraints' hold exceptions on the first stages lifted inside the check's
 own session, which reads arrivals only. A case with a direct minimum path
-beside a delayed bit fails the new check with a spread of 2.338 ns while its
-late arrivals lie within 0.591 ns, and the old check passed it. The early and
-late derates also apply to the clock path that the bits' launch registers
-share, and the check keeps that part in the spread.
+beside a delayed bit, built on an earlier routed partition, failed the new
+check with a spread of 2.338 ns while its late arrivals lay within 0.591 ns,
+and the old check passed it. On this layout's partition ``make test-gray-bus
+test-gray-bus-early test-gray-report`` passes: the case fails the check with a
+spread of 2.335 ns and late arrivals within 0.265 ns, and the report fails on
+an early arrival moved 1.2 ns before the latest late one. The early and late
+derates also apply to the clock path that the bits' launch registers share,
+and the check keeps that part in the spread.
 
 Layout of the partition
 -----------------------
