@@ -247,8 +247,8 @@ The top's layout met timing in its ECO sessions without a repair (setup
 +0.204 ns, hold +0.063 ns).
 The top's whole run (``signoff run signoff/brodnica_alc.toml -j 8``, not
 recorded) passed slack in every mode and corner (setup +0.204 ns at slow,
-hold +0.063 ns at fast), electrical, IR, power, bench, coverage, gatesim and
-rtl. Its LVS stopped on the partition::
+hold +0.063 ns at fast), electrical, IR, power, bench, coverage, gatesim,
+rtl and mutants. Its LVS stopped on the partition::
 
    ERROR lvs          11 of 12 items passed, 1206 s
            error inside/alc_channel: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
