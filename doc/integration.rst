@@ -17,29 +17,10 @@ and beside the partitions carry the port buffers, the clock spine and the
 chain hops. The ports and registers are specified in :doc:`interface`, and the
 derivation of the floorplan and of the budgets in :doc:`specification`.
 
-The figures in these notes come from release 1.2, ``make signoff`` from a
-clean checkout of ``cb65105`` (run record "Release 1.2: shift mode timed
-across the partition boundary"), read from the final databases of both levels
-or measured on them by the project's checks and by the whole sign-off runs.
-The partition's layout is the one of release 1.0 (``make signoff`` from a
-clean checkout of ``c270af1``) and release 1.1, and the partition's own
-figures come from those builds where a section says so. The top was laid out
-again for release 1.2 with the scan clock spine and the buffers at the
-partition outputs. Each figure names the target or run that gave it.
-
-The top that ``make handoff`` delivers is built from the RTL, whose adaptation
-engine rounds its loop gain estimate to nearest (:doc:`datapath`, Adaptation
-engine). That build is release 1.4 (Releases below). It has not been measured
-yet, so no figure in these notes comes from it. Release 1.3 carried the same
-function as a functional ECO of release 1.2's routed top, which changed 417
-cells in the engine and no port, pin, outline or placed cell, and it was
-signed off and checked from a clean checkout (run record "Release 1.3").
-Where release 1.3's figures differ from release 1.2's, the section says so.
-Its func setup slack was +0.084 ns at the slow corner (release 1.2:
-+0.297 ns), its core clock insertion and skew 4.014 and 0.431 ns at slow, and
-its VDD drop 0.72%. The ECO's routing rewired some of the top's clock nets,
-which moved the top's registers 6 to 8 ps later and left the partitions'
-registers where they were.
+The figures in these notes come from the layout of both levels from commit
+``43639b9``, ``make signoff``. They are read from the final databases of both
+levels, or measured on them by the whole sign-off run of each level and by the
+project's own checks. Each figure names the target or run that gave it.
 
 Outline
 -------
@@ -79,7 +60,9 @@ corner, read from the top's final database.
      - 29.40 to 840.40
      - channel 3
 
-The channels between and beside the partitions are 29.40 to 29.84 um wide
+The channels between and beside the partitions are 29.40 to 29.84 um wide,
+against the specification's 30 um, and the partition's 35,154 standard cells
+and two SRAMs fill 50.1% of its 1,779.84 x 786.24 um core, against 52%
 (``make check-outline``). Inside a partition both SRAMs lie along the south
 edge with their pins facing north, the delay line in the west and the
 coefficient table in the east.
@@ -196,10 +179,11 @@ TopMetal1 and TopMetal2, with Metal5 straps over the snapshot banks.
 
 The partition's abstract blocks Metal1 to TopMetal1 over its whole outline and
 leaves TopMetal2 to the level above, where the top's supply straps cross it.
-The block's abstract (``make handoff-views`` on the release build) blocks
-Metal1 to TopMetal2 over its whole outline apart from a strip 2.795 um high
-along the south edge, which it leaves open. The chip can therefore route nothing over the
-block, and its wires reach the block's pins only at the edges.
+The block's abstract (``make handoff``) blocks Metal1 to TopMetal2 over its
+whole outline apart from a strip along the south edge, which it leaves open.
+The hand-off of this layout is not written, so the height of that strip is not
+given here. The chip can therefore route nothing over the block, and its wires
+reach the block's pins only at the edges.
 
 Power
 -----
@@ -251,19 +235,27 @@ comes on top.
      - Run
    * - ``alc_channel``
      - 1.5%
-     - VDD 0.09% (1.07 mV), VSS 0.08% (0.92 mV)
+     - VDD 0.07% (0.85 mV), VSS 0.06% (0.76 mV)
      - partition's whole sign-off run
    * - ``brodnica_alc``
      - 1.5%
-     - VDD 0.71% (8.5 mV), VSS 0.13% (1.5 mV)
+     - VDD 0.31% (3.72 mV), VSS 0.10% (1.19 mV), the top's own current only
      - top's whole sign-off run
 
-Both levels are well inside their shares, and even added at one point the
-partition's drop and the top's drop come to 0.80% against the block's 3%.
-The top's worst VDD drop lies at a buffer of a partition output in the strip
-(``partition_out_buffer_4``). During the workload run of the testbench the
-partition's sign-off run gives 47.8 mW in each partition, and the top's run
-gives 214.1 mW for the block.
+The top's power check counts each partition copy only at what the
+partition's Liberty view states (the run's own note), and that view carries no
+power, so the top's run gives its drop for the top's own current alone
+(17.4 mW). The current of the four partitions is not in it, so the top's
+figures are low, and the drop of the block as a whole is not measured. The
+top's worst VDD drop lies at the core clock mux at the south edge of the strip
+(``u_core_clock_mux/u_mux``).
+
+During the workload run of the testbench the power check of the partition's
+whole sign-off run gives 36.2 mW for each partition copy (the sum of its
+per-instance figures), and the top's run gives 17.4 mW for the top's own logic
+with the partitions at zero. No run gives a figure for the whole block. Four
+partitions and the top's own logic add up to about 162 mW, which is a sum of
+the two runs' figures and not a measurement.
 
 Clocks
 ------
@@ -298,20 +290,22 @@ Clock latency
 
 The core clock runs from its north pin along a spine of equal branches down the
 west channel to a tap beside each partition's clock pin. The partitions' trees
-start there. The top's own sinks are delayed until their middle meets the middle
-of the partitions' sinks at the slow corner, as the clock tree stage estimates
-them. Each lane clock is a short tree from its east pin into the partition of
-its channel.
+start there. At the top, the registers behind each clock gate are delayed at the
+gate's clock input until their median arrival meets the median of the free
+registers, and the top's own tree is then delayed at the clock mux until the
+middle of its sinks meets the middle of the partitions' sinks at the slow
+corner, as the clock tree stage estimates them. Each lane clock is a short tree
+from its east pin into the partition of its channel.
 
 The figures below are late rising arrivals from the block pin with the
 constraints' 5% derate, at every flop and SRAM clock pin (``make
 clock-insertion``). The target reads each level's final database extracted
-at the corner of the session, as sign-off does. The slow corner is 1.08 V and 125 C, the fast
-corner 1.32 V and -40 C. The lane rows span all four lanes, and their skew is
-that within one lane. ``scan_clk`` is measured in shift mode, where it clocks
-every flop of both levels. The target also prints early and late, rising and
-falling arrivals for each clock, at the typical corner too, which the
-block's clock-tree arcs are checked against (Hand-off views).
+at the corner of the session, as sign-off does. The slow corner is 1.08 V and
+125 C, the fast corner 1.32 V and -40 C. The lane rows span all four lanes, and
+their skew is that within one lane. ``scan_clk`` is measured in shift mode,
+where it clocks every flop of both levels. The target also prints early and
+late, rising and falling arrivals for each clock, at the typical corner too,
+which the block's clock-tree arcs are checked against (Hand-off views).
 
 .. list-table:: Clock arrival from the block pins (ns)
    :header-rows: 1
@@ -323,20 +317,28 @@ block's clock-tree arcs are checked against (Hand-off views).
      - Sinks
      - Limits
    * - ``core_clk``
-     - 3.583 to 4.006 (0.422)
-     - 1.562 to 1.708 (0.147)
-     - 13,550, of which 2,710 in the top and 2,710 in each partition
+     - 3.600 to 4.492 (0.892)
+     - 1.511 to 1.875 (0.365)
+     - 13,616, of which 2,712 in the top and 2,726 in each partition
      - 5.1, skew 0.7
    * - ``lane_clk0`` to ``lane_clk3``
-     - 1.128 to 1.177 (0.047)
-     - 0.444 to 0.464 (0.019)
+     - 1.321 to 1.553 (0.229)
+     - 0.523 to 0.608 (0.084)
      - 449 each
      - 2.0, skew 0.5
    * - ``scan_clk``, shift mode
-     - 3.617 to 4.882 (1.265)
-     - 1.470 to 1.987 (0.517)
-     - 15,346, of which 2,710 in the top and 3,159 in each partition
+     - 3.830 to 5.512 (1.682)
+     - 1.571 to 2.200 (0.628)
+     - 15,412, of which 2,712 in the top and 3,175 in each partition
      - none
+
+The core clock's skew at the slow corner, 0.892 ns, is over the
+specification's 0.7 ns, and the slow session of ``make clock-insertion``
+fails on it (``FAIL core_clk slow``). Every other session is within its
+limits, the core clock at the typical corner included (2.268 to 2.815 ns,
+skew 0.547 ns). The top's whole sign-off run also finds the clock slew at 3 of
+the top's 2,710 register clock pins over its 150 ps limit at the typical
+corner, in both modes (182.1 ps at ``u_config/started``).
 
 .. list-table:: Parts of the core and lane trees (ns)
    :header-rows: 1
@@ -346,108 +348,99 @@ block's clock-tree arcs are checked against (Hand-off views).
      - Slow
      - Fast
    * - top's own sinks, from ``core_clk``
-     - 3.750 to 4.006
-     - 1.612 to 1.708
+     - 3.705 to 4.198
+     - 1.522 to 1.709
    * - partitions' sinks, from ``core_clk``
-     - 3.583 to 3.836
-     - 1.562 to 1.680
+     - 3.600 to 4.492
+     - 1.511 to 1.875
    * - inside a partition, from its ``core_clk`` pin
-     - 1.973 to 2.218 (middle 2.096)
-     - 0.855 to 0.961 (middle 0.908)
+     - 2.009 to 2.880 (middle 2.445)
+     - 0.809 to 1.160 (middle 0.984)
    * - inside a partition, from its ``lane_clk`` pin
-     - 0.844 to 0.890 (middle 0.867)
-     - 0.358 to 0.377 (middle 0.368)
+     - 1.117 to 1.346 (middle 1.231)
+     - 0.462 to 0.545 (middle 0.504)
    * - block pin to partition pin, core clock
-     - 1.61 (``u_ch0``) to 1.62 (``u_ch1``)
-     - 0.71 to 0.72
+     - 1.59 (``u_ch3``) to 1.61 (``u_ch0``)
+     - 0.70 to 0.72
    * - block pin to partition pin, lane clock
-     - 0.28 to 0.29
-     - 0.09
+     - 0.20 to 0.21
+     - 0.06
 
 The partition's internal latency comes from its final views
 (``alc_channel_slow_latency.tcl`` and ``alc_channel_fast_latency.tcl``, the
 files that the top's spine was balanced against). These were written on each
 corner's own SPEF, with 1.12 (slow) and 0.88 (fast) times the nominal
 capacitance, as are the block figures, and like them they carry the 5% late
-derate. The last two rows are the differences between the block's and the
-partition's figures, so they hold the top's part of the tree. After routing,
-the middle of the top's own sinks lies 0.17 ns after the middle of the
-partitions' sinks at the slow corner (3.878 against 3.710 ns), and 0.04 ns
-after it at the fast corner. At the slow corner that offset and half of each
-spread make up the skew, 0.168 + (0.256 + 0.253) / 2 = 0.422 ns. The
-clock tree stage's estimate had put the two middles 0.048 ns apart.
+derate. They count every flop and SRAM clock pin that the clock reaches, 2,726
+for ``core_clk`` and 449 for ``lane_clk``. The last two rows are the
+differences between the block's and the partition's figures, so they hold the
+top's part of the tree. After routing, the middle of the partitions' sinks
+lies 0.09 ns after the middle of the top's own sinks at the slow corner
+(4.046 against 3.952 ns), and 0.08 ns after it at the fast corner. The top's
+own sinks lie inside the range of the partitions' sinks at both corners, so the
+block's skew is that of the partitions. The partition's own tree spreads its
+core sinks over 0.870 ns at the slow corner, from ``u_subband/low_low2[13]``
+(earliest) to ``u_regs/up_cap_ref[23]`` (latest), and the four copies' taps
+differ by 0.022 ns. The partition's tree alone is therefore over the block's
+skew limit. Its gated groups arrive early, because the tree builder balances
+nothing across a clock gate (run record "Mends at the ports and the layout of
+both levels").
 
-Release 1.1 read 0.345 ns here. The rise comes from a third delay buffer ahead
-of the adaptation engine's clock gate (``spine_gate_delay_0_2``, a
-``sg13g2_buf_4`` of 0.136 ns), which delays 2,056 of the top's 2,710 core clock
-sinks. The spine's loop balances the gated sinks against the free ones on the
-middle of the earliest and the latest arrival, and three gated registers
-(``u_adapt/corr_pp3_q[8]``, ``mem1_q[17]`` and ``corr_lo_q[3]``) lie 0.13 to
-0.15 ns ahead of the rest of their group. After two buffers that middle read
-0.091 ns early against the loop's 0.06 ns, so a third went in, although the
-median of the gated group was only about 0.04 ns early. Sink by sink against
-release 1.1, the gated registers arrive 0.171 ns later (median) and the free
-ones 0.014 ns later, and the latest sink is now a gated one
-(``u_adapt/divisor_q[15]``, 4.006 ns). With that buffer bypassed in a timing
-session of the released layout, the skew reads 0.343 ns. The clock tree
-stage's estimate of the spine also differs from the extracted one: it counts
-2.49 ohm/um of clock wire where extraction gives about 0.63 on the Metal2
-spine, which makes the partitions' side 0.344 ns and the top's side 0.218 ns
-earlier after extraction, and turns the estimate's 0.048 ns into 0.168 ns.
-The ``scan_clk`` spine, the partition output buffers and detours were ruled out.
-The core spine's nets couple 0.233 pF to the scan spine, and the partitions'
-middle moved by only 0.010 ns. The routed clock nets are no longer than their
-global routes, and the clock mux output moved by 0.005 ns. Release 1.3 kept
-this clock tree, and the finding is still open.
+In the top's clock tree stage, on placement parasitics at the slow corner, the
+adaptation engine's 2,056 gated registers take three delay buffers ahead of
+their gate, which bring their median to 3.531 ns against 3.503 ns for the 293
+free registers. The gated groups of the configuration unit (215 registers,
+median 3.499 ns) and of the deskew controller (148 registers, median 3.459 ns)
+lie within 0.06 ns of the free median and take none. Three delay buffers ahead
+of the clock mux then leave the middle of the top's sinks 0.034 ns from the
+middle of the partitions' sinks (``spine:`` lines of the top's clock tree stage
+log).
 
 ``scan_clk`` runs from its north pin along a spine of its own, laid as the
 core clock's 5 um north of it, to the partitions' ``scan_clk`` pins, and from
 the same root to the clock mux's scan input, where the clock tree stage adds
 delay buffers until the mean arrival of the top's own registers meets the mean
 arrival of the partitions' registers at the slow corner (:doc:`specification`,
-Clock trees). The shift budgets count from a register nearest the mean of the
-top's registers, and the partition's own shift budgets from the mean of its
+Clock trees). In this layout it takes 11 buffers, which leave the two means
+0.007 ns apart on placement parasitics (``scan clock:`` lines of the same log).
+The shift budgets count from a register nearest the mean of the top's
+registers, and the partition's own shift budgets from the mean of its
 registers, so the two means must meet. The table gives the offset of each
-partition copy's mean from the top's mean (``make clock-insertion``, shift
-sessions, ``offset`` lines). Release 1.1 had no scan clock spine.
+partition copy's mean from the top's mean after routing (``make
+clock-insertion``, shift sessions, ``offset`` lines).
 
 .. list-table:: ``scan_clk`` offset, partition registers' mean less the top's (ns)
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 25 25 25 25
 
-   * - Build
-     - Slow, ``u_ch0``
+   * - Slow, ``u_ch0``
      - Slow, ``u_ch3``
      - Fast, ``u_ch0``
      - Fast, ``u_ch3``
-   * - release 1.1
-     - +0.273
-     - +0.726
-     - +0.005
-     - +0.221
-   * - release 1.2
-     - -0.005
-     - -0.038
-     - -0.077
-     - -0.093
+   * - -0.076
+     - -0.122
+     - -0.074
+     - -0.098
 
 The forward and DAC budgets do not count from the block pin. The project's
 constraints call ``at_mean_arrival core_clk``, which turns each budget into one
 against the clock at a reference register, the one whose clock arrives nearest
-the mean arrival of the loaded layout. The hand-off SDC names that register
-(``u_adapt/moment_pp3_q[3]`` for the block's ``core_clk`` and ``scan_clk``
-budgets), chosen on the final layout with all three corners loaded, where it
-lies nearest the mean at every corner. The top's whole run, one corner a
-session, takes ``u_adapt/corr_a_q[13]`` at the slow corner and
-``u_adapt/corr_row1_q[5]`` at the fast corner, whose clock comes close to the mean of the top's registers, 3.94 ns (slow) and 1.68 ns (fast) after
-the edge at ``core_clk`` (``make clock-insertion``, ``offset`` lines). For example, a forward input with 3.0 ns of input delay must
-settle at the block pin no more than 3.0 ns after the edge reaches that
-register, which is about 6.9 ns after the edge at the block pin at the slow
-corner. The register is chosen again on every layout.
+the mean arrival of the loaded layout. The hand-off SDC names that register,
+chosen on the final layout with all three corners loaded, where it lies
+nearest the mean at every corner. The hand-off of this layout is not written,
+so that register is not given here. The top's whole sign-off run, one corner a
+session, takes ``u_adapt/source_q[14]`` at the slow corner and
+``u_adapt/s_4_q[36]`` at the fast corner, whose clock arrives 3.839 ns (slow)
+and 1.564 ns (fast) after the edge at ``core_clk`` (``reference`` lines of
+the run's timing tables). For example, a forward input with 3.0 ns of input
+delay must settle at the block pin no more than 3.0 ns after the edge reaches
+that register, which is about 6.8 ns after the edge at the block pin at the
+slow corner. The register is chosen again on every layout.
 
 The chip's tree must therefore treat the block's ``core_clk`` pin as a sink
-that needs the clock about 3.9 ns (slow) and 1.7 ns (fast) early, so that the router's and the DAC interface's registers see the edge
-together with the block's reference register. Any skew left between them counts against the
+that needs the clock about 3.8 ns (slow) and 1.6 ns (fast) early, so that the
+router's and the DAC interface's registers see the edge together with the
+block's reference register. Any skew left between them counts against the
 budgets. A router register clocked s ns before the reference gives its forward
 path s ns more for setup and s ns less for hold, and a DAC interface register
 clocked s ns early does the opposite on the outputs. The lane clocks need no such
@@ -536,9 +529,9 @@ budget only so that every endpoint is timed.
 
 Flat timing of the whole hierarchy against these budgets, with the partition's
 netlist and parasitics in every copy and each budget counted from the
-reference register that the top's whole run takes at that corner, gave the
+reference register that the top's whole run takes at that corner, gives the
 worst slacks below at the partition pins that the block ports reach, in
-functional mode (``make compare-views``, flat side, release 1.1 run).
+functional mode (``make compare-views``, flat side).
 
 .. list-table:: Worst port slack in flat timing (ns)
    :header-rows: 1
@@ -550,20 +543,20 @@ functional mode (``make compare-views``, flat side, release 1.1 run).
      - Setup, fast
      - Hold, fast
    * - ``fwd*`` in
-     - 1.466
-     - 0.667
-     - 3.195
-     - 0.436
+     - 1.717
+     - 0.423
+     - 3.356
+     - 0.308
    * - ``fb*`` in
-     - 2.909
-     - 0.414
-     - 3.394
-     - 0.515
+     - 2.894
+     - 0.311
+     - 3.331
+     - 0.468
    * - ``dac*`` out
-     - 1.677
-     - 1.065
-     - 2.959
-     - 0.149
+     - 1.238
+     - 1.369
+     - 2.761
+     - 0.280
 
 Resets
 ------
@@ -692,7 +685,7 @@ ends on a first stage.
      - Shift clock path
    * - 4c, 4c+1, 4c+2 (c = 0 to 3)
      - core
-     - 902
+     - 907, 907 and 908
      - ``u_chc`` core tree
    * - 4c+3
      - lane c
@@ -700,13 +693,14 @@ ends on a first stage.
      - ``u_chc`` lane tree
    * - 16 to 19
      - core (top)
-     - 677
+     - 677, 678, 677 and 678
      - top's core tree
 
 The lengths come from ``make scan-flush-brodnica_alc`` on the final netlists,
-which shifted a pattern through all 20 chains at once (and through the
-partition's four alone in ``make scan-flush-alc_channel``). A full load takes
-902 shift cycles, about 36 us at 25 MHz.
+which shifted a pattern through all 20 chains at once, 15,394 flops in all
+(and through the partition's four alone, 3,171 flops, in ``make
+scan-flush-alc_channel``). Both pass. A full load takes 908 shift cycles,
+about 36 us at 25 MHz.
 
 For shift, ``scan_mode`` and ``scan_en`` are held at 1, which puts
 ``scan_clk`` on every flop, opens the clock gates and passes the reset ports
@@ -784,8 +778,10 @@ the result of each check on the views.
    * - report
      - ``reports/gray_buses.rst``
      - The Gray-bus spread report at both corners (:doc:`gray_buses`).
-       The longest pointer bit takes 2.387 ns against 6.0 ns and the largest
-       spread is 0.592 ns against 1.0 ns (``make gray-report``).
+       Every one of the 20 pointers is within its limits. The longest
+       pointer bit takes 2.449 ns against 6.0 ns, and the largest spread,
+       from the earliest early to the latest late arrival, is 0.552 ns
+       against 1.0 ns (``make gray-report``).
 
 Each check of the hand-off writes its log to ``checks/``, and ``make
 test-handoff`` shows each one failing on its bad case. ``clock_arcs`` holds
@@ -796,13 +792,8 @@ exception, case analysis and derate of the project's constraints there.
 ``timing`` times the block in each mode at the slow and fast corners on the
 hand-off's own netlist, SPEF, SDC and Liberty, as the chip reads them, and
 fails on a negative slack or on a partition input that its mode leaves
-untimed. On release 1.1's files it failed in shift mode, with partition
-inputs untimed on the functional Liberty, and with a hold miss of 0.271 ns at
-``u_ch3/fwd_iq[0]`` at the slow corner on that release's shift Liberty.
-On the release 1.2 hand-off every session passes: func setup +0.297 ns and
-hold +0.328 ns (slow), +0.094 ns hold (fast); shift hold +0.328 ns (slow) and
-+0.094 ns (fast), of which the worst at a partition pin is +0.334 ns and
-+0.401 ns, both at ``u_ch1/fwd_iq[0]``.
+untimed. The hand-off of this layout is not written, so none of these checks
+has a result for it.
 
 Known limits
 ------------
@@ -813,9 +804,9 @@ Views against flat timing
    partition ports, in both modes at the slow, typical and fast corners, both
    sides on each corner's own parasitics and with the budgets counted from
    the same reference registers. It fails a row whose views read optimistic
-   by more than 30 ps or pessimistic by more than 200 ps. Every row passes
-   (release 1.2 run, figures below). The table gives the range of views less
-   flat over the port groups, so a positive figure is optimistic.
+   by more than 30 ps or pessimistic by more than 200 ps. Every one of the
+   146 rows passes. The table gives the range of views less flat over the
+   port groups, so a positive figure is optimistic.
 
    .. list-table:: Views less flat (ns)
       :header-rows: 1
@@ -827,28 +818,28 @@ Views against flat timing
         - Hold
       * - func
         - slow
-        - -0.005 to +0.015 (11 paths)
-        - -0.007 to +0.010 (11 paths)
+        - -0.006 to +0.015 (11 paths)
+        - -0.005 to +0.010 (11 paths)
       * - func
         - typ
-        - -0.007 to +0.015 (11 paths)
-        - -0.006 to +0.009 (11 paths)
+        - -0.005 to +0.013 (11 paths)
+        - -0.004 to +0.006 (12 paths)
       * - func
         - fast
-        - -0.005 to +0.012 (11 paths)
+        - -0.004 to +0.012 (11 paths)
         - -0.003 to +0.007 (12 paths)
       * - shift
         - slow
-        - -0.001 to +0.008 (13 paths)
-        - -0.001 to +0.006 (13 paths)
+        - -0.002 to +0.010 (13 paths)
+        - 0.000 to +0.006 (13 paths)
       * - shift
         - typ
-        - +0.001 to +0.006 (13 paths)
-        - -0.002 to +0.003 (13 paths)
+        - +0.001 to +0.007 (13 paths)
+        - -0.002 to +0.002 (13 paths)
       * - shift
         - fast
-        - 0.000 to +0.006 (13 paths)
-        - -0.002 to +0.003 (13 paths)
+        - -0.001 to +0.005 (13 paths)
+        - -0.002 to +0.004 (13 paths)
 
 Clock pin load at the tap
    The partition view's ``core_clk`` pin carries the capacitance at which the
@@ -860,7 +851,9 @@ Clock pin load at the tap
    check of the tap buffer reads less load. Flat timing checks transition and
    capacitance on every net across a partition boundary, the clock nets
    included, against the kit's Liberty and the constraints' limits, and
-   passes at both corners (``make flat-timing``, ``BOUNDARY`` lines).
+   passes in both modes at both corners on all 1,329 such nets (``make
+   flat-timing``, ``BOUNDARY`` lines). The table gives the largest
+   transition over the four copies.
 
    .. list-table:: ``core_clk`` transition at the partition, rise / fall (ns)
       :header-rows: 1
@@ -870,23 +863,24 @@ Clock pin load at the tap
         - Slow
         - Fast
       * - flat timing, at the clock mux input (``make flat-timing``)
-        - 0.185 / 0.180
-        - 0.120 / 0.118
+        - 0.151 / 0.146
+        - 0.096 / 0.094
       * - the top alone on the views, at the pin (``make compare-views``)
-        - 0.074 / 0.067
-        - 0.027 / 0.025
+        - 0.067 / 0.060
+        - 0.024 / 0.022
 
 Parasitics
    The hand-off gives one SPEF a corner, extracted with the kit's rules and
    scaled for the slow and fast corners. The scaling covers the capacitance
    alone, because the kit has one extraction rule set. The project's flat
    timing, clock insertion, Gray-bus and view comparison targets extract both
-   levels in the same way and read each corner's own file. The timer left
+   levels in the same way and read each corner's own file. The timer leaves
    out the coupling capacitance of a partition's part of a net that crosses
-   the partition's boundary (0.0120 against 0.0184 pF of wire on the hop from
-   ``u_ch2/dn_out_data[25]``), so those targets read the partition's file with
+   the partition's boundary, so those targets read the partition's file with
    each coupling capacitance grounded at its own net, as the timer does with
-   the file alone.
+   the file alone. The partition's file holds 524,958 coupling capacitances,
+   94.7 pF in all at the slow corner (``spef_ground_coupling`` line of the
+   own checks).
 
 Adaptation at low levels
    With a linear amplifier the coefficient settles away from zero, by an
@@ -934,10 +928,11 @@ Adaptation at low levels
    bound of the design. Other traffic of the same statistics gives other
    results: the bench's run with seeds 1 to 9 read 2.4 to 23.7, and the
    model's test of these conditions gives 5.7 to 18.2 over eight seeds (run
-   record "Mends at the ports and the layout of both levels"). Release
-   1.3's whole run read 13.4 (run record "Release 1.3"). ``make test-bench-division`` runs the bench on a copy of
-   the RTL that divides g toward zero, where the adaptation run must fail.
-   Release 1.3's check of that kind read 43.3 on release 1.2's RTL.
+   record "Mends at the ports and the layout of both levels"). The bench in
+   the top's whole sign-off run reads 13.4. ``make test-bench-division`` runs
+   the bench on a copy of the RTL that divides g toward zero, where the
+   adaptation run must fail. On this commit's RTL that copy fails five of the
+   bench's twelve runs, and its adaptation run reads 43.3.
 
 Constant-envelope traffic
    Traffic of constant envelope cannot be adapted, because its cubic term
@@ -965,9 +960,8 @@ Requests that look alike at the ports
 Releases
 --------
 
-Release 1.4 is built from the RTL of record. The table gives how each
-release divides the adaptation engine's loop gain estimate g. All three
-divide e toward zero.
+The table gives how each release divides the adaptation engine's loop gain
+estimate g. Every release divides e toward zero.
 
 .. list-table::
    :header-rows: 1
@@ -976,6 +970,12 @@ divide e toward zero.
    * - Release
      - Division of g
      - Made by
+   * - 1.0 (``c270af1``)
+     - toward zero
+     - the RTL
+   * - 1.1 (``72b2d97``)
+     - toward zero
+     - the RTL
    * - 1.2 (``cb65105``)
      - toward zero
      - the RTL
@@ -989,12 +989,31 @@ divide e toward zero.
 Status
 ------
 
-Both levels are signed off. The partition's whole sign-off run and the top's
-say SIGNOFF PASS, the top's ``levels`` item included (``make signoff`` from a
-clean checkout of ``72b2d97``, release 1.1). The partition's worst setup is +0.051 ns and
-hold +0.041 ns, and it catches 26 of 30 mutants at its own scope. The top,
-built on the views described here, has a worst setup of +0.318 ns and hold of
-+0.109 ns. Flat timing passes in both modes at both corners, and so does the
-view comparison and all 17 hand-off checks, in the same run. The README
-(Status) gives the current
-status and the listed limits.
+This layout is not signed off.
+
+The partition's whole sign-off run was stopped in its DRC check, so it has no
+verdict, and its DRC and the checks that follow it (levels, goals, faults and
+record) have no result. Its slack check fails on functional setup at the slow
+corner, with -0.056 ns from ``ch_id[0]`` to ``u_regs/lane_errors[14]``, where
+2 of 6,463 endpoints miss by 0.073 ns in all. Every other check of that run
+passes. The partition's worst hold is +0.026 ns (shift, fast), and it catches
+26 of 30 mutants and 19 of 20 control mutants at its own scope.
+
+The top's whole sign-off run (not recorded), on the partition views described
+here, has no verdict in these notes, because its DRC and the project checks at
+the end of the run had not reported. Its slack check passes, with a worst
+setup of +0.204 ns (func, slow) and hold of +0.063 ns (fast, both modes), and
+so do its bench, power and IR checks. It catches 27 of 30 mutants and 20 of 20
+control mutants. Its clocks check fails on clock slew at the typical corner,
+182.1 ps against 150 ps at ``u_config/started`` (3 of 2,710 clock pins over,
+in both modes). Its LVS check ends in an error, because no passing run of the
+partition shows that the partition's layout is clean (``inside/alc_channel``).
+
+Of the project's own checks, flat timing passes in both modes at both
+corners, with a worst setup of +0.037 ns (func, slow) and hold of +0.056 ns
+(fast, both modes). The view comparison, the Gray-bus report, both scan
+flushes, the reset check, the outline check and the check of the bench
+against the old division pass as well. ``make clock-insertion`` fails on the
+core clock's skew at the slow corner, 0.892 ns against 0.7 ns (Clock
+latency). The hand-off is not written for this layout. The README (Status)
+gives the listed limits.

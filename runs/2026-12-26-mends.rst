@@ -248,7 +248,14 @@ The top's layout met timing in its ECO sessions without a repair (setup
 The top's whole run (``signoff run signoff/brodnica_alc.toml -j 8``, not
 recorded) passed slack in every mode and corner (setup +0.204 ns at slow,
 hold +0.063 ns at fast), electrical, IR, power, bench, coverage, gatesim,
-rtl and mutants. Its LVS stopped on the partition::
+rtl and mutants. Its clocks check failed on clock slew at the typical corner
+in both modes, on three pins of a gated tree that the clock stage's upsizing
+(every tree buffer over 0.15 ns of slow-corner slew) did not reach::
+
+   FAIL  clocks       8 of 10 items passed, 443 s
+           fail slew/func/typ_1p20V_25C: 182.1 ps (at most 150), u_config/started$_DFF_PN0_/CLK; 3 of 2710 pins over
+
+Its LVS stopped on the partition::
 
    ERROR lvs          11 of 12 items passed, 1206 s
            error inside/alc_channel: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first

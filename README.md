@@ -37,8 +37,10 @@ signed off:
   corner (`ch_id[0]` to `u_regs/lane_errors[14]`, a budgeted input that the
   top ties). Every other finished check passed, and DRC was run again alone.
 - `brodnica_alc`: its whole run (`signoff run -j 8`, not recorded) passes
-  timing in every mode and corner, but its LVS stops at the partition, which
-  has no passing run of its own, and its power counts no partition power.
+  slack in every mode and corner, but its clocks check fails on clock slew at
+  the typical corner (182.1 ps against 150 ps at `u_config/started`, 3 of
+  2,710 pins), its LVS stops at the partition, which has no passing run of its
+  own, and its power counts no partition power.
 - Own checks: the core clock's skew is 0.892 ns at the slow corner against
   0.7 ns. The clock gates' trees are not balanced against the free tree inside
   the partition (`runs/2026-12-26-mends.rst`, Clock trees). Flat timing, the
@@ -70,6 +72,7 @@ row (`runs/2026-12-26-mends.rst`).
 | Power, block, workload, typical corner | goal 192.6 mW | 162.1 mW: the top's own 17.41 mW and four partitions at 36.16 mW, summed from the two runs' tables, not a sign-off figure | both runs, `power` instance tables |
 | DRC, LVS, antenna, routing rules, `alc_channel` | clean | LVS, antenna and routing pass; DRC not finished (the whole run's was stopped, and a run of its own was still going at this commit) | partition's run; `--only drc` |
 | LVS, `brodnica_alc` | clean | **stopped**: the partition has no passing run to stand for it | top's run, `lvs` |
+| Clock slew, `brodnica_alc` | 150 ps | **182.1 ps** at `u_config/started` at typ, 3 of 2,710 pins | top's run, `clocks` |
 | Gate-level simulation, coverage, mutants | every run passes; 90%; 26 of 30, 14 of 20 control | pass at both levels; the figures were not written, since neither run reached its summary | both runs |
 | Partition utilization (cells and SRAMs over the core) | 52% | 50.1% | `make check-outline` |
 | Top channels | at most 30 um | 29.40 to 29.84 um | `make check-outline` |
