@@ -209,7 +209,9 @@ review (DR16 to DR19), and the three mends.
   clock tree stage put the partition's core clock sinks within 0.25 ns, with
   30 buffers, where this layout has 0.87 ns), and the partition's setup miss
   repaired: the ECO's fallback repair after RSZ-0074 kept pin swaps, which it
-  judges without wire. Then both whole runs, the own checks, the hand-off
+  judges without wire, and the top's clock slew at `u_config/started` (182.1 ps
+  at the typical corner) brought under 150 ps. Then both whole runs, the own
+  checks, the hand-off
   and the integration notes' figures from them, and the clean run of
   release 1.4.
 - The ECO stage's fallback for RSZ-0074 (a setup repair that stops in
