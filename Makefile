@@ -51,7 +51,7 @@ PLACE_FLOW = $(addprefix flow/,checks.tcl grid_check.tcl pins.tcl scan.tcl track
 place_inputs = $(PLACE_FLOW) $(filter-out $(LATE_FLOW),$(wildcard flow/$(1)/*)) \
   $(wildcard constraints/$(1).*.sdc) /opt/signoff/sdc.tcl $(if $(filter brodnica_alc,$(1)),$(VIEW_FILES))
 cts_inputs = flow/$(1)/clock.tcl flow/$(1)/test.sdc $(wildcard flow/$(1)/margins.sdc) flow/test_hold.tcl \
-  flow/clock_rc.tcl flow/clock_fanout.tcl flow/clock_leaves.tcl flow/late.mk $(wildcard flow/$(1)/spine.tcl) $(wildcard flow/$(1)/scan_clock.tcl) \
+  flow/clock_rc.tcl flow/clock_fanout.tcl flow/clock_leaves.tcl flow/clock_gates.tcl flow/late.mk $(wildcard flow/$(1)/spine.tcl) $(wildcard flow/$(1)/scan_clock.tcl) \
   $(if $(filter brodnica_alc,$(1)),$(VIEW_FILES))
 route_inputs = flow/$(1)/route.tcl $(wildcard flow/late*)
 

@@ -105,8 +105,10 @@ repair_design -cap_margin 20 -verbose
 # routed layout did not give.
 # On the partition's second func session the setup repair stopped in its rebuffering, which
 # could not build a tree from a net's global route (RSZ-0074), and routing every net
-# globally again did not clear it. The repair then runs once more without buffer moves, as
-# the top's always does. A session that does not meet the error is unchanged.
+# globally again did not clear it. The repair then runs once more with sizing alone: with
+# only buffer moves left out, its pin swaps on ch_id[0]'s cone read as met and the routed
+# layout missed setup by 0.056 ns at sign-off. A session that does not meet the error is
+# unchanged.
 if {$mode eq "func"} {
   set setup_repair [list repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose {*}$::env(ECO_SETUP_MOVES)]
   if {[catch $setup_repair message]} {
@@ -114,7 +116,7 @@ if {$mode eq "func"} {
       error $message
     }
     utl::warn FLW 915 "ECO $mode: setup repair stopped in rebuffering ($message), repaired again without buffer moves"
-    {*}$setup_repair -skip_buffering
+    {*}$setup_repair -skip_pin_swap -skip_buffering -skip_gate_cloning
   }
 }
 repair_timing -hold -hold_margin $hold_margin -verbose

@@ -85,13 +85,13 @@ foreach iterm [list $scan_mux_iterm {*}$scan_pins {*}[$scan_port_net getITerms]]
     $iterm disconnect
   }
 }
-lassign [spine_location $scan_port] scan_port_x scan_port_y
+lassign [clock_location $scan_port] scan_port_x scan_port_y
 set scan_port_y [expr {min($scan_port_y, [[$block getCoreArea] yMax] / $micron - 5.0)}]
-set scan_root_net [spine_buffer scan_spine_root_0 $::spine_master $scan_port_x $scan_port_y $scan_port_net]
+set scan_root_net [clock_buffer scan_spine_root_0 $::spine_master $scan_port_x $scan_port_y $scan_port_net]
 $scan_mux_iterm connect $scan_root_net
 puts "scan clock: [spine_prune] buffers of the flow's scan_clk net removed"
 
-set scan_taps [lmap iterm $scan_pins {lindex [spine_location $iterm] 1}]
+set scan_taps [lmap iterm $scan_pins {lindex [clock_location $iterm] 1}]
 lassign $scan_taps y0 y1 y2 y3
 set scan_root_y [expr {($y1 + $y2) / 2}]
 set scan_trunk [spine_run scan_spine_root [list $scan_port_x $scan_port_y] [list $spine_x $scan_root_y] \
@@ -110,8 +110,8 @@ foreach iterm $scan_pins pin_y $scan_taps parent [list $scan_north $scan_north $
 # early gets one more buffer at a time: ahead of the mux's scan input for the top, ahead of
 # the spine for the partitions.
 set scan_spine_iterm [[$block findInst scan_spine_root_1] findITerm A]
-lassign [spine_location $scan_mux] mux_x mux_y
-lassign [spine_location [$scan_spine_iterm getInst]] spine_root_x spine_root_y
+lassign [clock_location $scan_mux] mux_x mux_y
+lassign [clock_location [$scan_spine_iterm getInst]] spine_root_x spine_root_y
 # A round that crosses over keeps its buffer only if that leaves the two means closer.
 set delays 0
 set previous_sign 0
@@ -145,7 +145,7 @@ for {set round 0} {$round < 40} {incr round} {
   set previous_short $short
   set last_iterm [expr {$sign > 0 ? $scan_mux_iterm : $scan_spine_iterm}]
   lassign [expr {$sign > 0 ? [list $mux_x $mux_y] : [list $spine_root_x $spine_root_y]}] x y
-  spine_delay scan_delay_$delays $last_iterm $x [expr {$y - 4 * ($delays + 1)}]
+  clock_delay_input scan_delay_$delays $::delay_master $last_iterm $x [expr {$y - 4 * ($delays + 1)}]
   incr delays
 }
 puts [format "scan clock: %d delay buffers, %.3f ns between the partitions' mean and the top's" $delays $short]

@@ -16,31 +16,7 @@ set ::delay_master sg13g2_buf_4
 # Longest spine wire between two buffers, um
 set ::spine_step 450.0
 
-proc spine_um {value} {
-  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
-}
-
-proc spine_location {object} {
-  set box [$object getBBox]
-  set micron [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2 / $micron}] \
-    [expr {([$box yMin] + [$box yMax]) / 2 / $micron}]]
-}
-
-# One buffer at x, y (um) on input_net; returns its output net
-proc spine_buffer {name master_name x y input_net} {
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $master_name]
-  set inst [odb::dbInst_create $block $master $name]
-  set width [expr {[$master getWidth] / 2}]
-  $inst setLocation [expr {[spine_um $x] - $width}] [spine_um $y]
-  $inst setPlacementStatus PLACED
-  set output [odb::dbNet_create $block ${name}_clk]
-  $output setSigType CLOCK
-  [$inst findITerm A] connect $input_net
-  [$inst findITerm X] connect $output
-  return $output
-}
+source $::env(FLOW_DIR)/clock_gates.tcl
 
 # Buffers from one point to another, one leg after the other, evenly spaced at most
 # spine_step apart, the last one at the far point; returns the last output net
@@ -69,7 +45,7 @@ proc spine_run {name from to input_net {first vertical}} {
       set x $x1
       set y [expr {$y0 + $y_sign * ($along - $horizontal)}]
     }
-    set net [spine_buffer ${name}_$index $::spine_master $x $y $net]
+    set net [clock_buffer ${name}_$index $::spine_master $x $y $net]
   }
   puts [format "spine: %s, %.0f um in %d stages" $name $length $count]
   return $net
@@ -137,7 +113,7 @@ foreach inst $partitions {
   if {[$pin getNet] ne "NULL"} {
     $pin disconnect
   }
-  lappend taps [list $inst $pin [lindex [spine_location $pin] 1]]
+  lappend taps [list $inst $pin [lindex [clock_location $pin] 1]]
 }
 
 # The port feeds one buffer beside it, which drives the spine and the clock mux. The
@@ -151,9 +127,9 @@ $mux_iterm disconnect
 foreach iterm [$port_net getITerms] {
   $iterm disconnect
 }
-lassign [spine_location $port] port_x port_y
+lassign [clock_location $port] port_x port_y
 set port_y [expr {min($port_y, [[$block getCoreArea] yMax] / $micron - 5.0)}]
-set root_net [spine_buffer spine_root_0 $::spine_master $port_x $port_y $port_net]
+set root_net [clock_buffer spine_root_0 $::spine_master $port_x $port_y $port_net]
 $mux_iterm connect $root_net
 puts "spine: [spine_prune] buffers of the flow's tree on the port removed"
 
@@ -174,8 +150,7 @@ foreach tap $taps parent [list $north_net $north_net $south_net $south_net] {
   $pin connect $net
 }
 
-# Clock pins of the core clock's sinks at the top, the earliest, latest and middle arrival
-# of a group of them, and its median
+# Clock pins of the core clock's sinks at the top
 proc spine_top_sinks {} {
   set sinks {}
   foreach pin [all_registers -clock_pins] {
@@ -191,56 +166,9 @@ proc spine_top_sinks {} {
   return $sinks
 }
 
-proc spine_spread {sinks} {
-  set arrivals [lmap pin $sinks {get_property $pin arrival_max_rise}]
-  set earliest [tcl::mathfunc::min {*}$arrivals]
-  set latest [tcl::mathfunc::max {*}$arrivals]
-  return [list $earliest $latest [expr {($earliest + $latest) / 2}]]
-}
-
-proc spine_median {sinks} {
-  set arrivals [lsort -real [lmap pin $sinks {get_property $pin arrival_max_rise}]]
-  return [lindex $arrivals [expr {[llength $arrivals] / 2}]]
-}
-
-# Pins reached from a net through buffers and inverters
-proc spine_fanout {net} {
-  set sinks {}
-  set nets [list $net]
-  while {[llength $nets]} {
-    set nets [lassign $nets net]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend nets [$output getNet]
-          }
-        }
-      } else {
-        # The database escapes brackets in names, the timer does not
-        lappend sinks [string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]
-      }
-    }
-  }
-  return $sinks
-}
-
-# One more delay buffer ahead of an input pin
-proc spine_delay {name iterm x y} {
-  set net [$iterm getNet]
-  $iterm disconnect
-  $iterm connect [spine_buffer $name $::delay_master $x $y $net]
-}
-
 # The clock gate's registers and snapshot banks sat 0.4 to 0.55 ns ahead of the rest of
-# the top's tree, which the tree builder does not balance against a free branch, so the
-# gate's clock input is delayed until the two groups' medians meet. The middle of the
-# earliest and latest arrival followed three early registers of the gated group, and a
-# third delay buffer went in where the medians stood 0.04 ns apart.
+# the top's tree, so the gate's clock input is delayed until the two groups' medians meet
+# (clock_gates.tcl).
 set top_sinks [spine_top_sinks]
 set gates {}
 foreach inst [$block getInsts] {
@@ -248,63 +176,23 @@ foreach inst [$block getInsts] {
     lappend gates $inst
   }
 }
-set gated {}
-foreach gate $gates {
-  foreach name [spine_fanout [[$gate findITerm GCLK] getNet]] {
-    dict set gated $name [$gate getName]
-  }
-}
-set free {}
-foreach pin $top_sinks {
-  if {![dict exists $gated [get_full_name $pin]]} {
-    lappend free $pin
-  }
-}
-foreach gate $gates {
-  set behind {}
-  foreach pin $top_sinks {
-    set name [get_full_name $pin]
-    if {[dict exists $gated $name] && [dict get $gated $name] eq [$gate getName]} {
-      lappend behind $pin
-    }
-  }
-  if {![llength $behind]} {
-    puts "spine: WARNING no registers found behind [$gate getName]"
-    continue
-  }
-  lassign [spine_location $gate] gate_x gate_y
-  set clock_input [$gate findITerm CLK]
-  for {set count 0} {$count < 30} {incr count} {
-    estimate_parasitics -placement
-    lassign [spine_spread $behind] gate_earliest gate_latest
-    lassign [spine_spread $free] free_earliest free_latest
-    set gate_median [spine_median $behind]
-    set free_median [spine_median $free]
-    puts [format "spine: %s, %d sinks %.3f to %.3f ns (median %.3f), %d free sinks %.3f to %.3f ns (median %.3f)" \
-      [$gate getName] [llength $behind] $gate_earliest $gate_latest $gate_median [llength $free] $free_earliest \
-      $free_latest $free_median]
-    if {$free_median - $gate_median < 0.06} {
-      break
-    }
-    spine_delay spine_gate_delay_[lsearch $gates $gate]_$count $clock_input $gate_x [expr {$gate_y + 4 * ($count + 1)}]
-  }
-}
+clock_gates_balance $gates $top_sinks spine_gate_delay
 
 # The top's own tree and the partitions' sinks meet at their middles at the slow corner.
 # Whichever side is early gets one more buffer at a time: ahead of the clock mux for the
 # top's own tree, ahead of the spine for the partitions.
 source $::env(PARTITION_VIEWS)/alc_channel_slow_latency.tcl
 lassign $latency(core_clk,slow) inside_earliest inside_latest inside_middle
-lassign [spine_location $mux] mux_x mux_y
+lassign [clock_location $mux] mux_x mux_y
 set spine_iterm [[$block findInst spine_root_1] findITerm A]
-lassign [spine_location [$spine_iterm getInst]] spine_root_x spine_root_y
+lassign [clock_location [$spine_iterm getInst]] spine_root_x spine_root_y
 set delays 0
 set previous_sign 0
 for {set round 0} {$round < 60} {incr round} {
   estimate_parasitics -placement
   set pins [lmap name {u_ch0 u_ch1 u_ch2 u_ch3} {get_property [get_pins $name/core_clk] arrival_max_rise}]
   set partition_middle [expr {[tcl::mathfunc::max {*}$pins] + $inside_middle}]
-  lassign [spine_spread $top_sinks] top_earliest top_latest top_middle
+  lassign [clock_spread $top_sinks] top_earliest top_latest top_middle
   set short [expr {$partition_middle - $top_middle}]
   puts [format "spine: round %d, pins %s ns, partition sinks %.3f to %.3f, top sinks %.3f to %.3f" \
     $round [join [lmap value $pins {format %.3f $value}] " "] \
@@ -316,9 +204,9 @@ for {set round 0} {$round < 60} {incr round} {
   }
   set previous_sign $sign
   if {$sign > 0} {
-    spine_delay spine_delay_$delays $mux_iterm $mux_x [expr {$mux_y + 4 * ($delays + 1)}]
+    clock_delay_input spine_delay_$delays $::delay_master $mux_iterm $mux_x [expr {$mux_y + 4 * ($delays + 1)}]
   } else {
-    spine_delay spine_delay_$delays $spine_iterm $spine_root_x [expr {$spine_root_y - 4 * ($delays + 1)}]
+    clock_delay_input spine_delay_$delays $::delay_master $spine_iterm $spine_root_x [expr {$spine_root_y - 4 * ($delays + 1)}]
   }
   incr delays
 }
