@@ -310,3 +310,4 @@ views unless `PARTITION_STAGE=final` is given. Results go to
 | `runs/` | run table and records |
 | `scripts/` | generators, cell counter, floorplan checker, layout pictures |
 | `tests/cases/` | inputs the project's own checks are tested on |
+| `eco/` | release 1.3's functional ECO: patches, scripts, make rules and sign-off files, which run at `3ddea67` and are read by no build or CI step here (`eco/README.md`) |
