@@ -164,11 +164,27 @@ $(BUILD)/%/eco.sha: FORCE
 $(BUILD)/%/eco.done: $(BUILD)/%/route.done $(BUILD)/%/eco.sha
 	$(call eco_run,$*,shift,5_3_fillcell.odb,5_4_eco_shift.odb,5_4_eco_shift)
 	$(call eco_run,$*,func,5_4_eco_shift.odb,5_5_eco_func.odb,5_5_eco_func)
-	$(call eco_run,$*,func,5_5_eco_func.odb,5_route.odb,5_6_eco_func)
+	$(call eco_run,$*,func,5_5_eco_func.odb,5_6_eco_func.odb,5_6_eco_func)
+	touch $@
+
+# The last stage buffers a long single-load wire with a slow transition on a path that still
+# misses setup (flow/eco_last.tcl), and writes the database that the fill stage reads
+ECO_LAST_SLEW = 0.5
+$(BUILD)/%/eco_last.sha: FORCE
+	@mkdir -p $(@D)
+	@{ echo "slew $(ECO_LAST_SLEW), margin $(ECO_SETUP_MARGIN)"; sha256sum flow/eco_last.tcl flow/eco_extract.tcl; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BUILD)/%/eco_last.done: $(BUILD)/%/eco.done $(BUILD)/%/eco_last.sha
+	$(call orfs,$*) RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl ECO_INPUT=5_6_eco_func.odb ECO_STEM=5_7_eco_last \
+	  ECO_RCX_RULES=$(ECO_RCX_RULES) RUN_LOG_NAME_STEM=5_7_eco_last_extract run > /dev/null
+	$(call orfs,$*) RUN_SCRIPT=$(CURDIR)/flow/eco_last.tcl ECO_INPUT=5_6_eco_func.odb ECO_OUTPUT=5_route.odb \
+	  ECO_STEM=5_7_eco_last ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_LAST_SLEW=$(ECO_LAST_SLEW) \
+	  RUN_LOG_NAME_STEM=5_7_eco_last run > /dev/null
 	touch $@
 
 # Metal fill, the final database and report, and the GDS
-$(BUILD)/%/final.done: $(BUILD)/%/eco.done
+$(BUILD)/%/final.done: $(BUILD)/%/eco_last.done
 	$(call orfs,$*) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	touch $@
 
