@@ -178,13 +178,35 @@ $(BUILD)/%/eco_last.sha: FORCE
 $(BUILD)/%/eco_last.done: $(BUILD)/%/eco.done $(BUILD)/%/eco_last.sha
 	$(call orfs,$*) RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl ECO_INPUT=5_6_eco_func.odb ECO_STEM=5_7_eco_last \
 	  ECO_RCX_RULES=$(ECO_RCX_RULES) RUN_LOG_NAME_STEM=5_7_eco_last_extract run > /dev/null
-	$(call orfs,$*) RUN_SCRIPT=$(CURDIR)/flow/eco_last.tcl ECO_INPUT=5_6_eco_func.odb ECO_OUTPUT=5_route.odb \
+	$(call orfs,$*) RUN_SCRIPT=$(CURDIR)/flow/eco_last.tcl ECO_INPUT=5_6_eco_func.odb ECO_OUTPUT=5_7_eco_last.odb \
 	  ECO_STEM=5_7_eco_last ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_LAST_SLEW=$(ECO_LAST_SLEW) \
 	  RUN_LOG_NAME_STEM=5_7_eco_last run > /dev/null
 	touch $@
 
+# In the partition, the lane clock mux's scan input is delayed until the registers on port
+# paths meet their mean in shift mode (flow/eco_scan.tcl), and a shift session of the ECO then
+# repairs hold. The top balances its scan clock at the clock tree stage (scan_clock.tcl), so
+# its database passes through.
+ECO_SCAN_WINDOW = 0.9
+$(BUILD)/%/eco_scan.sha: FORCE
+	@mkdir -p $(@D)
+	@{ echo "window $(ECO_SCAN_WINDOW), margins $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN)"; \
+	  sha256sum flow/eco_scan.tcl flow/eco.tcl flow/eco_extract.tcl flow/clock_gates.tcl; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BUILD)/%/eco_scan.done: $(BUILD)/%/eco_last.done $(BUILD)/%/eco_scan.sha
+	$(if $(filter alc_channel,$*),$(call orfs,$*) RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl \
+	  ECO_INPUT=5_7_eco_last.odb ECO_STEM=5_8_eco_scan ECO_RCX_RULES=$(ECO_RCX_RULES) \
+	  RUN_LOG_NAME_STEM=5_8_eco_scan_extract run > /dev/null && \
+	  $(call orfs,$*) RUN_SCRIPT=$(CURDIR)/flow/eco_scan.tcl ECO_INPUT=5_7_eco_last.odb \
+	  ECO_OUTPUT=5_8_eco_scan.odb ECO_STEM=5_8_eco_scan ECO_SCAN_WINDOW=$(ECO_SCAN_WINDOW) \
+	  RUN_LOG_NAME_STEM=5_8_eco_scan run > /dev/null && \
+	  { $(call eco_run,$*,shift,5_8_eco_scan.odb,5_route.odb,5_9_eco_shift); },\
+	  cp $(call results,$*)/5_7_eco_last.odb $(call results,$*)/5_route.odb)
+	touch $@
+
 # Metal fill, the final database and report, and the GDS
-$(BUILD)/%/final.done: $(BUILD)/%/eco_last.done
+$(BUILD)/%/final.done: $(BUILD)/%/eco_scan.done
 	$(call orfs,$*) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	touch $@
 
