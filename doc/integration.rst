@@ -21,6 +21,12 @@ The figures in these notes come from the layout of both levels from commit
 ``43639b9``, ``make signoff``. They are read from the final databases of both
 levels, or measured on them by the whole sign-off run of each level and by the
 project's own checks. Each figure names the target or run that gave it.
+That layout is not the one to integrate: a later flow delays the partition's
+gated clock groups to its free registers, upsizes clock buffers until their
+slew is met, and adds two ECO stages (a buffer on one slow wire of the cubic
+datapath, and six delay buffers ahead of the lane clock mux's scan input).
+The clock latency, skew and timing figures below change with it and have not
+been renewed from it.
 
 Outline
 -------

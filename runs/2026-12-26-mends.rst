@@ -4,7 +4,9 @@ Mends at the ports and the layout of both levels
 Three faults were seen at the block's ports with legal input. Each is mended
 at its cause, and the block testbench has a test for each that fails on the
 RTL before the mend (``f43078f``) and passes after it. Both levels were then
-laid out again from the mended RTL and signed off.
+laid out twice from the mended RTL in a development build. The first layout
+missed at sign-off; the second was built with the flow changes that those
+misses called for.
 
 GAIN_STEP written against a loop step
 -------------------------------------
@@ -144,11 +146,12 @@ an early arrival moved 1.2 ns before the latest late one. The early and late
 derates also apply to the clock path that the bits' launch registers share,
 and the check keeps that part in the spread.
 
-Layout of the partition
------------------------
+First layout: the partition
+---------------------------
 
-The partition was built from synthesis on the mended RTL with the release
-flow at 8 threads. Its global route ended at -0.511 ns of setup against the
+The first layout of both levels used the flow of ``43639b9``. The partition
+was built from synthesis on the mended RTL with the release flow at 8
+threads. Its global route ended at -0.511 ns of setup against the
 repair's 0.1 ns margin (``u_cubic/cubic_q[8]``) and -0.108 ns of hold
 against 0.05 ns, and the ECO sessions on extracted parasitics then repaired
 it: the shift session to +0.050 ns of hold, and the first func session from
@@ -218,8 +221,8 @@ the two tables, 17.41 + 4 x 36.16 = 162.1 mW (goal 192.6 mW), and the top's
 IR drop (VDD 0.31%, VSS 0.10%) leaves out the partitions' currents. The
 partition's IR drop is VDD 0.07% and VSS 0.06%.
 
-Clock trees
------------
+First layout: clock trees
+-------------------------
 
 ``make clock-insertion`` fails the core clock at the slow corner: insertion
 4.492 ns against 5.1 ns, but skew 0.892 ns against 0.7 ns (typical 0.547 ns,
@@ -237,11 +240,10 @@ placed partition delayed each gate's clock input by ``sg13g2_buf_4`` stages
 until its median met the free median within 0.06 ns, as the top's spine
 already does for its own gates. Thirty buffers put every group's median
 within 2.74 to 2.86 ns and the partition's sinks at 2.650 to 2.902 ns at the
-clock tree stage (0.25 ns). That change is not in the flow, and no layout has
-been built with it.
+clock tree stage (0.25 ns). The second layout has that change in its flow.
 
-Own checks and the top
-----------------------
+First layout: own checks and the top
+------------------------------------
 
 The top's layout met timing in its ECO sessions without a repair (setup
 +0.204 ns, hold +0.063 ns).
@@ -291,11 +293,132 @@ own-checks``) read:
 
 The hand-off views were not written from this layout.
 
-Not run or not finished
------------------------
+First layout: not run or not finished
+-------------------------------------
 
 - The partition's whole run's DRC, summary and record (stopped), and the
   levels, goals and faults checks that follow them.
 - The top's mutants, DRC and the checks after them, where they had not
   finished when this record was written, and a recorded top run.
 - ``make handoff`` on this layout, and the clean run.
+
+Second layout: flow changes
+---------------------------
+
+The second layout was built in the same development build from the clock
+tree stage on (synthesis and placement were unchanged), with four changes to
+the flow, each from a miss of the first layout or of this layout's own
+sign-off runs:
+
+- ``flow/clock_gates.tcl``: after the tree is built, each clock gate's clock
+  input is delayed by ``sg13g2_buf_4`` stages until the median arrival of its
+  registers is within 0.06 ns of the free registers' median, in the partition
+  as at the top (``spine.tcl`` now calls the same procedures). In the
+  partition 34 buffers went ahead of 12 of the 28 gates; the 16 gates of the
+  elastic buffer's entries are on the lane clock and are reported as having
+  no core clock registers behind them. At the top, 4 buffers ahead of its 3
+  gates.
+- ``flow/clock_leaves.tcl`` upsizes a tree buffer in rounds until its
+  slow-corner output slew estimate is at most 0.15 ns: at the top the stage
+  that drove ``u_config/started`` had been upsized once and was still
+  estimated at 0.27 ns (0.14 pF of wire over 530 um to two registers and
+  five leaf buffers). The partition took 10 upsizes in 2 rounds and the top
+  85 in 4, none left over.
+- ``flow/eco_last.tcl``, a stage after the three ECO sessions: a path that
+  still misses setup on extracted parasitics and has a single-load net whose
+  driver's slew passes 0.5 ns gets an ``sg13g2_buf_4`` beside that driver.
+- ``flow/eco_scan.tcl``, a stage after that in the partition only: the lane
+  clock mux's scan input is delayed until the registers on port paths are
+  within 0.9 ns of their mean in shift mode, and a shift session of
+  ``flow/eco.tcl`` then repairs hold.
+
+The ECO sessions' fallback after RSZ-0074 now repairs with sizing alone
+(``-skip_pin_swap -skip_buffering -skip_gate_cloning``).
+
+Second layout: the partition
+----------------------------
+
+Clock tree stage (slow corner, placement parasitics): the gated groups moved
+from medians of 2.525 to 3.277 ns to 3.291 to 3.419 ns against the free
+registers' 3.347 ns. Global route ended at -0.58 ns of setup. The ECO
+sessions: shift, hold -0.060 ns to +0.051 ns (60 cells); first func, setup
+-1.216 ns to +0.054 ns (135 nets routed again); second func, -0.098 ns on its
+extraction, RSZ-0074 on ``u_cubic/_09833_`` (driver ``u_cubic/_19049_``), and
+-0.018 ns after the sizing fallback.
+
+A whole run on that database (``make signoff``, stopped by hand once its
+slack had been read) failed setup::
+
+   FAIL  slack        35 of 36 items passed, 654 s
+           fail setup/func/slow_1p08V_125C: -0.047035 ns (at least 0), u_cubic/power[3]$_DFF_PN0_/Q to u_cubic/cubic_q[12]$_DFF_PN0_/D; 1 of 6463 endpoints miss, by 0.04704 ns in all
+
+The path's last cell, ``u_cubic/_19760_`` (``sg13g2_xnor2_1``, the kit's
+only size), drove 70 fF of wire to the register at 0.92 ns of slew, and the
+register's setup time was 0.54 ns with it. The repair could not rebuffer on
+that path, since it stops on ``u_cubic/_09833_`` further up. Four ways round
+the error were tried on a copy of the second session's input, and none
+served: ``set_dont_touch`` on the net stopped the repair on a pin swap at one
+of its loads (ODB-0372), ``set_dont_touch`` on its driver left the error as
+it was, taking each pin off the net and putting it back within the session
+left it too, and estimating every net from the global route before the
+repair moved the error to ``ch_id[0]`` in the design repair. A fallback with
+pin swaps and cloning kept read +0.037 ns there, through five pin swaps that
+the session judges without wire, the kind that missed by 0.095 ns at
+sign-off in the first layout. ``flow/eco_last.tcl`` then read -0.047 ns on
+its own extraction, as sign-off had, and put one buffer on
+``u_cubic/_00201_``. The next whole run (stopped by hand at the same point)
+passed slack: setup +0.060 ns (func, slow, ``resp_valid`` to
+``resp_valid_q``), hold +0.046 ns (shift, fast), and ``cubic_q[12]`` at
++0.495 ns. Its clocks check failed::
+
+   FAIL  clocks       12 of 13 items passed, 1544 s
+           fail port_skew/shift/slow_1p08V_125C/scan_clk: 1.2977 ns (at most 1.2), u_lane_rx/capture_iq_q[14]$_DFF_PN0_/CLK at 2.222, mean 3.52; 25 of 580 port registers over
+
+In shift mode the scan clock reaches both trees through the clock muxes, and
+the core tree's registers, now later by the gates' delays, moved the mean
+away from the lane capture registers. ``flow/eco_scan.tcl`` traces the
+registers on port paths in the netlist and finds the same 580; on its own
+extraction with the late derate the worst was 1.491 ns from the mean, and six
+buffers ahead of the lane mux's scan input brought it to 0.845 ns (mean 3.863
+ns). The shift session after it read hold at +0.059 ns and passed the
+database through.
+
+
+Second layout: whole runs
+-------------------------
+
+The partition's whole run (``signoff run signoff/alc_channel.toml -j 6
+--record``, started by ``make signoff`` at 15:06 UTC) read, on the database
+with both ECO stages: slack PASS, setup +0.060 ns (func, slow, ``resp_valid``
+to ``resp_valid_q``) and hold +0.059 ns (fast, both modes); clocks PASS (13
+of 13, the port registers in shift mode among them); IR drop VDD 0.07% and
+VSS 0.06%; power on the workload 36.36 mW at the typical corner (the sum of
+the instance table); lock, design, size, structure, equiv, antenna,
+parasitics, electrical, corners, lvs, routing, grid, placement, bench,
+constrained, exceptions, sdc, coverage, crossings, macros, rtl and power
+PASS, and gatesim passed 24 of 24. Its mutants and DRC were still running
+when this record was written, so the run had no summary, no levels, goals or
+faults checks and no record yet.
+
+The top was laid out again on the partition's new views by the same ``make
+signoff``. At its clock tree stage 85 upsizes in 4 rounds left no tree
+buffer over 0.15 ns of estimated slew at the slow corner, 4 delay buffers
+went ahead of its 3 gates, and the spine's two middles met within 0.002 ns.
+Its global route ended at 0.00 ns of setup against the repair's margin, and
+its ECO sessions, on extracted parasitics, found nothing to repair (setup
++0.223 ns, hold +0.070 ns, no slew or capacitance miss). Its whole run, the own checks and the hand-off had not
+started at this commit; the layout pictures, the Gray-bus report and the
+integration notes' figures are those of the first layout.
+
+Bench time
+----------
+
+The twelve bench runs were timed one after the other on this machine, at a
+load of 2 to 9 beside the layout runs, each from a Verilator build with the
+sign-off's bench command and flags (``-O1``): 78.1 s for the RTL and bench of
+``1f46dc9`` (adaptation 17.2 s, coefficients 24.1 s, lanes 7.9 s), 79.0 s
+for ``f43078f``, before the mends, and 53.8 s for release 1.3's RTL and bench
+(``3ddea67``, without its ECO patches; adaptation 4.4 s over 78,131 cycles
+against 217,139 now, coefficients 18.0 s). The coefficients run alone took
+23.0 s at a load of 2.4, and 22.3 s with the bench's time precision at 1 ps
+instead of 1 fs, so the precision that the drift test needs costs little.

@@ -20,36 +20,46 @@ partition (`alc_channel`) and ten SRAMs.
 the partition, for release 1.2's top and for the top after the functional ECO
 that rounds the loop gain estimate to nearest, from `make signoff
 SIGNOFF_JOBS=12` on a clean checkout of `d281e03`. Its figures are in its run
-record (`runs/2026-12-25-release-1.3.rst`). That commit also holds the ECO's
-scripts and make targets (`make functional-eco`,
-`signoff/brodnica_alc_eco.toml`).
+record (`runs/2026-12-25-release-1.3.rst`). The ECO's scripts, patches, make
+rules and sign-off files stay in `eco/`, outside the build and CI; they run at
+that commit (`make functional-eco`, `signoff/brodnica_alc_eco.toml`).
 
 **The main branch** carries the RTL of record: the rounding of g, the power
 changes (coefficient table reads only when its word can change, 28 clock gates
 in the partition and two at the top, `runs/2026-12-25-power-rtl.rst`) and three
-mends at the ports (`runs/2026-12-26-mends.rst`). Both levels were laid out
-again from it with the flow of `43639b9` (`make signoff SIGNOFF_JOBS=6` on a
-development build, runs stopped by hand as the record says). Neither level is
-signed off:
+mends at the ports (`runs/2026-12-26-mends.rst`). Neither level is signed off
+on it. It was laid out twice, both times in a development build
+(`make signoff SIGNOFF_JOBS=6`, runs stopped by hand as the record says):
 
-- `alc_channel`: its whole run was stopped by hand in its DRC, after every
-  other check had finished. Setup misses by 0.056 ns on one path at the slow
-  corner (`ch_id[0]` to `u_regs/lane_errors[14]`, a budgeted input that the
-  top ties). Every other finished check passed, and DRC was run again alone.
-- `brodnica_alc`: its whole run (`signoff run -j 8`, not recorded) passes
-  slack in every mode and corner, but its clocks check fails on clock slew at
-  the typical corner (182.1 ps against 150 ps at `u_config/started`, 3 of
-  2,710 pins), its LVS stops at the partition, which has no passing run of its
-  own, and its power counts no partition power.
-- Own checks: the core clock's skew is 0.892 ns at the slow corner against
-  0.7 ns. The clock gates' trees are not balanced against the free tree inside
-  the partition (`runs/2026-12-26-mends.rst`, Clock trees). Flat timing, the
-  Gray buses, the views against flat, the outline, the scan flush and the
-  reset check pass.
-- The hand-off views were not written from this layout.
+- The **second layout**, with the flow of `d24b1a2` (clock gates balanced against the free tree at both levels, clock buffers upsized
+  until their slew is met, and two ECO stages after the routed sessions:
+  `flow/eco_last.tcl` and `flow/eco_scan.tcl`). The partition's whole run had
+  passed every check that had finished at this commit (slack, clocks, power,
+  IR drop, LVS and gate-level simulation among them, table below); its
+  mutants and DRC were still running, so it has no summary or record yet.
+  The top was laid out again on the partition's new views; its whole run,
+  the own checks and the hand-off were not run on this layout at this commit.
+- The **first layout**, with the flow of `43639b9`: the partition missed setup
+  by 0.056 ns, the top's clock slew (182.1 ps at `u_config/started`) and the
+  core clock's skew (0.892 ns at slow, against 0.7 ns) missed, and the hand-off
+  was not written. The second table below, the integration notes' figures, the
+  Gray-bus report and the layout pictures come from this layout.
 
-The figures in the table come from that layout, each from the run named in its
-row (`runs/2026-12-26-mends.rst`).
+Second layout, the partition's whole run (`signoff run signoff/alc_channel.toml
+-j 6 --record`, within `make signoff`):
+
+| Target | Limit or goal | Measured | Check |
+|---|---|---|---|
+| Routed setup / hold, all corners and modes | no negative slack | +0.060 ns (func, slow, `resp_valid` to `resp_valid_q`) / +0.059 ns (fast, both modes) | `slack` |
+| Registers on port paths against their mean, clock slew at typ | 1.2 ns in shift (3% of 40 ns); 150 ps | within both | `clocks`, 13 of 13 |
+| Core clock latency inside the partition, slow | none | 2.517 to 2.954 ns (first layout 2.009 to 2.880 ns) | partition's views |
+| Static IR drop | 1.5% | VDD 0.07%, VSS 0.06% | `ir` |
+| Power, workload, typical corner | goal 43.0 mW | 36.36 mW (sum of the instance table) | `power` |
+| LVS, antenna, routing rules | clean | pass | `lvs`, `antenna`, `routing` |
+| DRC, mutants | clean; 26 of 30, 14 of 20 control | still running at this commit | `drc`, `mutants` |
+
+The figures in the next table come from the first layout, each from the run
+named in its row (`runs/2026-12-26-mends.rst`).
 
 | Target | Limit or goal | Measured | Run |
 |---|---|---|---|
@@ -201,23 +211,35 @@ review (DR16 to DR19), and the three mends.
   checks one `LANE_ERRORS` count for one run of empty reads.
 - The Gray-bus spread from the earliest early to the latest late arrival of a
   pointer's bits, with a bad case where only the early side is over the limit.
+- The partition's gated clock groups balanced against its free registers at
+  the clock tree stage, by the procedures that the top's spine uses
+  (`flow/clock_gates.tcl`), and clock tree buffers upsized in rounds until
+  their slew estimate is met (`flow/clock_leaves.tcl`).
+- Two ECO stages after the routed sessions: a buffer beside the driver of a
+  slow single-load wire on a path that still misses setup
+  (`flow/eco_last.tcl`), and the partition's lane clock mux's scan input
+  delayed until the registers on port paths meet their mean in shift mode
+  (`flow/eco_scan.tcl`), with a shift ECO session after it.
+- Release 1.3's ECO scripts, patches and sign-off files back in the tree
+  (`eco/`), outside the build and CI.
 
 ### Open
 
-- Sign-off of both levels on the RTL of record. The next layout needs the
-  partition's clock gates balanced against its free tree (a trial at the
-  clock tree stage put the partition's core clock sinks within 0.25 ns, with
-  30 buffers, where this layout has 0.87 ns), and the partition's setup miss
-  repaired: the ECO's fallback repair after RSZ-0074 kept pin swaps, which it
-  judges without wire, and the top's clock slew at `u_config/started` (182.1 ps
-  at the typical corner) brought under 150 ps. Then both whole runs, the own
-  checks, the hand-off
-  and the integration notes' figures from them, and the clean run of
-  release 1.4.
-- The ECO stage's fallback for RSZ-0074 (a setup repair that stops in
-  rebuffering on a net's global route) repairs again without buffer moves;
-  routing every net globally again did not clear the error. Its cause in the
-  tool is not known.
+- Sign-off of both levels on the RTL of record: the end of the partition's
+  second-layout run (its mutants and DRC were running at this commit), the top's whole
+  run on the second layout, the own checks, the hand-off and the integration
+  notes' figures from them, and the clean run of release 1.4.
+- The ECO sessions' setup repair stops in its rebuffering on a net whose
+  global route it cannot follow (RSZ-0074), and then repairs with sizing
+  alone. Four ways round it were tried on a copy and none served
+  (`runs/2026-12-26-mends.rst`, Second layout: the partition); its cause in
+  the tool is not known. `flow/eco_last.tcl` mends only the kind of miss that
+  this layout left (a slow single-load wire), and `flow/eco_last.tcl` and
+  `flow/eco_scan.tcl` route their nets again in code that repeats part of
+  `flow/eco.tcl`, which was kept unchanged so that the routed sessions stood.
+- The partition's lane tree is delayed for shift mode on the routed database
+  (`flow/eco_scan.tcl`); the clock tree stage does not yet balance the two
+  trees in shift mode, as the top's `scan_clock.tcl` does.
 - The bench test of a `GAIN_STEP` write against the loop's compare finds the
   compare cycle from two pipeline constants of this RTL, which the
   specification does not fix. A change to either pipeline must be followed
@@ -252,9 +274,15 @@ review (DR16 to DR19), and the three mends.
   second func session now judges the first one's changes on their own
   extraction, but what that session changes is judged only by sign-off. The
   top's setup repair there only resizes cells.
-- The bench's run time depends on the load beside it: 22.9 s on the ECO'd top
-  in release 1.3, and 97 s and 103 s in this layout's runs on a loaded machine,
-  against the plan's 40 s. The new tests added about 15,000 cycles.
+- The bench's twelve runs take longer than the plan's 40 s: 78.1 s one after
+  the other on this machine at a load of 2 to 9 (Verilator builds with the
+  sign-off's bench command), 79.0 s for the RTL and bench before the mends
+  (`f43078f`), and 53.8 s for release 1.3's RTL and bench on the same
+  machine (`runs/2026-12-26-mends.rst`, Bench time). The adaptation run's
+  low-level part (217,139 cycles against 78,131) takes 12.8 s of the rise; the
+  rest came with the RTL after release 1.3, whose clock gates cost 47% more
+  instructions in the workload run (`runs/2026-12-25-power-rtl.rst`). The
+  first layout's whole runs read 97 s and 103 s under load.
 - Four mutants survive at each scope's draw. At the partition's, three are
   registers without a reset that load from reset registers while their
   domain's reset synchronizer still holds them, and `backlog_change[4]` stuck
