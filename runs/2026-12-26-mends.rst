@@ -396,9 +396,11 @@ VSS 0.06%; power on the workload 36.36 mW at the typical corner (the sum of
 the instance table); lock, design, size, structure, equiv, antenna,
 parasitics, electrical, corners, lvs, routing, grid, placement, bench,
 constrained, exceptions, sdc, coverage, crossings, macros, rtl and power
-PASS, and gatesim passed 24 of 24. Its mutants and DRC were still running
-when this record was written, so the run had no summary, no levels, goals or
-faults checks and no record yet.
+PASS, gatesim passed 24 of 24, and mutants passed with the survivors of the
+first layout (three registers without a reset, ``backlog_change[4]``, and the
+control mutant at ``alc_channel_regs.sv`` line 398). Its DRC was still
+running when this record was written, so the run had no summary, no levels,
+goals or faults checks and no record yet.
 
 The top was laid out again on the partition's new views by the same ``make
 signoff``. At its clock tree stage 85 upsizes in 4 rounds left no tree

@@ -58,5 +58,5 @@ date,level,what,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 2026-12-26,brodnica_alc,on the partition's final views,final,0.204,0.00,0.063,,,,whole run passes slack; LVS stopped at the partition; block core clock skew 0.892 ns at slow (limit 0.7)
 2026-12-26,alc_channel,second layout: clock gates balanced to the free tree; clock buffers upsized in rounds; sizing-only fallback after RSZ-0074,final,-0.047,-0.05,,,,,whole run stopped after slack: setup FAIL at u_cubic/cubic_q[12] (xnor2_1 driving 70 fF at 0.92 ns slew); own core_clk sinks 2.515 to 2.951 ns at slow
 2026-12-26,alc_channel,eco_last.tcl: one buffer beside u_cubic/_19760_,final,0.060,0.00,0.046,,,,whole run stopped after clocks: slack PASS; clocks FAIL port_skew shift slow 1.298 ns (limit 1.2) at the lane capture registers
-2026-12-26,alc_channel,eco_scan.tcl: six buffers ahead of the lane clock mux's scan input; shift ECO session passed through,final,0.060,0.00,0.059,,,,whole run: every finished check passes (slack clocks ir power lvs gatesim among them); mutants and DRC running at this commit; 36.36 mW; IR 0.07%
+2026-12-26,alc_channel,eco_scan.tcl: six buffers ahead of the lane clock mux's scan input; shift ECO session passed through,final,0.060,0.00,0.059,,,,whole run: every finished check passes (slack clocks ir power lvs gatesim mutants among them); DRC running at this commit; 36.36 mW; IR 0.07%
 2026-12-26,brodnica_alc,second layout on the partition's new views,eco,0.223,0.00,0.070,,,,ECO sessions on extracted parasitics found nothing to repair; whole run not started at this commit

@@ -35,8 +35,8 @@ on it. It was laid out twice, both times in a development build
   until their slew is met, and two ECO stages after the routed sessions:
   `flow/eco_last.tcl` and `flow/eco_scan.tcl`). The partition's whole run had
   passed every check that had finished at this commit (slack, clocks, power,
-  IR drop, LVS and gate-level simulation among them, table below); its
-  mutants and DRC were still running, so it has no summary or record yet.
+  IR drop, LVS, gate-level simulation and mutants among them, table below);
+  its DRC was still running, so it has no summary or record yet.
   The top was laid out again on the partition's new views; its whole run,
   the own checks and the hand-off were not run on this layout at this commit.
 - The **first layout**, with the flow of `43639b9`: the partition missed setup
@@ -56,7 +56,8 @@ Second layout, the partition's whole run (`signoff run signoff/alc_channel.toml
 | Static IR drop | 1.5% | VDD 0.07%, VSS 0.06% | `ir` |
 | Power, workload, typical corner | goal 43.0 mW | 36.36 mW (sum of the instance table) | `power` |
 | LVS, antenna, routing rules | clean | pass | `lvs`, `antenna`, `routing` |
-| DRC, mutants | clean; 26 of 30, 14 of 20 control | still running at this commit | `drc`, `mutants` |
+| Mutants | 26 of 30, 14 of 20 control | pass; survivors as in the first layout (three registers without a reset, `backlog_change[4]`, and the control mutant at `alc_channel_regs.sv` line 398) | `mutants` |
+| DRC | clean | still running at this commit | `drc` |
 
 The figures in the next table come from the first layout, each from the run
 named in its row (`runs/2026-12-26-mends.rst`).
@@ -226,7 +227,7 @@ review (DR16 to DR19), and the three mends.
 ### Open
 
 - Sign-off of both levels on the RTL of record: the end of the partition's
-  second-layout run (its mutants and DRC were running at this commit), the top's whole
+  second-layout run (its DRC was running at this commit), the top's whole
   run on the second layout, the own checks, the hand-off and the integration
   notes' figures from them, and the clean run of release 1.4.
 - The ECO sessions' setup repair stops in its rebuffering on a net whose
