@@ -186,9 +186,9 @@ TopMetal1 and TopMetal2, with Metal5 straps over the snapshot banks.
 The partition's abstract blocks Metal1 to TopMetal1 over its whole outline and
 leaves TopMetal2 to the level above, where the top's supply straps cross it.
 The block's abstract (``make handoff``) blocks Metal1 to TopMetal2 over its
-whole outline apart from a strip along the south edge, which it leaves open.
-The hand-off of this layout is not written, so the height of that strip is not
-given here. The chip can therefore route nothing over the block, and its wires
+whole outline apart from a strip 3.15 um high along the south edge, which it
+leaves open (``make handoff``, ``lef_blockages`` line of the abstract check).
+The chip can therefore route nothing over the block, and its wires
 reach the block's pins only at the edges.
 
 Power
@@ -323,28 +323,23 @@ which the block's clock-tree arcs are checked against (Hand-off views).
      - Sinks
      - Limits
    * - ``core_clk``
-     - 3.600 to 4.492 (0.892)
-     - 1.511 to 1.875 (0.365)
+     - 4.150 to 4.623 (0.474)
+     - 1.730 to 1.939 (0.209)
      - 13,616, of which 2,712 in the top and 2,726 in each partition
      - 5.1, skew 0.7
    * - ``lane_clk0`` to ``lane_clk3``
-     - 1.321 to 1.553 (0.229)
-     - 0.523 to 0.608 (0.084)
+     - 1.318 to 1.545 (0.225)
+     - 0.519 to 0.606 (0.086)
      - 449 each
      - 2.0, skew 0.5
    * - ``scan_clk``, shift mode
-     - 3.830 to 5.512 (1.682)
-     - 1.571 to 2.200 (0.628)
+     - 4.635 to 5.645 (1.010)
+     - 1.909 to 2.307 (0.398)
      - 15,412, of which 2,712 in the top and 3,175 in each partition
      - none
 
-The core clock's skew at the slow corner, 0.892 ns, is over the
-specification's 0.7 ns, and the slow session of ``make clock-insertion``
-fails on it (``FAIL core_clk slow``). Every other session is within its
-limits, the core clock at the typical corner included (2.268 to 2.815 ns,
-skew 0.547 ns). The top's whole sign-off run also finds the clock slew at 3 of
-the top's 2,710 register clock pins over its 150 ps limit at the typical
-corner, in both modes (182.1 ps at ``u_config/started``).
+Every session of ``make clock-insertion`` is within its limits, the core
+clock at the typical corner included (2.596 to 2.904 ns, skew 0.308 ns).
 
 .. list-table:: Parts of the core and lane trees (ns)
    :header-rows: 1
@@ -354,22 +349,22 @@ corner, in both modes (182.1 ps at ``u_config/started``).
      - Slow
      - Fast
    * - top's own sinks, from ``core_clk``
-     - 3.705 to 4.198
-     - 1.522 to 1.709
+     - 4.171 to 4.579
+     - 1.730 to 1.875
    * - partitions' sinks, from ``core_clk``
-     - 3.600 to 4.492
-     - 1.511 to 1.875
+     - 4.150 to 4.623
+     - 1.742 to 1.939
    * - inside a partition, from its ``core_clk`` pin
-     - 2.009 to 2.880 (middle 2.445)
-     - 0.809 to 1.160 (middle 0.984)
+     - 2.517 to 2.954 (middle 2.736)
+     - 1.019 to 1.200 (middle 1.110)
    * - inside a partition, from its ``lane_clk`` pin
-     - 1.117 to 1.346 (middle 1.231)
-     - 0.462 to 0.545 (middle 0.504)
+     - 1.118 to 1.342 (middle 1.230)
+     - 0.459 to 0.545 (middle 0.502)
    * - block pin to partition pin, core clock
-     - 1.59 (``u_ch3``) to 1.61 (``u_ch0``)
-     - 0.70 to 0.72
+     - 1.63 (``u_ch0``) to 1.67 (``u_ch2``)
+     - 0.72 to 0.74
    * - block pin to partition pin, lane clock
-     - 0.20 to 0.21
+     - 0.20
      - 0.06
 
 The partition's internal latency comes from its final views
@@ -381,34 +376,40 @@ derate. They count every flop and SRAM clock pin that the clock reaches, 2,726
 for ``core_clk`` and 449 for ``lane_clk``. The last two rows are the
 differences between the block's and the partition's figures, so they hold the
 top's part of the tree. After routing, the middle of the partitions' sinks
-lies 0.09 ns after the middle of the top's own sinks at the slow corner
-(4.046 against 3.952 ns), and 0.08 ns after it at the fast corner. The top's
-own sinks lie inside the range of the partitions' sinks at both corners, so the
-block's skew is that of the partitions. The partition's own tree spreads its
-core sinks over 0.870 ns at the slow corner, from ``u_subband/low_low2[13]``
-(earliest) to ``u_regs/up_cap_ref[23]`` (latest), and the four copies' taps
-differ by 0.022 ns. The partition's tree alone is therefore over the block's
-skew limit. Its gated groups arrive early, because the tree builder balances
-nothing across a clock gate (run record "Mends at the ports and the layout of
-both levels").
+lies 0.011 ns after the middle of the top's own sinks at the slow corner
+(4.387 against 4.375 ns), and 0.038 ns after it at the fast corner. The top's
+own sinks lie inside the range of the partitions' sinks at the slow corner,
+so the block's skew there is that of the partitions; at the fast corner the
+top's earliest sink is 0.012 ns ahead of theirs. The partition's own tree
+spreads its core sinks over 0.437 ns at the slow corner, from
+``u_regs/clear_busy`` (earliest) to ``u_regs/setpoint[4]`` (latest), and the
+four copies' taps differ by 0.037 ns. In the partition's clock tree stage each
+gated group is delayed at its gate's clock input until its median arrival
+meets the median of the free registers (``flow/clock_gates.tcl``): 34 delay
+buffers ahead of 12 of its 28 gates bring the gated medians from 2.525 to
+3.277 ns to 3.291 to 3.419 ns against the free registers' 3.347 ns, on
+placement parasitics at the slow corner. The other 16 gates are the elastic
+buffer's entries on the lane clock, which has no gated group to balance.
 
 In the top's clock tree stage, on placement parasitics at the slow corner, the
 adaptation engine's 2,056 gated registers take three delay buffers ahead of
-their gate, which bring their median to 3.531 ns against 3.503 ns for the 293
-free registers. The gated groups of the configuration unit (215 registers,
-median 3.499 ns) and of the deskew controller (148 registers, median 3.459 ns)
-lie within 0.06 ns of the free median and take none. Three delay buffers ahead
-of the clock mux then leave the middle of the top's sinks 0.034 ns from the
-middle of the partitions' sinks (``spine:`` lines of the top's clock tree stage
-log).
+their gate, which bring their median from 3.133 to 3.534 ns against 3.536 ns
+for the 293 free registers. The gated group of the configuration unit (215
+registers, median 3.495 ns) lies within 0.06 ns of the free median and takes
+none, and the deskew controller's (148 registers) takes one, which moves its
+median from 3.467 to 3.607 ns. Six delay buffers ahead of the clock mux then
+leave the middle of the top's sinks 0.002 ns from the middle of the
+partitions' sinks (``clock gates:`` and ``spine:`` lines of the top's clock
+tree stage log).
 
 ``scan_clk`` runs from its north pin along a spine of its own, laid as the
 core clock's 5 um north of it, to the partitions' ``scan_clk`` pins, and from
 the same root to the clock mux's scan input, where the clock tree stage adds
 delay buffers until the mean arrival of the top's own registers meets the mean
 arrival of the partitions' registers at the slow corner (:doc:`specification`,
-Clock trees). In this layout it takes 11 buffers, which leave the two means
-0.007 ns apart on placement parasitics (``scan clock:`` lines of the same log).
+Clock trees). In this layout it takes 14 buffers, which leave the top's mean
+0.051 ns after the partitions' on placement parasitics (``scan clock:`` lines
+of the same log).
 The shift budgets count from a register nearest the mean of the top's
 registers, and the partition's own shift budgets from the mean of its
 registers, so the two means must meet. The table gives the offset of each
@@ -423,10 +424,10 @@ clock-insertion``, shift sessions, ``offset`` lines).
      - Slow, ``u_ch3``
      - Fast, ``u_ch0``
      - Fast, ``u_ch3``
-   * - -0.076
-     - -0.122
-     - -0.074
-     - -0.098
+   * - -0.206
+     - -0.225
+     - -0.126
+     - -0.135
 
 The forward and DAC budgets do not count from the block pin. The project's
 constraints call ``at_mean_arrival core_clk``, which turns each budget into one
@@ -785,8 +786,8 @@ the result of each check on the views.
      - ``reports/gray_buses.rst``
      - The Gray-bus spread report at both corners (:doc:`gray_buses`).
        Every one of the 20 pointers is within its limits. The longest
-       pointer bit takes 2.449 ns against 6.0 ns, and the largest spread,
-       from the earliest early to the latest late arrival, is 0.552 ns
+       pointer bit takes 2.455 ns against 6.0 ns, and the largest spread,
+       from the earliest early to the latest late arrival, is 0.558 ns
        against 1.0 ns (``make gray-report``).
 
 Each check of the hand-off writes its log to ``checks/``, and ``make
@@ -857,7 +858,7 @@ Clock pin load at the tap
    check of the tap buffer reads less load. Flat timing checks transition and
    capacitance on every net across a partition boundary, the clock nets
    included, against the kit's Liberty and the constraints' limits, and
-   passes in both modes at both corners on all 1,329 such nets (``make
+   passes in both modes at both corners on all 1,330 such nets (``make
    flat-timing``, ``BOUNDARY`` lines). The table gives the largest
    transition over the four copies.
 
@@ -869,8 +870,8 @@ Clock pin load at the tap
         - Slow
         - Fast
       * - flat timing, at the clock mux input (``make flat-timing``)
-        - 0.151 / 0.146
-        - 0.096 / 0.094
+        - 0.149 / 0.144
+        - 0.094 / 0.093
       * - the top alone on the views, at the pin (``make compare-views``)
         - 0.067 / 0.060
         - 0.024 / 0.022
@@ -884,8 +885,8 @@ Parasitics
    out the coupling capacitance of a partition's part of a net that crosses
    the partition's boundary, so those targets read the partition's file with
    each coupling capacitance grounded at its own net, as the timer does with
-   the file alone. The partition's file holds 524,958 coupling capacitances,
-   94.7 pF in all at the slow corner (``spef_ground_coupling`` line of the
+   the file alone. The partition's file holds 525,948 coupling capacitances,
+   94.9 pF in all at the slow corner (``spef_ground_coupling`` line of the
    own checks).
 
 Adaptation at low levels

@@ -387,30 +387,105 @@ database through.
 Second layout: whole runs
 -------------------------
 
-The partition's whole run (``signoff run signoff/alc_channel.toml -j 6
---record``, started by ``make signoff`` at 15:06 UTC) read, on the database
-with both ECO stages: slack PASS, setup +0.060 ns (func, slow, ``resp_valid``
-to ``resp_valid_q``) and hold +0.059 ns (fast, both modes); clocks PASS (13
-of 13, the port registers in shift mode among them); IR drop VDD 0.07% and
-VSS 0.06%; power on the workload 36.36 mW at the typical corner (the sum of
-the instance table); lock, design, size, structure, equiv, antenna,
-parasitics, electrical, corners, lvs, routing, grid, placement, bench,
-constrained, exceptions, sdc, coverage, crossings, macros, rtl and power
-PASS, gatesim passed 24 of 24, and mutants passed with the survivors of the
-first layout (three registers without a reset, ``backlog_change[4]``, and the
-control mutant at ``alc_channel_regs.sv`` line 398). Its DRC was still
-running when this record was written, so the run had no summary, no levels,
-goals or faults checks and no record yet.
+The partition's first whole run on the database with both ECO stages
+(``signoff run signoff/alc_channel.toml -j 6 --record``, started by ``make
+signoff`` at 15:06 UTC) passed every check that finished: slack, clocks (13
+of 13), IR drop, power, LVS, gate-level simulation and mutants among them.
+Its DRC was still in the latch-up deck when every run on the machine ended,
+so it wrote no summary and no record.
 
-The top was laid out again on the partition's new views by the same ``make
-signoff``. At its clock tree stage 85 upsizes in 4 rounds left no tree
-buffer over 0.15 ns of estimated slew at the slow corner, 4 delay buffers
-went ahead of its 3 gates, and the spine's two middles met within 0.002 ns.
-Its global route ended at 0.00 ns of setup against the repair's margin, and
-its ECO sessions, on extracted parasitics, found nothing to repair (setup
-+0.223 ns, hold +0.070 ns, no slew or capacitance miss). Its whole run, the own checks and the hand-off had not
-started at this commit; the layout pictures, the Gray-bus report and the
-integration notes' figures are those of the first layout.
+The steps of ``make signoff`` were then run one by one on the same
+development build, whose stamps showed every stage of both levels up to
+date (the top's flow had finished in the first ``make signoff``):
+
+1. ``make PARTITION_STAGE=final SIGNOFF_JOBS=6 signoff-alc_channel``, from
+   17:31 UTC, beside steps 2 and 3;
+2. ``make -k -j3 PARTITION_STAGE=final CHECK=1 own-checks``;
+3. ``make PARTITION_STAGE=final handoff``, once step 2 had ended;
+4. ``make PARTITION_STAGE=final SIGNOFF_JOBS=12 signoff-brodnica_alc``, once
+   step 1 had passed, since the top's ``levels`` and ``lvs`` checks read the
+   partition's run.
+
+The partition's run passed, with its record written to ``runs/signoff.csv``::
+
+    PASS  slack        36 of 36 items passed, 1460 s
+    PASS  clocks       13 of 13 items passed, 2006 s
+    PASS  drc          3 of 3 items passed, 7064 s
+    PASS  goals        2 of 2 items passed, 0 s
+    SIGNOFF PASS alc_channel: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    figures: ... power_mw=36.359 period_ns=7.5 setup_slack_ns=0.059798 hold_slack_ns=0.058912 timed_endpoints=16097 ...
+
+Worst setup is +0.060 ns (func, slow, ``resp_valid`` to ``resp_valid_q``)
+and worst hold +0.059 ns (fast). Power on the workload is 36.36 mW at the
+typical corner against the goal of 43.0 mW, IR drop VDD 0.07% and VSS
+0.06%. The mutants check passed with the survivors of the first layout
+(three registers without a reset, ``backlog_change[4]``, and the control
+mutant at ``alc_channel_regs.sv`` line 398). The bench's runs took 107 s in
+all within the run (the run's own note). The DRC took 7,064 s, most of it in
+the latch-up deck (``LU.c``, ``LU.c1``), which runs flat and alone after the
+other decks.
+
+The own checks passed but for one row of the view comparison:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Result
+   * - ``make clock-insertion``
+     - PASS: core clock 4.150 to 4.623 ns, skew 0.474 ns at slow (limits
+       5.1 and 0.7 ns; first layout 0.892 ns), 2.596 to 2.904 ns (0.308 ns)
+       at typical, 1.730 to 1.939 ns (0.209 ns) at fast; lane clocks 1.545
+       ns, 0.225 ns at slow; ``scan_clk`` 4.635 to 5.645 ns (1.010 ns) at
+       slow, with the partitions' means 0.205 to 0.225 ns ahead of the top's
+   * - ``make flat-timing``
+     - PASS: func setup +0.069 ns (slow), hold +0.060 ns (fast, both
+       modes), shift hold +0.052 ns (slow); 1,330 boundary nets within
+       their limits, worst transition slack +1.683 ns and capacitance slack
+       +0.179 pF (slow)
+   * - ``make compare-views``
+     - FAIL: 147 of 148 rows within the tolerance; views less flat -0.015
+       to +0.030 ns. ``u_ch3/dsk_mark``, func setup at slow, reads 0.0304
+       ns optimistic on the views against a limit of 0.030 ns (flat slack
+       4.140 ns). The other three copies' ``dsk_mark`` read 0.029 to 0.030
+       ns, and the pin reads 0.024 to 0.027 ns in the other corners and in
+       shift. See below.
+   * - ``make gray-report``
+     - PASS: 20 pointers, longest bit 2.455 ns, largest spread 0.558 ns
+       (slow)
+   * - ``make check-outline``
+     - PASS: utilization 50.1%, channels 29.40 to 29.84 um
+   * - ``make scan-flush-LEVEL``, ``make reset-xcheck``
+     - PASS: 4 and 20 chains (3,171 and 15,394 flops); 9 of 9 outputs known
+   * - ``make test-bench-division``
+     - PASS: the bench fails on a copy with release 1.2's division, which
+       reads 43.3
+
+The ``dsk_mark`` row, traced in the views and flat sessions of the
+comparison at the slow corner: the partition drives the pin from
+``wire5812`` (``sg13g2_buf_8``, placed by the design repair at x = 1,030.56
+um, y = 540.54 um), 770 um west and 220 um south of the pin at the east edge,
+behind a ``sg13g2_buf_1`` (``fanout3402``) at 0.81 ns of transition. In flat
+timing the wire from ``wire5812`` to the top's pin buffer
+(``partition_out_buffer_27``) takes 0.050 ns and the transition there is
+0.172 ns; on the views the edge reaches that buffer 0.012 ns earlier with a
+transition of 0.134 ns, and the buffer's delay is 0.017 ns shorter with
+it. The views' clock-to-output arc, a table over the pin's load, does not
+carry the transition that the partition's long wire adds at the far end.
+The top's buffer beside every output pin on a net over 200 um
+(specification, section Timing views) mends the top's side of such a net, not
+the partition's. The row is left failing, and the fix (a buffer at the
+partition's output pins, inside the partition) is for a later layout.
+
+``make handoff`` wrote the hand-off views and every hand-off check passed:
+GDS, both abstracts (the block's south strip left open is 3.15 um high),
+clock arcs, SPEF annotation at three corners, SDC with all 27 exceptions
+reasoned, SDC read alone (reference register ``u_adapt/mcand_q[56]`` for
+the block in both modes), and timing on the hand-off's own files: func
+setup +0.223 ns (slow), hold +0.070 ns (fast); shift hold +0.070 ns (fast).
+
+@@TOP@@
 
 Bench time
 ----------

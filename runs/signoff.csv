@@ -1,20 +1,21 @@
 name,figure,value
 alc_channel,bench_cycles,15884
 alc_channel,bench_forward_latency_cycles,11
+alc_channel,bench_low_level_coefficient,13.4
 alc_channel,bench_samples_per_cycle,1
-alc_channel,cell_area_um2,522759
+alc_channel,cell_area_um2,508395
 alc_channel,core_area_um2,1.39938e+06
 alc_channel,die_area_um2,1.4598e+06
 alc_channel,excepted_endpoints,88
 alc_channel,exceptions,17
-alc_channel,hold_slack_ns,0.04125
+alc_channel,hold_slack_ns,0.058912
 alc_channel,max_delays_ns,6
 alc_channel,period_ns,7.5
-alc_channel,power_mw,47.8396
-alc_channel,setup_slack_ns,0.05084
-alc_channel,synth_cells,31298
-alc_channel,timed_endpoints,15971
-alc_channel,wire_length_um,1.47918e+06
+alc_channel,power_mw,36.3587
+alc_channel,setup_slack_ns,0.059798
+alc_channel,synth_cells,29757
+alc_channel,timed_endpoints,16097
+alc_channel,wire_length_um,1.42167e+06
 brodnica_alc,bench_cycles,15884
 brodnica_alc,bench_forward_latency_cycles,11
 brodnica_alc,bench_samples_per_cycle,1
