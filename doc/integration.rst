@@ -17,16 +17,15 @@ and beside the partitions carry the port buffers, the clock spine and the
 chain hops. The ports and registers are specified in :doc:`interface`, and the
 derivation of the floorplan and of the budgets in :doc:`specification`.
 
-The figures in these notes come from the layout of both levels from commit
-``43639b9``, ``make signoff``. They are read from the final databases of both
-levels, or measured on them by the whole sign-off run of each level and by the
-project's own checks. Each figure names the target or run that gave it.
-That layout is not the one to integrate: a later flow delays the partition's
-gated clock groups to its free registers, upsizes clock buffers until their
-slew is met, and adds two ECO stages (a buffer on one slow wire of the cubic
-datapath, and six delay buffers ahead of the lane clock mux's scan input).
-The clock latency, skew and timing figures below change with it and have not
-been renewed from it.
+The figures in these notes come from the second layout of both levels of the
+RTL of record, made by the flow of commit ``d24b1a2`` in a development build
+and signed off there (SIGNOFF PASS at both levels, run record "Mends at the
+ports and the layout of both levels", Second layout: whole runs). They are
+read from the final databases of both levels, or measured on them by the
+whole sign-off run of each level, by the project's own checks and by ``make
+handoff``. Each figure names the target or run that gave it. A release is cut
+from a clean run of ``make signoff``, which repeats these figures; that run
+has not been made for this layout.
 
 Outline
 -------
@@ -245,23 +244,16 @@ comes on top.
      - partition's whole sign-off run
    * - ``brodnica_alc``
      - 1.5%
-     - VDD 0.31% (3.72 mV), VSS 0.10% (1.19 mV), the top's own current only
+     - VDD 0.36% (4.36 mV), VSS 0.10% (1.22 mV)
      - top's whole sign-off run
 
-The top's power check counts each partition copy only at what the
-partition's Liberty view states (the run's own note), and that view carries no
-power, so the top's run gives its drop for the top's own current alone
-(17.4 mW). The current of the four partitions is not in it, so the top's
-figures are low, and the drop of the block as a whole is not measured. The
-top's worst VDD drop lies at the core clock mux at the south edge of the strip
-(``u_core_clock_mux/u_mux``).
-
-During the workload run of the testbench the power check of the partition's
-whole sign-off run gives 36.2 mW for each partition copy (the sum of its
-per-instance figures), and the top's run gives 17.4 mW for the top's own logic
-with the partitions at zero. No run gives a figure for the whole block. Four
-partitions and the top's own logic add up to about 162 mW, which is a sum of
-the two runs' figures and not a measurement.
+Both levels are well inside their shares, and even added at one point the
+partition's drop and the top's drop come to 0.43% against the block's 3%.
+The top's run counts each partition copy with the 36.36 mW of the
+partition's own run (the run's note). During the workload run of the
+testbench the partition's sign-off run gives 36.36 mW in each partition, and
+the top's run gives 163.03 mW for the block, of which 17.59 mW in the top's
+own cells.
 
 Clocks
 ------
@@ -434,18 +426,19 @@ constraints call ``at_mean_arrival core_clk``, which turns each budget into one
 against the clock at a reference register, the one whose clock arrives nearest
 the mean arrival of the loaded layout. The hand-off SDC names that register,
 chosen on the final layout with all three corners loaded, where it lies
-nearest the mean at every corner. The hand-off of this layout is not written,
-so that register is not given here. The top's whole sign-off run, one corner a
-session, takes ``u_adapt/source_q[14]`` at the slow corner and
-``u_adapt/s_4_q[36]`` at the fast corner, whose clock arrives 3.839 ns (slow)
-and 1.564 ns (fast) after the edge at ``core_clk`` (``reference`` lines of
-the run's timing tables). For example, a forward input with 3.0 ns of input
-delay must settle at the block pin no more than 3.0 ns after the edge reaches
-that register, which is about 6.8 ns after the edge at the block pin at the
-slow corner. The register is chosen again on every layout.
+nearest the mean at every corner: ``u_adapt/mcand_q[56]`` for the block's
+``core_clk`` and ``scan_clk`` budgets (``make handoff``, ``sdc_alone``
+check). The top's whole sign-off run, one corner a session, takes
+``u_adapt/moment_pp1_q[5]`` at the slow corner and ``u_adapt/wr_addr_q[3]``
+at the fast corner, whose clock arrives 4.262 ns (slow) and 1.746 ns (fast)
+after the edge at ``core_clk`` (``reference`` lines of the run's timing
+tables). For example, a forward input with 3.0 ns of input delay must settle
+at the block pin no more than 3.0 ns after the edge reaches that register,
+which is about 7.3 ns after the edge at the block pin at the slow corner. The
+register is chosen again on every layout.
 
 The chip's tree must therefore treat the block's ``core_clk`` pin as a sink
-that needs the clock about 3.8 ns (slow) and 1.6 ns (fast) early, so that the
+that needs the clock about 4.3 ns (slow) and 1.7 ns (fast) early, so that the
 router's and the DAC interface's registers see the edge together with the
 block's reference register. Any skew left between them counts against the
 budgets. A router register clocked s ns before the reference gives its forward
@@ -799,8 +792,9 @@ exception, case analysis and derate of the project's constraints there.
 ``timing`` times the block in each mode at the slow and fast corners on the
 hand-off's own netlist, SPEF, SDC and Liberty, as the chip reads them, and
 fails on a negative slack or on a partition input that its mode leaves
-untimed. The hand-off of this layout is not written, so none of these checks
-has a result for it.
+untimed. Every hand-off check passes on this layout. ``timing`` reads func
+setup +0.223 ns (slow) and hold +0.070 ns (fast), shift hold +0.070 ns (fast),
+and at least +0.317 ns of hold at every partition input.
 
 Known limits
 ------------
@@ -811,9 +805,17 @@ Views against flat timing
    partition ports, in both modes at the slow, typical and fast corners, both
    sides on each corner's own parasitics and with the budgets counted from
    the same reference registers. It fails a row whose views read optimistic
-   by more than 30 ps or pessimistic by more than 200 ps. Every one of the
-   146 rows passes. The table gives the range of views less flat over the
-   port groups, so a positive figure is optimistic.
+   by more than 30 ps or pessimistic by more than 200 ps. It fails one row of
+   148: ``u_ch3/dsk_mark`` in func setup at the slow corner reads 0.0304 ns
+   optimistic (flat slack 4.140 ns). The four copies' ``dsk_mark`` read 0.029
+   to 0.030 ns optimistic there, and ``u_ch3/dsk_mark`` reads 0.020 to 0.027
+   ns in setup at the other corners and in shift. The
+   partition drives that pin from a buffer 770 um west and 220 um south of
+   it, and the views' clock-to-output arc, a table over the pin's load, does
+   not carry the transition that this wire adds at its far end: in flat
+   timing the top's buffer beside the pin sees 0.172 ns of transition at the
+   slow corner, on the views 0.134 ns. The table gives the range of views
+   less flat over the port groups, so a positive figure is optimistic.
 
    .. list-table:: Views less flat (ns)
       :header-rows: 1
@@ -825,28 +827,28 @@ Views against flat timing
         - Hold
       * - func
         - slow
-        - -0.006 to +0.015 (11 paths)
-        - -0.005 to +0.010 (11 paths)
+        - -0.005 to +0.030 (11 paths)
+        - -0.005 to +0.011 (12 paths)
       * - func
         - typ
-        - -0.005 to +0.013 (11 paths)
-        - -0.004 to +0.006 (12 paths)
+        - -0.003 to +0.027 (11 paths)
+        - -0.002 to +0.006 (11 paths)
       * - func
         - fast
-        - -0.004 to +0.012 (11 paths)
-        - -0.003 to +0.007 (12 paths)
+        - -0.004 to +0.026 (13 paths)
+        - -0.015 to +0.006 (12 paths)
       * - shift
         - slow
-        - -0.002 to +0.010 (13 paths)
-        - 0.000 to +0.006 (13 paths)
+        - -0.001 to +0.024 (13 paths)
+        - +0.001 to +0.007 (13 paths)
       * - shift
         - typ
-        - +0.001 to +0.007 (13 paths)
-        - -0.002 to +0.002 (13 paths)
+        - 0.000 to +0.021 (13 paths)
+        - -0.002 to +0.004 (13 paths)
       * - shift
         - fast
-        - -0.001 to +0.005 (13 paths)
-        - -0.002 to +0.004 (13 paths)
+        - 0.000 to +0.020 (13 paths)
+        - -0.001 to +0.004 (13 paths)
 
 Clock pin load at the tap
    The partition view's ``core_clk`` pin carries the capacitance at which the
@@ -989,38 +991,28 @@ estimate g. Every release divides e toward zero.
    * - 1.3 (``3ddea67``)
      - to nearest, ties away from zero
      - a functional ECO on release 1.2's routed top
-   * - 1.4 (being built)
+   * - 1.4 (not yet cut; the layout of these notes)
      - to nearest, ties away from zero
      - the RTL of record
 
 Status
 ------
 
-This layout is not signed off.
+Both levels of this layout are signed off: the partition's and the top's
+whole sign-off runs end in SIGNOFF PASS and are recorded (run record "Mends
+at the ports and the layout of both levels", Second layout: whole runs).
 
-The partition's whole sign-off run was stopped in its DRC check, so it has no
-verdict, and its DRC and the checks that follow it (levels, goals, faults and
-record) have no result. Its slack check fails on functional setup at the slow
-corner, with -0.056 ns from ``ch_id[0]`` to ``u_regs/lane_errors[14]``, where
-2 of 6,463 endpoints miss by 0.073 ns in all. Every other check of that run
-passes. The partition's worst hold is +0.026 ns (shift, fast), and it catches
-26 of 30 mutants and 19 of 20 control mutants at its own scope.
-
-The top's whole sign-off run (not recorded), on the partition views described
-here, has no verdict in these notes, because its DRC and the project checks at
-the end of the run had not reported. Its slack check passes, with a worst
-setup of +0.204 ns (func, slow) and hold of +0.063 ns (fast, both modes), and
-so do its bench, power and IR checks. It catches 27 of 30 mutants and 20 of 20
-control mutants. Its clocks check fails on clock slew at the typical corner,
-182.1 ps against 150 ps at ``u_config/started`` (3 of 2,710 clock pins over,
-in both modes). Its LVS check ends in an error, because no passing run of the
-partition shows that the partition's layout is clean (``inside/alc_channel``).
+The partition's worst setup is +0.060 ns (func, slow, ``resp_valid`` to
+``resp_valid_q``) and its worst hold +0.059 ns (fast). It catches 26 of 30
+mutants and 19 of 20 control mutants at its own scope. The top's worst setup
+is +0.223 ns (func, slow, ``u_adapt/moment_hi_cube_q`` to ``moment_a_q[2]``) and its worst hold +0.070 ns (fast, both modes), on the partition views
+described here, and it catches 27 of 30 mutants and 20 of 20 control mutants at the block's scope.
 
 Of the project's own checks, flat timing passes in both modes at both
-corners, with a worst setup of +0.037 ns (func, slow) and hold of +0.056 ns
-(fast, both modes). The view comparison, the Gray-bus report, both scan
+corners, with a worst setup of +0.069 ns (func, slow) and hold of +0.052 ns
+(shift, slow). Clock insertion and skew, the Gray-bus report, both scan
 flushes, the reset check, the outline check and the check of the bench
-against the old division pass as well. ``make clock-insertion`` fails on the
-core clock's skew at the slow corner, 0.892 ns against 0.7 ns (Clock
-latency). The hand-off is not written for this layout. The README (Status)
-gives the listed limits.
+against the old division pass as well. The view comparison fails one row of
+148: ``u_ch3/dsk_mark`` reads 0.0304 ns optimistic on the views in func setup
+at the slow corner, against 30 ps (Known limits, Views against flat timing).
+Every hand-off check passes. The README (Status) gives the listed limits.

@@ -6,7 +6,9 @@ at its cause, and the block testbench has a test for each that fails on the
 RTL before the mend (``f43078f``) and passes after it. Both levels were then
 laid out twice from the mended RTL in a development build. The first layout
 missed at sign-off; the second was built with the flow changes that those
-misses called for.
+misses called for, and is signed off at both levels (SIGNOFF PASS), with the
+own checks passing but for one row of the view comparison and every hand-off
+check passing.
 
 GAIN_STEP written against a loop step
 -------------------------------------
@@ -449,7 +451,7 @@ The own checks passed but for one row of the view comparison:
        to +0.030 ns. ``u_ch3/dsk_mark``, func setup at slow, reads 0.0304
        ns optimistic on the views against a limit of 0.030 ns (flat slack
        4.140 ns). The other three copies' ``dsk_mark`` read 0.029 to 0.030
-       ns, and the pin reads 0.024 to 0.027 ns in the other corners and in
+       ns, and the pin reads 0.020 to 0.027 ns in the other corners and in
        shift. See below.
    * - ``make gray-report``
      - PASS: 20 pointers, longest bit 2.455 ns, largest spread 0.558 ns
@@ -485,7 +487,36 @@ reasoned, SDC read alone (reference register ``u_adapt/mcand_q[56]`` for
 the block in both modes), and timing on the hand-off's own files: func
 setup +0.223 ns (slow), hold +0.070 ns (fast); shift hold +0.070 ns (fast).
 
-@@TOP@@
+The top's run (step 4, from 19:30 UTC) passed, with its record written to
+``runs/signoff.csv``::
+
+    PASS  slack        36 of 36 items passed, 169 s
+    PASS  clocks       10 of 10 items passed, 356 s
+    PASS  power        7 of 7 items passed, 486 s
+    PASS  lvs          11 of 11 items passed, 844 s
+    PASS  mutants      2 of 2 items passed, 1104 s
+    PASS  drc          3 of 3 items passed, 2441 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        5 of 5 items passed, 0 s
+    SIGNOFF PASS brodnica_alc: 30 passed; not applicable: frozen, rebuilt, faults, record
+    figures: ... power_mw=163.03 period_ns=7.5 setup_slack_ns=0.2234 hold_slack_ns=0.069863 timed_endpoints=15525 ...
+
+Worst setup is +0.223 ns (func, slow, ``u_adapt/moment_hi_cube_q`` to
+``moment_a_q[2]``) and worst hold +0.070 ns (fast, both modes, at the deskew
+controller's scan data inputs). The clocks check, which failed on clock slew
+at ``u_config/started`` in the first layout, passes. Power on the workload is
+163.03 mW at the typical corner (goal 192.6 mW): 17.59 mW in the top's own
+cells and each partition copy at the 36.36 mW of the partition's run. IR drop
+is VDD 0.36% (4.36 mV) and VSS 0.10% (1.22 mV), with the partitions' currents.
+LVS and DRC pass with the partition as a block that its own run signed off
+(DRC 2,441 s). The mutants check catches 27 of 30 and 20 of 20 control
+mutants; the survivors are ``u_adapt.moment_lo_v_q`` stuck at 0 in the
+engine's busy term (``alc_adapt.sv`` line 865), ``u_config.adapt_channel_q``
+without a reset (``alc_config.sv`` line 314) and ``u_ch3``'s
+``backlog_change[2]`` stuck at 0 (``alc_lane_rx.sv`` line 127).
+
+Not run on this layout: the clean run of ``make signoff`` from a checkout
+with an empty build, which a release needs.
 
 Bench time
 ----------

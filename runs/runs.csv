@@ -60,3 +60,5 @@ date,level,what,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 2026-12-26,alc_channel,eco_last.tcl: one buffer beside u_cubic/_19760_,final,0.060,0.00,0.046,,,,whole run stopped after clocks: slack PASS; clocks FAIL port_skew shift slow 1.298 ns (limit 1.2) at the lane capture registers
 2026-12-26,alc_channel,eco_scan.tcl: six buffers ahead of the lane clock mux's scan input; shift ECO session passed through,final,0.060,0.00,0.059,,,,whole run: every finished check passes (slack clocks ir power lvs gatesim mutants among them); DRC running at this commit; 36.36 mW; IR 0.07%
 2026-12-26,brodnica_alc,second layout on the partition's new views,eco,0.223,0.00,0.070,,,,ECO sessions on extracted parasitics found nothing to repair; whole run not started at this commit
+2026-12-26,alc_channel,second layout: whole run of the steps of make signoff,final,0.060,0.00,0.059,,0,508395,SIGNOFF PASS (29 passed); DRC 7064 s; 36.36 mW; IR 0.07%; own checks pass but make compare-views (u_ch3/dsk_mark 0.0304 ns optimistic; limit 0.030)
+2026-12-26,brodnica_alc,second layout: whole run of the steps of make signoff,final,0.223,0.00,0.070,,0,391380,SIGNOFF PASS (30 passed); DRC 2441 s; 163.03 mW; IR 0.36%; core clock skew 0.474 ns at slow; hand-off checks pass

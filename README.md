@@ -12,7 +12,7 @@ partition (`alc_channel`) and ten SRAMs.
 
 <img src="doc/figures/brodnica_alc-assembled.png" width="300" alt="brodnica_alc assembled from its final GDS: the top's strip and snapshot banks along the north edge, the four alc_channel partitions below with their logic and SRAMs">
 
-*`brodnica_alc` from its final GDS (`make picture-assembled`, layout of `43639b9`), 1,859.52 x 3,811.5 um: the top's logic and the two snapshot banks along the north edge, and the four `alc_channel` partitions with their own layouts, each with its delay line and coefficient table SRAMs along its south edge. The routed partition alone is in `doc/figures/alc_channel-routed.png`.*
+*`brodnica_alc` from its final GDS (`make picture-assembled`, second layout, flow of `d24b1a2`), 1,859.52 x 3,811.5 um: the top's logic and the two snapshot banks along the north edge, and the four `alc_channel` partitions with their own layouts, each with its delay line and coefficient table SRAMs along its south edge. The routed partition alone is in `doc/figures/alc_channel-routed.png`.*
 
 ## Status
 
@@ -27,69 +27,58 @@ that commit (`make functional-eco`, `signoff/brodnica_alc_eco.toml`).
 **The main branch** carries the RTL of record: the rounding of g, the power
 changes (coefficient table reads only when its word can change, 28 clock gates
 in the partition and two at the top, `runs/2026-12-25-power-rtl.rst`) and three
-mends at the ports (`runs/2026-12-26-mends.rst`). Neither level is signed off
-on it. It was laid out twice, both times in a development build
-(`make signoff SIGNOFF_JOBS=6`, runs stopped by hand as the record says):
+mends at the ports (`runs/2026-12-26-mends.rst`). Its second layout, with the
+flow of `d24b1a2` (clock gates balanced against the free tree at both levels,
+clock buffers upsized until their slew is met, and two ECO stages after the
+routed sessions: `flow/eco_last.tcl` and `flow/eco_scan.tcl`), is signed off
+at both levels in a development build: **SIGNOFF PASS** for `alc_channel` and
+for `brodnica_alc`, from the steps of `make signoff` run on that build at
+commit `040225e`, whose RTL, constraints and flow are those of `d24b1a2`
+(`runs/2026-12-26-mends.rst`, Second layout: whole runs; both runs recorded
+in `runs/signoff.csv`). The project's own checks pass but for
+one row of `make compare-views`, 0.4 ps over its tolerance (below). The
+hand-off views are written and every hand-off check passes. The clean run of
+release 1.4 (`make signoff` from a clean checkout) has not been run, so no
+release is cut from this layout yet.
 
-- The **second layout**, with the flow of `d24b1a2` (clock gates balanced against the free tree at both levels, clock buffers upsized
-  until their slew is met, and two ECO stages after the routed sessions:
-  `flow/eco_last.tcl` and `flow/eco_scan.tcl`). The partition's whole run had
-  passed every check that had finished at this commit (slack, clocks, power,
-  IR drop, LVS, gate-level simulation and mutants among them, table below);
-  its DRC was still running, so it has no summary or record yet.
-  The top was laid out again on the partition's new views; its whole run,
-  the own checks and the hand-off were not run on this layout at this commit.
-- The **first layout**, with the flow of `43639b9`: the partition missed setup
-  by 0.056 ns, the top's clock slew (182.1 ps at `u_config/started`) and the
-  core clock's skew (0.892 ns at slow, against 0.7 ns) missed, and the hand-off
-  was not written. The second table below, the integration notes' figures, the
-  Gray-bus report and the layout pictures come from this layout.
+The first layout, with the flow of `43639b9`, missed partition setup by
+0.056 ns, the top's clock slew (182.1 ps) and the core clock's skew (0.892
+ns at slow); its figures are in the same run record.
 
-Second layout, the partition's whole run (`signoff run signoff/alc_channel.toml
--j 6 --record`, within `make signoff`):
-
-| Target | Limit or goal | Measured | Check |
-|---|---|---|---|
-| Routed setup / hold, all corners and modes | no negative slack | +0.060 ns (func, slow, `resp_valid` to `resp_valid_q`) / +0.059 ns (fast, both modes) | `slack` |
-| Registers on port paths against their mean, clock slew at typ | 1.2 ns in shift (3% of 40 ns); 150 ps | within both | `clocks`, 13 of 13 |
-| Core clock latency inside the partition, slow | none | 2.517 to 2.954 ns (first layout 2.009 to 2.880 ns) | partition's views |
-| Static IR drop | 1.5% | VDD 0.07%, VSS 0.06% | `ir` |
-| Power, workload, typical corner | goal 43.0 mW | 36.36 mW (sum of the instance table) | `power` |
-| LVS, antenna, routing rules | clean | pass | `lvs`, `antenna`, `routing` |
-| Mutants | 26 of 30, 14 of 20 control | pass; survivors as in the first layout (three registers without a reset, `backlog_change[4]`, and the control mutant at `alc_channel_regs.sv` line 398) | `mutants` |
-| DRC | clean | still running at this commit | `drc` |
-
-The figures in the next table come from the first layout, each from the run
-named in its row (`runs/2026-12-26-mends.rst`).
+Figures of the second layout, each from the run named in its row. The
+whole runs are `signoff run signoff/LEVEL.toml --record` (`-j 6` for the
+partition, `-j 12` for the top); the `make` targets are the own checks, run
+on the same build with `PARTITION_STAGE=final CHECK=1`.
 
 | Target | Limit or goal | Measured | Run |
 |---|---|---|---|
-| Throughput, samples per channel per cycle | at least 1.0 | 1.0 | bench `workload` |
-| Forward latency, port to port | at most 12 cycles | 11 cycles | bench `workload` |
-| Mean coefficient behind a linear amplifier at -9 dBFS, on the bench's traffic (loop gain 0.25 at 50 degrees, mu 0, complex Gaussian, updates 41 to 163 from c = 0) | at most 32, the result on that traffic, not a bound of the design | 13.4; 43.3 on a copy with release 1.2's division | top's run, bench `adaptation`; `make test-bench-division` |
-| Routed setup / hold, `alc_channel`, all corners and modes | no negative slack | **-0.056 ns** (func, slow, `ch_id[0]` to `u_regs/lane_errors[14]`) / +0.026 ns (shift, fast) | partition's run, `slack` |
-| Routed setup / hold, `brodnica_alc`, all corners and modes | no negative slack | +0.204 ns (func, slow) / +0.063 ns (fast) | top's run, `slack` |
-| Flat timing, both modes, both corners | no negative slack | func setup +0.037 ns (slow), hold +0.056 ns (fast); shift hold +0.056 ns (fast) | `make flat-timing` |
-| Nets across partition boundaries, flat | the kit's and the constraints' limits | 1,329 nets within, worst transition slack +1.506 ns and capacitance slack +0.178 pF (slow) | `make flat-timing` |
-| Core clock insertion and skew | 5.1 ns, 0.7 ns | 4.492 ns, **0.892 ns** at slow; 2.815 ns, 0.547 ns at typ; 1.875 ns, 0.365 ns at fast | `make clock-insertion` |
-| Lane clock insertion and skew | 2.0 ns, 0.5 ns | 1.553 ns, 0.229 ns at slow; 0.608 ns, 0.084 ns at fast | `make clock-insertion` |
-| `scan_clk` insertion and skew (shift) | none | 5.512 ns, 1.682 ns at slow; 2.200 ns, 0.628 ns at fast | `make clock-insertion` |
-| `scan_clk` offset, partition registers' mean less the top's | none | -0.122 to -0.076 ns at slow, -0.098 to -0.074 ns at fast | `make clock-insertion` |
-| Views against flat, each port group, both modes, three corners | optimistic 30 ps, pessimistic 200 ps | -0.006 to +0.015 ns, all 146 rows within | `make compare-views` |
-| Gray-bus delay and spread (earliest early to latest late arrival), both corners | 6.0 ns, 1.0 ns | worst bit 2.449 ns, spread 0.552 ns (slow); 1.010 ns, 0.232 ns (fast) | `make gray-report`, `doc/gray_buses.rst` |
+| Throughput, samples per channel per cycle | at least 1.0 | 1.0 | both runs, bench `workload` |
+| Forward latency, port to port | at most 12 cycles | 11 cycles | both runs, bench `workload` |
+| Mean coefficient behind a linear amplifier at -9 dBFS, on the bench's traffic (loop gain 0.25 at 50 degrees, mu 0, complex Gaussian, updates 41 to 163 from c = 0) | at most 32, the result on that traffic, not a bound of the design | 13.4; 43.3 on a copy with release 1.2's division | both runs, bench `adaptation`; `make test-bench-division` |
+| Routed setup / hold, `alc_channel`, all corners and modes | no negative slack | +0.060 ns (func, slow, `resp_valid` to `resp_valid_q`) / +0.059 ns (fast) | partition's run, `slack` |
+| Routed setup / hold, `brodnica_alc`, all corners and modes | no negative slack | +0.223 ns (func, slow, `u_adapt/moment_hi_cube_q` to `moment_a_q[2]`) / +0.070 ns (fast, both modes) | top's run, `slack` |
+| Flat timing, both modes, both corners | no negative slack | func setup +0.069 ns (slow), hold +0.060 ns (fast); shift hold +0.052 ns (slow) | `make flat-timing` |
+| Nets across partition boundaries, flat | the kit's and the constraints' limits | 1,330 nets within, worst transition slack +1.683 ns and capacitance slack +0.179 pF (slow) | `make flat-timing` |
+| Core clock insertion and skew | 5.1 ns, 0.7 ns | 4.623 ns, 0.474 ns at slow; 2.904 ns, 0.308 ns at typ; 1.939 ns, 0.209 ns at fast | `make clock-insertion` |
+| Lane clock insertion and skew | 2.0 ns, 0.5 ns | 1.545 ns, 0.225 ns at slow; 0.606 ns, 0.086 ns at fast | `make clock-insertion` |
+| `scan_clk` insertion and skew (shift) | none | 5.645 ns, 1.010 ns at slow; 2.307 ns, 0.398 ns at fast | `make clock-insertion` |
+| `scan_clk` offset, partition registers' mean less the top's | none | -0.225 to -0.205 ns at slow, -0.135 to -0.126 ns at fast | `make clock-insertion` |
+| Registers on port paths against their mean, clock slew at typ | 1.2 ns in shift (3% of 40 ns); 150 ps | within both at both levels | both runs, `clocks` |
+| Views against flat, each port group, both modes, three corners | optimistic 30 ps, pessimistic 200 ps | -0.015 to **+0.0304 ns**: 147 of 148 rows within; `u_ch3/dsk_mark`, func setup at slow, 0.4 ps over | `make compare-views` |
+| Gray-bus delay and spread (earliest early to latest late arrival), both corners | 6.0 ns, 1.0 ns | worst bit 2.455 ns, spread 0.558 ns (slow); 1.011 ns, 0.235 ns (fast) | `make gray-report`, `doc/gray_buses.rst` |
 | Static IR drop, `alc_channel` | 1.5% | VDD 0.07%, VSS 0.06% | partition's run, `ir` |
-| Static IR drop, `brodnica_alc` | 1.5% | VDD 0.31%, VSS 0.10%, without the partitions' currents | top's run, `ir` |
-| Power, `alc_channel`, workload, typical corner | goal 43.0 mW | 36.16 mW | partition's run, `power` instance table |
-| Power, block, workload, typical corner | goal 192.6 mW | 162.1 mW: the top's own 17.41 mW and four partitions at 36.16 mW, summed from the two runs' tables, not a sign-off figure | both runs, `power` instance tables |
-| DRC, LVS, antenna, routing rules, `alc_channel` | clean | LVS, antenna and routing pass; DRC not finished (the whole run's was stopped, and a run of its own was still going at this commit) | partition's run; `--only drc` |
-| LVS, `brodnica_alc` | clean | **stopped**: the partition has no passing run to stand for it | top's run, `lvs` |
-| Clock slew, `brodnica_alc` | 150 ps | **182.1 ps** at `u_config/started` at typ, 3 of 2,710 pins | top's run, `clocks` |
-| Gate-level simulation, coverage, mutants | every run passes; 90%; 26 of 30, 14 of 20 control | pass at both levels; the figures were not written, since neither run reached its summary | both runs |
+| Static IR drop, `brodnica_alc` | 1.5% | VDD 0.36%, VSS 0.10%, with each partition's current from its own run | top's run, `ir` |
+| Power, `alc_channel`, workload, typical corner | goal 43.0 mW | 36.36 mW | partition's run, `power` |
+| Power, block, workload, typical corner | goal 192.6 mW | 163.03 mW: the top's own 17.59 mW and four partitions at 36.36 mW | top's run, `power` |
+| DRC, LVS, antenna, routing rules | clean | pass at both levels (DRC 7,064 s in the partition's run, 2,441 s in the top's, which takes the partition as a block signed off by its own run) | both runs |
+| Gate-level simulation, coverage | every run passes; 90% | pass at both levels | both runs |
+| Mutants | 26 of 30, 14 of 20 control | pass at both levels; the partition's survivors are three registers without a reset, `backlog_change[4]` and the control mutant at `alc_channel_regs.sv` line 398; the top's (27 of 30, 20 of 20 control) are `moment_lo_v_q` stuck at 0 in the engine's busy term, `adapt_channel_q` without a reset and `u_ch3`'s `backlog_change[2]` | both runs, `mutants` |
 | Partition utilization (cells and SRAMs over the core) | 52% | 50.1% | `make check-outline` |
 | Top channels | at most 30 um | 29.40 to 29.84 um | `make check-outline` |
 | Scan chains flushed | every chain | 20 of 20 block chains, 4 of 4 partition chains | `make scan-flush-LEVEL` |
 | Control outputs known after reset (Icarus) | none unknown | 9 of 9 known | `make reset-xcheck` |
-| Bench's twelve runs together | plan 40 s | 97 s in the partition's run, 103 s in the top's, on a loaded machine | both runs, Verilator wall times |
+| Hand-off timing on its own files | no negative slack | func setup +0.223 ns (slow), hold +0.070 ns (fast) | `make handoff`, `timing` |
+| Bench's twelve runs together | plan 40 s | 107 s in each whole run, with other runs beside it | both runs, the `bench` note |
 
 The reference model (`model/`) describes one division for g, to nearest.
 
@@ -129,8 +118,8 @@ review (DR16 to DR19), and the three mends.
   timing, clock insertion and skew, the Gray-bus report and the outline check.
 - Hand-off views (`make handoff`, into `build/handoff/`) with their checks, each
   seen to fail on its bad case (`make test-handoff`), and the integration notes
-  (`doc/integration.rst`) on the release build's figures, which the clean run
-  repeats.
+  (`doc/integration.rst`) on the second layout's figures from the development
+  build.
 - `make signoff`, with both whole runs recorded in `runs/signoff.csv`.
 - Partition views with the derate in their setup and hold arcs and tables over
   the pins' transitions (`flow/abstract.tcl`, `flow/view_tables.py`), and
@@ -223,13 +212,25 @@ review (DR16 to DR19), and the three mends.
   (`flow/eco_scan.tcl`), with a shift ECO session after it.
 - Release 1.3's ECO scripts, patches and sign-off files back in the tree
   (`eco/`), outside the build and CI.
+- The second layout of the RTL of record signed off at both levels in a
+  development build (SIGNOFF PASS for `alc_channel` and `brodnica_alc`), with
+  the own checks (all but one row of `make compare-views`) and every hand-off
+  check passing. The core clock's skew is 0.474 ns at slow against 0.7 ns
+  (first layout 0.892 ns), and the top's clock slew is within 150 ps.
 
 ### Open
 
-- Sign-off of both levels on the RTL of record: the end of the partition's
-  second-layout run (its DRC was running at this commit), the top's whole
-  run on the second layout, the own checks, the hand-off and the integration
-  notes' figures from them, and the clean run of release 1.4.
+- The clean run of release 1.4: `make signoff` from a clean checkout, which
+  would show that the committed flow repeats the second layout's figures.
+  The second layout's sign-off comes from a development build in which the
+  flow changed stage by stage (`runs/2026-12-26-mends.rst`).
+- `make compare-views` fails one row of 148: `u_ch3/dsk_mark` reads 0.0304 ns
+  optimistic on the views at the slow corner in func setup, against 30 ps
+  (flat slack 4.140 ns; the four copies' `dsk_mark` read 0.029 to 0.030 ns there, and `u_ch3/dsk_mark` 0.020 to 0.027 ns at the other corners and in shift). The
+  partition drives that pin from a buffer 990 um of wire inside it, and the
+  views' clock-to-output table does not carry the transition that the wire
+  adds at the far end. A buffer at the partition's output pins, inside the
+  partition, is not yet in the flow.
 - The ECO sessions' setup repair stops in its rebuffering on a net whose
   global route it cannot follow (RSZ-0074), and then repairs with sizing
   alone. Four ways round it were tried on a copy and none served
@@ -263,8 +264,8 @@ review (DR16 to DR19), and the three mends.
 - The partition views' `core_clk` pin carries the capacitance that the top's
   tap buffer sees through the pin's wire, so the top's own run reads a faster
   transition at the pin than the wire gives at the partition's clock mux
-  (0.074 ns rising at the pin against 0.185 ns at the mux flat, at the slow
-  corner). Flat timing reads the wire and passes the boundary nets' limits.
+  (0.067 ns rising at the pin in `make compare-views` against 0.149 ns at the
+  mux in `make flat-timing`, at the slow corner). Flat timing reads the wire and passes the boundary nets' limits.
 - The flat boundary check takes its limits from the timer, which checks no
   capacitance at a driver that the mode holds constant (tie cells, scan
   enables, `scan_clk` in func), and gives the four lane clock ports no limit
@@ -283,7 +284,8 @@ review (DR16 to DR19), and the three mends.
   low-level part (217,139 cycles against 78,131) takes 12.8 s of the rise; the
   rest came with the RTL after release 1.3, whose clock gates cost 47% more
   instructions in the workload run (`runs/2026-12-25-power-rtl.rst`). The
-  first layout's whole runs read 97 s and 103 s under load.
+  second layout's whole runs read 107 s each,
+  each with other runs beside it.
 - Four mutants survive at each scope's draw. At the partition's, three are
   registers without a reset that load from reset registers while their
   domain's reset synchronizer still holds them, and `backlog_change[4]` stuck
