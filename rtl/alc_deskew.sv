@@ -169,7 +169,7 @@ module alc_deskew (
         DELAYS: begin
           for (int k = 0; k < LANES; k++) begin
             new_delay_q[k] <= 4'(latest_q - offset_q[k] + 8'sd1);
-            too_far_q[k] <= mask_q[k] & ($signed(9'(latest_q)) - $signed(9'(offset_q[k])) >= 9'sd10);
+            too_far_q[k] <= mask_q[k] & ($signed(9'(latest_q)) - $signed(9'(offset_q[k])) >= $signed(9'(MAX_DELAY)));
           end
         end
 
