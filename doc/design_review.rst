@@ -166,9 +166,9 @@ the scripts are the project's own checks listed in the same section.
        deskew reports a lane out of range at an offset that the block must
        handle.
      - Serious
-     - The read delay range is 0 to 10 (``MAX_READ_DELAY``), the read side
+     - The read delay range is 0 to 8 (``MAX_READ_DELAY``), the read side
        starts when two words have crossed, and the 16 entries hold the peak
-       occupancy up to the delay of 8 that the offsets need, as derived in :doc:`specification` (Feedback path and
+       occupancy at every delay of that range, which the offsets need, as derived in :doc:`specification` (Feedback path and
        elastic buffer, Deskew range).
      - deskew run at offset 6 with a random clock phase per lane, so that
        lanes resolve differently

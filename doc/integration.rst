@@ -25,7 +25,10 @@ read from the final databases of both levels, or measured on them by the
 whole sign-off run of each level, by the project's own checks and by ``make
 handoff``. Each figure names the target or run that gave it. A release is cut
 from a clean run of ``make signoff``, which repeats these figures; that run
-has not been made for this layout.
+has not been made for this layout. The RTL of record has since lowered the read
+delay range to 0 to 8 (:doc:`interface`, Deskew), which this layout's deskew
+controller does not have (it accepts up to 10), so both levels are to be laid
+out again and these figures renewed.
 
 Outline
 -------

@@ -400,12 +400,13 @@ An acquisition starts after each core reset and on each write of
 ``DSK_CTRL[0]``. It waits until every lane in ``LANE_MASK`` is live and then
 records the cycle of each masked lane's next marker. The reference cycle R is
 one cycle after the latest of them. Each lane is given a read delay of R minus
-its marker cycle (1 to 10 cycles). The delay is a lane's total delay since its
+its marker cycle (1 to 8 cycles). The delay is a lane's total delay since its
 read side started, as ``DSK_DELAY`` reports it. Raising it stalls the read side
 for the difference, and a later acquisition that lowers it drops that many
-words, so repeated acquisitions never add up. If any masked lane would need more than 10, that lane is marked out of
-range and the acquisition is tried again on the next frame. With ``LANE_MASK`` =
-0 an acquisition never completes. While one waits, every lane keeps its delay
+words, so repeated acquisitions never add up. If any masked lane would need
+more than 8, that lane is marked out of range and the acquisition is tried
+again on the next frame. With ``LANE_MASK`` = 0 an acquisition never
+completes. While one waits, every lane keeps its delay
 and its alignment to the previous reference, and no lane joins until it
 completes.
 
@@ -413,14 +414,14 @@ After acquisition the reference recurs every 256 cycles. A lane is aligned while
 it is live and its last marker arrived in the reference cycle. A lane that
 becomes live later (a rejoining lane, or one outside the mask) is given the
 delay that puts its next marker in the reference cycle, if that delay is 0 to
-10. Otherwise it is reported out of range until the next acquisition.
+8. Otherwise it is reported out of range until the next acquisition.
 A live lane whose marker arrives outside the reference cycle is not aligned
 until it rejoins or the next acquisition runs; it is not delayed again on its
 own. The read side starts with four to five words in the buffer, one of them
 visible ahead of the reader, so a lane at delay 0 keeps a visible word after one
-word of phase drift. With lane offsets of up to 6 samples (delays of at most 8)
-the buffer never fills. At delays of 9 and 10 a drift can fill it, and a word is
-then dropped and counted in ``LANE_ERRORS``.
+word of phase drift. Lane offsets of up to 6 samples need delays of at most 8,
+and at any delay of that range the buffer never fills, even with a lane edge in
+a synchronizer's setup window and one word of drift.
 
 Partition ports
 ---------------

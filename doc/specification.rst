@@ -289,10 +289,9 @@ buffer empty as soon as a drifting phase added a cycle of synchronizer latency.
 Counted as the write side sees it, with the read pointer's own crossing, the
 buffer then holds 5 + d words at read delay d. A lane edge inside a first
 stage's setup window can add one, and a slow drift of the lane phase across a
-core edge one more. Lane offsets of up to 6 samples need delays of at most 8
-(Deskew range below), so the peak is 5 + 8 + 1 + 1 = 15 of the 16 entries. The
-delays of 9 and 10 that the range allows beyond the requirement can reach 16
-with both, and the next word is then dropped and counted in ``LANE_ERRORS``.
+core edge one more. No lane is given a delay above 8 (Deskew range below), so
+the peak is 5 + 8 + 1 + 1 = 15 of the 16 entries, and no word is dropped. At a
+delay of 9 the two together would reach 16, and the next word would be lost.
 A drift does not move a marker relative to the reference cycle, because the
 read side keeps reading one word per cycle. It changes only the occupancy.
 
@@ -349,9 +348,10 @@ of up to 6 samples. The read side of each buffer starts after a pointer crossing
 that takes two or three cycles, so two lanes can differ by one more cycle. The
 reference is placed one cycle after the latest marker, to leave room for a lane
 that joins later. The largest delay that acquisition can ask for is then
-6 + 1 + 1 = 8 cycles. The range of 0 to 10 leaves two cycles of margin for
-wider offsets and fits the 4-bit ``dsk_delay``. The occupancy budget above holds
-with phase drift up to a delay of 8.
+6 + 1 + 1 = 8 cycles, and the range is 0 to 8 (``MAX_READ_DELAY``). That is
+also the largest delay at which the occupancy budget above holds with phase
+drift, so the range leaves no margin for wider offsets. A lane that would need
+more is reported out of range, during an acquisition and when it joins.
 
 Chains
 ~~~~~~

@@ -3,7 +3,7 @@
 // marker would arrive with no read delay, and puts the reference one cycle after the latest
 // of them. Each lane then gets the total read delay that lands its marker on the reference.
 // Afterwards the reference repeats every 256 cycles, and a lane that becomes live is joined
-// to it at its next marker if a delay of 0 to 10 reaches it. The acquisition and join
+// to it at its next marker if a delay of 0 to 8 reaches it. The acquisition and join
 // registers are clocked only during an acquisition and in cycles with a lane marker.
 module alc_deskew (
   input  logic        clk,

@@ -28,10 +28,8 @@ module alc_elastic #(
   // starts once two words have crossed, so at read delay d the count is 5 + d: the word kept
   // visible ahead of the reader, about two cycles for each pointer crossing and d stall
   // cycles. A lane edge inside a synchronizer's setup window adds one, and so does a drift of
-  // the lane phase by one word toward earlier edges. Markers within 6 samples of each other
-  // need delays of at most 8, which keeps the count at or below 15, and a word is dropped only
-  // at 16. Delays of 9 and 10, which only wider offsets need, can reach 16 with one word of
-  // drift.
+  // the lane phase by one word toward earlier edges. The deskew controller gives no delay above
+  // 8 (MAX_READ_DELAY), so the count stays at or below 15, and a word is dropped only at 16.
   localparam int DEPTH = alc_pkg::BUFFER_DEPTH;
   localparam int INDEX_W = $clog2(DEPTH);
   localparam int POINTER_W = INDEX_W + 1;

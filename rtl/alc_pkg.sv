@@ -9,7 +9,7 @@ package alc_pkg;
   localparam int STEP_W = 8;
   localparam int FRAME_LEN = 256;
   localparam int BUFFER_DEPTH = 16;
-  localparam int MAX_READ_DELAY = 10;
+  localparam int MAX_READ_DELAY = 8;
 
   localparam logic [7:0] UNITY_STEP = 8'd224;
   localparam logic [15:0] BLOCK_ID = 16'hA1C4;

@@ -26,20 +26,23 @@ that commit (`make functional-eco`, `signoff/brodnica_alc_eco.toml`).
 
 **The main branch** carries the RTL of record: the rounding of g, the power
 changes (coefficient table reads only when its word can change, 28 clock gates
-in the partition and two at the top, `runs/2026-12-25-power-rtl.rst`) and three
-mends at the ports (`runs/2026-12-26-mends.rst`). Its second layout, with the
-flow of `d24b1a2` (clock gates balanced against the free tree at both levels,
-clock buffers upsized until their slew is met, and two ECO stages after the
-routed sessions: `flow/eco_last.tcl` and `flow/eco_scan.tcl`), is signed off
-at both levels in a development build: **SIGNOFF PASS** for `alc_channel` and
-for `brodnica_alc`, from the steps of `make signoff` run on that build at
-commit `040225e`, whose RTL, constraints and flow are those of `d24b1a2`
+in the partition and two at the top, `runs/2026-12-25-power-rtl.rst`), three
+mends at the ports (`runs/2026-12-26-mends.rst`) and the read delay range of
+0 to 8 (`runs/2026-12-26-read-delay-range.rst`). The range change is not laid
+out yet, and both levels are to be laid out again with it.
+
+The **second layout**, of the RTL before that range change, with the flow of
+`d24b1a2` (clock gates balanced against the free tree at both levels, clock
+buffers upsized until their slew is met, and two ECO stages after the routed
+sessions: `flow/eco_last.tcl` and `flow/eco_scan.tcl`), is signed off at both
+levels in a development build: **SIGNOFF PASS** for `alc_channel` and for
+`brodnica_alc`, from the steps of `make signoff` run on that build at commit
+`040225e`, whose RTL, constraints and flow are those of `d24b1a2`
 (`runs/2026-12-26-mends.rst`, Second layout: whole runs; both runs recorded
-in `runs/signoff.csv`). The project's own checks pass but for
-one row of `make compare-views`, 0.4 ps over its tolerance (below). The
-hand-off views are written and every hand-off check passes. The clean run of
-release 1.4 (`make signoff` from a clean checkout) has not been run, so no
-release is cut from this layout yet.
+in `runs/signoff.csv`). The project's own checks pass but for one row of
+`make compare-views`, 0.4 ps over its tolerance (below). The hand-off views
+are written and every hand-off check passes. No release is cut from this
+layout, whose RTL is no longer the RTL of record.
 
 The first layout, with the flow of `43639b9`, missed partition setup by
 0.056 ns, the top's clock slew (182.1 ps) and the core clock's skew (0.892
@@ -84,7 +87,7 @@ The reference model (`model/`) describes one division for g, to nearest.
 
 **RTL freeze** is declared. After release 1.3 the RTL took the ECO's rounding,
 the power changes, each with its reason from the power breakdown and a design
-review (DR16 to DR19), and the three mends.
+review (DR16 to DR19), the three mends and the read delay range of 0 to 8.
 
 ### Closed
 
@@ -199,6 +202,11 @@ review (DR16 to DR19), and the three mends.
   reader at read delay 0 under phase drift (now one visible word ahead at every
   delay), and aligned reported while a lane is not live. The clock_loss run
   checks one `LANE_ERRORS` count for one run of empty reads.
+- The read delay range lowered from 0 to 10 to 0 to 8, the largest delay at
+  which the elastic buffer holds a lane edge in a synchronizer's setup window
+  and one word of phase drift; a lane that would need more is reported out of
+  range. The deskew run has a test that fails on the RTL before
+  (`runs/2026-12-26-read-delay-range.rst`).
 - The Gray-bus spread from the earliest early to the latest late arrival of a
   pointer's bits, with a bad case where only the early side is over the limit.
 - The partition's gated clock groups balanced against its free registers at
@@ -220,10 +228,14 @@ review (DR16 to DR19), and the three mends.
 
 ### Open
 
-- The clean run of release 1.4: `make signoff` from a clean checkout, which
-  would show that the committed flow repeats the second layout's figures.
-  The second layout's sign-off comes from a development build in which the
-  flow changed stage by stage (`runs/2026-12-26-mends.rst`).
+- Layout and sign-off of the RTL of record: the read delay range changes the
+  RTL of both levels (the package and the elastic buffer's comment in the
+  partition, the deskew controller at the top), so both levels are to be laid
+  out again, signed off, checked and handed off, and the figures above
+  renewed from that run. A clean run of `make signoff` would also show that
+  the committed flow repeats the figures; the second layout's sign-off comes
+  from a development build in which the flow changed stage by stage
+  (`runs/2026-12-26-mends.rst`).
 - `make compare-views` fails one row of 148: `u_ch3/dsk_mark` reads 0.0304 ns
   optimistic on the views at the slow corner in func setup, against 30 ps
   (flat slack 4.140 ns; the four copies' `dsk_mark` read 0.029 to 0.030 ns there, and `u_ch3/dsk_mark` 0.020 to 0.027 ns at the other corners and in shift). The
@@ -246,9 +258,6 @@ review (DR16 to DR19), and the three mends.
   compare cycle from two pipeline constants of this RTL, which the
   specification does not fix. A change to either pipeline must be followed
   in the bench.
-- At read delays of 9 and 10, which lane offsets beyond the requirement's 6
-  samples need, a lane edge in a synchronizer's setup window and one word of
-  phase drift can fill the elastic buffer and drop a word.
 - `signoff/pending` names the partition's two control survivors at the lines
   of the RTL before the mends (now `alc_channel_regs.sv` line 398), and the
   `underflow_q` survivor that it lists is now caught by the clock_loss run.
