@@ -2642,8 +2642,10 @@ module brodnica_alc_tb;
     int loop_delay;
     int start_updates;
     int before_join;
+    int earliest;
+    int frame;
     real shift;
-    watchdog_cycles = 80000;
+    watchdog_cycles = 100000;
     constant = -1000;
     signal_mode[3] = 2;
     signal_amplitude[3] = 800;
@@ -2733,8 +2735,22 @@ module brodnica_alc_tb;
     data = 'h1000 | (1 << (reference + 8)) | ((~(1 << reference) & 'hF) << 4) | 'hF;
     check_dsk_ctrl(data);
     expect_read(channel_address(reference, CH_STATUS), 'h0001, "STATUS of the lane out of range");
+
+    // the markers are now 8 samples apart, so an acquisition would need delay 9 on the earliest lane:
+    // it marks that lane out of range and retries until the reference lane rejoins a sample earlier
+    earliest = 0;
+    for (int c = 0; c < CHANNELS; c++) if (delays[c] > delays[earliest]) earliest = c;
     reg_write(REG_DSK_CTRL, 1);
-    wait_frames(3);
+    expect_read_masked(REG_DSK_CTRL, 'h200F | (1 << (earliest + 8)), 'h3F0F,
+                       $sformatf("DSK_CTRL while lane %0d needs read delay 9", earliest));
+    assert_lane(reference);
+    wait_edges(300);
+    lane_delay[reference] -= 1;
+    release_lane_after_marker(reference, edge_count + 4, frame);
+    // the waiting acquisition lands with this lane's return, and every lane whose delay changes is
+    // not aligned for one frame
+    for (int c = 0; c < CHANNELS; c++) if (c != reference) join_log[c].push_back('{cycle: edge_count, lead: 0, markers: 3});
+    wait_frames(4);
     lane_force[reference] = 0;
     check_dsk_ctrl('h10FF);
     check_dsk_delay('hF, 'hF, 1, 1, delays);
@@ -2799,6 +2815,8 @@ module brodnica_alc_tb;
     check_dsk_ctrl('h10FF);
     check_lane_errors();
     drift_at_delay_zero();
+    drift_at_highest_delay();
+    acquisition_beyond_range();
   endtask
 
   // Lane 1 starts 4 ps ahead of a core edge and drifts later by 0.11 ps a cycle, so it crosses the edge
@@ -2838,6 +2856,93 @@ module brodnica_alc_tb;
     expect_read(channel_address(1, CH_LANE_ERRORS), 0, "ch1 LANE_ERRORS after lane 1 rejoined at delay 0 and crossed a core edge");
     expect_read(REG_DSK_DELAY, 'h1101, "DSK_DELAY after lane 1 rejoined one cycle later");
     check_dsk_ctrl('h10FF);
+  endtask
+
+  // Core reset with every lane a whole number of cycles later than before. Lane 0 is set 0.1 ns after
+  // a core edge and the others 1.5 to 6.0 ns after one, and lanes 1 to 3 send each marker `behind`
+  // samples after lane 0.
+  task automatic restart_with_lanes_behind(input int behind);
+    int cycles;
+    assert_core();
+    wait_edges(50);
+    cycles = 0;
+    for (int c = 0; c < CHANNELS; c++) if ($rtoi($floor(lane_phase[c] / period)) + 1 > cycles) cycles = $rtoi($floor(lane_phase[c] / period)) + 1;
+    for (int c = 0; c < CHANNELS; c++) begin
+      set_lane(c, (c == 0) ? 13 - behind : 13, 0.9, 30.0 * c - 40.0, 0.0);
+      lane_phase[c] = cycles * period + ((c == 0) ? 0.1 : 1.5 + 4.5 * ($urandom_range(1000, 0) / 1000.0));
+    end
+    wait_edges(50);
+    release_core(edge_count + 10);
+  endtask
+
+  // Frames among `first` to `last` whose status word shows a different gain step from the frame before
+  function automatic int status_step_moves(input int channel, input int first, input int last, output string steps);
+    int moves;
+    moves = 0;
+    steps = "";
+    for (int f = first; f <= last; f++) begin
+      if (status_frame[channel][f % STATUS_KEPT] != f) continue;
+      steps = {steps, $sformatf(" %0d", status_seen[channel][f % STATUS_KEPT][23:16])};
+      if (status_frame[channel][(f - 1) % STATUS_KEPT] == f - 1 &&
+          status_seen[channel][f % STATUS_KEPT][23:16] != status_seen[channel][(f - 1) % STATUS_KEPT][23:16]) moves++;
+    end
+    return moves;
+  endfunction
+
+  // Lane 0 is acquired at read delay 8, the largest that acquisition gives. Once channel 0's level loop
+  // runs, lane 0's clock drifts across a core edge toward earlier edges, about 900 cycles later, which
+  // leaves one more word in its buffer. The buffer must keep that word, so the lane stays aligned and
+  // the loop keeps stepping. The setpoint is well below the frame power, so the loop steps down at
+  // every frame.
+  task automatic drift_at_highest_delay();
+    int crossed;
+    int moves;
+    string steps;
+    note("lane 0 at read delay 8 drifts across a core edge toward earlier edges");
+    restart_with_lanes_behind(7);
+    reg_write(channel_address(0, CH_SETPOINT), 'h0400);
+    reg_write(channel_address(0, CH_CTRL), 'h1);
+    lane_drift_step[0] = -0.00011;
+    lane_drift_cycles[0] = 1200;
+    crossed = int'((edge_count + 1200 - marker_origin) / 256) + 1;
+    expect_read(REG_DSK_DELAY, 'h1118, "DSK_DELAY with lanes 1 to 3 seven samples behind lane 0");
+    expect_read(channel_address(0, CH_LANE_ERRORS), 0, "ch0 LANE_ERRORS after lane 0 drifted across a core edge at read delay 8");
+    check_dsk_ctrl('h10FF);
+    expect_read(channel_address(0, CH_STATUS), 'h0003, "ch0 STATUS after lane 0 drifted across a core edge at read delay 8");
+    drain_responses();
+    moves = status_step_moves(0, crossed, current_frame() - 1, steps);
+    note($sformatf("ch0 gain steps from frame %0d on:%s", crossed, steps));
+    if (moves < 3) fail($sformatf("ch0 level loop stepped in %0d frames after lane 0 crossed a core edge (steps%s)", moves, steps));
+  endtask
+
+  // Lanes 1 to 3 nine and then eight samples behind lane 0 would need read delays of 10 and 9 on lane 0,
+  // beyond the buffer's margin for drift. Each acquisition marks lane 0 out of range and retries every
+  // frame, and at delay 10 lane 0 also drifts across a core edge. Lane 0 then rejoins seven samples
+  // ahead, and the acquisition that has waited completes with no new request.
+  task automatic acquisition_beyond_range();
+    int frame;
+    for (int behind = 9; behind >= 8; behind--) begin
+      note($sformatf("lanes 1 to 3 %0d samples behind lane 0 are acquired", behind));
+      for (int c = 0; c < CHANNELS; c++) lane_force[c] = 2;
+      restart_with_lanes_behind(behind);
+      if (behind == 9) begin
+        lane_drift_step[0] = -0.00011;
+        lane_drift_cycles[0] = 1200;
+      end
+      expect_read(REG_DSK_CTRL, 'h210F, $sformatf("DSK_CTRL while lane 0 needs read delay %0d", behind + 1));
+      if (behind == 9) expect_read(channel_address(0, CH_LANE_ERRORS), 0, "ch0 LANE_ERRORS after lane 0 drifted across a core edge, out of range");
+    end
+
+    note("lane 0 rejoins seven samples ahead of the others");
+    assert_lane(0);
+    wait_edges(300);
+    lane_delay[0] = 6;
+    release_lane_after_marker(0, edge_count + 4, frame);
+    wait_frames(4);
+    for (int c = 0; c < CHANNELS; c++) lane_force[c] = 0;
+    check_dsk_ctrl('h10FF);
+    expect_read(REG_DSK_DELAY, 'h1118, "DSK_DELAY once lane 0 is back within read delay 8");
+    check_lane_errors();
   endtask
 
   // ---------------------------------------------------------------------------
