@@ -3617,10 +3617,11 @@ module brodnica_alc_tb;
     int others;
     int frame;
     watchdog_cycles = 120000;
-    // marker offsets 2 3 2 3 put the reference at 4; a lane moved 7 or 8 later needs delays of 6 to 10 on
-    // the others, and the changes on lane 3 have bit 2 set
+    // Marker offsets 2 3 2 3 put the reference at 4. Moving lane 0 or 2 seven samples later, or lane 1 or
+    // 3 six, puts the latest marker at 9, so the others need delays of 7 and 8, the most the range allows.
+    // Every change on the other lanes is then 6 up and 6 down, which sets bit 2 on lane 3.
     base = '{3, 4, 3, 4};
-    shifts = '{7, 7, 8, 8};
+    shifts = '{7, 6, 7, 6};
     for (int c = 0; c < CHANNELS; c++) begin
       set_lane(c, base[c], 0.9, 25.0 + 50.0 * c, 0.0);
       lane_phase[c] = random_phase();
