@@ -168,8 +168,9 @@ the scripts are the project's own checks listed in the same section.
      - Serious
      - The read delay range is 0 to 8 (``MAX_READ_DELAY``), the read side
        starts when two words have crossed, and the 16 entries hold the peak
-       occupancy at every delay of that range, which the offsets need, as derived in :doc:`specification` (Feedback path and
-       elastic buffer, Deskew range).
+       occupancy at every delay of that range, which the offsets need, as
+       derived in :doc:`specification` (Feedback path and elastic buffer,
+       Deskew range).
      - deskew run at offset 6 with a random clock phase per lane, so that
        lanes resolve differently
    * - DR13
