@@ -185,13 +185,18 @@ $(BUILD)/%/eco_last.done: $(BUILD)/%/eco.done $(BUILD)/%/eco_last.sha
 
 # In the partition, the lane clock mux's scan input is delayed until the registers on port
 # paths meet their mean in shift mode (flow/eco_scan.tcl), and a shift session of the ECO then
-# repairs hold. The top balances its scan clock at the clock tree stage (scan_clock.tcl), so
-# its database passes through.
+# repairs hold. The top balances its scan clock at the clock tree stage (scan_clock.tcl);
+# there, clock sinks whose slew on extracted parasitics passes ECO_CLOCK_SLEW at the slow
+# corner get a buffer among them (flow/eco_clock.tcl). 0.19 ns at slow is 0.143 ns at the
+# typical corner, where the specification's 150 ps applies, by the ratio of the two
+# corners' slews (0.216 and 0.162 ns) at the sinks that first broke it.
 ECO_SCAN_WINDOW = 0.9
+ECO_CLOCK_SLEW = 0.19
 $(BUILD)/%/eco_scan.sha: FORCE
 	@mkdir -p $(@D)
 	@{ echo "window $(ECO_SCAN_WINDOW), margins $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN)"; \
-	  sha256sum flow/eco_scan.tcl flow/eco.tcl flow/eco_extract.tcl flow/clock_gates.tcl; } > $@.new
+	  sha256sum flow/eco_scan.tcl flow/eco.tcl flow/eco_extract.tcl flow/clock_gates.tcl; \
+	  $(if $(filter brodnica_alc,$*),echo "clock slew $(ECO_CLOCK_SLEW)"; sha256sum flow/eco_clock.tcl;) } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(BUILD)/%/eco_scan.done: $(BUILD)/%/eco_last.done $(BUILD)/%/eco_scan.sha
@@ -202,7 +207,12 @@ $(BUILD)/%/eco_scan.done: $(BUILD)/%/eco_last.done $(BUILD)/%/eco_scan.sha
 	  ECO_OUTPUT=5_8_eco_scan.odb ECO_STEM=5_8_eco_scan ECO_SCAN_WINDOW=$(ECO_SCAN_WINDOW) \
 	  RUN_LOG_NAME_STEM=5_8_eco_scan run > /dev/null && \
 	  { $(call eco_run,$*,shift,5_8_eco_scan.odb,5_route.odb,5_9_eco_shift); },\
-	  cp $(call results,$*)/5_7_eco_last.odb $(call results,$*)/5_route.odb)
+	  $(call orfs,$*) RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl ECO_INPUT=5_7_eco_last.odb \
+	  ECO_STEM=5_8_eco_clock ECO_RCX_RULES=$(ECO_RCX_RULES) RUN_LOG_NAME_STEM=5_8_eco_clock_extract \
+	  run > /dev/null && \
+	  $(call orfs,$*) RUN_SCRIPT=$(CURDIR)/flow/eco_clock.tcl ECO_INPUT=5_7_eco_last.odb \
+	  ECO_OUTPUT=5_route.odb ECO_STEM=5_8_eco_clock ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) \
+	  RUN_LOG_NAME_STEM=5_8_eco_clock run > /dev/null)
 	touch $@
 
 # Metal fill, the final database and report, and the GDS
