@@ -17,18 +17,14 @@ and beside the partitions carry the port buffers, the clock spine and the
 chain hops. The ports and registers are specified in :doc:`interface`, and the
 derivation of the floorplan and of the budgets in :doc:`specification`.
 
-The figures in these notes come from the second layout of both levels of the
-RTL of record, made by the flow of commit ``d24b1a2`` in a development build
-and signed off there (SIGNOFF PASS at both levels, run record "Mends at the
-ports and the layout of both levels", Second layout: whole runs). They are
-read from the final databases of both levels, or measured on them by the
-whole sign-off run of each level, by the project's own checks and by ``make
-handoff``. Each figure names the target or run that gave it. A release is cut
-from a clean run of ``make signoff``, which repeats these figures; that run
-has not been made for this layout. The RTL of record has since lowered the read
-delay range to 0 to 8 (:doc:`interface`, Deskew), which this layout's deskew
-controller does not have (it accepts up to 10), so both levels are to be laid
-out again and these figures renewed.
+The figures in these notes come from the layout of both levels of the RTL of
+record, made in a build that started empty by the flow of commit ``73862f9``
+with the top's clock ECO stage of ``8d72faa`` added, and signed off there (SIGNOFF PASS at both levels, run record "Layout of the
+RTL of record"). They are read from the final databases of both levels, or
+measured on them by the whole sign-off run of each level, by the project's own
+checks and by ``make handoff``. Each figure names the target or run that gave
+it. A release is cut from a clean run of ``make signoff``; no release has been
+cut from this layout.
 
 Outline
 -------
@@ -247,15 +243,15 @@ comes on top.
      - partition's whole sign-off run
    * - ``brodnica_alc``
      - 1.5%
-     - VDD 0.36% (4.36 mV), VSS 0.10% (1.22 mV)
+     - VDD 0.32% (3.79 mV), VSS 0.09% (1.09 mV)
      - top's whole sign-off run
 
 Both levels are well inside their shares, and even added at one point the
-partition's drop and the top's drop come to 0.43% against the block's 3%.
+partition's drop and the top's drop come to 0.39% against the block's 3%.
 The top's run counts each partition copy with the 36.36 mW of the
 partition's own run (the run's note). During the workload run of the
 testbench the partition's sign-off run gives 36.36 mW in each partition, and
-the top's run gives 163.03 mW for the block, of which 17.59 mW in the top's
+the top's run gives 163.07 mW for the block, of which 17.64 mW in the top's
 own cells.
 
 Clocks
@@ -295,8 +291,13 @@ start there. At the top, the registers behind each clock gate are delayed at the
 gate's clock input until their median arrival meets the median of the free
 registers, and the top's own tree is then delayed at the clock mux until the
 middle of its sinks meets the middle of the partitions' sinks at the slow
-corner, as the clock tree stage estimates them. Each lane clock is a short tree
-from its east pin into the partition of its channel.
+corner, as the clock tree stage estimates them. On the routed top, the sinks
+of a net whose clock slew passes 0.19 ns at the slow corner are put behind a
+buffer placed among them (``flow/eco_clock.tcl``); in this layout that took
+one buffer for two channel registers, and the top's worst clock slew is then
+110.9 ps at the typical corner against 150 ps (top's whole sign-off run).
+Each lane clock is a short tree from its east pin into the partition of its
+channel.
 
 The figures below are late rising arrivals from the block pin with the
 constraints' 5% derate, at every flop and SRAM clock pin (``make
@@ -318,23 +319,23 @@ which the block's clock-tree arcs are checked against (Hand-off views).
      - Sinks
      - Limits
    * - ``core_clk``
-     - 4.150 to 4.623 (0.474)
-     - 1.730 to 1.939 (0.209)
+     - 4.103 to 4.682 (0.578)
+     - 1.718 to 1.953 (0.236)
      - 13,616, of which 2,712 in the top and 2,726 in each partition
      - 5.1, skew 0.7
    * - ``lane_clk0`` to ``lane_clk3``
-     - 1.318 to 1.545 (0.225)
+     - 1.318 to 1.544 (0.225)
      - 0.519 to 0.606 (0.086)
      - 449 each
      - 2.0, skew 0.5
    * - ``scan_clk``, shift mode
-     - 4.635 to 5.645 (1.010)
-     - 1.909 to 2.307 (0.398)
+     - 4.610 to 5.642 (1.032)
+     - 1.894 to 2.355 (0.461)
      - 15,412, of which 2,712 in the top and 3,175 in each partition
      - none
 
 Every session of ``make clock-insertion`` is within its limits, the core
-clock at the typical corner included (2.596 to 2.904 ns, skew 0.308 ns).
+clock at the typical corner included (2.572 to 2.919 ns, skew 0.347 ns).
 
 .. list-table:: Parts of the core and lane trees (ns)
    :header-rows: 1
@@ -344,11 +345,11 @@ clock at the typical corner included (2.596 to 2.904 ns, skew 0.308 ns).
      - Slow
      - Fast
    * - top's own sinks, from ``core_clk``
-     - 4.171 to 4.579
-     - 1.730 to 1.875
+     - 4.202 to 4.682
+     - 1.733 to 1.953
    * - partitions' sinks, from ``core_clk``
-     - 4.150 to 4.623
-     - 1.742 to 1.939
+     - 4.103 to 4.562
+     - 1.718 to 1.909
    * - inside a partition, from its ``core_clk`` pin
      - 2.517 to 2.954 (middle 2.736)
      - 1.019 to 1.200 (middle 1.110)
@@ -356,8 +357,8 @@ clock at the typical corner included (2.596 to 2.904 ns, skew 0.308 ns).
      - 1.118 to 1.342 (middle 1.230)
      - 0.459 to 0.545 (middle 0.502)
    * - block pin to partition pin, core clock
-     - 1.63 (``u_ch0``) to 1.67 (``u_ch2``)
-     - 0.72 to 0.74
+     - 1.59 (``u_ch3``) to 1.61 (``u_ch1``)
+     - 0.70 to 0.71
    * - block pin to partition pin, lane clock
      - 0.20
      - 0.06
@@ -371,14 +372,19 @@ derate. They count every flop and SRAM clock pin that the clock reaches, 2,726
 for ``core_clk`` and 449 for ``lane_clk``. The last two rows are the
 differences between the block's and the partition's figures, so they hold the
 top's part of the tree. After routing, the middle of the partitions' sinks
-lies 0.011 ns after the middle of the top's own sinks at the slow corner
-(4.387 against 4.375 ns), and 0.038 ns after it at the fast corner. The top's
-own sinks lie inside the range of the partitions' sinks at the slow corner,
-so the block's skew there is that of the partitions; at the fast corner the
-top's earliest sink is 0.012 ns ahead of theirs. The partition's own tree
+lies 0.109 ns before the middle of the top's own sinks at the slow corner
+(4.333 against 4.442 ns), and 0.030 ns before it at the fast corner. At the
+slow corner the top's latest sinks, behind the adaptation engine's clock gate
+(latest ``u_adapt/acc_q[30]``), come 0.120 ns after the partitions' latest,
+so the block's skew there runs from the partitions' earliest sink
+(``u_ch3/u_regs/clear_busy``) to the top's latest. At the fast corner the
+top's latest sinks are ``dsk_delay_q[11]`` and ``dsk_apply_q[0]``, two channel
+registers beside ``u_ch0``'s pins that the top's clock ECO stage
+(``flow/eco_clock.tcl``) put behind a buffer of their own to meet the clock
+slew limit, 0.044 ns after the partitions' latest. The partition's own tree
 spreads its core sinks over 0.437 ns at the slow corner, from
 ``u_regs/clear_busy`` (earliest) to ``u_regs/setpoint[4]`` (latest), and the
-four copies' taps differ by 0.037 ns. In the partition's clock tree stage each
+four copies' taps differ by 0.022 ns. In the partition's clock tree stage each
 gated group is delayed at its gate's clock input until its median arrival
 meets the median of the free registers (``flow/clock_gates.tcl``): 34 delay
 buffers ahead of 12 of its 28 gates bring the gated medians from 2.525 to
@@ -387,23 +393,25 @@ placement parasitics at the slow corner. The other 16 gates are the elastic
 buffer's entries on the lane clock, which has no gated group to balance.
 
 In the top's clock tree stage, on placement parasitics at the slow corner, the
-adaptation engine's 2,056 gated registers take three delay buffers ahead of
-their gate, which bring their median from 3.133 to 3.534 ns against 3.536 ns
-for the 293 free registers. The gated group of the configuration unit (215
-registers, median 3.495 ns) lies within 0.06 ns of the free median and takes
-none, and the deskew controller's (148 registers) takes one, which moves its
-median from 3.467 to 3.607 ns. Six delay buffers ahead of the clock mux then
-leave the middle of the top's sinks 0.002 ns from the middle of the
-partitions' sinks (``clock gates:`` and ``spine:`` lines of the top's clock
-tree stage log).
+adaptation engine's 2,056 gated registers take four delay buffers ahead of
+their gate, which bring their median from 3.079 to 3.610 ns against 3.543 ns
+for the 293 free registers: after the third buffer the median was 0.063 ns
+early, just outside the 0.06 ns window, and each buffer moves it about 0.13
+ns. The gated groups of the configuration unit (215 registers) and of the
+deskew controller (148 registers) take one each, which move their medians
+from 3.473 to 3.603 ns and from 3.462 to 3.602 ns. Six delay buffers ahead of
+the clock mux then leave the middle of the top's sinks 0.027 ns after the
+middle of the partitions' sinks (``clock gates:`` and ``spine:`` lines of the
+top's clock tree stage log). After routing the top's sinks came out later
+against the partitions' than that estimate (above).
 
 ``scan_clk`` runs from its north pin along a spine of its own, laid as the
 core clock's 5 um north of it, to the partitions' ``scan_clk`` pins, and from
 the same root to the clock mux's scan input, where the clock tree stage adds
 delay buffers until the mean arrival of the top's own registers meets the mean
 arrival of the partitions' registers at the slow corner (:doc:`specification`,
-Clock trees). In this layout it takes 14 buffers, which leave the top's mean
-0.051 ns after the partitions' on placement parasitics (``scan clock:`` lines
+Clock trees). In this layout it takes 13 buffers, which leave the top's mean
+0.011 ns before the partitions' on placement parasitics (``scan clock:`` lines
 of the same log).
 The shift budgets count from a register nearest the mean of the top's
 registers, and the partition's own shift budgets from the mean of its
@@ -419,29 +427,29 @@ clock-insertion``, shift sessions, ``offset`` lines).
      - Slow, ``u_ch3``
      - Fast, ``u_ch0``
      - Fast, ``u_ch3``
-   * - -0.206
-     - -0.225
-     - -0.126
-     - -0.135
+   * - -0.149
+     - -0.197
+     - -0.120
+     - -0.145
 
 The forward and DAC budgets do not count from the block pin. The project's
 constraints call ``at_mean_arrival core_clk``, which turns each budget into one
 against the clock at a reference register, the one whose clock arrives nearest
 the mean arrival of the loaded layout. The hand-off SDC names that register,
 chosen on the final layout with all three corners loaded, where it lies
-nearest the mean at every corner: ``u_adapt/mcand_q[56]`` for the block's
+nearest the mean at every corner: ``u_adapt/gain_q_q[14]`` for the block's
 ``core_clk`` and ``scan_clk`` budgets (``make handoff``, ``sdc_alone``
 check). The top's whole sign-off run, one corner a session, takes
-``u_adapt/moment_pp1_q[5]`` at the slow corner and ``u_adapt/wr_addr_q[3]``
-at the fast corner, whose clock arrives 4.262 ns (slow) and 1.746 ns (fast)
-after the edge at ``core_clk`` (``reference`` lines of the run's timing
-tables). For example, a forward input with 3.0 ns of input delay must settle
+``u_config/crc_q[8]`` at the slow corner and ``u_deskew/marker_q[25]``
+at the fast corner, whose clock arrives 4.312 ns (slow) and 1.769 ns (fast)
+after the edge at ``core_clk`` (the run's effective constraints, and the
+``reference`` lines of ``make compare-views``). For example, a forward input with 3.0 ns of input delay must settle
 at the block pin no more than 3.0 ns after the edge reaches that register,
 which is about 7.3 ns after the edge at the block pin at the slow corner. The
 register is chosen again on every layout.
 
 The chip's tree must therefore treat the block's ``core_clk`` pin as a sink
-that needs the clock about 4.3 ns (slow) and 1.7 ns (fast) early, so that the
+that needs the clock about 4.3 ns (slow) and 1.8 ns (fast) early, so that the
 router's and the DAC interface's registers see the edge together with the
 block's reference register. Any skew left between them counts against the
 budgets. A router register clocked s ns before the reference gives its forward
@@ -546,20 +554,20 @@ functional mode (``make compare-views``, flat side).
      - Setup, fast
      - Hold, fast
    * - ``fwd*`` in
-     - 1.717
-     - 0.423
-     - 3.356
-     - 0.308
+     - 1.201
+     - 0.818
+     - 3.130
+     - 0.487
    * - ``fb*`` in
-     - 2.894
-     - 0.311
-     - 3.331
-     - 0.468
+     - 2.849
+     - 0.314
+     - 3.317
+     - 0.470
    * - ``dac*`` out
-     - 1.238
-     - 1.369
-     - 2.761
-     - 0.280
+     - 1.371
+     - 1.054
+     - 2.800
+     - 0.145
 
 Resets
 ------
@@ -783,7 +791,7 @@ the result of each check on the views.
      - The Gray-bus spread report at both corners (:doc:`gray_buses`).
        Every one of the 20 pointers is within its limits. The longest
        pointer bit takes 2.455 ns against 6.0 ns, and the largest spread,
-       from the earliest early to the latest late arrival, is 0.558 ns
+       from the earliest early to the latest late arrival, is 0.552 ns
        against 1.0 ns (``make gray-report``).
 
 Each check of the hand-off writes its log to ``checks/``, and ``make
@@ -796,8 +804,8 @@ exception, case analysis and derate of the project's constraints there.
 hand-off's own netlist, SPEF, SDC and Liberty, as the chip reads them, and
 fails on a negative slack or on a partition input that its mode leaves
 untimed. Every hand-off check passes on this layout. ``timing`` reads func
-setup +0.223 ns (slow) and hold +0.070 ns (fast), shift hold +0.070 ns (fast),
-and at least +0.317 ns of hold at every partition input.
+setup +0.180 ns (slow) and hold +0.090 ns (fast), shift hold +0.058 ns (fast),
+and at least +0.318 ns of hold at every partition input.
 
 Known limits
 ------------
@@ -809,16 +817,15 @@ Views against flat timing
    sides on each corner's own parasitics and with the budgets counted from
    the same reference registers. It fails a row whose views read optimistic
    by more than 30 ps or pessimistic by more than 200 ps. It fails one row of
-   148: ``u_ch3/dsk_mark`` in func setup at the slow corner reads 0.0304 ns
-   optimistic (flat slack 4.140 ns). The four copies' ``dsk_mark`` read 0.029
-   to 0.030 ns optimistic there, and ``u_ch3/dsk_mark`` reads 0.020 to 0.027
-   ns in setup at the other corners and in shift. The
-   partition drives that pin from a buffer 770 um west and 220 um south of
-   it, and the views' clock-to-output arc, a table over the pin's load, does
-   not carry the transition that this wire adds at its far end: in flat
-   timing the top's buffer beside the pin sees 0.172 ns of transition at the
-   slow corner, on the views 0.134 ns. The table gives the range of views
-   less flat over the port groups, so a positive figure is optimistic.
+   146: ``u_ch3/dsk_mark`` in func setup at the slow corner reads 0.0304 ns
+   optimistic (flat slack 4.191 ns). The rows hold each group's worst pin
+   only; taken pin by pin, the four copies' ``dsk_mark`` read 0.030 to 0.033
+   ns optimistic there (``u_ch0`` the most), and 0.016 to 0.027 ns in setup
+   at the other corners and in shift. The partition drives that pin from a
+   buffer 770 um west and 220 um south of it, and the views' clock-to-output
+   arc, a table over the pin's load, does not carry the transition that this
+   wire adds at its far end. The table gives the range of views less flat
+   over the port groups' rows, so a positive figure is optimistic.
 
    .. list-table:: Views less flat (ns)
       :header-rows: 1
@@ -830,16 +837,16 @@ Views against flat timing
         - Hold
       * - func
         - slow
-        - -0.005 to +0.030 (11 paths)
-        - -0.005 to +0.011 (12 paths)
+        - -0.006 to +0.030 (11 paths)
+        - -0.005 to +0.011 (11 paths)
       * - func
         - typ
-        - -0.003 to +0.027 (11 paths)
-        - -0.002 to +0.006 (11 paths)
+        - -0.002 to +0.027 (11 paths)
+        - -0.024 to +0.005 (12 paths)
       * - func
         - fast
-        - -0.004 to +0.026 (13 paths)
-        - -0.015 to +0.006 (12 paths)
+        - -0.005 to +0.026 (11 paths)
+        - -0.019 to +0.006 (11 paths)
       * - shift
         - slow
         - -0.001 to +0.024 (13 paths)
@@ -847,11 +854,11 @@ Views against flat timing
       * - shift
         - typ
         - 0.000 to +0.021 (13 paths)
-        - -0.002 to +0.004 (13 paths)
+        - -0.019 to +0.004 (14 paths)
       * - shift
         - fast
         - 0.000 to +0.020 (13 paths)
-        - -0.001 to +0.004 (13 paths)
+        - -0.014 to +0.003 (13 paths)
 
 Clock pin load at the tap
    The partition view's ``core_clk`` pin carries the capacitance at which the
@@ -875,10 +882,10 @@ Clock pin load at the tap
         - Slow
         - Fast
       * - flat timing, at the clock mux input (``make flat-timing``)
-        - 0.149 / 0.144
+        - 0.148 / 0.144
         - 0.094 / 0.093
       * - the top alone on the views, at the pin (``make compare-views``)
-        - 0.067 / 0.060
+        - 0.066 / 0.060
         - 0.024 / 0.022
 
 Parasitics
@@ -1002,20 +1009,24 @@ Status
 ------
 
 Both levels of this layout are signed off: the partition's and the top's
-whole sign-off runs end in SIGNOFF PASS and are recorded (run record "Mends
-at the ports and the layout of both levels", Second layout: whole runs).
+whole sign-off runs end in SIGNOFF PASS and are recorded (run record "Layout
+of the RTL of record"). The top's first run on this layout failed its clock
+slew at two channel registers; the top was then passed through its clock ECO
+stage and run again.
 
 The partition's worst setup is +0.060 ns (func, slow, ``resp_valid`` to
 ``resp_valid_q``) and its worst hold +0.059 ns (fast). It catches 26 of 30
 mutants and 19 of 20 control mutants at its own scope. The top's worst setup
-is +0.223 ns (func, slow, ``u_adapt/moment_hi_cube_q`` to ``moment_a_q[2]``) and its worst hold +0.070 ns (fast, both modes), on the partition views
-described here, and it catches 27 of 30 mutants and 20 of 20 control mutants at the block's scope.
+is +0.180 ns (func, slow, ``u_adapt/proc_q[2]`` to
+``u_adapt/difference_low_q[20]``) and its worst hold +0.054 ns (shift, fast,
+at ``dac3_iq[25]``), on the partition views described here, and it catches 27
+of 30 mutants and 20 of 20 control mutants at the block's scope.
 
 Of the project's own checks, flat timing passes in both modes at both
-corners, with a worst setup of +0.069 ns (func, slow) and hold of +0.052 ns
-(shift, slow). Clock insertion and skew, the Gray-bus report, both scan
+corners, with a worst setup of +0.069 ns (func, slow) and hold of +0.060 ns
+(fast, both modes). Clock insertion and skew, the Gray-bus report, both scan
 flushes, the reset check, the outline check and the check of the bench
 against the old division pass as well. The view comparison fails one row of
-148: ``u_ch3/dsk_mark`` reads 0.0304 ns optimistic on the views in func setup
+146: ``u_ch3/dsk_mark`` reads 0.0304 ns optimistic on the views in func setup
 at the slow corner, against 30 ps (Known limits, Views against flat timing).
 Every hand-off check passes. The README (Status) gives the listed limits.

@@ -83,9 +83,9 @@ new RTL and bench passed mutants (2 of 2 items, 1,081 s): 47 of 52 caught, two
 judged equivalent, and the same three survivors as the second layout's top run
 (``moment_lo_v_q`` in the engine's busy term, ``adapt_channel_q`` without a
 reset, and ``u_ch3``'s ``backlog_change[2]``).
-Not run
--------
 
-The layout of both levels with this RTL, its sign-off, the own checks and the
-hand-off. The RTL changes reach both levels (the package and the elastic
-buffer's comment in the partition, the deskew controller at the top).
+Layout
+------
+
+Both levels were laid out with this RTL afterwards, signed off, checked and
+handed off: run record "Layout of the RTL of record".

@@ -62,3 +62,6 @@ date,level,what,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 2026-12-26,brodnica_alc,second layout on the partition's new views,eco,0.223,0.00,0.070,,,,ECO sessions on extracted parasitics found nothing to repair; whole run not started at this commit
 2026-12-26,alc_channel,second layout: whole run of the steps of make signoff,final,0.060,0.00,0.059,,0,508395,SIGNOFF PASS (29 passed); DRC 7064 s; 36.36 mW; IR 0.07%; own checks pass but make compare-views (u_ch3/dsk_mark 0.0304 ns optimistic; limit 0.030)
 2026-12-26,brodnica_alc,second layout: whole run of the steps of make signoff,final,0.223,0.00,0.070,,0,391380,SIGNOFF PASS (30 passed); DRC 2441 s; 163.03 mW; IR 0.36%; core clock skew 0.474 ns at slow; hand-off checks pass
+2026-12-27,alc_channel,layout of the RTL of record: make signoff from an empty build at 73862f9,final,0.060,0.00,0.059,,0,508395,SIGNOFF PASS (29 passed); DRC 5942 s; 36.36 mW; IR 0.07%; figures as the second layout's
+2026-12-27,brodnica_alc,layout of the RTL of record: make signoff from an empty build at 73862f9,final,0.180,0.00,0.055,,0,390453,SIGNOFF FAIL: clocks slew 161.8 ps at typ (limit 150) at dsk_delay_q[11] and dsk_apply_q[0]; 29 passed; 163.06 mW; IR 0.32%; core clock skew 0.580 ns at slow
+2026-12-27,brodnica_alc,eco_clock.tcl: one sg13g2_buf_4 among dsk_delay_q[11] and dsk_apply_q[0] on clknet_4_11__leaf_clk_regs,final,0.180,0.00,0.054,,0,390473,SIGNOFF PASS (30 passed); clock slew 110.9 ps at typ; DRC 2213 s; 163.07 mW; IR 0.32%; core clock skew 0.578 ns at slow

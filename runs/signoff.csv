@@ -20,19 +20,19 @@ brodnica_alc,bench_cycles,15884
 brodnica_alc,bench_forward_latency_cycles,11
 brodnica_alc,bench_low_level_coefficient,13.4
 brodnica_alc,bench_samples_per_cycle,1
-brodnica_alc,cell_area_um2,391379
+brodnica_alc,cell_area_um2,390473
 brodnica_alc,core_area_um2,7.03465e+06
 brodnica_alc,die_area_um2,7.08756e+06
-brodnica_alc,excepted_endpoints,22
+brodnica_alc,excepted_endpoints,42
 brodnica_alc,exceptions,10
-brodnica_alc,hold_slack_ns,0.069863
+brodnica_alc,hold_slack_ns,0.054494
 brodnica_alc,max_delays_ns,6
 brodnica_alc,period_ns,7.5
-brodnica_alc,power_mw,163.028
-brodnica_alc,setup_slack_ns,0.223397
-brodnica_alc,synth_cells,23031
-brodnica_alc,timed_endpoints,15525
-brodnica_alc,wire_length_um,1.44387e+06
+brodnica_alc,power_mw,163.072
+brodnica_alc,setup_slack_ns,0.180346
+brodnica_alc,synth_cells,22987
+brodnica_alc,timed_endpoints,15535
+brodnica_alc,wire_length_um,1.45407e+06
 brodnica_alc_eco,bench_cycles,15884
 brodnica_alc_eco,bench_forward_latency_cycles,11
 brodnica_alc_eco,bench_low_level_coefficient,13.4

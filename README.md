@@ -12,7 +12,7 @@ partition (`alc_channel`) and ten SRAMs.
 
 <img src="doc/figures/brodnica_alc-assembled.png" width="300" alt="brodnica_alc assembled from its final GDS: the top's strip and snapshot banks along the north edge, the four alc_channel partitions below with their logic and SRAMs">
 
-*`brodnica_alc` from its final GDS (`make picture-assembled`, second layout, flow of `d24b1a2`), 1,859.52 x 3,811.5 um: the top's logic and the two snapshot banks along the north edge, and the four `alc_channel` partitions with their own layouts, each with its delay line and coefficient table SRAMs along its south edge. The routed partition alone is in `doc/figures/alc_channel-routed.png`.*
+*`brodnica_alc` from its final GDS (`make picture-assembled`, layout of the RTL of record, flow of `8d72faa`: that of `73862f9` and the top's clock ECO stage), 1,859.52 x 3,811.5 um: the top's logic and the two snapshot banks along the north edge, and the four `alc_channel` partitions with their own layouts, each with its delay line and coefficient table SRAMs along its south edge. The routed partition alone is in `doc/figures/alc_channel-routed.png`.*
 
 ## Status
 
@@ -28,30 +28,32 @@ that commit (`make functional-eco`, `signoff/brodnica_alc_eco.toml`).
 changes (coefficient table reads only when its word can change, 28 clock gates
 in the partition and two at the top, `runs/2026-12-25-power-rtl.rst`), three
 mends at the ports (`runs/2026-12-26-mends.rst`) and the read delay range of
-0 to 8 (`runs/2026-12-26-read-delay-range.rst`). The range change is not laid
-out yet, and both levels are to be laid out again with it.
+0 to 8 (`runs/2026-12-26-read-delay-range.rst`).
 
-The **second layout**, of the RTL before that range change, with the flow of
-`d24b1a2` (clock gates balanced against the free tree at both levels, clock
-buffers upsized until their slew is met, and two ECO stages after the routed
-sessions: `flow/eco_last.tcl` and `flow/eco_scan.tcl`), is signed off at both
-levels in a development build: **SIGNOFF PASS** for `alc_channel` and for
-`brodnica_alc`, from the steps of `make signoff` run on that build at commit
-`040225e`, whose RTL, constraints and flow are those of `d24b1a2`
-(`runs/2026-12-26-mends.rst`, Second layout: whole runs; both runs recorded
-in `runs/signoff.csv`). The project's own checks pass but for one row of
+The **layout of the RTL of record** is signed off at both levels:
+**SIGNOFF PASS** for `alc_channel` and for `brodnica_alc`
+(`runs/2026-12-27-layout-of-record.rst`; both runs recorded in
+`runs/signoff.csv`). It was built by `make signoff SIGNOFF_JOBS=6` on a
+checkout of `73862f9` with an empty build folder. The partition passed
+there; the top failed clock slew at two registers (161.8 ps against 150 ps at
+the typical corner), and passed once the top's flow had its clock ECO stage
+(`flow/eco_clock.tcl`, `8d72faa`), run in the same build with the steps of
+`make signoff` after it. The project's own checks pass but for one row of
 `make compare-views`, 0.4 ps over its tolerance (below). The hand-off views
 are written and every hand-off check passes. No release is cut from this
-layout, whose RTL is no longer the RTL of record.
+layout; a clean run of `make signoff` at a commit with the clock ECO stage
+has not been made.
 
-The first layout, with the flow of `43639b9`, missed partition setup by
-0.056 ns, the top's clock slew (182.1 ps) and the core clock's skew (0.892
-ns at slow); its figures are in the same run record.
+The two earlier layouts of the RTL after release 1.3 (the first with the flow
+of `43639b9`, the second, signed off, with the flow of `d24b1a2`, both
+before the read delay range change) are described with their figures in
+`runs/2026-12-26-mends.rst`.
 
-Figures of the second layout, each from the run named in its row. The
-whole runs are `signoff run signoff/LEVEL.toml --record` (`-j 6` for the
-partition, `-j 12` for the top); the `make` targets are the own checks, run
-on the same build with `PARTITION_STAGE=final CHECK=1`.
+Figures of the layout of the RTL of record, each from the run named in its
+row, all in the build of that `make signoff`. The whole runs are `signoff run
+signoff/LEVEL.toml -j 6 --record`, the top's on the top after its clock ECO;
+the `make` targets are the own checks, run on the same with
+`PARTITION_STAGE=final CHECK=1`.
 
 | Target | Limit or goal | Measured | Run |
 |---|---|---|---|
@@ -59,29 +61,29 @@ on the same build with `PARTITION_STAGE=final CHECK=1`.
 | Forward latency, port to port | at most 12 cycles | 11 cycles | both runs, bench `workload` |
 | Mean coefficient behind a linear amplifier at -9 dBFS, on the bench's traffic (loop gain 0.25 at 50 degrees, mu 0, complex Gaussian, updates 41 to 163 from c = 0) | at most 32, the result on that traffic, not a bound of the design | 13.4; 43.3 on a copy with release 1.2's division | both runs, bench `adaptation`; `make test-bench-division` |
 | Routed setup / hold, `alc_channel`, all corners and modes | no negative slack | +0.060 ns (func, slow, `resp_valid` to `resp_valid_q`) / +0.059 ns (fast) | partition's run, `slack` |
-| Routed setup / hold, `brodnica_alc`, all corners and modes | no negative slack | +0.223 ns (func, slow, `u_adapt/moment_hi_cube_q` to `moment_a_q[2]`) / +0.070 ns (fast, both modes) | top's run, `slack` |
-| Flat timing, both modes, both corners | no negative slack | func setup +0.069 ns (slow), hold +0.060 ns (fast); shift hold +0.052 ns (slow) | `make flat-timing` |
-| Nets across partition boundaries, flat | the kit's and the constraints' limits | 1,330 nets within, worst transition slack +1.683 ns and capacitance slack +0.179 pF (slow) | `make flat-timing` |
-| Core clock insertion and skew | 5.1 ns, 0.7 ns | 4.623 ns, 0.474 ns at slow; 2.904 ns, 0.308 ns at typ; 1.939 ns, 0.209 ns at fast | `make clock-insertion` |
-| Lane clock insertion and skew | 2.0 ns, 0.5 ns | 1.545 ns, 0.225 ns at slow; 0.606 ns, 0.086 ns at fast | `make clock-insertion` |
-| `scan_clk` insertion and skew (shift) | none | 5.645 ns, 1.010 ns at slow; 2.307 ns, 0.398 ns at fast | `make clock-insertion` |
-| `scan_clk` offset, partition registers' mean less the top's | none | -0.225 to -0.205 ns at slow, -0.135 to -0.126 ns at fast | `make clock-insertion` |
+| Routed setup / hold, `brodnica_alc`, all corners and modes | no negative slack | +0.180 ns (func, slow, `u_adapt/proc_q[2]` to `u_adapt/difference_low_q[20]`) / +0.054 ns (shift, fast, `dac3_iq[25]`) | top's run, `slack` |
+| Flat timing, both modes, both corners | no negative slack | func setup +0.069 ns (slow), hold +0.060 ns (fast, both modes) | `make flat-timing` |
+| Nets across partition boundaries, flat | the kit's and the constraints' limits | 1,330 nets within, worst transition slack +1.285 ns and capacitance slack +0.107 pF (slow) | `make flat-timing` |
+| Core clock insertion and skew | 5.1 ns, 0.7 ns | 4.682 ns, 0.578 ns at slow; 2.919 ns, 0.347 ns at typ; 1.953 ns, 0.236 ns at fast | `make clock-insertion` |
+| Lane clock insertion and skew | 2.0 ns, 0.5 ns | 1.544 ns, 0.225 ns at slow; 0.606 ns, 0.086 ns at fast | `make clock-insertion` |
+| `scan_clk` insertion and skew (shift) | none | 5.642 ns, 1.032 ns at slow; 2.355 ns, 0.461 ns at fast | `make clock-insertion` |
+| `scan_clk` offset, partition registers' mean less the top's | none | -0.197 to -0.149 ns at slow, -0.145 to -0.120 ns at fast | `make clock-insertion` |
 | Registers on port paths against their mean, clock slew at typ | 1.2 ns in shift (3% of 40 ns); 150 ps | within both at both levels | both runs, `clocks` |
-| Views against flat, each port group, both modes, three corners | optimistic 30 ps, pessimistic 200 ps | -0.015 to **+0.0304 ns**: 147 of 148 rows within; `u_ch3/dsk_mark`, func setup at slow, 0.4 ps over | `make compare-views` |
-| Gray-bus delay and spread (earliest early to latest late arrival), both corners | 6.0 ns, 1.0 ns | worst bit 2.455 ns, spread 0.558 ns (slow); 1.011 ns, 0.235 ns (fast) | `make gray-report`, `doc/gray_buses.rst` |
+| Views against flat, each port group, both modes, three corners | optimistic 30 ps, pessimistic 200 ps | -0.024 to **+0.0304 ns**: 145 of 146 rows within; `u_ch3/dsk_mark`, func setup at slow, 0.4 ps over | `make compare-views` |
+| Gray-bus delay and spread (earliest early to latest late arrival), both corners | 6.0 ns, 1.0 ns | worst bit 2.455 ns, spread 0.552 ns (slow); 1.011 ns, 0.232 ns (fast) | `make gray-report`, `doc/gray_buses.rst` |
 | Static IR drop, `alc_channel` | 1.5% | VDD 0.07%, VSS 0.06% | partition's run, `ir` |
-| Static IR drop, `brodnica_alc` | 1.5% | VDD 0.36%, VSS 0.10%, with each partition's current from its own run | top's run, `ir` |
+| Static IR drop, `brodnica_alc` | 1.5% | VDD 0.32%, VSS 0.09%, with each partition's current from its own run | top's run, `ir` |
 | Power, `alc_channel`, workload, typical corner | goal 43.0 mW | 36.36 mW | partition's run, `power` |
-| Power, block, workload, typical corner | goal 192.6 mW | 163.03 mW: the top's own 17.59 mW and four partitions at 36.36 mW | top's run, `power` |
-| DRC, LVS, antenna, routing rules | clean | pass at both levels (DRC 7,064 s in the partition's run, 2,441 s in the top's, which takes the partition as a block signed off by its own run) | both runs |
+| Power, block, workload, typical corner | goal 192.6 mW | 163.07 mW: the top's own 17.64 mW and four partitions at 36.36 mW | top's run, `power` |
+| DRC, LVS, antenna, routing rules | clean | pass at both levels (DRC 5,942 s in the partition's run, 2,213 s in the top's, which takes the partition as a block signed off by its own run) | both runs |
 | Gate-level simulation, coverage | every run passes; 90% | pass at both levels | both runs |
 | Mutants | 26 of 30, 14 of 20 control | pass at both levels; the partition's survivors are three registers without a reset, `backlog_change[4]` and the control mutant at `alc_channel_regs.sv` line 398; the top's (27 of 30, 20 of 20 control) are `moment_lo_v_q` stuck at 0 in the engine's busy term, `adapt_channel_q` without a reset and `u_ch3`'s `backlog_change[2]` | both runs, `mutants` |
 | Partition utilization (cells and SRAMs over the core) | 52% | 50.1% | `make check-outline` |
 | Top channels | at most 30 um | 29.40 to 29.84 um | `make check-outline` |
 | Scan chains flushed | every chain | 20 of 20 block chains, 4 of 4 partition chains | `make scan-flush-LEVEL` |
 | Control outputs known after reset (Icarus) | none unknown | 9 of 9 known | `make reset-xcheck` |
-| Hand-off timing on its own files | no negative slack | func setup +0.223 ns (slow), hold +0.070 ns (fast) | `make handoff`, `timing` |
-| Bench's twelve runs together | plan 40 s | 107 s in each whole run, with other runs beside it | both runs, the `bench` note |
+| Hand-off timing on its own files | no negative slack | func setup +0.180 ns (slow), hold +0.090 ns (fast); shift hold +0.058 ns (fast) | `make handoff`, `timing` |
+| Bench's twelve runs together | plan 40 s | 63 s in the partition's whole run, 73 s in the top's, with other runs beside each | both runs, the `bench` note |
 
 The reference model (`model/`) describes one division for g, to nearest.
 
@@ -121,8 +123,7 @@ review (DR16 to DR19), the three mends and the read delay range of 0 to 8.
   timing, clock insertion and skew, the Gray-bus report and the outline check.
 - Hand-off views (`make handoff`, into `build/handoff/`) with their checks, each
   seen to fail on its bad case (`make test-handoff`), and the integration notes
-  (`doc/integration.rst`) on the second layout's figures from the development
-  build.
+  (`doc/integration.rst`) on the figures of the layout of the RTL of record.
 - `make signoff`, with both whole runs recorded in `runs/signoff.csv`.
 - Partition views with the derate in their setup and hold arcs and tables over
   the pins' transitions (`flow/abstract.tcl`, `flow/view_tables.py`), and
@@ -220,37 +221,42 @@ review (DR16 to DR19), the three mends and the read delay range of 0 to 8.
   (`flow/eco_scan.tcl`), with a shift ECO session after it.
 - Release 1.3's ECO scripts, patches and sign-off files back in the tree
   (`eco/`), outside the build and CI.
-- The second layout of the RTL of record signed off at both levels in a
-  development build (SIGNOFF PASS for `alc_channel` and `brodnica_alc`), with
-  the own checks (all but one row of `make compare-views`) and every hand-off
-  check passing. The core clock's skew is 0.474 ns at slow against 0.7 ns
-  (first layout 0.892 ns), and the top's clock slew is within 150 ps.
+- The second layout (before the read delay range change) signed off at both
+  levels in a development build (`runs/2026-12-26-mends.rst`).
+- The layout of the RTL of record signed off at both levels (SIGNOFF PASS for
+  `alc_channel` and `brodnica_alc`) from a build that started empty, with the
+  own checks (all but one row of `make compare-views`) and every hand-off
+  check passing. The core clock's skew is 0.578 ns at slow against 0.7 ns,
+  and the top's clock slew is 110.9 ps at typ against 150 ps after the clock
+  ECO stage (`flow/eco_clock.tcl`).
 
 ### Open
 
-- Layout and sign-off of the RTL of record: the read delay range changes the
-  RTL of both levels (the package and the elastic buffer's comment in the
-  partition, the deskew controller at the top), so both levels are to be laid
-  out again, signed off, checked and handed off, and the figures above
-  renewed from that run. A clean run of `make signoff` would also show that
-  the committed flow repeats the figures; the second layout's sign-off comes
-  from a development build in which the flow changed stage by stage
-  (`runs/2026-12-26-mends.rst`).
-- `make compare-views` fails one row of 148: `u_ch3/dsk_mark` reads 0.0304 ns
+- A clean run of `make signoff` at a commit that carries the clock ECO stage:
+  the layout's top passed after that stage was added and run in the build of
+  the layout's `make signoff` (`runs/2026-12-27-layout-of-record.rst`), so no
+  single run of the committed flow has yet made both levels from nothing.
+- `make compare-views` fails one row of 146: `u_ch3/dsk_mark` reads 0.0304 ns
   optimistic on the views at the slow corner in func setup, against 30 ps
-  (flat slack 4.140 ns; the four copies' `dsk_mark` read 0.029 to 0.030 ns there, and `u_ch3/dsk_mark` 0.020 to 0.027 ns at the other corners and in shift). The
-  partition drives that pin from a buffer 990 um of wire inside it, and the
-  views' clock-to-output table does not carry the transition that the wire
-  adds at the far end. A buffer at the partition's output pins, inside the
-  partition, is not yet in the flow.
+  (flat slack 4.191 ns). The rows hold each group's worst pin; taken pin by
+  pin, the four copies' `dsk_mark` read 0.030 to 0.033 ns there, and 0.016 to
+  0.027 ns at the other corners and in shift. The partition drives that pin
+  from a buffer 990 um of wire inside it, and the views' clock-to-output table
+  does not carry the transition that the wire adds at the far end. A buffer at
+  the partition's output pins, inside the partition, is not yet in the flow.
+- The clock tree stage's slew estimate on placement parasitics missed a
+  branch of the top's tree that drives two channel registers over about 1 mm
+  of wire; `flow/eco_clock.tcl` buffers such sinks on the routed database
+  instead of at the tree stage.
 - The ECO sessions' setup repair stops in its rebuffering on a net whose
   global route it cannot follow (RSZ-0074), and then repairs with sizing
   alone. Four ways round it were tried on a copy and none served
   (`runs/2026-12-26-mends.rst`, Second layout: the partition); its cause in
   the tool is not known. `flow/eco_last.tcl` mends only the kind of miss that
-  this layout left (a slow single-load wire), and `flow/eco_last.tcl` and
-  `flow/eco_scan.tcl` route their nets again in code that repeats part of
-  `flow/eco.tcl`, which was kept unchanged so that the routed sessions stood.
+  this layout left (a slow single-load wire), and `flow/eco_last.tcl`,
+  `flow/eco_scan.tcl` and `flow/eco_clock.tcl` route their nets again in code
+  that repeats part of `flow/eco.tcl`, which was kept unchanged so that the
+  routed sessions stood.
 - The partition's lane tree is delayed for shift mode on the routed database
   (`flow/eco_scan.tcl`); the clock tree stage does not yet balance the two
   trees in shift mode, as the top's `scan_clock.tcl` does.
@@ -273,7 +279,7 @@ review (DR16 to DR19), the three mends and the read delay range of 0 to 8.
 - The partition views' `core_clk` pin carries the capacitance that the top's
   tap buffer sees through the pin's wire, so the top's own run reads a faster
   transition at the pin than the wire gives at the partition's clock mux
-  (0.067 ns rising at the pin in `make compare-views` against 0.149 ns at the
+  (0.066 ns rising at the pin in `make compare-views` against 0.148 ns at the
   mux in `make flat-timing`, at the slow corner). Flat timing reads the wire and passes the boundary nets' limits.
 - The flat boundary check takes its limits from the timer, which checks no
   capacitance at a driver that the mode holds constant (tie cells, scan
@@ -293,8 +299,8 @@ review (DR16 to DR19), the three mends and the read delay range of 0 to 8.
   low-level part (217,139 cycles against 78,131) takes 12.8 s of the rise; the
   rest came with the RTL after release 1.3, whose clock gates cost 47% more
   instructions in the workload run (`runs/2026-12-25-power-rtl.rst`). The
-  second layout's whole runs read 107 s each,
-  each with other runs beside it.
+  whole runs of the layout of the RTL of record read 63 s (partition) and
+  73 s (top), each with other runs beside it.
 - Four mutants survive at each scope's draw. At the partition's, three are
   registers without a reset that load from reset registers while their
   domain's reset synchronizer still holds them, and `backlog_change[4]` stuck
