@@ -10,8 +10,8 @@ second layout. The RTL, constraints, flow and sign-off files are those of
 The partition's whole run passed. The top's failed on clock slew at two
 registers; a clock ECO stage was added to the top's flow (``8d72faa``), the
 top's stages from that stage on were run again in the same build, and the
-top's whole run, the own checks and the hand-off were then run on the result,
-which passed. Every figure here comes from that build.
+top's whole run, the own checks and the hand-off were then run on the result.
+The top's second whole run passed. Every figure here comes from that build.
 
 Changes against the second layout
 ---------------------------------
