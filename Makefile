@@ -327,7 +327,7 @@ ci-coverage:
 
 ci-partition: $(BUILD)/alc_channel/place.done
 	$(MAKE) --no-print-directory check-floorplan-alc_channel test-check-floorplan reset-xcheck scan-flush-alc_channel \
-	  test-verif-scripts early-alc_channel PARTITION_SCAN=$(PARTITION_CHECKED)
+	  test-verif-scripts test-antenna-gds early-alc_channel PARTITION_SCAN=$(PARTITION_CHECKED)
 
 ci-top: $(BUILD)/brodnica_alc/place.done
 	$(MAKE) --no-print-directory check-floorplan-brodnica_alc early-brodnica_alc
@@ -358,11 +358,12 @@ signoff-alc_channel signoff-brodnica_alc: signoff-%:
 	$(call signoff_run,$*)
 
 own-checks: scan-flush-alc_channel scan-flush-brodnica_alc reset-xcheck flat-timing clock-insertion compare-views \
-  gray-report check-outline test-bench-division
+  gray-report check-outline test-bench-division antenna-gds test-antenna-gds
 
 include scripts/verif.mk
 include scripts/timing.mk
 include scripts/handoff.mk
+include scripts/antenna.mk
 
 clean-flow:
 	rm -rf $(BUILD)/alc_channel $(BUILD)/brodnica_alc $(BUILD)/signoff
