@@ -206,17 +206,31 @@ $(BUILD)/%/eco_scan.done: $(BUILD)/%/eco_last.done $(BUILD)/%/eco_scan.sha
 	  $(call orfs,$*) RUN_SCRIPT=$(CURDIR)/flow/eco_scan.tcl ECO_INPUT=5_7_eco_last.odb \
 	  ECO_OUTPUT=5_8_eco_scan.odb ECO_STEM=5_8_eco_scan ECO_SCAN_WINDOW=$(ECO_SCAN_WINDOW) \
 	  RUN_LOG_NAME_STEM=5_8_eco_scan run > /dev/null && \
-	  { $(call eco_run,$*,shift,5_8_eco_scan.odb,5_route.odb,5_9_eco_shift); },\
+	  { $(call eco_run,$*,shift,5_8_eco_scan.odb,5_9_eco_shift.odb,5_9_eco_shift); },\
 	  $(call orfs,$*) RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl ECO_INPUT=5_7_eco_last.odb \
 	  ECO_STEM=5_8_eco_clock ECO_RCX_RULES=$(ECO_RCX_RULES) RUN_LOG_NAME_STEM=5_8_eco_clock_extract \
 	  run > /dev/null && \
 	  $(call orfs,$*) RUN_SCRIPT=$(CURDIR)/flow/eco_clock.tcl ECO_INPUT=5_7_eco_last.odb \
-	  ECO_OUTPUT=5_route.odb ECO_STEM=5_8_eco_clock ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) \
+	  ECO_OUTPUT=5_8_eco_clock.odb ECO_STEM=5_8_eco_clock ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) \
 	  RUN_LOG_NAME_STEM=5_8_eco_clock run > /dev/null)
 	touch $@
 
+# Antenna diodes where a net crosses a macro's edge (flow/diodes.tcl), on the database of the
+# last ECO; this stage writes the database that the fill stage reads
+diodes_input.alc_channel = 5_9_eco_shift.odb
+diodes_input.brodnica_alc = 5_8_eco_clock.odb
+$(BUILD)/%/diodes.sha: FORCE
+	@mkdir -p $(@D)
+	@sha256sum flow/diodes.tcl > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BUILD)/%/diodes.done: $(BUILD)/%/eco_scan.done $(BUILD)/%/diodes.sha
+	$(call orfs,$*) RUN_SCRIPT=$(CURDIR)/flow/diodes.tcl ECO_INPUT=$(diodes_input.$*) ECO_OUTPUT=5_route.odb \
+	  RUN_LOG_NAME_STEM=5_9_diodes run > /dev/null
+	touch $@
+
 # Metal fill, the final database and report, and the GDS
-$(BUILD)/%/final.done: $(BUILD)/%/eco_scan.done
+$(BUILD)/%/final.done: $(BUILD)/%/diodes.done
 	$(call orfs,$*) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	touch $@
 
