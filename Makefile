@@ -154,7 +154,7 @@ eco_run = $(call orfs,$(1)) RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl ECO_INPUT=
     ECO_RCX_RULES=$(ECO_RCX_RULES) RUN_LOG_NAME_STEM=$(5)_extract run > /dev/null; \
   $(call orfs,$(1)) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_MODE=$(2) ECO_INPUT=$(3) ECO_OUTPUT=$(4) \
     ECO_STEM=$(5) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-    ECO_SETUP_MOVES="$(ECO_SETUP_MOVES.$(1))" RUN_LOG_NAME_STEM=$(5) run > /dev/null
+    ECO_SETUP_MOVES="$(if $(6),$(6),$(ECO_SETUP_MOVES.$(1)))" RUN_LOG_NAME_STEM=$(5) run > /dev/null
 $(BUILD)/%/eco.sha: FORCE
 	@mkdir -p $(@D)
 	@{ echo "sessions shift func func, margins $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN)$(if $(ECO_SETUP_MOVES.$*), moves $(ECO_SETUP_MOVES.$*))"; \
@@ -216,17 +216,25 @@ $(BUILD)/%/eco_scan.done: $(BUILD)/%/eco_last.done $(BUILD)/%/eco_scan.sha
 	touch $@
 
 # Antenna diodes where a net crosses a macro's edge (flow/diodes.tcl), on the database of the
-# last ECO; this stage writes the database that the fill stage reads
+# last ECO, then a func ECO session on the diodes' own extraction, which writes the database
+# that the fill stage reads. The diodes' load and their nets' new routes took 0.054 ns or
+# more from a partition input path that the earlier sessions had left above their 0.05 ns
+# margin (up_in_cap_fb[6], -0.004 ns in sign-off). That session's setup repair only resizes
+# cells, so that no gate joins or leaves a net that the diodes protect; its design and hold
+# repair may still add buffers, which check_antennas and the GDS check then judge.
 diodes_input.alc_channel = 5_9_eco_shift.odb
 diodes_input.brodnica_alc = 5_8_eco_clock.odb
+DIODES_ECO_MOVES = -skip_pin_swap -skip_buffering -skip_gate_cloning -skip_buffer_removal
 $(BUILD)/%/diodes.sha: FORCE
 	@mkdir -p $(@D)
-	@sha256sum flow/diodes.tcl > $@.new
+	@{ echo "session func, margins $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN), moves $(DIODES_ECO_MOVES)"; \
+	  sha256sum flow/diodes.tcl flow/eco.tcl flow/eco_extract.tcl; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(BUILD)/%/diodes.done: $(BUILD)/%/eco_scan.done $(BUILD)/%/diodes.sha
-	$(call orfs,$*) RUN_SCRIPT=$(CURDIR)/flow/diodes.tcl ECO_INPUT=$(diodes_input.$*) ECO_OUTPUT=5_route.odb \
+	$(call orfs,$*) RUN_SCRIPT=$(CURDIR)/flow/diodes.tcl ECO_INPUT=$(diodes_input.$*) ECO_OUTPUT=5_9_diodes.odb \
 	  RUN_LOG_NAME_STEM=5_9_diodes run > /dev/null
+	$(call eco_run,$*,func,5_9_diodes.odb,5_route.odb,5_10_eco_func,$(DIODES_ECO_MOVES))
 	touch $@
 
 # Metal fill, the final database and report, and the GDS
