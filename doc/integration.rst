@@ -18,9 +18,10 @@ chain hops. The ports and registers are specified in :doc:`interface`, and the
 derivation of the floorplan and of the budgets in :doc:`specification`.
 
 The figures in these notes come from the layout of both levels of the RTL of
-record, made in a build that started empty by the flow of commit ``73862f9``
-with the top's clock ECO stage of ``8d72faa`` added, and signed off there (SIGNOFF PASS at both levels, run record "Layout of the
-RTL of record"). They are read from the final databases of both levels, or
+record with antenna diodes at the macro edges, made by the flow of commit
+``36e8710`` in a build that started empty, and signed off there (SIGNOFF
+PASS at both levels, run record "Antenna diodes at the macro edges"). They
+are read from the final databases of both levels, or
 measured on them by the whole sign-off run of each level, by the project's own
 checks and by ``make handoff``. Each figure names the target or run that gave
 it. A release is cut from a clean run of ``make signoff``; no release has been
@@ -65,8 +66,8 @@ corner, read from the top's final database.
      - channel 3
 
 The channels between and beside the partitions are 29.40 to 29.84 um wide,
-against the specification's 30 um, and the partition's 35,154 standard cells
-and two SRAMs fill 50.1% of its 1,779.84 x 786.24 um core, against 52%
+against the specification's 30 um, and the partition's 36,311 standard cells
+(antenna diodes included) and two SRAMs fill 50.5% of its 1,779.84 x 786.24 um core, against 52%
 (``make check-outline``). Inside a partition both SRAMs lie along the south
 edge with their pins facing north, the delay line in the west and the
 coefficient table in the east.
@@ -189,6 +190,27 @@ leaves open (``make handoff``, ``lef_blockages`` line of the abstract check).
 The chip can therefore route nothing over the block, and its wires
 reach the block's pins only at the edges.
 
+Antennas
+--------
+
+Each input pin of the block and of the partition has an antenna diode
+(``sg13g2_antennanp``, 2.0154 um2 of diffusion by its LEF, 1.08 fF) inside the
+level near the pin, and each gate that the pin's net drives has one beside
+it. So do the SRAMs' inputs, and at the top the gates that the partitions'
+outputs drive (``flow/diodes.tcl``; counts in the run record "Antenna diodes
+at the macro edges"). Of the partition's 242 gates on its input nets, 16
+have their diode more than 4 um away; the farthest are twelve hold buffers on
+chain inputs, up to 42.1 um, where the rows around them are full. At the top,
+9 of 477 such gates do, the farthest 9.0 um.
+
+The hand-off abstract states no antenna values (``ANTENNAGATEAREA``,
+``ANTENNADIFFAREA``) on the block's pins, so a chip-level ``check_antennas``
+sees the chip's wire to a pin as joined to no gate. Counted in the GDS with
+the partitions' and SRAMs' metal and gates, and with a diffusion counted only
+at the layers that join it to the gate (``make antenna-gds``), both levels'
+final GDS have no gate over the technology LEF's cumulative ratio of 200. The
+chip's own wire to a pin was not part of that count.
+
 Power
 -----
 
@@ -243,15 +265,15 @@ comes on top.
      - partition's whole sign-off run
    * - ``brodnica_alc``
      - 1.5%
-     - VDD 0.32% (3.79 mV), VSS 0.09% (1.09 mV)
+     - VDD 0.37% (4.44 mV), VSS 0.09% (1.10 mV)
      - top's whole sign-off run
 
 Both levels are well inside their shares, and even added at one point the
-partition's drop and the top's drop come to 0.39% against the block's 3%.
-The top's run counts each partition copy with the 36.36 mW of the
+partition's drop and the top's drop come to 0.44% against the block's 3%.
+The top's run counts each partition copy with the 36.38 mW of the
 partition's own run (the run's note). During the workload run of the
-testbench the partition's sign-off run gives 36.36 mW in each partition, and
-the top's run gives 163.07 mW for the block, of which 17.64 mW in the top's
+testbench the partition's sign-off run gives 36.38 mW in each partition, and
+the top's run gives 163.32 mW for the block, of which 17.78 mW in the top's
 own cells.
 
 Clocks
@@ -295,7 +317,7 @@ corner, as the clock tree stage estimates them. On the routed top, the sinks
 of a net whose clock slew passes 0.19 ns at the slow corner are put behind a
 buffer placed among them (``flow/eco_clock.tcl``); in this layout that took
 one buffer for two channel registers, and the top's worst clock slew is then
-110.9 ps at the typical corner against 150 ps (top's whole sign-off run).
+110.0 ps at the typical corner against 150 ps (top's whole sign-off run).
 Each lane clock is a short tree from its east pin into the partition of its
 channel.
 
@@ -319,23 +341,23 @@ which the block's clock-tree arcs are checked against (Hand-off views).
      - Sinks
      - Limits
    * - ``core_clk``
-     - 4.103 to 4.682 (0.578)
-     - 1.718 to 1.953 (0.236)
+     - 4.156 to 4.699 (0.543)
+     - 1.733 to 1.933 (0.200)
      - 13,616, of which 2,712 in the top and 2,726 in each partition
      - 5.1, skew 0.7
    * - ``lane_clk0`` to ``lane_clk3``
-     - 1.318 to 1.544 (0.225)
-     - 0.519 to 0.606 (0.086)
+     - 1.301 to 1.529 (0.225)
+     - 0.514 to 0.602 (0.086)
      - 449 each
      - 2.0, skew 0.5
    * - ``scan_clk``, shift mode
-     - 4.610 to 5.642 (1.032)
-     - 1.894 to 2.355 (0.461)
+     - 4.778 to 5.831 (1.053)
+     - 1.970 to 2.405 (0.435)
      - 15,412, of which 2,712 in the top and 3,175 in each partition
      - none
 
 Every session of ``make clock-insertion`` is within its limits, the core
-clock at the typical corner included (2.572 to 2.919 ns, skew 0.347 ns).
+clock at the typical corner included (2.608 to 2.905 ns, skew 0.297 ns).
 
 .. list-table:: Parts of the core and lane trees (ns)
    :header-rows: 1
@@ -345,23 +367,23 @@ clock at the typical corner included (2.572 to 2.919 ns, skew 0.347 ns).
      - Slow
      - Fast
    * - top's own sinks, from ``core_clk``
-     - 4.202 to 4.682
-     - 1.733 to 1.953
+     - 4.214 to 4.699
+     - 1.733 to 1.928
    * - partitions' sinks, from ``core_clk``
-     - 4.103 to 4.562
-     - 1.718 to 1.909
+     - 4.156 to 4.607
+     - 1.744 to 1.933
    * - inside a partition, from its ``core_clk`` pin
-     - 2.517 to 2.954 (middle 2.736)
-     - 1.019 to 1.200 (middle 1.110)
+     - 2.517 to 2.961 (middle 2.739)
+     - 1.021 to 1.204 (middle 1.112)
    * - inside a partition, from its ``lane_clk`` pin
-     - 1.118 to 1.342 (middle 1.230)
-     - 0.459 to 0.545 (middle 0.502)
+     - 1.119 to 1.344 (middle 1.231)
+     - 0.460 to 0.546 (middle 0.503)
    * - block pin to partition pin, core clock
-     - 1.59 (``u_ch3``) to 1.61 (``u_ch1``)
-     - 0.70 to 0.71
+     - 1.64 (``u_ch1``, ``u_ch3``) to 1.65 (``u_ch0``)
+     - 0.72 to 0.73
    * - block pin to partition pin, lane clock
-     - 0.20
-     - 0.06
+     - 0.18 to 0.19
+     - 0.05 to 0.06
 
 The partition's internal latency comes from its final views
 (``alc_channel_slow_latency.tcl`` and ``alc_channel_fast_latency.tcl``, the
@@ -372,19 +394,19 @@ derate. They count every flop and SRAM clock pin that the clock reaches, 2,726
 for ``core_clk`` and 449 for ``lane_clk``. The last two rows are the
 differences between the block's and the partition's figures, so they hold the
 top's part of the tree. After routing, the middle of the partitions' sinks
-lies 0.109 ns before the middle of the top's own sinks at the slow corner
-(4.333 against 4.442 ns), and 0.030 ns before it at the fast corner. At the
-slow corner the top's latest sinks, behind the adaptation engine's clock gate
-(latest ``u_adapt/acc_q[30]``), come 0.120 ns after the partitions' latest,
-so the block's skew there runs from the partitions' earliest sink
-(``u_ch3/u_regs/clear_busy``) to the top's latest. At the fast corner the
-top's latest sinks are ``dsk_delay_q[11]`` and ``dsk_apply_q[0]``, two channel
+lies 0.075 ns before the middle of the top's own sinks at the slow corner
+(4.382 against 4.457 ns), and 0.008 ns after it at the fast corner. At the
+slow corner the top's latest sink (``resp_word_q[25]``) comes 0.092 ns after
+the partitions' latest, so the block's skew there runs from the partitions'
+earliest sink (``u_ch3/u_regs/clear_busy``) to the top's latest. At the fast
+corner the block's latest sink is a partition's (``u_ch0/u_regs/setpoint[4]``,
+1.933 ns); the top's latest there is ``dsk_apply_q[0]``, one of two channel
 registers beside ``u_ch0``'s pins that the top's clock ECO stage
 (``flow/eco_clock.tcl``) put behind a buffer of their own to meet the clock
-slew limit, 0.044 ns after the partitions' latest. The partition's own tree
-spreads its core sinks over 0.437 ns at the slow corner, from
-``u_regs/clear_busy`` (earliest) to ``u_regs/setpoint[4]`` (latest), and the
-four copies' taps differ by 0.022 ns. In the partition's clock tree stage each
+slew limit. The partition's own tree spreads its core sinks over 0.444 ns at
+the slow corner, from ``u_regs/clear_busy`` (earliest) to
+``u_regs/setpoint[4]`` (latest), and the four copies' taps differ by 0.007
+ns. In the partition's clock tree stage each
 gated group is delayed at its gate's clock input until its median arrival
 meets the median of the free registers (``flow/clock_gates.tcl``): 34 delay
 buffers ahead of 12 of its 28 gates bring the gated medians from 2.525 to
@@ -393,26 +415,26 @@ placement parasitics at the slow corner. The other 16 gates are the elastic
 buffer's entries on the lane clock, which has no gated group to balance.
 
 In the top's clock tree stage, on placement parasitics at the slow corner, the
-adaptation engine's 2,056 gated registers take four delay buffers ahead of
-their gate, which bring their median from 3.079 to 3.610 ns against 3.543 ns
-for the 293 free registers: after the third buffer the median was 0.063 ns
-early, just outside the 0.06 ns window, and each buffer moves it about 0.13
-ns. The gated groups of the configuration unit (215 registers) and of the
-deskew controller (148 registers) take one each, which move their medians
-from 3.473 to 3.603 ns and from 3.462 to 3.602 ns. Six delay buffers ahead of
-the clock mux then leave the middle of the top's sinks 0.027 ns after the
-middle of the partitions' sinks (``clock gates:`` and ``spine:`` lines of the
-top's clock tree stage log). After routing the top's sinks came out later
-against the partitions' than that estimate (above).
+adaptation engine's 2,056 gated registers take three delay buffers ahead of
+their gate, which bring their median from 3.104 to 3.505 ns against 3.549 ns
+for the 293 free registers, inside the 0.06 ns window; each buffer moves it
+about 0.13 ns, so the balance can also step over the window. The gated groups
+of the configuration unit (215 registers) and of the deskew controller (148
+registers) take one each, which move their medians from 3.471 to 3.601 ns and
+from 3.458 to 3.598 ns. Six delay buffers ahead of the clock mux then leave
+the middle of the top's sinks 0.002 ns before the middle of the partitions'
+sinks (``clock gates:`` and ``spine:`` lines of the top's clock tree stage
+log). After routing the top's sinks came out later against the partitions'
+than that estimate (above).
 
 ``scan_clk`` runs from its north pin along a spine of its own, laid as the
 core clock's 5 um north of it, to the partitions' ``scan_clk`` pins, and from
 the same root to the clock mux's scan input, where the clock tree stage adds
 delay buffers until the mean arrival of the top's own registers meets the mean
 arrival of the partitions' registers at the slow corner (:doc:`specification`,
-Clock trees). In this layout it takes 13 buffers, which leave the top's mean
-0.011 ns before the partitions' on placement parasitics (``scan clock:`` lines
-of the same log).
+Clock trees). In this layout it takes 14 buffers, which leave the top's mean
+0.061 ns before the partitions' on placement parasitics (``scan clock:`` lines
+of the same log; a fifteenth would have put it 0.070 ns after them).
 The shift budgets count from a register nearest the mean of the top's
 registers, and the partition's own shift budgets from the mean of its
 registers, so the two means must meet. The table gives the offset of each
@@ -427,29 +449,29 @@ clock-insertion``, shift sessions, ``offset`` lines).
      - Slow, ``u_ch3``
      - Fast, ``u_ch0``
      - Fast, ``u_ch3``
-   * - -0.149
-     - -0.197
-     - -0.120
-     - -0.145
+   * - -0.071
+     - -0.104
+     - -0.083
+     - -0.097
 
 The forward and DAC budgets do not count from the block pin. The project's
 constraints call ``at_mean_arrival core_clk``, which turns each budget into one
 against the clock at a reference register, the one whose clock arrives nearest
 the mean arrival of the loaded layout. The hand-off SDC names that register,
 chosen on the final layout with all three corners loaded, where it lies
-nearest the mean at every corner: ``u_adapt/gain_q_q[14]`` for the block's
+nearest the mean at every corner: ``u_adapt/divisor_q[36]`` for the block's
 ``core_clk`` and ``scan_clk`` budgets (``make handoff``, ``sdc_alone``
-check). The top's whole sign-off run, one corner a session, takes
-``u_config/crc_q[8]`` at the slow corner and ``u_deskew/marker_q[25]``
-at the fast corner, whose clock arrives 4.312 ns (slow) and 1.769 ns (fast)
-after the edge at ``core_clk`` (the run's effective constraints, and the
-``reference`` lines of ``make compare-views``). For example, a forward input with 3.0 ns of input delay must settle
+check). The top's sessions at one corner each take
+``u_deskew/marker_q[24]`` at the slow corner and ``u_adapt/s_4_q[28]``
+at the fast corner, whose clock arrives 4.221 ns (slow) and 1.726 ns (fast)
+after the edge at ``core_clk`` (the ``reference`` lines of ``make
+compare-views``). For example, a forward input with 3.0 ns of input delay must settle
 at the block pin no more than 3.0 ns after the edge reaches that register,
-which is about 7.3 ns after the edge at the block pin at the slow corner. The
+which is about 7.2 ns after the edge at the block pin at the slow corner. The
 register is chosen again on every layout.
 
 The chip's tree must therefore treat the block's ``core_clk`` pin as a sink
-that needs the clock about 4.3 ns (slow) and 1.8 ns (fast) early, so that the
+that needs the clock about 4.2 ns (slow) and 1.7 ns (fast) early, so that the
 router's and the DAC interface's registers see the edge together with the
 block's reference register. Any skew left between them counts against the
 budgets. A router register clocked s ns before the reference gives its forward
@@ -554,20 +576,20 @@ functional mode (``make compare-views``, flat side).
      - Setup, fast
      - Hold, fast
    * - ``fwd*`` in
-     - 1.201
-     - 0.818
-     - 3.130
-     - 0.487
+     - 1.307
+     - 0.713
+     - 3.187
+     - 0.431
    * - ``fb*`` in
-     - 2.849
-     - 0.314
-     - 3.317
-     - 0.470
+     - 2.787
+     - 0.369
+     - 3.297
+     - 0.486
    * - ``dac*`` out
-     - 1.371
-     - 1.054
-     - 2.800
-     - 0.145
+     - 0.960
+     - 1.579
+     - 2.643
+     - 0.378
 
 Resets
 ------
@@ -791,7 +813,7 @@ the result of each check on the views.
      - The Gray-bus spread report at both corners (:doc:`gray_buses`).
        Every one of the 20 pointers is within its limits. The longest
        pointer bit takes 2.455 ns against 6.0 ns, and the largest spread,
-       from the earliest early to the latest late arrival, is 0.552 ns
+       from the earliest early to the latest late arrival, is 0.548 ns
        against 1.0 ns (``make gray-report``).
 
 Each check of the hand-off writes its log to ``checks/``, and ``make
@@ -804,8 +826,8 @@ exception, case analysis and derate of the project's constraints there.
 hand-off's own netlist, SPEF, SDC and Liberty, as the chip reads them, and
 fails on a negative slack or on a partition input that its mode leaves
 untimed. Every hand-off check passes on this layout. ``timing`` reads func
-setup +0.180 ns (slow) and hold +0.090 ns (fast), shift hold +0.058 ns (fast),
-and at least +0.318 ns of hold at every partition input.
+setup +0.113 ns (slow) and hold +0.051 ns (fast), shift hold +0.051 ns (fast),
+and at least +0.372 ns of hold at every partition input.
 
 Known limits
 ------------
@@ -817,11 +839,11 @@ Views against flat timing
    sides on each corner's own parasitics and with the budgets counted from
    the same reference registers. It fails a row whose views read optimistic
    by more than 30 ps or pessimistic by more than 200 ps. It fails one row of
-   146: ``u_ch3/dsk_mark`` in func setup at the slow corner reads 0.0304 ns
-   optimistic (flat slack 4.191 ns). The rows hold each group's worst pin
-   only; taken pin by pin, the four copies' ``dsk_mark`` read 0.030 to 0.033
-   ns optimistic there (``u_ch0`` the most), and 0.016 to 0.027 ns in setup
-   at the other corners and in shift. The partition drives that pin from a
+   149: ``u_ch3/dsk_mark`` in func setup at the slow corner reads 0.031 ns
+   optimistic (flat slack 4.313 ns). The rows hold each group's worst pin
+   only; in the layout of the RTL of record, taken pin by pin, the four
+   copies' ``dsk_mark`` read 0.030 to 0.033 ns optimistic there (``u_ch0``
+   the most), which was not measured again here. The partition drives that pin from a
    buffer 770 um west and 220 um south of it, and the views' clock-to-output
    arc, a table over the pin's load, does not carry the transition that this
    wire adds at its far end. The table gives the range of views less flat
@@ -837,28 +859,28 @@ Views against flat timing
         - Hold
       * - func
         - slow
-        - -0.006 to +0.030 (11 paths)
-        - -0.005 to +0.011 (11 paths)
+        - -0.008 to +0.031 (11 paths)
+        - -0.027 to +0.011 (11 paths)
       * - func
         - typ
-        - -0.002 to +0.027 (11 paths)
-        - -0.024 to +0.005 (12 paths)
+        - -0.004 to +0.027 (12 paths)
+        - -0.024 to +0.007 (12 paths)
       * - func
         - fast
-        - -0.005 to +0.026 (11 paths)
-        - -0.019 to +0.006 (11 paths)
+        - -0.005 to +0.026 (12 paths)
+        - -0.018 to +0.006 (11 paths)
       * - shift
         - slow
-        - -0.001 to +0.024 (13 paths)
-        - +0.001 to +0.007 (13 paths)
+        - -0.002 to +0.025 (13 paths)
+        - -0.021 to +0.007 (13 paths)
       * - shift
         - typ
         - 0.000 to +0.021 (13 paths)
-        - -0.019 to +0.004 (14 paths)
+        - -0.018 to +0.003 (14 paths)
       * - shift
         - fast
-        - 0.000 to +0.020 (13 paths)
-        - -0.014 to +0.003 (13 paths)
+        - 0.000 to +0.020 (14 paths)
+        - -0.013 to +0.004 (13 paths)
 
 Clock pin load at the tap
    The partition view's ``core_clk`` pin carries the capacitance at which the
@@ -882,8 +904,8 @@ Clock pin load at the tap
         - Slow
         - Fast
       * - flat timing, at the clock mux input (``make flat-timing``)
-        - 0.148 / 0.144
-        - 0.094 / 0.093
+        - 0.153 / 0.149
+        - 0.098 / 0.097
       * - the top alone on the views, at the pin (``make compare-views``)
         - 0.066 / 0.060
         - 0.024 / 0.022
@@ -897,8 +919,8 @@ Parasitics
    out the coupling capacitance of a partition's part of a net that crosses
    the partition's boundary, so those targets read the partition's file with
    each coupling capacitance grounded at its own net, as the timer does with
-   the file alone. The partition's file holds 525,948 coupling capacitances,
-   94.9 pF in all at the slow corner (``spef_ground_coupling`` line of the
+   the file alone. The partition's file holds 530,874 coupling capacitances,
+   96.3 pF in all at the slow corner (``spef_ground_coupling`` line of the
    own checks).
 
 Adaptation at low levels
@@ -1009,24 +1031,27 @@ Status
 ------
 
 Both levels of this layout are signed off: the partition's and the top's
-whole sign-off runs end in SIGNOFF PASS and are recorded (run record "Layout
-of the RTL of record"). The top's first run on this layout failed its clock
-slew at two channel registers; the top was then passed through its clock ECO
-stage and run again.
+whole sign-off runs end in SIGNOFF PASS and are recorded (run record "Antenna
+diodes at the macro edges"). The layout before it, the layout of the RTL of
+record without these diodes, broke the cumulative antenna ratio in its GDS on
+three nets into partitions, which the sign-off's antenna check, reading the
+macros' LEF only, passed (Antennas).
 
-The partition's worst setup is +0.060 ns (func, slow, ``resp_valid`` to
-``resp_valid_q``) and its worst hold +0.059 ns (fast). It catches 26 of 30
-mutants and 19 of 20 control mutants at its own scope. The top's worst setup
-is +0.180 ns (func, slow, ``u_adapt/proc_q[2]`` to
-``u_adapt/difference_low_q[20]``) and its worst hold +0.054 ns (shift, fast,
-at ``dac3_iq[25]``), on the partition views described here, and it catches 27
-of 30 mutants and 20 of 20 control mutants at the block's scope.
+The partition's worst setup is +0.063 ns (func, slow, ``up_in_cap_step[3]``
+to ``u_regs/up_cap_step[3]``) and its worst hold +0.035 ns (shift, fast,
+``up_in_cap_valid`` to ``u_regs/up_cap_valid``). It catches 26 of 30 mutants
+and 19 of 20 control mutants at its own scope. The top's worst setup is
++0.113 ns (func, slow, ``u_adapt/proc_q[0]`` to ``u_adapt/s_fy_q_q[10]``) and
+its worst hold +0.051 ns (fast, both modes, ``u_adapt/wr_data_q[0]`` to the
+snapshot bank's ``A_DIN[0]``), on the partition views described here, and it
+catches 27 of 30 mutants and 20 of 20 control mutants at the block's scope.
 
-Of the project's own checks, flat timing passes in both modes at both
-corners, with a worst setup of +0.069 ns (func, slow) and hold of +0.060 ns
-(fast, both modes). Clock insertion and skew, the Gray-bus report, both scan
-flushes, the reset check, the outline check and the check of the bench
-against the old division pass as well. The view comparison fails one row of
-146: ``u_ch3/dsk_mark`` reads 0.0304 ns optimistic on the views in func setup
-at the slow corner, against 30 ps (Known limits, Views against flat timing).
-Every hand-off check passes. The README (Status) gives the listed limits.
+Of the project's own checks, the GDS antenna check passes at both levels,
+and flat timing passes in both modes at both corners, with a worst setup of
++0.065 ns (func, slow) and hold of +0.051 ns (fast, both modes). Clock
+insertion and skew, the Gray-bus report, both scan flushes, the reset check,
+the outline check and the check of the bench against the old division pass
+as well. The view comparison fails one row of 149: ``u_ch3/dsk_mark`` reads
+0.031 ns optimistic on the views in func setup at the slow corner, against 30
+ps (Known limits, Views against flat timing). Every hand-off check passes. The README
+(Status) gives the listed limits.

@@ -65,3 +65,7 @@ date,level,what,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 2026-12-27,alc_channel,layout of the RTL of record: make signoff from an empty build at 73862f9,final,0.060,0.00,0.059,,0,508395,SIGNOFF PASS (29 passed); DRC 5942 s; 36.36 mW; IR 0.07%; figures as the second layout's
 2026-12-27,brodnica_alc,layout of the RTL of record: make signoff from an empty build at 73862f9,final,0.180,0.00,0.055,,0,390453,SIGNOFF FAIL: clocks slew 161.8 ps at typ (limit 150) at dsk_delay_q[11] and dsk_apply_q[0]; 29 passed; 163.06 mW; IR 0.32%; core clock skew 0.580 ns at slow
 2026-12-27,brodnica_alc,eco_clock.tcl: one sg13g2_buf_4 among dsk_delay_q[11] and dsk_apply_q[0] on clknet_4_11__leaf_clk_regs,final,0.180,0.00,0.054,,0,390473,SIGNOFF PASS (30 passed); clock slew 110.9 ps at typ; DRC 2213 s; 163.07 mW; IR 0.32%; core clock skew 0.578 ns at slow
+2026-12-27,alc_channel,antenna diodes at the macro edges (20d46da): diodes where legalization put them,final,-0.004,0.00,0.058,,0,,SIGNOFF FAIL (28 passed): setup -0.0037 ns at up_in_cap_fb[6] to u_regs/up_cap_fb[6]; DRC 3531 s; make antenna-gds PASS; 1095 diodes on 849 nets
+2026-12-27,brodnica_alc,antenna diodes at the macro edges (20d46da): diodes where legalization put them,final,,,,,0,,make antenna-gds FAIL: hold5509 in u_ch3 (up_in_cap_fb[4]) at 1682.7 from Metal3; its diode 34 um away joined through Metal4; whole run not made
+2026-12-27,alc_channel,antenna diodes beside their gates and a func ECO session after them (36e8710),final,0.063,0.00,0.035,,0,514335,SIGNOFF PASS (29 passed); DRC 2704 s; 36.38 mW; IR 0.07%; make antenna-gds PASS; 12 gates keep a far diode
+2026-12-27,brodnica_alc,antenna diodes beside their gates and a func ECO session after them (36e8710),final,0.113,0.00,0.051,,0,398778,SIGNOFF PASS (30 passed); DRC 1211 s; 163.32 mW; IR 0.37%; clock slew 110.0 ps; core clock skew 0.543 ns at slow; make antenna-gds PASS

@@ -12,7 +12,7 @@ partition (`alc_channel`) and ten SRAMs.
 
 <img src="doc/figures/brodnica_alc-assembled.png" width="300" alt="brodnica_alc assembled from its final GDS: the top's strip and snapshot banks along the north edge, the four alc_channel partitions below with their logic and SRAMs">
 
-*`brodnica_alc` from its final GDS (`make picture-assembled`, layout of the RTL of record, flow of `8d72faa`: that of `73862f9` and the top's clock ECO stage), 1,859.52 x 3,811.5 um: the top's logic and the two snapshot banks along the north edge, and the four `alc_channel` partitions with their own layouts, each with its delay line and coefficient table SRAMs along its south edge. The routed partition alone is in `doc/figures/alc_channel-routed.png`.*
+*`brodnica_alc` from its final GDS (`make picture-assembled`, layout with antenna diodes, flow of `36e8710`), 1,859.52 x 3,811.5 um: the top's logic and the two snapshot banks along the north edge, and the four `alc_channel` partitions with their own layouts, each with its delay line and coefficient table SRAMs along its south edge. The routed partition alone is in `doc/figures/alc_channel-routed.png`.*
 
 ## Status
 
@@ -30,60 +30,65 @@ in the partition and two at the top, `runs/2026-12-25-power-rtl.rst`), three
 mends at the ports (`runs/2026-12-26-mends.rst`) and the read delay range of
 0 to 8 (`runs/2026-12-26-read-delay-range.rst`).
 
-The **layout of the RTL of record** is signed off at both levels:
-**SIGNOFF PASS** for `alc_channel` and for `brodnica_alc`
-(`runs/2026-12-27-layout-of-record.rst`; both runs recorded in
-`runs/signoff.csv`). It was built by `make signoff SIGNOFF_JOBS=6` on a
-checkout of `73862f9` with an empty build folder. The partition passed
-there; the top failed clock slew at two registers (161.8 ps against 150 ps at
-the typical corner), and passed once the top's flow had its clock ECO stage
-(`flow/eco_clock.tcl`, `8d72faa`), run in the same build with the steps of
-`make signoff` after it. The project's own checks pass but for one row of
-`make compare-views`, 0.4 ps over its tolerance (below). The hand-off views
-are written and every hand-off check passes. No release is cut from this
-layout; a clean run of `make signoff` at a commit with the clock ECO stage
-has not been made.
+The **layout with antenna diodes at the macro edges** is signed off at both
+levels: **SIGNOFF PASS** for `alc_channel` and for `brodnica_alc`
+(`runs/2026-12-27-antenna-diodes.rst`; both runs recorded in
+`runs/signoff.csv`). The layout of the RTL of record before it
+(`runs/2026-12-27-layout-of-record.rst`) broke the technology LEF's
+cumulative antenna ratio in its GDS on three nets into partitions, which
+sign-off's `antenna` check, reading only the macros' LEF, passed. The flow now
+puts a diode beside each gate on a net that crosses a partition's or an
+SRAM's edge (`flow/diodes.tcl`), and `make antenna-gds` counts the ratio in
+each level's GDS with the macros' metal and gates: both levels pass it. The
+layout was built in one build that started empty on a checkout of `48cea70`,
+to which the diode stage was added while it ran (first version `20d46da`,
+whose top failed the GDS check on one net, then `36e8710`); the stages from
+the diodes on were run again at both levels with `36e8710`, and both whole
+runs, the own checks and the hand-off were run on the result. The own checks
+pass but for the known row of `make compare-views` (below). No release is cut
+from this layout; a clean run of `make signoff` at a commit with the diode
+stage has not been made.
 
 The two earlier layouts of the RTL after release 1.3 (the first with the flow
 of `43639b9`, the second, signed off, with the flow of `d24b1a2`, both
 before the read delay range change) are described with their figures in
 `runs/2026-12-26-mends.rst`.
 
-Figures of the layout of the RTL of record, each from the run named in its
-row, all in the build of that `make signoff`. The whole runs are `signoff run
-signoff/LEVEL.toml -j 6 --record`, the top's on the top after its clock ECO;
-the `make` targets are the own checks, run on the same with
-`PARTITION_STAGE=final CHECK=1`.
+Figures of the layout with antenna diodes, each from the run named in its
+row, all in the build of that layout (flow of `36e8710`). The whole runs are
+`signoff run signoff/LEVEL.toml -j 6 --record`; the `make` targets are the
+own checks, run on the same with `PARTITION_STAGE=final CHECK=1`.
 
 | Target | Limit or goal | Measured | Run |
 |---|---|---|---|
 | Throughput, samples per channel per cycle | at least 1.0 | 1.0 | both runs, bench `workload` |
 | Forward latency, port to port | at most 12 cycles | 11 cycles | both runs, bench `workload` |
 | Mean coefficient behind a linear amplifier at -9 dBFS, on the bench's traffic (loop gain 0.25 at 50 degrees, mu 0, complex Gaussian, updates 41 to 163 from c = 0) | at most 32, the result on that traffic, not a bound of the design | 13.4; 43.3 on a copy with release 1.2's division | both runs, bench `adaptation`; `make test-bench-division` |
-| Routed setup / hold, `alc_channel`, all corners and modes | no negative slack | +0.060 ns (func, slow, `resp_valid` to `resp_valid_q`) / +0.059 ns (fast) | partition's run, `slack` |
-| Routed setup / hold, `brodnica_alc`, all corners and modes | no negative slack | +0.180 ns (func, slow, `u_adapt/proc_q[2]` to `u_adapt/difference_low_q[20]`) / +0.054 ns (shift, fast, `dac3_iq[25]`) | top's run, `slack` |
-| Flat timing, both modes, both corners | no negative slack | func setup +0.069 ns (slow), hold +0.060 ns (fast, both modes) | `make flat-timing` |
-| Nets across partition boundaries, flat | the kit's and the constraints' limits | 1,330 nets within, worst transition slack +1.285 ns and capacitance slack +0.107 pF (slow) | `make flat-timing` |
-| Core clock insertion and skew | 5.1 ns, 0.7 ns | 4.682 ns, 0.578 ns at slow; 2.919 ns, 0.347 ns at typ; 1.953 ns, 0.236 ns at fast | `make clock-insertion` |
-| Lane clock insertion and skew | 2.0 ns, 0.5 ns | 1.544 ns, 0.225 ns at slow; 0.606 ns, 0.086 ns at fast | `make clock-insertion` |
-| `scan_clk` insertion and skew (shift) | none | 5.642 ns, 1.032 ns at slow; 2.355 ns, 0.461 ns at fast | `make clock-insertion` |
-| `scan_clk` offset, partition registers' mean less the top's | none | -0.197 to -0.149 ns at slow, -0.145 to -0.120 ns at fast | `make clock-insertion` |
+| Routed setup / hold, `alc_channel`, all corners and modes | no negative slack | +0.063 ns (func, slow, `up_in_cap_step[3]` to `u_regs/up_cap_step[3]`) / +0.035 ns (shift, fast, `up_in_cap_valid` to `u_regs/up_cap_valid`) | partition's run, `slack` |
+| Routed setup / hold, `brodnica_alc`, all corners and modes | no negative slack | +0.113 ns (func, slow, `u_adapt/proc_q[0]` to `u_adapt/s_fy_q_q[10]`) / +0.051 ns (fast, both modes, `u_adapt/wr_data_q[0]` to the snapshot bank's `A_DIN[0]`) | top's run, `slack` |
+| Flat timing, both modes, both corners | no negative slack | func setup +0.065 ns (slow), hold +0.051 ns (fast, both modes) | `make flat-timing` |
+| Nets across partition boundaries, flat | the kit's and the constraints' limits | 1,330 nets within, worst transition slack +1.304 ns and capacitance slack +0.110 pF (slow) | `make flat-timing` |
+| Core clock insertion and skew | 5.1 ns, 0.7 ns | 4.699 ns, 0.543 ns at slow; 2.905 ns, 0.297 ns at typ; 1.933 ns, 0.200 ns at fast | `make clock-insertion` |
+| Lane clock insertion and skew | 2.0 ns, 0.5 ns | 1.529 ns, 0.225 ns at slow; 0.602 ns, 0.086 ns at fast | `make clock-insertion` |
+| `scan_clk` insertion and skew (shift) | none | 5.831 ns, 1.053 ns at slow; 2.405 ns, 0.435 ns at fast | `make clock-insertion` |
+| `scan_clk` offset, partition registers' mean less the top's | none | -0.104 to -0.071 ns at slow, -0.098 to -0.083 ns at fast | `make clock-insertion` |
 | Registers on port paths against their mean, clock slew at typ | 1.2 ns in shift (3% of 40 ns); 150 ps | within both at both levels | both runs, `clocks` |
-| Views against flat, each port group, both modes, three corners | optimistic 30 ps, pessimistic 200 ps | -0.024 to **+0.0304 ns**: 145 of 146 rows within; `u_ch3/dsk_mark`, func setup at slow, 0.4 ps over | `make compare-views` |
-| Gray-bus delay and spread (earliest early to latest late arrival), both corners | 6.0 ns, 1.0 ns | worst bit 2.455 ns, spread 0.552 ns (slow); 1.011 ns, 0.232 ns (fast) | `make gray-report`, `doc/gray_buses.rst` |
+| Views against flat, each port group, both modes, three corners | optimistic 30 ps, pessimistic 200 ps | -0.027 to **+0.031 ns**: 148 of 149 rows within; `u_ch3/dsk_mark`, func setup at slow (views 4.344 ns, flat 4.313 ns), over by about 1 ps | `make compare-views` |
+| Gray-bus delay and spread (earliest early to latest late arrival), both corners | 6.0 ns, 1.0 ns | worst bit 2.455 ns, spread 0.548 ns (slow); 1.011 ns, 0.231 ns (fast) | `make gray-report`, `doc/gray_buses.rst` |
 | Static IR drop, `alc_channel` | 1.5% | VDD 0.07%, VSS 0.06% | partition's run, `ir` |
-| Static IR drop, `brodnica_alc` | 1.5% | VDD 0.32%, VSS 0.09%, with each partition's current from its own run | top's run, `ir` |
-| Power, `alc_channel`, workload, typical corner | goal 43.0 mW | 36.36 mW | partition's run, `power` |
-| Power, block, workload, typical corner | goal 192.6 mW | 163.07 mW: the top's own 17.64 mW and four partitions at 36.36 mW | top's run, `power` |
-| DRC, LVS, antenna, routing rules | clean | pass at both levels (DRC 5,942 s in the partition's run, 2,213 s in the top's, which takes the partition as a block signed off by its own run) | both runs |
+| Static IR drop, `brodnica_alc` | 1.5% | VDD 0.37%, VSS 0.09%, with each partition's current from its own run | top's run, `ir` |
+| Power, `alc_channel`, workload, typical corner | goal 43.0 mW | 36.38 mW | partition's run, `power` |
+| Power, block, workload, typical corner | goal 192.6 mW | 163.32 mW: the top's own 17.78 mW and four partitions at 36.38 mW | top's run, `power` |
+| DRC, LVS, antenna, routing rules | clean | pass at both levels (DRC 2,704 s in the partition's run, 1,211 s in the top's, which takes the partition as a block signed off by its own run) | both runs |
+| Antenna ratio in the GDS, macros' metal and gates counted, a diffusion only from the layers that join it | the technology LEF's cumulative ratio, 200 | no gate over it at either level (the top's GDS in 15 minutes) | `make antenna-gds` |
 | Gate-level simulation, coverage | every run passes; 90% | pass at both levels | both runs |
 | Mutants | 26 of 30, 14 of 20 control | pass at both levels; the partition's survivors are three registers without a reset, `backlog_change[4]` and the control mutant at `alc_channel_regs.sv` line 398; the top's (27 of 30, 20 of 20 control) are `moment_lo_v_q` stuck at 0 in the engine's busy term, `adapt_channel_q` without a reset and `u_ch3`'s `backlog_change[2]` | both runs, `mutants` |
-| Partition utilization (cells and SRAMs over the core) | 52% | 50.1% | `make check-outline` |
+| Partition utilization (cells and SRAMs over the core) | 52% | 50.5%, with the antenna diodes | `make check-outline` |
 | Top channels | at most 30 um | 29.40 to 29.84 um | `make check-outline` |
 | Scan chains flushed | every chain | 20 of 20 block chains, 4 of 4 partition chains | `make scan-flush-LEVEL` |
 | Control outputs known after reset (Icarus) | none unknown | 9 of 9 known | `make reset-xcheck` |
-| Hand-off timing on its own files | no negative slack | func setup +0.180 ns (slow), hold +0.090 ns (fast); shift hold +0.058 ns (fast) | `make handoff`, `timing` |
-| Bench's twelve runs together | plan 40 s | 63 s in the partition's whole run, 73 s in the top's, with other runs beside each | both runs, the `bench` note |
+| Hand-off timing on its own files | no negative slack | func setup +0.113 ns (slow), hold +0.051 ns (fast); shift hold +0.051 ns (fast) | `make handoff`, `timing` |
+| Bench's twelve runs together | plan 40 s | 41 s in the partition's whole run, 45 s in the top's, with other runs beside each | both runs, the `bench` note |
 
 The reference model (`model/`) describes one division for g, to nearest.
 
@@ -123,7 +128,7 @@ review (DR16 to DR19), the three mends and the read delay range of 0 to 8.
   timing, clock insertion and skew, the Gray-bus report and the outline check.
 - Hand-off views (`make handoff`, into `build/handoff/`) with their checks, each
   seen to fail on its bad case (`make test-handoff`), and the integration notes
-  (`doc/integration.rst`) on the figures of the layout of the RTL of record.
+  (`doc/integration.rst`) on the figures of the layout with antenna diodes.
 - `make signoff`, with both whole runs recorded in `runs/signoff.csv`.
 - Partition views with the derate in their setup and hold arcs and tables over
   the pins' transitions (`flow/abstract.tcl`, `flow/view_tables.py`), and
@@ -226,21 +231,48 @@ review (DR16 to DR19), the three mends and the read delay range of 0 to 8.
 - The layout of the RTL of record signed off at both levels (SIGNOFF PASS for
   `alc_channel` and `brodnica_alc`) from a build that started empty, with the
   own checks (all but one row of `make compare-views`) and every hand-off
-  check passing. The core clock's skew is 0.578 ns at slow against 0.7 ns,
-  and the top's clock slew is 110.9 ps at typ against 150 ps after the clock
-  ECO stage (`flow/eco_clock.tcl`).
+  check passing, and the top's clock ECO stage (`flow/eco_clock.tcl`) that
+  brought its clock slew within 150 ps. Its GDS broke the antenna rule on
+  three nets into partitions (next item).
+- Antenna diodes at the macro edges (`flow/diodes.tcl`, after the last timing
+  ECO, with a func ECO session after it whose setup repair only resizes): a
+  diode beside each input port's pin and each gate that the port drives,
+  beside each SRAM input, and at the top beside each gate that a partition
+  drives, with a gap opened beside the gate where the rows are full. The
+  GDS antenna check (`make antenna-gds`), which counts the macros' metal and
+  gates and a diffusion only from the layers that join it, passes at both
+  levels and fails on its bad layout in CI (`make test-antenna-gds`); both
+  levels signed off again with the diodes
+  (`runs/2026-12-27-antenna-diodes.rst`).
 
 ### Open
 
-- A clean run of `make signoff` at a commit that carries the clock ECO stage:
-  the layout's top passed after that stage was added and run in the build of
-  the layout's `make signoff` (`runs/2026-12-27-layout-of-record.rst`), so no
-  single run of the committed flow has yet made both levels from nothing.
-- `make compare-views` fails one row of 146: `u_ch3/dsk_mark` reads 0.0304 ns
+- A clean run of `make signoff` at a commit that carries the clock ECO stage
+  and the diode stage: the layout was made in a build where the diode stage
+  was added and changed while it ran, and its stages from the diodes on were
+  run again there (`runs/2026-12-27-antenna-diodes.rst`), so no single run of
+  the committed flow has yet made both levels from nothing.
+- Twelve hold buffers on the partition's chain inputs keep a diode that the
+  legalizer put up to 42.1 um away, where the rows around them are full for
+  more than 250 diode widths and no stretch for the gate and its diode lies
+  within 40 um (the diode stage's FLW-0965 warning names them); the router
+  may join such a diode only through Metal4. The top's GDS check passes with
+  them on this layout; a new top route to those pins could break it again.
+  Five ports' diodes found no gap at their pin.
+- The diode stage can move up to 40 um a gate that it cannot give a gap
+  beside it (six hold buffers in the partition, 16.1 to 34.6 um), and shifts
+  row neighbours by up to 1.44 um; their timing is judged by the func ECO
+  session after it and by sign-off only. The partition's shift hold fell
+  from +0.059 to +0.035 ns (`up_in_cap_valid`) after that session's upsizes.
+- The hand-off abstract states no antenna values on the block's pins, and the
+  GDS check does not count a chip's wire to them.
+- `flow/diodes.tcl` repeats the ECO stages' routing epilogue (`duplicates`
+  lists it against `eco_last.tcl`, `eco_scan.tcl` and `eco_clock.tcl`).
+- `make compare-views` fails one row of 149: `u_ch3/dsk_mark` reads 0.031 ns
   optimistic on the views at the slow corner in func setup, against 30 ps
-  (flat slack 4.191 ns). The rows hold each group's worst pin; taken pin by
-  pin, the four copies' `dsk_mark` read 0.030 to 0.033 ns there, and 0.016 to
-  0.027 ns at the other corners and in shift. The partition drives that pin
+  (views 4.344 ns, flat 4.313 ns). The rows hold each group's worst pin; in
+  the layout of the RTL of record, taken pin by pin, the four copies'
+  `dsk_mark` read 0.030 to 0.033 ns there. The partition drives that pin
   from a buffer 990 um of wire inside it, and the views' clock-to-output table
   does not carry the transition that the wire adds at the far end. A buffer at
   the partition's output pins, inside the partition, is not yet in the flow.
@@ -279,7 +311,7 @@ review (DR16 to DR19), the three mends and the read delay range of 0 to 8.
 - The partition views' `core_clk` pin carries the capacitance that the top's
   tap buffer sees through the pin's wire, so the top's own run reads a faster
   transition at the pin than the wire gives at the partition's clock mux
-  (0.066 ns rising at the pin in `make compare-views` against 0.148 ns at the
+  (0.066 ns rising at the pin in `make compare-views` against 0.153 ns at the
   mux in `make flat-timing`, at the slow corner). Flat timing reads the wire and passes the boundary nets' limits.
 - The flat boundary check takes its limits from the timer, which checks no
   capacitance at a driver that the mode holds constant (tie cells, scan
@@ -300,7 +332,8 @@ review (DR16 to DR19), the three mends and the read delay range of 0 to 8.
   rest came with the RTL after release 1.3, whose clock gates cost 47% more
   instructions in the workload run (`runs/2026-12-25-power-rtl.rst`). The
   whole runs of the layout of the RTL of record read 63 s (partition) and
-  73 s (top), each with other runs beside it.
+  73 s (top), each with other runs beside it, and those of the layout with
+  antenna diodes 41 s and 45 s.
 - Four mutants survive at each scope's draw. At the partition's, three are
   registers without a reset that load from reset registers while their
   domain's reset synchronizer still holds them, and `backlog_change[4]` stuck
@@ -323,21 +356,24 @@ It runs `signoff run signoff/brodnica_alc.toml --only lock,design,bench,mutants`
 a second run `--only coverage`, and the model tests beside synthesis and
 placement of both levels. Once the
 partition is placed, its floorplan and scan checks (and their failure on a bad
-floorplan), the four-state reset check, the scan flush and its failing cases
+floorplan), the four-state reset check, the scan flush and its failing cases,
+the GDS antenna check's failure on its bad layout (`make test-antenna-gds`)
 and `signoff run --early` on the placed partition run beside the top's
 placement, which is then checked the same way. The placements use the layouts'
 thread count (8), so that CI checks the placement that a full build makes.
 
 `make signoff` rebuilds both levels to GDS and runs `signoff run --record` on
 the partition and the top, the second beside the project's own checks
-(`make own-checks`, which include `make test-bench-division`). It then writes
+(`make own-checks`, which include `make test-bench-division` and the GDS
+antenna check `make antenna-gds`). It then writes
 the hand-off views to `build/handoff/` (`make handoff`).
 
 Other targets: `make synth`,
 `make place`, `make cts-LEVEL`, `make grt-LEVEL`, `make route-LEVEL`,
 `make eco-LEVEL`, `make final-LEVEL`, `make signoff-LEVEL` (one whole run on
 what is built), `make early`, `make check-floorplan`, `make own-checks`,
-`make detector-sweep`, `make pictures`, `make picture-assembled`, `make gray-report`, `make compare-views`, `make handoff`
+`make detector-sweep`, `make pictures`, `make picture-assembled`, `make gray-report`, `make compare-views`, `make handoff`,
+`make antenna-gds` (or `antenna-gds-LEVEL`), `make test-antenna-gds`
 and `make test-bench-division`. The top reads the partition's placed
 views unless `PARTITION_STAGE=final` is given. Results go to
 `build/`, which each stage redoes when the content of its inputs changes.
