@@ -33,13 +33,16 @@ mends at the ports (`runs/2026-12-26-mends.rst`) and the read delay range of
 The **layout with antenna diodes at the macro edges** is signed off at both
 levels: **SIGNOFF PASS** for `alc_channel` and for `brodnica_alc`
 (`runs/2026-12-27-antenna-diodes.rst`; both runs recorded in
-`runs/signoff.csv`). The layout of the RTL of record before it
-(`runs/2026-12-27-layout-of-record.rst`) broke the technology LEF's
-cumulative antenna ratio in its GDS on three nets into partitions, which
-sign-off's `antenna` check, reading only the macros' LEF, passed. The flow now
-puts a diode beside each gate on a net that crosses a partition's or an
-SRAM's edge (`flow/diodes.tcl`), and `make antenna-gds` counts the ratio in
-each level's GDS with the macros' metal and gates: both levels pass it. The
+`runs/signoff.csv`). The final GDS of the layout of the RTL of record
+before it (`runs/2026-12-27-layout-of-record.rst`) breaks the technology
+LEF's cumulative antenna ratio on three nets into partitions when the ratio
+is counted with the macros' metal and gates (those figures, in the new run
+record, were not made here), which sign-off's `antenna` check, reading only
+the macros' LEF, passed. The flow now puts a diode beside each gate on a net
+that crosses a partition's or an SRAM's edge (`flow/diodes.tcl`; twelve of
+the partition's gates keep a farther one, below), and `make antenna-gds`
+counts the ratio in each level's GDS with the macros' metal and gates: both
+levels pass it. The
 layout was built in one build that started empty on a checkout of `48cea70`,
 to which the diode stage was added while it ran (first version `20d46da`,
 whose top failed the GDS check on one net, then `36e8710`); the stages from
