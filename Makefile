@@ -217,11 +217,11 @@ $(BUILD)/%/eco_scan.done: $(BUILD)/%/eco_last.done $(BUILD)/%/eco_scan.sha
 
 # Antenna diodes where a net crosses a macro's edge (flow/diodes.tcl), on the database of the
 # last ECO, then a func ECO session on the diodes' own extraction, which writes the database
-# that the fill stage reads. The diodes' load and their nets' new routes took 0.054 ns or
-# more from a partition input path that the earlier sessions had left above their 0.05 ns
-# margin (up_in_cap_fb[6], -0.004 ns in sign-off). That session's setup repair only resizes
-# cells, so that no gate joins or leaves a net that the diodes protect; its design and hold
-# repair may still add buffers, which check_antennas and the GDS check then judge.
+# that the fill stage reads. The diodes add load and new routes to input paths that the
+# earlier sessions leave only just above their margins, so their timing is repaired on
+# their own parasitics. That session's setup repair only resizes cells, so that no gate
+# joins or leaves a net that the diodes protect; its design and hold repair may still add
+# buffers, which check_antennas and the GDS check then judge.
 diodes_input.alc_channel = 5_9_eco_shift.odb
 diodes_input.brodnica_alc = 5_8_eco_clock.odb
 DIODES_ECO_MOVES = -skip_pin_swap -skip_buffering -skip_gate_cloning -skip_buffer_removal

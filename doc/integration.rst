@@ -1032,10 +1032,8 @@ Status
 
 Both levels of this layout are signed off: the partition's and the top's
 whole sign-off runs end in SIGNOFF PASS and are recorded (run record "Antenna
-diodes at the macro edges"). The layout before it, the layout of the RTL of
-record without these diodes, broke the cumulative antenna ratio in its GDS on
-three nets into partitions, which the sign-off's antenna check, reading the
-macros' LEF only, passed (Antennas).
+diodes at the macro edges"). The sign-off's antenna check reads the macros'
+LEF only; the GDS check counts their metal and gates (Antennas).
 
 The partition's worst setup is +0.063 ns (func, slow, ``up_in_cap_step[3]``
 to ``u_regs/up_cap_step[3]``) and its worst hold +0.035 ns (shift, fast,
