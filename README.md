@@ -271,6 +271,11 @@ review (DR16 to DR19), the three mends and the read delay range of 0 to 8.
   GDS check does not count a chip's wire to them.
 - `flow/diodes.tcl` repeats the ECO stages' routing epilogue (`duplicates`
   lists it against `eco_last.tcl`, `eco_scan.tcl` and `eco_clock.tcl`).
+- `.ci/run` on a fresh clone of `6d120ed` passed in 13 minutes with an empty
+  HOME. Run once with the whole environment cleared as well (`env -i`, PATH
+  and HOME only), the sign-off tool's bench reported that the bench did not
+  build and its mutants check failed on a missing file of its own; the cause
+  was not looked into.
 - `make compare-views` fails one row of 149: `u_ch3/dsk_mark` reads 0.031 ns
   optimistic on the views at the slow corner in func setup, against 30 ps
   (views 4.344 ns, flat 4.313 ns). The rows hold each group's worst pin; in
