@@ -271,7 +271,7 @@ review (DR16 to DR19), the three mends and the read delay range of 0 to 8.
   GDS check does not count a chip's wire to them.
 - `flow/diodes.tcl` repeats the ECO stages' routing epilogue (`duplicates`
   lists it against `eco_last.tcl`, `eco_scan.tcl` and `eco_clock.tcl`).
-- `.ci/run` on a fresh clone of `6d120ed` passed in 13 minutes with an empty
+- `.ci/run` on a fresh clone of `ee14c0b` passed in 13 minutes with an empty
   HOME. Run once with the whole environment cleared as well (`env -i`, PATH
   and HOME only), the sign-off tool's bench reported that the bench did not
   build and its mutants check failed on a missing file of its own; the cause
